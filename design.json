@@ -1,0 +1,31 @@
+{
+  "top": "dmc_top",
+  "files": [
+    "rtl/common/dmc_pkg.sv",
+    "rtl/common/dmc_[!p]*.sv",
+    "rtl/port/*.sv",
+    "rtl/sched/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dmc_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dmc_model/__init__.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dmc_top/config.mk", "sdc": ["constraints/dmc_top.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,28 @@
+{
+  "top": "dmc_port",
+  "files": [
+    "rtl/common/dmc_pkg.sv",
+    "rtl/common/dmc_[!p]*.sv",
+    "rtl/port/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "dmc_tb",
+    "files": ["rtl/sched/*.sv", "rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dmc_model/__init__.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dmc_port/config.mk", "sdc": ["constraints/dmc_port.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
