@@ -1,0 +1,1870 @@
+=========================
+Gyrolite-DMC interface
+=========================
+
+Gyrolite-DMC connects four AXI4 clients to one LPDDR5-6400 x32 interface (two
+x16 channels in lockstep, BL16) through a DFI 5.0 PHY. The clients sit on the
+north edge, the PHY on the south edge and the register port on the west edge. A
+time-division slot table gives high-criticality (HI) ports reserved command
+slots, and low-criticality (LO) ports share the remaining cycles. An overrun
+monitor can switch the controller to a degraded mode in which LO ports are
+throttled or dropped.
+
+This document describes everything you see at the ports and registers of
+``dmc_top``. It is written so that you can build a testbench, a DFI PHY model
+and an LPDDR5 model from it. Cycle numbers are ``core_clk`` cycles at the top's
+pins unless a section says otherwise.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - AXI ports, DFI, scheduler, ports, registers
+   * - ``cfg_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - register port front end and ``cfg_irq``
+
+The two clocks are asynchronous to each other. ``core_clk`` is the LPDDR5-6400
+CK rate, and the DFI runs 1:1 with it. Both clocks must run while either reset
+is asserted.
+
+The design has two modes. In functional mode you hold ``scan_en`` and
+``scan_mode`` at 0. In scan shift mode ``scan_mode`` is held at 1 for the whole
+test and ``scan_en`` selects shift. ``scan_en`` also enables all clock gates,
+and ``scan_mode`` makes each reset synchroniser pass its reset pin straight
+through. Resets are then controlled from the pins during test.
+
+
+Top-level ports
+===============
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, south edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous at the pin, south edge
+   * - ``cfg_clk``
+     - in
+     - 1
+     - Register port clock, west edge
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - Register port reset, active low, asynchronous at the pin, west edge
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable and clock gate test enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - Scan test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 24
+     - Scan chain inputs, east edge
+   * - ``scan_out``
+     - out
+     - 24
+     - Scan chain outputs, east edge
+
+The 24 scan chains are assigned as follows. Each chain stays inside one clock
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Chains
+     - Contents
+   * - 0 to 3
+     - ``u_port0``
+   * - 4 to 7
+     - ``u_port1``
+   * - 8 to 11
+     - ``u_port2``
+   * - 12 to 15
+     - ``u_port3``
+   * - 16 to 19
+     - ``u_sched``
+   * - 20 to 23
+     - the top's own flops (``core_clk`` and ``cfg_clk`` chains kept apart)
+
+In functional mode ``scan_out`` carries the last flop of each chain and has no
+meaning.
+
+AXI4 client ports
+-----------------
+
+There are four identical client ports with the prefixes ``axi0_`` to
+``axi3_`` on the north edge. The table uses ``axiN_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``axiN_awvalid``
+     - in
+     - 1
+     - Write address valid
+   * - ``axiN_awready``
+     - out
+     - 1
+     - Write address ready
+   * - ``axiN_awid``
+     - in
+     - 8
+     - Write ID, returned on ``bid``
+   * - ``axiN_awaddr``
+     - in
+     - 40
+     - Byte address, bits [4:0] ignored
+   * - ``axiN_awlen``
+     - in
+     - 8
+     - Beats minus one (0 to 255)
+   * - ``axiN_awsize``
+     - in
+     - 3
+     - Must be 5 (32 bytes a beat)
+   * - ``axiN_awburst``
+     - in
+     - 2
+     - Must be INCR (1)
+   * - ``axiN_awpar``
+     - in
+     - 5
+     - Odd parity, bit i over ``awaddr[8i+7:8i]``
+   * - ``axiN_wvalid``
+     - in
+     - 1
+     - Write data valid
+   * - ``axiN_wready``
+     - out
+     - 1
+     - Write data ready
+   * - ``axiN_wdata``
+     - in
+     - 256
+     - Write data
+   * - ``axiN_wstrb``
+     - in
+     - 32
+     - Byte strobes, 1 writes the byte
+   * - ``axiN_wlast``
+     - in
+     - 1
+     - Last beat of the burst
+   * - ``axiN_wpar``
+     - in
+     - 32
+     - Odd parity, bit i over ``wdata[8i+7:8i]``
+   * - ``axiN_bvalid``
+     - out
+     - 1
+     - Write response valid
+   * - ``axiN_bready``
+     - in
+     - 1
+     - Write response ready
+   * - ``axiN_bid``
+     - out
+     - 8
+     - Write response ID
+   * - ``axiN_bresp``
+     - out
+     - 2
+     - OKAY (0) or SLVERR (2)
+   * - ``axiN_arvalid``
+     - in
+     - 1
+     - Read address valid
+   * - ``axiN_arready``
+     - out
+     - 1
+     - Read address ready
+   * - ``axiN_arid``
+     - in
+     - 8
+     - Read ID, returned on ``rid``
+   * - ``axiN_araddr``
+     - in
+     - 40
+     - Byte address, bits [4:0] ignored
+   * - ``axiN_arlen``
+     - in
+     - 8
+     - Beats minus one (0 to 255)
+   * - ``axiN_arsize``
+     - in
+     - 3
+     - Must be 5
+   * - ``axiN_arburst``
+     - in
+     - 2
+     - Must be INCR (1)
+   * - ``axiN_arpar``
+     - in
+     - 5
+     - Odd parity, bit i over ``araddr[8i+7:8i]``
+   * - ``axiN_rvalid``
+     - out
+     - 1
+     - Read data valid
+   * - ``axiN_rready``
+     - in
+     - 1
+     - Read data ready
+   * - ``axiN_rid``
+     - out
+     - 8
+     - Read ID
+   * - ``axiN_rdata``
+     - out
+     - 256
+     - Read data
+   * - ``axiN_rresp``
+     - out
+     - 2
+     - OKAY (0) or SLVERR (2)
+   * - ``axiN_rlast``
+     - out
+     - 1
+     - Last beat of the burst
+   * - ``axiN_rpar``
+     - out
+     - 32
+     - Odd parity, bit i over ``rdata[8i+7:8i]``
+
+DFI
+---
+
+The DFI ports are on the south edge and run 1:1 with ``core_clk``. The outputs
+are driven from flops of the top's DFI station and the inputs are captured by
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dfi_cs``
+     - out
+     - 1
+     - A command is on ``dfi_address`` in this cycle
+   * - ``dfi_address``
+     - out
+     - 14
+     - Command code in [13:11], payload in [10:0]
+   * - ``dfi_wrdata``
+     - out
+     - 256
+     - Write data, one beat a cycle
+   * - ``dfi_wrdata_mask``
+     - out
+     - 32
+     - Byte mask, 1 leaves the byte unwritten
+   * - ``dfi_wrdata_en``
+     - out
+     - 1
+     - Write data beat in this cycle
+   * - ``dfi_rddata``
+     - in
+     - 256
+     - Read data, one beat a cycle
+   * - ``dfi_rddata_valid``
+     - in
+     - 1
+     - Read data beat in this cycle
+   * - ``dfi_rddata_en``
+     - out
+     - 1
+     - Read data expected by the DRAM timing
+   * - ``dfi_reset_n``
+     - out
+     - 1
+     - DRAM reset, active low
+   * - ``dfi_init_start``
+     - out
+     - 1
+     - Start of PHY and DRAM initialisation
+   * - ``dfi_init_complete``
+     - in
+     - 1
+     - Initialisation complete
+   * - ``dfi_ctrlupd_req``
+     - out
+     - 1
+     - Controller-initiated update request
+   * - ``dfi_ctrlupd_ack``
+     - in
+     - 1
+     - Controller-initiated update acknowledge
+   * - ``dfi_phyupd_req``
+     - in
+     - 1
+     - PHY-initiated update request
+   * - ``dfi_phyupd_ack``
+     - out
+     - 1
+     - PHY-initiated update acknowledge
+
+Register port
+-------------
+
+The register port is on the west edge, above the corner keep-out, and runs on
+``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``cfg_req``
+     - in
+     - 1
+     - Transfer request, held until ``cfg_ack``
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 16
+     - Byte address of a 32-bit register
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - Transfer complete
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``cfg_ack`` is high
+   * - ``cfg_err``
+     - out
+     - 1
+     - Error response, valid while ``cfg_ack`` is high
+   * - ``cfg_irq``
+     - out
+     - 1
+     - Interrupt, level, synchronous to ``cfg_clk``
+
+
+AXI behaviour
+=============
+
+Supported transfers
+-------------------
+
+Each client port is an AXI4 slave with 256-bit data. It executes INCR bursts of
+full-width beats (``AxSIZE`` = 5) with ``AxLEN`` from 0 to 255. A burst must
+not cross a 4 KB boundary, as AXI requires. The port does not check this rule,
+and the block address of a burst that breaks it simply goes on incrementing.
+Address bits [4:0] are ignored, and a beat always covers a whole 32-byte word.
+Bits [39:32] must be zero.
+
+A byte address maps to the DRAM as follows. A 64-byte block is two beats and is
+the unit of each DRAM burst (RD16 or WR16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Address bits
+     - Field
+     - Notes
+   * - [4:0]
+     - byte in beat
+     - ignored
+   * - [5]
+     - beat
+     - beat 0 is sent and returned first
+   * - [11:6]
+     - column (block)
+     - 64 blocks a 4 KB row
+   * - [15:12]
+     - bank
+     - bank group is bank[3:2]
+   * - [31:16]
+     - row
+     -
+   * - [39:32]
+     - must be zero
+     -
+
+A burst is split into the 64-byte blocks it touches. When a burst starts on
+beat 1 of a block or ends on beat 0, the block is still read or written whole.
+The unused beat of a write is sent with every byte masked, and the unused beat
+of a read is discarded.
+
+The port accepts a W beat only once the AW transfer of its burst has been
+accepted. ``wready`` stays low for W beats that you send ahead of their AW.
+The port takes the length of a write burst from ``AWLEN`` and does not check
+``wlast``.
+
+Errors
+------
+
+A request is not executed and is answered with SLVERR when any of these holds:
+
+- its address parity is wrong (``AxPAR`` against ``AxADDR``),
+- ``AxSIZE`` is not 5,
+- ``AxBURST`` is not INCR,
+- ``AxADDR[39:32]`` is not zero.
+
+For such a write, the port accepts the ``AWLEN`` + 1 W beats, drops them, and
+sends B with SLVERR in its turn. For such a read, the port returns ``ARLEN`` + 1
+beats of zero data with correct parity (``rpar`` all ones), SLVERR on each
+beat and ``rlast`` on the last. Each such request adds one to the port's address
+error counter and to ``ERR_COUNT[31:16]``, and sets ``IRQ_STATUS`` bit 3.
+
+Write data parity is not checked at the port. It travels with the data to the
+DFI station, which checks each byte as it goes out. A byte with a parity error
+is masked on ``dfi_wrdata_mask``, and the DRAM keeps its old contents. Each such
+byte, whatever its strobe, adds one to ``ERR_COUNT[15:0]`` and sets
+``IRQ_STATUS`` bit 2, three cycles after the beat is on the DFI pins. The write
+still answers OKAY, because B is sent before the data leaves for the DRAM.
+
+Read data parity (``rpar``) is generated by the top from ``dfi_rddata``. The
+PHY's read data is not checked.
+
+Ordering and responses
+----------------------
+
+A port answers in request order for the whole port, whatever the IDs:
+
+- R beats come in the order of the AR transfers,
+- B responses come in the order of the AW transfers.
+
+B is sent once every 64-byte block of the write has been sent to the
+scheduler's queue. From then on the write is ordered before any request that
+reaches the scheduler later, from any port, so a read of the same address that
+you issue after receiving B returns the written data.
+
+There is no ordering between the read and write channels of one port, or
+between ports, except through responses. If you need a read to see a write,
+issue the read after the write's B. If you need a write to follow a read, issue
+it after the read's last R beat. The order of overlapping requests that you
+issue without waiting is free, and the scheduler executes them in one of the
+orders described in `Requests that meet`_.
+
+A request accepted on AR or AW is never lost in functional operation. It is
+lost, without a response, only when the core domain is reset (see `Resets`_).
+
+Ready and stall behaviour
+-------------------------
+
+``awready``, ``arready`` and ``wready`` are low while the core domain is in
+reset. ``awready`` and ``arready`` are also low while the port is stopped in
+degraded mode (the port's degraded action is DROP). W beats of an AW transfer
+that was accepted before the stop are still accepted, and the port still
+returns R and B for all requests that it has accepted. Requests that the port
+accepted but has not yet sent to the scheduler wait in the port until normal
+mode returns.
+
+A port holds up to 16 read bursts (accepted and not yet fully returned on R)
+and 8 write bursts (accepted and not yet answered on B). ``arready`` and
+``awready`` fall when these could overflow. ``wready`` falls while the write
+buffer (32 blocks) has no free block. A read burst also needs room in the read
+return buffer (32 blocks, used in AR order) before its requests go to the
+scheduler.
+
+
+DFI behaviour
+=============
+
+Commands
+--------
+
+A command is on the DFI in each cycle in which ``dfi_cs`` is 1. The command
+code is ``dfi_address[13:11]`` and the payload is ``dfi_address[10:0]``. An
+activate takes two consecutive cycles (ACT1 then ACT2), and no other command is
+sent in the ACT2 cycle. The bus carries at most one command a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 40 33
+
+   * - Command
+     - Code
+     - Payload [10:0]
+     - Meaning
+   * - ACT1
+     - 1
+     - {bank[3:0], row[15:9]}
+     - activate, first cycle
+   * - ACT2
+     - 2
+     - {row[8:0], 2'b00}
+     - activate, second cycle (always the cycle after ACT1)
+   * - RD16
+     - 3
+     - {bank[3:0], col[5:0], 1'b0}
+     - read one 64-byte block
+   * - WR16
+     - 4
+     - {bank[3:0], col[5:0], 1'b0}
+     - write one 64-byte block
+   * - PREpb
+     - 5
+     - {bank[3:0], 7'b0}
+     - precharge one bank
+   * - PREab
+     - 6
+     - 11'b0
+     - precharge all banks
+   * - REFpb
+     - 7
+     - {bank[3:0], 7'b0}
+     - refresh one bank
+
+Code 0 is never sent with ``dfi_cs`` high, and ``dfi_address`` is 0 in each
+cycle without a command. For a DRAM timing rule, the cycle of an activate is
+its ACT1 cycle. Column commands (RD16 and WR16) are at least two cycles apart
+whatever tCCD_S and tCCD_L say, because each block takes two data beats.
+
+Write data
+----------
+
+``WRLAT`` is ``DFI_TIMING[5:0]`` (9 at reset, 3 at least). When WR16 is on the
+DFI in cycle *c*, beat 0 of the block is on ``dfi_wrdata`` in cycle
+*c* + ``WRLAT`` and beat 1 in the next cycle. ``dfi_wrdata_en`` is high in
+exactly these two cycles. ``dfi_wrdata_mask`` is the inverse of the AXI strobes,
+ORed with the byte parity errors found at the station.
+
+Read data
+---------
+
+``RDDATA_EN`` is ``DFI_TIMING[13:8]`` (15 at reset, and 0 acts as 1). When RD16
+is on the DFI in cycle *c*, ``dfi_rddata_en`` is high in cycles *c* +
+``RDDATA_EN`` and *c* + ``RDDATA_EN`` + 1. The return FIFO holds 32 reads in
+flight, so ``RDDATA_EN`` plus the PHY's read latency (from ``dfi_rddata_en`` to
+``dfi_rddata_valid``) must not exceed 62 cycles. The PHY returns the two beats
+of the block with ``dfi_rddata_valid``, beat 0 first, with any latency, and
+returns blocks in the order of their RD16 commands. The top accepts a beat in
+any cycle. A beat that arrives when no read is outstanding is discarded and
+sets ``IRQ_STATUS`` bit 5.
+
+DRAM timing rules
+-----------------
+
+The controller keeps the rules below for all pairs of commands on the DFI
+pins. A DFI and LPDDR5 model should check each of them, with the values read
+from the registers. Each rule is a minimum number of cycles from the first
+command to the second. The reset values are those of LPDDR5-6400 at 1.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 38 10 10
+
+   * - Rule
+     - From
+     - To
+     - Field
+     - Reset
+   * - tRCD
+     - ACT to bank b
+     - RD16 or WR16 to bank b
+     - TIMING0[5:0]
+     - 15
+   * - tRP
+     - PREpb to bank b, or PREab
+     - ACT or REFpb to bank b
+     - TIMING0[13:8]
+     - 15
+   * - tRAS
+     - ACT to bank b
+     - PREpb to bank b, or PREab
+     - TIMING0[21:16]
+     - 34
+   * - tRC
+     - ACT to bank b
+     - ACT to bank b
+     - TIMING0[29:24]
+     - 48
+   * - tWR
+     - WR16 to bank b
+     - PREpb to bank b, or PREab
+     - TIMING1[5:0]
+     - 28
+   * - tRTP
+     - RD16 to bank b
+     - PREpb to bank b, or PREab
+     - TIMING1[13:8]
+     - 6
+   * - tRRD
+     - ACT to any bank
+     - ACT to another bank
+     - TIMING1[21:16]
+     - 4
+   * - tFAW
+     - ACT
+     - the fifth ACT after it (at most four in any tFAW window)
+     - TIMING1[29:24]
+     - 16
+   * - tCCD_S
+     - RD16 or WR16
+     - the same command to another bank group
+     - TIMING2[5:0]
+     - 2
+   * - tCCD_L
+     - RD16 or WR16
+     - the same command to the same bank group
+     - TIMING2[13:8]
+     - 4
+   * - tWTR
+     - WR16 to any bank
+     - RD16 to any bank
+     - TIMING2[21:16]
+     - 19
+   * - tRTW
+     - RD16 to any bank
+     - WR16 to any bank
+     - TIMING2[29:24]
+     - 12
+   * - tRFCpb
+     - REFpb to bank b
+     - any command to bank b
+     - TIMING3[7:0]
+     - 112
+
+The model should also check these state rules:
+
+- ACT goes only to a bank that is precharged and not refreshing.
+- RD16 and WR16 go only to a bank with an open row.
+- REFpb goes only to a precharged bank.
+- ACT2 follows ACT1 in the next cycle and carries the rest of the same row.
+- No command is sent before the first cycle of frame 0 (see `Frame timing at
+  the DFI pins`_), nor while an update is in progress.
+
+Each bank must get one REFpb at least every 2 x tREFI cycles, where tREFI is
+``TIMING3[23:8]`` (3120 at reset). The model checks the gap between consecutive
+REFpb to each bank, and from the first cycle in which ``dfi_init_complete`` is
+high to the first REFpb of each bank. The controller aims at one REFpb a bank
+every tREFI cycles.
+
+The model should hold the DRAM contents a block at a time and check read data
+end to end. A read returns, for each byte, the value of the last write ordered
+before it whose mask bit for that byte was 0.
+
+Initialisation
+--------------
+
+``dfi_reset_n`` is low while the core domain is in reset. When the core leaves
+reset, the top raises ``dfi_reset_n`` and ``dfi_init_start`` in the same cycle
+and holds ``dfi_init_start`` high until it sees ``dfi_init_complete`` high. The
+PHY runs the DRAM's reset and initialisation sequence and raises
+``dfi_init_complete`` when it is done. It must hold ``dfi_init_complete`` low
+until then.
+
+Let *i* be the first cycle in which ``dfi_init_start`` and
+``dfi_init_complete`` are both high at the pins. ``dfi_init_start`` falls in
+cycle *i* + 1, and ``STATUS[2]`` (DRAM ready) is set from then on. The
+controller sends no command before cycle *i* + 5, which is the first cycle of
+frame 0. AXI requests can be accepted before this and wait in the queues.
+
+Updates
+-------
+
+A controller-initiated update is due every ``CTRLUPD`` cycles after DRAM ready
+(0 turns it off), at pin cycles *T0* + k x ``CTRLUPD`` for k = 1, 2 and so on. A
+PHY-initiated update starts when the PHY raises ``dfi_phyupd_req``. For either,
+the controller stops issuing new commands and waits until all reads issued
+have returned their data and all writes have sent their data. It then raises
+``dfi_ctrlupd_req`` or ``dfi_phyupd_ack``. When both are due, the PHY update is
+served first and the controller update after it. Neither starts before DRAM
+ready. A PHY update requested earlier is served before the first command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Update
+     - Handshake
+   * - controller
+     - The top raises ``dfi_ctrlupd_req`` and holds it until the PHY raises
+       ``dfi_ctrlupd_ack``. The top then lowers the request, and the PHY lowers
+       the acknowledge when the update is done. Commands resume after the
+       acknowledge falls.
+   * - PHY
+     - The PHY raises ``dfi_phyupd_req`` and holds it. The top raises
+       ``dfi_phyupd_ack`` once the controller is idle and holds it until the
+       request falls. Commands resume after the acknowledge falls.
+
+If ``dfi_phyupd_req`` falls before the controller has become idle, the hold
+simply ends. No new DFI command is sent during an update window, which at the
+pins is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Update
+     - First cycle
+     - Last cycle
+   * - controller
+     - the due cycle *T0* + k x ``CTRLUPD``
+     - 5 cycles after the first cycle with ``dfi_ctrlupd_ack`` low again
+   * - PHY
+     - 5 cycles after the first cycle with ``dfi_phyupd_req`` high
+     - 3 cycles after the first cycle with ``dfi_phyupd_ack`` low again
+
+Commands selected before the hold rose still reach the pins before the window
+starts. A reserved slot with any cycle in
+an update window is excused from the lost-slot count (see `Lost slots`_). A
+controller update that falls due during a PHY update follows it at once, and
+the two windows join.
+
+
+Registers
+=========
+
+The registers are 32 bits wide, at the byte addresses below. Bits that the
+table does not name read as 0 and ignore writes. A read of an address that is
+not in the map returns 0 with ``cfg_err`` high, and a write to one is ignored
+with ``cfg_err`` high. An address whose bits [1:0] are not zero is not in the
+map. ``cfg_err`` is also high for a refused ``COMMIT`` and for a transfer cut by
+a core reset.
+
+Register port protocol
+----------------------
+
+A transfer is a request and acknowledge on ``cfg_clk``:
+
+1. You raise ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, and
+   hold all four until ``cfg_ack`` is high.
+2. ``cfg_ack`` is high for exactly one cycle. ``cfg_rdata`` and ``cfg_err``
+   are valid in that cycle.
+3. In the cycle after ``cfg_ack`` you lower ``cfg_req``, or keep it high with
+   the next transfer's address and data to start that transfer at once.
+
+The front end does not sample ``cfg_req`` in the cycle in which ``cfg_ack`` is
+high, and samples it again in the next cycle, so a request left high there
+starts a new transfer. ``cfg_rdata`` and ``cfg_err`` hold their values until
+the next acknowledge, and a write returns ``cfg_rdata`` = 0. A plain register
+access takes about four ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``.
+Every transfer crosses into the core domain with a four-phase handshake and
+back, so ``cfg_ack`` follows ``cfg_req`` after several ``cfg_clk`` cycles (more
+for a port counter, which is read from the port partition, and for ``COMMIT``,
+which waits for the commit check). You must not rely on a fixed latency. A
+write has taken effect in the core domain when ``cfg_ack`` rises.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 14 46
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x444D4301
+     - identification
+   * - 0x004
+     - CTRL
+     - WO
+     - 0
+     - requests, bits act once when written as 1
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - mode, DRAM ready, commit pending, overrun
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - interrupt events
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - interrupt enables
+   * - 0x014
+     - ERR_COUNT
+     - RO
+     - 0
+     - error counts
+   * - 0x020
+     - TIMING0
+     - RW
+     - 0x30220F0F
+     - tRCD, tRP, tRAS, tRC
+   * - 0x024
+     - TIMING1
+     - RW
+     - 0x1004061C
+     - tWR, tRTP, tRRD, tFAW
+   * - 0x028
+     - TIMING2
+     - RW
+     - 0x0C130402
+     - tCCD_S, tCCD_L, tWTR, tRTW
+   * - 0x02C
+     - TIMING3
+     - RW
+     - 0x000C3070
+     - tRFCpb, tREFI
+   * - 0x030
+     - DFI_TIMING
+     - RW
+     - 0x00000F09
+     - WRLAT, RDDATA_EN
+   * - 0x034
+     - IDLE_CLOSE
+     - RW
+     - 0x00000040
+     - close-on-idle time
+   * - 0x038
+     - CTRLUPD
+     - RW
+     - 0
+     - controller update interval
+   * - 0x040
+     - SLOT_TABLE_LO
+     - RW
+     - 0
+     - slots 0 to 7 (shadow)
+   * - 0x044
+     - SLOT_TABLE_HI
+     - RW
+     - 0
+     - slots 8 to 15 (shadow)
+   * - 0x048
+     - SLOT_CYCLES
+     - RW
+     - 0x00000010
+     - slot length (shadow)
+   * - 0x04C
+     - COMMIT
+     - WO
+     - 0
+     - commits the shadow table
+   * - 0x050
+     - PORT_CLASS
+     - RW
+     - 0
+     - class, degraded action, reserved entries
+   * - 0x054
+     - THROTTLE
+     - RW
+     - 0
+     - bursts a frame when throttled
+   * - 0x058
+     - OVERRUN_LIMIT
+     - RW
+     - 0x00000200
+     - overrun limit
+   * - 0x05C
+     - BANK_OWNER
+     - RW
+     - 0
+     - owner port of each bank
+   * - 0x060
+     - BANK_RESERVED
+     - RW
+     - 0
+     - private banks
+   * - 0x064
+     - WRITE_BATCH
+     - RW
+     - 0x0000040C
+     - write batch watermarks
+   * - 0x100 to 0x17C
+     - counters
+     - RO
+     - 0
+     - eight counters a port
+
+Reads of a write-only register return 0, and writes to a read-only register
+(the counters included) are ignored, both with ``cfg_err`` low.
+
+Register fields
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 18 8 46
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Description
+   * - ID
+     - [31:0]
+     - id
+     - 0x444D4301
+     - constant
+   * - CTRL
+     - [0]
+     - degraded_req
+     - 0
+     - start the change to degraded mode
+   * - CTRL
+     - [1]
+     - normal_req
+     - 0
+     - return to normal mode
+   * - CTRL
+     - [2]
+     - clear_counters
+     - 0
+     - clear ``ERR_COUNT`` and all port counters
+   * - STATUS
+     - [1:0]
+     - mode
+     - 0
+     - 0 normal, 1 changing, 2 degraded, 3 returning
+   * - STATUS
+     - [2]
+     - dram_ready
+     - 0
+     - initialisation complete, commands may be sent
+   * - STATUS
+     - [3]
+     - commit_pending
+     - 0
+     - a ``COMMIT`` write waits for the scheduler's answer
+   * - STATUS
+     - [7:4]
+     - overrun
+     - 0
+     - bit p is set while the oldest queued request of port p is over
+       ``OVERRUN_LIMIT``
+   * - IRQ_STATUS
+     - [0]
+     - overrun
+     - 0
+     - an overrun started a change to degraded mode
+   * - IRQ_STATUS
+     - [1]
+     - commit_refused
+     - 0
+     - a commit failed its check
+   * - IRQ_STATUS
+     - [2]
+     - wdata_parity
+     - 0
+     - a write data byte had a parity error
+   * - IRQ_STATUS
+     - [3]
+     - addr_error
+     - 0
+     - a port answered a request with SLVERR
+   * - IRQ_STATUS
+     - [4]
+     - mode_done
+     - 0
+     - a mode change completed (degraded or normal mode took effect)
+   * - IRQ_STATUS
+     - [5]
+     - unexpected_rddata
+     - 0
+     - read data arrived with no read outstanding
+   * - IRQ_STATUS
+     - [6]
+     - commit_done
+     - 0
+     - a commit was accepted
+   * - IRQ_ENABLE
+     - [6:0]
+     - enable
+     - 0
+     - one enable for each ``IRQ_STATUS`` bit
+   * - ERR_COUNT
+     - [15:0]
+     - wdata_parity_bytes
+     - 0
+     - bytes with a write data parity error, saturating
+   * - ERR_COUNT
+     - [31:16]
+     - addr_errors
+     - 0
+     - requests answered with SLVERR, all ports, saturating
+   * - TIMING0
+     - [5:0]
+     - tRCD
+     - 15
+     -
+   * - TIMING0
+     - [13:8]
+     - tRP
+     - 15
+     -
+   * - TIMING0
+     - [21:16]
+     - tRAS
+     - 34
+     -
+   * - TIMING0
+     - [29:24]
+     - tRC
+     - 48
+     -
+   * - TIMING1
+     - [5:0]
+     - tWR
+     - 28
+     -
+   * - TIMING1
+     - [13:8]
+     - tRTP
+     - 6
+     -
+   * - TIMING1
+     - [21:16]
+     - tRRD
+     - 4
+     -
+   * - TIMING1
+     - [29:24]
+     - tFAW
+     - 16
+     -
+   * - TIMING2
+     - [5:0]
+     - tCCD_S
+     - 2
+     -
+   * - TIMING2
+     - [13:8]
+     - tCCD_L
+     - 4
+     -
+   * - TIMING2
+     - [21:16]
+     - tWTR
+     - 19
+     -
+   * - TIMING2
+     - [29:24]
+     - tRTW
+     - 12
+     -
+   * - TIMING3
+     - [7:0]
+     - tRFCpb
+     - 112
+     -
+   * - TIMING3
+     - [23:8]
+     - tREFI
+     - 3120
+     -
+   * - DFI_TIMING
+     - [5:0]
+     - WRLAT
+     - 9
+     - write command to first write beat, at least 3
+   * - DFI_TIMING
+     - [13:8]
+     - RDDATA_EN
+     - 15
+     - read command to ``dfi_rddata_en``
+   * - IDLE_CLOSE
+     - [7:0]
+     - idle_close
+     - 64
+     - cycles without a command before an idle open bank is precharged
+   * - CTRLUPD
+     - [15:0]
+     - interval
+     - 0
+     - cycles between controller updates, 0 for none
+   * - SLOT_TABLE_LO
+     - [4s+3:4s]
+     - slot s
+     - 0
+     - slot s (0 to 7): [1:0] port, [3:2] kind
+   * - SLOT_TABLE_HI
+     - [4s+3:4s]
+     - slot 8+s
+     - 0
+     - slot 8+s (0 to 7): [1:0] port, [3:2] kind
+   * - SLOT_CYCLES
+     - [7:0]
+     - slot_cycles
+     - 16
+     - cycles a slot, 8 to 255
+   * - COMMIT
+     - [31:0]
+     - commit
+     - 0
+     - any write commits the shadow table
+   * - PORT_CLASS
+     - [8p]
+     - hi
+     - 0
+     - port p is HI
+   * - PORT_CLASS
+     - [8p+2:8p+1]
+     - action
+     - 0
+     - degraded action of port p: 0 keep, 1 throttle, 2 drop
+   * - PORT_CLASS
+     - [8p+7:8p+4]
+     - reserved_entries
+     - 0
+     - scheduler queue entries reserved for HI port p
+   * - THROTTLE
+     - [8p+7:8p]
+     - limit
+     - 0
+     - bursts a frame for port p when throttled
+   * - OVERRUN_LIMIT
+     - [15:0]
+     - limit
+     - 512
+     - age in cycles at which a HI request is overrun
+   * - BANK_OWNER
+     - [2b+1:2b]
+     - owner
+     - 0
+     - owner port of bank b
+   * - BANK_RESERVED
+     - [b]
+     - reserved
+     - 0
+     - bank b is private to its owner
+   * - WRITE_BATCH
+     - [5:0]
+     - high
+     - 12
+     - queued LO writes that start a write batch
+   * - WRITE_BATCH
+     - [13:8]
+     - low
+     - 4
+     - queued LO writes at which a write batch ends
+
+The slot kinds are 0 free, 1 reserved (for the slot's port) and 2 refresh. The
+port field is read only for a reserved slot.
+
+Port counters
+-------------
+
+Counter k of port p is at 0x100 + 0x20 x p + 4 x k. The counters are 32 bits,
+starts at 0 after reset and wraps, except the worst read latency, which holds
+its maximum. ``CTRL[2]`` clears them all. The read latency includes any time
+that ``rready`` was low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - k
+     - Counter
+     - Counts
+   * - 0
+     - read bursts
+     - AR transfers, errors included
+   * - 1
+     - write bursts
+     - AW transfers, errors included
+   * - 2
+     - read latency sum
+     - for each read burst, the cycles from its AR transfer to the R transfer
+       of its first beat
+   * - 3
+     - reads measured
+     - read bursts added to the latency sum, errors included
+   * - 4
+     - worst read latency
+     - largest single value added to the sum
+   * - 5
+     - address errors
+     - requests of this port answered with SLVERR
+   * - 6, 7
+     - none
+     - read as 0
+
+Interrupts
+----------
+
+An event sets its ``IRQ_STATUS`` bit. Writing 1 to a bit clears it, and an
+event in the same cycle as the clear leaves the bit set. ``cfg_irq`` is the OR
+of the bits that are set and enabled in ``IRQ_ENABLE``, synchronised to
+``cfg_clk``. It follows a change by up to three ``cfg_clk`` cycles.
+
+Configuration rules
+-------------------
+
+The timing registers, ``DFI_TIMING``, ``PORT_CLASS``, ``BANK_OWNER`` and
+``BANK_RESERVED`` are used as written. You should write them while no traffic
+is running, before the commit that relies on them. ``SLOT_TABLE_LO``,
+``SLOT_TABLE_HI`` and ``SLOT_CYCLES`` are a shadow that the scheduler reads
+only when you write ``COMMIT``.
+
+For the slot guarantees to hold, the banks that a HI port with reserved slots
+uses should be private to it (``BANK_RESERVED`` set, ``BANK_OWNER`` naming the
+port). A HI port can use shared banks, but the guard does not protect them from
+other ports' bank timing, and its requests to them can wait beyond its slot.
+
+
+Scheduling
+==========
+
+The scheduler picks one command a cycle from its queue, from refresh and from
+close-on-idle precharge. A request sent by a port is written into the queue
+with its eligibility in one cycle and can be selected from the next. A command
+selected in cycle *t* is on the DFI pins in cycle *t* + 2, and the scheduler's
+slot counter runs two cycles ahead of the pins. The rules below therefore read
+the same at the pins. For a request accepted on AR or AW in cycle *a*, the
+queue write is in cycle *a* + 2 and its first command can be on the pins in
+cycle *a* + 5.
+
+Frame timing at the DFI pins
+----------------------------
+
+A frame is 16 slots of ``SLOT_CYCLES`` cycles each (16 at reset, which makes a
+frame of 256 cycles). Slot timing is defined at the DFI pins. With *i* as
+defined in `Initialisation`_, slot 0 of frame 0 covers cycles *T0* to
+*T0* + ``SLOT_CYCLES`` - 1, where *T0* = *i* + 5. Slots and frames then follow
+back to back. Each frame uses the ``SLOT_CYCLES`` of the table that is active in
+it. A command on the DFI pins in cycle *t* belongs to the slot that covers *t*.
+After a core reset the same rule applies to the new initialisation.
+
+The guard needs three cycles after DRAM ready before it can pass a command, so
+the first command can be on the pins in cycle *T0* + 3. A request that waits at
+DRAM ready for a slot 0 reserved for its port still issues in that slot.
+
+Before the first commit the active table is the reset table, with every slot
+free and ``SLOT_CYCLES`` = 16.
+
+Slot table and commit
+---------------------
+
+The scheduler keeps up to three tables: the active table, the next table and a
+pending table. The shadow registers are none of these.
+
+1. You write ``SLOT_TABLE_LO``, ``SLOT_TABLE_HI`` and ``SLOT_CYCLES``.
+2. You write any value to ``COMMIT``. The scheduler checks the shadow against
+   the timing registers, ``PORT_CLASS``, ``BANK_OWNER`` and ``BANK_RESERVED``
+   in force (see `Commit check`_), within 40 cycles. The ``COMMIT`` write is
+   acknowledged only after the answer, and one commit is checked at a time.
+3. If the check fails, the commit is refused. ``IRQ_STATUS`` bit 1 is set, the
+   ``COMMIT`` write answers with ``cfg_err`` high, and nothing else changes.
+4. If it passes, the commit is accepted. ``IRQ_STATUS`` bit 6 is set and the
+   table becomes the pending table.
+5. At the first frame boundary after the acceptance the pending table becomes
+   the next table, and at the boundary after that it becomes the active table.
+
+The scheduler moves its tables a few cycles ahead of the boundary at the pins,
+because its guard looks ahead, so an acceptance in the last eight cycles before
+a boundary may count only for the following boundary. The acceptance lies
+between the rise of ``cfg_req`` and the rise of ``cfg_ack`` of the ``COMMIT``
+write. If you need to know the exact frame in which a table becomes active,
+write ``COMMIT`` so that no frame boundary falls between the rise of
+``cfg_req`` and eight ``core_clk`` cycles after the rise of ``cfg_ack``. A
+commit accepted before DRAM ready becomes the next table at the start of
+frame 1 and the active table at the start of frame 2.
+
+A commit while one is pending (accepted, not yet next) replaces the pending
+one. A refused commit leaves the pending table as it was. Writes to the shadow
+after a commit have no effect until the next commit.
+
+Commit check
+------------
+
+A commit is refused if any of these holds:
+
+- ``SLOT_CYCLES`` is less than 8,
+- tRP + tRFCpb is not less than 16 x ``SLOT_CYCLES`` (one frame),
+- a reserved slot names a port that is not HI in ``PORT_CLASS``,
+- the table has fewer than N_REF refresh slots,
+- a port O that owns a reserved slot and a private bank has fewer than N_REF
+  refresh windows.
+
+N_REF is ceil(16 x 16 x ``SLOT_CYCLES`` / tREFI), the number of refresh slots a
+frame needs when each refresh slot refreshes one bank. A refresh window of O is
+a refresh slot r such that none of the K slots after r (counted cyclically over
+the 16 slots) is reserved for O, where K = ceil((tRP + tRFCpb) /
+``SLOT_CYCLES``). The window is long enough to precharge and refresh one of O's
+private banks without touching O's next slot.
+
+With the reset timing and ``SLOT_CYCLES`` = 16, N_REF is 2 and K is 8. A port
+that owns every fourth slot therefore fails the check, and a port with private
+banks can own at most six slots of a frame.
+
+Arbitration
+-----------
+
+In each cycle the scheduler takes the first candidate, in the order below,
+that is eligible by DRAM timing and passes the guard. The order depends on the
+kind of slot that the command will occupy at the pins and on the mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cycle
+     - Candidates, first to last
+   * - slot reserved for O
+     - O's commands (row hits first, then oldest), then the order of a free
+       cycle
+   * - refresh slot
+     - refresh commands (the precharge before a REFpb, then the REFpb), then
+       the order of a free cycle
+   * - free cycle, normal mode and during the change
+     - urgent refresh, LO ports by FR-FCFS, HI ports (row hits first, then
+       oldest), drain precharges (during the change), refresh of banks with
+       nothing queued, close-on-idle precharges
+   * - free cycle, degraded mode and while returning
+     - urgent refresh, HI ports, LO ports by FR-FCFS, refresh, close-on-idle
+       precharges
+
+FR-FCFS serves the LO ports as a class. An LO request older than 64 cycles
+(the age cap, a fixed value) wins over all other LO requests, oldest first.
+Otherwise the commands of the current batch direction come first (column
+commands, then ACT or PRE, each oldest first), and the other direction after
+them. Age counts from the queue write.
+
+LO writes are drained in batches. The scheduler counts the queued LO writes. A
+write batch starts when the count reaches ``WRITE_BATCH`` high and ends when it
+falls to ``WRITE_BATCH`` low. Between batches an LO write is a candidate only
+when no LO read is queued that is free of the same-block rule, when it is older
+than the age cap, or when it blocks another request on the same block. Draining
+requests in a mode change ignore the batching.
+
+Guard
+-----
+
+The guard keeps other commands from costing an owner its reserved slot. It
+applies to the commands of ports other than O and to refreshes and
+precharges that are not O's, against each reserved slot [S, E] of each owner O
+that is running at the command's selection cycle *t* or starts after it. A slot
+in which O has already issued a command is served and no longer guarded. The
+guard sees O's command three cycles after its selection. The guard has two
+parts.
+
+The bus part takes each kind of command as possible for O from cycle *t* + 1.
+A command at *t* is held back when a guarded slot of O ends at E with
+*t* < E < *t* + *eff*, where *eff* is the command's reach on the bus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - *eff*
+   * - ACT
+     - the largest of 2, tRRD and the cycles left in the tFAW window of the
+       second newest ACT
+   * - RD16
+     - the largest of tCCD_L, tCCD_S and tRTW
+   * - WR16
+     - the largest of tCCD_L, tCCD_S and tWTR
+   * - PREpb, REFpb
+     - never held back by the bus part
+
+This holds back any command that could leave O no cycle for a command of
+some kind in a slot, and a few commands more where that kind was already
+impossible for O.
+
+The bank part holds back any command by anyone but O to a bank private to O
+while a slot of O is running and not yet served, or starts within a window W
+after *t*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - W
+   * - ACT, RD16, WR16, PREpb
+     - tRC + tRP
+   * - REFpb
+     - tRFCpb
+   * - the precharge that refresh issues before a REFpb
+     - tRP + tRFCpb
+
+The guard reads the active table for slots before the coming frame boundary
+and the next table for slots after it. For distances beyond the boundary it
+uses the smaller ``SLOT_CYCLES`` of the two tables, and a slot is never judged
+later than it is. Its look-ahead of at most tRP + tRFCpb is shorter than a
+frame, which the commit check ensures.
+
+A request that one of O's requests waits for under the same-block rule, and
+that is not blocked itself, is treated as O's while a slot of O runs (see
+`Same-block ordering`_). It takes O's priority, the guard does not hold it back
+for O's slots, and its command counts as O's. Outside O's slots it keeps its
+own port's priority.
+
+A close-on-idle precharge of a bank private to O counts as O's command. On a
+shared bank it belongs to nobody and passes the guard for all owners.
+
+Refresh
+-------
+
+Refresh runs on ticks every floor(tREFI / 16) cycles from DRAM ready. Bank b
+becomes due at tick b + 1 and again every 16 ticks. Each bank is then due about
+once every tREFI cycles and the due points are spread over the interval. A due
+bank is refreshed when it has no pending HI request. It becomes urgent 8 ticks
+(about half of tREFI) after it became due, and is then refreshed whatever is
+pending, so the gap between two REFpb to one bank stays below 2 x tREFI. The
+scheduler offers one refresh command a cycle: the REFpb or precharge of a bank
+whose refresh has started, else the lowest-numbered due bank that is ready and
+allowed, urgent banks first.
+
+A bank with an open row is precharged by the refresh logic first. That bank
+then takes no ACT until its REFpb has issued, except an ACT that is the owner's
+command in the owner's own reserved slot. The refresh then starts over later.
+
+Refresh of a bank private to O passes the bank part of the guard only in O's
+refresh windows (a refresh slot and the K slots after it, none reserved for
+O). Refresh of a shared bank goes in refresh slots and in free cycles, under
+the guard.
+
+Close on idle
+-------------
+
+A bank with an open row and no queued request to it is precharged after
+``IDLE_CLOSE`` cycles without a command to it. An idle controller therefore has
+all banks closed, and the first command for a new request is an ACT, or a
+RD16 or WR16 on an open row, never a precharge.
+
+Same-block ordering
+-------------------
+
+No request passes an older request, of any port, to the same 64-byte block when
+either of them is a write. The scheduler checks this when a request arrives,
+against all entries in its queue. Requests that arrive in the same cycle are
+ordered by port number, port 0 oldest. A request that has an older, not yet
+issued request to its block with either of them a write is not eligible for any
+command, ACT and PRE included. When a request arrives blocked, every older
+queued request to its block is marked as waited on by the new request's port.
+A marked request that is not blocked itself is a root blocker, and it is
+treated as that port's while a slot of that port runs. With reads queued ahead
+of a write this can mark more than one request. Each of them is a real blocker
+or a read of the same block. Requests to different blocks, and reads of the
+same block, are reordered freely.
+
+Lost slots
+----------
+
+A reserved slot [S, E] of O is lost when no command of O is on the pins in it
+and, in some cycle *t* of the slot, O has a request in the queue whose next
+command could be on the pins at *t* in O's view. O's commands include those of
+its root blockers and the close-on-idle precharges of its private banks. A
+request counts as in the queue from the cycle after its queue write until its
+column command has issued. A request accepted at AXI in cycle *a* counts from
+pin cycle *a* + 5. O's view is:
+
+- for a private bank of O, the bank state and timers that O's own commands and
+  the refresh of that bank leave,
+- for a shared bank, the real bank state and timers, because other ports'
+  commands to a shared bank are not guarded,
+- for bus timing (tRRD, tFAW, tCCD_S, tCCD_L, tWTR, tRTW, the ACT2 cycle), O's
+  commands only,
+- a request blocked by the same-block rule is judged by its root blocker's next
+  command,
+- a command that would break the guard of another owner's slot, judged on O's
+  commands only, is not a chance,
+- in degraded mode, a request whose root blocker belongs to a throttled port
+  that has used up its frame's limit is not a chance.
+
+A slot is not lost for want of a command in cycles *T0* to *T0* + 2, in which
+no command can be sent. A slot that overlaps an update window is excused (see
+`Updates`_). No reserved slot may be lost, in either mode.
+
+Degraded mode
+-------------
+
+The change to degraded mode starts when the age of a HI port's queued request
+reaches ``OVERRUN_LIMIT`` + 1 cycles, counted from its queue write
+(``IRQ_STATUS`` bit 0 is set), or when you write 1 to ``CTRL[0]``. Lowering
+``OVERRUN_LIMIT`` below the age of a request already queued does not flag that
+request. ``STATUS[7:4]`` shows which ports have a request over the limit.
+``STATUS[1:0]`` reads 1 (changing) from the start of the change.
+
+During the change:
+
+- ports whose action is DROP are stopped. They accept no new AW or AR, send no
+  new request to the scheduler and get no credits. Their queued requests drain,
+  ignoring the write batching.
+- ports whose action is THROTTLE issue nothing new, except a root blocker of a
+  draining request or of a HI request. Such a request issues and joins the
+  drain.
+- ports whose action is KEEP go on as before.
+- rows whose last ACT or column command was for a dropped or throttled port are
+  precharged once no draining request needs them.
+
+The drain is complete when all dropped ports have acknowledged their stop, no
+request of a dropped port or that joined the drain is queued, and no row of a
+dropped or throttled port is open. Degraded mode takes effect at the first frame
+boundary after that. ``STATUS[1:0]`` reads 2 and ``IRQ_STATUS`` bit 4 is set.
+
+In degraded mode:
+
+- dropped ports issue no command, and their AW and AR channels stall,
+- each throttled port issues at most ``THROTTLE`` column commands (RD16 or
+  WR16) a frame, counted from the frame boundary in selection cycles, and its
+  ACT and PRE are eligible only while it has some of that limit left. The
+  limit also holds while returning.
+- free cycles go to HI ports first (see `Arbitration`_).
+
+Writing 1 to ``CTRL[1]`` in degraded mode starts the return. ``STATUS[1:0]``
+reads 3 (returning), and at the next frame boundary the controller is in
+normal mode, the stop of dropped ports falls and ``IRQ_STATUS`` bit 4 is set.
+The dropped ports get credits again once they have lowered their stop
+acknowledge.
+
+Mode requests that meet a change are resolved as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request
+     - Outcome
+   * - ``CTRL[0]`` or an overrun during the change or in degraded mode
+     - No further effect
+   * - ``CTRL[1]`` during the change
+     - Remembered. The return starts once degraded mode has taken effect.
+   * - ``CTRL[0]`` or an overrun while returning
+     - Cancels the return. The controller stays in degraded mode.
+   * - ``CTRL[1]`` in normal mode or while returning
+     - No effect
+   * - ``CTRL[0]`` and ``CTRL[1]`` in one write
+     - In normal mode the degraded request alone acts. In any other mode the
+       normal request alone acts.
+
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Same block, two ports, either a write
+     - Executed in the order of arrival at the scheduler, port 0 first for
+       requests that arrive in the same cycle. At AXI the order is free unless
+       one request was issued after the other's response (B or last R beat).
+   * - Same block, two reads
+     - Order free. Both return the same data.
+   * - Same block, AR and AW of one port
+     - Order free unless one was issued after the other's response. A read
+       issued after B sees the write. A write issued after the last R beat
+       does not change the data of that read.
+   * - Same block, two writes of one port
+     - Executed in AW order.
+   * - Two ports in one cycle
+     - Arbitration decides, as in `Arbitration`_.
+   * - Owner's request behind another port's request on one block
+     - The blocking request issues in the owner's slot as if it were the
+       owner's. The slot is not lost.
+   * - Commit against traffic
+     - The running frame is never changed. The table changes at frame
+       boundaries only, and the guard reads the next table across them, so
+       no reserved slot is lost across a change.
+   * - Commit while one is being checked
+     - Cannot happen at the pins, because the ``COMMIT`` write is acknowledged
+       only after the answer.
+   * - Commit while an accepted one is pending (not yet next)
+     - The new commit is checked. If it is accepted it replaces the pending
+       table. If it is refused the pending table stays.
+   * - Shadow written after a commit
+     - No effect until the next commit.
+   * - Refresh against an owner's slot
+     - A private bank is refreshed only in its owner's refresh windows, and a
+       shared bank's refresh passes the guard.
+   * - Mode requests and overruns during a change
+     - As in the table of `Degraded mode`_.
+   * - Commit during a mode change
+     - Independent. The table and the mode each change only at frame
+       boundaries, by their own rules.
+   * - Stop against a request in flight
+     - A request that a port sends before its stop acknowledge is queued and
+       drains. Credits come back only with the acknowledge.
+   * - Two owners in adjacent slots
+     - The first owner's commands pass the guard of the second owner's slot
+       like any other port's. A command that this guard holds back is not a
+       chance of the first owner, and neither slot is lost by it.
+   * - Dropped port's read waits behind a throttled port's older write
+     - The throttled write issues during the change and joins the drain.
+   * - Interrupt event and its clear in one cycle
+     - The bit stays set.
+   * - Counter clear against counted events
+     - An event in the cycle before the clear reaches the port is lost. Every
+       later event is counted.
+   * - Core reset during a register transfer
+     - The transfer completes after the core leaves reset with ``cfg_ack``,
+       ``cfg_err`` = 1 and ``cfg_rdata`` = 0. A write cut this way may or may
+       not have taken effect, and the core reset clears it anyway.
+   * - Register transfer started during a core reset
+     - Held until the core leaves reset, then executed normally.
+   * - Register port reset during a transfer
+     - No ``cfg_ack`` is given for it, and a write in progress may or may not
+       take effect. The core side finishes the access without an acknowledge,
+       and the front end starts no new transfer until the core side's
+       acknowledge is low, so a new transfer never receives the old response.
+   * - Core reset during an AXI transfer
+     - Requests accepted before the reset are lost without a response.
+       The readies are low during the reset.
+   * - Core reset during initialisation or an update
+     - ``dfi_reset_n`` falls, the handshake is abandoned (requests and
+       acknowledges of the top go low), and initialisation starts again after
+       the reset.
+   * - PHY update request before DRAM ready
+     - Held until DRAM ready, then served before the first command.
+   * - Controller and PHY update due together
+     - Served one after the other, the PHY update first.
+
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. Each is synchronised
+in its own domain, and both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles and 4 ``cfg_clk`` cycles (40 ns at nominal
+       clocks)
+     - the core domain: the scheduler, the ports, the DFI state, the
+       configuration registers, the DRAM (through ``dfi_reset_n``)
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - the register port front end and ``cfg_irq``
+
+Inside the core domain the reset passes five register stages (two in the
+synchroniser, the tree root, the register beside each partition and the
+partition's pin register) and clears the logic at the sixth ``core_clk`` edge.
+The functional flops have synchronous resets, and the core domain alone would
+need about seven cycles. The longer requirement comes from the register port
+front end, which must see the core reset through its own two-flop synchroniser
+on ``cfg_clk`` to end a transfer that the reset cuts. An asynchronous edge can
+miss one sampling edge and the synchroniser takes two more, so the reset must
+last four ``cfg_clk`` cycles. At the nominal clocks 32 ``core_clk`` cycles and
+four ``cfg_clk`` cycles are both 40 ns. ``cfg_rst_n`` needs the same four
+``cfg_clk`` cycles for its own synchroniser.
+
+Core reset alone
+----------------
+
+The core reset reaches the logic through the synchroniser and the reset tree,
+so its effects at the pins follow the pin by a few cycles. Counting the first
+``core_clk`` edge that samples ``core_rst_n`` low as edge 1:
+
+- ``awready``, ``wready`` and ``arready`` of all ports are low from edge 3 on,
+  before the logic of any partition is reset at edge 6,
+- ``bvalid``, ``rvalid``, ``dfi_cs``, ``dfi_wrdata_en``, ``dfi_rddata_en``,
+  ``dfi_init_start``, ``dfi_ctrlupd_req`` and ``dfi_phyupd_ack`` are low and
+  ``dfi_reset_n`` is low from edge 6 on,
+- the register port front end holds back its request into the core and
+  ``cfg_ack`` once it has synchronised the reset, within four ``cfg_clk``
+  cycles.
+
+A B or R transfer can still complete before edge 6. The readies rise only after
+every partition has left reset, so a transfer on AW, W or AR is never accepted
+while the logic behind it is in reset.
+
+After the reset all registers have their reset values, the DRAM contents are
+lost, and the initialisation of `Initialisation`_ runs again. Requests accepted
+before the reset get no response. A read data beat that the PHY returns after
+the reset, with no read outstanding, is discarded and sets ``IRQ_STATUS`` bit 5.
+
+In the first cycle in which a ready is high after the reset, a transfer is
+accepted normally. It is executed once DRAM ready is set.
+
+Register port reset alone
+-------------------------
+
+``cfg_rst_n`` resets only the register port front end and the ``cfg_irq``
+synchroniser. The core domain, its registers and the traffic are not affected.
+While it is low ``cfg_ack`` is low and ``cfg_irq`` is low. A transfer cut by it
+loses its response, and a write that had already crossed into the core takes
+effect. After the reset the front end waits until the core side's acknowledge
+is low before it starts a transfer, so a ``cfg_req`` raised in the first cycle
+after the reset is served, perhaps a few cycles later than usual.
+
+Both resets together
+--------------------
+
+Both domains start from their reset state. The order in which the two pins rise
+is free. A register transfer started after ``cfg_rst_n`` rises but while the
+core is still in reset waits until the core leaves reset and then runs
+normally.
+
+
+Latency bounds
+==============
+
+Both bounds hold in the uncontended case: the port and the scheduler queue are
+otherwise idle, the request's bank is closed or open on the request's row, no
+refresh is due, no update is in progress, and the cycles in question are in the
+port's own
+reserved slot (HI port) or are free cycles (LO port). For a HI port, the slot
+must cover the cycle in which the command reaches the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 10 10
+
+   * - Bound
+     - Measured
+     - Bound
+     - Design
+   * - Read request to first DFI command
+     - from the AR transfer at the pins (cycle 0) to the cycle in which the
+       request's ACT1 or RD16 is on the DFI pins
+     - 6
+     - 5
+   * - DFI read data to AXI R valid
+     - from the cycle in which beat 0 is on the pins with
+       ``dfi_rddata_valid`` (cycle 0) to the cycle in which its beat is on
+       ``rdata`` with ``rvalid``, given ``rready`` high and an empty return path
+     - 7
+     - 5
+
+The testbench prints the worst value of each over its uncontended reads as
+``FIGURE read_cmd_latency_cycles`` and ``FIGURE read_data_latency_cycles``.
+
+
+Sustained workload
+==================
+
+The sustained workload must keep data beats on at least 3 of every 4 cycles.
+It runs with one HI port in its reserved slots and three LO ports streaming, so
+that the same run also judges the reserved slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Register
+     - Value
+     - Meaning
+   * - ``PORT_CLASS``
+     - 0x00000081
+     - port 0 HI with 8 reserved queue entries, ports 1 to 3 LO
+   * - ``BANK_OWNER``
+     - 0
+     - all banks owned by port 0 (only banks 0 to 3 are private)
+   * - ``BANK_RESERVED``
+     - 0x000F
+     - banks 0 to 3 (bank group 0) private to port 0
+   * - ``SLOT_TABLE_LO``
+     - 0x80084444
+     - slots 0 to 3 reserved for port 0, slots 4 and 7 refresh
+   * - ``SLOT_TABLE_HI``
+     - 0
+     - slots 8 to 15 free
+   * - ``SLOT_CYCLES``
+     - 16
+     - 256-cycle frame
+
+The other registers keep their reset values, including ``WRITE_BATCH`` (12 and
+4).
+The commit passes its check: N_REF and K are 2 and 8, and both refresh slots
+are followed by eight slots free of port 0.
+
+Each port p streams 512-byte bursts (``AxLEN`` = 15, aligned to 512 bytes)
+through its own bank group. Burst n of port p has bank 4p + (n / 8) mod 4,
+row 1024 x p + n / 32 and column 8 x (n mod 8), so a 4 KB row holds eight
+bursts, and the port moves to the next bank of its group after each row and to
+the next row after the four banks. Port 0 only reads. Ports 1 to 3 write every
+sixteenth burst (n mod 16 = 15) and read the others, so the write goes to a row
+that the port has just read. ``rready`` and ``bready`` are always high, and AR,
+AW and W are always offered.
+
+The figure is measured over a window of at least tREFI cycles that starts once
+all ports have data flowing, as
+
+   ``dfi_data_beat_pct`` = 100 x (cycles with ``dfi_wrdata_en`` high + cycles
+   with ``dfi_rddata_en`` high) / cycles in the window.
+
+tRTW and tWTR keep the two counts apart, and no cycle is counted twice.
+
+Reads of different ports alternate bank groups, so back-to-back RD16 commands
+meet tCCD_S (2 cycles) rather than tCCD_L, and the data bus can be full. Port 0
+alone reads one block every 4 cycles in its slots, and the LO ports fill the
+cycles between. The expected figure follows from the overheads for every 128
+blocks that the LO ports move, which include one write burst of eight blocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Overhead for 128 LO blocks (256 beat cycles)
+     - Cycles
+   * - Read-to-write turnaround (tRTW + WRLAT - RDDATA_EN - 2)
+     - 4
+   * - Write-to-read turnaround (tWTR + RDDATA_EN - WRLAT - 2)
+     - 23
+   * - Eight writes in one bank group at tCCD_L instead of tCCD_S
+     - 16
+   * - A write burst split by port 0's slots (the guard holds LO writes from 3
+       cycles before port 0's slots to their end, about 0.4 of the bursts,
+       27 cycles each)
+     - 10
+   * - Activates (two rows, the ACT2 cycle delays one RD16 each)
+     - 2
+   * - Refresh (16 REFpb in 3120 cycles, one reopening activate each)
+     - 2
+   * - Total
+     - 57
+
+The expected figure is 256 / (256 + 57), about 82%. A write burst from a
+single port waits in the queue until the count reaches the high watermark or
+its oldest write reaches the age cap, and the port holds all its credits
+meanwhile. The other two LO ports keep the bus busy during that wait.

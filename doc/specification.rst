@@ -1,0 +1,892 @@
+===========================
+Gyrolite-DMC specification
+===========================
+
+Gyrolite-DMC is a mixed-criticality LPDDR5-6400 memory controller for one x32
+interface (two x16 channels in lockstep, BL16) in ASAP7 at 800 MHz. The chip
+carries two of them, one for each x32 interface. Four AXI4 client ports on the
+north edge share one DFI 5.0 interface on the south edge. A 16-slot
+time-division table gives high-criticality (HI) ports reserved command slots,
+and low-criticality (LO) ports share the remaining cycles by open-page,
+first-ready, oldest-first (FR-FCFS) selection. An overrun monitor switches the
+controller to a degraded mode in which LO ports are throttled or dropped.
+
+What is seen at the top's ports and registers, including the scheduling rules,
+is specified in *Gyrolite-DMC interface*. This document covers the
+implementation: levels, clocks, the pipeline, the partition interfaces, the
+memories, the floorplan, the power grid, the clock plan and the budgets. Each
+area, power and timing figure in it is the plan's estimate unless it says that
+it was measured.
+
+
+Levels and partitions
+=====================
+
+The design is built in two levels. The port partition is hardened once and
+placed four times. The scheduler partition is hardened once. The top holds the
+DFI data path and the configuration, and places the five partition instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 16 14 16
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+     - Sign-off name
+   * - top
+     - ``dmc_top``
+     - 1
+     - 13,000
+     - none
+     - ``dmc_top``
+   * - port partition
+     - ``dmc_port``
+     - ``u_port0`` to ``u_port3``
+     - 20,000 each
+     - 10 each
+     - ``dmc_port``
+   * - scheduler partition
+     - ``dmc_sched``
+     - ``u_sched``
+     - 20,000
+     - none
+     - ``dmc_sched``
+
+The total is about 113,000 cells and 40 macros of ``fakeregfile_64x64``. The
+scheduler's queue depth ``QUEUE_DEPTH`` (a constant in ``dmc_pkg``) moves its
+size most. It is 32 in the plan, and any value from 24 to 40 is accepted. It
+is set after the first synthesis so that ``dmc_sched`` comes nearest 20,000
+cells, and it is never overridden at an instance. The partitions are
+instantiated with no parameter override.
+
+SRAMs, clock gates and synchronisers sit behind wrappers in ``rtl/common``:
+``dmc_regfile``, ``dmc_clock_gate``, ``dmc_sync`` and ``dmc_reset_sync``.
+
+Port partition
+--------------
+
+``dmc_port`` holds one client's AXI4 slave and everything that belongs to that
+client:
+
+- the AXI front end with skid buffers and the address parity check,
+- the request queues (16 read bursts, 8 write bursts, 16 complete write blocks
+  waiting for a credit),
+- the split of bursts into 64-byte blocks and the address map,
+- a 64-entry write buffer (256 data, 32 strobe and 32 parity bits a beat) in
+  five macros,
+- a 64-entry read return buffer (256 data and 32 parity bits a beat, and the
+  response) in five macros,
+- the credit counter and the stop handshake towards the scheduler,
+- the bandwidth and latency counters.
+
+A write block takes a buffer block when its first W beat arrives, and a read
+takes its return space when its request is loaded. A request therefore goes to
+the scheduler only with its data present (write) or its return space held
+(read). A 5-bit tag names one of the 32 buffer blocks of two beats.
+
+Scheduler partition
+-------------------
+
+``dmc_sched`` holds:
+
+- a ``QUEUE_DEPTH``-entry request queue with each entry's bank, row-hit state,
+  eligibility and same-block blocker, and an age matrix,
+- 16 banks in four bank groups with per-bank timers (tRCD, tRP, tRAS, tRC,
+  tWR, tRTP, tRFCpb) and global timers (tRRD, tFAW, tCCD_S, tCCD_L, tWTR,
+  tRTW),
+- per-bank refresh and close-on-idle precharge,
+- the active, next and pending slot tables with the commit check,
+- the slot guard, kept as registered per-bank and per-direction masks,
+- the overrun monitor and the degraded-mode controller,
+- the credit grant and the stop handshake of the four ports.
+
+Top
+---
+
+``dmc_top`` holds the DFI stations, the write data merge with the byte parity
+check, the read return FIFO, the DFI handshakes, the configuration registers
+with the register port, and the reset tree. Its groups are placed where they
+serve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Instances
+     - Place
+     - Contents
+   * - ``u_reset``
+     - hub, near the reset pin
+     - core and ``cfg_clk`` reset synchronisers, tree root, one register for
+       each partition and each top group
+   * - ``u_ready_gate0`` to ``3``
+     - north strip, above each port
+     - ready enable register and the gates of the three slave readies
+   * - ``u_port_csr0`` to ``3``
+     - south edge of each port
+     - counter select and clear copies, counter data capture
+   * - ``u_sched_csr``
+     - south edge of the scheduler
+     - one register stage for all scheduler configuration, capture of its
+       status
+   * - ``u_cfg_front``, ``u_csr_access``, ``u_csr_regs``
+     - west end of the south band
+     - register port front end (``cfg_clk``), core-side target, registers,
+       interrupts, ``ERR_COUNT``
+   * - ``u_dfi_ctrl``
+     - hub
+     - ``dfi_reset_n``, init and update handshakes, ``csr_hold`` and
+       ``csr_dram_ready``
+   * - ``u_cmd_station``
+     - hub
+     - command station and ``dfi_rddata_en``
+   * - ``u_wr_pair_low``, ``u_wr_pair_high``
+     - south band, under the channels between P0/P1 and P2/P3
+     - AND-OR merge of a pair of ``wd_`` buses, no registers
+   * - ``u_wr_station``
+     - hub
+     - final merge, byte parity check, write station (clock gated)
+   * - ``u_rd_fifo``, ``u_rd_station``
+     - hub
+     - return FIFO of 32 reads, read station (clock gated), steering,
+       ``rd_par`` generation
+
+The reset tree registers, the four ready enable registers and the four
+counter select copies are logically identical copies that exist for placement.
+Synthesis must keep them apart, or the tree collapses into one register.
+``csr_dram_ready`` and ``csr_hold`` come straight from their registers in
+``u_dfi_ctrl`` beside the scheduler rather than through ``u_sched_csr``, so
+that the frame timing rule holds.
+
+
+Clocks, modes, resets and scan
+==============================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 44
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Drives
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - everything except the register port front end
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 10 ns
+     - 10 ns
+     - the register port front end and ``cfg_irq``
+
+The two clocks are asynchronous. Setup uncertainty is 38 ps and hold
+uncertainty 8 ps in both modes. Setup and hold are signed off at SS (0.63 V,
+100 C), and hold also at FF. The only paths between the clocks are the register
+port crossing, which is a four-phase request and acknowledge with the address
+and data held, the interrupt synchroniser and the synchroniser of
+``core_rst_n`` on ``cfg_clk``. They are constrained by a maximum
+delay of one ``core_clk`` period rather than cut.
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``. Scan is full scan, with each chain
+inside one clock domain, and no lockup latch is needed. ``scan_en`` selects
+shift and drives the test enable of all clock gates. ``scan_mode`` is held at 1
+for the whole test and makes each reset synchroniser pass its pin straight
+through. In ``func`` both are held at 0, and the constraints of ``func`` set
+them so.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each is synchronised in its own domain by ``dmc_reset_sync`` (two flops), and
+the functional flops use a synchronous active-low reset, because ASAP7 scan
+flops have no asynchronous reset.
+
+The core reset tree has four register stages:
+
+1. the synchroniser (two flops),
+2. one register at the tree root,
+3. one register for each partition and for each group of the top (hub,
+   registers), placed near the partition that it drives,
+4. inside each partition, one register at its ``rst_n`` pin.
+
+The AXI readies of each port are gated in the top by a register that combines
+the synchronised reset with that port's ``rst_n``. The readies close in the
+cycle after the synchronised reset falls, before the partition's own register
+acts, and open only once the partition has left reset. ``core_rst_n`` is also
+synchronised on ``cfg_clk``, and while it is asserted the register port front
+end holds back its request into the core and ``cfg_ack``. ``dfi_reset_n`` is
+driven from a register of the top's reset, and a core reset resets the DRAM.
+
+The minimum lengths follow from these depths. The core reset needs five
+``core_clk`` edges to reach the partitions' logic, and the register port
+front end needs two ``cfg_clk`` edges in its synchroniser, one for an
+asynchronous edge that just misses a sampling edge and one to act. The
+specification's minimum is therefore 32 ``core_clk`` cycles and 4 ``cfg_clk``
+cycles for ``core_rst_n``, and 4 ``cfg_clk`` cycles for ``cfg_rst_n``. At the
+nominal clocks both bounds of the core reset are 40 ns. What each reset does
+alone is described in *Gyrolite-DMC interface*, section Resets.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Level
+     - Notes
+   * - 0 to 3
+     - ``u_port0``
+     - four chains a partition, ``scan_in[3:0]`` and ``scan_out[3:0]`` at the
+       partition
+   * - 4 to 7
+     - ``u_port1``
+     -
+   * - 8 to 11
+     - ``u_port2``
+     -
+   * - 12 to 15
+     - ``u_port3``
+     -
+   * - 16 to 19
+     - ``u_sched``
+     -
+   * - 20 to 23
+     - top
+     - ``core_clk`` and ``cfg_clk`` flops in separate chains
+
+In the RTL the partitions tie ``scan_out`` to 0 and leave ``scan_in`` unread.
+The flow inserts the scan flops and stitches the chains, and the top passes
+each partition's chains between its pins and the top's ``scan_in`` and
+``scan_out``.
+
+
+Partition interfaces
+====================
+
+Partition outputs are driven by flops and inputs are captured by flops, with
+at most buffers between flop and pin, and each hop through the top
+is one cycle from flop to flop. There are three exceptions:
+
+- the scheduler's request inputs ``pN_req_*`` are written into the queue with
+  their eligibility in the cycle they arrive, and keep about 450 ps inside the
+  scheduler,
+- the port's ``axi_rready`` and ``axi_bready`` feed the enable of the R and B
+  output registers and two control flops, because AXI makes the next state of
+  a source depend on ready in the same cycle,
+- the top connects each port's ``req_*`` outputs to the scheduler's
+  ``pN_req_*`` inputs as plain wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 18 55
+
+   * - Group
+     - Direction
+     - Signals
+     - Function
+   * - ``req_``
+     - port to scheduler
+     - ``req_valid``, ``req_write``, ``req_bank`` (4), ``req_row`` (16),
+       ``req_col`` (6), ``req_tag`` (5)
+     - one 64-byte block request in one cycle, spending one credit
+   * - ``req_credit``
+     - scheduler to port
+     - ``pN_credit``
+     - one-cycle pulse granting one credit, at most 8 held
+   * - ``req_stop``
+     - scheduler to port
+     - ``pN_stop``, ``pN_stop_ack``
+     - level handshake that stops a dropped port
+   * - ``sch_``
+     - scheduler to port
+     - ``rd_issue``, ``rd_tag``, ``wr_fetch``, ``wr_tag``
+     - read issued, write data fetch
+   * - ``wd_``
+     - port to top
+     - ``wd_valid``, ``wd_data`` (256), ``wd_strb`` (32), ``wd_par`` (32)
+     - write data, two consecutive beats a block
+   * - ``rd_``
+     - top to port
+     - ``rd_valid``, ``rd_tag``, ``rd_beat``, ``rd_data`` (256),
+       ``rd_par`` (32)
+     - read data, valid one-hot to the port, the rest broadcast
+   * - ``cmd_``
+     - scheduler to top
+     - ``cmd_valid``, ``cmd_code``, ``cmd_bank``, ``cmd_row``, ``cmd_col``,
+       ``cmd_port``, ``cmd_tag``
+     - the command for the DFI station, with the port and tag of a read
+   * - ``csr_``
+     - top to partitions and back
+     - configuration, commit, mode, counters
+     - static values registered again in the top near each partition
+
+Credits
+-------
+
+The scheduler grants at most one credit to a port in a cycle, and a port holds
+at most ``CREDIT_MAX`` (8) credits, held or in flight. A HI port is granted from
+its reserved queue entries first. Any other grant needs a free entry beyond the
+reserved entries that HI ports have not yet claimed. Each cycle the grants go to
+HI ports by port number, then to LO ports by port number. A queue entry counts
+as free again two cycles after its RD16 or WR16 is selected. Write data is
+fetched from the port's buffer later by its tag and needs no queue entry. No
+credit is granted while a port's stop or its captured acknowledge is high.
+
+Stop
+----
+
+``pN_stop`` is a level. A port that sees it high sends no new request from the
+next cycle, stalls AW and AR, and raises ``req_stop_ack`` in the first cycle
+after its request register is empty. With the acknowledge it drops all credits
+it holds, and the scheduler counts them free once it sees the acknowledge, two
+cycles after it rises. A request sent before the acknowledge is queued and
+drained, and no request in flight is lost. When ``pN_stop`` falls, the port
+lowers ``req_stop_ack`` and the scheduler grants credits afresh once it has seen
+the acknowledge low.
+
+Write data fetch
+----------------
+
+The write data must be on ``dfi_wrdata`` exactly ``WRLAT`` cycles after the
+WR16 on the DFI pins. Let the scheduler's command register hold the WR in cycle
+*c*. Then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - *c*
+     - the scheduler's command register holds the WR
+   * - *c* + 1
+     - the DFI station drives WR16 on the pins
+   * - *f* = *c* + ``WRLAT`` - 3
+     - the scheduler's fetch register holds ``pN_wr_fetch`` and the tag
+   * - *f* + 1
+     - the port has captured the fetch, and reads beat 0 from the macros at
+       the end of the cycle
+   * - *f* + 2
+     - the port reads beat 1 at the end of the cycle
+   * - *f* + 3
+     - the port's ``wd_`` register holds beat 0, and the block is free again
+   * - *f* + 4
+     - ``wd_`` holds beat 1, and the station drives beat 0 on ``dfi_wrdata``
+       (*c* + 1 + ``WRLAT``)
+   * - *f* + 5
+     - beat 1 on ``dfi_wrdata``
+
+Write data therefore leaves the port three cycles after the fetch (the
+package's ``WRITE_FETCH_CYCLES``), and ``WRLAT`` must be at least 3. Fetches are
+at least two cycles apart. The top merges the four ``wd_`` buses by valid,
+checks the parity of each byte, and drives ``dfi_wrdata_mask`` as the inverse
+of the strobes ORed with the failing bytes.
+
+Read return
+-----------
+
+The top pushes the port and tag of each read into the return FIFO when the
+command is in the scheduler's command register. The FIFO holds 32 reads, so
+``RDDATA_EN`` plus the PHY's read latency must stay within 62 cycles at one read
+every two cycles. On each ``dfi_rddata_valid`` it registers the beat,
+generates its parity and steers it to the port at the head of the FIFO with a
+one-hot ``rd_valid``. The port writes the beat into its return buffer at the
+tag and returns R beats in AR order.
+
+
+Pipeline
+========
+
+The read request path spends five of its six cycles. A request that meets an
+idle controller in its port's slot takes these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Where
+     - What
+   * - 0
+     - ``axiN_`` pins
+     - AR handshake
+   * - 1
+     - port
+     - AR register, decode and split, request register
+   * - 2
+     - top wires, scheduler
+     - the request reaches the scheduler and is written to a queue entry with
+       its eligibility
+   * - 3
+     - scheduler
+     - selection, command register
+   * - 4
+     - top wires
+     - DFI station register
+   * - 5
+     - DFI pins
+     - ACT1 or RD16 driven
+
+The spare cycle is margin. It is not used by any stage, so a register that
+timing closure might need cannot be added without a change of this
+specification.
+
+The read data path spends five of its seven cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Cycle
+     - Where
+     - What
+   * - 0
+     - DFI pins
+     - ``dfi_rddata_valid`` and beat 0
+   * - 1
+     - top
+     - station register, parity and steering
+   * - 2
+     - port
+     - ``rd_`` register, buffer write at the end of the cycle
+   * - 3
+     - port
+     - buffer read at the end of the cycle
+   * - 4
+     - port
+     - R register loaded at the end of the cycle
+   * - 5
+     - ``axiN_`` pins
+     - ``rvalid`` with beat 0
+
+The scheduler's selection and its bank state update form a one-cycle loop fed
+by every queue entry. It is the critical path of the scheduler. Each entry's
+eligibility is registered. In the selection cycle only the issued command's
+bank one-hot, the global bus timers and the guard's registered masks correct it,
+and the age matrix picks the oldest eligible entry without a priority chain. A
+new request's bank lookup and eligibility are computed as it arrives and are
+written with its entry.
+
+
+Scheduling
+==========
+
+The scheduling rules are visible at the pins and are specified in full in
+*Gyrolite-DMC interface*, section Scheduling: frame timing, the slot tables and
+commit check, arbitration, the guard, refresh, close-on-idle, same-block
+ordering, the lost-slot definition and degraded mode. This section records the
+reasons behind them.
+
+The guard takes each kind of command as possible for the owner from the next
+cycle. It needs no look-up of the owner's requests or bank state in the
+selection loop. It is computed by a look-ahead pipeline three cycles ahead of
+selection, which is why no command can be sent in the first three cycles of
+frame 0. It holds back a few commands more than strictly needed, only where
+the owner could not have used the slot for that kind of command anyway.
+Its bank part works on private banks only. A shared bank cannot be protected
+from another port's ACT without stopping that port for a full tRC + tRP before
+every reserved slot, so HI ports that need the guarantee are given private
+banks, and the lost-slot rule judges shared banks on their real state.
+
+Refresh of private banks is confined to their owners' refresh windows, which
+the commit check guarantees to exist often enough. With a window of K slots
+after a refresh slot free of the owner, the precharge and REFpb of one private
+bank (tRP + tRFCpb, 127 cycles at reset) always end before the owner's next
+slot.
+
+The change to degraded mode must not wait for a request that will never issue.
+A dropped port's queued request can be blocked, under the same-block rule, by
+an older request of a throttled port. That request issues during the change and
+joins the drain, and the drain always completes. A dropped port also holds
+credits that it could still spend. The stop handshake makes the port give them
+back, and the drain waits for the acknowledge and for all requests sent before
+it.
+
+
+Memories
+========
+
+``fakeregfile_64x64`` is a 64-word, 64-bit register file with one read and one
+write port on separate clock pins, both on ``core_clk``. It is 8.36 x 28 um,
+its signal pins lie on its west edge on M4, and it obstructs M1 to M4 only. Its
+Liberty is typical only, so the plan carries a 10% derate, which gives about
+240 ps from clock to read data and 55 ps setup. Figures that rest on this model
+are estimates.
+
+A read samples its address and ``ren_in`` at the rising edge of ``rclk`` and
+holds ``rdata_out`` until the next read. A write takes effect at the rising
+edge of ``wclk``. A read of an address written at the same edge returns the old
+data, and the design never relies on it. The project's own simulation model of
+the macro uses the LEF's pin names, and ``dmc_regfile`` wraps it with both
+clocks on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Buffer
+     - Macros
+     - Contents of a 320-bit entry
+   * - write buffer
+     - 5
+     - 256 data, 32 strobes, 32 parity
+   * - read return buffer
+     - 5
+     - 256 data, 32 parity (the upper 32 bits of the fifth macro unused)
+
+Each buffer holds 64 beats, which are 32 blocks. The read return buffer must
+cover one port's reads in flight at its full rate of one block every two
+cycles. A read's block is held from its request (cycle 1 of the read path)
+through the scheduler, RDDATA_EN (15 cycles), the PHY's latency and the return
+path to its R beats, about 30 to 40 cycles, so 15 to 20 blocks. The write
+buffer holds blocks from their W beats until the fetch, including a write
+batch's wait, for which 32 blocks leave room for four 512-byte bursts.
+
+
+Floorplan
+=========
+
+The first outline is 380 x 190 um, with the origin at the south-west corner.
+The outline is fixed at RTL freeze from the measured areas, with the port
+partitions at 54% and the scheduler at 58% utilization, counting standard cells
+and macros over the partition's core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Object
+     - Place (um)
+     - Notes
+   * - keep-out
+     - (0, 0) to (25, 25)
+     - no cells, no routing on M1 to M7, for the chip's thermal and voltage
+       monitor beside the PHY
+   * - ``u_port0``
+     - x 5 to 69, y 38 to 184
+     - 64 x 146, R0
+   * - ``u_port1``
+     - x 79 to 143, y 38 to 184
+     - 64 x 146, R0
+   * - ``u_sched``
+     - x 155 to 225, y 114 to 184
+     - 70 x 70, R0, north of the hub
+   * - ``u_port2``
+     - x 237 to 301, y 38 to 184
+     - 64 x 146, R0
+   * - ``u_port3``
+     - x 311 to 375, y 38 to 184
+     - 64 x 146, R0
+   * - north strip
+     - y 184 to 190
+     - the top's AXI port buffers
+   * - hub
+     - x 143 to 237, y 38 to 114
+     - final write data merge, parity check, return FIFO, DFI stations
+   * - south band
+     - y 0 to 38
+     - channel from the ports to the hub, P0/P1 and P2/P3 write data merges
+       under the channels between them, configuration block at the west end
+       above the keep-out
+
+The channels between partitions are 10 um (``u_port0`` to ``u_port1`` and
+``u_port2`` to ``u_port3``) and 12 um (``u_port1`` to ``u_sched`` and
+``u_sched`` to ``u_port2``), within the limit of 12 um.
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Level
+     - Core (um2)
+     - Macros (um2)
+     - Target
+     - Cell area left (um2)
+     - Per cell (um2)
+   * - ``dmc_port``
+     - 9,344
+     - 2,341
+     - 54%
+     - 2,705
+     - 0.135
+   * - ``dmc_sched``
+     - 4,900
+     - 0
+     - 58%
+     - 2,842
+     - 0.142
+
+The macros take 25% of a port partition (ten of 8.36 x 28 um). At the target
+utilization the remaining cell area allows an average of about 0.14 um2 a cell
+at 20,000 cells, which matches a mix of ASAP7 logic and flops. The measured
+synthesis areas replace these figures at RTL freeze. The top's own 13,000 cells
+spread over the north strip, the hub and the south band, where most of the area
+is needed for the 288-bit buses rather than for cells.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Group
+     - Edge
+     - Pins
+     - Placement
+   * - ``axi0_`` to ``axi3_``
+     - north
+     - 772 each
+     - above each port partition, on M3 and M5
+   * - ``dfi_``, ``core_clk``, ``core_rst_n``
+     - south
+     - 571
+     - centred on the hub, on M3 and M5
+   * - ``cfg_``
+     - west
+     - 87
+     - above the keep-out, from y 27 upward, on M4 and M6
+   * - ``scan_``
+     - east
+     - 50
+     - on M4 and M6
+
+A port's 772 AXI pins take about 32 um on M3 and M5 at every second track,
+half the width of the partition below them. Each port partition has its AXI
+pins on its north edge and its ``req_``, ``sch_``, ``wd_``, ``rd_`` and ``csr_``
+pins on its south edge, about 710 pins, with each bus group centred on the
+south edge and ordered the same way on the partition and at the hub. The
+scheduler has its about 610 pins on its south edge, facing the hub.
+
+All four port instances are placed R0. A mirrored copy cannot have both its M3
+and its M5 pins on the top's tracks, because the track offsets (0.009 um on a
+0.036 um pitch, 0.012 um on a 0.048 um pitch) have no common mirror position.
+The pin order therefore serves four identical instances at four distances from
+the scheduler.
+
+Macros
+------
+
+In each port partition the ten macros stand in two columns of five along its
+west and east edges, with the write buffer on the west and the read buffer on
+the east. The macros of 28 um stand on a pitch of 107 placement rows
+(28.89 um), so a column of five is 143.6 um tall and leaves 2.4 um of the
+partition's 146 um height. The pins face inward, with the east column placed R0
+and the west column MY. The mirror changes only x, and the M4 pins stay on
+their horizontal tracks. The AXI logic lies at the north of the partition,
+between the columns, and the ``wd_``, ``rd_`` and ``req_`` logic at the south.
+
+Power grid
+----------
+
+The partitions route on M1 to M6 and end their grids on M6 straps, which are
+their supply pins. The top routes signals on M1 to M7 and carries the supply on
+M8 and M9, with via stacks down to the partitions' M6 pins. The top's supplies
+are fed from bumps on M9. Each rail has its own 40 um lattice, and the other
+rail's bumps sit at the centres of its squares. Sign-off feeds each bump as
+points on the straps under its 16 um pad.
+
+The static IR-drop limit of 3% a rail is shared between the levels, because
+their drops add: 2.5% for the top and 0.5% for each partition. A port
+partition's ten macros at 1.5 mW each give 15 mW over 9,344 um2, about
+1.6 W/mm2 before any logic. Its own grid carries that current a short way down
+to the M6 straps, so its drop is small, while the top's M8 and M9 grid carries
+the current of the whole die to the bumps.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Signals
+     - Supply
+   * - port and scheduler partitions
+     - M1 to M6
+     - M1 rails to M6 straps
+   * - top
+     - M1 to M7
+     - M8 and M9, bumps on M9
+
+The keep-out allows nothing below M8. Only the top's M8 and M9 supply
+straps and the bumps cross it.
+
+
+Clock plan
+==========
+
+``core_clk`` enters at the centre of the south edge and runs as a trunk north to
+the hub and to each partition's ``core_clk`` pin at its south edge. The top's
+tree is balanced against each partition's own clock latency, taken from its
+timing view, so that a partition's port registers and the top's stations see
+the same clock within the skew budget. The macros' clock pins hang on the
+register tree of their partition, with no separate macro tree.
+
+``cfg_clk`` enters on the west edge and drives a small tree in the configuration
+block at the west end of the south band. Its only crossings are the register
+port handshake and the reset synchronisers.
+
+Clock gates are ``ICGx2_ASAP7_75t_L`` cells behind ``dmc_clock_gate``. They are
+used for wide registers with a common enable, such as the 256-bit data
+registers, with ``scan_en`` on their test enable.
+
+
+Budgets
+=======
+
+Each hop between two partitions, or between a partition and a DFI station, is
+one cycle from flop to flop. Of the 1,250 ps period, 38 ps go to setup
+uncertainty, and 1,212 ps are shared between the two ends and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Share
+     - Output end
+     - Top
+     - Input end
+   * - ordinary hop
+     - 200 ps
+     - 812 ps
+     - 200 ps
+   * - port request to scheduler
+     - 200 ps
+     - 562 ps
+     - 450 ps
+
+A partition keeps 200 ps inside for an output (clock pin to pin) and 200 ps
+for an input (pin to flop, setup included). The scheduler's request inputs keep
+450 ps, because a new entry's bank lookup and eligibility are computed in the
+cycle of arrival.
+
+The longest hops set the top's share. ``u_port0``'s request runs about 250 um
+to the scheduler. It goes down from the port's south edge at x 37 into the
+south band, east to the hub near x 190, and up through the hub to the
+scheduler's south edge at y 114. ``u_port3`` is at the same distance on the
+other side, and ``u_port1`` and ``u_port2`` are about 190 um away. The 562 ps
+left for that hop carry about 250 um of buffered wire on M4 and M5.
+``u_port0``'s write data runs about 200 um to the station, with the AND-OR
+merge and the parity check on the way, within its 812 ps. The configuration
+wires, up to about 300 um, are registered again near each partition, so none of
+them spans the die in one cycle.
+
+The budget set is written once for ``dmc_port`` from the worst instance
+(``u_port0`` and ``u_port3``) and holds for all four. Each partition is closed
+against it alone, and flat timing with extracted parasitics then checks each
+instance across both levels. The partition constraints express the budget as
+the period less the inside share, measured from the mean clock arrival at the
+partition's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition pins
+     - Input delay
+     - Output delay
+   * - every pin of ``dmc_port``, AXI included
+     - 1,050 ps
+     - 1,050 ps
+   * - ``dmc_sched`` request inputs ``pN_req_*``
+     - 800 ps
+     -
+   * - every other pin of ``dmc_sched``
+     - 1,050 ps
+     - 1,050 ps
+
+The 38 ps of uncertainty then come out of the inside share in each
+partition's own run. The port's AXI pins take the ordinary 200 ps. On the top
+side they leave 1,050 - 625 = 425 ps for the port buffer in the north strip and
+the few microns between the top's pin and the partition's pin.
+
+The external budgets come from Requirements, sections 4 and 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Pins
+     - Delay
+     - Period
+     - Inside the top
+   * - ``axiN_`` (north)
+     - 625 ps
+     - 1.25 ns
+     - 587 ps to or from the port partition's AXI registers
+   * - ``dfi_`` (south)
+     - 440 ps
+     - 1.25 ns
+     - 772 ps between the hub's station registers and the pins, about 40 um
+   * - ``cfg_`` (west)
+     - 4.5 ns
+     - 10 ns
+     - 5.46 ns to the front end's registers
+
+In shift mode all ports are constrained with 4 ns input and output delay on the
+10 ns shift clock.
+
+Vt mix
+------
+
+LVT cells are unrestricted, and SLVT cells are at most 35% of each level's
+cells. Flops and clock buffers are LVT, and SLVT is spent only on the logic of
+the critical paths: the scheduler's selection loop, the request inputs, and the
+write data merge and parity check.
+
+
+Verification
+============
+
+A Python reference model of the scheduler and the DRAM (``model/``) implements
+the rules of *Gyrolite-DMC interface* cycle by cycle. It runs a case file
+(``python3 -m model CASE``) and prints the same figures as the testbench, so
+that each rule can be tried on the model before the RTL has it. The request
+ordering between ports and the scheduler pipeline with its slot tables and
+mode change are also to be model-checked in Murphi, at the smallest size at
+which requests collide, and ``make model`` runs those models outside CI.
+
+The top-level testbench is self-checking. It contains a DFI PHY and LPDDR5 model
+that checks each DRAM timing rule of the interface specification, four AXI
+clients, a register port client and a scoreboard. Each partition is tested
+where it stands, by the top's testbench. The testbench prints these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Figure
+     - Bound
+   * - ``dfi_data_beat_pct``
+     - at least 75
+   * - ``read_cmd_latency_cycles``
+     - at most 6
+   * - ``read_data_latency_cycles``
+     - at most 7
+   * - ``reserved_slots_lost``
+     - 0
+
+The testbench's lost-slot judge is a bounded-response check, of the kind
+described in *Translating Common Security Assertions Across Processor Designs:
+A RISC-V Case Study* (Imtiaz, Reinsalu and Ghasempouri). Every reserved slot in
+which the owner has a chance must contain a command of the owner.
