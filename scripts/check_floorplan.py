@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed level.
+
+Run it in OpenROAD's Python (openroad -python), which provides odb:
+
+    CHECK_ODB=build/flow/dmc_port/.../3_place.odb DESIGN_NAME=dmc_port \\
+        openroad -exit -python scripts/check_floorplan.py
+
+CHECK_FAULT=macro_orientation (or pin_side, plain_flop) spoils the loaded
+design in memory first, so that you can see the check fail.
+"""
+
+import os
+import sys
+
+import odb
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+import floorplan  # noqa: E402
+
+# Utilisation over the core (cells, taps and macros) as planned, and how far a
+# placed level may stray from it.
+UTILISATION = {"dmc_port": 54.0, "dmc_sched": 58.0, "dmc_top": None}
+UTILISATION_BAND = 8.0
+TOP_LAYER = {"dmc_port": "M6", "dmc_sched": "M6", "dmc_top": "M7"}
+TOP_SUPPLY_LAYER = {"dmc_port": "M6", "dmc_sched": "M6", "dmc_top": "M9"}
+SLVT_SHARE = 35.0
+
+misses = []
+
+
+def miss(text):
+    misses.append(text)
+    print(f"check_floorplan: MISS {text}")
+
+
+def note(text):
+    print(f"check_floorplan: {text}")
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def spoil(block, fault):
+    """Make the named fault in the loaded design, to show the check failing."""
+    if fault == "macro_orientation":
+        macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+        macro.setPlacementStatus("PLACED")
+        macro.setOrient("R0" if macro.getOrient() != "R0" else "MY")
+    elif fault == "pin_side":
+        bterm = next(term for term in block.getBTerms() if term.getName().startswith(("axi", "req_")))
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                box_height = box.yMax() - box.yMin()
+                odb.dbBox_create(pin, box.getTechLayer(), box.xMin(), 0, box.xMax(), box_height)
+                odb.dbBox_destroy(box)
+    elif fault == "plain_flop":
+        plain = block.getDataBase().findMaster("DFFHQNx1_ASAP7_75t_L")
+        odb.dbInst_create(block, plain, "plain_flop_on_purpose")
+    else:
+        sys.exit(f"check_floorplan: unknown fault {fault}")
+    note(f"fault made on purpose: {fault}")
+
+
+def check_outline(block, level):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    want_die = floorplan.die(level)
+    want_core = floorplan.core(level)
+    got_die = tuple(round(microns(block, value), 3) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+    got_core = tuple(round(microns(block, value), 3) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    if any(abs(a - b) > 0.06 for a, b in zip(got_die, want_die)):
+        miss(f"die {got_die} is not the plan's {want_die}")
+    if any(abs(a - b) > 0.06 for a, b in zip(got_core, want_core)):
+        miss(f"core {got_core} is not the plan's {want_core}")
+    note(f"die {got_die}, core {got_core}")
+
+
+def check_utilisation(block, level):
+    core = block.getCoreArea()
+    area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        area += master.getWidth() * master.getHeight()
+    percent = 100.0 * area / (core.dx() * core.dy())
+    target = UTILISATION[level]
+    if target is None:
+        note(f"utilisation {percent:.1f}% (no target at this level)")
+    elif abs(percent - target) > UTILISATION_BAND:
+        miss(f"utilisation {percent:.1f}%, planned {target:g}% +- {UTILISATION_BAND:g}")
+    else:
+        note(f"utilisation {percent:.1f}% (planned {target:g}%)")
+
+
+def check_pins(block, level):
+    ports = [term.getName() for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
+    planned = {name: (layer, x, y) for name, layer, x, y in floorplan.pins_of(level, ports)}
+    die = block.getDieArea()
+    wrong_side, wrong_layer, off_track = [], [], []
+    for term in block.getBTerms():
+        name = term.getName()
+        if name not in planned:
+            continue
+        layer, x, y = planned[name]
+        edge = ("south" if y == microns(block, die.yMin()) else "north" if y == microns(block, die.yMax())
+                else "west" if x == microns(block, die.xMin()) else "east")
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                touches = {
+                    "south": box.yMin() == die.yMin(),
+                    "north": box.yMax() == die.yMax(),
+                    "west": box.xMin() == die.xMin(),
+                    "east": box.xMax() == die.xMax(),
+                }
+                if not touches[edge]:
+                    wrong_side.append(name)
+                if box.getTechLayer().getName() != layer:
+                    wrong_layer.append(name)
+                offset, pitch = floorplan.TRACKS[layer]
+                along = microns(block, (box.xMin() + box.xMax()) / 2 if edge in ("north", "south")
+                                else (box.yMin() + box.yMax()) / 2)
+                if abs((along - offset) / pitch - round((along - offset) / pitch)) > 0.01:
+                    off_track.append(name)
+    for words, names in (("off their planned edge", wrong_side), ("on another layer than planned", wrong_layer),
+                         ("off their layer's tracks", off_track)):
+        if names:
+            miss(f"{len(names)} pins {words}: {', '.join(sorted(set(names))[:6])}")
+    note(f"{len(planned)} pins held to the pin order")
+
+
+def check_macros(block, level):
+    die = block.getDieArea()
+    middle = (die.xMin() + die.xMax()) / 2
+    count = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        count += 1
+        name = inst.getName()
+        if level == "dmc_top":
+            if inst.getOrient() != "R0":
+                miss(f"partition {name} is placed {inst.getOrient()}, not R0")
+            continue
+        # signal pins must face the middle of the partition
+        box = inst.getBBox()
+        pins = [iterm.getBBox() for iterm in inst.getITerms()
+                if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getMPins()]
+        pin_x = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins)
+        centre = (box.xMin() + box.xMax()) / 2
+        if abs(pin_x - middle) >= abs(centre - middle):
+            miss(f"macro {name} ({inst.getOrient()}) has its pins facing outward")
+        if "write" in name and centre > middle or "read" in name and centre < middle:
+            miss(f"macro {name} stands in the other buffer's column")
+    if level == "dmc_port" and count != 10:
+        miss(f"{count} macros, the plan has ten")
+    if level == "dmc_top" and count != 5:
+        miss(f"{count} partitions, the plan has five")
+    note(f"{count} macros checked for orientation")
+
+
+def check_keep_out(block, level):
+    if level != "dmc_top":
+        return
+    dbu = block.getDbUnitsPerMicron()
+    x0, y0, x1, y1 = (round(value * dbu) for value in floorplan.KEEP_OUT)
+
+    def inside(box):
+        return box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0
+
+    cells = [inst.getName() for inst in block.getInsts() if inside(inst.getBBox())]
+    if cells:
+        miss(f"{len(cells)} cells in the keep-out: {', '.join(cells[:5])}")
+    blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+               if obstruction.getBBox().xMin() <= x0 and obstruction.getBBox().xMax() >= x1
+               and obstruction.getBBox().yMin() <= y0 and obstruction.getBBox().yMax() >= y1}
+    for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
+        if layer not in blocked:
+            miss(f"the keep-out has no routing obstruction on {layer}")
+    wires = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if inside(box) and box.getTechLayer() and box.getTechLayer().getRoutingLevel() <= 7:
+                    wires += 1
+    if wires:
+        miss(f"{wires} supply shapes below M8 in the keep-out")
+    note("keep-out checked")
+
+
+def check_scan(block, level):
+    flops, plain = 0, []
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name.startswith(("DFF", "SDF")):
+            flops += 1
+            if not name.startswith("SDF"):
+                plain.append(inst.getName())
+    if not flops:
+        miss("no flops at all")
+    if plain:
+        miss(f"{len(plain)} flops without scan: {', '.join(plain[:5])}")
+    note(f"{flops} flops, {flops - len(plain)} of them scan flops")
+
+
+def check_vt(block, level):
+    cells, slvt, fast_flops = 0, 0, []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+            if master.getName().startswith(("DFF", "SDF", "ICG")):
+                fast_flops.append(inst.getName())
+    share = 100.0 * slvt / max(cells, 1)
+    if share > SLVT_SHARE:
+        miss(f"SLVT is {share:.1f}% of cells (at most {SLVT_SHARE:g}%)")
+    if fast_flops:
+        miss(f"{len(fast_flops)} flops or clock gates are SLVT: {', '.join(fast_flops[:5])}")
+    note(f"SLVT {share:.1f}% of {cells} cells")
+
+
+def check_layers(block, level):
+    tech = block.getDataBase().getTech()
+    top = tech.findLayer(TOP_LAYER[level]).getRoutingLevel()
+    supply = tech.findLayer(TOP_SUPPLY_LAYER[level]).getRoutingLevel()
+    setting = os.environ.get("MAX_ROUTING_LAYER")
+    if setting and setting != TOP_LAYER[level]:
+        miss(f"MAX_ROUTING_LAYER is {setting}, the plan's top layer is {TOP_LAYER[level]}")
+    high_pins = [term.getName() for term in block.getBTerms() for pin in term.getBPins() for box in pin.getBoxes()
+                 if term.getSigType() not in ("POWER", "GROUND") and box.getTechLayer().getRoutingLevel() > top]
+    if high_pins:
+        miss(f"{len(high_pins)} signal pins above {TOP_LAYER[level]}")
+    high_wires = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    layer = box.getTechLayer()
+                    if layer and layer.getRoutingLevel() > supply:
+                        high_wires += 1
+            continue
+        wire = net.getWire()
+        if wire:
+            for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
+                layer = shape.getTechLayer()
+                if layer and layer.getRoutingLevel() > top:
+                    high_wires += 1
+    if high_wires:
+        miss(f"{high_wires} shapes above the level's layers")
+    note(f"layers: signals up to {TOP_LAYER[level]}, supply up to {TOP_SUPPLY_LAYER[level]}")
+
+
+def main():
+    path = os.environ.get("CHECK_ODB") or (sys.argv[1] if len(sys.argv) > 1 else "")
+    level = os.environ.get("DESIGN_NAME")
+    if not path or not os.path.exists(path) or level not in UTILISATION:
+        print(f"check_floorplan: FAIL, no database to check ({path or 'CHECK_ODB unset'}, level {level})")
+        sys.exit(1)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    note(f"checking {level} in {path}")
+    if os.environ.get("CHECK_FAULT"):
+        spoil(block, os.environ["CHECK_FAULT"])
+
+    for step in (check_outline, check_utilisation, check_pins, check_macros, check_keep_out,
+                 check_scan, check_vt, check_layers):
+        step(block, level)
+
+    if misses:
+        print(f"check_floorplan: FAIL, {len(misses)} misses in {level}")
+        sys.exit(1)
+    print(f"check_floorplan: PASS {level}")
+
+
+if __name__ == "__main__":
+    main()
