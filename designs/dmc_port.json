@@ -7,22 +7,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dmc_tb",
-    "files": ["rtl/sched/*.sv", "rtl/top/*.sv", "tb/*.sv"],
-    "inc": [],
+    "files": [
+      "rtl/sched/*.sv",
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=slots",
+      "+test=mode",
+      "+test=hazard",
+      "+test=refresh",
+      "+test=table",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both +seed=5",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/dmc_model/__init__.py",
-  "macros": ["fakeregfile_64x64"],
+  "model": "model/scheduler.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/dmc_port/config.mk", "sdc": ["constraints/dmc_port.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dmc_port/config.mk",
+    "sdc": [
+      "constraints/dmc_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

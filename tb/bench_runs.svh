@@ -1,0 +1,1134 @@
+// The twelve runs
+
+  // background traffic: streams and sporadic single blocks
+  bit stream_on [NUM_PORTS] = '{default: 0};
+  bit stream_writes [NUM_PORTS] = '{default: 0};
+  int stream_row [NUM_PORTS] = '{-1, -1, -1, -1};
+  bit sporadic_on [NUM_PORTS] = '{default: 0};
+  int sporadic_percent [NUM_PORTS] = '{10, 10, 10, 10};
+  int sporadic_write_percent [NUM_PORTS] = '{default: 0};
+  int sporadic_max [NUM_PORTS] = '{2, 2, 2, 2};
+  bit [15:0] sporadic_banks [NUM_PORTS] = '{default: 0};
+  int sporadic_rows [NUM_PORTS] = '{4, 4, 4, 4};
+  int sporadic_len [NUM_PORTS] = '{1, 1, 1, 1};
+  int sporadic_row_base [NUM_PORTS] = '{512, 528, 544, 560};
+
+  always @(posedge core_clk) begin
+    #0.1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (stream_on[p]) feed_stream(p, stream_writes[p], 4, stream_row[p]);
+      if (sporadic_on[p] && env.port[p].outstanding() < sporadic_max[p] && bench_log::below(100) < sporadic_percent[p]) begin
+        automatic int bank = 0;
+        automatic int row = sporadic_row_base[p] + bench_log::below(sporadic_rows[p]);
+        automatic int col = bench_log::below(64);
+        automatic int len = bench_log::below(sporadic_len[p]) + 1;
+        do bank = bench_log::below(16); while (!sporadic_banks[p][bank]);
+        if (col + (len + 1) / 2 > 64) col = 64 - (len + 1) / 2;
+        if (bench_log::below(100) < sporadic_write_percent[p]) void'(write_block(p, bank, row, col, len, bench_log::below(4) == 0));
+        else void'(read_block(p, bank, row, col, len));
+      end
+    end
+  end
+
+  // stop the background traffic, let everything finish, then start it again
+  task automatic quiesce();
+    bit streams [NUM_PORTS] = stream_on;
+    bit singles [NUM_PORTS] = sporadic_on;
+    traffic_off();
+    drain();
+    stream_on = streams;
+    sporadic_on = singles;
+  endtask
+
+  task automatic traffic_off();
+    foreach (stream_on[p]) begin
+      stream_on[p] = 0;
+      sporadic_on[p] = 0;
+    end
+  endtask
+
+  // wait for a safe point just after the sample of cycle c
+  task automatic sync_to(int target);
+    while (cycle < target) @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic progress(string tag);
+    bench_log::info(tag, $sformatf("cycle %0d: %0d slots judged, %0d lost, %0d reads and %0d writes done",
+      cycle, env.judge.slots_judged, env.judge.slots_lost,
+      env.port[0].reads_done + env.port[1].reads_done + env.port[2].reads_done + env.port[3].reads_done,
+      env.port[0].writes_done + env.port[1].writes_done + env.port[2].writes_done + env.port[3].writes_done));
+  endtask
+
+  task automatic run_frames(string tag, int frames);
+    for (int f = 0; f < frames; f++) begin
+      wait_cycles(256);
+      if (f % 4 == 3) progress(tag);
+    end
+  endtask
+
+  // port 0 HI with banks 0 to 3 private, slots 0 to 3, refresh slots 4 and 7
+  task automatic setup_owner0();
+    reg_write(REG_PORT_CLASS, 32'h0000_0081);
+    reg_write(REG_BANK_OWNER, 32'h0);
+    reg_write(REG_BANK_RESERVED, 32'h0000_000F);
+    commit_table(32'h8008_4444, 32'h0, 16);
+    wait_table_active();
+    judged_runs++;
+  endtask
+
+  // ports 0 and 1 HI, banks 0-3 and 4-7 private, alternating slots 0 to 3
+  task automatic setup_two_owners(bit [31:0] actions = 0);
+    reg_write(REG_PORT_CLASS, 32'h0000_8181 | actions);
+    reg_write(REG_BANK_OWNER, 32'h0000_5500);
+    reg_write(REG_BANK_RESERVED, 32'h0000_00FF);
+    commit_table(32'h0088_5454, 32'h0, 16);
+    wait_table_active();
+    judged_runs++;
+  endtask
+
+  // mode change by CTRL and STATUS; returns the boundary at which the mode took effect
+  task automatic await_mode(int mode, output int boundary, input int limit = 6000);
+    bit [31:0] value;
+    int deadline = cycle + limit;
+    boundary = NEVER;
+    forever begin
+      status(value);
+      if (value[1:0] == mode) begin
+        boundary = env.judge.last_boundary(env.regs.t_ack);
+        return;
+      end
+      if (cycle > deadline) begin
+        bench_log::fail($sformatf("STATUS mode stays %0d, waiting for %0d", value[1:0], mode));
+        return;
+      end
+    end
+  endtask
+
+  // wait until STATUS shows one of the modes in the mask
+  task automatic await_modes(bit [3:0] modes, output int boundary, output int seen, input int limit = 6000);
+    bit [31:0] value;
+    int deadline = cycle + limit;
+    boundary = NEVER;
+    seen = -1;
+    forever begin
+      status(value);
+      if (modes[value[1:0]]) begin
+        boundary = env.judge.last_boundary(env.regs.t_ack);
+        seen = value[1:0];
+        return;
+      end
+      if (cycle > deadline) begin
+        bench_log::fail($sformatf("STATUS mode stays %0d, waiting for one of 0x%0h", value[1:0], modes));
+        return;
+      end
+    end
+  endtask
+
+  task automatic enter_degraded(bit [3:0] drop_ports, bit [3:0] throttle_ports, string tag);
+    int boundary;
+    env.judge.set_actions(drop_ports, throttle_ports);
+    reg_write(REG_CTRL, 32'h1);
+    await_mode(MODE_DEGRADED, boundary);
+    if (boundary != NEVER) begin
+      env.judge.enter_degraded(boundary, drop_ports, throttle_ports);
+      bench_log::info(tag, $sformatf("degraded mode from the frame boundary at %0d", boundary));
+    end
+  endtask
+
+  task automatic leave_degraded(string tag);
+    int boundary;
+    reg_write(REG_CTRL, 32'h2);
+    await_mode(MODE_NORMAL, boundary);
+    if (boundary != NEVER) begin
+      env.judge.leave_degraded(boundary);
+      bench_log::info(tag, $sformatf("normal mode from the frame boundary at %0d", boundary));
+    end
+  endtask
+
+  // sustained workload of the specification
+  task automatic test_workload();
+    int window = 4000;
+    int first;
+    real percent;
+    power_on();
+    setup_owner0();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_on[p] = 1;
+      stream_writes[p] = (p != 0);
+    end
+
+    // start the window once every port has data flowing
+    while (env.port[0].reads_done < 2 || env.port[1].reads_done < 2 || env.port[2].reads_done < 2 || env.port[3].reads_done < 2) begin
+      wait_cycles(16);
+      if (cycle > 20000) begin
+        bench_log::fail("workload: a port has no data flowing");
+        finish_run();
+      end
+    end
+    wait_cycles(256);
+    first = cycle + 1;
+    env.dram.data_cycles = 0;
+    env.dram.count_from = first;
+    env.dram.count_to = first + window;
+    bench_log::info("workload", $sformatf("window of %0d cycles from %0d", window, first));
+    for (int step = 0; step < window / 1000; step++) begin
+      wait_cycles(1000);
+      bench_log::info("workload", $sformatf("cycle %0d: %0.1f%% data beats so far", cycle, 100.0 * env.dram.data_cycles / (cycle - first + 1)));
+    end
+    wait_cycles(2);
+    percent = 100.0 * env.dram.data_cycles / window;
+    $display("FIGURE dfi_data_beat_pct %0.1f", percent);
+    traffic_off();
+    drain();
+    progress("workload");
+  endtask
+
+  // uncontended read latency, close on idle, slot phase sweep
+  task automatic test_latency();
+    int latency;
+    bit counted;
+    int slot_first;
+    int worst_loaded = NEVER;
+    power_on();
+
+    // LO ports in free cycles, bank closed and then open on the row
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      probe(p, 4 * p + 1, 100 + p, 0, "latency", latency, counted);
+      probe(p, 4 * p + 1, 100 + p, 1, "latency", latency, counted);
+      wait_cycles(20);
+    end
+    bench_log::info("latency", $sformatf("LO probes done, worst %0d command and %0d data cycles", worst_cmd_latency, worst_data_latency));
+
+    // traffic that leaves rows open, then idle past IDLE_CLOSE
+    for (int b = 0; b < BANKS; b++) void'(read_block(b % 4, b, 300 + b, 5));
+    drain();
+    wait_cycles(env.cfg.idle_close + 40);
+    for (int b = 0; b < BANKS; b++) begin
+      if (env.dram.view.open_bank[b]) bench_log::fail($sformatf("bank %0d still open %0d cycles after its last command", b, env.cfg.idle_close + 40));
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      probe(p, 4 * p + 1, 700, 3, "latency after idle", latency, counted);
+      wait_cycles(8);
+    end
+
+    // HI port in its own slot, arrival swept over the slot and just before it
+    setup_owner0();
+    for (int k = -3; k < 16; k++) begin
+      slot_first = env.judge.next_boundary(cycle + 12);
+      sync_to(slot_first + k - PIN_DELAY - 1);
+      begin
+        axi_txn txn = read_block(0, (k + 3) % 4, 40 + k + 3, k + 3, 1);
+        txn.probe = 1;
+        wait_txn(txn, 3000);
+        latency = txn.t_first_cmd - txn.t_accept;
+        if (env.judge.owner_at(txn.t_first_cmd) == 0 && !env.dram.update_overlaps(txn.t_accept, txn.t_first_cmd)) begin
+          int data_latency = txn.t_first_valid - txn.t_dfi_data;
+          if (latency > READ_CMD_BOUND) bench_log::fail($sformatf("HI read accepted at slot phase %0d: command latency %0d", k, latency));
+          if (data_latency > READ_DATA_BOUND) bench_log::fail($sformatf("HI read accepted at slot phase %0d: data latency %0d", k, data_latency));
+          if (latency > worst_cmd_latency) worst_cmd_latency = latency;
+          if (data_latency > worst_data_latency) worst_data_latency = data_latency;
+        end
+        if (k % 4 == 3) bench_log::info("latency", $sformatf("HI sweep phase %0d: command latency %0d", k, latency));
+      end
+    end
+
+    // the same sweep with LO traffic present; the judge asserts owner priority
+    stream_on[2] = 1;
+    stream_on[3] = 1;
+    stream_writes[3] = 1;
+    wait_cycles(600);
+    for (int k = -3; k < 16; k++) begin
+      slot_first = env.judge.next_boundary(cycle + 12);
+      sync_to(slot_first + k - PIN_DELAY - 1);
+      begin
+        axi_txn txn = read_block(0, (k + 3) % 4, 80 + k + 3, k + 3, 1);
+        wait_txn(txn, 3000);
+        latency = txn.t_first_cmd - txn.t_accept;
+        if (latency > worst_loaded) worst_loaded = latency;
+        if (k % 4 == 3) bench_log::info("latency", $sformatf("HI sweep under LO traffic, phase %0d: command latency %0d", k, latency));
+      end
+    end
+    bench_log::info("latency", $sformatf("worst HI command latency under LO traffic %0d cycles", worst_loaded));
+    traffic_off();
+    drain();
+    $display("FIGURE read_cmd_latency_cycles %0d", worst_cmd_latency);
+    $display("FIGURE read_data_latency_cycles %0d", worst_data_latency);
+  endtask
+
+  // slot ownership in both modes with traffic aimed at the owners
+  task automatic test_slots();
+    power_on();
+    setup_two_owners(32'h0204_0000);
+    for (int p = 0; p < 2; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = 16'h000F << (4 * p);
+      sporadic_percent[p] = 6;
+      sporadic_write_percent[p] = 30;
+      sporadic_max[p] = 3;
+    end
+
+    // LO activates and accesses aimed at the owners' private banks
+    bench_log::info("slots", "phase 1: LO traffic on the owners' banks");
+    for (int p = 2; p < 4; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = 16'h00FF;
+      sporadic_percent[p] = 40;
+      sporadic_write_percent[p] = 40;
+      sporadic_max[p] = 6;
+      sporadic_rows[p] = 8;
+    end
+    run_frames("slots", 10);
+
+    // LO write streams while the owners read
+    bench_log::info("slots", "phase 2: LO write streams against owner reads");
+    for (int p = 0; p < 2; p++) sporadic_write_percent[p] = 0;
+    for (int p = 2; p < 4; p++) begin
+      sporadic_on[p] = 0;
+      stream_on[p] = 1;
+      stream_writes[p] = 1;
+    end
+    feed_burst[2] = 15;
+    feed_burst[3] = 15;
+    run_frames("slots", 8);
+
+    // one owner's writes against the next owner's reads
+    bench_log::info("slots", "phase 3: port 0 writes, port 1 reads");
+    sporadic_write_percent[0] = 100;
+    sporadic_write_percent[1] = 0;
+    sporadic_percent[0] = 15;
+    run_frames("slots", 8);
+
+    // degraded mode: port 2 dropped, port 3 throttled
+    bench_log::info("slots", "phase 4: degraded mode");
+    sporadic_write_percent[0] = 30;
+    reg_write(REG_THROTTLE, 32'h0600_0000);
+    enter_degraded(4'b0100, 4'b1000, "slots");
+    run_frames("slots", 8);
+    leave_degraded("slots");
+    run_frames("slots", 2);
+    traffic_off();
+    drain();
+  endtask
+
+  // mode changes with dropped and throttled ports
+  task automatic test_mode();
+    axi_txn write_txn;
+    axi_txn read_txn;
+    int accepts;
+    int boundary;
+    bit [31:0] value;
+    power_on();
+
+    // port 1 drops, port 2 throttles to 4 bursts a frame, port 3 keeps
+    reg_write(REG_THROTTLE, 32'h0004_0000);
+    reg_write(REG_PORT_CLASS, 32'h0002_0481);
+    reg_write(REG_BANK_OWNER, 32'h0);
+    reg_write(REG_BANK_RESERVED, 32'h0000_000F);
+    reg_write(REG_IRQ_ENABLE, 32'h10);
+    commit_table(32'h8008_4444, 32'h0, 16);
+    wait_table_active();
+    judged_runs++;
+    sporadic_on[0] = 1;
+    sporadic_banks[0] = 16'h000F;
+    sporadic_percent[0] = 5;
+    stream_on[3] = 1;
+
+    // a dropped port's queued write to a block that a HI port then reads
+    bench_log::info("mode", "dropped port's write read by a HI port across the change");
+    write_txn = write_block(1, 5, 900, 7);
+    wait_txn(write_txn);
+    env.judge.set_actions(4'b0010, 4'b0100);
+    fork
+      reg_write(REG_CTRL, 32'h1);
+      begin
+        wait_cycles(4);
+        read_txn = read_block(0, 5, 900, 7);
+      end
+    join
+    wait_txn(read_txn);
+    await_mode(MODE_DEGRADED, boundary);
+    if (boundary != NEVER) env.judge.enter_degraded(boundary, 4'b0010, 4'b0100);
+    reg_expect(REG_IRQ_STATUS, 32'h10, 32'h10);
+    if (!cfg_bus.irq) bench_log::fail("cfg_irq low with mode_done set and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+
+    // dropped port stalls, throttled port stays within its limit
+    accepts = env.port[1].ar_accepts + env.port[1].aw_accepts;
+    void'(read_block(1, 6, 910, 0, 3));
+    stream_on[2] = 1;
+    run_frames("mode", 6);
+    if (env.port[1].ar_accepts + env.port[1].aw_accepts != accepts) bench_log::fail("dropped port accepted a request in degraded mode");
+    leave_degraded("mode");
+    reg_expect(REG_IRQ_STATUS, 32'h10, 32'h10);
+    run_frames("mode", 2);
+    stream_on[2] = 0;
+    quiesce();
+
+    // a dropped port's read behind a throttled port's older write (deadlock case)
+    bench_log::info("mode", "dropped read behind a throttled write");
+    write_txn = write_block(2, 9, 920, 3);
+    wait_txn(write_txn);
+    read_txn = read_block(1, 9, 920, 3);
+    reg_write(REG_CTRL, 32'h1);
+    wait_txn(read_txn);
+    await_mode(MODE_DEGRADED, boundary);
+    if (boundary != NEVER) env.judge.enter_degraded(boundary, 4'b0010, 4'b0100);
+    leave_degraded("mode");
+    quiesce();
+
+    // credits held by a port that is dropped while it streams
+    bench_log::info("mode", "drop during a read stream");
+    stream_on[1] = 1;
+    wait_cycles(400);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(16);
+    stream_on[1] = 0;
+    await_mode(MODE_DEGRADED, boundary);
+    if (boundary != NEVER) env.judge.enter_degraded(boundary, 4'b0010, 4'b0100);
+    run_frames("mode", 3);
+
+    // CTRL[1] and CTRL[0] together while degraded: the normal request acts
+    reg_write(REG_CTRL, 32'h3);
+    await_mode(MODE_NORMAL, boundary);
+    if (boundary != NEVER) env.judge.leave_degraded(boundary);
+    quiesce();
+
+    // CTRL[1] during the change is remembered
+    bench_log::info("mode", "normal request during the change");
+    stream_on[1] = 1;
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CTRL, 32'h2);
+    begin
+      int seen;
+      await_modes(4'b1100, boundary, seen);
+      if (boundary != NEVER) env.judge.enter_degraded(boundary, 4'b0010, 4'b0100);
+      await_modes(4'b0001, boundary, seen);
+      if (boundary != NEVER) env.judge.leave_degraded(boundary);
+    end
+    stream_on[1] = 0;
+    quiesce();
+
+    // an overrun of the HI port starts the change
+    bench_log::info("mode", "overrun of the HI port");
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+    commit_table(32'h0000_0088, 32'h0, 16);
+    reg_write(REG_PORT_CLASS, 32'h0002_0401);
+    reg_write(REG_BANK_RESERVED, 32'h0);
+    reg_write(REG_OVERRUN_LIMIT, 32'd40);
+    wait_table_active();
+    stream_on[2] = 1;
+    stream_on[3] = 1;
+    stream_writes[3] = 1;
+    sporadic_percent[0] = 20;
+    sporadic_banks[0] = 16'h0F00;
+    begin
+      int deadline = cycle + 8000;
+      do begin
+        status(value);
+      end while (value[1:0] == MODE_NORMAL && cycle < deadline);
+      if (value[1:0] == MODE_NORMAL) bench_log::fail("no mode change from an overrun with OVERRUN_LIMIT 40");
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    env.judge.set_actions(4'b0010, 4'b0100);
+    await_mode(MODE_DEGRADED, boundary);
+    if (boundary != NEVER) env.judge.enter_degraded(boundary, 4'b0010, 4'b0100);
+    traffic_off();
+    reg_write(REG_OVERRUN_LIMIT, 32'd512);
+    leave_degraded("mode");
+    drain();
+  endtask
+
+  // same-block ordering at the pins
+  task automatic test_hazard();
+    axi_txn first;
+    axi_txn second;
+    axi_txn check;
+    bit [511:0] one;
+    bit [511:0] two;
+    power_on();
+    setup_owner0();
+
+    // HI read behind an LO write to its block while another LO port streams row hits
+    bench_log::info("hazard", "HI read behind an LO write, LO row hits streaming");
+    stream_on[3] = 1;
+    wait_cycles(300);
+    for (int i = 0; i < 6; i++) begin
+      first = write_block(1, 2, 1500 + i, 9);
+      wait_txn(first);
+      check = read_block(0, 2, 1500 + i, 9);
+      wait_txn(check, 1500);
+      if (check.t_first_cmd != NEVER && check.t_done - check.t_accept > 600) bench_log::fail($sformatf("HI read behind an LO write took %0d cycles", check.t_done - check.t_accept));
+      wait_cycles(37 * i);
+    end
+    stream_on[3] = 0;
+    drain();
+
+    // AR against AW of one port, both orders free deadline a response
+    bench_log::info("hazard", "AR against AW of one port");
+    for (int i = 0; i < 8; i++) begin
+      first = write_block(2, 8 + i % 4, 1600, i, 1 + i % 3);
+      second = read_block(2, 8 + i % 4, 1600, i, 1 + i % 3);
+      wait_txn(first);
+      wait_txn(second);
+      check = read_block(2, 8 + i % 4, 1600, i, 1 + i % 3);
+      wait_txn(check);
+    end
+
+    // write issued after the last R beat leaves that read alone
+    first = read_block(2, 10, 1601, 0, 3);
+    wait_txn(first);
+    second = write_block(2, 10, 1601, 0, 3);
+    wait_txn(second);
+
+    // two ports write one block: the block ends up wholly one of them
+    bench_log::info("hazard", "two ports on one block");
+    for (int i = 0; i < 8; i++) begin
+      first = write_block(2, 12, 1700, i);
+      second = write_block(3, 12, 1700, i);
+      wait_txn(first);
+      wait_txn(second);
+      check = read_block(1, 12, 1700, i);
+      wait_txn(check);
+      one = {first.data[1], first.data[0]};
+      two = {second.data[1], second.data[0]};
+      if (check.done && check.data.size() == 2 && {check.data[1], check.data[0]} != one && {check.data[1], check.data[0]} != two) begin
+        bench_log::fail($sformatf("block written by two ports holds a mix of both writes (column %0d)", i));
+      end
+    end
+
+    // read after write and write after read across ports
+    for (int i = 0; i < 8; i++) begin
+      first = write_block(2, 13, 1800, i, 1, 1);
+      wait_txn(first);
+      check = read_block(3, 13, 1800, i);
+      second = write_block(1, 13, 1800, i);
+      wait_txn(check);
+      wait_txn(second);
+      check = read_block(0, 13, 1800, i);
+      wait_txn(check);
+    end
+
+    // two writes of one port to one block execute in AW order
+    for (int i = 0; i < 8; i++) begin
+      first = write_block(3, 14, 1900, i, 1, 1);
+      second = write_block(3, 14, 1900, i, 1, 1);
+      wait_txn(second);
+      check = read_block(3, 14, 1900, i);
+      wait_txn(check);
+    end
+
+    // many ports on few blocks
+    bench_log::info("hazard", "random traffic on eight blocks");
+    for (int i = 0; i < 160; i++) begin
+      int p = bench_log::below(4);
+      int col = bench_log::below(8);
+      if (p == 0) void'(read_block(0, 1, 2000, col, 1));
+      else if (bench_log::below(2) == 0) void'(write_block(p, 11, 2000, col, 1 + bench_log::below(2), 1));
+      else void'(read_block(p, 11, 2000, col, 1 + bench_log::below(2)));
+      wait_cycles(bench_log::below(12));
+    end
+    drain();
+  endtask
+
+  // refresh under a nearly full table and the commit check
+  task automatic test_refresh();
+    power_on();
+
+    // refused commits
+    reg_write(REG_PORT_CLASS, 32'h0000_8181);
+    reg_write(REG_BANK_OWNER, 32'h0);
+    reg_write(REG_BANK_RESERVED, 32'h0000_000F);
+    bench_log::info("refresh", "commits that the check refuses");
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+    commit_table(32'h8008_4444, 32'h0, 7);
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h42);
+    commit_table(32'h0000_4444, 32'h0, 16);
+    commit_table(32'h0004_0884, 32'h0004_0004, 16);
+    commit_table(32'h8008_4646, 32'h0, 16);
+    reg_write(REG_TIMING3, 32'h000C_30F8);
+    commit_table(32'h8008_4444, 32'h0, 16);
+    reg_write(REG_TIMING3, 32'h000C_3070);
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+
+    // six slots of port 0, two refresh slots, the rest port 1
+    bench_log::info("refresh", "nearly full table with HI traffic");
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+    commit_table(32'h8844_4444, 32'h5555_5555, 16);
+    reg_expect(REG_IRQ_STATUS, 32'h40, 32'h42);
+    wait_table_active();
+    judged_runs++;
+
+    // a refused commit while none is pending changes nothing
+    commit_table(32'h8008_4444, 32'h0, 7);
+    sporadic_on[0] = 1;
+    sporadic_banks[0] = 16'h000F;
+    sporadic_percent[0] = 20;
+    sporadic_max[0] = 4;
+    sporadic_on[1] = 1;
+    sporadic_banks[1] = 16'hFFF0;
+    sporadic_percent[1] = 20;
+    sporadic_max[1] = 4;
+    sporadic_write_percent[1] = 30;
+    stream_on[2] = 1;
+    stream_writes[2] = 1;
+    for (int f = 0; f < 28; f++) begin
+      wait_cycles(256);
+      if (f % 7 == 6) bench_log::info("refresh", $sformatf("cycle %0d: %0d REFpb, %0d slots judged, %0d lost",
+        cycle, env.dram.command_count[DRAM_REF], env.judge.slots_judged, env.judge.slots_lost));
+    end
+    if (env.dram.command_count[DRAM_REF] < 16) bench_log::fail($sformatf("only %0d REFpb in %0d cycles", env.dram.command_count[DRAM_REF], cycle));
+    traffic_off();
+    drain();
+  endtask
+
+  // table rewrite under traffic
+  task automatic test_table();
+    int boundary;
+    bit [31:0] value;
+    power_on();
+    setup_two_owners();
+    for (int p = 0; p < 2; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = 16'h000F << (4 * p);
+      sporadic_percent[p] = 8;
+      sporadic_write_percent[p] = 25;
+    end
+    stream_on[2] = 1;
+    stream_on[3] = 1;
+    stream_writes[3] = 1;
+    run_frames("table", 4);
+
+    // a commit while one is pending replaces it
+    bench_log::info("table", "commit replacing a pending commit");
+    reg_write(REG_SLOT_TABLE_LO, 32'h0088_4545);
+    reg_write(REG_SLOT_TABLE_HI, 32'h0);
+    reg_write(REG_SLOT_CYCLES, 32'd16);
+    commit_now({32'h0, 32'h0088_4545}, 16);
+    reg_write(REG_SLOT_TABLE_LO, 32'h0088_5454);
+    begin
+      bit [31:0] rdata;
+      bit err;
+      bit ok;
+      env.regs.access(1, REG_COMMIT, 1, rdata, err, ok);
+      if (!ok || err) bench_log::fail("second commit refused");
+      else begin
+        if (env.judge.boundary_between(env.regs.t_request, env.regs.t_ack + 8)) bench_log::fail("bench timing: the second COMMIT met a frame boundary");
+        env.judge.commit({32'h0, 32'h0088_5454}, 16, env.regs.t_ack);
+      end
+    end
+    wait_table_active();
+    run_frames("table", 6);
+
+    // shadow writes with a frame boundary between them
+    bench_log::info("table", "rewrite with a frame boundary between the register writes");
+    reg_write(REG_SLOT_TABLE_LO, 32'h0000_0008);
+    boundary = env.judge.next_boundary(cycle);
+    sync_to(boundary + 4);
+    reg_write(REG_SLOT_TABLE_HI, 32'h5454_0000);
+    sync_to(env.judge.next_boundary(cycle) + 4);
+    reg_write(REG_SLOT_CYCLES, 32'd12);
+    commit_now({32'h5454_0000, 32'h0000_0008}, 12);
+    reg_expect(REG_STATUS, 32'h8, 32'h8);
+    reg_expect(REG_SLOT_TABLE_LO, 32'h0000_0008);
+    reg_expect(REG_SLOT_TABLE_HI, 32'h5454_0000);
+
+    // shadow written after the commit has no effect
+    reg_write(REG_SLOT_TABLE_LO, 32'h0000_0000);
+    wait_table_active();
+    run_frames("table", 6);
+
+    // back to 8-cycle slots, the shortest
+    bench_log::info("table", "8-cycle slots");
+    traffic_off();
+    drain();
+    reg_write(REG_BANK_RESERVED, 32'h0000_000F);
+    commit_table(32'h0000_0808, 32'h0055_0055, 8);
+    wait_table_active();
+    sporadic_on[0] = 1;
+    sporadic_on[1] = 1;
+    sporadic_banks[1] = 16'hFFF0;
+    stream_on[2] = 1;
+    stream_on[3] = 1;
+    wait_table_active();
+    run_frames("table", 8);
+    traffic_off();
+    drain();
+  endtask
+
+  // errors at the ports and the register map
+  task automatic test_errors();
+    axi_txn txn;
+    bit [31:0] value;
+    bit [15:0] map [$] = '{REG_ID, REG_CTRL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_ERR_COUNT, REG_TIMING0,
+      REG_TIMING1, REG_TIMING2, REG_TIMING3, REG_DFI_TIMING, REG_IDLE_CLOSE, REG_CTRLUPD, REG_SLOT_TABLE_LO,
+      REG_SLOT_TABLE_HI, REG_SLOT_CYCLES, REG_COMMIT, REG_PORT_CLASS, REG_THROTTLE, REG_OVERRUN_LIMIT,
+      REG_BANK_OWNER, REG_BANK_RESERVED, REG_WRITE_BATCH};
+    int address_errors = 0;
+    int parity_bytes = 0;
+    power_on();
+
+    // reset values and plain registers
+    bench_log::info("errors", "register map");
+    foreach (map[i]) begin
+      longint expected = env.cfg.expected(map[i]);
+      if (expected >= 0) reg_expect(map[i], expected[31:0]);
+    end
+    reg_expect(REG_STATUS, 32'h4, 32'hFF);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_ERR_COUNT, 32'h0);
+    foreach (map[i]) begin
+      if (map[i] inside {REG_ID, REG_STATUS, REG_IRQ_STATUS, REG_ERR_COUNT, REG_CTRL, REG_COMMIT,
+                         REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3, REG_DFI_TIMING}) continue;
+      reg_write(map[i], 32'hFFFF_FFFF);
+      reg_expect(map[i], env.cfg.expected(map[i]));
+      reg_write(map[i], 32'h5A5A_A5A5);
+      reg_expect(map[i], env.cfg.expected(map[i]));
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h4, 32'hFF);
+    env.cfg.reset();
+    foreach (map[i]) begin
+      if (env.cfg.expected(map[i]) >= 0 && !(map[i] inside {REG_ID, REG_CTRL, REG_COMMIT})) reg_write(map[i], env.cfg.expected(map[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      bit [15:0] addr = 16'h0018 + 16'(4 * i);
+      if (i == 2) addr = 16'h0068;
+      if (i == 3) addr = 16'h0200;
+      reg_read(addr, value, 1);
+      if (value != 0) bench_log::fail($sformatf("unmapped 0x%03h reads 0x%08h", addr, value));
+      reg_write(addr, 32'hFFFF_FFFF, 1);
+    end
+    reg_expect(REG_IDLE_CLOSE, 32'd64);
+
+    // address errors of every kind on every port
+    bench_log::info("errors", "requests answered with SLVERR");
+    reg_write(REG_IRQ_ENABLE, 32'h0C);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        for (int write = 0; write < 2; write++) begin
+          txn = new();
+          txn.write = write;
+          txn.id = 8'(8 * kind + write);
+          txn.addr = make_addr(4 * p + 2, 60 + kind, 4 * kind);
+          txn.len = 8'(kind * 3 + 1);
+          case (kind)
+            0: txn.addr_par_flip = 5'b00001 << (p % 5);
+            1: txn.size = 3'd4;
+            2: txn.burst = 2'b00;
+            3: txn.burst = 2'b10;
+            default: txn.addr[32 + p] = 1;
+          endcase
+          if (write) begin
+            for (int k = 0; k <= txn.len; k++) begin
+              txn.data.push_back({8{bench_log::random()}});
+              txn.strb.push_back('1);
+              txn.wpar_flip.push_back('0);
+            end
+          end
+          env.port[p].issue(txn);
+          address_errors++;
+        end
+      end
+      drain();
+      // the block is untouched
+      txn = read_block(p, 4 * p + 2, 60, 0, 3);
+      wait_txn(txn);
+    end
+    reg_expect(REG_ERR_COUNT, address_errors << 16);
+    reg_expect(REG_IRQ_STATUS, 32'h08, 32'h0C);
+    wait_cfg_cycles(4);
+    if (!cfg_bus.irq) bench_log::fail("cfg_irq low with addr_error set and enabled");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 0, 6);
+      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 4, 5);
+      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 12, 6);
+      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 20, 10);
+      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 24, 0);
+      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 28, 0);
+      reg_read(REG_COUNTER_BASE + 16'(32 * p) + 16, value);
+      if (value != env.port[p].worst_read_latency) bench_log::fail($sformatf("port %0d worst read latency counter %0d, bench saw at most %0d", p, value, env.port[p].worst_read_latency));
+    end
+    reg_write(REG_IRQ_STATUS, 32'h08);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h08);
+    wait_cfg_cycles(4);
+    if (cfg_bus.irq) bench_log::fail("cfg_irq high after the status was cleared");
+
+    // write data parity errors mask their bytes
+    bench_log::info("errors", "write data parity errors");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      txn = write_block(p, 4 * p + 3, 70, 2, 3);
+      for (int k = 0; k < 4; k++) begin
+        txn.wpar_flip[k] = 32'h1 << (5 * p + k);
+        parity_bytes++;
+      end
+      txn.wpar_flip[2] |= 32'h8000_0000;
+      parity_bytes++;
+      wait_txn(txn);
+      txn = read_block(p, 4 * p + 3, 70, 2, 3);
+      wait_txn(txn);
+    end
+    reg_expect(REG_ERR_COUNT, (address_errors << 16) | parity_bytes);
+    reg_expect(REG_IRQ_STATUS, 32'h04, 32'h04);
+
+    // read data with no read outstanding
+    bench_log::info("errors", "stray read data");
+    env.dram.stray_beat_at = cycle + 4;
+    wait_cycles(20);
+    reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20);
+
+    // clear counters
+    reg_write(REG_CTRL, 32'h4);
+    reg_expect(REG_ERR_COUNT, 32'h0);
+    for (int p = 0; p < NUM_PORTS; p++) reg_expect(REG_COUNTER_BASE + 16'(32 * p), 0);
+    reg_write(REG_IRQ_STATUS, 32'h7F);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+
+    // ordinary traffic after errors
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = 16'hFFFF;
+      sporadic_write_percent[p] = 50;
+      sporadic_len[p] = 8;
+    end
+    wait_cycles(3000);
+    traffic_off();
+    drain();
+  endtask
+
+  // a register transfer raced against a core reset starting at a given cycle
+  task automatic reset_core_during_transfer(int offset, bit write);
+    bit [31:0] rdata;
+    bit err;
+    bit ok;
+    int length = core_reset_cycles();
+    fork
+      env.regs.access(write, write ? REG_IDLE_CLOSE : REG_ID, 32'd77, rdata, err, ok);
+      begin
+        while (!cfg_bus.req) @(posedge core_clk);
+        wait_cycles(offset);
+        @(negedge core_clk);
+        core_rst_n = 0;
+        wait_cycles(length);
+        @(negedge core_clk);
+        core_rst_n = 1;
+      end
+    join
+    if (!ok) bench_log::fail($sformatf("register transfer with a core reset at offset %0d was not answered", offset));
+    else if (err) begin
+      if (rdata != 0) bench_log::fail($sformatf("cut register transfer returned data 0x%08h", rdata));
+    end else if (!write && rdata != ID_VALUE) begin
+      bench_log::fail($sformatf("register read at reset offset %0d returned 0x%08h", offset, rdata));
+    end
+
+    // the next transfer starts in the first cfg cycle after the reset
+    env.regs.access(0, REG_IDLE_CLOSE, 0, rdata, err, ok);
+    if (!ok || (!err && rdata != 64) || (err && rdata != 0)) bench_log::fail($sformatf("first read after a core reset: err %0d data 0x%08h", err, rdata));
+    reg_expect(REG_IDLE_CLOSE, 32'd64);
+  endtask
+
+  // core reset alone
+  task automatic test_reset_core();
+    axi_txn txn;
+    int length = core_reset_cycles();
+    power_on();
+    setup_owner0();
+
+    // mid-traffic, with every channel offering through the reset
+    for (int round = 0; round < 3; round++) begin
+      bench_log::info("reset_core", $sformatf("core reset of %0d cycles in mid-traffic, round %0d", length, round));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        sporadic_on[p] = 1;
+        sporadic_banks[p] = (p == 0) ? 16'h000F : 16'hFFF0;
+        sporadic_percent[p] = 50;
+        sporadic_write_percent[p] = 40;
+        sporadic_max[p] = 6;
+        sporadic_len[p] = 6;
+      end
+      wait_cycles(500 + 37 * round);
+      env.dram.returns_survive_reset = (round == 0);
+      env.dram.stray_beats = 0;
+      @(negedge core_clk);
+      core_rst_n = 0;
+      wait_cycles(length - 1);
+      traffic_off();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        void'(read_block(p, 4 * p + 1, 3000, round));
+        void'(write_block(p, 4 * p + 2, 3000, round));
+      end
+      @(negedge core_clk);
+      core_rst_n = 1;
+      if (round == 1) begin
+        bit [31:0] rdata;
+        bit err;
+        bit ok;
+        env.regs.access(0, REG_ID, 0, rdata, err, ok);
+        if (!ok || (!err && rdata != ID_VALUE) || (err && rdata != 0)) bench_log::fail($sformatf("register read right after the core reset: err %0d data 0x%08h", err, rdata));
+      end
+      wait_dram_ready();
+      drain();
+      if (env.dram.stray_beats != 0) begin
+        bench_log::info("reset_core", $sformatf("%0d read beats returned after the reset", env.dram.stray_beats));
+        reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20);
+        reg_write(REG_IRQ_STATUS, 32'h20);
+      end
+      env.dram.returns_survive_reset = 0;
+      reg_expect(REG_SLOT_CYCLES, 32'd16);
+      reg_expect(REG_PORT_CLASS, 32'h0);
+      reg_expect(REG_STATUS, 32'h4, 32'hFF);
+      if (round == 0) begin
+        // data written before the reset is gone
+        txn = read_block(1, 5, 3000, 0);
+        wait_txn(txn);
+      end
+      setup_owner0();
+    end
+
+    // read data returned after the reset with no read outstanding
+    env.dram.stray_beat_at = cycle + 3;
+    wait_cycles(12);
+    reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20);
+
+    // a core reset in each core cycle of a register transfer
+    bench_log::info("reset_core", "core reset started in each cycle of a register transfer");
+    for (int offset = 0; offset < 96; offset++) begin
+      reset_core_during_transfer(offset, offset % 2);
+      if (offset % 20 == 19) bench_log::info("reset_core", $sformatf("offset %0d done, cycle %0d", offset, cycle));
+    end
+
+    // during the initialisation and during a PHY update
+    bench_log::info("reset_core", "core reset during initialisation and an update");
+    @(negedge core_clk);
+    core_rst_n = 0;
+    wait_cycles(length);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    while (!dfi_bus.init_start) @(posedge core_clk);
+    wait_cycles(3);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    wait_cycles(length);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_dram_ready();
+    setup_owner0();
+    sporadic_on[0] = 1;
+    sporadic_banks[0] = 16'h000F;
+    env.dram.start_phy_update(40);
+    wait_cycles(30);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    wait_cycles(length);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_dram_ready();
+    traffic_off();
+
+    // the controller works after all of it
+    setup_owner0();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = (p == 0) ? 16'h000F : 16'hFFF0;
+    end
+    run_frames("reset_core", 4);
+    traffic_off();
+    drain();
+  endtask
+
+  // a register transfer cut by a register port reset at a given cycle
+  task automatic reset_cfg_during_transfer(int offset, bit write, bit [31:0] value);
+    bit [31:0] rdata;
+    bit err;
+    bit ok;
+    fork
+      env.regs.access(write, write ? REG_IDLE_CLOSE : REG_ID, value, rdata, err, ok);
+      begin
+        while (!cfg_bus.req) @(posedge core_clk);
+        wait_cycles(offset);
+        @(negedge core_clk);
+        cfg_rst_n = 0;
+        env.regs.abort = 1;
+        wait_cfg_cycles(CFG_RESET_MIN_CFG);
+        @(negedge core_clk);
+        cfg_rst_n = 1;
+      end
+    join
+    env.regs.abort = 0;
+    if (ok && !err && !write && rdata != ID_VALUE) bench_log::fail($sformatf("read before a register port reset returned 0x%08h", rdata));
+
+    // first transfer right after the reset; a cut write took effect or not
+    @(posedge cfg_clk);
+    env.regs.access(0, REG_IDLE_CLOSE, 0, rdata, err, ok);
+    if (!ok || err) bench_log::fail("first register read after a register port reset failed");
+    else if (rdata != env.cfg.idle_close && !(write && rdata == value)) bench_log::fail($sformatf("IDLE_CLOSE reads %0d after a cut write of %0d", rdata, value));
+    else env.cfg.write(REG_IDLE_CLOSE, rdata);
+  endtask
+
+  // register port reset alone
+  task automatic test_reset_cfg();
+    int reads_seen;
+    power_on();
+    setup_owner0();
+    reg_write(REG_IDLE_CLOSE, 32'd90);
+    reg_write(REG_IRQ_ENABLE, 32'h40);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = (p == 0) ? 16'h000F : 16'hFFF0;
+      sporadic_percent[p] = 30;
+      sporadic_write_percent[p] = 40;
+      sporadic_max[p] = 4;
+      sporadic_len[p] = 4;
+    end
+
+    // mid-traffic, traffic must not notice
+    bench_log::info("reset_cfg", "register port reset in mid-traffic");
+    for (int round = 0; round < 3; round++) begin
+      reads_seen = env.port[1].reads_done + env.port[2].reads_done;
+      wait_cycles(300);
+      @(negedge core_clk);
+      cfg_rst_n = 0;
+      wait_cfg_cycles(CFG_RESET_MIN_CFG);
+      @(negedge core_clk);
+      cfg_rst_n = 1;
+      reg_expect(REG_IDLE_CLOSE, 32'd90);
+      reg_expect(REG_PORT_CLASS, 32'h81);
+      reg_expect(REG_IRQ_STATUS, 32'h40, 32'h40);
+      wait_cfg_cycles(4);
+      if (!cfg_bus.irq) bench_log::fail("cfg_irq low after a register port reset with commit_done set and enabled");
+      if (env.port[1].reads_done + env.port[2].reads_done == reads_seen) bench_log::fail("traffic stopped around a register port reset");
+    end
+
+    // a register port reset in each cycle of a transfer
+    bench_log::info("reset_cfg", "register port reset started in each cycle of a transfer");
+    for (int offset = 0; offset < 100; offset++) begin
+      reset_cfg_during_transfer(offset, offset % 2, 32'd100 + offset);
+      if (offset % 20 == 19) bench_log::info("reset_cfg", $sformatf("offset %0d done, cycle %0d", offset, cycle));
+    end
+    traffic_off();
+    drain();
+  endtask
+
+  // both resets together from a random start state
+  task automatic test_reset_both();
+    int length = core_reset_cycles();
+    power_on();
+    for (int round = 0; round < 4; round++) begin
+      int skew = bench_log::below(24);
+      int cfg_first = bench_log::below(2);
+      bit [31:0] rdata;
+      bit err;
+      bit ok;
+      setup_owner0();
+      bench_log::info("reset_both", $sformatf("round %0d: skew %0d cycles, %s falls first", round, skew, cfg_first ? "cfg_rst_n" : "core_rst_n"));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        sporadic_on[p] = 1;
+        sporadic_banks[p] = (p == 0) ? 16'h000F : 16'hFFF0;
+        sporadic_percent[p] = 20 + bench_log::below(60);
+        sporadic_write_percent[p] = bench_log::below(100);
+        sporadic_max[p] = 1 + bench_log::below(8);
+        sporadic_len[p] = 1 + bench_log::below(16);
+      end
+      if (bench_log::below(2) == 0) env.dram.start_phy_update(30);
+      env.dram.returns_survive_reset = bench_log::below(2);
+      env.dram.stray_beats = 0;
+      wait_cycles(200 + bench_log::below(900));
+
+      // a register transfer in flight, then both resets
+      fork
+        env.regs.access(bench_log::below(2), REG_IDLE_CLOSE, 32'd55, rdata, err, ok);
+        begin
+          wait_cycles(bench_log::below(60));
+          @(negedge core_clk);
+          if (cfg_first) cfg_rst_n = 0;
+          else core_rst_n = 0;
+          env.regs.abort = 1;
+          wait_cycles(skew);
+          @(negedge core_clk);
+          cfg_rst_n = 0;
+          core_rst_n = 0;
+          wait_cycles(length);
+          traffic_off();
+          for (int p = 0; p < NUM_PORTS; p++) void'(read_block(p, 4 * p + 1, 3100 + round, 0));
+          @(negedge core_clk);
+          if (bench_log::below(2) == 0) cfg_rst_n = 1;
+          else core_rst_n = 1;
+          wait_cycles(bench_log::below(16));
+          @(negedge core_clk);
+          cfg_rst_n = 1;
+          core_rst_n = 1;
+        end
+      join
+      env.regs.abort = 0;
+      wait_dram_ready();
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_IDLE_CLOSE, 32'd64);
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h5F);
+      if (env.dram.stray_beats != 0) reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20);
+      env.dram.returns_survive_reset = 0;
+      drain();
+    end
+    setup_owner0();
+    for (int p = 0; p < NUM_PORTS; p++) sporadic_on[p] = 1;
+    run_frames("reset_both", 4);
+    traffic_off();
+    drain();
+  endtask
+
+  // DFI updates, then random mixed traffic
+  task automatic test_random();
+    int ctrl_before;
+    power_on();
+    reg_write(REG_THROTTLE, 32'h0800_0000);
+    setup_owner0();
+    reg_write(REG_PORT_CLASS, 32'h0204_0081);
+
+    // updates under traffic
+    bench_log::info("random", "controller and PHY updates under traffic");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = (p == 0) ? 16'h000F : 16'hFFF0;
+      sporadic_percent[p] = 30;
+      sporadic_write_percent[p] = 40;
+      sporadic_max[p] = 4;
+      sporadic_len[p] = 6;
+    end
+    ctrl_before = env.dram.ctrl_updates;
+    reg_write(REG_CTRLUPD, 32'd700);
+    wait_cycles(2200);
+    if (env.dram.ctrl_updates - ctrl_before < 2) bench_log::fail($sformatf("%0d controller updates in 2200 cycles with CTRLUPD 700", env.dram.ctrl_updates - ctrl_before));
+    reg_write(REG_CTRLUPD, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      env.dram.start_phy_update(20 + bench_log::below(60));
+      wait_cycles(300 + bench_log::below(300));
+    end
+    if (env.dram.phy_updates < 4) bench_log::fail($sformatf("%0d PHY updates acknowledged of 4", env.dram.phy_updates));
+    ctrl_before = env.dram.ctrl_updates;
+    wait_cycles(800);
+    if (env.dram.ctrl_updates != ctrl_before) bench_log::fail("controller update with CTRLUPD 0");
+
+    // random traffic with backpressure and mode requests
+    bench_log::info("random", "random mixed traffic");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      env.port[p].gap_percent = bench_log::below(40);
+      env.port[p].rready_percent = 60 + bench_log::below(41);
+      env.port[p].bready_percent = 60 + bench_log::below(41);
+      sporadic_percent[p] = 10 + bench_log::below(50);
+      sporadic_write_percent[p] = bench_log::below(100);
+      sporadic_max[p] = 1 + bench_log::below(10);
+      sporadic_len[p] = 1 + bench_log::below(32);
+      sporadic_rows[p] = 1 + bench_log::below(6);
+    end
+    sporadic_row_base[1] = 600;
+    sporadic_row_base[2] = 600;
+    sporadic_row_base[3] = 600;
+    for (int step = 0; step < 8; step++) begin
+      wait_cycles(600 + bench_log::below(600));
+      if (step == 3) enter_degraded(4'b0100, 4'b1000, "random");
+      if (step == 6) leave_degraded("random");
+      progress("random");
+    end
+    traffic_off();
+    drain();
+  endtask

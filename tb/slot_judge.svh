@@ -1,0 +1,788 @@
+// Attribution of DFI commands, slot judge and order checks
+
+class judge_request;
+  int serial = 0;
+  int port = 0;
+  bit write = 0;
+  int bank = 0;
+  int row = 0;
+  int col = 0;
+  block_t key;
+  int t_accept = 0;
+  int t_base = 0;
+  int t_avail = 0;
+  int order = 0;
+  int t_response = 0;
+  int t_first_cmd = 0;
+  int block_index = 0;
+  axi_txn txn;
+endclass
+
+class slot_record;
+  int owner = 0;
+  int first = 0;
+  int last = 0;
+  int frame = 0;
+  int slot = 0;
+  bit served = 0;
+  bit chance = 0;
+  bit chance_throttled = 0;
+  string detail;
+endclass
+
+class slot_judge;
+  bench_config cfg;
+  dram_model dram;
+
+  typedef struct {
+    int        start;
+    bit [63:0] slot_map;
+    int        slot_cycles;
+  } epoch_t;
+  epoch_t epochs [$];
+  bit running = 0;
+
+  // pending requests: by block, by bank, waiting at the port and in the queue
+  judge_request by_key [block_t][$];
+  bit uncertain [block_t];
+  judge_request by_bank [BANKS][$];
+  judge_request waiting_reads [NUM_PORTS][$];
+  judge_request waiting_writes [NUM_PORTS][$];
+  judge_request queued [NUM_PORTS][$];
+  int pending_count [NUM_PORTS] = '{default: 0};
+  int serial_next = 0;
+  int port_last_base [NUM_PORTS] = '{default: 0};
+  int port_room [NUM_PORTS] = '{default: 0};
+  dram_view actual;
+  dram_view port_view [NUM_PORTS];
+  bit [NUM_PORTS-1:0] last_user [BANKS] = '{default: 0};
+
+  // slot records waiting for the update windows around them
+  slot_record current;
+  bit current_open = 0;
+  slot_record finished [$];
+  localparam int EVALUATE_LAG = 320;
+  int slots_judged = 0;
+  int slots_lost = 0;
+  int slots_excused = 0;
+  int slots_served = 0;
+  bit report_lost = 1;
+  bit owner_priority_check = 1;
+  bit must_reported = 0;
+
+  // read commands in DFI order, for the read data meter
+  judge_request read_order [$];
+
+  // degraded mode, told by the test once STATUS shows it
+  bit degraded = 0;
+  int degraded_from = 0;
+  int degraded_to = 0;
+  bit [NUM_PORTS-1:0] dropped = 0;
+  bit [NUM_PORTS-1:0] throttled = 0;
+  int frame_column [NUM_PORTS] = '{default: 0};
+  int frame_first = 0;
+  typedef struct {
+    int                 at;
+    bit [NUM_PORTS-1:0] users;
+    bit                 column;
+    int                 column_port;
+    dram_cmd_e          kind;
+    bit                 shared;
+    int                 frame_first;
+  } command_note_t;
+  command_note_t notes [$];
+  typedef struct {
+    int                 at;
+    bit [BANKS-1:0]     open_banks;
+    bit [NUM_PORTS-1:0] users [BANKS];
+  } boundary_note_t;
+  boundary_note_t boundaries [$];
+  int throttle_history [$];
+  int throttle_history_frame [$];
+
+  // credit return from a column command to the next request on the pins
+  localparam int CREDIT_RETURN = 6;
+
+  function new(bench_config cfg, dram_model dram);
+    this.cfg = cfg;
+    this.dram = dram;
+    actual = new();
+    foreach (port_view[p]) port_view[p] = new();
+    reset();
+  endfunction
+
+  function void reset();
+    epochs.delete();
+    running = 0;
+    by_key.delete();
+    uncertain.delete();
+    for (int b = 0; b < BANKS; b++) by_bank[b].delete();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      waiting_reads[p].delete();
+      waiting_writes[p].delete();
+      queued[p].delete();
+      pending_count[p] = 0;
+    end
+    actual.clear();
+    foreach (port_view[p]) port_view[p].clear();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_last_base[p] = NEVER;
+      port_room[p] = NEVER;
+    end
+    for (int b = 0; b < BANKS; b++) last_user[b] = 0;
+    current_open = 0;
+    finished.delete();
+    read_order.delete();
+    degraded = 0;
+    degraded_to = FOREVER;
+    notes.delete();
+    boundaries.delete();
+    frame_first = NEVER;
+  endfunction
+
+  // frame 0 starts: the reset table is active
+  function void start(int first_cycle);
+    epoch_t epoch;
+    epoch.start = first_cycle;
+    epoch.slot_map = 0;
+    epoch.slot_cycles = 16;
+    epochs.push_back(epoch);
+    running = 1;
+    frame_first = first_cycle;
+  endfunction
+
+  // slot geometry at cycle t
+  function bit slot_at(int t, output int kind, output int port, output int slot, output int first, output int last, output int frame_start);
+    int index = -1;
+    int offset;
+    int frame_length;
+    int entry;
+    foreach (epochs[i]) begin
+      if (epochs[i].start <= t) index = i;
+    end
+    if (index < 0) return 0;
+    frame_length = 16 * epochs[index].slot_cycles;
+    offset = t - epochs[index].start;
+    frame_start = epochs[index].start + (offset / frame_length) * frame_length;
+    slot = (offset % frame_length) / epochs[index].slot_cycles;
+    first = frame_start + slot * epochs[index].slot_cycles;
+    last = first + epochs[index].slot_cycles - 1;
+    entry = epochs[index].slot_map[4*slot +: 4];
+    kind = entry[3:2];
+    port = entry[1:0];
+    return 1;
+  endfunction
+
+  function int next_boundary(int t);
+    int kind, port, slot, first, last, frame_start;
+    int index = -1;
+    if (!slot_at(t, kind, port, slot, first, last, frame_start)) return FOREVER;
+    foreach (epochs[i]) begin
+      if (epochs[i].start <= t) index = i;
+    end
+    return frame_start + 16 * epochs[index].slot_cycles;
+  endfunction
+
+  // kind of the slot at t, -1 before frame 0
+  function int kind_at(int t);
+    int kind, port, slot, first, last, frame_start;
+    if (!slot_at(t, kind, port, slot, first, last, frame_start)) return -1;
+    return kind;
+  endfunction
+
+  // owner of the reserved slot at t, or -1
+  function int owner_at(int t);
+    int kind, port, slot, first, last, frame_start;
+    if (!slot_at(t, kind, port, slot, first, last, frame_start)) return -1;
+    return (kind == SLOT_RESERVED) ? port : -1;
+  endfunction
+
+  // an accepted commit seen by the scheduler no later than cycle t
+  function void commit(bit [63:0] slot_map, int slot_cycles, int t);
+    int first_boundary = next_boundary(t);
+    int active_from = next_boundary(first_boundary);
+    epoch_t epoch;
+    while (epochs.size() > 0 && epochs[epochs.size() - 1].start >= active_from) void'(epochs.pop_back());
+    epoch.start = active_from;
+    epoch.slot_map = slot_map;
+    epoch.slot_cycles = slot_cycles;
+    epochs.push_back(epoch);
+    bench_log::info("judge", $sformatf("table 0x%016h, %0d-cycle slots, next at %0d, active from %0d", slot_map, slot_cycles, first_boundary, active_from));
+  endfunction
+
+  function int last_boundary(int t);
+    int kind, port, slot, first, last, frame_start;
+    if (!slot_at(t, kind, port, slot, first, last, frame_start)) return NEVER;
+    return frame_start;
+  endfunction
+
+  function bit boundary_between(int first, int last);
+    return next_boundary(first - 1) <= last;
+  endfunction
+
+  // requests entering at the AXI pins
+  function judge_request add(axi_txn txn, int block_index, int t);
+    judge_request request = new();
+    block_t key = txn.block(block_index);
+    request.serial = serial_next++;
+    request.port = txn.port;
+    request.write = txn.write;
+    request.key = key;
+    request.bank = key_bank(key);
+    request.row = key_row(key);
+    request.col = key_col(key);
+    request.t_accept = t;
+    request.t_first_cmd = NEVER;
+    request.t_response = NEVER;
+    request.block_index = block_index;
+    request.txn = txn;
+    request.t_avail = FOREVER;
+    if (txn.write) begin
+      request.t_base = FOREVER;
+      request.order = 8 * (t + PIN_DELAY + block_index) + txn.port;
+    end else begin
+      request.t_base = t + PIN_DELAY + block_index;
+      if (request.t_base <= port_last_base[txn.port]) request.t_base = port_last_base[txn.port] + 1;
+      port_last_base[txn.port] = request.t_base;
+      request.order = 8 * request.t_base + txn.port;
+    end
+    if (dram.trace_on && key == dram.trace_key) bench_log::info("trace", $sformatf("cycle %0d judge adds %s block %0d, base %0d order %0d", t, txn.text(), block_index, request.t_base, request.order));
+    by_key[key].push_back(request);
+    by_bank[request.bank].push_back(request);
+    if (txn.write) waiting_writes[txn.port].push_back(request);
+    else waiting_reads[txn.port].push_back(request);
+    pending_count[txn.port]++;
+    txn.requests.push_back(request);
+    return request;
+  endfunction
+
+  // both beats of a write block are in: an estimate of its arrival order
+  function void write_block_in(axi_txn txn, int block_index, int t);
+    foreach (txn.requests[i]) begin
+      if (txn.requests[i].block_index == block_index) txn.requests[i].order = 8 * (t + PIN_DELAY) + txn.port;
+    end
+  endfunction
+
+  // B valid: every block of the write is in the queue
+  function void write_response(axi_txn txn, int t);
+    foreach (txn.requests[i]) begin
+      txn.requests[i].t_response = t;
+      if (txn.requests[i].t_base == FOREVER) txn.requests[i].t_base = t + 3;
+    end
+  endfunction
+
+  // a port holds at most CREDIT_MAX requests in the queue as far as the judge counts
+  function void admit(int t);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (t < port_room[p]) continue;
+      while (queued[p].size() < CREDIT_MAX && waiting_reads[p].size() != 0) begin
+        judge_request request = waiting_reads[p][0];
+        if (request.t_base > t) break;
+        void'(waiting_reads[p].pop_front());
+        request.t_avail = t;
+        queued[p].push_back(request);
+      end
+      for (int i = 0; i < waiting_writes[p].size() && queued[p].size() < CREDIT_MAX; i++) begin
+        if (waiting_writes[p][i].t_base <= t) begin
+          judge_request request = waiting_writes[p][i];
+          request.t_avail = t;
+          queued[p].push_back(request);
+          waiting_writes[p].delete(i);
+          i--;
+        end
+      end
+    end
+  endfunction
+
+  function void remove(judge_request request);
+    judge_request same [$] = by_key[request.key];
+    foreach (same[i]) begin
+      if (same[i] == request) begin
+        same.delete(i);
+        break;
+      end
+    end
+    if (same.size() == 0) by_key.delete(request.key);
+    else by_key[request.key] = same;
+    foreach (by_bank[request.bank][i]) begin
+      if (by_bank[request.bank][i] == request) begin
+        by_bank[request.bank].delete(i);
+        break;
+      end
+    end
+    if (request.t_avail != FOREVER) begin
+      foreach (queued[request.port][i]) begin
+        if (queued[request.port][i] == request) begin
+          queued[request.port].delete(i);
+          break;
+        end
+      end
+    end else if (request.write) begin
+      foreach (waiting_writes[request.port][i]) begin
+        if (waiting_writes[request.port][i] == request) begin
+          waiting_writes[request.port].delete(i);
+          break;
+        end
+      end
+    end else begin
+      foreach (waiting_reads[request.port][i]) begin
+        if (waiting_reads[request.port][i] == request) begin
+          waiting_reads[request.port].delete(i);
+          break;
+        end
+      end
+    end
+    pending_count[request.port]--;
+  endfunction
+
+  // r must go before q on their block
+  function bit blocks(judge_request r, judge_request q);
+    if (r == q || r.key != q.key) return 0;
+    if (!(r.write || q.write)) return 0;
+    if (r.port == q.port && r.write && q.write) return r.t_accept < q.t_accept;
+    return r.order < q.order;
+  endfunction
+
+  // q waits for a request whose response came before q was accepted
+  function bit certainly_blocked(judge_request q, judge_request same [$]);
+    foreach (same[i]) begin
+      judge_request other = same[i];
+      if (other == q || !(other.write || q.write)) continue;
+      if (other.write && other.t_response != NEVER && other.t_response < q.t_accept) return 1;
+      if (other.write && q.write && other.port == q.port && other.t_accept < q.t_accept) return 1;
+    end
+    return 0;
+  endfunction
+
+  function judge_request root_blocker(judge_request q);
+    judge_request root = q;
+    judge_request same [$] = by_key[q.key];
+    if (same.size() == 1) return q;
+    foreach (same[i]) begin
+      if (blocks(same[i], q) && same[i].order <= root.order) root = same[i];
+    end
+    if (root != q) begin
+      judge_request further = root;
+      foreach (same[i]) begin
+        if (blocks(same[i], root) && same[i].order < further.order) further = same[i];
+      end
+      root = further;
+    end
+    return root;
+  endfunction
+
+  // would the guard of another owner's slot hold back a command of port self at t
+  function bit guard_holds(dram_cmd_e kind, int bank, int t, int self, dram_view history);
+    int reach = 0;
+    int window = cfg.trc + cfg.trp;
+    int horizon;
+    int newest = history.act_hist.size();
+    case (kind)
+      DRAM_ACT: begin
+        reach = dram_view::max2(2, cfg.trrd);
+        if (newest >= 2) reach = dram_view::max2(reach, history.act_hist[newest - 2] + cfg.tfaw - t);
+      end
+      DRAM_RD: reach = dram_view::max2(dram_view::max2(cfg.tccd_l, cfg.tccd_s), cfg.trtw);
+      DRAM_WR: reach = dram_view::max2(dram_view::max2(cfg.tccd_l, cfg.tccd_s), cfg.twtr);
+      DRAM_REF: window = cfg.trfcpb;
+      default: ;
+    endcase
+    horizon = dram_view::max2(t + window, t + reach);
+
+    // a change of slot length ahead: the guard may see slots earlier than they are
+    foreach (epochs[i]) begin
+      if (i > 0 && epochs[i].start > t && epochs[i].start <= horizon + 256 && epochs[i].slot_cycles != epochs[i-1].slot_cycles) return 1;
+    end
+
+    for (int u = t; u <= horizon; u++) begin
+      int kind_slot, owner, slot, first, last, frame_start;
+      if (!slot_at(u, kind_slot, owner, slot, first, last, frame_start)) break;
+      if (kind_slot == SLOT_RESERVED && owner != self) begin
+        if (cfg.private_owner(bank) == owner && first <= t + window) return 1;
+        if (last > t && last < t + reach) return 1;
+      end
+      u = last;
+    end
+    return 0;
+  endfunction
+
+  function bit throttle_spent(int port);
+    if (!throttled[port]) return 0;
+    return frame_column[port] >= cfg.throttle_limit(port);
+  endfunction
+
+  // a chance of O at t in O's view; 1 plain, 2 only through a spent throttled port
+  function int chance(int owner, judge_request request, int t, output string detail);
+    judge_request root = root_blocker(request);
+    dram_view bank_view = (cfg.private_owner(root.bank) == owner) ? port_view[owner] : actual;
+    dram_cmd_e kind = bank_view.next_kind(root.bank, root.row, root.write);
+    int ready_bank = bank_view.bank_ready(kind, root.bank, cfg);
+    int ready_bus = port_view[owner].bus_ready(kind, root.bank, cfg);
+    if (t < ready_bank || t < ready_bus) return 0;
+    if (guard_holds(kind, root.bank, t, owner, port_view[owner])) return 0;
+    detail = $sformatf("%s bank %0d row %0d for %s of port %0d (accepted %0d)", cmd_name(kind), root.bank, root.row,
+      request.write ? "write" : "read", request.port, request.t_accept);
+    if (root.port != owner && throttle_spent(root.port)) return 2;
+    return 1;
+  endfunction
+
+  // an eligible command of O by the actual DRAM timing, which the arbiter must take
+  function bit must_issue(int owner, int t, output string detail);
+    judge_request only;
+    if (pending_count[owner] != 1 || queued[owner].size() != 1) return 0;
+    only = queued[owner][0];
+    if (only.write || only.t_avail > t) return 0;
+    if (t < epochs[0].start + 3) return 0;
+    if (dram.ctrl_open) return 0;
+    if (cfg.ctrlupd != 0 && (t - epochs[0].start) % cfg.ctrlupd < 300) return 0;
+    begin
+      judge_request root = root_blocker(only);
+      dram_cmd_e kind = actual.next_kind(root.bank, root.row, root.write);
+      if (root != only) return 0;
+      if (t < actual.ready_time(kind, root.bank, cfg)) return 0;
+      if (kind == DRAM_ACT && t < actual.t_ref[root.bank] + cfg.trfcpb) return 0;
+      if (guard_holds(kind, root.bank, t, owner, actual)) return 0;
+      if (dram.update_overlaps(t - 8, t + 2)) return 0;
+      detail = $sformatf("%s bank %0d row %0d of port %0d (block 0x%07h, accepted %0d)", cmd_name(kind), root.bank, root.row, owner, root.key, only.t_accept);
+    end
+    return 1;
+  endfunction
+
+  // ports that a command serves
+  // set when another port also had a request that the column command could have served
+  bit shared_column;
+
+  function bit [NUM_PORTS-1:0] attribute(dram_cmd_t cmd, int t, int slot_owner, output judge_request served, output bit found);
+    bit [NUM_PORTS-1:0] users = 0;
+    served = null;
+    found = 0;
+    shared_column = 0;
+    case (cmd.kind)
+      DRAM_RD, DRAM_WR: begin
+        block_t key = make_block(cmd.bank, actual.open_row[cmd.bank], cmd.col);
+        bit write = (cmd.kind == DRAM_WR);
+        bit ambiguous;
+        judge_request same [$];
+        if (by_key.exists(key)) same = by_key[key];
+        // prefer requests that no certainly older request on the block holds back
+        for (int pass = 0; pass < 2 && !found; pass++) begin
+          foreach (same[i]) begin
+            if (same[i].write != write) continue;
+            if (pass == 0 && certainly_blocked(same[i], same)) continue;
+            if (!found) begin
+              served = same[i];
+              found = 1;
+            end
+            else if (!write && same[i].port == slot_owner && served.port != slot_owner) served = same[i];
+            else if (!write && served.port == slot_owner && same[i].port != slot_owner) continue;
+            else if (write && same[i].port == served.port) begin
+              if (same[i].t_accept < served.t_accept) served = same[i];
+            end else if (same[i].order < served.order) served = same[i];
+          end
+        end
+        if (!found) begin
+          bench_log::fail($sformatf("%s bank %0d row %0d col %0d with no request for the block", cmd_name(cmd.kind), cmd.bank, actual.open_row[cmd.bank], cmd.col));
+          return 0;
+        end
+        users[served.port] = 1;
+        foreach (same[i]) begin
+          if (same[i].write == write && same[i].port != served.port) shared_column = 1;
+        end
+        if (dram.trace_on && key == dram.trace_key) bench_log::info("trace", $sformatf("cycle %0d judge gives %s to %s (accepted %0d, response %0d), %0d pending on the block",
+          t, cmd_name(cmd.kind), served.txn.text(), served.t_accept, served.t_response, same.size()));
+
+        // with writes of several ports pending on the block the pins do not say whose WR16 this was
+        begin
+          bit [NUM_PORTS-1:0] writers = 0;
+          foreach (same[i]) if (same[i].write) writers[same[i].port] = 1;
+          if (write && $countones(writers) > 1) uncertain[key] = 1;
+          ambiguous = $countones(writers) > 1 || uncertain.exists(key);
+          if (write && $countones(writers) == 1 && writers[served.port]) begin
+            int writes = 0;
+            foreach (same[i]) if (same[i].write) writes++;
+            if (writes == 1) uncertain.delete(key);
+          end
+        end
+        foreach (same[i]) begin
+          judge_request other = same[i];
+          if (other == served) continue;
+          if (!(other.write || served.write)) continue;
+          if (blocks(served, other)) users[other.port] = 1;
+          if (ambiguous) continue;
+          if (other.write && other.t_response != NEVER && other.t_response < served.t_accept) begin
+            bench_log::fail($sformatf("%s of port %0d passed an older write of port %0d to block 0x%07h", cmd_name(cmd.kind), served.port, other.port, key));
+          end
+          if (other.write && served.write && other.port == served.port && other.t_accept < served.t_accept) begin
+            bench_log::fail($sformatf("WR16 of port %0d to block 0x%07h out of AW order", served.port, key));
+          end
+        end
+        first_command(served, t);
+        if (port_has_waiting(served.port, t)) port_room[served.port] = t + CREDIT_RETURN;
+        remove(served);
+      end
+      DRAM_ACT: begin
+        foreach (by_bank[cmd.bank][i]) begin
+          judge_request request = by_bank[cmd.bank][i];
+          if (request.row == cmd.row) begin
+            users[request.port] = 1;
+            first_command(request, t);
+          end
+        end
+        if (users == 0) bench_log::fail($sformatf("ACT bank %0d row %0d with no request for the row", cmd.bank, cmd.row));
+      end
+      DRAM_PRE, DRAM_PREA: begin
+        for (int b = 0; b < BANKS; b++) begin
+          bit [NUM_PORTS-1:0] bank_users = 0;
+          if (cmd.kind == DRAM_PRE && b != cmd.bank) continue;
+          if (!actual.open_bank[b]) continue;
+          foreach (by_bank[b][i]) begin
+            judge_request request = by_bank[b][i];
+            if (request.row != actual.open_row[b]) begin
+              bank_users[request.port] = 1;
+              first_command(request, t);
+            end
+          end
+          if (bank_users == 0 && cfg.private_owner(b) >= 0) bank_users[cfg.private_owner(b)] = 1;
+          users |= bank_users;
+        end
+        if (cmd.kind == DRAM_PRE && !actual.open_bank[cmd.bank] && cfg.private_owner(cmd.bank) >= 0) users[cfg.private_owner(cmd.bank)] = 1;
+      end
+      DRAM_REF: begin
+        if (cfg.private_owner(cmd.bank) >= 0) users[cfg.private_owner(cmd.bank)] = 1;
+      end
+      default: ;
+    endcase
+    return users;
+  endfunction
+
+  function bit port_has_waiting(int port, int t);
+    if (waiting_reads[port].size() != 0) begin
+      if (waiting_reads[port][0].t_base <= t + CREDIT_RETURN) return 1;
+    end
+    foreach (waiting_writes[port][i]) begin
+      if (waiting_writes[port][i].t_base <= t + CREDIT_RETURN) return 1;
+    end
+    return 0;
+  endfunction
+
+  function void first_command(judge_request request, int t);
+    if (request.t_first_cmd != NEVER) return;
+    request.t_first_cmd = t;
+    if (request.block_index == 0 && request.txn.t_first_cmd == NEVER) request.txn.t_first_cmd = t;
+  endfunction
+
+  // judge cycle t once every command with its time is posted
+  function void process(int t);
+    int kind, owner, slot, first, last, frame_start;
+    bit in_slot;
+    string detail;
+    bit must;
+    string must_detail;
+    bit [NUM_PORTS-1:0] cycle_users = 0;
+    bit cycle_command = 0;
+
+    if (!running) begin
+      if (dram.ready && dram.frame_start <= t) start(dram.frame_start);
+      else begin
+        apply_commands(t, -1, cycle_users, cycle_command);
+        return;
+      end
+    end
+
+    in_slot = slot_at(t, kind, owner, slot, first, last, frame_start);
+
+    // frame boundary
+    if (in_slot && t == frame_start) frame_boundary(t);
+
+    admit(t);
+
+    // open a reserved slot
+    if (in_slot && kind == SLOT_RESERVED && t == first) begin
+      must_reported = 0;
+      current = new();
+      current_open = 1;
+      current.owner = owner;
+      current.first = first;
+      current.last = last;
+      current.slot = slot;
+      current.frame = (frame_start - epochs[0].start);
+    end
+    if (current_open) begin
+      if (t > current.last) current_open = 0;
+    end
+
+    // chances of the owner in this cycle
+    must = 0;
+    if (current_open && t >= epochs[0].start + 3) begin
+      if (!current.served) foreach (queued[current.owner][i]) begin
+        judge_request request = queued[current.owner][i];
+        int found;
+        if (request.t_avail > t) continue;
+        found = chance(current.owner, request, t, detail);
+        if (found == 1 && !current.chance) begin
+          current.chance = 1;
+          current.detail = $sformatf("%s could issue in cycle %0d", detail, t);
+        end
+        if (found == 2) current.chance_throttled = 1;
+      end
+    end
+    if (current_open) begin
+      if (owner_priority_check) must = must_issue(current.owner, t, must_detail);
+    end
+
+    apply_commands(t, (current_open) ? current.owner : -1, cycle_users, cycle_command);
+
+    if (current_open) begin
+      if (cycle_users[current.owner]) current.served = 1;
+      if (must && !cycle_users[current.owner] && !must_reported) begin
+        must_reported = 1;
+        bench_log::fail($sformatf("reserved slot of port %0d at %0d-%0d: its eligible %s was not issued in cycle %0d", current.owner, current.first, current.last, must_detail, t));
+      end
+
+      // close the slot and judge it once later update windows are known
+      if (t == current.last) begin
+        finished.push_back(current);
+        current_open = 0;
+      end
+    end
+    while (finished.size() != 0) begin
+      if (finished[0].last + EVALUATE_LAG > t) break;
+      evaluate(finished.pop_front());
+    end
+  endfunction
+
+  function void apply_commands(int t, int slot_owner, inout bit [NUM_PORTS-1:0] cycle_users, inout bit cycle_command);
+    while (dram.posted.size() != 0 && dram.posted[0].at <= t) begin
+      dram_cmd_t cmd = dram.posted.pop_front();
+      judge_request served;
+      bit found;
+      bit [NUM_PORTS-1:0] users = attribute(cmd, t, slot_owner, served, found);
+      command_note_t note;
+      cycle_users |= users;
+      cycle_command = 1;
+      actual.apply(cmd);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (users[p]) port_view[p].apply(cmd);
+      end
+      if (cmd.kind == DRAM_ACT) last_user[cmd.bank] = users;
+      if (found) begin
+        last_user[cmd.bank] = 0;
+        last_user[cmd.bank][served.port] = 1;
+        frame_column[served.port]++;
+        if (cmd.kind == DRAM_RD) read_order.push_back(served);
+      end
+      note.at = cmd.at;
+      note.users = users;
+      note.column = found;
+      note.kind = cmd.kind;
+      note.shared = shared_column;
+      note.column_port = found ? served.port : -1;
+      note.frame_first = frame_first;
+      notes.push_back(note);
+      if (notes.size() > 16384) void'(notes.pop_front());
+    end
+  endfunction
+
+  function void frame_boundary(int t);
+    boundary_note_t note;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      throttle_history.push_back(frame_column[p]);
+      frame_column[p] = 0;
+    end
+    throttle_history_frame.push_back(frame_first);
+    while (throttle_history_frame.size() > 64) begin
+      void'(throttle_history_frame.pop_front());
+      for (int p = 0; p < NUM_PORTS; p++) void'(throttle_history.pop_front());
+    end
+    frame_first = t;
+    note.at = t;
+    for (int b = 0; b < BANKS; b++) begin
+      note.open_banks[b] = actual.open_bank[b];
+      note.users[b] = last_user[b];
+    end
+    boundaries.push_back(note);
+    if (boundaries.size() > 16) void'(boundaries.pop_front());
+  endfunction
+
+  // degraded mode took effect at the boundary `from`
+  function void enter_degraded(int from, bit [NUM_PORTS-1:0] drop_ports, bit [NUM_PORTS-1:0] throttle_ports);
+    degraded = 1;
+    degraded_from = from;
+    degraded_to = FOREVER;
+    dropped = drop_ports;
+    throttled = throttle_ports;
+    foreach (boundaries[i]) begin
+      if (boundaries[i].at != from) continue;
+      for (int b = 0; b < BANKS; b++) begin
+        bit [NUM_PORTS-1:0] users = boundaries[i].users[b];
+        if (boundaries[i].open_banks[b] && users != 0 && (users & ~(drop_ports | throttle_ports)) == 0) begin
+          bench_log::fail($sformatf("bank %0d still open for port(s) 0x%0h when degraded mode took effect at %0d", b, users, from));
+        end
+      end
+    end
+  endfunction
+
+  // commands of dropped ports and bursts of throttled ports in [degraded_from, upto)
+  function void check_degraded_period(int upto);
+    foreach (notes[i]) begin
+      if (notes[i].at < degraded_from || notes[i].at >= upto) continue;
+      // a precharge is only attributed by the rows that requests need, which a port may hold back
+      if (notes[i].kind == DRAM_PRE || notes[i].kind == DRAM_PREA || notes[i].shared) continue;
+      if (notes[i].users != 0 && (notes[i].users & ~dropped) == 0) begin
+        bench_log::fail($sformatf("%s in cycle %0d for dropped port(s) 0x%0h in degraded mode", cmd_name(notes[i].kind), notes[i].at, notes[i].users));
+      end
+    end
+    foreach (throttle_history_frame[f]) begin
+      if (throttle_history_frame[f] < degraded_from || throttle_history_frame[f] >= upto) continue;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (throttled[p] && throttle_history[NUM_PORTS * f + p] > cfg.throttle_limit(p)) begin
+          bench_log::fail($sformatf("throttled port %0d issued %0d bursts in the frame from %0d, limit %0d", p, throttle_history[NUM_PORTS * f + p], throttle_history_frame[f], cfg.throttle_limit(p)));
+        end
+      end
+    end
+  endfunction
+
+  function void leave_degraded(int at);
+    if (!degraded || degraded_to != FOREVER) return;
+    degraded_to = at;
+    check_degraded_period(at);
+  endfunction
+
+  function bit degraded_at(int t);
+    return degraded && t >= degraded_from && t < degraded_to;
+  endfunction
+
+  function void evaluate(slot_record record);
+    bit lost;
+    slots_judged++;
+    if (dram.update_overlaps(record.first, record.last)) begin
+      slots_excused++;
+      return;
+    end
+    if (record.served) begin
+      slots_served++;
+      return;
+    end
+    lost = record.chance || (record.chance_throttled && !degraded_at(record.first));
+    if (lost) begin
+      slots_lost++;
+      if (report_lost) bench_log::fail($sformatf("reserved slot lost: port %0d, cycles %0d-%0d: %s", record.owner, record.first, record.last,
+        record.chance ? record.detail : "a request behind a throttled port could issue"));
+    end
+  endfunction
+
+  // judge every slot still open at the end of a run
+  function void flush();
+    if (degraded && degraded_to == FOREVER) check_degraded_period(bench_log::now - 2);
+    while (finished.size() != 0) evaluate(finished.pop_front());
+  endfunction
+
+  function int pending_of(int port);
+    return pending_count[port];
+  endfunction
+
+  function void set_actions(bit [NUM_PORTS-1:0] drop_ports, bit [NUM_PORTS-1:0] throttle_ports);
+    dropped = drop_ports;
+    throttled = throttle_ports;
+  endfunction
+endclass
