@@ -1,0 +1,228 @@
+============
+Verification
+============
+
+Models
+======
+
+The scheduling rules of *Gyrolite-DMC interface*, section Scheduling, were
+written against a Python reference model and two Murphi models before the
+scheduler's RTL. The reference model runs traffic cycle by cycle and is tested
+in CI. The Murphi models check the message protocol between a port and the
+scheduler, and the scheduler pipeline, exhaustively at a small size. They run
+outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Model
+     - Where
+     - Command
+   * - Reference model
+     - ``model/`` (Python 3.11, standard library only)
+     - ``python3 -m model CASE`` for one case, ``make model-test`` for its
+       tests
+   * - Message model
+     - ``model/murphi/messages.m``
+     - ``make model`` (with the pipeline model)
+   * - Pipeline model
+     - ``model/murphi/pipeline.m``
+     - ``make model``
+
+``make model`` needs the Debian package ``rumur``. It generates each verifier
+into ``build/model/``, compiles it with ``-O2 -mcx16`` and runs it on two
+threads. The target fails unless both verifiers end with ``No error found``.
+
+Reference model
+---------------
+
+The reference model works at the scheduler's selection cycle. A command
+selected in cycle *t* is on the DFI pins in cycle *t* + 2, and the slot counter
+runs two cycles ahead of the pins, so every figure reads the same at the pins.
+It contains the request queue with credits and reserved HI entries, the slot
+table with its shadow, pending, next and active copies and the commit check,
+the slot guard, arbitration (owner first, FR-FCFS for LO ports with the age
+cap, write batching), same-block ordering with root blockers, per-bank refresh
+with refresh windows for private banks, close-on-idle, the DRAM timing of
+TIMING0 to TIMING3, the overrun monitor and the change to degraded mode with
+stop, stop acknowledge, drop, throttle and the return.
+
+The input is a case file in ``tests/cases/`` (JSON). It gives the
+configuration registers, the requests (port, write, bank, row, column and the
+cycle from which the port may send it), seeded random traffic or 512-byte
+burst streams, and software events (commits, ``CTRL[0]``, ``CTRL[1]``). The
+model reports the cycle of every command, the lost slots, the latencies and
+the data-beat share, and runs its own checker on the result.
+
+The checker is written apart from the scheduler. It replays the command trace
+against every DRAM timing rule and the refresh gap, checks same-block order and
+the data each read returns, checks that dropped ports are silent and throttled
+ports within their limit in degraded mode, and judges every reserved slot by
+the lost-slot definition, in each owner's own view. The tests show that the
+checker fails on a trace with a tRCD violation, on reordered same-block
+requests, and on the slots that are lost when the guard is switched off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Test
+     - What it shows
+   * - Owner read swept over its slot
+     - A HI read accepted 3 cycles before its slot or in any cycle of it has its
+       first command in that slot, with LO traffic present (DR-1).
+   * - Private banks under aimed traffic
+     - No slot lost in normal and in degraded mode with LO, HI and refresh
+       traffic on the owners' private banks, and no REFpb of a private bank
+       reaches into its owner's slot (DR-2).
+   * - Commits
+     - Refused commits (too few refresh slots, an owner without refresh
+       windows, ``SLOT_CYCLES`` below 8, a LO owner) change nothing. An
+       accepted table is next at one boundary and active at the following one,
+       and a later commit replaces a pending one (DR-6, DR-8).
+   * - Guard reads the next table
+     - An LO ACT late in a frame to a bank private to the next table's owner is
+       held. With a guard that reads only the active table the slot is lost
+       (DR-8).
+   * - Mode change
+     - Drop and throttle together, the throttled blocker that joins the drain
+       (a deadlock without that rule), a dropped port holding credits, an
+       overrun that starts the change, and free cycles to HI ports first in
+       degraded mode (DR-7).
+   * - Same-block order
+     - A HI read behind an older LO write while another LO port streams row
+       hits. The write issues within 64 cycles of the read's arrival (DR-4).
+   * - Sustained workload
+     - The workload of *Gyrolite-DMC interface*, section Sustained workload,
+       keeps data beats on 85.5% of the cycles from 1000 to 7960 (DR-3).
+   * - Counterexamples
+     - Each case that broke an earlier form of the rules passes, and fails
+       again when its rule is switched off.
+
+The whole test file runs in about 13 seconds.
+
+Message model
+-------------
+
+The message model has two ports and one 64-byte block. Each port has one
+write buffer block, two read return tags, one credit and a budget of two AXI
+transfers (four write values in all). The scheduler queue has two entries. A
+port sends a request only with a credit, and B follows once the request is in
+the queue (the early B). The scheduler issues any request that no older
+request to the block holds back. The WR fetches its data from the port's
+buffer, and the DRAM takes commands in order. Read data returns through the
+top's return FIFO, and R leaves the port in AR order. Port 1 can be stopped
+and released at any time. Credits and stop travel to the port in one ordered
+stream, and the scheduler takes the port's credits back only when it sees the
+stop acknowledge.
+
+The model checks that every read returns the last write queued before it, and
+that a read issued after B of a write sees that write or a later one. It also
+checks the credit count on both sides, that a request is never sent after the
+stop acknowledge, and that no message arrives that its receiver does not
+expect: a fetch of an empty buffer, read data for a tag not issued, a credit
+beyond the limit. The liveness property is that every transfer completes.
+
+It explores 2,667,840 states in 52 to 59 seconds on two threads. It leaves out
+timing (every latency is an arbitrary delay, except that a WR's data reaches
+the DRAM before a later RD reads it), the slot table, the modes other than the
+stop of one port, more than one block or one write block a port, bursts of
+more than one block, parity errors and resets.
+
+Pipeline model
+--------------
+
+The pipeline model runs the scheduler cycle by cycle. Port H is HI and owns
+one slot of a frame of two slots of two cycles. Port T is throttled and port D
+dropped in degraded mode. H sends reads, T writes, and D reads and writes, at
+most one request a cycle. The queue has three entries, one of them reserved for
+H. There is one bank with two rows, which gives two blocks. The timing is
+tRCD 2, tRAS 3, tRP 2 and tWTR 3 cycles, with the second cycle of an ACT
+blocking the bus. The model has the active, next and pending tables with a
+commit of either table at any time, the guard (bus and bank parts, with the
+next table read past the boundary), root blockers treated as the owner's in
+its slot, and the change to degraded mode with drop, a throttle limit of one
+burst a frame, the throttled blocker that joins the drain, drain precharges
+and the return.
+
+It asserts same-block order, that a dropped port issues nothing and a
+throttled port keeps its limit in degraded mode, and that no reserved slot is
+lost by the definition of *Gyrolite-DMC interface*, in H's view. The liveness
+properties are that the mode change completes and that the queue drains.
+
+It explores 2,048,522 states in 51 to 53 seconds on two threads. The first
+version, with data versions, a table without a reserved slot, reads and writes
+from every port, tRTW and tWR, and all environment choices in the one cycle
+rule, passed 10 million states after 29 minutes without finishing and was cut
+down to the present size. The model leaves out refresh and refresh slots,
+private banks and their windows, a second owner (so the guard deadlines between
+owners), tRTW, tWR, tRTP, tRRD, tFAW and tCCD, write batching and the age cap,
+close-on-idle, the credit and stop handshake (D stops sending in the cycle
+after the change starts), the overrun monitor, changes of ``SLOT_CYCLES``, a
+commit that replaces a pending one, and the guard's look-ahead pipeline. The
+reference model covers these with seeded random traffic.
+
+Counterexamples
+---------------
+
+Each counterexample is a case in ``tests/cases/``, and each case is run by a
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Failing case
+     - Rule that fixes it
+     - Case
+   * - A HI read behind a throttled write during the change loses its slot,
+       and a dropped write behind a throttled write stops the change for ever
+       (pipeline model)
+     - a throttled root blocker of a draining or HI request issues and joins
+       the drain
+     - ``murphi_owner_behind_throttled``, ``murphi_dropped_behind_throttled``
+   * - A credit granted just before stop reaches the port after the stop
+       acknowledge, so the port holds a credit the scheduler no longer counts
+       (message model, credit and stop on separate paths)
+     - credit and stop reach the port in one ordered stream
+     - ``murphi_credit_in_flight_at_stop``
+   * - Credits taken back at stop rather than at the acknowledge leave the
+       port holding credits (message model)
+     - credits are reclaimed only on the stop acknowledge
+     - ``mode_dropped_credits``
+   * - An LO command on a shared bank pushes an owner's queued request out of
+       its slot (reference model)
+     - the guard's bank part covers the rows that an owner's queued requests
+       need
+     - ``found_shared_bank_precharge``
+   * - Other ports push an owner's write to the end of its slot, where the next
+       owner's guard holds it (reference model)
+     - slot deadlines for each kind of command
+     - ``found_next_owner_deadline``
+   * - Two owners need different rows of one shared bank
+     - the lost-slot rule excuses a contested shared bank
+     - ``found_owners_share_a_bank``
+   * - A throttle limit of zero holds the root blocker of HI requests for ever
+     - a limit of zero acts as a drop
+     - ``found_throttle_zero``
+   * - Refresh of a shared bank starves under HI traffic and a nearly full
+       table
+     - urgent refresh passes the bank part for slots not yet started
+     - ``found_refresh_starved``
+
+Known limits of the figures
+---------------------------
+
+The data-beat share depends on the read and write mix and on the table. The
+workload of the interface specification reaches 85.5% in the model. With the
+same streams but HI ports that also write, or with reserved slots that
+alternate with free slots while LO ports write, the bus turns round at every
+slot and the model gives 30% to 56%. The 75% target is therefore a figure of
+the stated workload only.
+
+With LO traffic present, a HI read can have its first command on the pins up
+to 7 cycles after AR in the model's sweep, instead of 5. An LO ACT selected
+while the owner had nothing eligible yet delays the owner's ACT by up to
+tRRD. The slot is not lost, and the 6-cycle bound is a bound of the
+uncontended case only.

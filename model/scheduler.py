@@ -1,0 +1,621 @@
+# Cycle-level scheduler model
+
+from collections import deque
+from dataclasses import dataclass, field
+
+from .config import (BANKS, DROP, KEEP, PORTS, REFRESH, RESERVED, SLOTS, THROTTLE,
+                     commit_check, parse_table)
+from .dram import (ACT, GUARD_KINDS, PRE, RD, REF, WR, Dram, bank_harms, bank_ready,
+                   bus_effect, next_kind, slot_deadlines)
+
+NORMAL = "normal"
+CHANGING = "changing"
+DEGRADED = "degraded"
+RETURNING = "returning"
+
+# a request sent in the cycles up to stop + STOP_SEND_GRACE is still queued
+STOP_SEND_GRACE = 1
+# stop_ack (and its fall) reaches the scheduler's logic this many cycles after stop changes
+STOP_ACK_DELAY = 3
+
+# candidate groups, lowest first
+OWNER = 0
+REFRESH_SLOT = 1
+URGENT_REFRESH = 10
+LO_NORMAL = 12
+HI_NORMAL = 13
+HI_DEGRADED = 11
+LO_DEGRADED = 12
+DRAIN_PRECHARGE = 14
+REFRESH_IDLE = 15
+IDLE_CLOSE = 16
+
+
+@dataclass
+class Request:
+    id: int
+    port: int
+    write: bool
+    bank: int
+    row: int
+    col: int
+    arrival: int = 0
+    written: int | None = None
+    seq: int | None = None
+    first_command: int | None = None
+    issued: int | None = None
+    draining: bool = False
+
+    @property
+    def block(self):
+        return (self.bank, self.row, self.col)
+
+
+@dataclass
+class Command:
+    cycle: int
+    kind: str
+    bank: int
+    row: int | None = None
+    col: int | None = None
+    request: int | None = None
+    port: int | None = None
+    owner: int | None = None
+    source: str = "port"
+
+
+@dataclass
+class Frame:
+    start: int
+    slot_cycles: int
+    table: tuple
+
+    @property
+    def length(self):
+        return SLOTS * self.slot_cycles
+
+    @property
+    def end(self):
+        return self.start + self.length
+
+    def reserved(self):
+        for index, slot in enumerate(self.table):
+            if slot.kind == RESERVED:
+                start = self.start + index * self.slot_cycles
+                yield (start, start + self.slot_cycles - 1, slot.port)
+
+
+@dataclass
+class Candidate:
+    priority: tuple
+    kind: str
+    bank: int
+    row: int | None
+    request: Request | None
+    owner: int | None
+    exempt: tuple
+    source: str
+    window: int
+
+
+@dataclass
+class Result:
+    config: object
+    requests: list
+    commands: list
+    frames: list
+    modes: list
+    commits: list
+    stops: list
+    events: list
+    cycles: int
+    pending: list = field(default_factory=list)
+
+
+class Scheduler:
+    def __init__(self, config, requests, events=()):
+        self.config = config
+        self.timing = config.timing
+        self.requests = list(requests)
+        self.events = sorted(events, key=lambda e: e["cycle"])
+        self.dram = Dram(self.timing)
+
+        # ports and credits
+        self.fifo = [deque(sorted((r for r in self.requests if r.port == p),
+                                  key=lambda r: (r.arrival, r.id))) for p in range(PORTS)]
+        self.credits = [0] * PORTS
+        self.credits_in_flight = [deque() for _ in range(PORTS)]
+        self.stop = [False] * PORTS
+        self.stop_changed = [None] * PORTS
+        self.stop_ack_seen = [False] * PORTS
+        self.queue = []
+        self.sequence = 0
+        self.freed = 0
+
+        # slot table copies
+        self.frame = Frame(0, config.slot_cycles, config.table)
+        self.next_table = (config.slot_cycles, config.table)
+        self.pending_table = None
+        self.frames = [self.frame]
+        self.intervals = []
+        self.served = set()
+        self.build_intervals()
+
+        # modes
+        self.mode = NORMAL
+        self.return_requested = False
+        self.throttle_used = [0] * PORTS
+        self.write_phase = False
+
+        # refresh
+        trefi = self.timing["trefi"]
+        self.refresh_due = [(b + 1) * trefi // BANKS for b in range(BANKS)]
+        self.refresh_target = None
+
+        timing = self.timing
+        self.bus_horizon = max(timing["twtr"], timing["trtw"], timing["tfaw"], timing["trrd"],
+                               timing["tccd_l"]) + 2
+        self.reach = max(timing["trp"] + timing["trfcpb"], timing["trc"] + timing["trp"], self.bus_horizon)
+        self.commands = []
+        self.modes = [(0, NORMAL)]
+        self.commits = []
+        self.stops = []
+        self.before_cycle = None
+        self.before = None
+
+    # port attributes
+    def hi(self, port):
+        return self.config.ports[port].hi
+
+    def action(self, port):
+        # a throttle limit of zero is a drop, so that no request can wait on it for ever
+        pclass = self.config.ports[port]
+        if pclass.hi:
+            return KEEP
+        if pclass.action == THROTTLE and pclass.throttle == 0:
+            return DROP
+        return pclass.action
+
+    # slot table
+    def build_intervals(self):
+        following = Frame(self.frame.end, *self.next_table)
+        self.intervals = list(self.frame.reserved()) + list(following.reserved())
+        self.deadlines = slot_deadlines(self.timing, self.intervals)
+
+    def slot_at(self, t):
+        index = (t - self.frame.start) // self.frame.slot_cycles
+        return self.frame.table[index]
+
+    def frame_boundary(self, t):
+        # switch modes
+        if self.mode == CHANGING and self.drain_complete():
+            self.set_mode(t, DEGRADED)
+            if self.return_requested:
+                self.return_requested = False
+                self.set_mode(t, RETURNING)
+        elif self.mode == RETURNING:
+            self.set_mode(t, NORMAL)
+            for port in range(PORTS):
+                if self.stop[port]:
+                    self.set_stop(t, port, False)
+
+        # advance table copies
+        self.frame = Frame(t, *self.next_table)
+        self.frames.append(self.frame)
+        if self.pending_table is not None:
+            self.next_table = self.pending_table
+            self.pending_table = None
+        self.build_intervals()
+        self.served = {s for s in self.served if s[0] >= t}
+        self.throttle_used = [0] * PORTS
+
+    def set_mode(self, t, mode):
+        self.mode = mode
+        self.modes.append((t, mode))
+
+    def set_stop(self, t, port, level):
+        self.stop[port] = level
+        self.stop_changed[port] = t
+        self.stops.append((t, port, level))
+
+    # software and monitor events
+    def apply_event(self, t, event):
+        if "commit" in event:
+            commit = event["commit"]
+            table = parse_table(commit["table"])
+            slot_cycles = int(commit.get("slot_cycles", self.next_table[0]))
+            reason = commit_check(self.config, table, slot_cycles)
+            self.commits.append((t, reason is None, reason))
+            if reason is None:
+                self.pending_table = (slot_cycles, table)
+        if event.get("degraded"):
+            self.degraded_request(t)
+        if event.get("normal"):
+            if self.mode == DEGRADED:
+                self.set_mode(t, RETURNING)
+            elif self.mode == CHANGING:
+                self.return_requested = True
+
+    def degraded_request(self, t):
+        if self.mode == NORMAL:
+            self.set_mode(t, CHANGING)
+            for port in range(PORTS):
+                if self.action(port) == DROP:
+                    self.set_stop(t, port, True)
+        elif self.mode == RETURNING:
+            self.set_mode(t, DEGRADED)
+
+    def overrun(self, t):
+        for port in range(PORTS):
+            if not self.hi(port):
+                continue
+            ages = [t - e.written for e in self.queue if e.port == port]
+            if ages and max(ages) > self.config.overrun_limit:
+                return True
+        return False
+
+    def drain_complete(self):
+        for port in range(PORTS):
+            if self.action(port) == DROP and not self.stop_ack_seen[port]:
+                return False
+        for entry in self.queue:
+            if self.action(entry.port) == DROP or entry.draining:
+                return False
+        for bank in self.dram.banks:
+            if bank.open_row is not None and bank.opener is not None:
+                if self.action(bank.opener) in (DROP, THROTTLE):
+                    return False
+        return True
+
+    # ports
+    def port_step(self, t):
+        for port in range(PORTS):
+            # stop_ack reaches the scheduler
+            changed = self.stop_changed[port]
+            if changed is not None and t == changed + STOP_ACK_DELAY:
+                self.stop_ack_seen[port] = self.stop[port]
+                if self.stop[port]:
+                    self.credits[port] = 0
+                    self.credits_in_flight[port].clear()
+
+            flight = self.credits_in_flight[port]
+            while flight and flight[0] <= t:
+                flight.popleft()
+                self.credits[port] += 1
+
+        for port in range(PORTS):
+            fifo = self.fifo[port]
+            if not fifo or fifo[0].arrival > t or self.credits[port] == 0:
+                continue
+            if self.stop[port] and t > self.stop_changed[port] + STOP_SEND_GRACE:
+                continue
+            request = fifo.popleft()
+            self.credits[port] -= 1
+            request.written = t
+            request.seq = self.sequence
+            self.sequence += 1
+            self.queue.append(request)
+
+    def grant_credits(self, t):
+        config = self.config
+        queued = [0] * PORTS
+        for entry in self.queue:
+            queued[entry.port] += 1
+        held = [self.credits[p] + len(self.credits_in_flight[p]) for p in range(PORTS)]
+        free = config.queue_depth - len(self.queue) - self.freed - sum(held)
+        unclaimed = sum(max(0, config.ports[p].reserved_entries - queued[p] - held[p])
+                        for p in range(PORTS) if self.hi(p))
+
+        # a port's queued entries count against its credit limit too
+        outstanding = [held[p] + queued[p] for p in range(PORTS)]
+        if free + self.freed < 0:
+            raise AssertionError(f"cycle {t}: queue and credits exceed {config.queue_depth} entries")
+        order = [p for p in range(PORTS) if self.hi(p)] + [p for p in range(PORTS) if not self.hi(p)]
+        for port in order:
+            if self.stop[port] or self.stop_ack_seen[port]:
+                continue
+            if outstanding[port] >= config.credit_max or free <= 0:
+                continue
+            own = self.hi(port) and outstanding[port] < config.ports[port].reserved_entries
+            if own:
+                unclaimed -= 1
+            elif free - unclaimed < 1:
+                continue
+            free -= 1
+            outstanding[port] += 1
+            self.credits_in_flight[port].append(t + config.credit_delay)
+
+    # guard
+    def bus_before(self, t):
+        if self.before_cycle != t:
+            self.before_cycle = t
+            bus = self.dram.bus
+            self.before = [(kind, group, bus.earliest(self.timing, kind, group or 0, t + 1))
+                           for kind, group in GUARD_KINDS]
+        return self.before
+
+    def bus_harms(self, t, kind, bank, deadline):
+        acts = self.dram.bus.acts
+        acts_after = acts[1:] + [t] if kind == ACT else acts
+        for guard_kind, group, before in self.bus_before(t):
+            end = deadline[guard_kind]
+            if before > end:
+                continue
+            effect = bus_effect(self.timing, kind, bank, t, guard_kind, group or 0, acts_after)
+            if effect > end:
+                return True
+        return False
+
+    def guard_allows(self, t, kind, bank, row, exempt, window, urgent=False):
+        private = self.config.private_owner(bank)
+        reach = t + self.reach
+        for start, end, owner in self.intervals:
+            if start > reach:
+                break
+            if end < t or owner in exempt or (start, owner) in self.served:
+                continue
+            if private == owner:
+                if start <= t + window:
+                    return False
+                continue
+            deadline = self.deadlines[(start, owner)]
+            if end > t and start <= t + self.bus_horizon and self.bus_harms(t, kind, bank, deadline):
+                return False
+
+            # a bank that the owner's queued requests need, except by an urgent refresh before the slot
+            if urgent and start > t:
+                continue
+            rows = [(e.row, e.write) for e in self.queue if e.port == owner and e.bank == bank]
+            if end > t and rows and bank_harms(self.timing, self.dram.banks[bank], kind, row, t,
+                                               deadline, rows):
+                return False
+        return True
+
+    # candidates
+    def candidates(self, t, slot):
+        config = self.config
+        timing = self.timing
+        owner = slot.port if slot.kind == RESERVED else None
+        degraded = self.mode in (DEGRADED, RETURNING)
+        bank_window = timing["trc"] + timing["trp"]
+
+        # same-block order: the oldest queued request of a block is its root
+        blocks = {}
+        for entry in self.queue:
+            blocks.setdefault(entry.block, []).append(entry)
+        root = {}
+        for entries in blocks.values():
+            for index in range(1, len(entries)):
+                entry = entries[index]
+                if entry.write or any(older.write for older in entries[:index]):
+                    root[entry.id] = entries[0]
+
+        if self.mode == CHANGING:
+            self.join_drain(root)
+
+        refresh_urgent = (self.refresh_target is not None
+                          and t >= self.refresh_due[self.refresh_target] + timing["trefi"] // 2)
+        hi_roots = {root[e.id].id for e in self.queue if e.id in root and self.hi(e.port)}
+        inherited = set()
+        if owner is not None:
+            for entry in self.queue:
+                if entry.port == owner and entry.id in root:
+                    inherited.add(root[entry.id].id)
+
+        # write batching and the LO bus direction
+        lo_ready = [e for e in self.queue if e.written < t and not self.hi(e.port) and e.id not in root
+                    and self.may_issue(e)]
+        lo_writes = [e for e in self.queue if e.write and not self.hi(e.port)]
+        aged_write = any(t - e.written > config.age_cap for e in lo_writes)
+        if len(lo_writes) >= config.write_high or (aged_write and not self.write_phase):
+            self.write_phase = True
+        elif len(lo_writes) <= config.write_low:
+            self.write_phase = False
+        pressing = [e for e in lo_ready if e.id in hi_roots or self.draining(e)]
+        urgent = pressing + [e for e in lo_ready if t - e.written > config.age_cap and e not in pressing]
+        if pressing:
+            direction = min(pressing, key=lambda e: e.seq).write
+        elif any(e.write == self.write_phase for e in lo_ready):
+            direction = self.write_phase
+        else:
+            direction = not self.write_phase
+        direction_waiting = any(e.write == direction for e in lo_ready)
+
+        result = []
+        for entry in self.queue:
+            if entry.written >= t or entry.id in root or not self.may_issue(entry):
+                continue
+            bank_state = self.dram.banks[entry.bank]
+            kind = next_kind(bank_state, entry.row, entry.write)
+            column = 0 if kind in (RD, WR) else 1
+            if entry.port == owner or entry.id in inherited:
+                acting = owner
+                priority = (OWNER, column, entry.seq)
+            elif self.hi(entry.port):
+                acting = entry.port
+                if not degraded and column == 0 and entry.write != direction and direction_waiting:
+                    # outside its own slots a HI port follows the LO bus direction, or LO writes starve
+                    continue
+                priority = (HI_DEGRADED if degraded else HI_NORMAL, column, entry.seq)
+            else:
+                acting = entry.port
+                group = LO_DEGRADED if degraded else LO_NORMAL
+                first = 0 if entry in pressing else 1 if entry in urgent else 2
+                if entry.write == direction:
+                    priority = (group, first, column, entry.seq)
+                elif column == 0 and direction_waiting:
+                    # keep the bus turned towards the waiting direction, or it could starve
+                    continue
+                else:
+                    priority = (group, 3 + first, column, entry.seq)
+            if kind == ACT and entry.bank == self.refresh_target and (acting != owner or refresh_urgent):
+                continue
+            result.append(Candidate(priority, kind, entry.bank, entry.row, entry, acting,
+                                    (acting, entry.port), "port", bank_window))
+
+        result.extend(self.refresh_candidates(t, slot))
+
+        # drain precharges and close-on-idle
+        for index, bank in enumerate(self.dram.banks):
+            if bank.open_row is None or index == self.refresh_target:
+                continue
+            queued = [e for e in self.queue if e.bank == index]
+            opener = bank.opener
+            if self.mode == CHANGING and opener is not None and self.action(opener) in (DROP, THROTTLE):
+                needed = any(e.row == bank.open_row and (self.draining(e) or self.action(e.port) == KEEP)
+                             for e in queued)
+                if not needed:
+                    result.append(Candidate((DRAIN_PRECHARGE, 0, index), PRE, index, None, None,
+                                            None, (), "drain", bank_window))
+                    continue
+            if not queued and t - bank.last_command >= config.idle_close:
+                private = config.private_owner(index)
+                acting = private if private is not None and opener == private else None
+                result.append(Candidate((IDLE_CLOSE, 0, index), PRE, index, None, None,
+                                        acting, (acting,), "idle", bank_window))
+        return result
+
+    def refresh_candidates(self, t, slot):
+        timing = self.timing
+        trefi = timing["trefi"]
+
+        def candidate(bank, urgent):
+            state = self.dram.banks[bank]
+            kind = REF if state.open_row is None else PRE
+            window = timing["trfcpb"] if kind == REF else timing["trp"] + timing["trfcpb"]
+            if urgent:
+                group = URGENT_REFRESH
+            elif slot.kind == REFRESH:
+                group = REFRESH_SLOT
+            else:
+                group = REFRESH_IDLE
+            return Candidate((group, 0, self.refresh_due[bank]), kind, bank, None, None,
+                             None, (), "refresh", window)
+
+        if self.refresh_target is not None:
+            bank = self.refresh_target
+            return [candidate(bank, t >= self.refresh_due[bank] + trefi // 2)]
+
+        result = []
+        for bank in sorted(range(BANKS), key=lambda b: self.refresh_due[b]):
+            if t < self.refresh_due[bank]:
+                break
+            urgent = t >= self.refresh_due[bank] + trefi // 2
+            queued = [e for e in self.queue if e.bank == bank]
+            if not urgent:
+                if any(self.hi(e.port) for e in queued):
+                    continue
+                if queued and slot.kind != REFRESH:
+                    continue
+            result.append(candidate(bank, urgent))
+        return result
+
+    def join_drain(self, root):
+        # a throttled root that holds back a draining or HI request joins the drain
+        for entry in self.queue:
+            if entry.id in root and (self.draining(entry) or self.hi(entry.port)):
+                blocker = root[entry.id]
+                if self.action(blocker.port) == THROTTLE:
+                    blocker.draining = True
+
+    def draining(self, entry):
+        return self.mode == CHANGING and (self.action(entry.port) == DROP or entry.draining)
+
+    def may_issue(self, entry):
+        action = self.action(entry.port)
+        if self.mode == CHANGING and action == THROTTLE:
+            return entry.draining
+        if self.mode in (DEGRADED, RETURNING) and action == THROTTLE:
+            return self.throttle_used[entry.port] < self.config.ports[entry.port].throttle
+        return True
+
+    # selection
+    def select(self, t):
+        if self.dram.bus_blocked(t):
+            return None
+        slot = self.slot_at(t)
+        for candidate in sorted(self.candidates(t, slot), key=lambda c: c.priority):
+            state = self.dram.banks[candidate.bank]
+            if not bank_ready(self.timing, state, candidate.kind, candidate.row, t):
+                continue
+            if not self.dram.bus.ready(self.timing, candidate.kind, candidate.bank, t):
+                continue
+            urgent = candidate.priority[0] == URGENT_REFRESH
+            if not self.guard_allows(t, candidate.kind, candidate.bank, candidate.row,
+                                     candidate.exempt, candidate.window, urgent):
+                continue
+            return candidate
+        return None
+
+    def issue(self, t, candidate):
+        entry = candidate.request
+        port = entry.port if entry is not None else None
+        self.dram.apply(candidate.kind, candidate.bank, candidate.row, t, port)
+        command = Command(t, candidate.kind, candidate.bank, candidate.row,
+                          entry.col if entry is not None else None,
+                          entry.id if entry is not None else None, port, candidate.owner,
+                          candidate.source)
+        self.commands.append(command)
+
+        if entry is not None:
+            if entry.first_command is None:
+                entry.first_command = t
+            if candidate.kind in (RD, WR):
+                entry.issued = t
+                self.queue.remove(entry)
+                self.freed += 1
+                if self.mode in (DEGRADED, RETURNING) and self.action(port) == THROTTLE:
+                    self.throttle_used[port] += 1
+
+        if candidate.owner is not None:
+            for start, end, owner in self.intervals:
+                if owner == candidate.owner and start <= t <= end:
+                    self.served.add((start, owner))
+
+        # refresh bookkeeping
+        if candidate.source == "refresh":
+            if candidate.kind == PRE:
+                self.refresh_target = candidate.bank
+            else:
+                self.refresh_target = None
+                self.refresh_due[candidate.bank] += self.timing["trefi"]
+        elif candidate.kind == ACT and candidate.bank == self.refresh_target:
+            self.refresh_target = None
+
+    def step(self, t):
+        if t == self.frame.end:
+            self.frame_boundary(t)
+        while self.events and self.events[0]["cycle"] <= t:
+            self.apply_event(t, self.events.pop(0))
+        if self.mode in (NORMAL, RETURNING) and self.overrun(t):
+            self.degraded_request(t)
+
+        self.port_step(t)
+        self.freed = 0
+        chosen = self.select(t)
+        if chosen is not None:
+            self.issue(t, chosen)
+        self.grant_credits(t)
+
+    def idle(self):
+        return not self.queue and not any(self.fifo) and self.mode in (NORMAL, DEGRADED)
+
+    def run(self, cycles=None, limit=200000):
+        t = 0
+        while True:
+            if cycles is not None and t >= cycles:
+                break
+            if cycles is None and (t >= limit or (self.idle() and not self.events and t > 0)):
+                break
+            self.step(t)
+            t += 1
+        pending = [r.id for r in self.requests if r.issued is None]
+        return Result(self.config, self.requests, self.commands, self.frames, self.modes,
+                      self.commits, self.stops, [], t, pending)
+
+
+def run(config, requests, events=(), cycles=None):
+    scheduler = Scheduler(config, requests, events)
+    result = scheduler.run(cycles)
+    result.events = list(events)
+    return result

@@ -1,0 +1,319 @@
+# Scheduler reference model tests
+
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+import model.checker as checker_module
+import model.scheduler as scheduler_module
+from model import check, commit_check, lost_slots, parse_table, run
+from model.cases import load
+from model.checker import check_order, check_timing
+from model.config import from_dict
+from model.dram import ACT, PRE, RD, REF, WR
+from model.report import data_beat_share
+from model.scheduler import DEGRADED, Command, Frame, Request
+
+CASES = ROOT / "tests" / "cases"
+
+
+def run_case(name):
+    case, config, requests, events = load(CASES / f"{name}.json")
+    result = run(config, requests, events, case.get("cycles"))
+    return case, result
+
+
+def by_id(result):
+    return {r.id: r for r in result.requests}
+
+
+def slot_bounds(frames, t):
+    for frame in frames:
+        if frame.start <= t < frame.end:
+            index = (t - frame.start) // frame.slot_cycles
+            start = frame.start + index * frame.slot_cycles
+            return frame.table[index], start, start + frame.slot_cycles - 1
+    raise ValueError(t)
+
+
+# slot ownership
+
+def test_owner_read_swept_over_its_slot():
+    _, result = run_case("slot_arrival_sweep")
+    assert check(result) == []
+    requests = by_id(result)
+    for request_id in range(19):
+        request = requests[request_id]
+        slot, start, end = slot_bounds(result.frames, 256 * (request_id + 1))
+        assert slot.port == 0 and start <= request.written + 3 <= end + 3
+        if request.written >= end:
+            continue
+        assert request.first_command <= end, request
+
+
+@pytest.mark.parametrize("name", ["slot_private_banks", "slot_private_banks_degraded"])
+def test_private_banks_under_aimed_traffic(name):
+    _, result = run_case(name)
+    assert check(result) == []
+    assert result.pending == []
+
+    # refresh of a private bank never reaches into its owner's slot
+    config = result.config
+    trfcpb = config.timing["trfcpb"]
+    owned = [iv for f in result.frames for iv in f.reserved()]
+    refreshes = [c for c in result.commands if c.kind == REF and config.private_owner(c.bank) is not None]
+    assert refreshes
+    for command in refreshes:
+        owner = config.private_owner(command.bank)
+        for start, end, slot_owner in owned:
+            if slot_owner == owner:
+                assert end < command.cycle or start >= command.cycle + trfcpb, command
+
+
+def test_lost_slots_found_without_the_guard(monkeypatch):
+    monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", lambda self, *args, **kwargs: True)
+    _, result = run_case("slot_private_banks")
+    lost = lost_slots(result)
+    print(f"{len(lost)} slots lost without the guard")
+    assert lost
+
+
+# commits and table copies
+
+def test_commit_check_reasons():
+    config = from_dict({"ports": [{"hi": True}, {"hi": True}, {}, {}], "private_banks": {"0": 0, "8": 1}})
+    good = parse_table("P0 P0 P0 P0 P0 P0 R R P1 P1 P1 P1 P1 P1 R R".split())
+    assert commit_check(config, good, 16) is None
+    assert "refresh slots" in commit_check(config, parse_table("P0 F F F F F F R F F F F F F F F".split()), 16)
+    assert "refresh windows" in commit_check(config, parse_table("P0 R F F F P0 F F R F F F P0 F F F".split()), 16)
+    assert "below 8" in commit_check(config, good, 7)
+    assert "LO port" in commit_check(config, parse_table("P2 F F F F F F R F F F F F F F R".split()), 16)
+
+
+def test_refused_commits_change_nothing():
+    _, result = run_case("commit_refused")
+    assert [accepted for _, accepted, _ in result.commits] == [False, False, False, False, True]
+    initial = result.config.table
+    accepted = parse_table("P0 P0 P0 P0 P0 P0 R R P1 P1 P1 P1 P1 P1 R R".split())
+    for frame in result.frames:
+        assert frame.table == (initial if frame.start < 768 else accepted), frame.start
+    assert check(result) == []
+
+
+def test_table_copies_across_boundaries():
+    _, result = run_case("table_rewrite")
+    first = parse_table("P1 F F F P1 F F R F F F F F F F R".split())
+    last = parse_table("F F P0 F F P1 F R F F F F F F F R".split())
+    tables = {f.start: (f.table, f.slot_cycles) for f in result.frames}
+    assert tables[256] == (result.config.table, 16)
+    assert tables[512] == (first, 16)
+    assert tables[768] == (first, 16)
+    assert tables[1024] == (last, 20)
+    assert tables[1344] == (last, 20)
+    assert check(result) == []
+
+
+def test_guard_reads_the_next_table(monkeypatch):
+    _, result = run_case("table_rewrite_guard")
+    assert check(result) == []
+
+    def active_only(self):
+        following = Frame(self.frame.end, self.frame.slot_cycles, self.frame.table)
+        self.intervals = list(self.frame.reserved()) + list(following.reserved())
+        self.deadlines = scheduler_module.slot_deadlines(self.timing, self.intervals)
+
+    monkeypatch.setattr(scheduler_module.Scheduler, "build_intervals", active_only)
+    _, result = run_case("table_rewrite_guard")
+    assert [(s["owner"], s["start"]) for s in lost_slots(result)] == [(1, 512)]
+
+
+# degraded mode
+
+def test_change_with_drop_and_throttle():
+    _, result = run_case("mode_drop_throttle")
+    assert check(result) == []
+    assert [m for _, m in result.modes] == ["normal", "changing", "degraded", "returning", "normal"]
+    degraded_at = dict((m, c) for c, m in result.modes)["degraded"]
+    normal_at = result.modes[-1][0]
+    assert degraded_at % 256 == 0 and normal_at % 256 == 0
+    assert not [c for c in result.commands if c.port == 3 and degraded_at <= c.cycle < normal_at]
+    assert [c for c in result.commands if c.port == 3 and c.cycle >= normal_at]
+    assert result.pending == []
+
+
+def test_free_cycles_go_to_hi_first_when_degraded():
+    table = ["F"] * 15 + ["R"]
+    ports = [{"hi": True}, {"hi": True}, {}, {}]
+    config = from_dict({"table": table, "ports": ports})
+    for events, first_port in (([], 2), ([{"cycle": 0, "degraded": True}], 1)):
+        requests = [Request(0, 2, False, 1, 1, 0, 300), Request(1, 1, False, 2, 1, 0, 300)]
+        result = run(config, requests, events, 400)
+        first = next(c for c in result.commands if c.port is not None)
+        assert first.cycle > 300
+        assert first.port == first_port
+
+
+def test_throttled_blocker_joins_the_drain():
+    _, result = run_case("mode_throttled_blocker")
+    assert check(result) == []
+    requests = by_id(result)
+    write, dropped_read, owner_read = requests[0], requests[1], requests[2]
+    assert (101, "changing") in result.modes and (256, DEGRADED) in result.modes
+    assert 101 <= write.issued < dropped_read.issued < 256
+    assert owner_read.issued > write.issued
+
+
+def test_throttled_blocker_deadlocks_without_the_rule(monkeypatch):
+    monkeypatch.setattr(scheduler_module.Scheduler, "join_drain", lambda self, root: None)
+    _, result = run_case("mode_throttled_blocker")
+    assert [m for _, m in result.modes] == ["normal", "changing"]
+    assert by_id(result)[1].issued is None
+
+
+def test_dropped_port_holding_credits():
+    _, result = run_case("mode_dropped_credits")
+    assert check(result) == []
+    modes = dict((m, c) for c, m in result.modes)
+    stop = 503
+    for request in result.requests:
+        if request.port != 3:
+            continue
+        assert request.written <= stop + scheduler_module.STOP_SEND_GRACE or request.written >= modes["normal"]
+        if request.written <= stop + 1:
+            assert request.issued < modes[DEGRADED]
+    assert result.pending == []
+
+
+def test_overrun_starts_the_change():
+    _, result = run_case("overrun_start")
+    request = by_id(result)[0]
+    limit = result.config.overrun_limit
+    assert result.modes[1] == (request.written + limit + 1, "changing")
+    assert check(result) == []
+
+
+# ordering
+
+def test_same_block_order():
+    _, result = run_case("hazard_same_block")
+    assert check(result) == []
+    requests = by_id(result)
+    lo_write, hi_read = requests[0], requests[1]
+    assert lo_write.issued < hi_read.issued
+    assert lo_write.issued - hi_read.written < 64
+    assert result.pending == []
+
+
+# throughput
+
+def test_sustained_workload_data_beats():
+    case, result = run_case("workload_sustained")
+    start, end = case["window"]
+    share = data_beat_share(result, start, end)
+    print(f"data beats {100 * share:.1f}% over cycles {start} to {end}")
+    assert share >= 0.75
+    assert lost_slots(result) == []
+    assert check_timing(result.config.timing, result.commands) == []
+
+
+# the checker itself
+
+def test_checker_fails_on_a_bad_schedule():
+    _, result = run_case("hazard_same_block")
+    assert check(result) == []
+
+    # pull one RD to the cycle after its ACT
+    commands = list(result.commands)
+    index = next(i for i, c in enumerate(commands) if c.kind == ACT)
+    act = commands[index]
+    read = next(c for c in commands[index:] if c.kind == RD and c.bank == act.bank)
+    moved = Command(act.cycle + 2, read.kind, read.bank, read.row, read.col, read.request, read.port,
+                    read.owner, read.source)
+    bad = [c for c in commands if c is not read] + [moved]
+    errors = check_timing(result.config.timing, bad)
+    print(errors[:3])
+    assert any("tRCD" in e for e in errors)
+
+    # issue a younger read of a block before the older write
+    requests = by_id(result)
+    swapped = [Request(**vars(r)) for r in result.requests]
+    lookup = {r.id: r for r in swapped}
+    lookup[0].issued, lookup[1].issued = requests[1].issued, requests[0].issued
+    assert check_order(swapped)
+
+
+# counterexamples found while writing the rules, each with the rule that fixes it turned off
+
+def without_bank_need(monkeypatch):
+    monkeypatch.setattr(scheduler_module, "bank_harms", lambda *args, **kwargs: False)
+
+
+def without_deadlines(monkeypatch):
+    def slot_ends(timing, intervals):
+        return {(start, owner): dict.fromkeys((ACT, RD, WR, PRE, REF), end)
+                for start, end, owner in intervals}
+    monkeypatch.setattr(scheduler_module, "slot_deadlines", slot_ends)
+
+
+def without_zero_throttle_drop(monkeypatch):
+    def action(self, port):
+        pclass = self.config.ports[port]
+        return "keep" if pclass.hi else pclass.action
+    monkeypatch.setattr(scheduler_module.Scheduler, "action", action)
+
+
+def without_urgent_refresh(monkeypatch):
+    original = scheduler_module.Scheduler.guard_allows
+
+    def guard(self, t, kind, bank, row, exempt, window, urgent=False):
+        return original(self, t, kind, bank, row, exempt, window, False)
+    monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", guard)
+
+
+def without_join_drain(monkeypatch):
+    monkeypatch.setattr(scheduler_module.Scheduler, "join_drain", lambda self, root: None)
+
+
+FOUND = [
+    ("found_shared_bank_precharge", without_bank_need, "lost"),
+    ("found_next_owner_deadline", without_deadlines, "lost"),
+    ("found_throttle_zero", without_zero_throttle_drop, "pending"),
+    ("found_refresh_starved", without_urgent_refresh, "REFpb"),
+    ("murphi_owner_behind_throttled", without_join_drain, "lost"),
+    ("murphi_dropped_behind_throttled", without_join_drain, "pending"),
+]
+
+
+@pytest.mark.parametrize("name, weaken, symptom", FOUND, ids=[f[0] for f in FOUND])
+def test_counterexample_fixed(name, weaken, symptom, monkeypatch):
+    _, result = run_case(name)
+    assert check(result) == []
+
+    weaken(monkeypatch)
+    _, weakened = run_case(name)
+    errors = check(weakened)
+    print(f"{name} without its rule: {errors[:1]}, {len(weakened.pending)} requests pending")
+    if symptom == "pending":
+        assert weakened.pending
+    else:
+        assert any(symptom in e for e in errors)
+
+
+def test_owners_sharing_a_bank_are_excused(monkeypatch):
+    _, result = run_case("found_owners_share_a_bank")
+    assert check(result) == []
+
+    # without the excuse the judge blames the scheduler for a slot no rule can keep
+    monkeypatch.setattr(checker_module, "contested", lambda *args: False)
+    assert lost_slots(result)
+
+
+def test_credit_in_flight_when_stop_rises():
+    _, result = run_case("murphi_credit_in_flight_at_stop")
+    assert check(result) == []
+    assert result.pending == []
+    assert [m for _, m in result.modes] == ["normal", "changing", "degraded", "returning", "normal"]
