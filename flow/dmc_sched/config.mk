@@ -1,0 +1,19 @@
+# Scheduler partition
+
+export DESIGN_NAME = dmc_sched
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# synthesis: kept hierarchy maps the scheduler 14% smaller than flat, and
+# ABC stops with status F when synth's own ABC pass is skipped (-noabc)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS =
+
+# floorplan: no macros, power grid ending on M6
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+
+# placement
+export PLACE_DENSITY = 0.64
+
+# routing
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,45 @@
+# Top level
+
+export DESIGN_NAME = dmc_top
+DESIGN_JSON := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../design.json)
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# synthesis: the partitions are black boxes with their placed views; the
+# register copies that the top keeps on purpose stay apart
+export SYNTH_BLACKBOXES = dmc_port dmc_sched
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_top.tcl
+export SYNTH_KEEP_REGISTERS = dmc_top_reset dmc_top_port_csr dmc_top_ready_gate
+
+# Partition views. Synthesis reads the partitions as black boxes, not their
+# views (yosys-slang refuses a black box that also has a Liberty cell), and
+# reads the register file's Liberty, because the partitions' sources name it.
+PARTITION_VIEWS ?= $(foreach level,dmc_port dmc_sched,$(PROJECT_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/views/$(level))
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_MACRO_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export FAST_MACRO_LIBS = $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+export TYPICAL_MACRO_LIBS = $(addsuffix _typical.lib,$(PARTITION_VIEWS))
+
+# partition layouts, which hold the register files' empty GDS cells
+export ADDITIONAL_GDS = $(foreach level,dmc_port dmc_sched,$(PROJECT_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/6_final.gds)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# floorplan: partitions placed by the plan, keep-out, grid on M8 and M9
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/place_partitions.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# placement: the top's own cells fill about 7% of the core. With timing- or
+# routability-driven reweighting, global placement stayed at 60 to 86%
+# overflow for 5,000 to 6,000 iterations; without both it converges in about
+# 370. Routing congestion is judged at global routing instead.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# routing
+export MAX_ROUTING_LAYER = M7
+
+# final report: supply straps on M8 and M9
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_rc.tcl

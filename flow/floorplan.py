@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+"""Floorplan of Gyrolite-DMC: outlines, partition places, keep-out and pin order."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+# placement grid of the ASAP7 kit (um)
+ROW = 0.27
+SITE = 0.054
+
+# Routing tracks as the platform makes them: layer -> (offset, pitch).
+# Vertical layers carry the north and south pins, horizontal ones the east and west pins.
+TRACKS = {
+    "M3": (0.009, 0.036),
+    "M5": (0.012, 0.048),
+    "M4": (0.012, 0.048),
+    "M6": (0.016, 0.064),
+}
+EDGE_LAYERS = {"north": ("M3", "M5"), "south": ("M3", "M5"), "east": ("M4", "M6"), "west": ("M4", "M6")}
+
+# Partition origins at the top sit on multiples of 0.144 um in x, the least
+# common pitch of M3 and M5, so that every copy's pins land on the top's tracks.
+# In y they sit on the row grid.
+TRACK_LCM = 0.144
+
+# fakeregfile_64x64
+MACRO_WIDTH = 8.36
+
+# Pin spacing along an edge: at most this, and less where an edge is crowded.
+PIN_PITCH = 0.072
+PIN_PITCH_MIN = 0.05
+
+LEVELS = {
+    "dmc_port": {"die": (64.0, 146.0)},
+    "dmc_sched": {"die": (70.0, 70.0)},
+    "dmc_top": {"die": (380.0, 190.0)},
+}
+
+# Partition places at the top as the plan gives them (lower-left corner, um).
+PARTITIONS = {
+    "u_port0": ("dmc_port", 5.0, 38.0),
+    "u_port1": ("dmc_port", 79.0, 38.0),
+    "u_sched": ("dmc_sched", 155.0, 114.0),
+    "u_port2": ("dmc_port", 237.0, 38.0),
+    "u_port3": ("dmc_port", 311.0, 38.0),
+}
+
+# thermal and voltage monitor beside the PHY
+KEEP_OUT = (0.0, 0.0, 25.0, 25.0)
+
+# The strips between the outer port partitions and the die edge are narrower
+# than a pair of M9 supply straps, so they carry no rows.
+STRIP_ROWS_MIN = 6.0
+
+# Pin order along each edge, west to east or south to north. An entry is a
+# list of name patterns, taken in that order, each bus from bit 0 up; or
+# ("lanes", data, per-byte...), which puts each data byte beside the bits of
+# its other buses (strobe, parity, mask) so that a byte lane stays together.
+PORT_NORTH = [
+    ("lanes", "axi_wdata", "axi_wstrb", "axi_wpar"),
+    ["axi_wvalid", "axi_wready", "axi_wlast"],
+    ["axi_awvalid", "axi_awready", "axi_awid", "axi_awaddr", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awpar"],
+    ["axi_bvalid", "axi_bready", "axi_bid", "axi_bresp"],
+    ["axi_arvalid", "axi_arready", "axi_arid", "axi_araddr", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arpar"],
+    ["axi_rvalid", "axi_rready", "axi_rid", "axi_rresp", "axi_rlast"],
+    ("lanes", "axi_rdata", "axi_rpar"),
+]
+PORT_SOUTH = [
+    ("lanes", "wd_data", "wd_strb", "wd_par"),
+    ["wd_valid"],
+    ["req_*"],
+    ["sch_*"],
+    ["core_clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out"],
+    ["csr_*"],
+    ["rd_valid", "rd_tag", "rd_beat"],
+    ("lanes", "rd_data", "rd_par"),
+]
+SCHED_SOUTH = [
+    ["csr_*"],
+    ["p0_*"],
+    ["p1_*"],
+    ["cmd_*"],
+    ["core_clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out"],
+    ["p2_*"],
+    ["p3_*"],
+]
+TOP_SOUTH = [
+    ("lanes", "dfi_wrdata", "dfi_wrdata_mask"),
+    ["dfi_wrdata_en"],
+    ["dfi_address", "dfi_cs", "dfi_reset_n", "dfi_init_*", "dfi_ctrlupd_*", "dfi_phyupd_*"],
+    ["core_clk", "core_rst_n"],
+    ["dfi_rddata_en", "dfi_rddata_valid"],
+    ("lanes", "dfi_rddata"),
+]
+TOP_WEST = [
+    ["cfg_clk", "cfg_rst_n", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_err", "cfg_irq", "cfg_rdata"],
+]
+TOP_EAST = [
+    ["scan_en", "scan_mode", "scan_in", "scan_out"],
+]
+
+
+def snap(value, grid):
+    """Round to the grid, in whole nanometres."""
+    return round(round(value / grid) * grid, 3)
+
+
+def die(level):
+    width, height = LEVELS[level]["die"]
+    override = os.environ.get(f"FLOORPLAN_DIE_{level.upper()}")
+    if override:
+        width, height = (float(value) for value in override.split())
+    return 0.0, 0.0, width, round(int(height / ROW + 1e-9) * ROW, 3)
+
+
+def core(level):
+    """The die less two rows at the top and bottom and eight sites at the sides,
+    which keeps the outer rails inside the power grid."""
+    lower_x, lower_y, upper_x, upper_y = die(level)
+    sites = int((upper_x - lower_x - 16 * SITE) / SITE + 1e-9)
+    return lower_x + 8 * SITE, lower_y + 2 * ROW, round(lower_x + (8 + sites) * SITE, 3), round(upper_y - 2 * ROW, 3)
+
+
+def origin(instance):
+    _, x, y = PARTITIONS[instance]
+    return snap(x, TRACK_LCM), snap(y, ROW)
+
+
+def strips():
+    """Areas beside the outer partitions too narrow for rows."""
+    lower_x, _, upper_x, _ = die("dmc_top")
+    width, height = die("dmc_port")[2:]
+    found = []
+    for instance in PARTITIONS:
+        x, y = origin(instance)
+        if PARTITIONS[instance][0] != "dmc_port":
+            continue
+        if x - lower_x < STRIP_ROWS_MIN:
+            found.append((lower_x, y, x, round(y + height, 3)))
+        if upper_x - (x + width) < STRIP_ROWS_MIN:
+            found.append((round(x + width, 3), y, upper_x, round(y + height, 3)))
+    return found
+
+
+def split(name):
+    """Bus name and bit, so that 'axi_wdata[7]' gives ('axi_wdata', 7)."""
+    found = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (found[1], int(found[2])) if found else (name, -1)
+
+
+def order(ports, plan):
+    """The ports of one edge in plan order; fails on a port that the plan leaves out."""
+    bits = {}
+    for name in ports:
+        bus, bit = split(name)
+        bits.setdefault(bus, []).append((bit, name))
+    for bus in bits:
+        bits[bus].sort()
+    taken, placed = set(), []
+    for entry in plan:
+        if isinstance(entry, tuple):
+            data, *lanes = entry[1:]
+            width = len(bits.get(data, []))
+            for byte in range(width // 8):
+                placed += [name for _, name in bits[data][8 * byte:8 * byte + 8]]
+                placed += [bits[bus][byte][1] for bus in lanes]
+            taken |= {data, *lanes}
+            continue
+        for pattern in entry:
+            for bus in sorted(bits):
+                if bus not in taken and fnmatch.fnmatchcase(bus, pattern):
+                    placed += [name for _, name in bits[bus]]
+                    taken.add(bus)
+    return placed
+
+
+def spread(names, edge, start, end, die_box):
+    """Place pins along an edge, centred between start and end, on alternating layers."""
+    count = len(names)
+    pitch = min(PIN_PITCH, (end - start) / max(count, 1))
+    if pitch < PIN_PITCH_MIN:
+        sys.exit(f"floorplan: {count} pins do not fit on the {edge} edge between {start} and {end} um")
+    first = (start + end - pitch * (count - 1)) / 2
+    lower_x, lower_y, upper_x, upper_y = die_box
+    pins = []
+    for index, name in enumerate(names):
+        layer = EDGE_LAYERS[edge][index % 2]
+        offset, track = TRACKS[layer]
+        along = round(offset + round((first + index * pitch - offset) / track) * track, 3)
+        if edge == "north":
+            pins.append((name, layer, along, upper_y))
+        elif edge == "south":
+            pins.append((name, layer, along, lower_y))
+        elif edge == "west":
+            pins.append((name, layer, lower_x, along))
+        else:
+            pins.append((name, layer, upper_x, along))
+    return pins
+
+
+def port_pins(ports, box, prefix="axi_", rename=None):
+    """Pins of the port partition, in its own coordinates."""
+    inner_box = core("dmc_port")
+    inner = (inner_box[0] + MACRO_WIDTH + 1.5, inner_box[2] - MACRO_WIDTH - 1.5)
+    north = [name for name in ports if name.startswith(prefix)]
+    south = [name for name in ports if not name.startswith(prefix)]
+    pins = spread(order(north, PORT_NORTH if rename is None else rename), "north", *inner, box)
+    if south:
+        pins += spread(order(south, PORT_SOUTH), "south", *inner, box)
+    return pins
+
+
+def pins_of(level, ports):
+    box = die(level)
+    if level == "dmc_port":
+        pins = port_pins(ports, box)
+    elif level == "dmc_sched":
+        pins = spread(order(ports, SCHED_SOUTH), "south", 1.0, box[2] - 1.0, box)
+    else:
+        pins = []
+        for index in range(4):
+            prefix = f"axi{index}_"
+            own = [name for name in ports if name.startswith(prefix)]
+            local = [name.replace(prefix, "axi_", 1) for name in own]
+            x, y = origin(f"u_port{index}")
+            part = die("dmc_port")
+            for name, layer, px, _ in port_pins(local, part):
+                pins.append((name.replace("axi_", prefix, 1), layer, round(px + x, 3), box[3]))
+        rest = [name for name in ports if not name.startswith("axi")]
+        west = [name for name in rest if name.startswith("cfg_")]
+        east = [name for name in rest if name.startswith("scan_")]
+        south = [name for name in rest if name not in west and name not in east]
+        # register port between the keep-out and the partitions
+        west_top = origin("u_port0")[1] - 1.0
+        pins += spread(order(west, TOP_WEST), "west", KEEP_OUT[3] + 1.0, west_top, box)
+        middle = box[3] / 2
+        pins += spread(order(east, TOP_EAST), "east", middle - 0.1 * len(east), middle + 0.1 * len(east), box)
+        centre = box[2] / 2
+        pins += spread(order(south, TOP_SOUTH), "south", centre - 0.08 * len(south), centre + 0.08 * len(south), box)
+    missing = set(ports) - {name for name, *_ in pins}
+    if missing:
+        sys.exit(f"floorplan: the pin order leaves out {len(missing)} ports of {level}: {sorted(missing)[:8]}")
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("what", choices=["die", "core", "pins", "partitions", "keepout", "strips"])
+    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("--ports", help="file with one port name a line (for pins)")
+    parser.add_argument("--out", help="Tcl file to write (for pins)")
+    args = parser.parse_args()
+
+    # outlines
+    if args.what in ("die", "core"):
+        box = die(args.level) if args.what == "die" else core(args.level)
+        print(" ".join(f"{value:g}" for value in box))
+        return
+
+    # partition places and keep-out at the top
+    if args.what == "partitions":
+        for instance, (master, _, _) in PARTITIONS.items():
+            x, y = origin(instance)
+            print(f"{instance} {master} {x:g} {y:g} R0")
+        return
+    if args.what == "keepout":
+        print(" ".join(f"{value:g}" for value in KEEP_OUT))
+        return
+    if args.what == "strips":
+        for box in strips():
+            print(" ".join(f"{value:g}" for value in box))
+        return
+
+    # pins, as place_pin commands
+    with open(args.ports) as handle:
+        ports = [line.split()[0] for line in handle if line.strip()]
+    pins = pins_of(args.level, ports)
+    with open(args.out, "w") as handle:
+        handle.write(f"# Pin placement of {args.level}, generated by flow/floorplan.py\n")
+        for name, layer, x, y in pins:
+            handle.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:g} {y:g}}} -force_to_die_boundary\n")
+    print(f"floorplan: placed {len(pins)} pins of {args.level}")
+
+
+if __name__ == "__main__":
+    main()

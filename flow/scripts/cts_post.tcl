@@ -1,0 +1,93 @@
+# Clock tree completion and timing repair
+
+# Leaf nets of a clock net: follow the tree's buffers down to the nets that
+# no buffer loads.
+proc leaf_nets {net} {
+  set leaves {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+          incr buffers
+        }
+      }
+    }
+  }
+  if {!$buffers} {
+    return [list $net]
+  }
+  return $leaves
+}
+
+# Hang each register file on its own clock's tree through a buffer of its
+# own beside its pins, fed from the net above the register leaf that is
+# driven nearest to it. The buffer stands in for a leaf buffer, so the macro
+# is clocked with the registers; its two clock pins load 50 fF, which would
+# overload a shared leaf.
+set block [ord::get_db_block]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set by_macro {}
+foreach entry $::detached_clock_pins {
+  lassign $entry iterm net_name
+  dict lappend by_macro [[$iterm getInst] getName] $entry
+}
+set index 0
+dict for {macro entries} $by_macro {
+  lassign [lindex $entries 0] first_pin net_name
+  set root [$block findNet $net_name]
+  lassign [$first_pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [leaf_nets $root] {
+    set driver [$leaf getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed $best
+  set driver [$best getFirstOutput]
+  if {$driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_regfile_$index]
+  set net [odb::dbNet_create $block clknet_regfile_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  set macro_box [[$block findInst $macro] getBBox]
+  set centre [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set inward [expr {$x < $centre ? -3000 : 3000}]
+  $buffer setLocation [expr {$x + $inward}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "clock plan: [llength $::detached_clock_pins] register file clock pins hung on the register tree through $index buffers"
+
+detailed_placement
+global_connect
+
+# Read the constraints again against the built tree, so that the port budgets
+# count from the registers' mean clock arrival, then repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper -max_buffer_percent 40
+source [file join [file dirname [info script]] after_repair.tcl]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

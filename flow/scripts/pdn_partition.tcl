@@ -1,0 +1,24 @@
+# Power grid of a partition
+
+# supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# Rails on M1 and M2, upright straps on M5, and M6 straps across the whole
+# partition. The M6 straps are the partition's supply pins, which the top
+# reaches with via stacks from M9.
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+
+# The macros' supply pins are M4 bars: the M5 straps over them reach down.
+define_pdn_grid -name {regfile} -voltage_domains {CORE} -macro -default \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid {regfile} -layers {M4 M5}

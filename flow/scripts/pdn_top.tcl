@@ -1,0 +1,25 @@
+# Power grid of the top
+
+# supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# The top's rails on M1 and M2 rise by via stacks to upright M9 straps, where
+# the bumps land; M1 to M7 stay free for signals.
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {10.0} -offset {2.0}
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M9}
+
+# Over each partition, M8 straps spread the current across the M9 straps,
+# and via stacks reach the partition's M6 straps, which are its supply pins.
+# They stay off the rows, where an M8 strap would stop the rails' stacks.
+define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {dmc_port dmc_sched} \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid {partitions} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.0} -offset {2.0}
+add_pdn_connect -grid {partitions} -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid {partitions} -layers {M8 M9} -cut_pitch 0.114
