@@ -496,7 +496,8 @@ Ready and stall behaviour
 
 ``awready``, ``arready`` and ``wready`` are low while the core domain is in
 reset. ``awready`` and ``arready`` are also low while the port is stopped in
-degraded mode (the port's degraded action is DROP). W beats of an AW transfer
+degraded mode (its degraded action is DROP, or THROTTLE with a limit of 0). W
+beats of an AW transfer
 that was accepted before the stop are still accepted, and the port still
 returns R and B for all requests that it has accepted. Requests that the port
 accepted but has not yet sent to the scheduler wait in the port until normal
@@ -505,9 +506,11 @@ mode returns.
 A port holds up to 16 read bursts (accepted and not yet fully returned on R)
 and 8 write bursts (accepted and not yet answered on B). ``arready`` and
 ``awready`` fall when these could overflow. ``wready`` falls while the write
-buffer (32 blocks) has no free block. A read burst also needs room in the read
-return buffer (32 blocks, used in AR order) before its requests go to the
-scheduler.
+buffer (32 blocks) has no free block. A write's block is freed once its data
+has been fetched for the DRAM, whether or not its B has been accepted, because
+the port keeps the B response apart from the data. A read burst also needs
+room in the read return buffer (32 blocks, used in AR order) before its
+requests go to the scheduler.
 
 
 DFI behaviour
@@ -1157,7 +1160,8 @@ Register fields
      - [8p+7:8p]
      - limit
      - 0
-     - bursts a frame for port p when throttled
+     - bursts a frame for port p when throttled, and 0 makes a throttled
+       port act as a dropped one
    * - OVERRUN_LIMIT
      - [15:0]
      - limit
@@ -1242,23 +1246,33 @@ is running, before the commit that relies on them. ``SLOT_TABLE_LO``,
 ``SLOT_TABLE_HI`` and ``SLOT_CYCLES`` are a shadow that the scheduler reads
 only when you write ``COMMIT``.
 
-For the slot guarantees to hold, the banks that a HI port with reserved slots
-uses should be private to it (``BANK_RESERVED`` set, ``BANK_OWNER`` naming the
-port). A HI port can use shared banks, but the guard does not protect them from
-other ports' bank timing, and its requests to them can wait beyond its slot.
+The banks that a HI port with reserved slots uses should be private to it
+(``BANK_RESERVED`` set, ``BANK_OWNER`` naming the port). A HI port can also use
+shared banks. The guard then protects only the rows that its queued requests
+need, and when two HI ports need different rows of one shared bank, neither of
+them is owed the bank (see `Lost slots`_), so such requests can wait beyond
+their slot. The reserved queue entries of all HI ports together should leave
+room for the LO ports, because the queue has 24 entries.
 
 
 Scheduling
 ==========
 
 The scheduler picks one command a cycle from its queue, from refresh and from
-close-on-idle precharge. A request sent by a port is written into the queue
-with its eligibility in one cycle and can be selected from the next. A command
-selected in cycle *t* is on the DFI pins in cycle *t* + 2, and the scheduler's
-slot counter runs two cycles ahead of the pins. The rules below therefore read
-the same at the pins. For a request accepted on AR or AW in cycle *a*, the
-queue write is in cycle *a* + 2 and its first command can be on the pins in
-cycle *a* + 5.
+close-on-idle precharge. A request sent by a port is captured in a register at
+the scheduler's input, written into the queue with its eligibility in the next
+cycle, and can be selected from the cycle after the write. A command selected
+in cycle *t* is on the DFI pins in cycle *t* + 2, and the scheduler's slot
+counter runs two cycles ahead of the pins. The rules below therefore read the
+same at the pins. For a request accepted on AR or AW in cycle *a*, the queue
+write is in cycle *a* + 3 and its first command can be on the pins in cycle
+*a* + 6.
+
+The queue has 24 entries, and a port sends a request only with a credit. A
+port has at most 8 requests in the scheduler (``CREDIT_MAX``), counting its
+queued requests, the credits it holds and the credits on their way to it. The
+entries reserved for a HI port in ``PORT_CLASS`` are kept for that port, and
+all ports share the rest.
 
 Frame timing at the DFI pins
 ----------------------------
@@ -1360,18 +1374,41 @@ kind of slot that the command will occupy at the pins and on the mode.
      - urgent refresh, HI ports, LO ports by FR-FCFS, refresh, close-on-idle
        precharges
 
-FR-FCFS serves the LO ports as a class. An LO request older than 64 cycles
-(the age cap, a fixed value) wins over all other LO requests, oldest first.
-Otherwise the commands of the current batch direction come first (column
-commands, then ACT or PRE, each oldest first), and the other direction after
-them. Age counts from the queue write.
+FR-FCFS serves the LO ports as a class and keeps the data bus in one direction
+for as long as it can, because each turnaround costs tRTW or tWTR. LO writes
+are drained in batches. The scheduler counts the queued LO writes. A write
+batch starts when the count reaches ``WRITE_BATCH`` high, or when an LO write
+is older than 64 cycles (the age cap, a fixed value), and it ends when the
+count falls to ``WRITE_BATCH`` low. Age counts from the queue write.
 
-LO writes are drained in batches. The scheduler counts the queued LO writes. A
-write batch starts when the count reaches ``WRITE_BATCH`` high and ends when it
-falls to ``WRITE_BATCH`` low. Between batches an LO write is a candidate only
-when no LO read is queued that is free of the same-block rule, when it is older
-than the age cap, or when it blocks another request on the same block. Draining
-requests in a mode change ignore the batching.
+In the rules below an LO request is ready when the same-block rule does not
+block it and its port's mode lets it issue. A ready LO request is pressing
+when a HI request waits for it under the same-block rule, or when it drains
+during the change to degraded mode. The scheduler sets the LO direction in
+each cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Direction
+   * - a pressing request is ready
+     - that of the oldest pressing request
+   * - otherwise, in a write batch
+     - writes, or reads when no LO write is ready
+   * - otherwise, between batches
+     - reads, or writes when no LO read is ready
+
+LO commands of the direction are taken first: pressing requests, then
+requests older than the age cap, then the rest. Within each of these, column
+commands come before ACT and PRE, and older requests before younger ones. LO
+commands of the other direction follow in the same order. While an LO request
+of the direction is ready, no column command of the other direction is
+selected for an LO port, nor for a HI port outside its own reserved slots.
+ACT and PRE of either direction are still allowed. This holds in normal mode
+and during the change. In degraded mode and while returning, HI ports come
+first in free cycles and do not follow the LO direction.
 
 Guard
 -----
@@ -1381,34 +1418,53 @@ applies to the commands of ports other than O and to refreshes and
 precharges that are not O's, against each reserved slot [S, E] of each owner O
 that is running at the command's selection cycle *t* or starts after it. A slot
 in which O has already issued a command is served and no longer guarded. The
-guard sees O's command three cycles after its selection. The guard has two
-parts.
+guard sees O's command three cycles after its selection.
 
-The bus part takes each kind of command as possible for O from cycle *t* + 1.
-A command at *t* is held back when a guarded slot of O ends at E with
-*t* < E < *t* + *eff*, where *eff* is the command's reach on the bus:
+Slot deadlines
+~~~~~~~~~~~~~~
+
+O cannot use its slot up to E for every kind of command, because a late
+command of O would itself be held back by the guard of the next owner's slot.
+Each slot therefore has a deadline D for each kind of command. D is the
+smaller of E and E2 - *g* over every reserved slot [S2, E2] of another owner
+that starts after E, with *g* as below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
-   * - Command
-     - *eff*
+   * - Kind
+     - *g*
    * - ACT
-     - the largest of 2, tRRD and the cycles left in the tFAW window of the
-       second newest ACT
+     - the larger of tRRD and 2
    * - RD16
-     - the largest of tCCD_L, tCCD_S and tRTW
+     - the larger of tRTW and tCCD_L
    * - WR16
-     - the largest of tCCD_L, tCCD_S and tWTR
+     - the larger of tWTR and tCCD_L
    * - PREpb, REFpb
-     - never held back by the bus part
+     - 1
 
-This holds back any command that could leave O no cycle for a command of
-some kind in a slot, and a few commands more where that kind was already
-impossible for O.
+With the reset timing and two owners in adjacent 16-cycle slots, the first
+owner's WR16 has its deadline 3 cycles before the end of its slot. The guard
+has two parts, and both judge against these deadlines.
 
-The bank part holds back any command by anyone but O to a bank private to O
+Bus part
+~~~~~~~~
+
+The bus part looks at each kind of command that O could issue next: ACT,
+RD16 and WR16 to each of the four bank groups, and PREpb or REFpb. For each
+kind let *before* be the earliest cycle after *t* in which the bus timing
+allows it, as the commands issued so far leave it (tRRD, tFAW, tCCD_S, tCCD_L,
+tWTR, tRTW, one command a cycle and the ACT2 cycle), and let *after* be the
+same cycle with the command at *t* added. The command at *t* is held back when,
+for a guarded slot of O and some kind, *before* is at or before that kind's
+deadline and *after* is later than it. A command that delays only kinds that O
+could not issue by their deadline anyway passes.
+
+Bank part
+~~~~~~~~~
+
+On a bank private to O, the bank part holds back any command by anyone but O
 while a slot of O is running and not yet served, or starts within a window W
 after *t*:
 
@@ -1424,6 +1480,18 @@ after *t*:
      - tRFCpb
    * - the precharge that refresh issues before a REFpb
      - tRP + tRFCpb
+
+On a shared bank, the bank part protects the rows that O's queued requests
+need on that bank. For each such row it takes O's next command for the row
+(ACT, PREpb, RD16 or WR16) and the earliest cycle in which the bank's own
+timing allows it (tRCD, tRP, tRAS, tRC, tWR, tRTP and tRFCpb), once without
+and once with the command at *t*. The command at *t* is held back when it moves
+that cycle from at or before the deadline of the next command's kind to later
+than the deadline of the next command's kind after it. Two commands are never
+held back by this part:
+
+- an ACT that opens the row that O needs,
+- an urgent refresh (see `Refresh`_), for slots that have not started yet.
 
 The guard reads the active table for slots before the coming frame boundary
 and the next table for slots after it. For distances beyond the boundary it
@@ -1455,12 +1523,16 @@ allowed, urgent banks first.
 
 A bank with an open row is precharged by the refresh logic first. That bank
 then takes no ACT until its REFpb has issued, except an ACT that is the owner's
-command in the owner's own reserved slot. The refresh then starts over later.
+command in the owner's own reserved slot while the refresh is not urgent. Such
+an ACT ends the refresh, which then starts over later. Once the refresh is
+urgent, no ACT goes to the bank between its precharge and its REFpb.
 
 Refresh of a bank private to O passes the bank part of the guard only in O's
 refresh windows (a refresh slot and the K slots after it, none reserved for
 O). Refresh of a shared bank goes in refresh slots and in free cycles, under
-the guard.
+the guard. An urgent refresh of a shared bank passes the bank part for slots
+that have not started yet, so a HI port that keeps requests queued on a shared
+bank cannot postpone its refresh beyond the limit.
 
 Close on idle
 -------------
@@ -1495,12 +1567,12 @@ command could be on the pins at *t* in O's view. O's commands include those of
 its root blockers and the close-on-idle precharges of its private banks. A
 request counts as in the queue from the cycle after its queue write until its
 column command has issued. A request accepted at AXI in cycle *a* counts from
-pin cycle *a* + 5. O's view is:
+pin cycle *a* + 6. O's view is:
 
 - for a private bank of O, the bank state and timers that O's own commands and
   the refresh of that bank leave,
-- for a shared bank, the real bank state and timers, because other ports'
-  commands to a shared bank are not guarded,
+- for a shared bank, the real bank state and timers, because the guard
+  protects a shared bank only for the rows of O's queued requests,
 - for bus timing (tRRD, tFAW, tCCD_S, tCCD_L, tWTR, tRTW, the ACT2 cycle), O's
   commands only,
 - a request blocked by the same-block rule is judged by its root blocker's next
@@ -1509,6 +1581,15 @@ pin cycle *a* + 5. O's view is:
   commands only, is not a chance,
 - in degraded mode, a request whose root blocker belongs to a throttled port
   that has used up its frame's limit is not a chance.
+
+A request of O is also not a chance while any of these holds:
+
+- its bank is private to another port,
+- its bank is shared, and another HI port has a queued request to a different
+  row of that bank, because no rule can keep the bank for both owners,
+- its bank is shared and is being refreshed, from the precharge that precedes
+  a REFpb to the bank (the last precharge of the bank, with no command to it in
+  between) until tRFCpb after that REFpb.
 
 A slot is not lost for want of a command in cycles *T0* to *T0* + 2, in which
 no command can be sent. A slot that overlaps an update window is excused (see
@@ -1524,11 +1605,16 @@ reaches ``OVERRUN_LIMIT`` + 1 cycles, counted from its queue write
 request. ``STATUS[7:4]`` shows which ports have a request over the limit.
 ``STATUS[1:0]`` reads 1 (changing) from the start of the change.
 
+A port whose action is THROTTLE with a ``THROTTLE`` limit of 0 is treated as
+a dropped port in every respect below. Otherwise a root blocker of a HI request
+on such a port would never issue in degraded mode, and the HI request would
+wait for ever.
+
 During the change:
 
 - ports whose action is DROP are stopped. They accept no new AW or AR, send no
-  new request to the scheduler and get no credits. Their queued requests drain,
-  ignoring the write batching.
+  new request to the scheduler and get no credits. Their queued requests drain
+  as pressing requests (see `Arbitration`_), whatever the write batch.
 - ports whose action is THROTTLE issue nothing new, except a root blocker of a
   draining request or of a HI request. Such a request issues and joins the
   drain.
@@ -1619,8 +1705,10 @@ resource.
    * - Shadow written after a commit
      - No effect until the next commit.
    * - Refresh against an owner's slot
-     - A private bank is refreshed only in its owner's refresh windows, and a
-       shared bank's refresh passes the guard.
+     - A private bank is refreshed only in its owner's refresh windows. A
+       shared bank's refresh passes the guard, except an urgent refresh, which
+       passes the bank part for slots not yet started. The owner's requests to
+       that bank are then excused until tRFCpb after the REFpb.
    * - Mode requests and overruns during a change
      - As in the table of `Degraded mode`_.
    * - Commit during a mode change
@@ -1629,12 +1717,23 @@ resource.
    * - Stop against a request in flight
      - A request that a port sends before its stop acknowledge is queued and
        drains. Credits come back only with the acknowledge.
+   * - Stop against a credit in flight
+     - A credit granted before the stop reaches the port before the stop, so
+       the port counts it and gives it back with the acknowledge.
    * - Two owners in adjacent slots
      - The first owner's commands pass the guard of the second owner's slot
-       like any other port's. A command that this guard holds back is not a
-       chance of the first owner, and neither slot is lost by it.
+       like any other port's. The slot deadlines of the first owner's slot
+       leave room for that guard, and a command that it holds back is not a
+       chance of the first owner, so neither slot is lost by it.
+   * - Two owners on different rows of one shared bank
+     - The bank is kept for neither owner. Each owner's request to the bank is
+       excused while the other's is queued, and the requests issue in the
+       order that arbitration gives them.
    * - Dropped port's read waits behind a throttled port's older write
      - The throttled write issues during the change and joins the drain.
+   * - HI request behind the write of a port throttled to 0 bursts a frame
+     - The throttled port acts as a dropped one, so its write drains during
+       the change.
    * - Interrupt event and its clear in one cycle
      - The bit stays set.
    * - Counter clear against counted events
@@ -1731,7 +1830,9 @@ Register port reset alone
 
 ``cfg_rst_n`` resets only the register port front end and the ``cfg_irq``
 synchroniser. The core domain, its registers and the traffic are not affected.
-While it is low ``cfg_ack`` is low and ``cfg_irq`` is low. A transfer cut by it
+Counting the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low as edge 1,
+``cfg_ack`` and ``cfg_irq`` are low from edge 3 on for as long as the reset
+lasts, so a sample taken at edge 4 or later sees them low. A transfer cut by it
 loses its response, and a write that had already crossed into the core takes
 effect. After the reset the front end waits until the core side's acknowledge
 is low before it starts a transfer, so a ``cfg_req`` raised in the first cycle
@@ -1768,7 +1869,7 @@ must cover the cycle in which the command reaches the pins.
      - from the AR transfer at the pins (cycle 0) to the cycle in which the
        request's ACT1 or RD16 is on the DFI pins
      - 6
-     - 5
+     - 6
    * - DFI read data to AXI R valid
      - from the cycle in which beat 0 is on the pins with
        ``dfi_rddata_valid`` (cycle 0) to the cycle in which its beat is on
@@ -1776,8 +1877,20 @@ must cover the cycle in which the command reaches the pins.
      - 7
      - 5
 
+The read command takes all 6 of its cycles, with no margin. The scheduler
+captures its request inputs in a register at its pins and writes the queue
+entry in the next cycle (*Gyrolite-DMC specification*, section Pipeline).
+
+The 6-cycle bound holds for the uncontended case only. With LO traffic
+present, an LO ACT selected in the owner's slot before the owner's request is
+eligible delays the owner's ACT by up to tRRD. The reference model shows 7
+cycles from AR to the first command in that case, counted with the queue
+write 2 cycles after AR. With the scheduler's input register the same case
+takes 8 cycles. The slot is not lost by it.
+
 The testbench prints the worst value of each over its uncontended reads as
 ``FIGURE read_cmd_latency_cycles`` and ``FIGURE read_data_latency_cycles``.
+In runs with LO traffic it judges the reserved slots instead of the bound.
 
 
 Sustained workload

@@ -938,6 +938,7 @@ module dmc_top
     .core_clk          (core_clk),
     .rst_n             (hub_rst_n),
     .ctrlupd_interval  (ctrlupd_interval),
+    .reads_returned    (fifo_empty),
     .dfi_reset_n       (dfi_reset_n),
     .dfi_init_start    (dfi_init_start),
     .dfi_init_complete (dfi_init_complete),

@@ -218,7 +218,9 @@ module dmc_top_csr_regs
     end
   end
 
-  assign irq_set[IRQ_OVERRUN] = (mode == MODE_NORMAL) & (|overrun);
+  // The scheduler registers csr_overrun and csr_mode on one edge, so an
+  // overrun that starts the change shows with the first changing cycle.
+  assign irq_set[IRQ_OVERRUN] = (mode_last_q == MODE_NORMAL) & (mode == MODE_CHANGING) & (|overrun);
   assign irq_set[IRQ_COMMIT_REFUSED] = commit_refused;
   assign irq_set[IRQ_WRITE_PARITY] = |parity_fail_bytes;
   assign irq_set[IRQ_ADDR_ERR] = |addr_err;

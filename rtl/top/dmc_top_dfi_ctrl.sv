@@ -6,6 +6,7 @@ module dmc_top_dfi_ctrl
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic [15:0] ctrlupd_interval,
+  input  logic        reads_returned,
 
   // DFI pins
   output logic        dfi_reset_n,
@@ -24,6 +25,12 @@ module dmc_top_dfi_ctrl
 
   localparam int SETTLE_W = $clog2(HOLD_SETTLE_CYCLES + 1);
 
+  // The cycle count since DRAM ready is 64 bits wide, so it never wraps in
+  // service. The phase search takes one cycle a bit and one to load.
+  localparam int ELAPSED_W = 64;
+  localparam int STEP_W = $clog2(ELAPSED_W + 1);
+  localparam logic [ELAPSED_W-1:0] SEARCH_CYCLES = ELAPSED_W'(ELAPSED_W + 1);
+
   typedef enum logic [2:0] {
     UPDATE_IDLE,
     UPDATE_HOLD,
@@ -37,10 +44,21 @@ module dmc_top_dfi_ctrl
   logic                ctrlupd_ack_q;
   logic                phyupd_req_q;
   logic                idle_q;
-  logic [15:0]         interval_count;
-  logic [15:0]         interval_next;
+  logic                returned_q;
+  logic [ELAPSED_W-1:0] elapsed;
+  logic [15:0]         interval_q;
+  logic                interval_change;
+  logic [15:0]         phase;
+  logic                phase_valid;
+  logic                phase_last;
+  logic                searching;
+  logic [STEP_W-1:0]   search_steps;
+  logic [ELAPSED_W-1:0] search_bits;
+  logic [15:0]         search_rem;
+  logic [16:0]         search_trial;
+  logic [15:0]         search_next;
   logic                ctrlupd_due;
-  logic                interval_end;
+  logic                due_cycle;
   logic [SETTLE_W-1:0] settle_count;
   logic                quiet;
   logic                update_wanted;
@@ -70,40 +88,89 @@ module dmc_top_dfi_ctrl
       ctrlupd_ack_q <= 1'b0;
       phyupd_req_q <= 1'b0;
       idle_q <= 1'b0;
+      returned_q <= 1'b0;
     end else begin
       ctrlupd_ack_q <= dfi_ctrlupd_ack;
       phyupd_req_q <= dfi_phyupd_req;
       idle_q <= csr_idle;
+      returned_q <= reads_returned;
     end
   end
 
-  // time the controller updates
-  assign interval_next = interval_count + 16'd1;
-  assign interval_end = csr_dram_ready & (ctrlupd_interval != '0) & (interval_next >= ctrlupd_interval);
+  // Controller updates are due at T0 + k * CTRLUPD at the pins, where T0 is
+  // four cycles after csr_dram_ready rises. phase counts the cycles since
+  // DRAM ready modulo the interval, and a due update raises csr_hold at the
+  // due cycle minus 3, so that no command the scheduler selects after it
+  // reaches the pins in the due cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || !csr_dram_ready) begin
+      elapsed <= SEARCH_CYCLES;
+    end else begin
+      elapsed <= elapsed + 1'b1;
+    end
+  end
+
+  // A new interval needs the phase of the whole time since DRAM ready, found
+  // by a serial division of elapsed. elapsed runs SEARCH_CYCLES ahead, so the
+  // remainder is the phase of the cycle in which the search ends.
+  assign interval_change = ctrlupd_interval != interval_q;
+  assign search_trial = {search_rem, search_bits[ELAPSED_W-1]};
+  assign search_next = (search_trial >= {1'b0, interval_q}) ? 16'(search_trial - {1'b0, interval_q}) : search_trial[15:0];
+  assign phase_last = phase == interval_q - 16'd1;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      interval_count <= '0;
-    end else if (!csr_dram_ready || interval_end) begin
-      interval_count <= '0;
+    if (!rst_n || !csr_dram_ready) begin
+      interval_q <= ctrlupd_interval;
+      phase <= '0;
+      phase_valid <= 1'b1;
+      searching <= 1'b0;
+      search_steps <= '0;
+      search_rem <= '0;
+    end else if (interval_change) begin
+      interval_q <= ctrlupd_interval;
+      phase_valid <= 1'b0;
+      searching <= ctrlupd_interval != '0;
+      search_steps <= STEP_W'(ELAPSED_W);
+      search_rem <= '0;
+    end else if (searching) begin
+      search_rem <= search_next;
+      search_steps <= search_steps - 1'b1;
+      if (search_steps == STEP_W'(1)) begin
+        searching <= 1'b0;
+        phase_valid <= 1'b1;
+        phase <= search_next;
+      end
     end else begin
-      interval_count <= interval_next;
+      phase <= phase_last ? '0 : phase + 16'd1;
     end
   end
 
-  // keep a due controller update until it starts
+  // shift the captured count through the search, no reset needed
+  always_ff @(posedge core_clk) begin
+    if (interval_change) begin
+      search_bits <= elapsed;
+    end else if (searching) begin
+      search_bits <= {search_bits[ELAPSED_W-2:0], 1'b0};
+    end
+  end
+
+  assign due_cycle = csr_dram_ready & phase_valid & (interval_q != '0) & phase_last;
+
+  // keep a due controller update until it starts; CTRLUPD = 0 drops it
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ctrlupd_due <= 1'b0;
-    end else if (interval_end) begin
+    end else if (due_cycle) begin
       ctrlupd_due <= 1'b1;
-    end else if (state == UPDATE_CTRL_REQ) begin
+    end else if ((state == UPDATE_CTRL_REQ) || (ctrlupd_interval == '0)) begin
       ctrlupd_due <= 1'b0;
     end
   end
 
   // Ignore csr_idle for a few cycles after the hold rises: a command that the
   // scheduler selected before it saw the hold shows in csr_idle only then.
+  // csr_idle covers the scheduler's pipeline and write data; reads count as
+  // returned once the return FIFO is empty.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       settle_count <= '0;
@@ -114,7 +181,7 @@ module dmc_top_dfi_ctrl
     end
   end
 
-  assign quiet = (settle_count == '0) & idle_q;
+  assign quiet = (settle_count == '0) & idle_q & returned_q;
   assign update_wanted = csr_dram_ready & (phyupd_req_q | ctrlupd_due);
 
   // step the update handshakes, a PHY request first
