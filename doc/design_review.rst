@@ -6,10 +6,17 @@ The plan was reviewed before any design work, by working concrete cases through
 it: area and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. The changes
 to the scheduling rules and resets that followed were reviewed in the same way
-(DR-13 to DR-17). Each finding below has its failing case, its severity, the
-fix now in the specification, and the testbench run or flow run that covers
-it. A testbench run is named by its plusargs. The table records what covers
-each finding, not a result.
+(DR-13 to DR-17). The cases that the reference model and the Murphi models
+found against those rules (DR-18 to DR-27), and the changes that the first
+synthesis and placement forced (DR-28 and DR-29), are kept in the same form.
+Where a later finding changed an earlier fix, the earlier row states the fix
+now in force and names the later row.
+
+Each finding has its failing case, its severity, the fix now in the
+specification, and what covers it. A testbench run is named by its plusargs,
+and a case of the reference model by its file in ``tests/cases/``, which
+``make model-test`` runs. The table records what covers each finding, not a
+result.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +37,9 @@ each finding, not a result.
        always wins, and other ports take a cycle only when the owner has
        nothing eligible.
      - ``+test=latency``, with the AR arrival swept over every cycle of a slot
-       and the three cycles before it, under LO traffic
+       and the three cycles before it, under LO traffic, judging the slot
+       there and the 6-cycle bound on uncontended reads only (DR-27), and
+       ``slot_arrival_sweep``
    * - DR-2
      - The guard protected only the next reserved slot, and only from LO
        commands. An LO ACT two slots ahead (tRAS 34 cycles), an LO WR before an
@@ -40,9 +49,13 @@ each finding, not a result.
      - high
      - A guard on all commands, of any port and of refresh, against all
        reserved slots within the command's effects, kept as registered masks.
-       Loss is judged by the timing that the owner's own commands leave.
+       Loss is judged by the timing that the owner's own commands leave. The
+       guard's bus part now compares the owner's earliest cycle for each kind
+       of command before and after the command against slot deadlines
+       (DR-18), and its bank part covers shared banks (DR-19).
      - ``+test=slots`` in both modes, with LO, HI and refresh traffic aimed at
-       the owners' banks, and the planned Murphi model of the pipeline
+       the owners' banks, the Murphi pipeline model (``make model``),
+       ``slot_private_banks`` and ``slot_private_banks_degraded``
    * - DR-3
      - A 64-cycle frame (4-cycle slots) could not absorb write-to-read
        turnarounds of about 26 cycles a pair. With half the blocks written, at
@@ -50,17 +63,19 @@ each finding, not a result.
      - medium
      - ``SLOT_CYCLES`` is 16 at reset (a 256-cycle frame), LO writes are
        drained in batches between watermarks, and the sustained workload's
-       read and write mix is stated in the interface specification.
-     - ``+test=workload`` (``dfi_data_beat_pct``)
+       read and write mix is stated in the interface specification. The LO
+       bus direction keeps the bus turned to the batch (DR-23).
+     - ``+test=workload`` (``dfi_data_beat_pct``) and ``workload_sustained``
    * - DR-4
      - A HI read of a block waited behind an older LO write to the same block.
        In normal mode that depended on FR-FCFS, which could defer the write for
        a whole row of another port's hits.
      - medium
      - The blocking request issues in the owner's slot as if it were the
-       owner's, and an age cap of 64 cycles bounds row-hit priority.
+       owner's. Outside the slot it is a pressing LO request, which ranks
+       first and sets the LO bus direction (DR-23).
      - ``+test=hazard``, with a HI read behind an LO write to its block while
-       another LO port streams row hits
+       another LO port streams row hits, and ``hazard_same_block``
    * - DR-5
      - With a row left open in an idle controller, the first command of a new
        read was a precharge, and its ACT waited tRP (15 cycles), which broke
@@ -79,8 +94,11 @@ each finding, not a result.
      - Refresh slots in the table, a commit refused (``cfg_err``,
        ``IRQ_STATUS`` bit 1) when too few remain for the refresh interval, and
        REFpb aimed at banks with no pending HI request and under the guard.
+       An urgent refresh of a shared bank passes the guard's bank part for
+       slots not yet started (DR-21).
      - ``+test=refresh``, with a nearly full table, HI traffic and refused
-       commits, and the DRAM model's refresh gap check in all runs
+       commits, the DRAM model's refresh gap check in all runs, and
+       ``commit_refused``
    * - DR-7
      - Degraded mode could hang a HI port. An LO write already answered with B
        stayed queued when its port was dropped, and a HI read of the same block
@@ -89,9 +107,9 @@ each finding, not a result.
      - high
      - From the start of the change, dropped ports get no credits and their
        queued requests drain. In degraded mode free cycles go to HI ports
-       first.
+       first. A port throttled to 0 bursts a frame is dropped (DR-22).
      - ``+test=mode``, with a dropped port's queued write to a block that a HI
-       port then reads
+       port then reads, and ``mode_drop_throttle``
    * - DR-8
      - A table rewrite was not covered by the guard. An LO ACT late in a frame
        was checked against the old table and blocked the new owner's first
@@ -101,7 +119,8 @@ each finding, not a result.
      - A shadow and a commit register. A commit becomes the next table at one
        frame boundary and the active table at the following one, and the guard
        reads the next table across the boundary.
-     - ``+test=table``, with a frame boundary between the register writes
+     - ``+test=table``, with a frame boundary between the register writes,
+       ``table_rewrite`` and ``table_rewrite_guard``
    * - DR-9
      - ``cfg_ack`` could rise for a write that ``core_rst_n`` erased, or the
        write could be repeated, depending on phase. The AXI readies stayed high
@@ -135,9 +154,12 @@ each finding, not a result.
        (about 300 um) are longer than the write data path that the plan named
        as the longest.
      - medium
-     - The scheduler's request inputs keep about 450 ps inside and write the
-       eligibility with the entry. The budget set is written from the longest
-       paths, and ``csr_`` is registered again near each partition.
+     - The scheduler captures its request inputs in a register at the pin and
+       writes the entry with its eligibility in the next cycle, so the read
+       command takes 6 of its 6 cycles (DR-28). The first fix, 450 ps inside
+       the scheduler for the request inputs, failed on the placed scheduler.
+       The budget set is written from the longest paths, and ``csr_`` is
+       registered again near each partition.
      - Placed timing of ``dmc_sched`` and of the top (``make dmc_sched-report``
        and ``make dmc_top-report``), ``make signoff``, and ``+test=latency``
    * - DR-12
@@ -161,8 +183,9 @@ each finding, not a result.
      - Banks private to each HI port (``BANK_RESERVED``, ``BANK_OWNER``). No
        other port's command reaches a private bank while a slot of its owner
        runs or starts within tRC + tRP. The guard protects the running slot as
-       well as later ones.
-     - ``+test=slots``
+       well as later ones, and on shared banks the rows of the owner's queued
+       requests (DR-19).
+     - ``+test=slots``, ``slot_private_banks``
    * - DR-14
      - Refresh of a bank that a HI port keeps using either starved or cost
        reserved slots. tRP + tRFCpb (127 cycles at reset) covers the owner's
@@ -182,8 +205,10 @@ each finding, not a result.
      - During the change a throttled request that a draining or HI request
        waits for issues and joins the drain. The ordering rule and the mode
        change are modelled together, in the reference model and in the
-       planned Murphi model of the pipeline.
-     - ``+test=mode``
+       Murphi model of the pipeline, which finds both deadlocks without the
+       rule.
+     - ``+test=mode``, ``murphi_owner_behind_throttled``,
+       ``murphi_dropped_behind_throttled`` and ``mode_throttled_blocker``
    * - DR-16
      - A dropped port could still send requests with the credits it held, so
        the drain could end while requests were still arriving.
@@ -191,8 +216,11 @@ each finding, not a result.
      - A stop and acknowledge for each port. A stopped port spends no credit
        and gives its credits back with the acknowledge, and the drain
        completes only after the acknowledge and after all requests sent
-       before it has issued.
-     - ``+test=mode``
+       before it has issued. The scheduler takes the credits back on the
+       acknowledge, never on the stop, and credit and stop travel together
+       (DR-25).
+     - ``+test=mode``, the Murphi message model (``make model``) and
+       ``mode_dropped_credits``
    * - DR-17
      - A core reset alone lost track of the open DRAM rows and of read data in
        flight. After it the controller could activate an open bank or take
@@ -202,3 +230,136 @@ each finding, not a result.
        with its contents lost. Read data that arrives with an empty return
        FIFO is discarded and sets ``IRQ_STATUS`` bit 5.
      - ``+test=reset_core`` and ``+test=reset_both +seed=5``
+   * - DR-18
+     - Other ports' commands pushed an owner's WR16 to the last 3 cycles of
+       its 16-cycle slot, where the guard of the next owner's slot (tWTR 19
+       cycles) held it, and the slot was lost. The guard of DR-2 took every
+       kind of command as possible from the next cycle and held a command
+       only when a slot ended within its reach. With it the reference model
+       lost slots in 8 of 150 seeded random runs.
+     - high
+     - Each slot has a deadline for each kind of command, set by the other
+       owners' later slots. The bus part holds a command that moves the
+       owner's earliest cycle for some kind from at or before its deadline to
+       after it.
+     - ``found_next_owner_deadline``, and ``+test=slots`` with two owners in
+       adjacent slots, the first owner's write arriving in its slot among LO
+       reads
+   * - DR-19
+     - An LO RD16 or PREpb on a shared bank inside an owner's slot pushed the
+       owner's queued request to the same bank, on another row, past the end
+       of the slot. The guard's bank part covered private banks only.
+     - high
+     - On a shared bank, the bank part holds a command that moves the owner's
+       next command for a row that it has queued past that command's
+       deadline. An ACT that opens the owner's row is never held.
+     - ``found_shared_bank_precharge``, and ``+test=slots`` with LO row hits
+       on a shared bank that the owner also needs and the owner's request
+       arriving just before its slot
+   * - DR-20
+     - Two owners in adjacent slots needed different rows of one shared bank.
+       No rule can keep the bank for both, and one of the slots was lost.
+     - medium
+     - The lost-slot rule excuses a request to a shared bank on which another
+       HI port has a queued request to a different row. Owners that need the
+       guarantee get private banks.
+     - ``found_owners_share_a_bank``, and the slot judge of ``+test=slots``
+       and ``+test=random +seed=1``, with the excuse
+   * - DR-21
+     - With HI requests always queued on a shared bank and a nearly full
+       table, the bank's refresh never passed the guard, and the gap between
+       two REFpb to the bank grew beyond 2 x tREFI.
+     - high
+     - An urgent refresh passes the bank part for slots that have not
+       started, and no ACT reaches the bank from its precharge to its REFpb.
+       The lost-slot rule excuses the shared bank from that precharge until
+       tRFCpb after the REFpb.
+     - ``found_refresh_starved``, and ``+test=refresh`` with HI traffic kept
+       on one shared bank and a nearly full table, with the refresh gap check
+       and the excuse in the slot judge
+   * - DR-22
+     - A port throttled with ``THROTTLE`` = 0 held the root blocker of HI
+       requests. In degraded mode it never issued, and the HI requests waited
+       for ever.
+     - high
+     - A throttle limit of 0 acts as DROP: the port is stopped at the start
+       of the change and its requests drain.
+     - ``found_throttle_zero``, and ``+test=mode`` with a port throttled to 0
+       and a HI read behind its write
+   * - DR-23
+     - The age rule let any LO request older than 64 cycles win. HI reads in
+       free cycles starved the LO write batches, and the sustained workload
+       reached 50% data beats, then 73% once aged requests turned the bus at
+       almost every command. The drain of a dropped port's writes behind read
+       streams took about 1,300 cycles.
+     - medium
+     - An LO bus direction: a write batch starts at the high watermark or
+       when an LO write passes the age cap, pressing requests (root blockers
+       of HI requests, draining requests) rank first and set the direction,
+       and HI ports follow the direction outside their own slots.
+     - ``workload_sustained``, ``mode_dropped_credits``, ``+test=workload``,
+       and ``+test=mode`` timing the change with a dropped port's writes
+       queued behind read streams
+   * - DR-24
+     - With ``CREDIT_MAX`` counting only the credits a port held, HI ports
+       filled the queue and the LO ports starved (66% data beats in the
+       sustained workload).
+     - medium
+     - ``CREDIT_MAX`` counts the credits held, the credits in flight and the
+       port's queued entries.
+     - ``workload_sustained`` and ``+test=workload``
+   * - DR-25
+     - With credit and stop on separate paths, a credit granted one cycle
+       before the stop reached the port after its stop acknowledge. The port
+       held a credit that the scheduler had taken back, and the queue could
+       overflow after the return.
+     - high
+     - ``pN_credit`` and ``pN_stop`` come from one register stage and reach
+       the port with the same latency.
+     - ``murphi_credit_in_flight_at_stop``, the Murphi message model
+       (``make model``), and ``+test=mode`` dropping a port that streams with
+       credits in flight and counting its credits and queued entries after
+       the return
+   * - DR-26
+     - The port read a write's B state from its write buffer block after the
+       WR fetch had freed the block, while ``bready`` held B back.
+     - high
+     - The port keeps the B state (ID and response) apart from the write
+       buffer.
+     - The Murphi message model (``make model``), with no case file, and
+       ``+test=random +seed=1`` with ``bready`` held low while a write's block
+       is fetched
+   * - DR-27
+     - With LO traffic present, an LO ACT selected in the owner's slot before
+       the owner's read was eligible delayed the owner's ACT by up to tRRD.
+       The first command came 7 cycles after AR in the reference model, 8 with
+       the input register of DR-28.
+     - low
+     - None. The 6-cycle bound holds for the uncontended case only
+       (Requirements, section 8), and the slot is not lost.
+     - ``slot_arrival_sweep``, and ``+test=latency`` asserting the bound on
+       uncontended reads only
+   * - DR-28
+     - The request arrival path of the placed scheduler did not fit in its
+       450 ps. From ``p0_req_col`` through the same-block match against every
+       entry and the rank logic to the queue's rank registers it took 942 ps
+       from pin to flop, 490 ps over. The synthesised netlist without wires
+       missed the same paths.
+     - high
+     - The request inputs are captured in a register at the pin and the
+       entry is written in the next cycle, which spends the read command's
+       spare cycle (6 of 6). Every scheduler pin now has the ordinary budget.
+     - Placed timing of ``dmc_sched`` (``make dmc_sched-report``),
+       ``make signoff``, and ``+test=latency`` (``read_cmd_latency_cycles``
+       at most 6)
+   * - DR-29
+     - The first synthesis of ``dmc_sched`` at 32 queue entries gave 60,413
+       cells (hierarchy kept) against the plan's 20,000, about 7,250 um2 of
+       cells against the 2,842 um2 that its 70 x 70 um outline holds at 58%.
+     - high
+     - ``QUEUE_DEPTH`` is 24, the accepted depth nearest the estimate, and the
+       planned sizes are corrected to what the flow's synthesis measures. The
+       scheduler's outline is set from its measured area.
+     - The flow's synthesis and placement of ``dmc_sched``
+       (``make dmc_sched-place``) and its floorplan check
+       (``make dmc_sched-check``)

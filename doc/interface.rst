@@ -1446,7 +1446,8 @@ that starts after E, with *g* as below.
 
 With the reset timing and two owners in adjacent 16-cycle slots, the first
 owner's WR16 has its deadline 3 cycles before the end of its slot. The guard
-has two parts, and both judge against these deadlines.
+has a bus part and a bank part, and both judge the owner's chances against
+these deadlines, except on private banks.
 
 Bus part
 ~~~~~~~~
@@ -1484,11 +1485,13 @@ after *t*:
 On a shared bank, the bank part protects the rows that O's queued requests
 need on that bank. For each such row it takes O's next command for the row
 (ACT, PREpb, RD16 or WR16) and the earliest cycle in which the bank's own
-timing allows it (tRCD, tRP, tRAS, tRC, tWR, tRTP and tRFCpb), once without
-and once with the command at *t*. The command at *t* is held back when it moves
-that cycle from at or before the deadline of the next command's kind to later
-than the deadline of the next command's kind after it. Two commands are never
-held back by this part:
+timing allows it (tRCD, tRP, tRAS, tRC, tWR, tRTP and tRFCpb). Let *before* be
+that cycle without the command at *t*, and *after* the same with it. The
+command at *t* can change the kind of O's next command, for example by
+closing the bank, and each cycle is compared with the deadline of its own
+kind. The command at *t* is held back when *before* is at or before its
+deadline and *after* is later than its deadline. Two commands are never held
+back by this part:
 
 - an ACT that opens the row that O needs,
 - an urgent refresh (see `Refresh`_), for slots that have not started yet.

@@ -33,7 +33,7 @@ DFI data path and the configuration, and places the five partition instances.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells (plan)
      - Macros
      - Sign-off name
    * - top
@@ -55,12 +55,44 @@ DFI data path and the configuration, and places the five partition instances.
      - none
      - ``dmc_sched``
 
-The total is about 113,000 cells and 40 macros of ``fakeregfile_64x64``. The
-scheduler's queue depth ``QUEUE_DEPTH`` (a constant in ``dmc_pkg``) moves its
-size most. It is 32 in the plan, and any value from 24 to 40 is accepted. It
-is set after the first synthesis so that ``dmc_sched`` comes nearest 20,000
-cells, and it is never overridden at an instance. The partitions are
-instantiated with no parameter override.
+The plan's total is about 113,000 cells and 40 macros of
+``fakeregfile_64x64``. The scheduler's queue depth ``QUEUE_DEPTH`` (a constant
+in ``dmc_pkg``) moves its size most. The plan has 32 entries, and any value
+from 24 to 40 is accepted. The first synthesis of ``dmc_sched`` at 32 entries
+gave about 60,000 cells against the plan's 20,000, so ``QUEUE_DEPTH`` is set
+to 24, the accepted depth nearest the estimate. It is never overridden at an
+instance, and the partitions are instantiated with no parameter override.
+
+The planned size of each level is corrected to what the flow's synthesis
+measures. The first synthesis counts are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Level
+     - Plan
+     - First synthesis
+     - Count it came from
+   * - ``dmc_port``
+     - 20,000
+     - 12,906 cells, its 10 macros included
+     - quick Yosys count of the RTL
+   * - ``dmc_sched``
+     - 20,000
+     - 60,413 cells, 6,646 of them buffers, at ``QUEUE_DEPTH`` = 32
+     - the flow's synthesis, hierarchy kept
+   * - ``dmc_top``
+     - 13,000
+     - 6,745 cells
+     - quick Yosys count, partitions as black boxes
+
+The quick counts are not the flow's. The flow's synthesis of ``dmc_port`` for
+its first placement counted 17,028 cells with its 10 macros. The scheduler at
+24 entries and the top have not yet been through the flow's synthesis. The
+queue (27,610 cells), the age matrix (2,664) and the entry rank
+logic (4,176) of the 32-entry scheduler shrink by about a quarter at 24
+entries, which leaves an estimate of about 52,000 cells.
 
 SRAMs, clock gates and synchronisers sit behind wrappers in ``rtl/common``:
 ``dmc_regfile``, ``dmc_clock_gate``, ``dmc_sync`` and ``dmc_reset_sync``.
@@ -79,21 +111,26 @@ client:
   five macros,
 - a 64-entry read return buffer (256 data and 32 parity bits a beat, and the
   response) in five macros,
+- the B response (ID and response) of each accepted write, kept apart from
+  the write buffer,
 - the credit counter and the stop handshake towards the scheduler,
 - the bandwidth and latency counters.
 
 A write block takes a buffer block when its first W beat arrives, and a read
 takes its return space when its request is loaded. A request therefore goes to
 the scheduler only with its data present (write) or its return space held
-(read). A 5-bit tag names one of the 32 buffer blocks of two beats.
+(read). A 5-bit tag names one of the 32 buffer blocks of two beats. The WR
+fetch frees a write's block, which can happen before its B is accepted while
+``bready`` is low, so the B state must never be read from the block.
 
 Scheduler partition
 -------------------
 
 ``dmc_sched`` holds:
 
-- a ``QUEUE_DEPTH``-entry request queue with each entry's bank, row-hit state,
-  eligibility and same-block blocker, and an age matrix,
+- a ``QUEUE_DEPTH``-entry (24) request queue with each entry's bank, row-hit
+  state, eligibility and same-block blocker, and an age matrix, fed from an
+  input register of each port's request,
 - 16 banks in four bank groups with per-bank timers (tRCD, tRP, tRAS, tRC,
   tWR, tRTP, tRFCpb) and global timers (tRRD, tFAW, tCCD_S, tCCD_L, tWTR,
   tRTW),
@@ -279,17 +316,13 @@ Partition interfaces
 ====================
 
 Partition outputs are driven by flops and inputs are captured by flops, with
-at most buffers between flop and pin, and each hop through the top
-is one cycle from flop to flop. There are three exceptions:
-
-- the scheduler's request inputs ``pN_req_*`` are written into the queue with
-  their eligibility in the cycle they arrive, and keep about 450 ps inside the
-  scheduler,
-- the port's ``axi_rready`` and ``axi_bready`` feed the enable of the R and B
-  output registers and two control flops, because AXI makes the next state of
-  a source depend on ready in the same cycle,
-- the top connects each port's ``req_*`` outputs to the scheduler's
-  ``pN_req_*`` inputs as plain wires.
+at most buffers between flop and pin, and each hop through the top is one
+cycle from flop to flop. The scheduler's request inputs ``pN_req_*`` follow
+this rule like every other input, and the top connects each port's ``req_*``
+outputs to them as plain wires. The one exception is the port's
+``axi_rready`` and ``axi_bready``, which feed the enable of the R and B output
+registers and two control flops, because AXI makes the next state of a source
+depend on ready in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +340,7 @@ is one cycle from flop to flop. There are three exceptions:
    * - ``req_credit``
      - scheduler to port
      - ``pN_credit``
-     - one-cycle pulse granting one credit, at most 8 held
+     - one-cycle pulse granting one credit
    * - ``req_stop``
      - scheduler to port
      - ``pN_stop``, ``pN_stop_ack``
@@ -338,14 +371,24 @@ is one cycle from flop to flop. There are three exceptions:
 Credits
 -------
 
-The scheduler grants at most one credit to a port in a cycle, and a port holds
-at most ``CREDIT_MAX`` (8) credits, held or in flight. A HI port is granted from
-its reserved queue entries first. Any other grant needs a free entry beyond the
-reserved entries that HI ports have not yet claimed. Each cycle the grants go to
-HI ports by port number, then to LO ports by port number. A queue entry counts
-as free again two cycles after its RD16 or WR16 is selected. Write data is
-fetched from the port's buffer later by its tag and needs no queue entry. No
-credit is granted while a port's stop or its captured acknowledge is high.
+The scheduler grants at most one credit to a port in a cycle. A port has at
+most ``CREDIT_MAX`` (8) requests in the scheduler, counting its queued entries,
+the credits it holds and the credits in flight. Counting only the credits held
+lets HI ports fill the queue and starve the LO ports. The four ports' limits
+add up to more than the 24 entries, so a port can be held below its limit by
+the others. A HI port is granted from its reserved queue entries first. Any
+other grant needs a free entry beyond the reserved entries that HI ports have
+not yet claimed. Each cycle the grants go to HI ports by port number, then to
+LO ports by port number. A queue entry counts as free again two cycles after
+its RD16 or WR16 is selected. Write data is fetched from the port's buffer
+later by its tag and needs no queue entry. No credit is granted while a port's
+stop or its captured acknowledge is high.
+
+``pN_credit`` and ``pN_stop`` are driven from one register stage and reach the
+port with the same latency. A credit granted before the stop is therefore
+counted by the port before it sees the stop, and is dropped with the
+acknowledge. On separate paths a credit could arrive after the acknowledge,
+and the port would hold a credit that the scheduler has already taken back.
 
 Stop
 ----
@@ -412,7 +455,7 @@ tag and returns R beats in AR order.
 Pipeline
 ========
 
-The read request path spends five of its six cycles. A request that meets an
+The read request path spends all six of its cycles. A request that meets an
 idle controller in its port's slot takes these steps:
 
 .. list-table::
@@ -430,21 +473,28 @@ idle controller in its port's slot takes these steps:
      - AR register, decode and split, request register
    * - 2
      - top wires, scheduler
-     - the request reaches the scheduler and is written to a queue entry with
-       its eligibility
+     - the request reaches the scheduler and is captured in its input register
    * - 3
      - scheduler
-     - selection, command register
+     - same-block match against every entry, bank lookup, eligibility, age and
+       rank, and the queue entry written with its eligibility
    * - 4
+     - scheduler
+     - selection, command register
+   * - 5
      - top wires
      - DFI station register
-   * - 5
+   * - 6
      - DFI pins
      - ACT1 or RD16 driven
 
-The spare cycle is margin. It is not used by any stage, so a register that
-timing closure might need cannot be added without a change of this
-specification.
+The plan wrote the entry in cycle 2, straight from the pins, and kept cycle 6
+as margin. Placed, that arrival path ran from ``p0_req_col`` through the
+same-block match and the rank logic into the queue's rank registers in 942 ps
+from pin to flop, against the 450 ps that the budget left inside the
+scheduler. The input register takes the margin cycle. No cycle is left, so a
+further register on this path breaks the bound of *Gyrolite-DMC interface*,
+section Latency bounds.
 
 The read data path spends five of its seven cycles:
 
@@ -479,8 +529,9 @@ by every queue entry. It is the critical path of the scheduler. Each entry's
 eligibility is registered. In the selection cycle only the issued command's
 bank one-hot, the global bus timers and the guard's registered masks correct it,
 and the age matrix picks the oldest eligible entry without a priority chain. A
-new request's bank lookup and eligibility are computed as it arrives and are
-written with its entry.
+new request's same-block match, bank lookup and eligibility are computed from
+the input register in the cycle after it arrives, and are written with its
+entry.
 
 
 Scheduling
@@ -492,16 +543,44 @@ commit check, arbitration, the guard, refresh, close-on-idle, same-block
 ordering, the lost-slot definition and degraded mode. This section records the
 reasons behind them.
 
-The guard takes each kind of command as possible for the owner from the next
-cycle. It needs no look-up of the owner's requests or bank state in the
-selection loop. It is computed by a look-ahead pipeline three cycles ahead of
-selection, which is why no command can be sent in the first three cycles of
-frame 0. It holds back a few commands more than strictly needed, only where
-the owner could not have used the slot for that kind of command anyway.
-Its bank part works on private banks only. A shared bank cannot be protected
-from another port's ACT without stopping that port for a full tRC + tRP before
-every reserved slot, so HI ports that need the guarantee are given private
-banks, and the lost-slot rule judges shared banks on their real state.
+The reference model found cases that the first form of the rules lost or
+deadlocked, and the rules were changed for each. The first guard took every
+kind of command as possible for the owner from the next cycle and held a
+command whenever a slot ended within its reach on the bus. It did not protect
+shared banks. With that form the model lost slots in 8 of 150 seeded
+random runs. The guard now compares, for each kind of command, the earliest
+cycle at which the owner could issue it before and after the other command,
+against a deadline for that kind in the slot. The deadline keeps the owner's
+own late commands clear of the next owner's guard, which with tWTR (19 cycles)
+longer than a 16-cycle slot would otherwise hold the owner's write in the last
+cycles of its own slot.
+
+A shared bank cannot be kept free of other ports for tRC + tRP before every
+reserved slot without stopping those ports. The bank part on a shared bank
+therefore holds only a command that would push the owner's next command for a
+row that it has queued past its deadline. An urgent refresh passes this part
+for slots that have not started, or a HI port that always has a request on a
+shared bank would postpone its refresh beyond 2 x tREFI. Two HI ports that need
+different rows of one shared bank cannot both be served by any rule, so the
+lost-slot definition excuses that case. HI ports that need the guarantee are
+given private banks.
+
+The guard now needs the rows of each owner's queued requests on each shared
+bank, and the deadlines of each slot and the next owner's slot. The reference
+model computes the guard in the selection cycle. The RTL computes it in a
+look-ahead pipeline three cycles ahead of selection, which is why no command
+can be sent in the first three cycles of frame 0, and that form must be run
+against the cases that the model found.
+
+The LO direction replaces the first age rule, under which any LO request older
+than the age cap won over all others. In the sustained workload, HI reads in
+free cycles kept the bus turned to reads and starved the LO write batches (50%
+of the cycles carried data), and once aged requests could turn the bus, it
+turned at almost every command (73%). Reads of other ports also kept a dropped
+port's writes waiting for about 1,300 cycles during a drain. The direction now
+changes only with the write batch or for a pressing request, and HI ports
+follow it outside their own slots. The model then gives 85.5% with the
+32-entry queue and 84.0% with 24.
 
 Refresh of private banks is confined to their owners' refresh windows, which
 the commit check guarantees to exist often enough. With a window of K slots
@@ -515,7 +594,8 @@ an older request of a throttled port. That request issues during the change and
 joins the drain, and the drain always completes. A dropped port also holds
 credits that it could still spend. The stop handshake makes the port give them
 back, and the drain waits for the acknowledge and for all requests sent before
-it.
+it. A throttle limit of 0 would keep a throttled request that a HI request waits
+for from ever issuing in degraded mode, so a port throttled to 0 is dropped.
 
 
 Memories
@@ -637,7 +717,11 @@ Area
 The macros take 25% of a port partition (ten of 8.36 x 28 um). At the target
 utilization the remaining cell area allows an average of about 0.14 um2 a cell
 at 20,000 cells, which matches a mix of ASAP7 logic and flops. The measured
-synthesis areas replace these figures at RTL freeze. The top's own 13,000 cells
+synthesis areas replace these figures at RTL freeze. The scheduler's first
+synthesis (32 entries, hierarchy kept) needs about 7,250 um2 of cells before
+scan and timing repair, against the 2,842 um2 that a 70 x 70 um outline holds
+at 58%, so the scheduler does not fit the first floorplan, and its outline is
+set from the measured area. The top's own 13,000 cells
 spread over the north strip, the hub and the south band, where most of the area
 is needed for the 288-bit buses rather than for cells.
 
@@ -766,26 +850,21 @@ uncertainty, and 1,212 ps are shared between the two ends and the top.
      - Output end
      - Top
      - Input end
-   * - ordinary hop
+   * - every hop
      - 200 ps
      - 812 ps
      - 200 ps
-   * - port request to scheduler
-     - 200 ps
-     - 562 ps
-     - 450 ps
 
 A partition keeps 200 ps inside for an output (clock pin to pin) and 200 ps
-for an input (pin to flop, setup included). The scheduler's request inputs keep
-450 ps, because a new entry's bank lookup and eligibility are computed in the
-cycle of arrival.
+for an input (pin to flop, setup included). The scheduler's request inputs are
+registered at the pin like every other input, so they take the same 200 ps.
 
 The longest hops set the top's share. ``u_port0``'s request runs about 250 um
 to the scheduler. It goes down from the port's south edge at x 37 into the
 south band, east to the hub near x 190, and up through the hub to the
 scheduler's south edge at y 114. ``u_port3`` is at the same distance on the
-other side, and ``u_port1`` and ``u_port2`` are about 190 um away. The 562 ps
-left for that hop carry about 250 um of buffered wire on M4 and M5.
+other side, and ``u_port1`` and ``u_port2`` are about 190 um away. The 812 ps
+of the top's share carry about 250 um of buffered wire on M4 and M5.
 ``u_port0``'s write data runs about 200 um to the station, with the AND-OR
 merge and the parity check on the way, within its 812 ps. The configuration
 wires, up to about 300 um, are registered again near each partition, so none of
@@ -808,10 +887,7 @@ partition's registers:
    * - every pin of ``dmc_port``, AXI included
      - 1,050 ps
      - 1,050 ps
-   * - ``dmc_sched`` request inputs ``pN_req_*``
-     - 800 ps
-     -
-   * - every other pin of ``dmc_sched``
+   * - every pin of ``dmc_sched``, ``pN_req_*`` included
      - 1,050 ps
      - 1,050 ps
 
@@ -851,8 +927,8 @@ Vt mix
 
 LVT cells are unrestricted, and SLVT cells are at most 35% of each level's
 cells. Flops and clock buffers are LVT, and SLVT is spent only on the logic of
-the critical paths: the scheduler's selection loop, the request inputs, and the
-write data merge and parity check.
+the critical paths: the scheduler's selection loop, its request arrival stage,
+and the write data merge and parity check.
 
 
 Verification
@@ -863,8 +939,10 @@ the rules of *Gyrolite-DMC interface* cycle by cycle. It runs a case file
 (``python3 -m model CASE``) and prints the same figures as the testbench, so
 that each rule can be tried on the model before the RTL has it. The request
 ordering between ports and the scheduler pipeline with its slot tables and
-mode change are also to be model-checked in Murphi, at the smallest size at
-which requests collide, and ``make model`` runs those models outside CI.
+mode change are also model-checked in Murphi, at the smallest size at which
+requests collide, and ``make model`` runs those models outside CI. What the
+models found changed the scheduling rules, and each counterexample is a case
+in ``tests/cases/``.
 
 The top-level testbench is self-checking. It contains a DFI PHY and LPDDR5 model
 that checks each DRAM timing rule of the interface specification, four AXI

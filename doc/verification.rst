@@ -42,8 +42,9 @@ selected in cycle *t* is on the DFI pins in cycle *t* + 2, and the slot counter
 runs two cycles ahead of the pins, so every figure reads the same at the pins.
 It contains the request queue with credits and reserved HI entries, the slot
 table with its shadow, pending, next and active copies and the commit check,
-the slot guard, arbitration (owner first, FR-FCFS for LO ports with the age
-cap, write batching), same-block ordering with root blockers, per-bank refresh
+the slot guard with its slot deadlines and its bank part on private and
+shared banks, arbitration (owner first, FR-FCFS for LO ports with write
+batches and the LO bus direction), same-block ordering with root blockers, per-bank refresh
 with refresh windows for private banks, close-on-idle, the DRAM timing of
 TIMING0 to TIMING3, the overrun monitor and the change to degraded mode with
 stop, stop acknowledge, drop, throttle and the return.
@@ -174,41 +175,42 @@ test.
    :widths: 35 40 25
 
    * - Failing case
-     - Rule that fixes it
+     - Rule that fixes it (review row)
      - Case
    * - A HI read behind a throttled write during the change loses its slot,
        and a dropped write behind a throttled write stops the change for ever
        (pipeline model)
      - a throttled root blocker of a draining or HI request issues and joins
-       the drain
+       the drain (DR-15)
      - ``murphi_owner_behind_throttled``, ``murphi_dropped_behind_throttled``
    * - A credit granted just before stop reaches the port after the stop
        acknowledge, so the port holds a credit the scheduler no longer counts
        (message model, credit and stop on separate paths)
-     - credit and stop reach the port in one ordered stream
+     - credit and stop reach the port in one ordered stream (DR-25)
      - ``murphi_credit_in_flight_at_stop``
    * - Credits taken back at stop rather than at the acknowledge leave the
        port holding credits (message model)
-     - credits are reclaimed only on the stop acknowledge
+     - credits are reclaimed only on the stop acknowledge (DR-16)
      - ``mode_dropped_credits``
    * - An LO command on a shared bank pushes an owner's queued request out of
        its slot (reference model)
      - the guard's bank part covers the rows that an owner's queued requests
-       need
+       need (DR-19)
      - ``found_shared_bank_precharge``
    * - Other ports push an owner's write to the end of its slot, where the next
        owner's guard holds it (reference model)
-     - slot deadlines for each kind of command
+     - slot deadlines for each kind of command (DR-18)
      - ``found_next_owner_deadline``
    * - Two owners need different rows of one shared bank
-     - the lost-slot rule excuses a contested shared bank
+     - the lost-slot rule excuses a contested shared bank (DR-20)
      - ``found_owners_share_a_bank``
    * - A throttle limit of zero holds the root blocker of HI requests for ever
-     - a limit of zero acts as a drop
+     - a limit of zero acts as a drop (DR-22)
      - ``found_throttle_zero``
    * - Refresh of a shared bank starves under HI traffic and a nearly full
        table
      - urgent refresh passes the bank part for slots not yet started
+       (DR-21)
      - ``found_refresh_starved``
 
 Known limits of the figures
@@ -226,3 +228,15 @@ to 7 cycles after AR in the model's sweep, instead of 5. An LO ACT selected
 while the owner had nothing eligible yet delays the owner's ACT by up to
 tRRD. The slot is not lost, and the 6-cycle bound is a bound of the
 uncontended case only.
+
+The model counts the queue write 2 cycles after AR (``QUEUE_WRITE_CYCLES`` in
+``model/report.py``), as the first pipeline did. The scheduler now registers
+its request inputs at the pin and writes the queue a cycle later, so the
+model's AR-to-command figures read one cycle low: 6 for the uncontended case
+and 8 for the worst of the sweep.
+
+The model's queue has 32 entries unless a case sets ``queue_depth``, and the
+tests run at 32, while the scheduler has 24. Every case file was also run once
+with ``queue_depth`` set to 24, outside the tests. No slot was lost, the
+checker found no error, and the sustained workload kept data beats on 84.0% of
+the cycles from 1000 to 7960.
