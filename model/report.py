@@ -6,7 +6,7 @@ from .checker import check, lost_slots
 from .dram import RD, WR
 
 # AXI accept to queue write, and selection to the DFI pins
-QUEUE_WRITE_CYCLES = 2
+QUEUE_WRITE_CYCLES = 3
 PIN_CYCLES = 2
 
 

@@ -32,10 +32,10 @@ package bench_pkg;
   } dram_cmd_t;
 
   // Timing of the specification at the pins. A request accepted at an AXI
-  // pin in cycle a is in the scheduler queue from a+2 and can drive its first
-  // command on the DFI pins from a+5 (selection at a+3, station at a+4).
-  localparam int QUEUE_DELAY = 2;
-  localparam int PIN_DELAY = 5;
+  // pin in cycle a is in the scheduler queue from a+3 and can drive its first
+  // command on the DFI pins from a+6 (selection at a+4, station at a+5).
+  localparam int QUEUE_DELAY = 3;
+  localparam int PIN_DELAY = 6;
   localparam int READ_CMD_BOUND = 6;
   localparam int READ_DATA_BOUND = 7;
 
