@@ -31,3 +31,20 @@ check-function:
 	  echo "== signoff function checks: $$level"; \
 	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
 	done
+
+# placed or synthesised database that CI hands to signoff's early run
+ci_port_db = build/flow/dmc_port/results/asap7/dmc_port/base/3_3_place_gp.odb
+ci_synth_db = build/flow/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+
+# signoff's early run: constraints and taps of every level
+.PHONY: ci-early
+ci-early: flow-ci
+	signoff run signoff/dmc_port.toml -j $(THREADS) --early $(ci_port_db) --out $(SIGNOFF_OUT)/dmc_port.early
+	$(call orfs,dmc_sched,synth)
+	signoff run signoff/dmc_sched.toml -j $(THREADS) --early $(call ci_synth_db,dmc_sched) --out $(SIGNOFF_OUT)/dmc_sched.early
+	$(call orfs,dmc_top,synth)
+	signoff run signoff/dmc_top.toml -j $(THREADS) --early $(call ci_synth_db,dmc_top) --out $(SIGNOFF_OUT)/dmc_top.early
+
+# every check that runs on a landing
+ci: lock check-function model-test ci-early
+	@echo "ci: all landing checks ran"

@@ -60,7 +60,9 @@
   "spec": "doc/interface.rst",
   "model": "model/scheduler.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "dmc_port",
+    "dmc_sched"
   ],
   "platform": "asap7",
   "flow": {

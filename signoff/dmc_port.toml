@@ -1,6 +1,43 @@
 include = "signoff/dmc_port.limits.toml"
 design = "designs/dmc_port.json"
 
+[files]
+synth = "build/flow/dmc_port/results/asap7/dmc_port/base/1_2_yosys.v"
+odb = "build/flow/dmc_port/results/asap7/dmc_port/base/6_final.odb"
+gds = "build/flow/dmc_port/results/asap7/dmc_port/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmc_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmc_port.shift.sdc"]
+
+# scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# one budget set for every placed instance: 200 ps inside for each pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.05]
+output_ns = [0.0, 1.05]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
