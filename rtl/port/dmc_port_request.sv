@@ -86,19 +86,25 @@ module dmc_port_request
   end
 
   // acknowledge stop once the request register is empty
+  logic stop_ack_next;
+
+  assign stop_ack_next = stopped & ~req_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_stop_ack <= 1'b0;
     end else begin
-      req_stop_ack <= stopped & ~req_valid;
+      req_stop_ack <= stop_ack_next;
     end
   end
 
-  // hold credits, dropping them all while stop is acknowledged
+  // Drop every credit on the edge that raises the acknowledge, and any pulse
+  // seen while it is high. The scheduler reclaims them all with the acknowledge,
+  // so none may be held in a cycle in which it is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= '0;
-    end else if (req_stop_ack) begin
+    end else if (stop_ack_next | req_stop_ack) begin
       credits <= '0;
     end else if (credit_q & ~sent) begin
       if (credits != CREDIT_W'(CREDIT_MAX)) begin
@@ -112,7 +118,8 @@ module dmc_port_request
   // the scheduler never grants more than the limit
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(credit_q && !sent && !req_stop_ack && credits == CREDIT_W'(CREDIT_MAX)));
+      assert (!(credit_q && !sent && !stop_ack_next && !req_stop_ack && credits == CREDIT_W'(CREDIT_MAX)));
+      assert (!req_stop_ack || credits == '0);
     end
   end
 
