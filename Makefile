@@ -21,9 +21,9 @@ lock:
 
 # lint each level on its own
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module dmc_top \
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module dmc_top rtl/lint.vlt \
 	  rtl/common/dmc_pkg.sv $(filter-out rtl/common/dmc_pkg.sv,$(wildcard rtl/common/*.sv)) \
-	  rtl/port/*.sv rtl/sched/*.sv rtl/top/*.sv rtl/macros/fakeregfile_64x64.sv
+	  rtl/port/*.sv rtl/sched/*.sv rtl/top/*.sv rtl/macros/fakeregfile_64x64.sv tb/models/*.sv
 
 # signoff's function checks at every level
 check-function:
@@ -46,5 +46,5 @@ ci-early: flow-ci
 	signoff run signoff/dmc_top.toml -j $(THREADS) --early $(call ci_synth_db,dmc_top) --out $(SIGNOFF_OUT)/dmc_top.early
 
 # every check that runs on a landing
-ci: lock check-function model-test ci-early
+ci: lock lint check-function model-test ci-early
 	@echo "ci: all landing checks ran"

@@ -21,14 +21,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
-# The request inputs keep about 450 ps inside the scheduler.
-[[timing.port]]
-name = "p*_req_*"
-modes = ["func"]
-input_ns = [0.0, 0.80]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
 # one budget set for every placed instance: 200 ps inside for each pin
 [[timing.port]]
 name = "*"
