@@ -29,13 +29,8 @@ set period 1250
 set inside 200
 set outside [expr {$period - $inside}]
 
-# A new request is written with its eligibility in the cycle it arrives,
-# so the request inputs keep more of the cycle inside.
-set request_inside 450
-set request_outside [expr {$period - $request_inside}]
-
 # port requests, south edge
-set_input_delay {*}$core -max $request_outside [get_ports p*_req_*]
+set_input_delay {*}$core -max $outside [get_ports p*_req_*]
 set_input_delay {*}$core -min 0 [get_ports p*_req_*]
 
 # credits, stop and notifications to the ports

@@ -3,7 +3,7 @@
 package dmc_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 24;
   localparam int QUEUE_INDEX_W = $clog2(QUEUE_DEPTH);
   localparam int NUM_PORTS = 4;
   localparam int PORT_W = 2;
@@ -136,5 +136,55 @@ package dmc_pkg;
   localparam logic [15:0] RESET_OVERRUN_LIMIT = 16'd512;
   localparam logic [5:0] RESET_WRITE_HIGH = 6'd12;
   localparam logic [5:0] RESET_WRITE_LOW = 6'd4;
+
+  // top level: read return FIFO, register port waits, IRQ_STATUS bits
+  localparam int RETURN_FIFO_DEPTH = 32;
+  localparam int RETURN_FIFO_INDEX_W = $clog2(RETURN_FIFO_DEPTH);
+  localparam int COUNTER_WAIT_CYCLES = 6;
+  localparam int HOLD_SETTLE_CYCLES = 4;
+  localparam logic [15:0] RESET_CTRLUPD = 16'd0;
+  localparam int IRQ_W = 7;
+  localparam int IRQ_OVERRUN = 0;
+  localparam int IRQ_COMMIT_REFUSED = 1;
+  localparam int IRQ_WRITE_PARITY = 2;
+  localparam int IRQ_ADDR_ERR = 3;
+  localparam int IRQ_MODE_DONE = 4;
+  localparam int IRQ_UNEXPECTED_READ = 5;
+  localparam int IRQ_COMMIT_DONE = 6;
+
+  // port partition
+  localparam int PORT_AR_DEPTH = 16;
+  localparam int PORT_AW_DEPTH = 8;
+  localparam int PORT_WRITE_QUEUE_DEPTH = 16;
+  localparam int PORT_BLOCK_ADDR_W = ADDR_TOP_LSB - ADDR_COL_LSB;
+  localparam int PORT_BLOCK_BANK_LSB = ADDR_BANK_LSB - ADDR_COL_LSB;
+  localparam int PORT_BLOCK_ROW_LSB = ADDR_ROW_LSB - ADDR_COL_LSB;
+  localparam int PORT_BLOCK_COUNT_W = AXI_LEN_W;
+  localparam int PORT_BEAT_COUNT_W = AXI_LEN_W + 1;
+  localparam int PORT_STAMP_W = 32;
+  localparam int PORT_COUNTER_W = 32;
+  localparam int PORT_READ_ENTRY_W = PORT_BLOCK_ADDR_W + PORT_BLOCK_COUNT_W + 1;
+  localparam int PORT_RETURN_ENTRY_W = AXI_ID_W + 1 + AXI_LEN_W + 1 + PORT_STAMP_W;
+  localparam int PORT_WRITE_ENTRY_W = PORT_BLOCK_ADDR_W + 1 + AXI_LEN_W + 1;
+  localparam int PORT_RESPONSE_ENTRY_W = AXI_ID_W + 1;
+  localparam int PORT_BLOCK_ENTRY_W = TAG_W + PORT_BLOCK_ADDR_W + $clog2(PORT_AW_DEPTH) + 1;
+
+  // scheduler
+  localparam int SCHED_GROUPS = 4;
+  localparam int SCHED_AGE_CAP = 64;
+  localparam int SCHED_STAMP_W = 16;
+  localparam int SCHED_COUNT_W = QUEUE_INDEX_W + 1;
+  localparam int SCHED_PORT_ENTRIES = QUEUE_DEPTH / NUM_PORTS;
+  localparam int SCHED_RANKS = 9;
+  localparam int SCHED_RANK_W = 4;
+  localparam int SCHED_LOOKAHEAD = 4;
+  localparam int SCHED_FETCH_DEPTH = 59;
+  localparam int SCHED_TICKS_URGENT = 8;
+  localparam int SCHED_COMMIT_CYCLES = 40;
+  localparam int SCHED_DIST_W = 13;
+  localparam logic [1:0] KIND_ACT = 2'd0;
+  localparam logic [1:0] KIND_COL = 2'd1;
+  localparam logic [1:0] KIND_PRE = 2'd2;
+  localparam logic [1:0] KIND_REF = 2'd3;
 
 endpackage

@@ -1,0 +1,692 @@
+// Scheduler request queue
+
+module dmc_sched_queue
+  import dmc_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
+
+  // requests from the ports, written in the cycle they arrive
+  input  logic [NUM_PORTS-1:0]                        req_valid,
+  input  logic [NUM_PORTS-1:0]                        req_write,
+  input  logic [NUM_PORTS-1:0][BANK_W-1:0]            req_bank,
+  input  logic [NUM_PORTS-1:0][ROW_W-1:0]             req_row,
+  input  logic [NUM_PORTS-1:0][COL_W-1:0]             req_col,
+  input  logic [NUM_PORTS-1:0][TAG_W-1:0]            req_tag,
+  output logic [NUM_PORTS-1:0]                        arrive_lost,
+
+  // command register
+  input  logic                                        cmd_valid,
+  input  logic [2:0]                                  cmd_code,
+  input  logic [BANK_W-1:0]                           cmd_bank,
+  input  logic [ROW_W-1:0]                            cmd_row,
+  input  logic [COL_W-1:0]                            cmd_col,
+  input  logic [QUEUE_DEPTH-1:0]                      cmd_entry,
+
+  // bank view of the next cycle
+  input  logic [BANKS-1:0]                            bank_open,
+  input  logic [BANKS-1:0][ROW_W-1:0]                 bank_row,
+  input  logic [BANKS-1:0]                            bank_act_ready,
+  input  logic [BANKS-1:0]                            bank_col_ready,
+  input  logic [BANKS-1:0]                            bank_pre_ready,
+  input  logic [BANKS-1:0][PORT_W-1:0]                bank_owner,
+  input  logic [BANKS-1:0]                            bank_private,
+
+  // guard of the next cycle
+  input  logic                                        guard_valid,
+  input  logic [BANKS-1:0]                            hold_bank,
+  input  logic [BANKS-1:0]                            hold_bank_inherited,
+  input  logic [NUM_PORTS-1:0]                        hold_act,
+  input  logic [NUM_PORTS-1:0]                        hold_rd,
+  input  logic [NUM_PORTS-1:0]                        hold_wr,
+
+  // slot, mode and policy of the next cycle
+  input  logic                                        slot_reserved,
+  input  logic [PORT_W-1:0]                           slot_owner,
+  input  logic                                        order_degraded,
+  input  logic                                        changing,
+  input  logic [NUM_PORTS-1:0]                        port_hi,
+  input  logic [NUM_PORTS-1:0]                        port_drop,
+  input  logic [NUM_PORTS-1:0]                        port_throttle,
+  input  logic [NUM_PORTS-1:0]                        throttle_left,
+  input  logic [5:0]                                  write_high,
+  input  logic [5:0]                                  write_low,
+  input  logic                                        refresh_target_valid,
+  input  logic [BANK_W-1:0]                           refresh_target_bank,
+  input  logic [15:0]                                 overrun_limit,
+
+  // entries for selection
+  output logic [QUEUE_DEPTH-1:0]                      entry_eligible,
+  output logic [QUEUE_DEPTH-1:0][SCHED_RANK_W-1:0]    entry_rank,
+  output logic [QUEUE_DEPTH-1:0]                      entry_open,
+  output logic [QUEUE_DEPTH-1:0]                      entry_hit,
+  output logic [QUEUE_DEPTH-1:0]                      entry_write,
+  output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]     entry_older,
+  output logic [QUEUE_DEPTH-1:0][BANK_W-1:0]          entry_bank,
+  output logic [QUEUE_DEPTH-1:0][ROW_W-1:0]           entry_row,
+  output logic [QUEUE_DEPTH-1:0][COL_W-1:0]           entry_col,
+  output logic [QUEUE_DEPTH-1:0][TAG_W-1:0]           entry_tag,
+  output logic [QUEUE_DEPTH-1:0][PORT_W-1:0]          entry_port,
+
+  // summaries
+  output logic [BANKS-1:0]                            bank_queued,
+  output logic [BANKS-1:0]                            bank_hi_queued,
+  output logic [BANKS-1:0]                            bank_needed,
+  output logic [BANKS-1:0]                            bank_arrived,
+  output logic [NUM_PORTS-1:0]                        port_overrun,
+  output logic                                        joined_queued
+);
+
+  localparam int PAYLOAD_W = BANK_W + ROW_W + COL_W + TAG_W + 1 + SCHED_STAMP_W;
+
+  // allocation: each port writes its own consecutive entries
+  logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              pick;
+  logic [QUEUE_DEPTH-1:0]                             allocate;
+
+  // entry state
+  logic [QUEUE_DEPTH-1:0]                             valid_q;
+  logic [QUEUE_DEPTH-1:0][PAYLOAD_W-1:0]              payload_q;
+  logic [QUEUE_DEPTH-1:0]                             write_e;
+  logic [QUEUE_DEPTH-1:0][SCHED_STAMP_W-1:0]          stamp_e;
+  logic [QUEUE_DEPTH-1:0]                             open_q;
+  logic [QUEUE_DEPTH-1:0]                             hit_q;
+  logic [QUEUE_DEPTH-1:0][SCHED_COUNT_W-1:0]          count_q;
+  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              waited_q;
+  logic [QUEUE_DEPTH-1:0]                             aged_q;
+  logic [QUEUE_DEPTH-1:0]                             over_q;
+  logic [QUEUE_DEPTH-1:0]                             joined_q;
+  logic [QUEUE_DEPTH-1:0]                             eligible_q;
+  logic [QUEUE_DEPTH-1:0][SCHED_RANK_W-1:0]            rank_q;
+
+  logic [QUEUE_DEPTH-1:0]                             valid_next;
+  logic [QUEUE_DEPTH-1:0]                             open_next;
+  logic [QUEUE_DEPTH-1:0]                             hit_next;
+  logic [QUEUE_DEPTH-1:0][SCHED_COUNT_W-1:0]          count_next;
+  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              waited_next;
+  logic [QUEUE_DEPTH-1:0]                             aged_next;
+  logic [QUEUE_DEPTH-1:0]                             over_next;
+  logic [QUEUE_DEPTH-1:0]                             joined_next;
+  logic [QUEUE_DEPTH-1:0]                             eligible_next;
+  logic [QUEUE_DEPTH-1:0]                             candidate_q;
+  logic [QUEUE_DEPTH-1:0]                             candidate_next;
+  logic [QUEUE_DEPTH-1:0][SCHED_RANK_W-1:0]            rank_next;
+
+  // command register effects
+  logic                                               cmd_act;
+  logic                                               cmd_pre;
+  logic                                               cmd_column;
+  logic                                               cmd_write;
+  logic [QUEUE_DEPTH-1:0]                             issue;
+  logic [QUEUE_DEPTH-1:0]                             row_match;
+  logic [QUEUE_DEPTH-1:0]                             block_match;
+
+  // arrivals by port
+  logic [BANKS-1:0]                                   ready_hit;
+  logic [BANKS-1:0]                                   ready_miss;
+  logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              arrive_same;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                arrive_pair;
+  logic [NUM_PORTS-1:0]                               arrive_blocked;
+  logic [NUM_PORTS-1:0]                               arrive_open;
+  logic [NUM_PORTS-1:0]                               arrive_hit;
+  logic [NUM_PORTS-1:0][BANKS-1:0]                    free_own;
+  logic [BANKS-1:0]                                   free_inherited;
+  logic [NUM_PORTS-1:0]                               arrive_eligible;
+  logic [NUM_PORTS-1:0][SCHED_RANK_W-1:0]              arrive_rank;
+  logic [NUM_PORTS-1:0][PAYLOAD_W-1:0]                arrive_payload;
+
+  // arrivals of the previous cycle, finished this cycle
+  logic [NUM_PORTS-1:0]                               done_valid_q;
+  logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              done_entry_q;
+  logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              done_same_q;
+  logic [NUM_PORTS-1:0]                               done_write_q;
+  logic [NUM_PORTS-1:0]                               done_blocked_q;
+  logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              arrive_same_full;
+  logic [NUM_PORTS-1:0][SCHED_COUNT_W-1:0]            done_count;
+  logic [QUEUE_DEPTH-1:0]                             done_init;
+  logic [QUEUE_DEPTH-1:0][SCHED_COUNT_W-1:0]          done_init_count;
+  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              mark;
+
+  // time stamps
+  logic [SCHED_STAMP_W-1:0]                           now_q;
+  logic [6:0]                                         aged_stamp;
+  logic [SCHED_STAMP_W-1:0]                           over_stamp;
+
+  // policy summaries
+  logic [QUEUE_DEPTH-1:0]                             entry_hi;
+  logic [QUEUE_DEPTH-1:0]                             entry_throttle;
+  logic [QUEUE_DEPTH-1:0]                             entry_blocked;
+  logic [QUEUE_DEPTH-1:0]                             lo_write;
+  logic [QUEUE_DEPTH-1:0]                             lo_read_free;
+  logic [SCHED_COUNT_W-1:0]                           lo_write_count;
+  logic [SCHED_RANKS-1:0]                             any_read;
+  logic [SCHED_RANKS-1:0]                             any_write;
+  logic                                               hold_reads;
+  logic                                               hold_writes;
+  logic [NUM_PORTS-1:0]                               arrive_candidate;
+  logic                                               write_phase_q;
+  logic                                               write_phase_next;
+  logic                                               lo_reads_free;
+  logic [NUM_PORTS-1:0][BANKS-1:0]                    arrive_bank_hot;
+  logic [NUM_PORTS-1:0]                               arrive_needed;
+  logic [BANKS-1:0]                                   arrive_queued;
+  logic [BANKS-1:0]                                   arrive_hi_queued;
+  logic [BANKS-1:0]                                   arrive_needed_hot;
+  logic [BANK_W-1:0]                                  scan_bank_q;
+  logic                                               scan_queued;
+  logic                                               scan_hi_queued;
+  logic                                               scan_needed;
+  logic [BANKS-1:0]                                   queued_q;
+  logic [BANKS-1:0]                                   hi_queued_q;
+  logic [BANKS-1:0]                                   needed_q;
+  logic [BANKS-1:0]                                   arrived_q;
+  logic [BANKS-1:0]                                   arrived_hi_q;
+  logic [BANKS-1:0]                                   arrived_needed_q;
+
+  // population count as a balanced adder tree
+  function automatic logic [SCHED_COUNT_W-1:0] count_ones(input logic [QUEUE_DEPTH-1:0] bits);
+    logic [QUEUE_DEPTH-1:0][SCHED_COUNT_W-1:0] sums;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      sums[i] = SCHED_COUNT_W'(bits[i]);
+    end
+    for (int span = 1; span < QUEUE_DEPTH; span = span * 2) begin
+      for (int i = 0; i + span < QUEUE_DEPTH; i = i + 2 * span) begin
+        sums[i] = sums[i] + sums[i + span];
+      end
+    end
+    return sums[0];
+  endfunction
+
+  dmc_sched_alloc u_alloc (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .entry_valid  (valid_q),
+    .arrive       (req_valid),
+    .pick         (pick),
+    .allocate     (allocate),
+    .arrive_lost  (arrive_lost)
+  );
+
+  dmc_sched_age u_age (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .allocate (allocate),
+    .older    (entry_older)
+  );
+
+  // unpack the payload
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_unpack
+    assign {stamp_e[i], write_e[i], entry_tag[i], entry_col[i], entry_row[i], entry_bank[i]} = payload_q[i];
+    assign entry_port[i] = PORT_W'(i / SCHED_PORT_ENTRIES);
+  end
+
+  // command register effects on the entries
+  assign cmd_act = cmd_valid && (cmd_code == CMD_ACT);
+  assign cmd_pre = cmd_valid && (cmd_code == CMD_PRE);
+  assign cmd_column = cmd_valid && ((cmd_code == CMD_RD) || (cmd_code == CMD_WR));
+  assign cmd_write = (cmd_code == CMD_WR);
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_match
+    assign issue[i] = cmd_column && cmd_entry[i];
+    assign row_match[i] = (entry_bank[i] == cmd_bank) && (entry_row[i] == cmd_row);
+    assign block_match[i] = row_match[i] && (entry_col[i] == cmd_col);
+  end
+
+  // readiness of a bank for a request that hits or misses its open row
+  for (genvar b = 0; b < BANKS; b++) begin : g_ready
+    assign ready_hit[b] = bank_open[b] ? bank_col_ready[b] : bank_act_ready[b];
+    assign ready_miss[b] = bank_open[b] ? bank_pre_ready[b] : bank_act_ready[b];
+  end
+
+  // guard bank part as seen by each port, and by a request acting for the
+  // slot owner
+  for (genvar b = 0; b < BANKS; b++) begin : g_free
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+      assign free_own[p][b] = !hold_bank[b] || (bank_private[b] && (bank_owner[b] == PORT_W'(p)));
+    end
+    assign free_inherited[b] = !hold_bank_inherited[b];
+  end
+
+  // arrivals by port: bank view, same-block check and eligibility
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_arrive
+    logic                    bank_free;
+    logic                    refresh_bank;
+
+    assign arrive_payload[p] = {now_q, req_write[p], req_tag[p], req_col[p], req_row[p], req_bank[p]};
+
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_entry
+      assign arrive_same[p][j] = valid_q[j] && !issue[j] && (entry_bank[j] == req_bank[p]) && (entry_row[j] == req_row[p]) && (entry_col[j] == req_col[p]);
+    end
+
+    for (genvar q = 0; q < NUM_PORTS; q++) begin : g_pair
+      if (q < p) begin : g_lower
+        assign arrive_pair[p][q] = req_valid[q] && (req_bank[q] == req_bank[p]) && (req_row[q] == req_row[p]) && (req_col[q] == req_col[p]);
+      end else begin : g_none
+        assign arrive_pair[p][q] = 1'b0;
+      end
+    end
+
+    assign arrive_blocked[p] = (|(arrive_same[p] & (write_e | {QUEUE_DEPTH{req_write[p]}}))) || (|(arrive_pair[p] & (req_write | {NUM_PORTS{req_write[p]}})));
+    assign arrive_open[p] = bank_open[req_bank[p]];
+    assign arrive_hit[p] = (bank_row[req_bank[p]] == req_row[p]);
+    assign bank_free = free_own[p][req_bank[p]];
+    assign refresh_bank = refresh_target_valid && (refresh_target_bank == req_bank[p]);
+
+    // Work out the request both as a row hit and as a miss and let the row
+    // compare pick one at the end, with the same-block check, so that the
+    // two longest parts of the request pins' path run side by side.
+    for (genvar h = 0; h < 2; h++) begin : g_case
+      logic                    held;
+      logic                    ready_case;
+      logic                    eligible_case;
+      logic                    direction_case;
+      logic [SCHED_RANK_W-1:0] rank_case;
+
+      assign ready_case = (h == 1) ? ready_hit[req_bank[p]] : ready_miss[req_bank[p]];
+      assign held = arrive_open[p] && (h == 1) && (rank_case != '0) && (req_write[p] ? hold_writes : hold_reads);
+
+      dmc_sched_entry_rank u_rank (
+        .valid          (1'b1),
+        .blocked        (1'b0),
+        .port           (PORT_W'(p)),
+        .write          (req_write[p]),
+        .open           (arrive_open[p]),
+        .hit            (h == 1),
+        .ready          (ready_case),
+        .bank_free      (bank_free),
+        .refresh_bank   (refresh_bank),
+        .aged           (1'b0),
+        .joined         (1'b0),
+        .waited         (1'b0),
+        .inherited      (1'b0),
+        .guard_valid    (guard_valid),
+        .slot_reserved  (slot_reserved),
+        .slot_owner     (slot_owner),
+        .order_degraded (order_degraded),
+        .changing       (changing),
+        .port_hi        (port_hi),
+        .port_drop      (port_drop),
+        .port_throttle  (port_throttle),
+        .throttle_left  (throttle_left),
+        .write_phase    (write_phase_next),
+        .lo_reads_free  (lo_reads_free),
+        .hold_act       (hold_act),
+        .hold_rd        (hold_rd),
+        .hold_wr        (hold_wr),
+        .eligible       (eligible_case),
+        .rank           (rank_case)
+      );
+
+      assign direction_case = eligible_case && !held;
+    end
+
+    assign arrive_candidate[p] = !arrive_blocked[p] && (arrive_hit[p] ? g_case[1].eligible_case : g_case[0].eligible_case);
+    assign arrive_eligible[p] = !arrive_blocked[p] && (arrive_hit[p] ? g_case[1].direction_case : g_case[0].direction_case);
+    assign arrive_rank[p] = arrive_hit[p] ? g_case[1].rank_case : g_case[0].rank_case;
+  end
+
+  // the same-block vector of a port also names the entries that lower ports
+  // write in this cycle
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [NUM_PORTS-1:0] pair_row;
+
+      pair_row = arrive_pair[p];
+      arrive_same_full[p] = arrive_same[p];
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (pair_row[q]) begin
+          arrive_same_full[p] = arrive_same_full[p] | pick[q];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= '0;
+      done_entry_q <= '0;
+      done_same_q <= '0;
+      done_write_q <= '0;
+      done_blocked_q <= '0;
+    end else begin
+      done_valid_q <= req_valid;
+      done_entry_q <= pick;
+      done_same_q <= arrive_same_full;
+      done_write_q <= req_write;
+      done_blocked_q <= arrive_blocked;
+    end
+  end
+
+  // finish last cycle's arrivals: exact blocker count and root marks
+  always_comb begin
+    done_init = '0;
+    done_init_count = '0;
+    mark = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [QUEUE_DEPTH-1:0] entry_row_hot;
+      logic [QUEUE_DEPTH-1:0] same_row;
+
+      entry_row_hot = done_entry_q[p];
+      same_row = done_same_q[p];
+      done_count[p] = count_ones(same_row & valid_q & ~issue & (write_e | {QUEUE_DEPTH{done_write_q[p]}}));
+      if (done_valid_q[p]) begin
+        done_init = done_init | entry_row_hot;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          if (entry_row_hot[i]) begin
+            done_init_count[i] = done_count[p];
+          end
+          if (done_blocked_q[p] && same_row[i]) begin
+            mark[i] = mark[i] | (NUM_PORTS'(1) << p);
+          end
+        end
+      end
+    end
+  end
+
+  // time stamps: aged after SCHED_AGE_CAP cycles, over the limit after
+  // OVERRUN_LIMIT cycles, both seen in the cycle after they pass
+  assign aged_stamp = 7'(now_q - SCHED_STAMP_W'(SCHED_AGE_CAP));
+  assign over_stamp = now_q - SCHED_STAMP_W'(overrun_limit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_q <= '0;
+    end else begin
+      now_q <= now_q + SCHED_STAMP_W'(1);
+    end
+  end
+
+  // per-entry policy bits
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_policy
+    assign entry_hi[i] = port_hi[entry_port[i]];
+    assign entry_throttle[i] = !entry_hi[i] && port_throttle[entry_port[i]];
+    assign entry_blocked[i] = (count_q[i] != '0);
+    assign lo_write[i] = valid_q[i] && !entry_hi[i] && write_e[i];
+    assign lo_read_free[i] = valid_q[i] && !entry_hi[i] && !write_e[i] && !entry_blocked[i];
+  end
+
+  // Hold columns of one direction while a better-ranked column of the other
+  // direction is eligible (judged before this rule, one cycle old), so that a
+  // stream of reads cannot restart tRTW for ever, nor writes tWTR.
+  always_comb begin
+    any_read = '0;
+    any_write = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      for (int r = 0; r < SCHED_RANKS; r++) begin
+        if (candidate_q[i] && open_q[i] && hit_q[i] && (rank_q[i] == SCHED_RANK_W'(r))) begin
+          any_read[r] = any_read[r] | !write_e[i];
+          any_write[r] = any_write[r] | write_e[i];
+        end
+      end
+    end
+    hold_reads = 1'b0;
+    hold_writes = 1'b0;
+    for (int r = 0; r < SCHED_RANKS; r++) begin
+      hold_reads = hold_reads | (any_write[r] && !(|(any_read & ((SCHED_RANKS'(2) << r) - SCHED_RANKS'(1)))));
+      hold_writes = hold_writes | (any_read[r] && !(|(any_write & ((SCHED_RANKS'(2) << r) - SCHED_RANKS'(1)))));
+    end
+  end
+
+  // write batching between the watermarks
+  assign lo_write_count = count_ones(lo_write);
+  assign lo_reads_free = |lo_read_free;
+
+  always_comb begin
+    write_phase_next = write_phase_q;
+    if (lo_write_count >= SCHED_COUNT_W'(write_high)) begin
+      write_phase_next = 1'b1;
+    end else if (lo_write_count <= SCHED_COUNT_W'(write_low)) begin
+      write_phase_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_phase_q <= 1'b0;
+    end else begin
+      write_phase_q <= write_phase_next;
+    end
+  end
+
+  // next state of each entry
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    localparam int OWNER = (i / SCHED_PORT_ENTRIES < NUM_PORTS) ? i / SCHED_PORT_ENTRIES : NUM_PORTS - 1;
+
+    logic                    new_blocked;
+    logic                    new_open;
+    logic                    new_hit;
+    logic                    new_eligible;
+    logic [SCHED_RANK_W-1:0]  new_rank;
+    logic                    decrement;
+    logic                    blocked_next;
+    logic                    root;
+    logic                    join_now;
+    logic                    inherited;
+    logic                    ready;
+    logic                    bank_free;
+    logic                    refresh_bank;
+    logic                    update_clock;
+    logic [PAYLOAD_W-1:0]    payload_stored;
+    logic                    held_eligible;
+    logic [SCHED_RANK_W-1:0]  held_rank;
+
+    // a new request comes from the entry's own port
+    assign new_blocked = arrive_blocked[OWNER];
+    assign new_open = arrive_open[OWNER];
+    assign new_hit = arrive_hit[OWNER];
+    assign new_eligible = arrive_eligible[OWNER];
+    assign new_rank = arrive_rank[OWNER];
+
+    // payload: written once, on allocation
+    dmc_clock_gate u_payload_gate (
+      .clk     (clk),
+      .en      (allocate[i]),
+      .test_en (scan_en),
+      .gclk    (update_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+      payload_stored <= arrive_payload[OWNER];
+    end
+
+    assign payload_q[i] = payload_stored;
+
+    // state after this cycle's command and arrivals
+    assign decrement = cmd_column && block_match[i] && (cmd_write || write_e[i]) && !cmd_entry[i];
+
+    always_comb begin
+      valid_next[i] = valid_q[i] && !issue[i];
+      open_next[i] = open_q[i];
+      hit_next[i] = hit_q[i];
+      count_next[i] = count_q[i] - SCHED_COUNT_W'(decrement);
+      waited_next[i] = waited_q[i] | mark[i];
+      aged_next[i] = aged_q[i] || (stamp_e[i][6:0] == aged_stamp);
+      over_next[i] = over_q[i] || (stamp_e[i] == over_stamp);
+      joined_next[i] = joined_q[i] || join_now;
+      if (cmd_act && (entry_bank[i] == cmd_bank)) begin
+        open_next[i] = 1'b1;
+        hit_next[i] = row_match[i];
+      end
+      if (cmd_pre && (entry_bank[i] == cmd_bank)) begin
+        open_next[i] = 1'b0;
+      end
+      if (done_init[i]) begin
+        count_next[i] = done_init_count[i];
+      end
+      if (allocate[i]) begin
+        valid_next[i] = 1'b1;
+        open_next[i] = new_open;
+        hit_next[i] = new_hit;
+        count_next[i] = SCHED_COUNT_W'(new_blocked);
+        waited_next[i] = '0;
+        aged_next[i] = 1'b0;
+        over_next[i] = 1'b0;
+        joined_next[i] = 1'b0;
+      end
+    end
+
+    // a throttled root blocker of a draining or HI request joins the drain
+    assign root = (waited_q[i] != '0) && !entry_blocked[i];
+    assign join_now = changing && entry_throttle[i] && root && ((waited_q[i] & (port_hi | port_drop)) != '0);
+
+    // eligibility and rank for the next cycle
+    assign blocked_next = (count_next[i] != '0);
+    assign inherited = slot_reserved && waited_next[i][slot_owner] && !blocked_next && (entry_port[i] != slot_owner);
+    assign ready = hit_next[i] ? ready_hit[entry_bank[i]] : ready_miss[entry_bank[i]];
+    assign bank_free = free_own[OWNER][entry_bank[i]] || (inherited && free_inherited[entry_bank[i]]);
+    assign refresh_bank = refresh_target_valid && (refresh_target_bank == entry_bank[i]);
+
+    dmc_sched_entry_rank u_rank (
+      .valid          (valid_next[i]),
+      .blocked        (blocked_next),
+      .port           (entry_port[i]),
+      .write          (write_e[i]),
+      .open           (open_next[i]),
+      .hit            (hit_next[i]),
+      .ready          (ready),
+      .bank_free      (bank_free),
+      .refresh_bank   (refresh_bank),
+      .aged           (aged_next[i]),
+      .joined         (joined_next[i]),
+      .waited         (waited_next[i] != '0),
+      .inherited      (inherited),
+      .guard_valid    (guard_valid),
+      .slot_reserved  (slot_reserved),
+      .slot_owner     (slot_owner),
+      .order_degraded (order_degraded),
+      .changing       (changing),
+      .port_hi        (port_hi),
+      .port_drop      (port_drop),
+      .port_throttle  (port_throttle),
+      .throttle_left  (throttle_left),
+      .write_phase    (write_phase_next),
+      .lo_reads_free  (lo_reads_free),
+      .hold_act       (hold_act),
+      .hold_rd        (hold_rd),
+      .hold_wr        (hold_wr),
+      .eligible       (held_eligible),
+      .rank           (held_rank)
+    );
+
+    assign candidate_next[i] = allocate[i] ? arrive_candidate[OWNER] : held_eligible;
+    // The direction hold never applies to the slot owner's own column
+    // command (rank 0): it is judged without requests that became column
+    // candidates in this cycle, and would delay the owner by a cycle.
+    assign eligible_next[i] = allocate[i] ? new_eligible : (held_eligible && !(open_next[i] && hit_next[i] && (held_rank != '0) && (write_e[i] ? hold_writes : hold_reads)));
+    assign rank_next[i] = allocate[i] ? new_rank : held_rank;
+  end
+
+  // entry registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      open_q <= '0;
+      hit_q <= '0;
+      count_q <= '0;
+      waited_q <= '0;
+      aged_q <= '0;
+      over_q <= '0;
+      joined_q <= '0;
+      eligible_q <= '0;
+      candidate_q <= '0;
+      rank_q <= '0;
+    end else begin
+      valid_q <= valid_next;
+      open_q <= open_next;
+      hit_q <= hit_next;
+      count_q <= count_next;
+      waited_q <= waited_next;
+      aged_q <= aged_next;
+      over_q <= over_next;
+      joined_q <= joined_next;
+      eligible_q <= eligible_next;
+      candidate_q <= candidate_next;
+      rank_q <= rank_next;
+    end
+  end
+
+  assign entry_eligible = eligible_q;
+  assign entry_rank = rank_q;
+  assign entry_open = open_q;
+  assign entry_hit = hit_q;
+  assign entry_write = write_e;
+
+  // Rescan one bank a cycle for the refresh and precharge summaries, and let
+  // arrivals mark their bank at once. A bit can stay set up to BANKS cycles
+  // after the bank's last request leaves, which only delays refresh and
+  // precharge, but it is never clear while a request to the bank is queued.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_arrive_bank
+    assign arrive_bank_hot[p] = req_valid[p] ? (BANKS'(1) << req_bank[p]) : '0;
+    assign arrive_needed[p] = arrive_open[p] && arrive_hit[p] && !arrive_blocked[p] && !port_throttle[p];
+  end
+
+  always_comb begin
+    scan_queued = 1'b0;
+    scan_hi_queued = 1'b0;
+    scan_needed = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (valid_q[i] && (entry_bank[i] == scan_bank_q)) begin
+        scan_queued = 1'b1;
+        scan_hi_queued = scan_hi_queued || entry_hi[i];
+        scan_needed = scan_needed || (hit_q[i] && open_q[i] && !entry_blocked[i] && !(entry_throttle[i] && !joined_q[i]));
+      end
+    end
+    arrive_queued = '0;
+    arrive_hi_queued = '0;
+    arrive_needed_hot = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      arrive_queued = arrive_queued | arrive_bank_hot[p];
+      if (port_hi[p]) begin
+        arrive_hi_queued = arrive_hi_queued | arrive_bank_hot[p];
+      end
+      if (arrive_needed[p]) begin
+        arrive_needed_hot = arrive_needed_hot | arrive_bank_hot[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_bank_q <= '0;
+      queued_q <= '0;
+      hi_queued_q <= '0;
+      needed_q <= '0;
+      arrived_q <= '0;
+      arrived_hi_q <= '0;
+      arrived_needed_q <= '0;
+    end else begin
+      scan_bank_q <= scan_bank_q + BANK_W'(1);
+      arrived_q <= arrive_queued;
+      arrived_hi_q <= arrive_hi_queued;
+      arrived_needed_q <= arrive_needed_hot;
+      queued_q <= queued_q | arrived_q;
+      hi_queued_q <= hi_queued_q | arrived_hi_q;
+      needed_q <= needed_q | arrived_needed_q;
+      queued_q[scan_bank_q] <= scan_queued || arrived_q[scan_bank_q];
+      hi_queued_q[scan_bank_q] <= scan_hi_queued || arrived_hi_q[scan_bank_q];
+      needed_q[scan_bank_q] <= scan_needed || arrived_needed_q[scan_bank_q];
+    end
+  end
+
+  // the request pins reach these summaries through a register; the selection
+  // masks the candidates of a bank that a request reached in the previous cycle
+  assign bank_queued = queued_q | arrived_q;
+  assign bank_hi_queued = hi_queued_q | arrived_hi_q;
+  assign bank_needed = needed_q | arrived_needed_q;
+  assign bank_arrived = arrived_q;
+
+  // overrun of each HI port and requests that joined the drain
+  always_comb begin
+    port_overrun = '0;
+    joined_queued = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (valid_q[i] && entry_hi[i] && over_q[i]) begin
+        port_overrun[entry_port[i]] = 1'b1;
+      end
+      if (valid_q[i] && joined_q[i]) begin
+        joined_queued = 1'b1;
+      end
+    end
+  end
+
+endmodule
