@@ -42,7 +42,7 @@ ci-early: flow-ci
 	signoff run signoff/dmc_port.toml -j $(THREADS) --early $(ci_port_db) --out $(SIGNOFF_OUT)/dmc_port.early
 	$(call orfs,dmc_sched,synth)
 	signoff run signoff/dmc_sched.toml -j $(THREADS) --early $(call ci_synth_db,dmc_sched) --out $(SIGNOFF_OUT)/dmc_sched.early
-	$(call orfs,dmc_top,synth)
+	$(call orfs,dmc_top,$(CURDIR)/$(call ci_synth_db,dmc_top))
 	signoff run signoff/dmc_top.toml -j $(THREADS) --early $(call ci_synth_db,dmc_top) --out $(SIGNOFF_OUT)/dmc_top.early
 
 # every check that runs on a landing
