@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -33,20 +34,45 @@ MACRO_WIDTH = 8.36
 PIN_PITCH = 0.072
 PIN_PITCH_MIN = 0.05
 
-LEVELS = {
-    "dmc_port": {"die": (64.0, 146.0)},
-    "dmc_sched": {"die": (70.0, 70.0)},
-    "dmc_top": {"die": (380.0, 190.0)},
-}
+# Utilisation at which a partition's outline is sized: standard cells and
+# macros over its core.
+UTILISATION = {"dmc_port": 0.54, "dmc_sched": 0.58}
 
-# Partition places at the top as the plan gives them (lower-left corner, um).
-PARTITIONS = {
-    "u_port0": ("dmc_port", 5.0, 38.0),
-    "u_port1": ("dmc_port", 79.0, 38.0),
-    "u_sched": ("dmc_sched", 155.0, 114.0),
-    "u_port2": ("dmc_port", 237.0, 38.0),
-    "u_port3": ("dmc_port", 311.0, 38.0),
-}
+# Growth from the synthesized netlist to the routed one. Every flop becomes
+# SDFHx1 (0.3645 um2) in place of DFFHQNx1 (0.2916 um2), and timing repair,
+# the clock tree and hold buffers add 8 to 24% of the scan netlist's area on
+# ASAP7 blocks of this size, of which the middle is taken.
+SCAN_GROWTH = 0.3645 / 0.2916 - 1.0
+REPAIR_GROWTH = 0.16
+
+# fakeregfile_64x64 (um)
+MACRO_HEIGHT = 28.0
+MACRO_AREA = MACRO_WIDTH * MACRO_HEIGHT
+
+# The port partition keeps the plan's outline: its two columns of five macros
+# set the height, and its placed utilisation is within the check's band.
+PORT_DIE = (64.0, 146.0)
+
+# Top arrangement from west to east: port 0, port 1, the middle column with the
+# scheduler north of the hub, port 2, port 3. The south band is the routing
+# channel from the ports to the hub, and the north strip holds the AXI buffers.
+WEST_MARGIN = 5.0
+EAST_MARGIN = 5.0
+PORT_CHANNEL = 10.0
+MIDDLE_CHANNEL = 12.0
+CHANNEL_MAX = 12.0
+SOUTH_BAND = 38.0
+NORTH_STRIP = 6.0
+
+# Past this width over height, the south band grows to keep the die near 2:1.
+ASPECT_MAX = 2.2
+
+# The hub below the scheduler keeps at least this height for the DFI stations,
+# the final write merge and the return FIFO.
+HUB_HEIGHT_MIN = 30.0
+
+SYNTH_STAT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                          "build", "flow", "{level}", "reports", "asap7", "{level}", "base", "synth_stat.txt")
 
 # thermal and voltage monitor beside the PHY
 KEEP_OUT = (0.0, 0.0, 25.0, 25.0)
@@ -103,17 +129,61 @@ TOP_EAST = [
 ]
 
 
-def snap(value, grid):
-    """Round to the grid, in whole nanometres."""
-    return round(round(value / grid) * grid, 3)
+def synthesized(level):
+    """Standard cell area, sequential area and macro count from the level's synthesis report."""
+    path = SYNTH_STAT.format(level=level)
+    if not os.path.exists(path):
+        sys.exit(f"floorplan: {level} has no synthesis report yet ({path}), so it has no outline")
+    with open(path) as handle:
+        text = handle.read()
+    total = re.findall(r"Chip area for (?:top )?module '\\?" + level + r"': ([0-9.]+)", text)
+    sequential = re.findall(r"of which used for sequential elements: ([0-9.]+)", text)
+    if not total or not sequential:
+        sys.exit(f"floorplan: no chip area in {path}")
+    macros = re.findall(r"^\s*(\d+)\s+([0-9.eE+]+)\s+fakeregfile_64x64\s*$", text, re.M)
+    count = int(macros[-1][0]) if macros else 0
+    macro_area = float(macros[-1][1]) if macros else 0.0
+    return float(total[-1]) - macro_area, float(sequential[-1]), count
+
+
+def sizing(level):
+    """Synthesized area, the area expected when routed, and the core that holds it."""
+    cells, sequential, macros = synthesized(level)
+    routed = (cells + SCAN_GROWTH * sequential) * (1.0 + REPAIR_GROWTH)
+    return {
+        "cells": cells,
+        "sequential": sequential,
+        "macros": macros,
+        "routed": routed,
+        "core": (routed + macros * MACRO_AREA) / UTILISATION[level],
+    }
+
+
+def rows(height):
+    return round(int(height / ROW + 1e-9) * ROW, 3)
+
+
+def sched_outline():
+    """A square holding the scheduler's core, made wider and lower where the
+    hub below it would lose its minimum height."""
+    need = sizing("dmc_sched")["core"]
+    margin_x, margin_y = 16 * SITE, 4 * ROW
+    height = min(need ** 0.5 + margin_y, rows(PORT_DIE[1]) - HUB_HEIGHT_MIN)
+    width = need / (height - margin_y) + margin_x
+    return float(math.ceil(width)), float(math.ceil(height))
+
+
+def outline(level):
+    if level == "dmc_port":
+        return PORT_DIE
+    if level == "dmc_sched":
+        return sched_outline()
+    return top_plan()["die"]
 
 
 def die(level):
-    width, height = LEVELS[level]["die"]
-    override = os.environ.get(f"FLOORPLAN_DIE_{level.upper()}")
-    if override:
-        width, height = (float(value) for value in override.split())
-    return 0.0, 0.0, width, round(int(height / ROW + 1e-9) * ROW, 3)
+    width, height = outline(level)
+    return 0.0, 0.0, width, rows(height)
 
 
 def core(level):
@@ -124,9 +194,64 @@ def core(level):
     return lower_x + 8 * SITE, lower_y + 2 * ROW, round(lower_x + (8 + sites) * SITE, 3), round(upper_y - 2 * ROW, 3)
 
 
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 3)
+
+
+def top_plan():
+    """Partition places and die of the top, from the partitions' outlines.
+    Each origin is rounded down to its grid, so that no channel grows past
+    its width."""
+    port_width, port_height = die("dmc_port")[2:]
+    sched_width, sched_height = die("dmc_sched")[2:]
+    width = WEST_MARGIN + 4 * port_width + 2 * PORT_CHANNEL + 2 * MIDDLE_CHANNEL + sched_width + EAST_MARGIN
+    south = SOUTH_BAND
+    if width / (south + port_height + NORTH_STRIP) > ASPECT_MAX:
+        south = width / ASPECT_MAX - port_height - NORTH_STRIP
+    bottom = snap_down(south, ROW)
+
+    # place west to east
+    places = {}
+    x = snap_down(WEST_MARGIN, TRACK_LCM)
+    for instance, master, gap in (("u_port0", "dmc_port", PORT_CHANNEL), ("u_port1", "dmc_port", MIDDLE_CHANNEL),
+                                  ("u_sched", "dmc_sched", MIDDLE_CHANNEL), ("u_port2", "dmc_port", PORT_CHANNEL),
+                                  ("u_port3", "dmc_port", EAST_MARGIN)):
+        part_width, part_height = die(master)[2:]
+        y = bottom if master == "dmc_port" else snap_down(bottom + port_height - part_height, ROW)
+        places[instance] = (master, x, y, part_width, part_height)
+        end = x + part_width
+        x = snap_down(end + gap, TRACK_LCM)
+    return {"die": (float(math.ceil(end + EAST_MARGIN)), bottom + port_height + NORTH_STRIP), "places": places}
+
+
+def rectangles():
+    """Partition rectangles at the top: instance -> (x0, y0, x1, y1)."""
+    return {instance: (x, y, round(x + width, 3), round(y + height, 3))
+            for instance, (_, x, y, width, height) in top_plan()["places"].items()}
+
+
+def channels(boxes):
+    """Gaps between partitions that face each other with no partition between
+    them, in x and in y: (first, second, gap) for rectangles (x0, y0, x1, y1)."""
+    found = []
+    for first, a in boxes.items():
+        for second, b in boxes.items():
+            for along in (0, 1):
+                across = 1 - along
+                facing = min(a[across + 2], b[across + 2]) - max(a[across], b[across])
+                if first == second or b[along] < a[along + 2] or facing <= 0:
+                    continue
+                between = [name for name, c in boxes.items() if name not in (first, second)
+                           and c[along + 2] > a[along + 2] and c[along] < b[along]
+                           and min(c[across + 2], a[across + 2], b[across + 2]) > max(c[across], a[across], b[across])]
+                if not between:
+                    found.append((first, second, round(b[along] - a[along + 2], 3)))
+    return found
+
+
 def origin(instance):
-    _, x, y = PARTITIONS[instance]
-    return snap(x, TRACK_LCM), snap(y, ROW)
+    _, x, y, _, _ = top_plan()["places"][instance]
+    return x, y
 
 
 def strips():
@@ -134,9 +259,8 @@ def strips():
     lower_x, _, upper_x, _ = die("dmc_top")
     width, height = die("dmc_port")[2:]
     found = []
-    for instance in PARTITIONS:
-        x, y = origin(instance)
-        if PARTITIONS[instance][0] != "dmc_port":
+    for instance, (master, x, y, _, _) in top_plan()["places"].items():
+        if master != "dmc_port":
             continue
         if x - lower_x < STRIP_ROWS_MIN:
             found.append((lower_x, y, x, round(y + height, 3)))
@@ -248,8 +372,8 @@ def pins_of(level, ports):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("what", choices=["die", "core", "pins", "partitions", "keepout", "strips"])
-    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("what", choices=["die", "core", "pins", "partitions", "keepout", "strips", "figures"])
+    parser.add_argument("level", choices=["dmc_port", "dmc_sched", "dmc_top"])
     parser.add_argument("--ports", help="file with one port name a line (for pins)")
     parser.add_argument("--out", help="Tcl file to write (for pins)")
     args = parser.parse_args()
@@ -262,12 +386,28 @@ def main():
 
     # partition places and keep-out at the top
     if args.what == "partitions":
-        for instance, (master, _, _) in PARTITIONS.items():
-            x, y = origin(instance)
+        for instance, (master, x, y, _, _) in top_plan()["places"].items():
             print(f"{instance} {master} {x:g} {y:g} R0")
         return
     if args.what == "keepout":
         print(" ".join(f"{value:g}" for value in KEEP_OUT))
+        return
+    if args.what == "figures":
+        for level in ("dmc_port", "dmc_sched"):
+            size = sizing(level)
+            lower_x, lower_y, upper_x, upper_y = core(level)
+            area = (upper_x - lower_x) * (upper_y - lower_y)
+            print(f"{level}: die {die(level)[2]:g} x {die(level)[3]:g}, core {area:.0f} um2, synthesized cells"
+                  f" {size['cells']:.0f} um2 ({size['sequential']:.0f} sequential), {size['macros']} macros,"
+                  f" expected routed cells {size['routed']:.0f} um2, core needed {size['core']:.0f} um2,"
+                  f" utilisation {100 * (size['routed'] + size['macros'] * MACRO_AREA) / area:.1f}% routed,"
+                  f" {100 * (size['cells'] + size['macros'] * MACRO_AREA) / area:.1f}% synthesized")
+        width, height = die("dmc_top")[2:]
+        print(f"dmc_top: die {width:g} x {height:g} ({width / height:.2f}:1)")
+        for instance, box in rectangles().items():
+            print(f"{instance}: x {box[0]:g} to {box[2]:g}, y {box[1]:g} to {box[3]:g}")
+        for first, second, gap in channels(rectangles()):
+            print(f"channel {first} {second} {gap:g}")
         return
     if args.what == "strips":
         for box in strips():

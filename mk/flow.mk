@@ -16,21 +16,43 @@ flow_reports = build/flow/$(1)/reports/asap7/$(1)/base
 flow_objects = build/flow/$(1)/objects/asap7/$(1)/base
 flow_logs = build/flow/$(1)/logs/asap7/$(1)/base
 
+# Inputs that the checkout provides, by stage. A stage restarts when their
+# content changes, never because of their dates: a checkout lays every file anew.
+flow_design_json = $(if $(filter dmc_top,$(1)),design.json,designs/$(1).json)
+flow_sources = $(filter-out rtl/macros/%,$(shell python3 -c 'import glob, json, sys; \
+  print(" ".join(dict.fromkeys(path for entry in json.load(open(sys.argv[1]))["files"] for path in sorted(glob.glob(entry)))))' \
+  $(call flow_design_json,$(1))))
+flow_synth_inputs = $(call flow_design_json,$(1)) $(call flow_sources,$(1)) flow/common.mk flow/$(1)/config.mk \
+  flow/flow.sdc constraints/$(1).func.sdc flow/scripts/synth_top.tcl
+flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/floorplan.py flow/flow.sdc \
+  flow/scripts/scan_swap.tcl flow/scripts/hold_lvt.tcl flow/scripts/place_pins.tcl constraints/$(1).func.sdc \
+  flow/scripts/place_regfiles.tcl flow/scripts/place_partitions.tcl flow/scripts/pdn_partition.tcl flow/scripts/pdn_top.tcl
+flow_place_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl
+flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl
+flow_route_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl
+flow_inputs = $(sort $(call flow_synth_inputs,$(1)) $(call flow_floorplan_inputs,$(1)) \
+  $(flow_place_inputs) $(flow_cts_inputs) $(flow_route_inputs))
+
 # Run OpenROAD-flow-scripts on a level: $(call orfs,LEVEL,TARGETS)
 orfs = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
 
-# Remove a stage's database when an input that the flow does not track is
-# newer, so that the run restarts from that stage: $(call restart,DATABASE,INPUTS)
-restart = for input in $(2); do \
-  if [ -e $(1) ] && [ $$input -nt $(1) ]; then \
-    echo "flow: $$input changed, restarting at $(notdir $(1))"; rm -f $(1); break; \
-  fi; done
+# Run a stage whose restart the stamps decide: every tracked input is passed
+# as old (-o), so that the flow's own rules never rebuild for an input's date.
+orfs_stage = $(call orfs,$(1),$(addprefix -o $(CURDIR)/,$(call flow_inputs,$(1))) $(2))
 
-flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/floorplan.py flow/flow.sdc \
-  flow/scripts/scan_swap.tcl flow/scripts/hold_lvt.tcl flow/scripts/place_pins.tcl constraints/$(1).func.sdc
-flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/after_repair.tcl
+# Each stage keeps a stamp beside its first database: the SHA-256 of its
+# inputs when it last ran. restart compares the inputs with it and removes the
+# database when they differ (or no stamp is there), so that the flow runs
+# again from that stage; stamp records the inputs once the stage has run.
+# $(call restart,DATABASE,INPUTS) and $(call stamp,DATABASE)
+restart = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).inputs.next && \
+  if [ -e $(1) ] && ! cmp -s $(1).inputs.next $(1).inputs; then \
+    changed=$$( { diff $(1).inputs $(1).inputs.next 2>/dev/null || true; } | sed -n 's/^> [0-9a-f]*  //p' | tr '\n' ' '); \
+    echo "flow: inputs of $(notdir $(1)) changed ($${changed:-no stamp}), restarting there"; rm -f $(1); \
+  fi
+stamp = if [ -e $(1) ]; then mv -f $(1).inputs.next $(1).inputs; fi
 
 define flow_level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
@@ -38,24 +60,32 @@ define flow_level
 
 # stages
 $(1)-synth:
-	$$(call orfs,$(1),synth)
+	@$$(call restart,$$(call flow_results,$(1))/1_1_yosys_canonicalize.rtlil,$$(call flow_synth_inputs,$(1)))
+	$$(call orfs_stage,$(1),synth)
+	@$$(call stamp,$$(call flow_results,$(1))/1_1_yosys_canonicalize.rtlil)
 
 $(1)-floorplan: $(1)-synth
 	@$$(call restart,$$(call flow_results,$(1))/2_1_floorplan.odb,$$(call flow_floorplan_inputs,$(1)))
-	$$(call orfs,$(1),floorplan)
+	$$(call orfs_stage,$(1),floorplan)
+	@$$(call stamp,$$(call flow_results,$(1))/2_1_floorplan.odb)
 
 $(1)-place: $(1)-floorplan
-	$$(call orfs,$(1),place)
+	@$$(call restart,$$(call flow_results,$(1))/3_1_place_gp_skip_io.odb,$$(flow_place_inputs))
+	$$(call orfs_stage,$(1),place)
+	@$$(call stamp,$$(call flow_results,$(1))/3_1_place_gp_skip_io.odb)
 
 $(1)-cts: $(1)-place
 	@$$(call restart,$$(call flow_results,$(1))/4_1_cts.odb,$$(flow_cts_inputs))
-	$$(call orfs,$(1),cts)
+	$$(call orfs_stage,$(1),cts)
+	@$$(call stamp,$$(call flow_results,$(1))/4_1_cts.odb)
 
 $(1)-route: $(1)-cts
-	$$(call orfs,$(1),route)
+	@$$(call restart,$$(call flow_results,$(1))/5_1_grt.odb,$$(flow_route_inputs))
+	$$(call orfs_stage,$(1),route)
+	@$$(call stamp,$$(call flow_results,$(1))/5_1_grt.odb)
 
 $(1)-final: $(1)-route
-	$$(call orfs,$(1),finish)
+	$$(call orfs_stage,$(1),finish)
 
 # placed timing, cell counts and the layout picture
 $(1)-report:
@@ -80,13 +110,25 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # Timing views and abstracts of the partitions, one session a corner, from the
-# constraints without a boundary driver.
-.PHONY: $(addsuffix -views,$(FLOW_PARTITIONS))
-$(addsuffix -views,$(FLOW_PARTITIONS)): %-views: %-place
+# constraints without a boundary driver. They are written again when the
+# database that they are taken from is newer (both are build products) or when
+# the script's content changes.
+flow_views_inputs = flow/scripts/write_views.tcl
+define flow_views
+$(call flow_results,$(1))/views/$(1).lef: $(call flow_results,$(1))/$(FLOW_VIEW_STAGE).odb
 	for corner in slow fast typical; do \
-	  $(call orfs,$*,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$corner \
-	    REPORT_STAGE=$(FLOW_VIEW_STAGE)) || exit 1; \
+	  $$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$$$corner \
+	    REPORT_STAGE=$(FLOW_VIEW_STAGE)) || { rm -f $$@; exit 1; }; \
 	done
+
+.PHONY: $(1)-views
+$(1)-views: $(1)-place
+	@$$(call restart,$(call flow_results,$(1))/views/$(1).lef,$$(flow_views_inputs))
+	$$(MAKE) --no-print-directory $(call flow_results,$(1))/views/$(1).lef
+	@$$(call stamp,$(call flow_results,$(1))/views/$(1).lef)
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
 
 # The top starts from the partitions' views.
 dmc_top-synth: dmc_port-views dmc_sched-views
@@ -96,8 +138,15 @@ dmc_top-synth: dmc_port-views dmc_sched-views
 # an unconnected supply, or a miss of the floorplan and scan targets.
 .PHONY: flow-ci
 flow-ci:
+	@$(call restart,$(call flow_results,dmc_port)/1_1_yosys_canonicalize.rtlil,$(call flow_synth_inputs,dmc_port))
+	$(call orfs_stage,dmc_port,synth)
+	@$(call stamp,$(call flow_results,dmc_port)/1_1_yosys_canonicalize.rtlil)
 	@$(call restart,$(call flow_results,dmc_port)/2_1_floorplan.odb,$(call flow_floorplan_inputs,dmc_port))
-	$(call orfs,dmc_port,3_3_place_gp)
+	$(call orfs_stage,dmc_port,floorplan)
+	@$(call stamp,$(call flow_results,dmc_port)/2_1_floorplan.odb)
+	@$(call restart,$(call flow_results,dmc_port)/3_1_place_gp_skip_io.odb,$(flow_place_inputs))
+	$(call orfs_stage,dmc_port,3_3_place_gp)
+	@$(call stamp,$(call flow_results,dmc_port)/3_1_place_gp_skip_io.odb)
 	for mode in func shift; do \
 	  $(call orfs,dmc_port,run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_check.tcl CHECK_MODE=$$mode \
 	    REPORT_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=ci_$$mode) || exit 1; \

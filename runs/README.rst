@@ -19,3 +19,37 @@ the row says otherwise.
      - DRC
      - area (um2)
      - record
+   * - 2026-12-24 placement
+     - dmc_sched
+     - 3_place
+     - -43.4
+     - -0.45
+     - -0.5
+     - not run
+     - not run
+     - 6,759 (die 119 x 115.83)
+     - 2026-12-24-placement.rst
+   * - 2026-12-24 placement
+     - dmc_port
+     - 3_place
+     - -87.7
+     - -20.6
+     - -13.7
+     - not run
+     - not run
+     - 3,037 and 10 macros (die 64 x 145.8)
+     - 2026-12-24-placement.rst
+   * - 2026-12-24 placement
+     - dmc_top
+     - 3_place
+     - +239
+     - 0
+     - -0.1
+     - not run
+     - not run
+     - 1,955 own (die 429 x 194.94)
+     - 2026-12-24-placement.rst
+
+Area counts the standard cells' area in um2, without macros. Hold is at the fast
+corner (FF). Overflow and DRC come from global and detailed routing, which have not
+been run.

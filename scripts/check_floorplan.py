@@ -6,7 +6,7 @@ Run it in OpenROAD's Python (openroad -python), which provides odb:
     CHECK_ODB=build/flow/dmc_port/.../3_place.odb DESIGN_NAME=dmc_port \\
         openroad -exit -python scripts/check_floorplan.py
 
-CHECK_FAULT=macro_orientation (or pin_side, plain_flop) spoils the loaded
+CHECK_FAULT=macro_orientation (or pin_side, plain_flop, channel) spoils the loaded
 design in memory first, so that you can see the check fail.
 """
 
@@ -21,7 +21,7 @@ import floorplan  # noqa: E402
 
 # Utilisation over the core (cells, taps and macros) as planned, and how far a
 # placed level may stray from it.
-UTILISATION = {"dmc_port": 54.0, "dmc_sched": 58.0, "dmc_top": None}
+UTILISATION = {**{level: 100 * share for level, share in floorplan.UTILISATION.items()}, "dmc_top": None}
 UTILISATION_BAND = 8.0
 TOP_LAYER = {"dmc_port": "M6", "dmc_sched": "M6", "dmc_top": "M7"}
 TOP_SUPPLY_LAYER = {"dmc_port": "M6", "dmc_sched": "M6", "dmc_top": "M9"}
@@ -56,6 +56,11 @@ def spoil(block, fault):
                 box_height = box.yMax() - box.yMin()
                 odb.dbBox_create(pin, box.getTechLayer(), box.xMin(), 0, box.xMax(), box_height)
                 odb.dbBox_destroy(box)
+    elif fault == "channel":
+        sched = block.findInst("u_sched")
+        x, y = sched.getLocation()
+        sched.setPlacementStatus("PLACED")
+        sched.setLocation(x + 2 * block.getDbUnitsPerMicron(), y)
     elif fault == "plain_flop":
         plain = block.getDataBase().findMaster("DFFHQNx1_ASAP7_75t_L")
         odb.dbInst_create(block, plain, "plain_flop_on_purpose")
@@ -192,6 +197,26 @@ def check_keep_out(block, level):
     note("keep-out checked")
 
 
+def check_channels(block, level):
+    if level != "dmc_top":
+        return
+    placed = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            placed[inst.getName()] = tuple(round(microns(block, value), 3)
+                                           for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for name, want in floorplan.rectangles().items():
+        got = placed.get(name)
+        if got is None or any(abs(a - b) > 0.002 for a, b in zip(got, want)):
+            miss(f"partition {name} at {got}, the floorplan has {want}")
+    for first, second, gap in floorplan.channels(placed):
+        if gap <= 0 or gap > floorplan.CHANNEL_MAX + 0.001:
+            miss(f"channel between {first} and {second} is {gap:g} um (at most {floorplan.CHANNEL_MAX:g})")
+        else:
+            note(f"channel between {first} and {second}: {gap:g} um")
+
+
 def check_scan(block, level):
     flops, plain = 0, []
     for inst in block.getInsts():
@@ -216,13 +241,15 @@ def check_vt(block, level):
         cells += 1
         if master.getName().endswith("_SL"):
             slvt += 1
-            if master.getName().startswith(("DFF", "SDF", "ICG")):
+            clock_driver = any(iterm.isOutputSignal() and iterm.getNet() is not None
+                               and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms())
+            if master.getName().startswith(("DFF", "SDF", "ICG")) or clock_driver:
                 fast_flops.append(inst.getName())
     share = 100.0 * slvt / max(cells, 1)
     if share > SLVT_SHARE:
         miss(f"SLVT is {share:.1f}% of cells (at most {SLVT_SHARE:g}%)")
     if fast_flops:
-        miss(f"{len(fast_flops)} flops or clock gates are SLVT: {', '.join(fast_flops[:5])}")
+        miss(f"{len(fast_flops)} flops, clock gates or clock buffers are SLVT: {', '.join(fast_flops[:5])}")
     note(f"SLVT {share:.1f}% of {cells} cells")
 
 
@@ -270,7 +297,7 @@ def main():
     if os.environ.get("CHECK_FAULT"):
         spoil(block, os.environ["CHECK_FAULT"])
 
-    for step in (check_outline, check_utilisation, check_pins, check_macros, check_keep_out,
+    for step in (check_outline, check_utilisation, check_pins, check_macros, check_keep_out, check_channels,
                  check_scan, check_vt, check_layers):
         step(block, level)
 
