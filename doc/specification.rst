@@ -641,89 +641,261 @@ batch's wait, for which 32 blocks leave room for four 512-byte bursts.
 Floorplan
 =========
 
-The first outline is 380 x 190 um, with the origin at the south-west corner.
-The outline is fixed at RTL freeze from the measured areas, with the port
-partitions at 54% and the scheduler at 58% utilization, counting standard cells
-and macros over the partition's core.
+The die is 429 x 194.94 um, with the origin at its south-west corner, and every
+partition is placed R0. The outlines are derived by ``flow/floorplan.py`` from
+the measured synthesis areas. Until RTL freeze they follow each synthesis of
+``dmc_sched``, and at freeze they are fixed. The figures in this section come
+from the synthesis of ``dmc_sched`` at ``QUEUE_DEPTH`` 24, with its request
+inputs registered at the pin, and of ``dmc_port`` with its current R and B
+output stage.
 
-.. list-table::
+The first plan's outline of 380 x 190 um, with a 70 x 70 um scheduler, did not
+hold the scheduler at 24 entries.
+
+Outlines
+--------
+
+A partition's outline must hold its standard cells, grown for scan and for
+repair, together with its macros, at the plan's utilisation over its core. The
+utilisation is 54% for ``dmc_port`` and 58% for ``dmc_sched``, counting
+standard cells and macros. The core is the die less eight sites (0.432 um) at
+each side and two rows (0.54 um) at the top and the bottom. The synthesized
+cell area is grown twice:
+
+- Scan adds 25% of the synthesized sequential area, because every flop becomes
+  an ``SDFHx1`` (0.3645 um2) in place of a ``DFFHQNx1`` (0.2916 um2).
+- Repair adds 16% of the scan netlist for timing repair, the clock tree and
+  hold buffers. ASAP7 blocks of this size grow by 8 to 24% from the scan
+  netlist to routing, and the middle of that range is used.
+
+The expected routed cell area is therefore (cells + 0.25 x sequential) x 1.16,
+and the core needed is that area plus the macros, divided by the utilisation.
+The scheduler is given a square of that core, made wider and lower where the
+hub below it would be left with less than 30 um of height. The port partition
+keeps the plan's 64 x 146 um (145.8 um on the row grid), because its two
+columns of five macros set the height.
+
+.. list-table:: Measured areas
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 13 9 9 9 9 9 12 9 10 11
+
+   * - Level
+     - Synthesized cells (um2)
+     - Sequential (um2)
+     - Macros (um2)
+     - Expected routed cells (um2)
+     - Core needed (um2)
+     - Die (um)
+     - Core (um2)
+     - Utilisation, synthesized
+     - Utilisation, routed estimate
+   * - ``dmc_port``
+     - 2,480
+     - 1,436
+     - 2,341 (10)
+     - 3,293
+     - 10,433
+     - 64 x 145.8
+     - 9,136
+     - 52.8%
+     - 61.7%
+   * - ``dmc_sched``
+     - 6,379
+     - 1,432
+     - 0
+     - 7,815
+     - 13,474
+     - 119 x 115.83
+     - 13,552
+     - 47.1%
+     - 57.7%
+
+Synthesis counted 16,938 cells in ``dmc_port`` and 53,151 in ``dmc_sched``,
+with the hierarchy kept. The macros take about a quarter of a port
+partition's core.
+
+Note that the port partition does not meet the rule that sizes the scheduler.
+With scan and repair growth it needs 10,433 um2 of core and has 9,136 um2, so
+61.7% is expected after routing against the plan's 54%. Holding 54% would take
+about 64 x 166 um or 73 x 146 um, and either would enlarge the top. The flow
+keeps 64 x 145.8 um until the plan decides, so the port's utilisation must be
+checked again after its clock tree.
+
+Top placement
+-------------
+
+From west to east the top places ``u_port0``, ``u_port1``, the middle column
+with the scheduler at the north and the hub below it, ``u_port2`` and
+``u_port3``. The margins are 5 um at the west and east edges. The channels are
+10 um between the port pairs and 12 um beside the middle column, within the
+limit of 12 um. The south band is 38 um and the north strip 6 um, but where the
+row of partitions is wider than 2.2 times the die's height, the south band
+grows until the die is 2.2:1. A 38 um band would give 429 x 189.7 um (2.26:1),
+so the band is 43.2 um.
+
+Partition origins are rounded down to 0.144 um in x, the common pitch of M3 and
+M5, so that the pins of all four port copies lie on the top's tracks. In y they
+are rounded down to the 0.27 um row grid. The channels therefore come out a
+little under their nominal width.
+
+.. list-table:: Top placement
+   :header-rows: 1
+   :widths: 18 22 20 40
 
    * - Object
-     - Place (um)
+     - x (um)
+     - y (um)
      - Notes
+   * - die
+     - 0 to 429
+     - 0 to 194.94
+     - 2.20:1
    * - keep-out
-     - (0, 0) to (25, 25)
+     - 0 to 25
+     - 0 to 25
      - no cells, no routing on M1 to M7, for the chip's thermal and voltage
        monitor beside the PHY
    * - ``u_port0``
-     - x 5 to 69, y 38 to 184
-     - 64 x 146, R0
+     - 4.896 to 68.896
+     - 43.2 to 189
+     - 64 x 145.8, R0
    * - ``u_port1``
-     - x 79 to 143, y 38 to 184
-     - 64 x 146, R0
+     - 78.768 to 142.768
+     - 43.2 to 189
+     - 64 x 145.8, R0
    * - ``u_sched``
-     - x 155 to 225, y 114 to 184
-     - 70 x 70, R0, north of the hub
+     - 154.656 to 273.656
+     - 73.17 to 189
+     - 119 x 115.83, R0, north of the hub
    * - ``u_port2``
-     - x 237 to 301, y 38 to 184
-     - 64 x 146, R0
+     - 285.552 to 349.552
+     - 43.2 to 189
+     - 64 x 145.8, R0
    * - ``u_port3``
-     - x 311 to 375, y 38 to 184
-     - 64 x 146, R0
+     - 359.424 to 423.424
+     - 43.2 to 189
+     - 64 x 145.8, R0
    * - north strip
-     - y 184 to 190
+     - 0 to 429
+     - 189 to 194.94
      - the top's AXI port buffers
    * - hub
-     - x 143 to 237, y 38 to 114
+     - 142.768 to 285.552
+     - 43.2 to 73.17
      - final write data merge, parity check, return FIFO, DFI stations
    * - south band
-     - y 0 to 38
+     - 0 to 429
+     - 0 to 43.2
      - channel from the ports to the hub, P0/P1 and P2/P3 write data merges
        under the channels between them, configuration block at the west end
        above the keep-out
 
-The channels between partitions are 10 um (``u_port0`` to ``u_port1`` and
-``u_port2`` to ``u_port3``) and 12 um (``u_port1`` to ``u_sched`` and
-``u_sched`` to ``u_port2``), within the limit of 12 um.
-
-Area
-----
-
-.. list-table::
+.. list-table:: Channels
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 40 30 30
+
+   * - Between
+     - Nominal (um)
+     - Placed (um)
+   * - ``u_port0`` and ``u_port1``
+     - 10
+     - 9.872
+   * - ``u_port1`` and ``u_sched``
+     - 12
+     - 11.888
+   * - ``u_sched`` and ``u_port2``
+     - 12
+     - 11.896
+   * - ``u_port2`` and ``u_port3``
+     - 10
+     - 9.872
+
+The strips west of ``u_port0`` and east of ``u_port3`` are under 6 um wide and
+carry no rows. The top's own cells spread over the north strip, the hub and the
+south band, where most of the area is needed for the 288-bit buses rather than
+for cells. ``scripts/check_floorplan.py`` holds the placed top to these
+rectangles, the channels, the keep-out, the pins and R0, and holds each
+partition's placed utilisation to its target within 8 points.
+
+Placed utilisation
+------------------
+
+The placement run *Placement of every level on the derived floorplan*
+(``runs/2026-12-24-placement.rst``) measured the placed utilisations at the
+slow corner, before the clock tree. Utilisation counts cells, taps and macros
+over the core. The floorplan check was run on the placed scheduler and top,
+not on the port partition.
+
+.. list-table:: Placed utilisation
+   :header-rows: 1
+   :widths: 16 18 14 16 14 22
 
    * - Level
-     - Core (um2)
-     - Macros (um2)
-     - Target
-     - Cell area left (um2)
-     - Per cell (um2)
+     - Die (um)
+     - Placed cells
+     - Utilisation
+     - Band
+     - Floorplan check
    * - ``dmc_port``
-     - 9,344
-     - 2,341
-     - 54%
-     - 2,705
-     - 0.135
+     - 64 x 145.8
+     - 19,310
+     - 59.4%
+     - 54 +- 8
+     - not run, in band
    * - ``dmc_sched``
-     - 4,900
-     - 0
-     - 58%
-     - 2,842
-     - 0.142
+     - 119 x 115.83
+     - 52,734
+     - 50.2%
+     - 58 +- 8
+     - pass
+   * - ``dmc_top``
+     - 429 x 194.94
+     - 14,354 own
+     - 64.2% with the partitions
+     - none
+     - pass
 
-The macros take 25% of a port partition (ten of 8.36 x 28 um). At the target
-utilization the remaining cell area allows an average of about 0.14 um2 a cell
-at 20,000 cells, which matches a mix of ASAP7 logic and flops. The measured
-synthesis areas replace these figures at RTL freeze. The scheduler's first
-synthesis (32 entries, hierarchy kept) needs about 7,250 um2 of cells before
-scan and timing repair, against the 2,842 um2 that a 70 x 70 um outline holds
-at 58%, so the scheduler does not fit the first floorplan, and its outline is
-set from the measured area. The top's own 13,000 cells
-spread over the north strip, the hub and the south band, where most of the area
-is needed for the 288-bit buses rather than for cells.
+The scheduler is expected to grow toward 58% with repair and the clock tree.
+An earlier clock tree trial of the port partition reached 65.7%, with 5,624
+hold buffers for the register files' input hold, which is outside its band.
+
+Changes from the first plan
+---------------------------
+
+The scheduler's RTL is about 2.7 times the plan's estimate of 20,000 cells.
+At 32 entries its first synthesis needed about 7,250 um2 of cells before scan
+and repair, and at 24 entries it needs 7,815 um2 when routed, against the
+2,842 um2 that a 70 x 70 um outline holds at 58%. The middle column and the
+die are therefore 49 um wider, and the hub keeps about 30 um of height below
+the scheduler. ``u_port1`` stays where it was, while ``u_port2`` and
+``u_port3`` move about 49 um east, and the top's AXI pins follow the port
+origins.
+
+.. list-table:: First plan and derived floorplan
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - First plan (um)
+     - Derived (um)
+   * - die
+     - 380 x 190
+     - 429 x 194.94
+   * - ``u_sched``
+     - 70 x 70
+     - 119 x 115.83
+   * - port partitions
+     - 64 x 146
+     - 64 x 145.8
+   * - hub height
+     - 76
+     - 29.97
+   * - south band
+     - 38
+     - 43.2
+   * - ``u_port2`` and ``u_port3``, west edge
+     - x 237 and 311
+     - x 285.552 and 359.424
 
 Pins
 ----
@@ -747,7 +919,7 @@ Pins
    * - ``cfg_``
      - west
      - 87
-     - above the keep-out, from y 27 upward, on M4 and M6
+     - above the keep-out, centred between y 26 and 42, on M4 and M6
    * - ``scan_``
      - east
      - 50
@@ -772,8 +944,8 @@ Macros
 In each port partition the ten macros stand in two columns of five along its
 west and east edges, with the write buffer on the west and the read buffer on
 the east. The macros of 28 um stand on a pitch of 107 placement rows
-(28.89 um), so a column of five is 143.6 um tall and leaves 2.4 um of the
-partition's 146 um height. The pins face inward, with the east column placed R0
+(28.89 um), so a column of five is 143.6 um tall and leaves 2.2 um of the
+partition's 145.8 um height. The pins face inward, with the east column placed R0
 and the west column MY. The mirror changes only x, and the M4 pins stay on
 their horizontal tracks. The AXI logic lies at the north of the partition,
 between the columns, and the ``wd_``, ``rd_`` and ``req_`` logic at the south.
@@ -790,7 +962,7 @@ points on the straps under its 16 um pad.
 
 The static IR-drop limit of 3% a rail is shared between the levels, because
 their drops add: 2.5% for the top and 0.5% for each partition. A port
-partition's ten macros at 1.5 mW each give 15 mW over 9,344 um2, about
+partition's ten macros at 1.5 mW each give 15 mW over 9,136 um2, about
 1.6 W/mm2 before any logic. Its own grid carries that current a short way down
 to the M6 straps, so its drop is small, while the top's M8 and M9 grid carries
 the current of the whole die to the bumps.
