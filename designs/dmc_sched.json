@@ -48,7 +48,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/scheduler.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/dmc_sched/config.mk",

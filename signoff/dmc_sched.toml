@@ -21,6 +21,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# the bench holds the port partitions, whose buffers are these macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # one budget set for every placed instance: 200 ps inside for each pin
 [[timing.port]]
 name = "*"
