@@ -45,6 +45,7 @@ class axi_master;
   int beats_read = 0;
   int beats_written = 0;
   int worst_read_latency = 0;
+  bit [31:0] read_latency_sum = 0;
   int aw_accepts = 0;
   int ar_accepts = 0;
 
@@ -245,6 +246,7 @@ class axi_master;
     if (txn.t_first_beat == NEVER) begin
       txn.t_first_beat = t;
       if (t - txn.t_accept > worst_read_latency) worst_read_latency = t - txn.t_accept;
+      read_latency_sum += 32'(t - txn.t_accept);
     end
     beats_read++;
     if (txn.data.size() < 64) txn.data.push_back(vif.rdata);

@@ -40,6 +40,23 @@
     sporadic_on = singles;
   endtask
 
+  // wait until every answered write has also left for the DRAM, so that a timing register can change
+  task automatic settle(int limit = 4000);
+    int deadline = cycle + limit;
+    bit busy = 1;
+    while (busy) begin
+      busy = env.dram.writes_in_flight() || env.dram.reads_in_flight();
+      foreach (env.port[p]) if (env.judge.pending_of(p) != 0) busy = 1;
+      if (!busy) break;
+      @(posedge core_clk);
+      if (cycle > deadline) begin
+        bench_log::fail("requests still pending in the scheduler after the ports went idle");
+        return;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
   task automatic traffic_off();
     foreach (stream_on[p]) begin
       stream_on[p] = 0;
@@ -200,13 +217,15 @@
     end
     bench_log::info("latency", $sformatf("LO probes done, worst %0d command and %0d data cycles", worst_cmd_latency, worst_data_latency));
 
-    // traffic that leaves rows open, then idle past IDLE_CLOSE
+    // traffic that leaves rows open, then idle past a short IDLE_CLOSE
+    reg_write(REG_IDLE_CLOSE, 32'd24);
     for (int b = 0; b < BANKS; b++) void'(read_block(b % 4, b, 300 + b, 5));
     drain();
-    wait_cycles(env.cfg.idle_close + 40);
+    wait_cycles(env.cfg.idle_close + 30);
     for (int b = 0; b < BANKS; b++) begin
-      if (env.dram.view.open_bank[b]) bench_log::fail($sformatf("bank %0d still open %0d cycles after its last command", b, env.cfg.idle_close + 40));
+      if (env.dram.view.open_bank[b]) bench_log::fail($sformatf("bank %0d still open %0d cycles after its last command", b, env.cfg.idle_close + 30));
     end
+    reg_write(REG_IDLE_CLOSE, 32'd64);
     for (int p = 0; p < NUM_PORTS; p++) begin
       probe(p, 4 * p + 1, 700, 3, "latency after idle", latency, counted);
       wait_cycles(8);
@@ -326,6 +345,7 @@
     reg_write(REG_BANK_OWNER, 32'h0);
     reg_write(REG_BANK_RESERVED, 32'h0000_000F);
     reg_write(REG_IRQ_ENABLE, 32'h10);
+    reg_write(REG_IDLE_CLOSE, 32'd255);
     commit_table(32'h8008_4444, 32'h0, 16);
     wait_table_active();
     judged_runs++;
@@ -387,6 +407,19 @@
     await_mode(MODE_DEGRADED, boundary);
     if (boundary != NEVER) env.judge.enter_degraded(boundary, 4'b0010, 4'b0100);
     run_frames("mode", 3);
+
+    // CTRL[0] while returning cancels the return
+    bench_log::info("mode", "degraded request while returning");
+    sync_to(env.judge.next_boundary(cycle) + 4);
+    begin
+      int first = cycle;
+      reg_write(REG_CTRL, 32'h2);
+      reg_expect(REG_STATUS, 32'(MODE_RETURNING), 32'h3);
+      reg_write(REG_CTRL, 32'h1);
+      if (env.judge.boundary_between(first, env.regs.t_ack)) bench_log::fail("bench timing: the cancelled return met a frame boundary");
+      sync_to(env.judge.next_boundary(cycle) + 8);
+      reg_expect(REG_STATUS, 32'(MODE_DEGRADED), 32'h3);
+    end
 
     // CTRL[1] and CTRL[0] together while degraded: the normal request acts
     reg_write(REG_CTRL, 32'h3);
@@ -546,6 +579,33 @@
     commit_table(32'h0000_4444, 32'h0, 16);
     commit_table(32'h0004_0884, 32'h0004_0004, 16);
     commit_table(32'h8008_4646, 32'h0, 16);
+    commit_table(32'h8888_8888, 32'h8888_8888, 200);
+    for (int s = 0; s < 16; s++) begin
+      bit [63:0] slot_map = 0;
+      slot_map[4 * ((s + 14) % 16) +: 4] = 4'h8;
+      slot_map[4 * ((s + 15) % 16) +: 4] = 4'h8;
+      slot_map[4 * s +: 4] = 4'h4;
+      commit_table(slot_map[31:0], slot_map[63:32], 16);
+    end
+
+    // a single reserved slot of a LO port, at every position, is refused
+    reg_write(REG_PORT_CLASS, 32'h0000_0081);
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      for (int s = 0; s < 16; s++) begin
+        bit [63:0] slot_map = 0;
+        bit [31:0] rdata;
+        bit err;
+        bit ok;
+        slot_map[4 * ((s + 1) % 16) +: 4] = 4'h8;
+        slot_map[4 * ((s + 2) % 16) +: 4] = 4'h8;
+        slot_map[4 * s +: 4] = 4'(4 + p);
+        reg_write(REG_SLOT_TABLE_LO, slot_map[31:0]);
+        reg_write(REG_SLOT_TABLE_HI, slot_map[63:32]);
+        env.regs.access(1, REG_COMMIT, 32'h1, rdata, err, ok);
+        if (!ok || !err) bench_log::fail($sformatf("COMMIT of table 0x%016h with a reserved slot of LO port %0d was not refused", slot_map, p));
+      end
+    end
+    reg_write(REG_PORT_CLASS, 32'h0000_8181);
     reg_write(REG_TIMING3, 32'h000C_30F8);
     commit_table(32'h8008_4444, 32'h0, 16);
     reg_write(REG_TIMING3, 32'h000C_3070);
@@ -629,7 +689,7 @@
     sync_to(env.judge.next_boundary(cycle) + 4);
     reg_write(REG_SLOT_CYCLES, 32'd12);
     commit_now({32'h5454_0000, 32'h0000_0008}, 12);
-    reg_expect(REG_STATUS, 32'h8, 32'h8);
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
     reg_expect(REG_SLOT_TABLE_LO, 32'h0000_0008);
     reg_expect(REG_SLOT_TABLE_HI, 32'h5454_0000);
 
@@ -744,6 +804,7 @@
     for (int p = 0; p < NUM_PORTS; p++) begin
       reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 0, 6);
       reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 4, 5);
+      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 8, env.port[p].read_latency_sum);
       reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 12, 6);
       reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 20, 10);
       reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 24, 0);
@@ -773,6 +834,29 @@
     reg_expect(REG_ERR_COUNT, (address_errors << 16) | parity_bytes);
     reg_expect(REG_IRQ_STATUS, 32'h04, 32'h04);
 
+    // enough parity errors to saturate ERR_COUNT[15:0]
+    bench_log::info("errors", "write parity error count saturates");
+    for (int n = 0; n < 33; n++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        txn = write_block(p, 4 * p + 3, 71 + n / 8, 8 * (n % 8), 15);
+        foreach (txn.wpar_flip[k]) txn.wpar_flip[k] = '1;
+      end
+    end
+    drain();
+    reg_expect(REG_ERR_COUNT, (address_errors << 16) | 32'hFFFF);
+
+    // more write blocks than a write buffer holds, read back afterwards
+    bench_log::info("errors", "write buffers filled");
+    begin
+      axi_txn written [$];
+      for (int n = 0; n < 6; n++) begin
+        for (int p = 0; p < NUM_PORTS; p++) written.push_back(write_block(p, 4 * p + 1, 80 + n / 4, 16 * (n % 4), 15, 1));
+      end
+      drain();
+      foreach (written[i]) void'(env.port[written[i].port].read(written[i].addr, 15));
+      drain();
+    end
+
     // read data with no read outstanding
     bench_log::info("errors", "stray read data");
     env.dram.stray_beat_at = cycle + 4;
@@ -786,16 +870,29 @@
     reg_write(REG_IRQ_STATUS, 32'h7F);
     reg_expect(REG_IRQ_STATUS, 32'h0);
 
-    // ordinary traffic after errors
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      sporadic_on[p] = 1;
-      sporadic_banks[p] = 16'hFFFF;
-      sporadic_write_percent[p] = 50;
-      sporadic_len[p] = 8;
+    // ordinary traffic after errors, at WRLAT 9, 4 and 3
+    foreach (sporadic_len[p]) sporadic_len[p] = 8;
+    for (int step = 0; step < 4; step++) begin
+      int latency = (step == 0) ? 9 : (step == 3) ? 9 : 5 - step;
+      if (step == 3) bench_log::info("errors", "traffic with tRCD 8, tRAS 40, tRC 63 and tFAW 40");
+      else bench_log::info("errors", $sformatf("traffic with WRLAT %0d", latency));
+      reg_write(REG_DFI_TIMING, 32'h0000_0F00 | 32'(latency));
+      if (step == 3) begin
+        reg_write(REG_TIMING0, 32'h3F28_0F08);
+        reg_write(REG_TIMING1, 32'h2804_061C);
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        sporadic_on[p] = 1;
+        sporadic_banks[p] = 16'hFFFF;
+        sporadic_write_percent[p] = 50;
+      end
+      wait_cycles(1000);
+      traffic_off();
+      drain();
+      settle();
     end
-    wait_cycles(3000);
-    traffic_off();
-    drain();
+    reg_write(REG_TIMING0, 32'h3022_0F0F);
+    reg_write(REG_TIMING1, 32'h1004_061C);
   endtask
 
   // a register transfer raced against a core reset starting at a given cycle
@@ -938,12 +1035,12 @@
   endtask
 
   // a register transfer cut by a register port reset at a given cycle
-  task automatic reset_cfg_during_transfer(int offset, bit write, bit [31:0] value);
+  task automatic reset_cfg_during_transfer(int offset, bit write, bit [31:0] value, bit counter = 0);
     bit [31:0] rdata;
     bit err;
     bit ok;
     fork
-      env.regs.access(write, write ? REG_IDLE_CLOSE : REG_ID, value, rdata, err, ok);
+      env.regs.access(write, write ? REG_IDLE_CLOSE : counter ? REG_COUNTER_BASE : REG_ID, value, rdata, err, ok);
       begin
         while (!cfg_bus.req) @(posedge core_clk);
         wait_cycles(offset);
@@ -956,7 +1053,7 @@
       end
     join
     env.regs.abort = 0;
-    if (ok && !err && !write && rdata != ID_VALUE) bench_log::fail($sformatf("read before a register port reset returned 0x%08h", rdata));
+    if (ok && !err && !write && !counter && rdata != ID_VALUE) bench_log::fail($sformatf("read before a register port reset returned 0x%08h", rdata));
 
     // first transfer right after the reset; a cut write took effect or not
     @(posedge cfg_clk);
@@ -1006,6 +1103,10 @@
       reset_cfg_during_transfer(offset, offset % 2, 32'd100 + offset);
       if (offset % 20 == 19) bench_log::info("reset_cfg", $sformatf("offset %0d done, cycle %0d", offset, cycle));
     end
+
+    // the same for port counter reads, which take longer in the core
+    bench_log::info("reset_cfg", "register port reset during port counter reads");
+    for (int offset = 0; offset < 48; offset++) reset_cfg_during_transfer(offset, 0, 0, 1);
     traffic_off();
     drain();
   endtask
@@ -1104,6 +1205,15 @@
       wait_cycles(300 + bench_log::below(300));
     end
     if (env.dram.phy_updates < 4) bench_log::fail($sformatf("%0d PHY updates acknowledged of 4", env.dram.phy_updates));
+
+    // a PHY request withdrawn while read data is still due: the hold ends without an acknowledge
+    begin
+      int deadline = cycle + 2000;
+      while (!env.dram.read_due_after(cycle + 10) && cycle < deadline) @(posedge core_clk);
+      env.dram.start_phy_update(20, 3);
+      wait_cycles(200);
+      if (env.dram.phy_withdrawn != 1) bench_log::fail($sformatf("withdrawn PHY request: the hold did not end without an acknowledge (%0d acknowledged, rise %0d)", env.dram.phy_updates, env.dram.phy_req_rise));
+    end
     ctrl_before = env.dram.ctrl_updates;
     wait_cycles(800);
     if (env.dram.ctrl_updates != ctrl_before) bench_log::fail("controller update with CTRLUPD 0");

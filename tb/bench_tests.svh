@@ -146,17 +146,12 @@
     commit_now({high, low}, slot_cycles);
   endtask
 
-  // wait deadline a committed table is active
+  // wait until the last accepted table is active at the pins
+  // STATUS[3] is high only while a COMMIT write waits for its answer, so it reads 0 here
   task automatic wait_table_active();
     bit [31:0] value;
-    int limit = cycle + 2000;
-    do begin
-      status(value);
-      if (cycle > limit) begin
-        bench_log::fail("STATUS commit_pending stays high");
-        return;
-      end
-    end while (value[3]);
+    status(value);
+    if (value[3]) bench_log::fail($sformatf("STATUS 0x%08h: commit_pending high with no COMMIT write in progress", value));
     if (env.judge.epochs.size() != 0) begin
       while (cycle < env.judge.epochs[env.judge.epochs.size() - 1].start + 2) @(posedge core_clk);
     end

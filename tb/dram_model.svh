@@ -70,6 +70,11 @@ class dram_model;
 
   // PHY update
   bit phy_req = 0;
+  bit phy_req_pin_last = 0;
+  bit phy_late_reported = 0;
+  int phy_withdraw_after = 0;
+  int phy_withdraw_at = 0;
+  int phy_withdrawn = 0;
   int phy_req_rise = 0;
   int phy_hold_cycles = 0;
   int phy_release_at = 0;
@@ -149,6 +154,10 @@ class dram_model;
     ctrl_req_rise = NEVER;
     ctrl_last_rise = NEVER;
     phy_req = 0;
+    phy_req_pin_last = 0;
+    phy_req_rise = FOREVER;
+    phy_withdraw_after = 0;
+    phy_withdraw_at = FOREVER;
     phy_ack_last = 0;
     phy_release_at = FOREVER;
     update_quiet = 0;
@@ -163,6 +172,10 @@ class dram_model;
 
   function bit reads_in_flight();
     return enable_due.size() != 0 || return_due.size() != 0;
+  endfunction
+
+  function bit read_due_after(int t);
+    return enable_due.size() != 0 && enable_due[0].due > t;
   endfunction
 
   function bit writes_in_flight();
@@ -186,12 +199,16 @@ class dram_model;
     return 0;
   endfunction
 
-  function void start_phy_update(int hold);
+  // a request with withdraw set falls that many cycles after it is first sampled, unless acknowledged
+  function void start_phy_update(int hold, int withdraw = 0);
     if (phy_req) return;
     phy_hold_cycles = hold;
+    phy_withdraw_after = withdraw;
+    phy_withdraw_at = FOREVER;
     phy_req = 1;
     phy_open = 1;
-    phy_req_rise = bench_log::now + 1;
+    phy_req_rise = FOREVER;
+    phy_late_reported = 0;
     phy_release_at = FOREVER;
   endfunction
 
@@ -505,19 +522,40 @@ class dram_model;
     ctrl_req_last = ctrl_req;
     ctrl_ack_last = ctrl_ack_pin;
 
-    // PHY update: the window starts five cycles after the request
+    // PHY update: the window starts five cycles after the first cycle that samples the request high
+    if (phy_req_pin && !phy_req_pin_last) begin
+      phy_req_rise = t;
+      if (phy_withdraw_after > 0) phy_withdraw_at = t + phy_withdraw_after;
+    end
+
+    // a request withdrawn before its acknowledge ends the hold; slots in its window are excused
+    if (!phy_req_pin && phy_req_pin_last && !phy_ack && phy_open) begin
+      window.first = phy_req_rise + 5;
+      window.last = t + 3;
+      update_windows.push_back(window);
+      phy_open = 0;
+      phy_withdrawn++;
+      bench_log::info("dfi", $sformatf("PHY request from %0d withdrawn in cycle %0d before its acknowledge", phy_req_rise, t));
+    end
+    if (phy_req && !phy_ack && t >= phy_withdraw_at) begin
+      phy_req = 0;
+      phy_req_fall = t + 1;
+    end
+    phy_req_pin_last = phy_req_pin;
     if (phy_ack && !phy_ack_last && !phy_req_pin) bench_log::fail("dfi_phyupd_ack rose without dfi_phyupd_req");
     if (phy_ack && !phy_ack_last) begin
       phy_ack_rise = t;
+      phy_withdraw_after = 0;
+      phy_withdraw_at = FOREVER;
       phy_updates++;
       if (reads_in_flight() || writes_in_flight()) bench_log::fail($sformatf("dfi_phyupd_ack raised with data in flight (%0d read enables, %0d read beats, %0d write beats due)",
         enable_due.size(), return_due.size(), write_due.size()));
       phy_release_at = t + phy_hold_cycles;
     end
     if (phy_req_pin && !phy_ack && phy_ack_last) bench_log::fail("dfi_phyupd_ack fell while dfi_phyupd_req is high");
-    if (phy_req_pin && !phy_ack && t > phy_req_rise + 3000) begin
+    if (phy_req_pin && !phy_ack && t > phy_req_rise + 3000 && !phy_late_reported) begin
       bench_log::fail("dfi_phyupd_req not acknowledged within 3000 cycles");
-      phy_req_rise = FOREVER / 2;
+      phy_late_reported = 1;
     end
     if (!phy_req_pin && phy_ack && t > phy_req_fall + 8) begin
       bench_log::fail("dfi_phyupd_ack held after dfi_phyupd_req fell");

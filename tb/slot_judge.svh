@@ -80,6 +80,8 @@ class slot_judge;
   bit [NUM_PORTS-1:0] dropped = 0;
   bit [NUM_PORTS-1:0] throttled = 0;
   int frame_column [NUM_PORTS] = '{default: 0};
+  // column commands that no other port's request could have been served by
+  int frame_column_sure [NUM_PORTS] = '{default: 0};
   int frame_first = 0;
   typedef struct {
     int                 at;
@@ -101,7 +103,7 @@ class slot_judge;
   int throttle_history_frame [$];
 
   // credit return from a column command to the next request on the pins
-  localparam int CREDIT_RETURN = 6;
+  localparam int CREDIT_RETURN = 7;
 
   function new(bench_config cfg, dram_model dram);
     this.cfg = cfg;
@@ -267,7 +269,7 @@ class slot_judge;
   function void write_response(axi_txn txn, int t);
     foreach (txn.requests[i]) begin
       txn.requests[i].t_response = t;
-      if (txn.requests[i].t_base == FOREVER) txn.requests[i].t_base = t + 3;
+      if (txn.requests[i].t_base == FOREVER) txn.requests[i].t_base = t + PIN_DELAY - 2;
     end
   endfunction
 
@@ -669,6 +671,7 @@ class slot_judge;
         last_user[cmd.bank] = 0;
         last_user[cmd.bank][served.port] = 1;
         frame_column[served.port]++;
+        if (!shared_column) frame_column_sure[served.port]++;
         if (cmd.kind == DRAM_RD) read_order.push_back(served);
       end
       note.at = cmd.at;
@@ -686,8 +689,9 @@ class slot_judge;
   function void frame_boundary(int t);
     boundary_note_t note;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      throttle_history.push_back(frame_column[p]);
+      throttle_history.push_back(frame_column_sure[p]);
       frame_column[p] = 0;
+      frame_column_sure[p] = 0;
     end
     throttle_history_frame.push_back(frame_first);
     while (throttle_history_frame.size() > 64) begin
