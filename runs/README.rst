@@ -49,6 +49,16 @@ the row says otherwise.
      - not run
      - 1,955 own (die 429 x 194.94)
      - 2026-12-24-placement.rst
+   * - 2026-12-24 port clock-tree trial
+     - dmc_port
+     - 4_1_cts (stopped)
+     - -238.7
+     - -748.4
+     - 1,770 endpoints
+     - not run
+     - not run
+     - not measured
+     - 2026-12-24-dmc_port-cts-trial.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow and DRC come from global and detailed routing, which have not
