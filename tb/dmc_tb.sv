@@ -34,6 +34,7 @@ module dmc_tb;
   dfi_bus_if dfi_bus (core_clk);
   cfg_port_if cfg_bus (cfg_clk);
   logic [23:0] scan_out;
+  logic [AXI_DATA_W-1:0] dfi_rddata = '0;
 
   `define AXI_PINS(n) \
     .axi``n``_awvalid (axi_bus``n``.awvalid), \
@@ -88,7 +89,7 @@ module dmc_tb;
     .dfi_wrdata        (dfi_bus.wrdata),
     .dfi_wrdata_mask   (dfi_bus.wrdata_mask),
     .dfi_wrdata_en     (dfi_bus.wrdata_en),
-    .dfi_rddata        (dfi_bus.rddata),
+    .dfi_rddata        (dfi_rddata),
     .dfi_rddata_valid  (dfi_bus.rddata_valid),
     .dfi_rddata_en     (dfi_bus.rddata_en),
     .dfi_reset_n       (dfi_bus.reset_n),
@@ -136,7 +137,12 @@ module dmc_tb;
     end
   end
 
-  always @(negedge core_clk) env.drive(cycle);
+  // Drive the read data pins from module scope. Written only through the
+  // virtual interface, they left the netlist's parity gates unevaluated in Verilator.
+  always @(negedge core_clk) begin
+    env.drive(cycle);
+    dfi_rddata = dfi_bus.rddata;
+  end
 
   always @(posedge cfg_clk) env.regs.monitor(cfg_rst_n, core_rst_n);
 
