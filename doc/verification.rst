@@ -413,3 +413,16 @@ slot, and 4 times on port 0 in ``reset_core`` and ``reset_both``, which
 still pass. The judge was checked against a scheduler whose guard was broken
 on purpose in a scratch copy: ``workload``, ``slots`` and random seeds 2 to 5
 then report lost slots.
+
+Netlist simulation
+------------------
+
+Sign-off's activity run for power simulates the top's routed netlist beside
+the partitions' RTL in Verilator. There the read parity failed on every beat,
+while the read data were right: the top's XNOR gates that form the parity are
+fed only by the ``dfi_rddata`` pins, which the bench wrote only through a
+virtual interface, and that build evaluated those gates once at start-up and
+never again. The bench now drives ``dfi_rddata`` from an ``always`` block at
+the same falling edge. Every other pin is still written through its virtual
+interface; no netlist logic hangs only on such pins today, but a later netlist
+could meet the same fault.

@@ -28,8 +28,8 @@ flow_sources = $(filter-out rtl/macros/%,$(shell python3 -c 'import glob, json, 
   print(" ".join(dict.fromkeys(path for entry in json.load(open(sys.argv[1]))["files"] for path in sorted(glob.glob(entry)))))' \
   $(call flow_design_json,$(1))))
 flow_synth_inputs = $(call flow_design_json,$(1)) $(call flow_sources,$(1)) flow/common.mk flow/$(1)/config.mk \
-  flow/flow.sdc constraints/$(1).func.sdc flow/scripts/synth_top.tcl
-flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/floorplan.py flow/flow.sdc \
+  flow/flow.sdc $(wildcard flow/$(1)/flow.sdc) constraints/$(1).func.sdc flow/scripts/synth_top.tcl
+flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/floorplan.py flow/flow.sdc $(wildcard flow/$(1)/flow.sdc) \
   flow/scripts/scan_swap.tcl flow/scripts/hold_lvt.tcl flow/scripts/place_pins.tcl constraints/$(1).func.sdc \
   $(flow_floorplan_scripts_$(1))
 # each level's own floorplan scripts, so that a change to one level's script
@@ -40,10 +40,14 @@ flow_floorplan_scripts_dmc_top = flow/scripts/place_partitions.tcl flow/scripts/
 flow_place_inputs = flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl flow/scripts/after_repair.tcl \
   flow/scripts/hold_lvt.tcl
 flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl
-flow_route_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl
+flow_route_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl $(flow_route_scripts_$(1))
+flow_route_scripts_dmc_top = flow/scripts/global_route_repair.tcl
 flow_eco_inputs = flow/scripts/eco.tcl flow/scripts/hold_lvt.tcl
+# Levels whose ECO buffers and reroutes nets over their electrical limits:
+# none yet. On dmc_sched that left 218 router violations (see eco.tcl).
+flow_eco_repair_nets_dmc_top = 0
 flow_inputs = $(sort $(call flow_synth_inputs,$(1)) $(call flow_floorplan_inputs,$(1)) \
-  $(flow_place_inputs) $(flow_cts_inputs) $(flow_route_inputs))
+  $(flow_place_inputs) $(flow_cts_inputs) $(call flow_route_inputs,$(1)))
 
 # Run OpenROAD-flow-scripts on a level: $(call orfs,LEVEL,TARGETS)
 orfs = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -92,7 +96,7 @@ $(1)-cts: $(1)-place
 	@$$(call stamp,$$(call flow_results,$(1))/4_1_cts.odb)
 
 $(1)-route: $(1)-cts
-	@$$(call restart,$$(call flow_results,$(1))/5_1_grt.odb,$$(flow_route_inputs))
+	@$$(call restart,$$(call flow_results,$(1))/5_1_grt.odb,$$(call flow_route_inputs,$(1)))
 	$$(call orfs_stage,$(1),route)
 	@$$(call stamp,$$(call flow_results,$(1))/5_1_grt.odb)
 
@@ -120,7 +124,8 @@ $(1)-eco: $(1)-final
 	  fi && \
 	  signoff run signoff/$(1).toml --only parasitics --out build/signoff/$(1).eco && \
 	  $$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    CORNERS='slow fast typical' ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(1).eco/parasitics) && \
+	    CORNERS='slow fast typical' ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(1).eco/parasitics \
+	    ECO_REPAIR_NETS=$(or $(flow_eco_repair_nets_$(1)),0)) && \
 	  $$(call orfs,$(1),do-6_report do-gds) && \
 	  cp $$(call flow_results,$(1))/6_1_fill.odb $$(call flow_results,$(1))/6_eco.odb; \
 	fi

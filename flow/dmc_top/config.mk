@@ -4,6 +4,10 @@ export DESIGN_NAME = dmc_top
 DESIGN_JSON := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../design.json)
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# the flow's constraints with the top's scan budget
+export SDC_FILE = $(FLOW_DIR)/dmc_top/flow.sdc
+export FLOW_SDC = $(FLOW_DIR)/dmc_top/flow.sdc
+
 # synthesis: the partitions are black boxes with their placed views; the
 # register copies that the top keeps on purpose stay apart
 export SYNTH_BLACKBOXES = dmc_port dmc_sched
@@ -38,13 +42,23 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Hold is repaired once, after the clock tree, with a margin for the later
-# clock arrival at the partitions' pins once the long clock nets to them are
-# routed (58 ps at u_port2 between the tree and global routing). Repair after
-# global routing put about 2,300 hold buffers into the rows at the DFI pins
-# and the incremental route overflowed there (GRT-0232).
-export HOLD_SLACK_MARGIN = 60
+# Clock tree: buffers at most 60 um apart, placed as the tree is built and
+# balanced with it. Without a distance, a 140 um branch to the registers
+# beside u_port3 was buffered only afterwards, and they were clocked 70 ps
+# after the mean of the port registers.
+export CTS_BUF_DISTANCE = 60
+
+# Hold is repaired once, after the clock tree; the paths into the
+# partitions have a further margin in the flow's constraints. After global
+# routing, its own hook repairs slew, capacitance and setup only. Margins on
+# slew, capacitance and setup cover the step from global route to the
+# detailed route's extraction.
+export HOLD_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
 
 # routing
 export MAX_ROUTING_LAYER = M7

@@ -2,10 +2,12 @@
 
 # The routed level is timed at every corner, and cells are moved between
 # LVT and SLVT. The two flavours share footprint and pins, so no cell moves
-# and no wire changes; the final report and GDS are written again from the
-# result. repair_timing stopped with a segmentation fault on every move it
-# tried on the routed database (grt::GlobalRouter::addDirtyNet from
-# swapMaster), so the swaps are made here directly.
+# and no wire changes. repair_timing stopped with a segmentation fault on
+# every move it tried on the routed database (grt::GlobalRouter::addDirtyNet
+# from swapMaster), so the swaps are made here directly. Where make asks
+# for it, nets still over their electrical limits are then repaired with new
+# or larger cells and routed again. The final report and GDS are written
+# again from the result.
 #
 # The ECO always starts from the database that detailed routing and fill
 # left (6_1_fill_before_eco.odb, saved by make), so that it repeats exactly.
@@ -200,6 +202,113 @@ puts "eco: [dict size $swapped] cells left in SLVT, $clock_swaps clock drivers"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Pins over the slew, capacitance or fanout limits
+proc electrical_violations {} {
+  set count 0
+  foreach kind {-max_slew -max_capacitance -max_fanout} {
+    foreach line [split [report_text report_check_types $kind -violators] "\n"] {
+      if {[string match {*(VIOLATED)*} $line]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Nets that a Vt swap cannot bring within the limits are buffered or their
+# drivers resized, last, on the parasitics read above, where make asks for
+# it (ECO_REPAIR_NETS). Every other cell is held in place while the new and
+# resized ones are legalised, and only the nets on those cells lose their
+# wires. Detailed routing then runs over the whole level: on dmc_sched, for
+# one net, it took 30 minutes and left 218 violations, most of them between
+# clock nets and the rails, which the first route had not had.
+set violations [electrical_violations]
+puts "eco: $violations pins over the slew, capacitance or fanout limits"
+set repair_nets [expr {[info exists ::env(ECO_REPAIR_NETS)] && $::env(ECO_REPAIR_NETS) eq "1"}]
+if {$violations && !$repair_nets} {
+  puts "eco: nets are not repaired at this level (ECO_REPAIR_NETS is not 1)"
+}
+if {$violations && $repair_nets} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design_helper
+  source [file join [file dirname [info script]] hold_lvt.tcl]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name $inst
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed] cells added or resized, [dict size $nets] nets routed again"
+  global_route -end_incremental
+
+  # Detailed routing can stop on a pin without an access point (DRT-1231),
+  # on nets that the repair did not touch. Those nets lose their wires too
+  # and routing runs again. The log that the flow writes names the pins.
+  set log_file [file join $::env(LOG_DIR) 6_0_eco.log]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    set handle [open $log_file]
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} [read $handle]]]
+    close $handle
+    set freed 0
+    foreach {line} $pins {
+      regexp {Pin (\S+) does not} $line -> pin_name
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+    if {$attempt >= 4 || !$freed} {
+      error "eco: detailed routing failed ($message), with no more nets to free"
+    }
+    puts "eco: detailed routing stopped ($message); $freed nets at pins without access lose their wires"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  estimate_parasitics -global_routing
+  puts "eco: after the repair, new and rerouted nets on global route estimates"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 puts "eco: written 6_1_fill.odb; the final report and GDS follow from it"

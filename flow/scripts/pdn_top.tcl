@@ -13,11 +13,14 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {10.0} -offset {2.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
-# Each rail's stack to an M9 strap is kept to four cuts wide. At the strap's
+# Each rail's stack to an M9 strap is kept to three cuts wide. At the strap's
 # full width (44 cuts, 1.6 um) the stacks' pads on M3 to M8 took about a
 # third of the M3 tracks in the rows, and detailed routing of the hub left
-# 1,500 shorts to the supplies on M3.
-add_pdn_connect -grid {top} -layers {M2 M9} -max_columns 4
+# 1,500 shorts to the supplies on M3. The generator's own cut pitch of the
+# V6 arrays, 66 nm, leaves 34 nm between cuts, where the deck wants 45; at
+# 114 nm every layer of the stack keeps its spacing, and one V5 cut, which
+# the M5 to M6 rule allows, carries each stack's current anyway.
+add_pdn_connect -grid {top} -layers {M2 M9} -max_columns 3 -cut_pitch 0.114
 
 # Over each partition, M8 straps spread the current across the M9 straps,
 # and via stacks reach the partition's M6 straps, which are its supply pins.
@@ -25,5 +28,8 @@ add_pdn_connect -grid {top} -layers {M2 M9} -max_columns 4
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {dmc_port dmc_sched} \
   -halo {0 0 0 0}
 add_pdn_stripe -grid {partitions} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.0} -offset {2.0}
-add_pdn_connect -grid {partitions} -layers {M6 M9} -cut_pitch 0.114
+# Three V6 cuts across keep the M7 pad of each stack at 0.52 um, under the
+# deck's 0.64 um width limit for M7 across its direction; at the M9 strap's
+# full width it was 1.54 um.
+add_pdn_connect -grid {partitions} -layers {M6 M9} -max_columns 3 -cut_pitch 0.114
 add_pdn_connect -grid {partitions} -layers {M8 M9} -cut_pitch 0.114
