@@ -28,7 +28,13 @@ flow_sources = $(filter-out rtl/macros/%,$(shell python3 -c 'import glob, json, 
   print(" ".join(dict.fromkeys(path for entry in json.load(open(sys.argv[1]))["files"] for path in sorted(glob.glob(entry)))))' \
   $(call flow_design_json,$(1))))
 flow_synth_inputs = $(call flow_design_json,$(1)) $(call flow_sources,$(1)) flow/common.mk flow/$(1)/config.mk \
-  flow/flow.sdc $(wildcard flow/$(1)/flow.sdc) constraints/$(1).func.sdc flow/scripts/synth_top.tcl
+  flow/flow.sdc $(wildcard flow/$(1)/flow.sdc) constraints/$(1).func.sdc flow/scripts/synth_top.tcl \
+  $(if $(filter dmc_top,$(1)),$(flow_view_files))
+# The top reads the partitions' views from synthesis on. They are written
+# again whenever a partition's final database is, so the top follows their
+# content: by their dates alone, every new copy rebuilt the top from 1_synth.
+flow_view_files = $(foreach level,$(FLOW_PARTITIONS),$(addprefix $(call flow_results,$(level))/views/$(level),\
+  .lef _slow.lib _fast.lib _typical.lib))
 flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/floorplan.py flow/flow.sdc $(wildcard flow/$(1)/flow.sdc) \
   flow/scripts/scan_swap.tcl flow/scripts/hold_lvt.tcl flow/scripts/place_pins.tcl constraints/$(1).func.sdc \
   $(flow_floorplan_scripts_$(1))
