@@ -10,7 +10,7 @@ to the scheduling rules and resets that followed were reviewed in the same way
 found against those rules (DR-18 to DR-27 and DR-30), the changes that
 the first synthesis and placement forced (DR-28 and DR-29), and the cases
 that the testbench found in the scheduler's RTL (DR-31 and DR-32), and those
-that runs from random starts and over many seeds found (DR-33 to DR-36), are
+that runs from random starts and over many seeds found (DR-33 to DR-37), are
 kept in the same form. An open finding says so in its fix.
 Where a later finding changed an earlier fix, the earlier row states the fix
 now in force and names the later row.
@@ -467,3 +467,22 @@ result.
        requests was tried in a scratch copy and lost a slot in another seed,
        so it is not kept.
      - ``+test=random +seed=49`` (outside the twelve runs), which fails
+   * - DR-37
+     - On the top's routed netlist from random start 3, every run stopped at
+       the third clock edge on the port allocator's free check in
+       ``u_u_port3``. The port's reset pin register started at 0, which set
+       the checks' flag (DR-33), while the five registers between
+       ``core_rst_n`` and the allocator still held random values: the real
+       reset reaches it only at the sixth edge. The allocator had been reset
+       by that first 0, but the write-fetch register beside it, which has no
+       reset, freed a block already free.
+     - low
+     - Open. Arm the checks only once ``rst_n`` has been low for six cycles
+       in a row, more than the five registers of the reset path and less
+       than the 32-cycle minimum reset, in every module that carries the
+       flag (seven port files, the scheduler and two top files). Tried on the
+       allocator alone in a scratch copy: 12 of the 13 runs from that start
+       pass, and ``table`` fails on its known lost slot. Not built, because
+       it changes the partitions' sources and every level would be built
+       again.
+     - sign-off ``gatesim`` on the top's final netlist, random start 3

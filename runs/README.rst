@@ -129,6 +129,36 @@ the row says otherwise.
      - 0
      - 2,997 own (die 479 x 217.62)
      - 2026-12-25-dmc_top-route.rst
+   * - 2026-12-25 partitions, ECO again
+     - dmc_port, dmc_sched
+     - sign-off (ECO of commit 319e23f, net repair off)
+     - +5.1, +5.0
+     - 0, 0
+     - +6.3, +7.3
+     - 0
+     - 0
+     - 3,567 and 7,481
+     - 2026-12-25-dmc_top-second-build.rst
+   * - 2026-12-25 top, second build
+     - dmc_top
+     - 5_1_grt, after its repair
+     - -19.2 (flow)
+     - not kept
+     - -29.8 (flow, with 32 ps extra at the partitions)
+     - 0
+     - not run
+     - not measured
+     - 2026-12-25-dmc_top-second-build.rst
+   * - 2026-12-25 top, second build
+     - dmc_top
+     - sign-off (flow of commits 319e23f and 7512527, with its ECO)
+     - -37.9
+     - -0.062
+     - +9.7
+     - 0
+     - 0
+     - 3,140 own (die 479 x 217.62)
+     - 2026-12-25-dmc_top-second-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -33,3 +33,21 @@ dmc_sched,setup_slack_ns,0.005015
 dmc_sched,synth_cells,58738
 dmc_sched,timed_endpoints,20600
 dmc_sched,wire_length_um,343075
+dmc_top,bench_cycles,7214
+dmc_top,bench_dfi_data_beat_pct,84.8
+dmc_top,bench_read_cmd_latency_cycles,6
+dmc_top,bench_read_data_latency_cycles,5
+dmc_top,bench_reserved_slots_lost,0
+dmc_top,cell_area_um2,3139.95
+dmc_top,core_area_um2,103531
+dmc_top,die_area_um2,104240
+dmc_top,excepted_endpoints,450
+dmc_top,exceptions,16
+dmc_top,hold_slack_ns,0.009681
+dmc_top,max_delays_ns,1.25
+dmc_top,period_ns,1.25
+dmc_top,power_mw,274.268
+dmc_top,setup_slack_ns,-0.037862
+dmc_top,synth_cells,10074
+dmc_top,timed_endpoints,19250
+dmc_top,wire_length_um,590305

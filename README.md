@@ -13,11 +13,13 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 
 ![dmc_top routed](runs/2026-12-25-dmc_top-routed.png)
 
-**Status: not signed off.** Every level is routed to GDS with no router violation.
-Both partitions have had a full `signoff run` (the port partition OPEN, the scheduler
-with one electrical miss). The top has had a sign-off run of every check but
-coverage, mutants, gate-level simulation and the bench, which were left out for
-time, and misses setup, port skew, electrical limits and DRC in its supply stacks. Every open item stands in
+**Status: not signed off.** Every level is routed to GDS with no router violation,
+and every level has had a full `signoff run`: both partitions are OPEN (every miss is
+on the pending list). The top FAILed: its gate-level runs from one random start
+failed, which was not yet listed, and four pending rows no longer matched any miss
+(its V6 and M7 DRC markers, output setup and power now pass); both are corrected in
+the pending list. The top misses setup on three scan inputs, port skew, a few slew
+limits and its IR figure at the partitions' terminals. Every open item stands in
 `signoff/pending` with its figure, and the list below says why.
 
 ## Targets and results
@@ -28,16 +30,17 @@ time, and misses setup, port skew, electrical limits and DRC in its supply stack
 | AXI read request to first DFI command | at most 6 cycles | 6 cycles | bench `+test=latency`, commit 2cc5c81 |
 | DFI read data to AXI R valid | at most 7 cycles | 5 cycles | bench `+test=latency`, commit 2cc5c81 |
 | reserved slots lost | 0 in either mode | 0 in 11 of the 12 runs; 1 in `+test=table` (open, DR-32) | bench, commit 2cc5c81 |
-| setup at SS, routed | no violation | `dmc_port` +5.1 ps, `dmc_sched` +5.0 ps, `dmc_top` -105.7 ps (open) | sign-off runs of 2026-12-25, flow of commit b37165d (top: a463928, with its ECO) |
-| hold at FF, routed | no violation | `dmc_port` +6.3 ps, `dmc_sched` +7.3 ps, `dmc_top` met (-3.7 ps before its ECO) | the same runs |
-| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.93% (open), `dmc_sched` 0.23%, `dmc_top` not judged: the workload fails on its final netlist (open) | the same runs |
+| setup at SS, routed | no violation | `dmc_port` +5.1 ps, `dmc_sched` +5.0 ps, `dmc_top` -37.9 ps on 3 scan inputs (open) | sign-off runs of 2026-12-25 (partitions: ECO of commit 319e23f; top: flow of 319e23f and 7512527, with its ECO) |
+| hold at FF, routed | no violation | `dmc_port` +6.3 ps, `dmc_sched` +7.3 ps, `dmc_top` +9.7 ps | the same runs |
+| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.93% (open), `dmc_sched` 0.23%, `dmc_top` 10.07% at the port partitions' terminals (open); the top's own cells 1.08% | the same runs |
 | clock-pin slew at TT | at most 60 ps | every level within | the same runs |
-| port skew | at most 62.5 ps | partitions within; `dmc_top` 71.2 ps at 3 registers (open) | the same runs |
-| DRC, LVS, router violations | clean | `dmc_port` and `dmc_sched` clean; `dmc_top` routing and LVS clean, DRC 14,535 V6 spacing and 71 M7 width markers in its supply stacks (open) | the same runs |
+| port skew | at most 62.5 ps | partitions within; `dmc_top` 84.9 ps at 4 registers (open) | the same runs |
+| DRC, LVS, router violations | clean | every level clean | the same runs (the top's deck on 212 of its 1,056 windows) |
+| electrical limits | Liberty's and the SDC's | `dmc_port` clean; `dmc_sched` one net at 335 ps (open); `dmc_top` 23 pins at SS up to 420 ps (open) | the same runs |
 | partition utilisation | 54% port, 58% scheduler, plan +- 8 | 56.3% and 51.3% | `scripts/level_figures.py` on the final databases |
 | SLVT share | at most 35% of cells | `dmc_port` 3.6%, `dmc_sched` 16.5% | the same |
 | cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,711 and 58,738 | sign-off `size` |
-| power | none set | `dmc_port` 63.9 mW, `dmc_sched` 10.2 mW | sign-off `power` (typical corner) |
+| power | none set | `dmc_port` 63.9 mW, `dmc_sched` 10.2 mW, `dmc_top` 274.3 mW with its partitions | sign-off `power` (typical corner) |
 
 Register-file figures rest on the macro's typical-only Liberty with a 10% derate,
 so paths through them are estimates.
@@ -56,29 +59,35 @@ so paths through them are estimates.
   79 of seeds 1 to 80 pass.
 - The port partition's static IR drop is 0.93% against its 0.5%. The worst
   nodes are the register files' supply terminals, which the analyser puts at
-  each macro's centre, and standard cells in front of the west column reach
-  0.77%. Straps added over the macros raised the terminals' figure in the same
-  analyser (runs/2026-12-25-partitions-rebuild.rst), so the grid change is not
-  made yet.
+  each macro's centre. Standard cells reach 0.77% at the west ends of the rows
+  beside the west column, where the rails run 5.5 um past the last M5 strap and
+  carry the register files' clock buffers; a strap pair there is the fix, not
+  yet built. Straps added over the macros raised the terminals' figure in the
+  same analyser (runs/2026-12-25-partitions-rebuild.rst).
 - The scheduler has one net over the SDC's 320 ps slew limit after routing
-  (335 ps at SS). A buffer on it needs an ECO with routing, which the flow does
-  not have yet; the ECO moves cells between Vt flavours only.
-- The top misses setup by 105.7 ps on 12 endpoints after its ECO, and has 529
-  slew and 273 capacitance misses on its long nets and 71.2 ps of port skew.
-  Its flow skips the repair after global routing, where the hold repair
-  overflowed the DFI pin rows, and its ECO swaps Vt only
-  (runs/2026-12-25-dmc_top-route.rst).
-- The power and IR checks of the top could not run: the workload fails on the
-  top's final netlist (wrong read parity on every beat), although that netlist
-  is proved equal to the RTL. This is not traced yet.
+  (335 ps at SS). The ECO's net repair buffered it, but its detailed routing
+  then left 218 router violations, so the repair is off and the swap-only ECO
+  stands (runs/2026-12-25-dmc_top-second-build.rst).
+- The top misses setup by 37.9 ps on three scan inputs of `u_port0` in the
+  functional mode's budget: the top's scan pins all lie on its east edge,
+  436 um away. Placing each partition's scan pins beside it needs the top built
+  again from its floorplan. Its port skew is 84.9 ps at four registers beside
+  `u_port3`, and 23 pins exceed the slew limit at SS (up to 420 ps)
+  (runs/2026-12-25-dmc_top-second-build.rst).
+- The top's IR figure, 10.07%, is at the port partitions' terminals, where the
+  analyser puts each partition's whole power on one M1 node at its centre; the
+  top's own cells reach 1.08%. No check of the current entering over the
+  partitions' M6 straps has been run, so it is not known how much of the figure
+  the grid gives.
+- From random start 3 every gate-level run on the top's final netlist stops on
+  an assertion at the third clock edge: a random 0 in a port's reset pin
+  register arms its checks before the real reset arrives (DR-37). The fix, in
+  the partitions' sources, is not built.
 - Flat timing across the levels has only an estimate at global routing
   (runs/2026-12-25-flat-estimate.txt), and the scan shift simulation passed
   through all 24 chains on those databases. On the netlists, 7 scan outputs are
   unknown after reset in the four-state check, because their chains end on
   flops without reset.
-- The top's DRC finds 14,535 V6 spacing markers and 71 M7 width markers in its
-  supply via stacks, which need a cut pitch and narrower pads. Its bench,
-  coverage, mutant and gate-level checks were not run on this build.
 - The interface specification does not give the credit return latency or when
   the read return buffer frees space, which the bench's slot judge takes from
   the RTL (8 and 12 cycles).
