@@ -83,11 +83,16 @@ so paths through them are estimates.
   an assertion at the third clock edge: a random 0 in a port's reset pin
   register arms its checks before the real reset arrives (DR-37). The fix, in
   the partitions' sources, is not built.
-- Flat timing across the levels has only an estimate at global routing
-  (runs/2026-12-25-flat-estimate.txt), and the scan shift simulation passed
-  through all 24 chains on those databases. On the netlists, 7 scan outputs are
-  unknown after reset in the four-state check, because their chains end on
-  flops without reset.
+- Flat timing across the levels on the final databases (`make checks`,
+  runs/2026-12-25-flat-final.txt): setup misses only on the scan paths of
+  `u_port0` in functional mode (-67.0 ps in, -13.7 ps out), and hold by
+  12.1 ps at FF from `axi0_rready` into `u_port0`, which the top's sign-off,
+  timed with the partitions' views, passes (+9.7 ps); every path between the
+  partitions and the top's own logic passes. Flat clock skew at SS puts 11
+  registers beside `u_port2` and `u_port3` up to 100.7 ps off the mean. All
+  24 scan chains shift through their lengths on the final databases. On the
+  netlists, 7 scan outputs are unknown after reset in the four-state check,
+  because their chains end on flops without reset.
 - The interface specification does not give the credit return latency or when
   the read return buffer frees space, which the bench's slot judge takes from
   the RTL (8 and 12 cycles).
