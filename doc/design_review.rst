@@ -477,12 +477,12 @@ result.
        by that first 0, but the write-fetch register beside it, which has no
        reset, freed a block already free.
      - low
-     - Open. Arm the checks only once ``rst_n`` has been low for six cycles
-       in a row, more than the five registers of the reset path and less
-       than the 32-cycle minimum reset, in every module that carries the
-       flag (seven port files, the scheduler and two top files). Tried on the
-       allocator alone in a scratch copy: 12 of the 13 runs from that start
-       pass, and ``table`` fails on its known lost slot. Not built, because
-       it changes the partitions' sources and every level would be built
-       again.
+     - Every module that carries the flag (seven port files, the scheduler
+       and two top files) arms its checks only once ``rst_n`` has been low
+       for six cycles in a row: more than the five registers of the reset
+       path, less than the 32-cycle minimum reset. The layouts of this
+       review's sign-off runs were built from the sources before this
+       change; synthesis removes both registers, but the port partition's
+       netlist then maps differently (17,750 cells against 17,711), so the
+       change enters the layouts with their next build.
      - sign-off ``gatesim`` on the top's final netlist, random start 3

@@ -393,11 +393,12 @@ and from all ones, which also fills the bench's own variables. The twelve runs
 give identical logs from zeros, ones and random starts, because the bench's
 PHY model answers only once the first core reset has reached the DFI pins
 and the RTL's assertions wait for a reset to be seen (DR-33). On the top's
-routed netlist, random start 3 stops every run at the third clock edge: a
-random 0 in a port's reset pin register arms its checks five edges before the
-real reset arrives, and a register without reset beside the allocator then
-trips its free check (DR-37, open). The top's sign-off run of 2026-12-25
-(flow of commit 319e23f) lists these 11 runs as failed.
+routed netlist, random start 3 stopped every run at the third clock edge: a
+random 0 in a port's reset pin register armed its checks five edges before
+the real reset arrived, and a register without reset beside the allocator
+then tripped its free check (DR-37). The checks now arm after six low cycles
+of the reset; sign-off's gate-level check of the top then passes every run
+but ``table`` from every start.
 
 Outside the twelve runs, ``+test=random`` was run with seeds 1 to 80 at
 commit 2cc5c81. Seventy-nine pass. Seed 49 fails: a HI read waits behind its

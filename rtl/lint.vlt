@@ -11,6 +11,8 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/sched/dmc_sched.sv" -match "*'csr_write_b
 // the package serves every level, and each level reads only its own part
 lint_off -rule UNUSEDPARAM -file "rtl/common/dmc_pkg.sv"
 
-// The checks' own flag starts at 0 from its declaration, so that a random
-// start judges nothing before a reset has been seen; it feeds no logic.
+// The checks' own flag and reset counter start at 0 from their declarations,
+// so that a random start judges nothing before a reset has been seen; they
+// feed no logic.
 lint_off -rule PROCASSINIT -file "rtl/*" -match "*'checks_on'*"
+lint_off -rule PROCASSINIT -file "rtl/*" -match "*'reset_cycles'*"

@@ -154,12 +154,20 @@ module dmc_port_write_buffer
     end
   end
 
-  // The checks below start once a reset has been seen: from a random start
-  // the reset's own registers can read 1 before the first reset arrives, and
-  // nothing is judged before reset has acted. Only the checks read the flag.
+  // The checks below start once the reset has been low for six cycles in a
+  // row. From a random start the reset path's registers, five deep at most,
+  // can read 0 before the real reset arrives, while the logic around is still
+  // random; the shortest reset is 32 cycles. Only the checks read these
+  // registers.
+  logic [2:0] reset_cycles = '0;
   logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd6) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (!rst_n && reset_cycles == 3'd5) begin
       checks_on <= 1'b1;
     end
   end

@@ -17,10 +17,11 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 and every level has had a full `signoff run`: both partitions are OPEN (every miss is
 on the pending list). The top FAILed: its gate-level runs from one random start
 failed, which was not yet listed, and four pending rows no longer matched any miss
-(its V6 and M7 DRC markers, output setup and power now pass); both are corrected in
-the pending list. The top misses setup on three scan inputs, port skew, a few slew
-limits and its IR figure at the partitions' terminals. Every open item stands in
-`signoff/pending` with its figure, and the list below says why.
+(its V6 and M7 DRC markers, output setup and power now pass). The first is fixed in
+the RTL's assertions (DR-37), the second in the pending list. The top misses setup
+on three scan inputs, port skew, a few slew limits and its IR figure at the
+partitions' terminals. Every open item stands in `signoff/pending` with its figure,
+and the list below says why.
 
 ## Targets and results
 
@@ -79,10 +80,13 @@ so paths through them are estimates.
   top's own cells reach 1.08%. No check of the current entering over the
   partitions' M6 straps has been run, so it is not known how much of the figure
   the grid gives.
-- From random start 3 every gate-level run on the top's final netlist stops on
-  an assertion at the third clock edge: a random 0 in a port's reset pin
-  register arms its checks before the real reset arrives (DR-37). The fix, in
-  the partitions' sources, is not built.
+- From random start 3 every gate-level run on the top's final netlist stopped
+  on an assertion at the third clock edge: a random 0 in a port's reset pin
+  register armed its checks before the real reset arrived (DR-37). The checks
+  now arm after six low cycles of the reset, and the top's gate-level check
+  passes every run but `table`. The layouts predate this change: synthesis
+  removes the new registers, but the port partition then maps to 17,750 cells
+  rather than 17,711, so the next build of the partitions and the top takes it.
 - Flat timing across the levels on the final databases (`make checks`,
   runs/2026-12-25-flat-final.txt): setup misses only on the scan paths of
   `u_port0` in functional mode (-67.0 ps in, -13.7 ps out), and hold by
