@@ -477,12 +477,12 @@ result.
        by that first 0, but the write-fetch register beside it, which has no
        reset, freed a block already free.
      - low
-     - Every module that carries the flag (seven port files, the scheduler
-       and two top files) arms its checks only once ``rst_n`` has been low
-       for six cycles in a row: more than the five registers of the reset
-       path, less than the 32-cycle minimum reset. The layouts of this
-       review's sign-off runs were built from the sources before this
-       change; synthesis removes both registers, but the port partition's
-       netlist then maps differently (17,750 cells against 17,711), so the
-       change enters the layouts with their next build.
+     - Every module with checks (seven port files, the scheduler and two
+       top files) arms them through ``dmc_checks_arm``, once ``rst_n`` has
+       been low for six cycles in a row: more than the five registers of
+       the reset path, less than the 32-cycle minimum reset. The layouts of
+       this review's sign-off runs were built from the sources before this
+       change; synthesis removes the arming registers, but the levels then
+       map differently (the port partition to 17,824 cells against 17,711),
+       so the change enters the layouts with their next build.
      - sign-off ``gatesim`` on the top's final netlist, random start 3

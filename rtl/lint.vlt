@@ -11,8 +11,7 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/sched/dmc_sched.sv" -match "*'csr_write_b
 // the package serves every level, and each level reads only its own part
 lint_off -rule UNUSEDPARAM -file "rtl/common/dmc_pkg.sv"
 
-// The checks' own flag and reset counter start at 0 from their declarations,
-// so that a random start judges nothing before a reset has been seen; they
-// feed no logic.
-lint_off -rule PROCASSINIT -file "rtl/*" -match "*'checks_on'*"
-lint_off -rule PROCASSINIT -file "rtl/*" -match "*'reset_cycles'*"
+// The checks' arming registers start at 0 from their declarations, so that a
+// random start judges nothing before a reset has been seen; they feed no
+// logic.
+lint_off -rule PROCASSINIT -file "rtl/common/dmc_checks_arm.sv"

@@ -197,23 +197,13 @@ module dmc_port_read_queue
     end
   end
 
-  // The checks below start once the reset has been low for six cycles in a
-  // row. From a random start the reset path's registers, five deep at most,
-  // can read 0 before the real reset arrives, while the logic around is still
-  // random; the shortest reset is 32 cycles. Only the checks read these
-  // registers.
-  logic [2:0] reset_cycles = '0;
-  logic checks_on = 1'b0;
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      reset_cycles <= '0;
-    end else if (reset_cycles != 3'd6) begin
-      reset_cycles <= reset_cycles + 3'd1;
-    end
-    if (!rst_n && reset_cycles == 3'd5) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // The checks below start once a full reset has been seen.
+  logic checks_on;
+  dmc_checks_arm u_checks_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_on)
+  );
 
   // check the queue limits
   always_ff @(posedge clk) begin

@@ -727,23 +727,13 @@ module dmc_sched
   assign {p3_wr_fetch, p2_wr_fetch, p1_wr_fetch, p0_wr_fetch} = wr_fetch;
   assign {p3_wr_tag, p2_wr_tag, p1_wr_tag, p0_wr_tag} = wr_tag;
 
-  // The checks below start once the reset has been low for six cycles in a
-  // row. From a random start the reset path's registers, five deep at most,
-  // can read 0 before the real reset arrives, while the logic around is still
-  // random; the shortest reset is 32 cycles. Only the checks read these
-  // registers.
-  logic [2:0] reset_cycles = '0;
-  logic checks_on = 1'b0;
-  always_ff @(posedge core_clk) begin
-    if (rst_q) begin
-      reset_cycles <= '0;
-    end else if (reset_cycles != 3'd6) begin
-      reset_cycles <= reset_cycles + 3'd1;
-    end
-    if (!rst_q && reset_cycles == 3'd5) begin
-      checks_on <= 1'b1;
-    end
-  end
+  // The checks below start once a full reset has been seen.
+  logic checks_on;
+  dmc_checks_arm u_checks_arm (
+    .clk   (core_clk),
+    .rst_n (rst_q),
+    .armed (checks_on)
+  );
 
   // check internal invariants
   no_lost_request : assert property (@(posedge core_clk) disable iff (!rst_q || !checks_on) arrive_lost == '0);

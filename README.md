@@ -85,8 +85,10 @@ so paths through them are estimates.
   register armed its checks before the real reset arrived (DR-37). The checks
   now arm after six low cycles of the reset, and the top's gate-level check
   passes every run but `table`. The layouts predate this change: synthesis
-  removes the new registers, but the port partition then maps to 17,750 cells
-  rather than 17,711, so the next build of the partitions and the top takes it.
+  removes the new registers, but the levels then map differently (the port
+  partition to 17,824 cells rather than 17,711, the scheduler to 58,241 rather
+  than 58,738, the top to 10,018 rather than 10,074), so the next build of every
+  level takes it.
 - Flat timing across the levels on the final databases (`make checks`,
   runs/2026-12-25-flat-final.txt): setup misses only on the scan paths of
   `u_port0` in functional mode (-67.0 ps in, -13.7 ps out), and hold by
