@@ -27,10 +27,10 @@ and the list below says why.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DFI data beats, sustained workload | at least 75% | 84.8% | bench `+test=workload`, commit 2cc5c81 |
-| AXI read request to first DFI command | at most 6 cycles | 6 cycles | bench `+test=latency`, commit 2cc5c81 |
-| DFI read data to AXI R valid | at most 7 cycles | 5 cycles | bench `+test=latency`, commit 2cc5c81 |
-| reserved slots lost | 0 in either mode | 0 in 11 of the 12 runs; 1 in `+test=table` (open, DR-32) | bench, commit 2cc5c81 |
+| DFI data beats, sustained workload | at least 75% | 84.8% | `make bench` (`+test=workload`), commit d88b5fb |
+| AXI read request to first DFI command | at most 6 cycles | 6 cycles | `make bench` (`+test=latency`), commit d88b5fb |
+| DFI read data to AXI R valid | at most 7 cycles | 5 cycles | `make bench` (`+test=latency`), commit d88b5fb |
+| reserved slots lost | 0 in either mode | 0 in 11 of the 12 runs; 1 in `+test=table` (open, DR-32) | `make bench`, commit d88b5fb |
 | setup at SS, routed | no violation | `dmc_port` +5.1 ps, `dmc_sched` +5.0 ps, `dmc_top` -37.9 ps on 3 scan inputs (open) | sign-off runs of 2026-12-25 (partitions: ECO of commit 319e23f; top: flow of 319e23f and 7512527, with its ECO) |
 | hold at FF, routed | no violation | `dmc_port` +6.3 ps, `dmc_sched` +7.3 ps, `dmc_top` +9.7 ps | the same runs |
 | static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.93% (open), `dmc_sched` 0.23%, `dmc_top` 10.07% at the port partitions' terminals (open); the top's own cells 1.08% | the same runs |
@@ -39,7 +39,7 @@ and the list below says why.
 | DRC, LVS, router violations | clean | every level clean | the same runs (the top's deck on 212 of its 1,056 windows) |
 | electrical limits | Liberty's and the SDC's | `dmc_port` clean; `dmc_sched` one net at 335 ps (open); `dmc_top` 23 pins at SS up to 420 ps (open) | the same runs |
 | partition utilisation | 54% port, 58% scheduler, plan +- 8 | 56.3% and 51.3% | `scripts/level_figures.py` on the final databases |
-| SLVT share | at most 35% of cells | `dmc_port` 3.6%, `dmc_sched` 16.5% | the same |
+| SLVT share | at most 35% of cells | `dmc_port` 3.6%, `dmc_sched` 16.5%, `dmc_top` 6.6% | the same |
 | cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,711 and 58,738 | sign-off `size` |
 | power | none set | `dmc_port` 63.9 mW, `dmc_sched` 10.2 mW, `dmc_top` 274.3 mW with its partitions | sign-off `power` (typical corner) |
 
