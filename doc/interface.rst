@@ -1344,7 +1344,10 @@ A commit is refused if any of these holds:
 - a reserved slot names a port that is not HI in ``PORT_CLASS``,
 - the table has fewer than N_REF refresh slots,
 - a port O that owns a reserved slot and a private bank has fewer than N_REF
-  refresh windows.
+  refresh windows,
+- two slots next to each other (counted cyclically, so slot 15 is next to slot
+  0) are reserved for different ports, and 2 x ``SLOT_CYCLES`` is less than
+  tWTR + tRTW.
 
 N_REF is ceil(16 x 16 x ``SLOT_CYCLES`` / tREFI), the number of refresh slots a
 frame needs when each refresh slot refreshes one bank. A refresh window of O is
@@ -1352,6 +1355,13 @@ a refresh slot r such that none of the K slots after r (counted cyclically over
 the 16 slots) is reserved for O, where K = ceil((tRP + tRFCpb) /
 ``SLOT_CYCLES``). The window is long enough to precharge and refresh one of O's
 private banks without touching O's next slot.
+
+The last rule keeps the guard's promise to both owners (design review finding
+DR-32): each of two owners of neighbouring slots may have a write and a read
+due in its slot, and serving both takes a write-to-read and a read-to-write
+turnaround, tWTR + tRTW cycles, within their two slots. With the reset timing
+(tWTR 19, tRTW 12) neighbouring slots of different owners need ``SLOT_CYCLES``
+of at least 16.
 
 With the reset timing and ``SLOT_CYCLES`` = 16, N_REF is 2 and K is 8. A port
 that owns every fourth slot therefore fails the check, and a port with private

@@ -117,16 +117,18 @@ TOP_SOUTH = [
     ("lanes", "dfi_wrdata", "dfi_wrdata_mask"),
     ["dfi_wrdata_en"],
     ["dfi_address", "dfi_cs", "dfi_reset_n", "dfi_init_*", "dfi_ctrlupd_*", "dfi_phyupd_*"],
-    ["core_clk", "core_rst_n"],
+    ["core_clk", "core_rst_n", "scan_en", "scan_mode", "scan_in", "scan_out"],
     ["dfi_rddata_en", "dfi_rddata_valid"],
     ("lanes", "dfi_rddata"),
 ]
 TOP_WEST = [
     ["cfg_clk", "cfg_rst_n", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_err", "cfg_irq", "cfg_rdata"],
 ]
-TOP_EAST = [
-    ["scan_en", "scan_mode", "scan_in", "scan_out"],
+TOP_SCAN = [
+    ["scan_in", "scan_out"],
 ]
+# chains of each partition at the top's scan pins, four a partition
+TOP_SCAN_CHAINS = {"u_port0": range(0, 4), "u_port1": range(4, 8), "u_port2": range(8, 12), "u_port3": range(12, 16)}
 
 
 def synthesized(level):
@@ -363,13 +365,19 @@ def pins_of(level, ports):
                 pins.append((name.replace("axi_", prefix, 1), layer, round(px + x, 3), box[3]))
         rest = [name for name in ports if not name.startswith("axi")]
         west = [name for name in rest if name.startswith("cfg_")]
-        east = [name for name in rest if name.startswith("scan_")]
-        south = [name for name in rest if name not in west and name not in east]
+        # each port partition's chains on the south edge below its middle;
+        # the scheduler's and the top's own chains join the middle group
+        chained = set()
+        for instance, chains in TOP_SCAN_CHAINS.items():
+            own = [name for name in rest if re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+                   and int(re.fullmatch(r"scan_(in|out)\[(\d+)\]", name).group(2)) in chains]
+            middle = origin(instance)[0] + die("dmc_port")[2] / 2
+            pins += spread(order(own, TOP_SCAN), "south", middle - PIN_PITCH * len(own), middle + PIN_PITCH * len(own), box)
+            chained |= set(own)
+        south = [name for name in rest if name not in west and name not in chained]
         # register port between the keep-out and the partitions
         west_top = origin("u_port0")[1] - 1.0
         pins += spread(order(west, TOP_WEST), "west", KEEP_OUT[3] + 1.0, west_top, box)
-        middle = box[3] / 2
-        pins += spread(order(east, TOP_EAST), "east", middle - 0.1 * len(east), middle + 0.1 * len(east), box)
         centre = box[2] / 2
         pins += spread(order(south, TOP_SOUTH), "south", centre - 0.08 * len(south), centre + 0.08 * len(south), box)
     missing = set(ports) - {name for name, *_ in pins}

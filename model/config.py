@@ -177,4 +177,12 @@ def commit_check(config, table, slot_cycles):
         windows = owner_windows(table, owner, slot_cycles, timing)
         if len(windows) < needed:
             return f"port {owner} has {len(windows)} refresh windows, {needed} needed"
+
+    # neighbouring slots of different owners need a write-to-read and a
+    # read-to-write turnaround within their two slots (DR-32)
+    if 2 * slot_cycles < timing["twtr"] + timing["trtw"]:
+        for index, slot in enumerate(table):
+            after = table[(index + 1) % SLOTS]
+            if slot.kind == RESERVED and after.kind == RESERVED and slot.port != after.port:
+                return f"slots {index} and {(index + 1) % SLOTS} of ports {slot.port} and {after.port} shorter than tWTR + tRTW together"
     return None

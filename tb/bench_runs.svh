@@ -808,16 +808,37 @@
 
     // shadow writes with a frame boundary between them
     bench_log::info("table", "rewrite with a frame boundary between the register writes");
+    reg_write(REG_IRQ_STATUS, 32'h42);
     reg_write(REG_SLOT_TABLE_LO, 32'h0000_0008);
     boundary = env.judge.next_boundary(cycle);
     sync_to(boundary + 4);
     reg_write(REG_SLOT_TABLE_HI, 32'h5454_0000);
     sync_to(env.judge.next_boundary(cycle) + 4);
     reg_write(REG_SLOT_CYCLES, 32'd12);
+
+    // Ports 0 and 1 alternate in 12-cycle slots 12 to 15, which leaves less
+    // than tWTR + tRTW in two slots for a write and a read of each (DR-32).
+    // The commit must be refused and the 16-cycle table must stay active.
+    if (commit_accepted({32'h5454_0000, 32'h0000_0008}, 12)) bench_log::fail("the commit check accepts owners alternating in 12-cycle slots");
     commit_now({32'h5454_0000, 32'h0000_0008}, 12);
+    reg_expect(REG_IRQ_STATUS, 32'h02, 32'h42);
     reg_expect(REG_STATUS, 32'h0, 32'h8);
     reg_expect(REG_SLOT_TABLE_LO, 32'h0000_0008);
     reg_expect(REG_SLOT_TABLE_HI, 32'h5454_0000);
+    reg_write(REG_IRQ_STATUS, 32'h42);
+
+    // owners parted by a free slot
+    bench_log::info("table", "rewrite with owners parted by a free slot");
+    reg_write(REG_SLOT_TABLE_LO, 32'h0000_0008);
+    sync_to(env.judge.next_boundary(cycle) + 4);
+    reg_write(REG_SLOT_TABLE_HI, 32'h5044_0000);
+    sync_to(env.judge.next_boundary(cycle) + 4);
+    reg_write(REG_SLOT_CYCLES, 32'd12);
+    commit_now({32'h5044_0000, 32'h0000_0008}, 12);
+    reg_expect(REG_IRQ_STATUS, 32'h40, 32'h42);
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+    reg_expect(REG_SLOT_TABLE_LO, 32'h0000_0008);
+    reg_expect(REG_SLOT_TABLE_HI, 32'h5044_0000);
 
     // shadow written after the commit has no effect
     reg_write(REG_SLOT_TABLE_LO, 32'h0000_0000);

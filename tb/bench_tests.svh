@@ -111,6 +111,15 @@
       end
       if (windows < n_ref) return 0;
     end
+
+    // neighbouring slots of different owners, slot 15 next to slot 0
+    if (2 * slot_cycles < env.cfg.twtr + env.cfg.trtw) begin
+      for (int s = 0; s < 16; s++) begin
+        int after = (s + 1) % 16;
+        if (slot_map[4*s+2 +: 2] == SLOT_RESERVED && slot_map[4*after+2 +: 2] == SLOT_RESERVED
+            && slot_map[4*s +: 2] != slot_map[4*after +: 2]) return 0;
+      end
+    end
     return 1;
   endfunction
 

@@ -15,5 +15,11 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 # placement
 export PLACE_DENSITY = 0.64
 
+# Repair keeps slew and capacitance 10% inside their limits, to cover the
+# step from placement estimates to the routed extraction: with no margin,
+# one net in the bank state update ended 15 ps over its slew limit.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # routing
 export MAX_ROUTING_LAYER = M6

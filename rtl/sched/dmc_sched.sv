@@ -342,6 +342,8 @@ module dmc_sched
     .t_rp           (t_rp),
     .t_rfcpb        (t_rfcpb),
     .t_refi         (t_refi),
+    .t_wtr          (t_wtr),
+    .t_rtw          (t_rtw),
     .commit_done    (csr_commit_done),
     .commit_refused (csr_commit_refused),
     .accept         (commit_accept)

@@ -19,6 +19,8 @@ module dmc_sched_commit
   input  logic [5:0]                    t_rp,
   input  logic [7:0]                    t_rfcpb,
   input  logic [15:0]                   t_refi,
+  input  logic [5:0]                    t_wtr,
+  input  logic [5:0]                    t_rtw,
 
   // answer
   output logic                          commit_done,
@@ -54,6 +56,8 @@ module dmc_sched_commit
   logic [NUM_PORTS-1:0]             owns_slot;
   logic [NUM_PORTS-1:0]             owns_bank;
   logic                             lo_reserved;
+  logic [SLOTS-1:0]                 owner_turn;
+  logic                             turn_short;
   logic                             refuse;
 
   function automatic logic [SLOTS-1:0] rotate_down(input logic [SLOTS-1:0] bits);
@@ -88,11 +92,18 @@ module dmc_sched_commit
     end
   end
 
+  // slots reserved for different ports next to each other (cyclically), and
+  // slots too short for a write-to-read and a read-to-write turnaround in two
+  for (genvar s = 0; s < SLOTS; s++) begin : g_turn
+    assign owner_turn[s] = (shadow_table[4 * s + 2 +: 2] == SLOT_RESERVED) && (shadow_table[4 * ((s + 1) % SLOTS) + 2 +: 2] == SLOT_RESERVED) && (shadow_table[4 * s +: 2] != shadow_table[4 * ((s + 1) % SLOTS) +: 2]);
+  end
+  assign turn_short = ({3'd0, t_wtr} + {3'd0, t_rtw}) > {shadow_cycles, 1'b0};
+
   // the K slots after a refresh slot
   assign span_mask = (span_q >= 5'(SLOTS)) ? '1 : SLOTS'((17'd1 << span_q) - 17'd1);
 
   always_comb begin
-    refuse = (shadow_cycles < 8'd8) || ({4'd0, refresh_span} >= {1'b0, shadow_cycles, 4'd0}) || lo_reserved || (refresh_slots < needed_q) || !needed_done_q;
+    refuse = (shadow_cycles < 8'd8) || ({4'd0, refresh_span} >= {1'b0, shadow_cycles, 4'd0}) || lo_reserved || (refresh_slots < needed_q) || !needed_done_q || ((|owner_turn) && turn_short);
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (owns_slot[p] && owns_bank[p] && (windows_q[p] < needed_q)) begin
         refuse = 1'b1;
