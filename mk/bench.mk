@@ -10,7 +10,7 @@ BENCH_RTL := rtl/common/dmc_pkg.sv $(filter-out rtl/common/dmc_pkg.sv,$(wildcard
   rtl/macros/fakeregfile_64x64.sv $(wildcard rtl/port/*.sv rtl/sched/*.sv rtl/top/*.sv)
 BENCH_SOURCES := $(BENCH_RTL) tb/models/ICGx2_ASAP7_75t_L.sv $(sort $(wildcard tb/*.sv))
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build
 
 $(BENCH_BIN): $(BENCH_SOURCES) $(wildcard tb/*.svh)
 	@mkdir -p $(BENCH_DIR)
@@ -36,5 +36,6 @@ bench: $(BENCH_BIN)
 	done; \
 	end=$$(date +%s.%N); echo "total $$(echo "$$end - $$start" | bc) s"; exit $$failed
 
-bench-%: $(BENCH_BIN)
+bench-%: $(BENCH_BIN) FORCE
 	$(BENCH_BIN) +test=$* $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_DIR)/$*.log
+FORCE:

@@ -45,7 +45,9 @@ flow_floorplan_scripts_dmc_sched = flow/scripts/pdn_partition.tcl
 flow_floorplan_scripts_dmc_top = flow/scripts/place_partitions.tcl flow/scripts/pdn_top.tcl
 flow_place_inputs = flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl flow/scripts/after_repair.tcl \
   flow/scripts/hold_lvt.tcl
-flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl
+flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl \
+  $(flow_cts_scripts_$(1))
+flow_cts_scripts_dmc_top = flow/scripts/cts_skew.tcl
 flow_route_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl $(flow_route_scripts_$(1))
 flow_route_scripts_dmc_top = flow/scripts/global_route_repair.tcl
 flow_eco_inputs = flow/scripts/eco.tcl flow/scripts/hold_lvt.tcl
@@ -53,7 +55,7 @@ flow_eco_inputs = flow/scripts/eco.tcl flow/scripts/hold_lvt.tcl
 # none yet. On dmc_sched that left 218 router violations (see eco.tcl).
 flow_eco_repair_nets_dmc_top = 0
 flow_inputs = $(sort $(call flow_synth_inputs,$(1)) $(call flow_floorplan_inputs,$(1)) \
-  $(flow_place_inputs) $(flow_cts_inputs) $(call flow_route_inputs,$(1)))
+  $(flow_place_inputs) $(call flow_cts_inputs,$(1)) $(call flow_route_inputs,$(1)))
 
 # Run OpenROAD-flow-scripts on a level: $(call orfs,LEVEL,TARGETS)
 orfs = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -97,7 +99,7 @@ $(1)-place: $(1)-floorplan
 	@$$(call stamp,$$(call flow_results,$(1))/3_1_place_gp_skip_io.odb)
 
 $(1)-cts: $(1)-place
-	@$$(call restart,$$(call flow_results,$(1))/4_1_cts.odb,$$(flow_cts_inputs))
+	@$$(call restart,$$(call flow_results,$(1))/4_1_cts.odb,$$(call flow_cts_inputs,$(1)))
 	$$(call orfs_stage,$(1),cts)
 	@$$(call stamp,$$(call flow_results,$(1))/4_1_cts.odb)
 

@@ -48,6 +48,7 @@ class axi_master;
   bit [31:0] read_latency_sum = 0;
   int aw_accepts = 0;
   int ar_accepts = 0;
+  int errors_accepted = 0;
 
   function new(virtual axi_port_if vif, int port, scoreboard board, slot_judge judge);
     this.vif = vif;
@@ -180,6 +181,8 @@ class axi_master;
         if (!txn.expect_error()) begin
           record_write(txn, t);
           for (int j = 0; j < txn.blocks(); j++) void'(judge.add(txn, j, t));
+        end else begin
+          errors_accepted++;
         end
         write_wait.push_back(txn);
       end
@@ -209,6 +212,8 @@ class axi_master;
       else begin
         if (!txn.expect_error()) begin
           for (int j = 0; j < txn.blocks(); j++) void'(judge.add(txn, j, t));
+        end else begin
+          errors_accepted++;
         end
         read_wait.push_back(txn);
       end

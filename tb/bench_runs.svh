@@ -196,6 +196,10 @@
     traffic_off();
     drain();
     progress("workload");
+
+    // port counters after many bursts
+    wait_cycles(8);
+    for (int p = 0; p < NUM_PORTS; p++) check_port_counters(p);
   endtask
 
   // uncontended read latency, close on idle, slot phase sweep
@@ -661,6 +665,25 @@
       wait_cycles(bench_log::below(12));
     end
     drain();
+
+    // A burst that starts on beat 1 or ends on beat 0 still writes its blocks
+    // whole, with the unused beat masked, and a read drops the unused beat.
+    bench_log::info("hazard", "bursts that start on beat 1 or end on beat 0");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int starts [8] = '{1, 1, 1, 1, 0, 0, 1, 0};
+      int lengths [8] = '{0, 1, 2, 7, 0, 2, 4, 4};
+      for (int i = 0; i < 8; i++) begin
+        bit [AXI_ADDR_W-1:0] addr = make_addr(4 * p + 3, 2100 + i, 4 * i);
+        addr[ADDR_BEAT_LSB] = starts[i];
+        first = env.port[p].write(addr, lengths[i], i % 2);
+        wait_txn(first);
+        check = env.port[p].read(addr, lengths[i]);
+        second = read_block(p, 4 * p + 3, 2100 + i, 4 * i, 2 * first.blocks() - 1);
+        wait_txn(check);
+        wait_txn(second);
+      end
+    end
+    drain();
   endtask
 
   // refresh under a nearly full table and the commit check
@@ -914,20 +937,21 @@
     bench_log::info("errors", "requests answered with SLVERR");
     reg_write(REG_IRQ_ENABLE, 32'h0C);
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int kind = 0; kind < 5; kind++) begin
+      axi_txn zeros;
+      axi_txn error_read;
+
+      // bad parity of each address byte, each AxSIZE but 5, each AxBURST but INCR, each of AxADDR[39:32]
+      for (int kind = 0; kind < 23; kind++) begin
         for (int write = 0; write < 2; write++) begin
           txn = new();
           txn.write = write;
           txn.id = 8'(8 * kind + write);
-          txn.addr = make_addr(4 * p + 2, 60 + kind, 4 * kind);
-          txn.len = 8'(kind * 3 + 1);
-          case (kind)
-            0: txn.addr_par_flip = 5'b00001 << (p % 5);
-            1: txn.size = 3'd4;
-            2: txn.burst = 2'b00;
-            3: txn.burst = 2'b10;
-            default: txn.addr[32 + p] = 1;
-          endcase
+          txn.addr = make_addr(4 * p + 2, 60 + kind % 5, 4 * (kind % 5));
+          txn.len = 8'((kind % 5) * 3 + 1);
+          if (kind < 5) txn.addr_par_flip = 5'b00001 << kind;
+          else if (kind < 12) txn.size = 3'(kind - 5 + (kind >= 10));
+          else if (kind < 15) txn.burst = 2'(kind - 12 + (kind >= 13));
+          else txn.addr[32 + kind - 15] = 1;
           if (write) begin
             for (int k = 0; k <= txn.len; k++) begin
               txn.data.push_back({8{bench_log::random()}});
@@ -943,22 +967,33 @@
       // the block is untouched
       txn = read_block(p, 4 * p + 2, 60, 0, 3);
       wait_txn(txn);
+
+      // An error read right after a read whose every parity bit is 0 must
+      // still return rpar all ones.
+      zeros = new();
+      zeros.write = 1;
+      zeros.id = env.port[p].next_id++;
+      zeros.addr = make_addr(4 * p + 2, 61, 9);
+      zeros.len = 1;
+      for (int k = 0; k < 2; k++) begin
+        zeros.data.push_back({AXI_STRB_W{8'h01}});
+        zeros.strb.push_back('1);
+        zeros.wpar_flip.push_back('0);
+      end
+      env.port[p].issue(zeros);
+      wait_txn(zeros);
+      txn = read_block(p, 4 * p + 2, 61, 9, 1);
+      error_read = read_block(p, 4 * p + 2, 61, 9, 1);
+      error_read.burst = 2'b00;
+      address_errors++;
+      wait_txn(txn);
+      wait_txn(error_read);
     end
     reg_expect(REG_ERR_COUNT, address_errors << 16);
     reg_expect(REG_IRQ_STATUS, 32'h08, 32'h0C);
     wait_cfg_cycles(4);
     if (!cfg_bus.irq) bench_log::fail("cfg_irq low with addr_error set and enabled");
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 0, 6);
-      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 4, 5);
-      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 8, env.port[p].read_latency_sum);
-      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 12, 6);
-      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 20, 10);
-      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 24, 0);
-      reg_expect(REG_COUNTER_BASE + 16'(32 * p) + 28, 0);
-      reg_read(REG_COUNTER_BASE + 16'(32 * p) + 16, value);
-      if (value != env.port[p].worst_read_latency) bench_log::fail($sformatf("port %0d worst read latency counter %0d, bench saw at most %0d", p, value, env.port[p].worst_read_latency));
-    end
+    for (int p = 0; p < NUM_PORTS; p++) check_port_counters(p);
     reg_write(REG_IRQ_STATUS, 32'h08);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h08);
     wait_cfg_cycles(4);
@@ -976,7 +1011,7 @@
     end
     drain();
     wait_cycles(600);
-    reg_expect(REG_COUNTER_BASE + 20, 610);
+    reg_expect(REG_COUNTER_BASE + 20, env.port[0].errors_accepted);
     reg_read(REG_ERR_COUNT, value);
     if (value[31:16] != address_errors) begin
       bench_log::fail($sformatf("ERR_COUNT counts %0d address errors, %0d requests were answered with SLVERR", value[31:16], address_errors));
@@ -1426,4 +1461,30 @@
     end
     traffic_off();
     drain();
+
+    // B and R held low while several bursts of each port complete
+    bench_log::info("random", "responses held back on every port");
+    begin
+      axi_txn held [$];
+      foreach (env.port[p]) begin
+        env.port[p].gap_percent = 0;
+        env.port[p].bready_percent = 0;
+        env.port[p].rready_percent = 0;
+        for (int n = 0; n < 4; n++) begin
+          held.push_back(write_block(p, 4 * p + 1, 2400, 2 * n, 1, 1));
+          held.push_back(read_block(p, 4 * p + 1, 2401, 2 * n, 1));
+        end
+      end
+      wait_cycles(300);
+      foreach (env.port[p]) begin
+        env.port[p].bready_percent = 100;
+        env.port[p].rready_percent = 100;
+      end
+      foreach (held[i]) wait_txn(held[i]);
+    end
+    drain();
+
+    // port counters after random traffic
+    wait_cycles(8);
+    for (int p = 0; p < NUM_PORTS; p++) check_port_counters(p);
   endtask

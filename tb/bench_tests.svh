@@ -47,6 +47,20 @@
     if ((data & mask) != (value & mask)) bench_log::fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, data, value, mask));
   endtask
 
+  // compare a port's counters with the client's own counts; only for an idle
+  // port whose counters were neither reset nor cleared since power-on
+  task automatic check_port_counters(int p);
+    bit [15:0] base = REG_COUNTER_BASE + 16'(32 * p);
+    reg_expect(base + 0, env.port[p].ar_accepts);
+    reg_expect(base + 4, env.port[p].aw_accepts);
+    reg_expect(base + 8, env.port[p].read_latency_sum);
+    reg_expect(base + 12, env.port[p].reads_done);
+    reg_expect(base + 16, env.port[p].worst_read_latency);
+    reg_expect(base + 20, env.port[p].errors_accepted);
+    reg_expect(base + 24, 0);
+    reg_expect(base + 28, 0);
+  endtask
+
   task automatic status(output bit [31:0] value);
     reg_read(REG_STATUS, value);
   endtask

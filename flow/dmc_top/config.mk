@@ -43,20 +43,27 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Clock tree: buffers at most 60 um apart, placed as the tree is built and
-# balanced with it. Without a distance, a 140 um branch to the registers
-# beside u_port3 was buffered only afterwards, and they were clocked 70 ps
-# after the mean of the port registers.
+# balanced with it, and repeaters on any clock wire still longer than that.
+# The builder balances levels, not wires: the port registers beside u_port3
+# were clocked 85 ps after the mean of the port registers once routed, on a
+# leaf 141 um from its driver. Each leaf whose port registers come more than
+# 25 ps after the mean at the slow corner is fed from further up its branch
+# (flow/scripts/cts_skew.tcl).
 export CTS_BUF_DISTANCE = 60
+export CTS_MAX_CLOCK_WIRE = 60
+export CTS_PORT_SKEW_TARGET = 25
 
 # Hold is repaired once, after the clock tree; the paths into the
 # partitions have a further margin in the flow's constraints. After global
 # routing, its own hook repairs slew, capacitance and setup only. Margins on
 # slew, capacitance and setup cover the step from global route to the
-# detailed route's extraction.
+# detailed route's extraction: with 10% on slew, 23 pins ended up to 31%
+# over the limit once routed (the write data merge and u_port_csr0), 3 of
+# them over after global routing.
 export HOLD_SLACK_MARGIN = 30
 export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
 

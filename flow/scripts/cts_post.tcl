@@ -85,6 +85,17 @@ dict for {macro entries} $by_macro {
 }
 puts "clock plan: [llength $::detached_clock_pins] register file clock pins hung on the register tree through $index buffers"
 
+# Repeaters on long clock wires, where a level asks for them. At the top a
+# leaf 141 um from its driver was clocked 136 ps after it, and the registers
+# on that leaf 85 ps after the mean of the port registers: the estimate
+# before routing had put them 45 ps late.
+if {[info exists ::env(CTS_MAX_CLOCK_WIRE)] && $::env(CTS_MAX_CLOCK_WIRE) ne ""} {
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_CLOCK_WIRE)
+}
+if {[info exists ::env(CTS_PORT_SKEW_TARGET)] && $::env(CTS_PORT_SKEW_TARGET) ne ""} {
+  source [file join [file dirname [info script]] cts_skew.tcl]
+}
+
 detailed_placement
 global_connect
 

@@ -1,0 +1,163 @@
+# Port register skew: far leaves of the register tree on branches of their own
+
+# The tree builder balances its levels, not its wires. At the top the
+# registers beside u_port3 hang on a leaf 141 um from its driver, and after
+# routing they were clocked 85 ps after the mean of the port registers. Each
+# leaf whose port registers are clocked more than the target after the mean
+# is fed instead from a driver further up its own branch, through repeaters
+# at most CTS_MAX_CLOCK_WIRE apart on a straight line, and the driver that
+# brings those registers nearest the mean at the slow corner is kept.
+
+# the sign-off's clock arrival measure, which the constraints also use
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+
+set block [ord::get_db_block]
+set skew_target [expr {$::env(CTS_PORT_SKEW_TARGET) * 1e-12}]
+set ::skew_spacing [expr {$::env(CTS_MAX_CLOCK_WIRE) * [$block getDbUnitsPerMicron]}]
+set ::skew_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# registers that a path from an input or to an output starts or ends on, in
+# the functional mode
+proc port_registers {} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set found {}
+  foreach end [sta::find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {![$pin is_top_level_port]} { dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1 }
+  }
+  foreach end [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end startpoint]
+    if {![$pin is_top_level_port]} { dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1 }
+  }
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  return $found
+}
+
+# {register seconds} of the port registers at the slow corner, and the net
+# on each one's clock pin
+proc port_latencies {registers} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set found {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [[$iterm getInst] getName]
+    if {[dict exists $registers $inst] && [dict exists $corners slow]} {
+      dict set found $inst [dict get $corners slow]
+      set ::clock_net($inst) [$iterm getNet]
+    }
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# the buffer that drives a net, or "" for a port or any other cell
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} { return $inst }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Feed a leaf from a net through repeaters; returns the new instances and nets.
+proc feed_leaf {leaf net index} {
+  set block [ord::get_db_block]
+  set skew_master $::skew_master
+  set skew_spacing $::skew_spacing
+  set input [$leaf findITerm A]
+  set driver [clock_driver $net]
+  lassign [$driver getLocation] x0 y0
+  lassign [$leaf getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(0, int(ceil($length / double($skew_spacing))) - 1)}]
+  set made {}
+  set from $net
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / ($count + 1)}]
+    set repeater [odb::dbInst_create $block $skew_master "skew_${index}_$step"]
+    $repeater setLocation [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]
+    $repeater setPlacementStatus PLACED
+    set to [odb::dbNet_create $block "skew_net_${index}_$step"]
+    $to setSigType CLOCK
+    [$repeater findITerm A] connect $from
+    [$repeater findITerm Y] connect $to
+    lappend made $repeater $to
+    set from $to
+  }
+  $input disconnect
+  $input connect $from
+  return $made
+}
+
+proc unfeed_leaf {leaf net made} {
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $net
+  foreach {repeater to} $made {
+    foreach iterm [$repeater getITerms] { $iterm disconnect }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $to
+  }
+}
+
+set registers [port_registers]
+set latencies [port_latencies $registers]
+set mean [mean_of [dict values $latencies]]
+puts [format "clock skew: %d port registers, mean %.1f ps, latest %.1f ps" [dict size $latencies] \
+  [expr {$mean * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latencies]] * 1e12}]]
+
+# late leaves, latest first
+set late {}
+dict for {inst time} $latencies {
+  if {$time - $mean <= $skew_target} continue
+  set leaf [clock_driver $::clock_net($inst)]
+  if {$leaf eq ""} continue
+  set name [$leaf getName]
+  if {![dict exists $late $name] || [dict get $late $name] < $time} { dict set late $name $time }
+}
+set index 0
+foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $late] {
+  set leaf [$block findInst $name]
+  set original [[$leaf findITerm A] getNet]
+  set sinks {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [[$iterm getInst] getName]
+    if {[dict exists $latencies $inst]} { lappend sinks $inst }
+  }
+  set best_net $original
+  set best_off [expr {abs($time - $mean)}]
+  set candidate $original
+  for {set up 1} {$up <= 6} {incr up} {
+    set driver [clock_driver $candidate]
+    if {$driver eq ""} break
+    set candidate [[$driver findITerm A] getNet]
+    if {$candidate eq "NULL" || [clock_driver $candidate] eq ""} break
+    set made [feed_leaf $leaf $candidate $index]
+    set now [port_latencies $registers]
+    set worst [tcl::mathfunc::max {*}[lmap inst $sinks {dict get $now $inst}]]
+    set off [expr {abs($worst - [mean_of [dict values $now]])}]
+    puts [format "clock skew: %s from %s, %d repeaters: %.1f ps off the mean" $name [$candidate getName] [expr {[llength $made] / 2}] [expr {$off * 1e12}]]
+    unfeed_leaf $leaf $original $made
+    if {$off < $best_off} {
+      set best_off $off
+      set best_net $candidate
+    }
+  }
+  if {$best_net ne $original} {
+    feed_leaf $leaf $best_net $index
+    puts [format "clock skew: %s now fed from %s, %.1f ps off the mean" $name [$best_net getName] [expr {$best_off * 1e12}]]
+  }
+  incr index
+}
+set latencies [port_latencies $registers]
+set mean [mean_of [dict values $latencies]]
+puts [format "clock skew: after, mean %.1f ps, earliest %.1f ps, latest %.1f ps" [expr {$mean * 1e12}] \
+  [expr {[tcl::mathfunc::min {*}[dict values $latencies]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latencies]] * 1e12}]]
