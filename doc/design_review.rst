@@ -10,7 +10,7 @@ to the scheduling rules and resets that followed were reviewed in the same way
 found against those rules (DR-18 to DR-27 and DR-30), the changes that
 the first synthesis and placement forced (DR-28 and DR-29), and the cases
 that the testbench found in the scheduler's RTL (DR-31 and DR-32), and those
-that runs from random starts and over many seeds found (DR-33 to DR-37), are
+that runs from random starts and over many seeds found (DR-33 to DR-38), are
 kept in the same form. An open finding says so in its fix.
 Where a later finding changed an earlier fix, the earlier row states the fix
 now in force and names the later row.
@@ -404,14 +404,15 @@ result.
        cycles in every 24, so no deadline rule serves such a table, and the
        commit check accepts it.
      - medium
-     - Open. A rule that follows one more slot was built and tried. It
-       removed this loss but moved it to 5844, with the testbench judging by
-       the present rule, and added about 4,600 cells to the slot table
-       pipeline, past the specification's size limit (58,696 cells synthesized,
-       limit 60,000). It is not kept. Proposed and not built: the commit
-       check refuses a table in which slots of different owners alternate
-       with fewer than (tWTR + tRTW) / 2 cycles each.
-     - ``+test=table``, which fails and is on sign-off's pending list
+     - Fixed. The commit check refuses a table in which two slots next to
+       each other (slot 15 next to slot 0) are reserved for different
+       ports while 2 x ``SLOT_CYCLES`` is less than tWTR + tRTW: 16 cycles
+       at the reset timing. A deadline rule that follows one more slot was
+       built and tried first: it moved the loss to 5844 and added about 4,600
+       cells to the slot table pipeline, past the size limit, and is not kept.
+     - ``+test=table``: the alternating 12-cycle table is refused (``cfg_err``,
+       ``IRQ_STATUS`` bit 1, nothing pending), then a 12-cycle table with a
+       free slot between the owners is accepted and judged
    * - DR-33
      - From a random start the reset's own registers can read 1 before the
        first reset arrives. The RTL's assertions, gated by those registers,
@@ -486,3 +487,14 @@ result.
        map differently (the port partition to 17,824 cells against 17,711),
        so the change enters the layouts with their next build.
      - sign-off ``gatesim`` on the top's final netlist, random start 3
+   * - DR-38
+     - In ``+test=table`` with seeds 2, 10 and 20 (of seeds 2 to 40) port 1
+       loses a reserved slot in the run's last step, with 8-cycle slots, port
+       1 the only owner (slots 8, 9, 12 and 13) and ports 2 and 3 streaming
+       in the free slots. Seed 2: cycles 11108 to 11115, port 1's WR16 to
+       bank 13 could issue at 11108. Sources from before DR-32's fix lose
+       the same kind of slot on seed 7.
+     - medium
+     - Open: the cause is not yet found. The bench's twelve runs use seed 1,
+       which passes.
+     - ``+test=table +seed=2`` (outside the twelve runs)

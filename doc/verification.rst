@@ -366,24 +366,27 @@ cycles (1,039 with the age cap for HI requests switched off), while other
 ports open and close the rows of its bank. No requirement bounds the latency
 of LO requests, and the case passes its checks.
 
-The table run loses a reserved slot of port 1 at cycles 6816 to 6827. Port 0's
-WR16 at cycle 6808 passes the guard, because port 1's RD16 can still issue at
-its RD16 deadline, 6827. At 6827 that RD16 would push port 0's WR16 in the
-next slot past its own deadline, 6832, and the guard holds it. The deadline
-rule of *Gyrolite-DMC interface*, section Slot deadlines (D = min(E, E2 - *g*))
-follows only the end of the next slot, not that slot's own deadlines.
+The table run lost a reserved slot of port 1 at cycles 6816 to 6827, with
+owners alternating 12-cycle slots. Port 0's WR16 at cycle 6808 passed the
+guard, because port 1's RD16 could still issue at its RD16 deadline, 6827. At
+6827 that RD16 would have pushed port 0's WR16 in the next slot past its own
+deadline, 6832, and the guard held it. No deadline rule can serve such a
+table: two owners that alternate 12-cycle slots, each with a write and a read,
+need tWTR + tRTW = 31 cycles of turnaround in every 24. A rule that follows
+one more slot was tried; it moved the loss and added about 4,600 cells. The
+commit check now refuses a table with slots of different owners next to each
+other when 2 x ``SLOT_CYCLES`` is less than tWTR + tRTW (*Gyrolite-DMC
+interface*, section Commit check). The table run checks that this table is
+refused and goes on with a 12-cycle table whose owners are parted by a free
+slot (DR-32).
 
-A rule that follows one more slot was built and tried. It removes that loss,
-but with the testbench judging by the present rule the loss moves to cycle
-5844. It also adds about 4,600 cells of generic logic to the slot table
-pipeline, which would take the scheduler past the specification's size limit
-(58,696 cells synthesized now, limit 60,000). No deadline rule can serve every
-table the commit check accepts. Two owners that alternate 12-cycle slots, each
-with a write and a read, need tWTR + tRTW = 31 cycles of turnaround in every
-24. The proposed fix, not built, is a commit check that refuses a table in
-which slots of different owners alternate with fewer than (tWTR + tRTW) / 2
-cycles each (15.5 cycles at the reset timing). The table run fails and stays
-on sign-off's pending list (DR-32).
+Over seeds 2 to 40 the table run still loses a slot of port 1 on seeds 2, 10
+and 20, in its last step: 8-cycle slots with port 1 the only owner, in slots
+8, 9, 12 and 13, and ports 2 and 3 streaming in the free slots. Seed 2 loses
+cycles 11108 to 11115, where port 1's WR16 to bank 13 could issue at 11108.
+The new rule does not touch this table, and a build of the sources before it
+loses the same kind of slot on seed 7. The cause is not yet found (DR-38).
+The bench's twelve runs use seed 1.
 
 Random starts and seeds
 -----------------------

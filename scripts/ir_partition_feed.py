@@ -69,7 +69,7 @@ def partition_straps(inst, lef, dbu):
                         for pin in term.getMPins() for shape in pin.getGeometry()
                         if shape.getTechLayer().getName() == "M6")
         if stored != sorted(tuple(round(value * dbu) for value in rectangle) for rectangle in rectangles):
-            raise CannotRun(f"{lef.relative_to(ROOT)} differs from the database's {master.getName()} on {net}")
+            raise CannotRun(f"{lef} differs from the database's {master.getName()} on {net}")
         placed[net] = []
         for x0, y0, x1, y1 in rectangles:
             if orient in ("MX", "R180"):
@@ -108,12 +108,15 @@ def strap_points(shape, step, centre):
     x0, y0, x1, y1 = shape
     count = int(max(x1 - x0, y1 - y0) / step) + 2
     if x1 - x0 >= y1 - y0:
-        return [(round(x), (y0 + y1) // 2) for x in np.linspace(x0, x1, count)] + [(min(max(centre[0], x0), x1), (y0 + y1) // 2)]
-    return [((x0 + x1) // 2, round(y)) for y in np.linspace(y0, y1, count)] + [((x0 + x1) // 2, min(max(centre[1], y0), y1))]
+        points = [(round(x), (y0 + y1) // 2) for x in np.linspace(x0, x1, count)]
+        return points + [(min(max(centre[0], x0), x1), (y0 + y1) // 2)]
+    points = [((x0 + x1) // 2, round(y)) for y in np.linspace(y0, y1, count)]
+    return points + [((x0 + x1) // 2, min(max(centre[1], y0), y1))]
 
 
 def solve(count, first, second, conductance, load, fixed):
     """Drop at every node, by conjugate gradients with a diagonal preconditioner."""
+    # scipy is not installed with the tools, so the sparse solve is written out in numpy.
     free = np.ones(count)
     free[fixed] = 0.0
     diagonal = np.bincount(first, conductance, count) + np.bincount(second, conductance, count)
@@ -165,7 +168,7 @@ def analyse(net, block, partitions, cells, setting, arguments, misses):
             points = strap_points(shape, STEP * dbu, ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
             nearest_centre[shape] = [node("M6", x, y) for x, y in points][-1]
 
-    # wires between the nodes along every shape
+    # wires along every shape
     keys = list(index)
     layer_of = np.array([key[0] for key in keys])
     x_of = np.array([key[1] for key in keys])
@@ -202,7 +205,7 @@ def analyse(net, block, partitions, cells, setting, arguments, misses):
         if not reached:
             continue
         if arguments.feed == "centre":
-            # Sign-off's placement: one node joins the point nearest the partition's centre on each strap.
+            # Sign-off's placement: one node joins the point nearest the partition's centre on each reached strap.
             terminals = [nearest_centre[shape] for shape in reached]
             alias[terminals] = terminals[0]
             load[terminals[0]] += current
@@ -220,8 +223,8 @@ def analyse(net, block, partitions, cells, setting, arguments, misses):
             bounds = np.concatenate(([along[0]], (along[:-1] + along[1:]) / 2, [along[-1]]))
             load[inside] += amps * np.diff(bounds) / (along[-1] - along[0])
 
-    # top cells at the M6 end of their nearest rail stack
-    on_straps = {index for shape in strap_shapes for index in on_shape[shape]}
+    # top cells at their nearest rail stack
+    on_straps = {point for shape in strap_shapes for point in on_shape[shape]}
     rails = np.array(sorted(stack_bottoms - on_straps))
     if len(cells) and not len(rails):
         raise CannotRun(f"{net} has top cells with power and no rail stack")
@@ -238,15 +241,15 @@ def analyse(net, block, partitions, cells, setting, arguments, misses):
     say(CHECK, f"{net}: {count} nodes, {int(kept.sum())} resistors, {len(sources)} feed points, "
                f"solved in {steps} steps; top cells {cells[:, 2].sum() / volts * 1e3:.1f} mA")
 
-    # stack currents and drop at each partition's straps
+    # drop and stack currents by partition
     def place(point):
         return f"{x_of[point] / dbu:.3f}, {y_of[point] / dbu:.3f}"
 
-    print(f"{'net':<4} {'partition':<9} {'mA':>7} {'straps':>7} {'stacks':>6} {'stack sum mA':>12} "
-          f"{'drop %':>7} {'at x, y um':>17} {'worst stack mA':>15} {'at x, y um':>17}")
+    print(f"{'net':<4} {'partition':<9} {'mA':>6} {'straps':>7} {'stacks':>6} {'sum mA':>8} {'drop %':>6} "
+          f"{'at x, y um':>17} {'at stacks %':>11} {'worst stack mA':>14} {'at x, y um':>17}")
     for name, current, reached, total in rows:
         if not reached:
-            print(f"{net:<4} {name:<9} {current * 1e3:>7.2f} {0:>3}/{total:<3}   no via stack reaches its straps")
+            print(f"{net:<4} {name:<9} {current * 1e3:>6.2f} {0:>3}/{total:<3}   no via stack reaches its straps")
             misses.append(f"{net} {name}: no via stack reaches its M6 straps")
             continue
         nodes = np.concatenate([on_shape[("M6", *shape)] for shape in reached])
@@ -256,9 +259,10 @@ def analyse(net, block, partitions, cells, setting, arguments, misses):
         worst = int(np.argmax(flows))
         lowest = nodes[np.argmax(drop[alias[nodes]])]
         percent = 100.0 * drop[alias[lowest]] / volts
-        print(f"{net:<4} {name:<9} {current * 1e3:>7.2f} {len(reached):>3}/{total:<3} {len(stacks):>6} "
-              f"{sum(flows) * 1e3:>12.2f} {percent:>7.2f} {place(lowest):>17} {flows[worst] * 1e3:>15.2f} "
-              f"{place(stacks[worst][0]):>17}")
+        landing = 100.0 * max(drop[alias[stack[0]]] for stack in stacks) / volts
+        print(f"{net:<4} {name:<9} {current * 1e3:>6.2f} {len(reached):>3}/{total:<3} {len(stacks):>6} "
+              f"{sum(flows) * 1e3:>8.2f} {percent:>6.2f} {place(lowest):>17} {landing:>11.2f} "
+              f"{flows[worst] * 1e3:>14.2f} {place(stacks[worst][0]):>17}")
         if percent > setting["limit"]:
             misses.append(f"{net} {name}: {percent:.2f}% drop at its M6 straps, the limit is {setting['limit']:g}%")
     print()
@@ -275,7 +279,7 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", help="partition LEFs; the flow's views by default")
     parser.add_argument("--feed", choices=("spread", "centre"), default="spread",
                         help="spread: over each partition's area; centre: sign-off's placement, for comparison")
-    parser.add_argument("--scale", type=float, default=1.0, help="factor on every partition's power")
+    parser.add_argument("--scale", type=float, default=1.0, help="factor on every partition's power, for a what-if run")
     arguments = parser.parse_args()
     misses = []
 
@@ -324,14 +328,14 @@ def main():
                        f"length, a node every {STEP:g} um; a strap with no via stack hands its share to the nearest "
                        "one with a stack, over the partition's own grid")
         else:
-            say(CHECK, "each partition's current is at one node, joined to the stack nearest its centre on each "
-                       "strap, as sign-off's analyser places it")
+            say(CHECK, "each partition's current is at one node, which joins the points nearest the partition's "
+                       "centre on its straps that a stack reaches, as sign-off's analyser places it")
         say(CHECK, "the top cells' current enters at the M6 end of their nearest rail stack; the drop in the "
                    "top's rails below M6 is left to sign-off's own run")
         for net in NETS:
             analyse(net, block, partitions, cells, setting, arguments, misses)
     except (CannotRun, KeyError, ValueError, IndexError) as error:
-        cannot_run(CHECK, f"{type(error).__name__} {error}" if not isinstance(error, CannotRun) else str(error))
+        cannot_run(CHECK, str(error) if isinstance(error, CannotRun) else f"an input did not parse ({error!r})")
 
     finish(CHECK, misses, f"every partition's straps within {setting['limit']:g}% on {' and '.join(NETS)}")
 
