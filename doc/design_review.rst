@@ -488,13 +488,23 @@ result.
        so the change enters the layouts with their next build.
      - sign-off ``gatesim`` on the top's final netlist, random start 3
    * - DR-38
-     - In ``+test=table`` with seeds 2, 10 and 20 (of seeds 2 to 40) port 1
-       loses a reserved slot in the run's last step, with 8-cycle slots, port
-       1 the only owner (slots 8, 9, 12 and 13) and ports 2 and 3 streaming
-       in the free slots. Seed 2: cycles 11108 to 11115, port 1's WR16 to
-       bank 13 could issue at 11108. Sources from before DR-32's fix lose
-       the same kind of slot on seed 7.
+     - In ``+test=table`` with seeds 2, 10 and 20 (of seeds 1 to 40) port 1
+       loses a reserved slot in the run's last step: 8-cycle slots, port 1
+       the only owner (slots 8, 9, 12 and 13) on shared banks, ports 2 and 3
+       streaming in the free slots. Seed 2: port 1's WR16 to bank 13, row
+       529, waits out tRTW after an LO RD16 until 11115, the end of its slot
+       12 (11108 to 11115), and port 3's precharge of bank 13 for an older
+       LO read of another row issues at 11109 and closes row 529. Seeds 10
+       and 20 are the same with tWTR after LO writes.
      - medium
-     - Open: the cause is not yet found. The bench's twelve runs use seed 1,
-       which passes.
+     - Open. The guard's bank part for shared banks (*Gyrolite-DMC
+       interface*, section Guard) holds that precharge, and the reference
+       model does (DR-19), but the RTL's bank part covers private banks
+       only: no shared-bank term was ever built. A trial in a scratch copy
+       (a hold on a precharge of a shared bank while another HI port has a
+       queued hit on its open row and its ACT deadline is within tRP) passes
+       ``+test=table`` seeds 1 to 40 and the twelve runs; the full rule
+       (ACT, column and refresh parts as well) is estimated at 700 to 1,000
+       cells and is not built. The bench's twelve runs use seed 1, which
+       passes.
      - ``+test=table +seed=2`` (outside the twelve runs)

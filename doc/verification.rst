@@ -381,12 +381,13 @@ refused and goes on with a 12-cycle table whose owners are parted by a free
 slot (DR-32).
 
 Over seeds 2 to 40 the table run still loses a slot of port 1 on seeds 2, 10
-and 20, in its last step: 8-cycle slots with port 1 the only owner, in slots
-8, 9, 12 and 13, and ports 2 and 3 streaming in the free slots. Seed 2 loses
-cycles 11108 to 11115, where port 1's WR16 to bank 13 could issue at 11108.
-The new rule does not touch this table, and a build of the sources before it
-loses the same kind of slot on seed 7. The cause is not yet found (DR-38).
-The bench's twelve runs use seed 1.
+and 20, in its last step: 8-cycle slots with port 1 the only owner, on shared
+banks, and ports 2 and 3 streaming in the free slots. Port 1's column command
+waits out a turnaround after LO commands to the last cycle of its slot, and an
+LO precharge of the same shared bank, for an older request to another row,
+closes its row first. The guard's bank part for shared banks holds such a
+precharge; the reference model has it, the RTL does not (DR-38, open). The
+bench's twelve runs use seed 1.
 
 Random starts and seeds
 -----------------------
