@@ -500,11 +500,13 @@ result.
      - Open. The guard's bank part for shared banks (*Gyrolite-DMC
        interface*, section Guard) holds that precharge, and the reference
        model does (DR-19), but the RTL's bank part covers private banks
-       only: no shared-bank term was ever built. A trial in a scratch copy
-       (a hold on a precharge of a shared bank while another HI port has a
-       queued hit on its open row and its ACT deadline is within tRP) passes
-       ``+test=table`` seeds 1 to 40 and the twelve runs; the full rule
-       (ACT, column and refresh parts as well) is estimated at 700 to 1,000
-       cells and is not built. The bench's twelve runs use seed 1, which
-       passes.
+       only: no shared-bank term was ever built. The whole rule (precharge,
+       activate, column and refresh parts, with per-entry row flags) is
+       built on the branch ``dr38-shared-bank-guard``, not on main: there
+       the twelve runs pass, ``+test=table`` passes seeds 1 to 40 and
+       ``+test=slots`` seeds 1 to 30, but the scheduler synthesizes to
+       61,760 cells, over the size limit of 60,000 (58,421 without it), and
+       ``+test=random +seed=79`` fails on a read that the bench's slot judge
+       attributes to the wrong port. The bench's twelve runs use seed 1,
+       which passes on main.
      - ``+test=table +seed=2`` (outside the twelve runs)

@@ -10,11 +10,12 @@ CHECK_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 OPENROAD_PYTHON := openroad -exit -no_init -threads 2 -python
 
 .PHONY: checks checks-estimate check-faults
-.PHONY: check-scan check-reset check-reset-netlist check-flat check-skew check-levels
+.PHONY: check-scan check-reset check-reset-netlist check-flat check-skew check-levels check-ir-feed
 
 # every check on the final views, after each level's sign-off run
 checks:
-	$(MAKE) --no-print-directory -k check-scan check-reset check-reset-netlist check-flat check-skew check-levels
+	$(MAKE) --no-print-directory -k check-scan check-reset check-reset-netlist check-flat check-skew check-levels \
+	  check-ir-feed
 
 # the same on the placed databases, as estimates
 checks-estimate:
@@ -55,6 +56,13 @@ check-skew:
 # utilisation of the partitions and SLVT share of every level
 check-levels:
 	$(OPENROAD_PYTHON) scripts/level_figures.py --stage $(CHECK_STAGE)
+
+# Supply drop at the partitions' M6 straps with each partition's current
+# spread over its area, after the top's sign-off run, which gives the
+# database, the power and the layers' resistance. Sign-off's own analysis
+# puts each partition's current at the node of each strap nearest its centre.
+check-ir-feed:
+	$(OPENROAD_PYTHON) scripts/ir_partition_feed.py
 
 # The flat checks' test design, two partition instances under a top.
 $(CHECK_OUT)/flat_tiny/flat_tiny.v: $(CHECK_CASES)/flat_timing/flat_tiny.sv
@@ -108,4 +116,5 @@ check-faults: $(CHECK_OUT)/flat_tiny/flat_tiny.v
 	$(call expect_miss,flat_skew_late_clock,python3 scripts/flat_sta.py skew $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc \
 	  --tree --plant) \
 	$(call expect_miss,levels_slvt,$(OPENROAD_PYTHON) scripts/level_figures.py --stage $(CHECK_STAGE) --levels dmc_port --plant) \
+	$(call expect_miss,ir_feed_tenfold,$(OPENROAD_PYTHON) scripts/ir_partition_feed.py --scale 10) \
 	exit $$failed
