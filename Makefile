@@ -26,11 +26,13 @@ lint:
 	  rtl/common/dmc_pkg.sv $(filter-out rtl/common/dmc_pkg.sv,$(wildcard rtl/common/*.sv)) \
 	  rtl/port/*.sv rtl/sched/*.sv rtl/top/*.sv rtl/macros/fakeregfile_64x64.sv tb/models/*.sv
 
-# signoff's function checks at every level
+# signoff's function checks at every level: the bench, its coverage and the
+# mutant draw, on the RTL
 check-function:
 	@set -e; for level in $(LEVELS); do \
 	  echo "== signoff function checks: $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/$$level.function; \
 	done
 
 # placed or synthesised database that CI hands to signoff's early run

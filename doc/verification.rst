@@ -267,61 +267,44 @@ waits tRTP for its precharge (8 and 11 cycles). The slot is not lost, and the
 Coverage and mutants
 ====================
 
-Sign-off's coverage and mutant checks refuse to report while a testbench run
-fails. The table run (``+test=table``) fails (see Open weaknesses), so neither
-check is in CI. The figures below come from scratch copies of the sign-off
-configurations with the table run left out. They are not sign-off results.
+Sign-off's coverage and mutant checks run once every bench run passes, which
+holds since the commit check of DR-32. The figures below are from the sign-off
+runs of the third build (runs/2026-12-25-third-build.rst).
 
-.. list-table:: Coverage without the table run
+.. list-table:: Coverage and mutants in sign-off
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 16 18 18 24 24
 
    * - Level
      - Lines
      - Branches
-     - Not covered
+     - Mutants caught (bar 85%)
+     - Control mutants (bar 70%)
    * - ``dmc_top``
-     - 99.90% (1,913 of 1,915)
-     - 99.62% (795 of 798)
-     - ``dmc_port_counters.sv`` lines 139 and 140,
-       ``dmc_sched_slot.sv`` line 226, ``dmc_top_csr_regs.sv`` line 264
+     - 99.90%
+     - 99.75%
+     - 96.7%
+     - 95%
    * - ``dmc_port``
-     - 99.50% (401 of 403)
-     - 99.50% (199 of 200)
-     - ``dmc_port_counters.sv`` lines 139 and 140
+     - 99.51% (410 of 412)
+     - 99.51% (204 of 205)
+     - 100% (30 of 30)
+     - 100% (20 of 20)
    * - ``dmc_sched``
-     - 100% (1,044 of 1,044)
-     - 99.73% (371 of 372)
-     - ``dmc_sched_slot.sv`` line 226
+     - 100%
+     - 100%
+     - 63.3% (19 of 30)
+     - 75% (15 of 20)
 
-The bar is 90% for lines and for branches at every level. The mutant check at
-the top caught 29 of 30 mutants (96.7%, bar 85%), with one more proved
-equivalent, and 17 of 20 in control logic (85%, bar 70%). Four mutants
-survive:
+The bar is 90% for lines and for branches at every level. Each level's two
+exclusions carry their reasons in its sign-off configuration. The port's
+uncovered lines are ``dmc_port_counters.sv`` lines 139 and 140.
 
-.. list-table:: Surviving mutants
-   :header-rows: 1
-   :widths: 8 46 46
-
-   * - Mutant
-     - Fault
-     - Why it survives
-   * - 11
-     - One bit of the slot table's look-ahead register ``s1_later_ahead_q``
-       (``dmc_sched_slot``) stuck at 0
-     - Probably reached only by the table run.
-   * - 109
-     - ``commit_accept`` stuck at 0 where it loads ``pending_cycles_q``
-       (``dmc_sched_slot``)
-     - Probably reached only by the table run.
-   * - 106
-     - Bit 3 of a port's read queue ``cur_left`` count stuck at 0 in its
-       decrement (``dmc_port_read_queue``)
-     - Not addressed.
-   * - 104
-     - ``dfi_ctrlupd_req`` asserted one cycle late (``dmc_top_dfi_ctrl``)
-     - The specification gives no cycle bound for the request, so no check
-       can catch it.
+At the scheduler 11 of the 30 drawn mutants survive, in the request queue, the
+guard, the slot table, the bank state and the commit check (listed in the
+run's ``mutants.csv``). Each needs a better test; those tests are being
+written and have not landed, and the scheduler's mutant check stands on the
+pending list.
 
 Open weaknesses
 ===============

@@ -159,6 +159,36 @@ the row says otherwise.
      - 0
      - 3,140 own (die 479 x 217.62)
      - 2026-12-25-dmc_top-second-build.rst
+   * - 2026-12-25 third build
+     - dmc_port
+     - sign-off (RTL of d2f778e, flow of c045705, with its ECO)
+     - +0.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,576 (die 75 x 145.8)
+     - 2026-12-25-third-build.rst
+   * - 2026-12-25 third build
+     - dmc_sched
+     - sign-off (RTL of d2f778e, flow of c045705, with its ECO)
+     - +4.6
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 7,555 (die 128 x 115.83)
+     - 2026-12-25-third-build.rst
+   * - 2026-12-25 third build
+     - dmc_top
+     - sign-off (flow of b067613, with its ECO)
+     - +42.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - not measured
+     - 2026-12-25-third-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -11,94 +11,79 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed](runs/2026-12-25-dmc_top-routed.png)
+![dmc_top routed](runs/2026-12-25-dmc_top-third-build.png)
 
-**Status: not signed off.** Every level is routed to GDS with no router violation,
-and every level has had a full `signoff run`: both partitions are OPEN (every miss is
-on the pending list). The top FAILed: its gate-level runs from one random start
-failed, which was not yet listed, and four pending rows no longer matched any miss
-(its V6 and M7 DRC markers, output setup and power now pass). The first is fixed in
-the RTL's assertions (DR-37), the second in the pending list. The top misses setup
-on three scan inputs, port skew, a few slew limits and its IR figure at the
-partitions' terminals. Every open item stands in `signoff/pending` with its figure,
-and the list below says why.
+**Status: not signed off.** Every level was built again from synthesis and routed
+to GDS with no router violation, and every level has had a full `signoff run` with
+`--record` (runs/2026-12-25-third-build.rst). `dmc_port` is SIGNOFF PASS. `dmc_sched`
+is OPEN: its mutant score and six slew pins. `dmc_top` misses port skew, IR drop
+and one DRC rule, M4.W.3, at via pads inside the port partitions that the port's own
+run does not flag (see below). Every miss stands in `signoff/pending` with its
+figure, and the list below says why.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DFI data beats, sustained workload | at least 75% | 84.8% | `make bench` (`+test=workload`), commit d88b5fb |
-| AXI read request to first DFI command | at most 6 cycles | 6 cycles | `make bench` (`+test=latency`), commit d88b5fb |
-| DFI read data to AXI R valid | at most 7 cycles | 5 cycles | `make bench` (`+test=latency`), commit d88b5fb |
-| reserved slots lost | 0 in either mode | 0 in 11 of the 12 runs; 1 in `+test=table` (open, DR-32) | `make bench`, commit d88b5fb |
-| setup at SS, routed | no violation | `dmc_port` +5.1 ps, `dmc_sched` +5.0 ps, `dmc_top` -37.9 ps on 3 scan inputs (open) | sign-off runs of 2026-12-25 (partitions: ECO of commit 319e23f; top: flow of 319e23f and 7512527, with its ECO) |
-| hold at FF, routed | no violation | `dmc_port` +6.3 ps, `dmc_sched` +7.3 ps, `dmc_top` +9.7 ps | the same runs |
-| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.93% (open), `dmc_sched` 0.23%, `dmc_top` 10.07% at the port partitions' terminals (open); the top's own cells 1.08% | the same runs |
+| DFI data beats, sustained workload | at least 75% | 84.8% | `make bench` (`+test=workload`), commit d2f778e |
+| AXI read request to first DFI command | at most 6 cycles | 6 cycles | `make bench` (`+test=latency`), commit d2f778e |
+| DFI read data to AXI R valid | at most 7 cycles | 5 cycles | `make bench` (`+test=latency`), commit d2f778e |
+| reserved slots lost | 0 in either mode | 0 in all 12 runs; 1 in `+test=table` with seeds 2, 10 and 20 (open, DR-38) | `make bench`, commit d2f778e; seeds 1 to 40 by hand |
+| setup at SS, routed | no violation | `dmc_port` +0.7 ps, `dmc_sched` +4.6 ps, `dmc_top` +42.8 ps | sign-off runs of the third build (runs/2026-12-25-third-build.rst) |
+| hold at FF, routed | no violation | `dmc_port` +5.9 ps, `dmc_sched` +2.3 ps, `dmc_top` +11.3 ps | the same runs |
+| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.28%, `dmc_sched` 0.19%, `dmc_top` 3.09% (open); own check with each partition's current spread: 1.90% VDD, 2.62% VSS | the same runs; `make check-ir-feed` |
 | clock-pin slew at TT | at most 60 ps | every level within | the same runs |
-| port skew | at most 62.5 ps | partitions within; `dmc_top` 84.9 ps at 4 registers (open) | the same runs |
-| DRC, LVS, router violations | clean | every level clean | the same runs (the top's deck on 212 of its 1,056 windows) |
-| electrical limits | Liberty's and the SDC's | `dmc_port` clean; `dmc_sched` one net at 335 ps (open); `dmc_top` 23 pins at SS up to 420 ps (open) | the same runs |
-| partition utilisation | 54% port, 58% scheduler, plan +- 8 | 56.3% and 51.3% | `scripts/level_figures.py` on the final databases |
-| SLVT share | at most 35% of cells | `dmc_port` 3.6%, `dmc_sched` 16.5%, `dmc_top` 6.6% | the same |
-| cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,711 and 58,738 | sign-off `size` |
-| power | none set | `dmc_port` 63.9 mW, `dmc_sched` 10.2 mW, `dmc_top` 274.3 mW with its partitions | sign-off `power` (typical corner) |
+| port skew | at most 62.5 ps | partitions within; `dmc_top` 81.4 ps at SS, 63.0 ps at TT (open) | the same runs |
+| DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC clean at the partitions (the port's deck on 36 of 120 windows); `dmc_top` 1,195 M4.W.3 markers at via pads inside the port partitions (open) | the same runs |
+| electrical limits | Liberty's and the SDC's | `dmc_port` and `dmc_top` clean; `dmc_sched` 6 pins up to 325.4 ps against 320 ps (open) | the same runs |
+| coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/100%, 99.9%/99.8% | sign-off `coverage` of each level |
+| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 63.3% (open), `dmc_top` 96.7% | sign-off `mutants` of each level |
+| SLVT share | at most 35% of cells | see `make checks` | `scripts/level_figures.py` on the final databases |
+| cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,824 and 58,421 | sign-off `size` |
+| power | none set | `dmc_port` 63.7 mW, `dmc_sched` 10.0 mW, `dmc_top` 272.3 mW with its partitions | sign-off `power` (typical corner) |
 
 Register-file figures rest on the macro's typical-only Liberty with a 10% derate,
 so paths through them are estimates.
 
 ## Open items
 
-- The bench's `table` run loses one reserved slot of port 1 (DR-32). No
-  deadline rule serves two owners that alternate 12-cycle slots with a write
-  and a read each, and the commit check accepts such a table. A check that
-  refuses it is proposed and not built. While this run fails, sign-off's
-  coverage and mutant checks refuse to report, and its gate-level check fails on
-  this run alone (every other run passes on both netlists from three random
-  starts and from all ones).
+- DR-38: in `+test=table` with seeds 2, 10 and 20 (of 1 to 40) port 1 loses a
+  reserved slot in the 8-cycle step, because an LO precharge of a shared bank
+  closes its row inside its slot. The specification's guard holds that precharge
+  and the reference model does, but the RTL's bank part covers private banks
+  only. The whole rule is built on the branch `dr38-shared-bank-guard`, where
+  the scheduler synthesizes to 61,760 cells, over the 60,000 size limit; it is
+  not on main. The twelve runs use seed 1.
 - Outside the twelve runs, `+test=random +seed=49` fails: in degraded mode a HI
-  read waits behind its own port's writes until it overruns (DR-36). The other
-  79 of seeds 1 to 80 pass.
-- The port partition's static IR drop is 0.93% against its 0.5%. The worst
-  nodes are the register files' supply terminals, which the analyser puts at
-  each macro's centre. Standard cells reach 0.77% at the west ends of the rows
-  beside the west column, where the rails run 5.5 um past the last M5 strap and
-  carry the register files' clock buffers; a strap pair there is the fix, not
-  yet built. Straps added over the macros raised the terminals' figure in the
-  same analyser (runs/2026-12-25-partitions-rebuild.rst).
-- The scheduler has one net over the SDC's 320 ps slew limit after routing
-  (335 ps at SS). The ECO's net repair buffered it, but its detailed routing
-  then left 218 router violations, so the repair is off and the swap-only ECO
-  stands (runs/2026-12-25-dmc_top-second-build.rst).
-- The top misses setup by 37.9 ps on three scan inputs of `u_port0` in the
-  functional mode's budget: the top's scan pins all lie on its east edge,
-  436 um away. Placing each partition's scan pins beside it needs the top built
-  again from its floorplan. Its port skew is 84.9 ps at four registers beside
-  `u_port3`, and 23 pins exceed the slew limit at SS (up to 420 ps)
-  (runs/2026-12-25-dmc_top-second-build.rst).
-- The top's IR figure, 10.07%, is at the port partitions' terminals, where the
-  analyser puts each partition's whole power on one M1 node at its centre; the
-  top's own cells reach 1.08%. No check of the current entering over the
-  partitions' M6 straps has been run, so it is not known how much of the figure
-  the grid gives.
-- From random start 3 every gate-level run on the top's final netlist stopped
-  on an assertion at the third clock edge: a random 0 in a port's reset pin
-  register armed its checks before the real reset arrived (DR-37). The checks
-  now arm after six low cycles of the reset, and the top's gate-level check
-  passes every run but `table`. The layouts predate this change: synthesis
-  removes the new registers, but the levels then map differently (the port
-  partition to 17,824 cells rather than 17,711, the scheduler to 58,241 rather
-  than 58,738, the top to 10,018 rather than 10,074), so the next build of every
-  level takes it.
-- Flat timing across the levels on the final databases (`make checks`,
-  runs/2026-12-25-flat-final.txt): setup misses only on the scan paths of
-  `u_port0` in functional mode (-67.0 ps in, -13.7 ps out), and hold by
-  12.1 ps at FF from `axi0_rready` into `u_port0`, which the top's sign-off,
-  timed with the partitions' views, passes (+9.7 ps); every path between the
-  partitions and the top's own logic passes. Flat clock skew at SS puts 11
-  registers beside `u_port2` and `u_port3` up to 100.7 ps off the mean. All
-  24 scan chains shift through their lengths on the final databases. On the
-  netlists, 7 scan outputs are unknown after reset in the four-state check,
-  because their chains end on flops without reset.
+  read waits behind its own port's writes until it overruns (DR-36).
+- `dmc_top` DRC: 1,195 M4.W.3 markers inside the port partitions, at the M4
+  pads (0.312 by 0.096 um) of the vias from the register files' M4 supply bars
+  up to the port grid's new wide M5 straps. The port's own run takes the
+  register files, which have no layout, as their LEF pins, so the pads lie
+  within the bars, and it finds none (two draws of 36 of its 120 windows); in
+  the top's run the register files inside the port's GDS are empty and the
+  pads stand alone. Whether merged pads break the rule is not yet shown. A via
+  that ends inside the bar, or the former narrow straps, would settle it; either
+  needs the port and the top built again.
+- `dmc_top` port skew 81.4 ps at SS: the clock tree step that feeds late leaves
+  from further up their branch (`flow/scripts/cts_skew.tcl`) put every port
+  register within 43 ps of the mean on placement parasitics, but routing made
+  the AXI ready gates beside `u_port0` and `u_port1` late again.
+- `dmc_top` IR drop 3.09% VDD and 2.80% VSS in sign-off, which puts each
+  partition's current at the node of each strap nearest its centre. The
+  project's own check (`make check-ir-feed`) spreads each partition's current
+  along its straps and gives 1.90% VDD and 2.62% VSS, at the south-west strap
+  ends of `u_port0`, where VSS bumps are fewer and the top has no M8 below the
+  partitions. The top's stacks now reach every M6 strap of each partition (7 of
+  27 before).
+- `dmc_sched`: 11 of 30 drawn mutants survive (63.3% against 85%); tests for
+  them are being written. Six pins are up to 5.4 ps over the 320 ps slew limit
+  after routing; the ECO's net repair, which would buffer them, is off because
+  on this level it left 218 router violations.
+- On the netlists, 7 scan outputs are unknown after reset in the four-state
+  check, because their chains end on flops without reset.
+- `make signoff` has not been run end to end from a clean checkout; its stages
+  ran one by one here.
 - The interface specification does not give the credit return latency or when
   the read return buffer frees space, which the bench's slot judge takes from
   the RTL (8 and 12 cycles).
@@ -109,9 +94,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs signoff's lock, design and bench checks at every level, lints the RTL, runs
-the reference model's tests, takes the port partition through global placement
-with its floorplan check, and runs signoff's early constraint check on every level.
+It runs signoff's lock, design, bench, coverage and mutant checks at every level,
+lints the RTL, runs the reference model's tests, takes the port partition through
+global placement with its floorplan check, and runs signoff's early constraint
+check on every level.
 
 The whole build and sign-off, from a clean checkout:
 
@@ -130,7 +116,7 @@ thread count, which `mk/flow.mk` fixes.
 | `make LEVEL-place`, `-cts`, `-route`, `-final`, `-eco` | the flow of `dmc_port`, `dmc_sched` or `dmc_top` (partitions first) |
 | `make LEVEL-report`, `make LEVEL-check` | timing and picture of a stage; floorplan and scan targets |
 | `make dmc_port-views`, `make dmc_sched-views` | the partitions' LEF and Liberty, one corner a session |
-| `make checks`, `make check-faults` | the project's own checks on the final databases, and each seen to fail on a bad input |
+| `make checks`, `make check-faults` | the project's own checks on the final databases (scan shift, four-state reset, flat timing and skew, utilisation and SLVT share, IR drop at the partitions' feeds), and each seen to fail on a bad input |
 
 ## Tools
 
