@@ -88,11 +88,11 @@ Clocks, resets and scan
    * - ``scan_in``
      - in
      - 24
-     - Scan chain inputs, east edge
+     - Scan chain inputs, south edge, each port partition's chains below it
    * - ``scan_out``
      - out
      - 24
-     - Scan chain outputs, east edge
+     - Scan chain outputs, south edge, each port partition's chains below it
 
 The 24 scan chains are assigned as follows. Each chain stays inside one clock
 domain.

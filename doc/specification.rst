@@ -343,7 +343,10 @@ domain gets chains in proportion to its flops, at least one, which gives four
 ``core_clk`` chains in each partition and, at the top, three on ``core_clk``
 and one on ``cfg_clk``. A domain is cut into stripes across the edge that holds
 the scan pins (south for a partition, east for the top), one stripe for each
-chain. A chain runs away from that edge through one half of its stripe and
+chain. The top's scan pins have since moved to its south edge: each port
+partition's eight below the partition's middle, the scheduler's, the top's own
+and scan enable and mode in the middle group beside the DFI pins. The top's
+own chains are still striped across its east edge. A chain runs away from that edge through one half of its stripe and
 back through the other, so its last flop lies near its scan output. A
 synchronizer's first stage is always followed in the chain by its own second
 stage, so that the first stage drives nothing but the second.
@@ -707,10 +710,10 @@ batch's wait, for which 32 blocks leave room for four 512-byte bursts.
 Floorplan
 =========
 
-The die is 479 x 217.62 um, with the origin at its south-west corner, and every
+The die is 482 x 218.97 um, with the origin at its south-west corner, and every
 partition is placed R0. The outlines are derived by ``flow/floorplan.py`` from
 the measured synthesis areas of both partitions, and are fixed at RTL freeze.
-The figures in this section come from the syntheses of commit c40c069, with
+The figures in this section come from the syntheses of commit d2f778e, with
 ``dmc_sched`` at ``QUEUE_DEPTH`` 24.
 
 The first plan's outline of 380 x 190 um, with a 70 x 70 um scheduler, did not
@@ -754,27 +757,27 @@ of five macros set it, and its width holds the core.
      - Utilisation, synthesized
      - Utilisation, routed estimate
    * - ``dmc_port``
-     - 2,545
+     - 2,556
      - 1,436
      - 2,341 (10)
-     - 3,369
-     - 10,574
-     - 74 x 145.8
-     - 10,581
-     - 46.2%
-     - 54.0%
+     - 3,382
+     - 10,597
+     - 75 x 145.8
+     - 10,722
+     - 45.7%
+     - 53.4%
    * - ``dmc_sched``
-     - 6,958
+     - 6,909
      - 1,494
      - 0
-     - 8,504
-     - 14,663
-     - 129 x 115.83
-     - 14,698
-     - 47.3%
+     - 8,448
+     - 14,565
+     - 128 x 115.83
+     - 14,587
+     - 47.4%
      - 57.9%
 
-Synthesis counted 17,721 cells in ``dmc_port`` and 58,738 in ``dmc_sched``,
+Synthesis counted 17,824 cells in ``dmc_port`` and 58,421 in ``dmc_sched``,
 with the hierarchy kept. The macros take about a fifth of a port partition's
 core.
 
@@ -792,8 +795,8 @@ with the scheduler at the north and the hub below it, ``u_port2`` and
 10 um between the port pairs and 12 um beside the middle column, within the
 limit of 12 um. The south band is 38 um and the north strip 6 um, but where the
 row of partitions is wider than 2.2 times the die's height, the south band
-grows until the die is 2.2:1. A 38 um band would give 479 x 189.7 um (2.52:1),
-so the band is 65.88 um.
+grows until the die is 2.2:1. A 38 um band would give 482 x 189.7 um (2.54:1),
+so the band is 67.23 um.
 
 Partition origins are rounded down to 0.144 um in x, the common pitch of M3 and
 M5, so that the pins of all four port copies lie on the top's tracks. In y they
@@ -809,8 +812,8 @@ little under their nominal width.
      - y (um)
      - Notes
    * - die
-     - 0 to 479
-     - 0 to 217.62
+     - 0 to 482
+     - 0 to 218.97
      - 2.20:1
    * - keep-out
      - 0 to 25
@@ -818,36 +821,36 @@ little under their nominal width.
      - no cells, no routing on M1 to M7, for the chip's thermal and voltage
        monitor beside the PHY
    * - ``u_port0``
-     - 4.896 to 78.896
-     - 65.88 to 211.68
-     - 74 x 145.8, R0
+     - 4.896 to 79.896
+     - 67.23 to 213.03
+     - 75 x 145.8, R0
    * - ``u_port1``
-     - 88.848 to 162.848
-     - 65.88 to 211.68
-     - 74 x 145.8, R0
+     - 89.856 to 164.856
+     - 67.23 to 213.03
+     - 75 x 145.8, R0
    * - ``u_sched``
-     - 174.816 to 303.816
-     - 95.85 to 211.68
-     - 129 x 115.83, R0, north of the hub
+     - 176.832 to 304.832
+     - 97.2 to 213.03
+     - 128 x 115.83, R0, north of the hub
    * - ``u_port2``
-     - 315.792 to 389.792
-     - 65.88 to 211.68
-     - 74 x 145.8, R0
+     - 316.8 to 391.8
+     - 67.23 to 213.03
+     - 75 x 145.8, R0
    * - ``u_port3``
-     - 399.744 to 473.744
-     - 65.88 to 211.68
-     - 74 x 145.8, R0
+     - 401.76 to 476.76
+     - 67.23 to 213.03
+     - 75 x 145.8, R0
    * - north strip
-     - 0 to 479
-     - 211.68 to 217.62
+     - 0 to 482
+     - 213.03 to 218.97
      - the top's AXI port buffers
    * - hub
-     - 162.848 to 315.792
-     - 65.88 to 95.85
+     - 164.856 to 316.8
+     - 67.23 to 97.2
      - final write data merge, parity check, return FIFO, DFI stations
    * - south band
-     - 0 to 479
-     - 0 to 65.88
+     - 0 to 482
+     - 0 to 67.23
      - channel from the ports to the hub, P0/P1 and P2/P3 write data merges
        under the channels between them, configuration block at the west end
        above the keep-out
@@ -861,16 +864,16 @@ little under their nominal width.
      - Placed (um)
    * - ``u_port0`` and ``u_port1``
      - 10
-     - 9.952
+     - 9.96
    * - ``u_port1`` and ``u_sched``
      - 12
-     - 11.968
+     - 11.976
    * - ``u_sched`` and ``u_port2``
      - 12
-     - 11.976
+     - 11.968
    * - ``u_port2`` and ``u_port3``
      - 10
-     - 9.952
+     - 9.96
 
 The strips west of ``u_port0`` and east of ``u_port3`` are under 6 um wide and
 carry no rows. The top's own cells spread over the north strip, the hub and the
@@ -920,9 +923,9 @@ The scheduler's RTL is about 2.7 times the plan's estimate of 20,000 cells.
 At 32 entries its first synthesis needed about 7,250 um2 of cells before scan
 and repair, and at 24 entries it needs 7,815 um2 when routed, against the
 2,842 um2 that a 70 x 70 um outline holds at 58%. The middle column is
-therefore 59 um wider, and the hub keeps about 30 um of height below the
+therefore 58 um wider, and the hub keeps about 30 um of height below the
 scheduler. Each port partition is 10 um wider for its own utilisation. The
-die grows by 99 um, and the top's AXI pins follow the port origins.
+die grows by 102 um, and the top's AXI pins follow the port origins.
 
 .. list-table:: First plan and derived floorplan
    :header-rows: 1
@@ -933,22 +936,22 @@ die grows by 99 um, and the top's AXI pins follow the port origins.
      - Derived (um)
    * - die
      - 380 x 190
-     - 479 x 217.62
+     - 482 x 218.97
    * - ``u_sched``
      - 70 x 70
-     - 129 x 115.83
+     - 128 x 115.83
    * - port partitions
      - 64 x 146
-     - 74 x 145.8
+     - 75 x 145.8
    * - hub height
      - 76
      - 29.97
    * - south band
      - 38
-     - 65.88
+     - 67.23
    * - ``u_port2`` and ``u_port3``, west edge
      - x 237 and 311
-     - x 315.792 and 399.744
+     - x 316.8 and 401.76
 
 Pins
 ----
@@ -974,9 +977,11 @@ Pins
      - 87
      - above the keep-out, centred between y 26 and 42, on M4 and M6
    * - ``scan_``
-     - east
+     - south
      - 50
-     - on M4 and M6
+     - on M3 and M5: each port partition's eight chain pins below its middle,
+       the scheduler's and the top's eight and scan enable and mode with the
+       clock and reset pins in the middle group
 
 A port's 772 AXI pins take about 32 um on M3 and M5 at every second track,
 half the width of the partition below them. Each port partition has its AXI

@@ -1,9 +1,12 @@
 Third build of every level
 ==========================
 
-Every level was built again from synthesis: the RTL of commit d2f778e (the
-commit check of DR-32 and the assertion arming of DR-37), the partitions'
-flow of commits d2f778e and c045705, the top's of b067613. The partitions ran
+Every level was built again from synthesis, and the outlines follow the new
+synthesis areas: ``dmc_port`` 75 x 145.8 um (74 before), ``dmc_sched`` 128 x
+115.83 um (129), the top 482 x 218.97 um (479 x 217.62). The RTL is that of
+commit d2f778e (the commit check of DR-32 and the assertion arming of DR-37),
+the partitions' flow that of commits d2f778e and c045705, the top's that of
+b067613. The partitions ran
 side by side (``dmc_port`` at 4 threads, ``dmc_sched`` at 8), then the top at
 8. Each level was then signed off (``signoff run``, every check).
 
@@ -71,8 +74,10 @@ Flow
 Sign-off
 --------
 
-Figures of ``signoff run`` on each level (the partitions with ``-j 4``, the
-top with ``-j 12``); the excerpts are ``2026-12-25-dmc_port-signoff-3.txt``,
+Figures of ``signoff run --record`` on each level, from a checkout of commit
+006f632 (``dmc_port`` with ``-j 5``, ``dmc_sched`` with ``-j 6``, the top with
+``-j 11``; a run of each without ``--record`` before gave the same figures);
+the excerpts are ``2026-12-25-dmc_port-signoff-3.txt``,
 ``2026-12-25-dmc_sched-signoff-3.txt`` and ``2026-12-25-dmc_top-signoff-3.txt``.
 
 .. list-table::

@@ -187,7 +187,7 @@ the row says otherwise.
      - +11.3
      - 0
      - 0
-     - not measured
+     - 3,162 own (die 482 x 218.97)
      - 2026-12-25-third-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
