@@ -885,10 +885,10 @@ partition's placed utilisation to its target within 8 points.
 Routed utilisation
 ------------------
 
-The rebuild of the partitions on this floorplan (run record *Rebuild of the
-partitions to GDS*, ``runs/2026-12-25-partitions-rebuild.rst``) measured the
-utilisations below on the final databases with ``scripts/level_figures.py``.
-Utilisation counts cells, taps and macros over the core.
+The third build of every level on this floorplan (run record *Third build of
+every level*, ``runs/2026-12-25-third-build.rst``) measured the utilisations
+below on the final databases with ``scripts/level_figures.py``. Utilisation
+counts cells, taps and macros over the core.
 
 .. list-table:: Routed utilisation
    :header-rows: 1
@@ -901,17 +901,17 @@ Utilisation counts cells, taps and macros over the core.
      - Band
      - SLVT share
    * - ``dmc_port``
-     - 74 x 145.8
-     - 24,267
-     - 56.3%
+     - 75 x 145.8
+     - 24,314
+     - 55.6%
      - 54 +- 8
-     - 3.6%
+     - 3.9%
    * - ``dmc_sched``
-     - 129 x 115.83
-     - 58,894
-     - 51.3%
+     - 128 x 115.83
+     - 59,936
+     - 52.2%
      - 58 +- 8
-     - 16.5%
+     - 16.1%
 
 The scheduler grew less than the 16% that sized its outline, because its
 timing was nearly met at placement and few repair buffers were added.

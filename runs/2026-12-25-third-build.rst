@@ -167,6 +167,34 @@ spread along its straps (``make check-ir-feed``) the worst is 1.90% on VDD and
 stacks): the west side has fewer VSS bumps, and below the partitions the top
 has no M8 to spread the current. Both miss the 2.5% limit on VSS.
 
+Project checks
+--------------
+
+``make checks`` on the final databases and the sign-off outputs
+(``2026-12-25-checks-third-build.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - scan shift
+     - pass: 4, 4 and 24 chains shift through their lengths
+   * - four-state reset
+     - RTL pass (54 control outputs); netlists fail: 7 scan outputs unknown
+       after reset, their chains ending on flops without reset
+   * - flat timing, func and shift, SS and FF
+     - pass: no setup or hold violation between any two parts
+   * - flat skew
+     - SS fails: 19 port registers beside ``u_port0``, ``u_port1`` and
+       ``u_port2`` up to 85.2 ps off the mean; FF passes
+   * - utilisation and SLVT share
+     - ``dmc_port`` 55.6% (target 54%), ``dmc_sched`` 52.2% (58%); SLVT
+       3.9%, 16.1% and 6.6%
+   * - IR at the partitions' feeds
+     - VDD 1.90% worst; VSS 2.62% at ``u_port0`` (fails, 2.5%)
+
 Still open
 ----------
 
@@ -175,5 +203,5 @@ Still open
 - DR-38: the guard's bank part for shared banks is not in the RTL. It is
   built on the branch ``dr38-shared-bank-guard``, where the scheduler
   synthesizes to 61,760 cells, over the size limit of 60,000.
-- Scan chains end on flops without reset, so 7 scan outputs are unknown
-  after reset on the netlists (four-state check).
+- The M4.W.3 question at the register files' via pads, the top's port skew
+  after routing, and the VSS drop at ``u_port0``.

@@ -38,7 +38,8 @@ figure, and the list below says why.
 | electrical limits | Liberty's and the SDC's | `dmc_port` and `dmc_top` clean; `dmc_sched` 6 pins up to 325.4 ps against 320 ps (open) | the same runs |
 | coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/100%, 99.9%/99.8% | sign-off `coverage` of each level |
 | mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 63.3% (open), `dmc_top` 96.7% | sign-off `mutants` of each level |
-| SLVT share | at most 35% of cells | see `make checks` | `scripts/level_figures.py` on the final databases |
+| partition utilisation | 54% port, 58% scheduler, plan +- 8 | 55.6% and 52.2% | `make checks` (`scripts/level_figures.py`) on the final databases, runs/2026-12-25-checks-third-build.txt |
+| SLVT share | at most 35% of cells | `dmc_port` 3.9%, `dmc_sched` 16.1%, `dmc_top` 6.6% | the same |
 | cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,824 and 58,421 | sign-off `size` |
 | power | none set | `dmc_port` 63.7 mW, `dmc_sched` 10.0 mW, `dmc_top` 272.3 mW with its partitions | sign-off `power` (typical corner) |
 
@@ -80,8 +81,14 @@ so paths through them are estimates.
   them are being written. Six pins are up to 5.4 ps over the 320 ps slew limit
   after routing; the ECO's net repair, which would buffer them, is off because
   on this level it left 218 router violations.
-- On the netlists, 7 scan outputs are unknown after reset in the four-state
-  check, because their chains end on flops without reset.
+- The project's own checks on the final databases (`make checks`,
+  runs/2026-12-25-checks-third-build.txt): scan shift passes on all 4+4+24
+  chains; flat timing across the levels passes in both modes at SS and FF (the
+  flat hold miss at `axi0_rready` of the build before is gone); flat clock skew
+  at SS puts 19 registers beside `u_port0`, `u_port1` and `u_port2` up to 85.2 ps
+  off the mean (FF within); 7 scan outputs are unknown after reset in the
+  four-state check on the netlists, because their chains end on flops without
+  reset; the partition-feed IR check misses on VSS at `u_port0` (2.62%).
 - `make signoff` has not been run end to end from a clean checkout; its stages
   ran one by one here.
 - The interface specification does not give the credit return latency or when
