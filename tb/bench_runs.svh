@@ -160,6 +160,28 @@
     end
   endtask
 
+  // wait for an LO write's WR16, then check that it followed its row's
+  // opening by at most tRTW, the pipeline and the given slack
+  task automatic check_write_turn(axi_txn written, int slack);
+    int deadline = cycle + 2000;
+    judge_request request;
+    int open_at;
+    bit refreshed = 0;
+    if (written.requests.size() == 0) return;
+    request = written.requests[0];
+    while (request.t_column == NEVER && cycle < deadline) @(posedge core_clk);
+    open_at = request.t_first_cmd + ((request.t_first_cmd == request.t_column) ? 0 : env.cfg.trcd);
+    bench_log::info("latency", $sformatf("LO write to bank %0d accepted in cycle %0d: first command %0d, WR16 %0d", request.bank, written.t_accept, request.t_first_cmd, request.t_column));
+    foreach (env.dram.history[h]) begin
+      if (env.dram.history[h].bank == request.bank && env.dram.history[h].kind inside {DRAM_PRE, DRAM_REF}
+          && env.dram.history[h].at >= request.t_first_cmd && env.dram.history[h].at < request.t_column) refreshed = 1;
+    end
+    if (refreshed) bench_log::note($sformatf("LO write to bank %0d: a refresh of the bank came first, sample skipped", request.bank));
+    else if (request.t_column == NEVER || request.t_column > open_at + env.cfg.trtw + 10 + slack) begin
+      bench_log::fail($sformatf("LO write to bank %0d: WR16 in cycle %0d, its row open from %0d, LO reads streaming", request.bank, request.t_column, open_at));
+    end
+  endtask
+
   // sustained workload of the specification
   task automatic test_workload();
     int window = 4000;
@@ -218,13 +240,125 @@
     end
     bench_log::info("latency", $sformatf("LO probes done, worst %0d command and %0d data cycles", worst_cmd_latency, worst_data_latency));
 
-    // traffic that leaves rows open, then idle past a short IDLE_CLOSE
-    reg_write(REG_IDLE_CLOSE, 32'd24);
-    for (int b = 0; b < BANKS; b++) void'(read_block(b % 4, b, 300 + b, 5));
+    // the same in degraded mode, port 2 throttled to 4 bursts a frame and the others kept
+    bench_log::info("latency", "LO probes in degraded mode");
+    begin
+      int boundary;
+      reg_write(REG_THROTTLE, 32'h0004_0000);
+      reg_write(REG_PORT_CLASS, 32'h0002_0000);
+      env.judge.set_actions(4'b0000, 4'b0100);
+      reg_write(REG_CTRL, 32'h1);
+      await_mode(MODE_DEGRADED, boundary);
+      if (boundary != NEVER) env.judge.enter_degraded(boundary, 4'b0000, 4'b0100);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        probe(p, 4 * p + 2, 110 + p, 0, "latency in degraded mode", latency, counted);
+        probe(p, 4 * p + 2, 110 + p, 1, "latency in degraded mode", latency, counted);
+        wait_cycles(20);
+      end
+
+      // A throttled port's column command in the last cycle of a frame counts
+      // for that frame, so the port still gets its whole limit in the next one.
+      bench_log::info("latency", "throttled port's read in the last cycle of a frame");
+      begin
+        bit edge_seen = 0;
+        for (int d = -2; d <= 4 && !edge_seen; d++) begin
+          int frame_first = env.judge.next_boundary(cycle + 40);
+          axi_txn last_read;
+          axi_txn follow [$];
+          int in_frame = 0;
+          axi_txn opener;
+          sync_to(frame_first - 64);
+          opener = read_block(2, 10, 110, 1);
+          wait_txn(opener, 200);
+          sync_to(frame_first - PIN_DELAY - 2 + d);
+          last_read = read_block(2, 10, 110, 2);
+          for (int n = 0; n < 6; n++) follow.push_back(read_block(2, 10, 110, 3 + n));
+          foreach (follow[n]) wait_txn(follow[n]);
+          if (last_read.requests.size() == 0 || last_read.requests[0].t_column != frame_first - 1) continue;
+          edge_seen = 1;
+          foreach (follow[n]) begin
+            if (follow[n].requests[0].t_column >= frame_first && follow[n].requests[0].t_column < frame_first + 256) in_frame++;
+          end
+          if (in_frame != env.cfg.throttle_limit(2)) begin
+            bench_log::fail($sformatf("throttled port 2 issued %0d column commands in the frame from %0d after its RD16 in cycle %0d, limit %0d",
+              in_frame, frame_first, frame_first - 1, env.cfg.throttle_limit(2)));
+          end
+        end
+        if (!edge_seen) bench_log::fail("bench timing: no RD16 of port 2 in the last cycle of a frame");
+      end
+      leave_degraded("latency");
+      reg_write(REG_PORT_CLASS, 32'h0);
+      reg_write(REG_THROTTLE, 32'h0);
+    end
+
+    // An LO write older than the age cap turns the bus, and so does a write
+    // batch. Once such a write is a column candidate, LO reads wait for it,
+    // so its WR16 follows within tRTW and the pipeline, however long the read
+    // stream of port 2 goes on. No slot is reserved yet, so no guard holds
+    // the writes back.
+    bench_log::info("latency", "LO writes aged behind an LO read stream");
+    stream_on[2] = 1;
+    stream_writes[2] = 0;
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++) begin
+      axi_txn written = write_block(3, 12 + i, 130, i);
+      wait_txn(written, 400);
+      check_write_turn(written, 0);
+      wait_cycles(50);
+    end
+    stream_on[2] = 0;
+    traffic_off();
     drain();
-    wait_cycles(env.cfg.idle_close + 30);
-    for (int b = 0; b < BANKS; b++) begin
-      if (env.dram.view.open_bank[b]) bench_log::fail($sformatf("bank %0d still open %0d cycles after its last command", b, env.cfg.idle_close + 30));
+
+    // the same for write batches, ports 3 and 2 in turn writing to their own
+    // bank group while the other streams reads
+    reg_write(REG_WRITE_BATCH, 32'h0000_0004);
+    for (int writer = 3; writer >= 2; writer--) begin
+      bench_log::info("latency", $sformatf("LO write batches of port %0d behind an LO read stream, WRITE_BATCH high 4 and low 0", writer));
+      stream_on[5 - writer] = 1;
+      stream_writes[5 - writer] = 0;
+      wait_cycles(300);
+      for (int round = 0; round < 2; round++) begin
+        axi_txn batch [$];
+        for (int i = 0; i < 4; i++) batch.push_back(write_block(writer, 4 * writer + i, 140 + round, i));
+        foreach (batch[i]) wait_txn(batch[i], 400);
+        foreach (batch[i]) check_write_turn(batch[i], 4 * env.cfg.tccd_l);
+        wait_cycles(100);
+      end
+      stream_on[5 - writer] = 0;
+      traffic_off();
+      drain();
+    end
+    reg_write(REG_WRITE_BATCH, 32'h0000_040C);
+
+    // Traffic that leaves rows open, then idle past a short IDLE_CLOSE. A
+    // close-on-idle PREpb comes no earlier than IDLE_CLOSE cycles after the
+    // bank's last command; a refresh's precharge, followed by its REFpb, may.
+    begin
+      int idle_from = cycle;
+      reg_write(REG_IDLE_CLOSE, 32'd24);
+      for (int b = 0; b < BANKS; b++) void'(read_block(b % 4, b, 300 + b, 5));
+      drain();
+      wait_cycles(env.cfg.idle_close + 30);
+      for (int b = 0; b < BANKS; b++) begin
+        int last_at = NEVER;
+        if (env.dram.view.open_bank[b]) bench_log::fail($sformatf("bank %0d still open %0d cycles after its last command", b, env.cfg.idle_close + 30));
+        foreach (env.dram.history[h]) begin
+          dram_cmd_t cmd = env.dram.history[h];
+          bit refresh_next = 0;
+          if (cmd.bank != b || cmd.at < idle_from) continue;
+          for (int later = h + 1; later < env.dram.history.size(); later++) begin
+            if (env.dram.history[later].bank == b) begin
+              refresh_next = (env.dram.history[later].kind == DRAM_REF);
+              break;
+            end
+          end
+          if (cmd.kind == DRAM_PRE && last_at != NEVER && !refresh_next && cmd.at - last_at < env.cfg.idle_close) begin
+            bench_log::fail($sformatf("bank %0d precharged in cycle %0d, %0d cycles after its last command with IDLE_CLOSE %0d", b, cmd.at, cmd.at - last_at, env.cfg.idle_close));
+          end
+          last_at = cmd.at;
+        end
+      end
     end
     reg_write(REG_IDLE_CLOSE, 32'd64);
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -270,27 +404,78 @@
       end
     end
     bench_log::info("latency", $sformatf("worst HI command latency under LO traffic %0d cycles", worst_loaded));
+
+    // The same over the owner's four slots with its row already open, so that
+    // its first command is a RD16, which an LO WR16 in the slot would hold
+    // back for tWTR. Each port in turn owns slots 0 to 3 and its bank group,
+    // and the next two ports only write. The judge asserts the slots.
     traffic_off();
     drain();
+    reg_write(REG_IDLE_CLOSE, 32'd255);
+    for (int owner = 0; owner < NUM_PORTS; owner++) begin
+      bench_log::info("latency", $sformatf("row hits of owner %0d over its slots under LO writes", owner));
+      worst_loaded = NEVER;
+      reg_write(REG_PORT_CLASS, 32'h81 << (8 * owner));
+      reg_write(REG_BANK_OWNER, 32'h5555_5555 * owner);
+      reg_write(REG_BANK_RESERVED, 32'hF << (4 * owner));
+      commit_table(32'h8008_0000 | (32'h1111 * (4 + owner)), 32'h0, 16);
+      wait_table_active();
+      for (int j = 1; j < 3; j++) begin
+        int p = (owner + j) % NUM_PORTS;
+        sporadic_on[p] = 1;
+        sporadic_banks[p] = 16'hFFFF & ~(16'hF << (4 * owner));
+        sporadic_percent[p] = 50;
+        sporadic_write_percent[p] = 100;
+        sporadic_max[p] = 6;
+        sporadic_len[p] = 2;
+      end
+      wait_cycles(300);
+      for (int k = 0; k < 61; k += 5) begin
+        int frame_first = env.judge.next_boundary(cycle + 120);
+        int bank = 4 * owner + k % 4;
+        axi_txn opener;
+        axi_txn txn;
+        sync_to(frame_first - 100);
+        opener = read_block(owner, bank, 120 + k, 0);
+        wait_txn(opener, 600);
+        sync_to(frame_first + k - PIN_DELAY - 1);
+        txn = read_block(owner, bank, 120 + k, 1 + k % 60);
+        wait_txn(txn, 3000);
+        latency = txn.t_first_cmd - txn.t_accept;
+        if (latency > worst_loaded) worst_loaded = latency;
+      end
+      bench_log::info("latency", $sformatf("worst row-hit command latency of owner %0d under LO writes %0d cycles", owner, worst_loaded));
+      traffic_off();
+      drain();
+    end
+    reg_write(REG_IDLE_CLOSE, 32'd64);
+    setup_owner0();
 
     // With tRAS 52 a write's tWR ends before tRAS does, and port 0's read of
     // another row must then have its PREpb at tRAS exactly, inside slots 0 to 5.
-    // One bank of each bank group is used, the first private, the rest shared.
-    bench_log::info("latency", "precharge at tRAS after a write, tRAS 52");
-    settle();
-    reg_write(REG_TIMING0, 32'h3F34_0F0F);
-    commit_table(32'h8844_4444, 32'h0, 16);
-    wait_table_active();
-    for (int i = 0; i < 4; i++) begin
-      int boundary = env.judge.next_boundary(cycle + 40);
-      axi_txn written;
-      axi_txn txn;
-      int bank = 4 * i + 1;
-      sync_to(boundary - 10 + 3 * i);
-      written = write_block(0, bank, 200 + i, 8 * i);
-      wait_txn(written, 400);
-      txn = read_block(0, bank, 260 + i, 8 * i);
-      wait_txn(txn, 600);
+    // Every bank is used, banks 0 to 3 private, the rest shared, in two
+    // passes 16 frames apart, so that a bank's refresh can spoil only one of
+    // its samples. A third pass with tRCD 40 holds each bank's first column
+    // command that long.
+    for (int pass = 0; pass < 3; pass++) begin
+      bench_log::info("latency", (pass < 2) ? "precharge at tRAS after a write, tRAS 52" : "column commands after tRCD 40");
+      settle();
+      reg_write(REG_TIMING0, (pass < 2) ? 32'h3F34_0F0F : 32'h3F30_0F28);
+      if (pass == 0) begin
+        commit_table(32'h8844_4444, 32'h0, 16);
+        wait_table_active();
+      end
+      for (int i = 0; i < BANKS; i++) begin
+        int boundary = env.judge.next_boundary(cycle + 40);
+        axi_txn written;
+        axi_txn txn;
+        int bank = (4 * i + 1 + i / 4) % BANKS;
+        sync_to(boundary - 10 + 3 * (i % 4));
+        written = write_block(0, bank, 200 + 16 * pass + i, 8 * (i % 8));
+        wait_txn(written, 400);
+        txn = read_block(0, bank, 260 + 16 * pass + i, 8 * (i % 8));
+        wait_txn(txn, 600);
+      end
     end
     settle();
     reg_write(REG_TIMING0, 32'h3022_0F0F);
@@ -351,6 +536,36 @@
     run_frames("slots", 2);
     traffic_off();
     drain();
+
+    // Port 1 writes in its slot 0 and port 0 owns slot 8, with tRTW 40, so
+    // one LO read before port 1's slot would push its writes past the slot.
+    // Ports 2 and 3 stream reads. Refresh slots 1, 2, 9 and 10 give each
+    // owner its refresh windows.
+    bench_log::info("slots", "phase 5: owner writes with tRTW 40, the other owner eight slots later");
+    settle();
+    reg_write(REG_THROTTLE, 32'h0);
+    reg_write(REG_PORT_CLASS, 32'h0000_8181);
+    reg_write(REG_TIMING2, 32'h2813_0402);
+    commit_table(32'h0000_0885, 32'h0000_0884, 16);
+    wait_table_active();
+    sporadic_on[0] = 1;
+    sporadic_banks[0] = 16'h000F;
+    sporadic_percent[0] = 4;
+    sporadic_write_percent[0] = 0;
+    sporadic_on[1] = 1;
+    sporadic_banks[1] = 16'h00F0;
+    sporadic_percent[1] = 6;
+    sporadic_write_percent[1] = 100;
+    sporadic_max[1] = 4;
+    for (int p = 2; p < 4; p++) begin
+      stream_on[p] = 1;
+      stream_writes[p] = 0;
+    end
+    run_frames("slots", 16);
+    traffic_off();
+    drain();
+    settle();
+    reg_write(REG_TIMING2, 32'h0C13_0402);
   endtask
 
   // mode changes with dropped and throttled ports
@@ -400,7 +615,28 @@
     accepts = env.port[1].ar_accepts + env.port[1].aw_accepts;
     void'(read_block(1, 6, 910, 0, 3));
     stream_on[2] = 1;
-    run_frames("mode", 6);
+
+    // The HI port reads blocks that the throttled port's queued reads also
+    // read. Reads of one block are not ordered, so the HI reads never wait
+    // for the throttled port's spent limit.
+    bench_log::info("mode", "HI reads of blocks that the throttled port has queued");
+    begin
+      int stop_at = cycle + 6 * 256;
+      int pick = 0;
+      while (cycle < stop_at) begin
+        if (env.judge.queued[2].size() != 0) begin
+          judge_request other_read = env.judge.queued[2][pick % env.judge.queued[2].size()];
+          pick++;
+          if (!other_read.write) begin
+            axi_txn txn = read_block(0, other_read.bank, other_read.row, other_read.col);
+            wait_txn(txn, 1500);
+          end
+        end
+        wait_cycles(40);
+      end
+      progress("mode");
+    end
+
     if (env.port[1].ar_accepts + env.port[1].aw_accepts != accepts) bench_log::fail("dropped port accepted a request in degraded mode");
     leave_degraded("mode");
     reg_expect(REG_IRQ_STATUS, 32'h10, 32'h10);
@@ -598,6 +834,32 @@
       end
     end
     drain();
+
+    // The same with the private banks of two owners interleaved in pairs:
+    // ports 0 and 2 own slots 0 and 1, port 0 banks 0, 1, 4 and 5, port 2
+    // banks 2, 3, 6 and 7. Ports 1 and 3 write.
+    bench_log::info("hazard", "LO write on a private bank, owners' banks interleaved");
+    reg_write(REG_PORT_CLASS, 32'h0081_0081);
+    reg_write(REG_BANK_OWNER, 32'h0000_A0A0);
+    reg_write(REG_BANK_RESERVED, 32'h0000_00FF);
+    commit_table(32'h0088_6464, 32'h0, 16);
+    wait_table_active();
+    for (int i = 0; i < 16; i++) begin
+      int bank = i % 8;
+      int owner = bank[1] ? 2 : 0;
+      int slot_first = env.judge.next_boundary(cycle + 80) + (bank[1] ? 16 : 0);
+      sync_to(slot_first - 50);
+      first = write_block((i < 8) ? 1 : 3, bank, 1560 + i, 3 + i);
+      wait_txn(first, 200);
+      sync_to(slot_first + 2 * (i % 4));
+      check = read_block(owner, bank, 1560 + i, 3 + i);
+      wait_txn(check, 1500);
+      if (check.t_first_cmd > slot_first + 15) begin
+        bench_log::fail($sformatf("read of port %0d behind a root blocker on bank %0d had its first command in cycle %0d, after its slot %0d-%0d",
+          owner, bank, check.t_first_cmd, slot_first, slot_first + 15));
+      end
+    end
+    drain();
     setup_owner0();
 
     // AR against AW of one port, both orders free deadline a response
@@ -684,11 +946,63 @@
       end
     end
     drain();
+
+    // Reads of all four ports in one cycle behind a write of port 2 that has
+    // answered B but still waits in the queue: every read must see it. Port 2
+    // first parks two reads on port 0's private bank 1, which the guard holds
+    // for port 0's slots, so that the write waits behind free LO reads.
+    bench_log::info("hazard", "reads of four ports in one cycle behind a queued write");
+    for (int i = 0; i < 4; i++) begin
+      int frame_first = env.judge.next_boundary(cycle + 100);
+      axi_txn held [$];
+      axi_txn reads [$];
+      axi_txn written;
+      sync_to(frame_first - 64);
+      for (int n = 0; n < 2; n++) held.push_back(read_block(2, 1, 2240 + n, i));
+      wait_cycles(4);
+      written = write_block(2, 9 + i % 2, 2250, i, 1, 1);
+      wait_txn(written, 200);
+      for (int p = 0; p < NUM_PORTS; p++) reads.push_back(read_block(p, 9 + i % 2, 2250, i));
+      foreach (reads[p]) wait_txn(reads[p]);
+      foreach (held[n]) wait_txn(held[n]);
+      if (written.requests.size() != 0 && written.requests[0].t_column < reads[0].t_accept) bench_log::note("the write left the queue before the reads arrived");
+    end
+    drain();
   endtask
 
   // refresh under a nearly full table and the commit check
   task automatic test_refresh();
-    power_on();
+    // Power on with a slow PHY initialisation, so that tREFI 3264 is written
+    // before DRAM ready. Bank b is due at refresh tick b + 1, ticks every
+    // floor(tREFI / 16) cycles from DRAM ready, so on an idle controller no
+    // REFpb of the first round comes before its tick.
+    bench_log::info("refresh", "first refresh round with tREFI 3264 written during initialisation");
+    env.dram.init_cycles = 400;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    wait_cycles(core_reset_cycles() + 8);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    reg_write(REG_TIMING3, 32'h000C_C070);
+    if (env.dram.ready) bench_log::fail("bench timing: DRAM ready before TIMING3 was written");
+    wait_dram_ready();
+    env.dram.init_cycles = 16;
+    begin
+      int period = env.cfg.trefi / 16;
+      int first_ref [BANKS] = '{default: NEVER};
+      while (cycle < env.dram.init_first + 17 * period + 20) @(posedge core_clk);
+      foreach (env.dram.history[h]) begin
+        dram_cmd_t cmd = env.dram.history[h];
+        if (cmd.kind == DRAM_REF && first_ref[cmd.bank] == NEVER) first_ref[cmd.bank] = cmd.at;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        int due = env.dram.init_first + 1 + (b + 1) * period;
+        if (first_ref[b] == NEVER) bench_log::fail($sformatf("no REFpb of bank %0d in the first refresh round", b));
+        else if (first_ref[b] < due) bench_log::fail($sformatf("REFpb of bank %0d in cycle %0d, before its tick in cycle %0d", b, first_ref[b], due));
+      end
+    end
+    reg_write(REG_TIMING3, 32'h000C_3070);
 
     // refused commits
     reg_write(REG_PORT_CLASS, 32'h0000_8181);
@@ -727,6 +1041,25 @@
         if (!ok || !err) bench_log::fail($sformatf("COMMIT of table 0x%016h with a reserved slot of LO port %0d was not refused", slot_map, p));
       end
     end
+
+    // In 12-cycle slots the neighbour rule looks only at reserved slots of two
+    // owners. Port 0's slots alternate with free slots whose port field names
+    // port 1, at both parities and with the refresh slot at 0 and at 8. Port 0
+    // owns no private bank here, so the refresh-window rule does not apply.
+    bench_log::info("refresh", "short slots next to free slots with other port fields");
+    reg_write(REG_BANK_RESERVED, 32'h0);
+    for (int table_index = 0; table_index < 4; table_index++) begin
+      bit [63:0] slot_map = 0;
+      int refresh_slot = (table_index < 2) ? 0 : 8;
+      for (int s = 0; s < 16; s++) begin
+        if (s == refresh_slot) slot_map[4 * s +: 4] = 4'h9;
+        else if (s % 2 == table_index % 2) slot_map[4 * s +: 4] = 4'h4;
+        else slot_map[4 * s +: 4] = 4'h1;
+      end
+      commit_table(slot_map[31:0], slot_map[63:32], 12);
+    end
+    reg_write(REG_BANK_RESERVED, 32'h0000_000F);
+
     reg_write(REG_PORT_CLASS, 32'h0000_8181);
     reg_write(REG_TIMING3, 32'h000C_30F8);
     commit_table(32'h8008_4444, 32'h0, 16);
@@ -850,21 +1183,26 @@
     reg_expect(REG_SLOT_TABLE_HI, 32'h5454_0000);
     reg_write(REG_IRQ_STATUS, 32'h42);
 
-    // owners parted by a free slot
+    // Owners parted by a free slot. The port fields of the free and refresh
+    // slots name other ports, and only reserved slots may count as owners.
     bench_log::info("table", "rewrite with owners parted by a free slot");
-    reg_write(REG_SLOT_TABLE_LO, 32'h0000_0008);
+    reg_write(REG_SLOT_TABLE_LO, 32'h0000_000B);
     sync_to(env.judge.next_boundary(cycle) + 4);
-    reg_write(REG_SLOT_TABLE_HI, 32'h5044_0000);
+    reg_write(REG_SLOT_TABLE_HI, 32'h5244_0000);
     sync_to(env.judge.next_boundary(cycle) + 4);
     reg_write(REG_SLOT_CYCLES, 32'd12);
-    commit_now({32'h5044_0000, 32'h0000_0008}, 12);
+    commit_now({32'h5244_0000, 32'h0000_000B}, 12);
+
+    // Shadow writes after the commit have no effect. These free every slot,
+    // and they come before the boundary at which the table moves on.
+    begin
+      int accepted = env.regs.t_ack;
+      reg_write(REG_SLOT_TABLE_LO, 32'h0000_0000);
+      reg_write(REG_SLOT_TABLE_HI, 32'h0000_0000);
+      if (env.judge.boundary_between(accepted, cycle + 8)) bench_log::fail("bench timing: the shadow writes after the commit met a frame boundary");
+    end
     reg_expect(REG_IRQ_STATUS, 32'h40, 32'h42);
     reg_expect(REG_STATUS, 32'h0, 32'h8);
-    reg_expect(REG_SLOT_TABLE_LO, 32'h0000_0008);
-    reg_expect(REG_SLOT_TABLE_HI, 32'h5044_0000);
-
-    // shadow written after the commit has no effect
-    reg_write(REG_SLOT_TABLE_LO, 32'h0000_0000);
     wait_table_active();
     run_frames("table", 6);
 
