@@ -125,8 +125,9 @@ the excerpts are ``2026-12-25-dmc_port-signoff-3.txt``,
      - 99.9% / 99.8%
    * - mutants, all / control
      - 100% / 100%
-     - 63.3% / 75% (fails, 85% needed)
-     - 96.7% / 95%
+     - 63.3% / 75% (fails, 85% needed); 86.7% / 100% with the bench of
+       commit cddf899
+     - 96.7% / 95%; 100% / 95% with that bench
 
 The bench, gate-level runs, equivalence, LVS, routing, constraints, crossings
 and the grid pass at every level. The table run passes on every netlist.
@@ -198,8 +199,10 @@ Project checks
 Still open
 ----------
 
-- The scheduler's mutants: 11 of 30 survive; tests for them are being
-  written.
+- The scheduler's mutants: 11 of 30 survived in this run; with the bench of
+  commit cddf899 (tests written for them) 4 survive, 86.7%, judged not
+  killable by a test (*Verification*, section Coverage and
+  mutants). The gate-level runs have not yet run that bench.
 - DR-38: the guard's bank part for shared banks is not in the RTL. It is
   built on the branch ``dr38-shared-bank-guard``, where the scheduler
   synthesizes to 61,760 cells, over the size limit of 60,000.

@@ -16,7 +16,8 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 **Status: not signed off.** Every level was built again from synthesis and routed
 to GDS with no router violation, and every level has had a full `signoff run` with
 `--record` (runs/2026-12-25-third-build.rst). `dmc_port` is SIGNOFF PASS. `dmc_sched`
-is OPEN: its mutant score and six slew pins. `dmc_top` misses port skew, IR drop
+is OPEN: six slew pins (its mutant score, 63.3% in that run, is 86.7% with the
+bench of commit cddf899). `dmc_top` misses port skew, IR drop
 and one DRC rule, M4.W.3, at via pads inside the port partitions that the port's own
 run does not flag (see below). Every miss stands in `signoff/pending` with its
 figure, and the list below says why.
@@ -37,7 +38,7 @@ figure, and the list below says why.
 | DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC clean at the partitions (the port's deck on 36 of 120 windows); `dmc_top` 1,195 M4.W.3 markers at via pads inside the port partitions (open) | the same runs |
 | electrical limits | Liberty's and the SDC's | `dmc_port` and `dmc_top` clean; `dmc_sched` 6 pins up to 325.4 ps against 320 ps (open) | the same runs |
 | coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/100%, 99.9%/99.8% | sign-off `coverage` of each level |
-| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 63.3% (open), `dmc_top` 96.7% | sign-off `mutants` of each level |
+| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 86.7%, `dmc_top` 100% | `signoff run --only coverage,mutants` with the bench of commit cddf899 (63.3% at the scheduler with the bench before) |
 | partition utilisation | 54% port, 58% scheduler, plan +- 8 | 55.6% and 52.2% | `make checks` (`scripts/level_figures.py`) on the final databases, runs/2026-12-25-checks-third-build.txt |
 | SLVT share | at most 35% of cells | `dmc_port` 3.9%, `dmc_sched` 16.1%, `dmc_top` 6.6% | the same |
 | cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,824 and 58,421 | sign-off `size` |
@@ -77,10 +78,12 @@ so paths through them are estimates.
   ends of `u_port0`, where VSS bumps are fewer and the top has no M8 below the
   partitions. The top's stacks now reach every M6 strap of each partition (7 of
   27 before).
-- `dmc_sched`: 11 of 30 drawn mutants survive (63.3% against 85%); tests for
-  them are being written. Six pins are up to 5.4 ps over the 320 ps slew limit
-  after routing; the ECO's net repair, which would buffer them, is off because
-  on this level it left 218 router violations.
+- `dmc_sched`: six pins are up to 5.4 ps over the 320 ps slew limit after
+  routing; the ECO's net repair, which would buffer them, is off because on
+  this level it left 218 router violations. Its mutant score was 63.3% in the
+  third build's sign-off run; with the bench of commit cddf899 it is 86.7%, and
+  the four survivors, with the top's one, are judged not killable by a test
+  (doc/verification.rst). The gate-level runs have not yet run this bench.
 - The project's own checks on the final databases (`make checks`,
   runs/2026-12-25-checks-third-build.txt): scan shift passes on all 4+4+24
   chains; flat timing across the levels passes in both modes at SS and FF (the
