@@ -40,7 +40,8 @@ flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/floorplan.py flo
   $(flow_floorplan_scripts_$(1))
 # each level's own floorplan scripts, so that a change to one level's script
 # restarts no other level
-flow_floorplan_scripts_dmc_port = flow/scripts/place_regfiles.tcl flow/scripts/pdn_partition.tcl flow/scripts/pdn_port.tcl
+flow_floorplan_scripts_dmc_port = flow/scripts/place_regfiles.tcl flow/scripts/pdn_partition.tcl flow/scripts/pdn_port.tcl \
+  flow/scripts/pdn_via_widths.tcl
 flow_floorplan_scripts_dmc_sched = flow/scripts/pdn_partition.tcl
 flow_floorplan_scripts_dmc_top = flow/scripts/place_partitions.tcl flow/scripts/pdn_top.tcl
 flow_place_inputs = flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.tcl flow/scripts/after_repair.tcl \

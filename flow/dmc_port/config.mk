@@ -18,6 +18,8 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/place_regfiles.tcl
 export MACRO_ROWS_HALO_X = 3
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_port.tcl
+# supply vias onto the register files' M4 bars with pads of odd height
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_via_widths.tcl
 
 # clock tree: the macros' clock pins join the register tree
 export CTS_DETACHED_MACROS = fakeregfile_64x64

@@ -15,11 +15,12 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 # placement
 export PLACE_DENSITY = 0.64
 
-# Repair keeps slew and capacitance 10% inside their limits, to cover the
-# step from placement estimates to the routed extraction: with no margin,
-# one net in the bank state update ended 15 ps over its slew limit.
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+# Repair keeps slew 20% and capacitance 15% inside their limits, to cover
+# the step from placement estimates to the routed extraction: with no
+# margin, one net in the bank state update ended 15 ps over its slew limit;
+# with 10%, six pins of the request queue ended up to 5.4 ps over it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 15
 
 # routing
 export MAX_ROUTING_LAYER = M6

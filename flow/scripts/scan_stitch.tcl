@@ -276,6 +276,31 @@ proc add_buffer {name from x y} {
   return $to
 }
 
+# Drive a new net with a net gated by another, at a location.
+proc add_output_gate {name from enable x y} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] $name]
+  set to [odb::dbNet_create $block ${name}_net]
+  [$gate findITerm A] connect $from
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $to
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $to
+}
+
+# The scan outputs are held at 0 outside scan mode. A chain may end on a
+# flop without reset, whose output would otherwise stay unknown after reset.
+set scan_mode_port [$block findBTerm scan_mode]
+if {$scan_mode_port == "NULL"} {
+  utl::error FLW 915 "no scan_mode port"
+}
+set scan_mode_net [$scan_mode_port getNet]
+if {$scan_mode_net == "NULL"} {
+  set scan_mode_net [odb::dbNet_create $block scan_mode]
+  $scan_mode_port connect $scan_mode_net
+}
+
 # Location of a pin, moved just inside the core.
 proc inside {bterm} {
   set core [[ord::get_db_block] getCoreArea]
@@ -286,7 +311,7 @@ proc inside {bterm} {
 }
 
 # Connect each chain: scan input buffer, flop to flop through SI, scan
-# output buffer in place of the tie cell.
+# output gate in place of the tie cell.
 set report {}
 foreach entry $chains index $free {
   lassign $entry domain chain
@@ -316,7 +341,7 @@ foreach entry $chains index $free {
   set old_net [$out_port getNet]
   $out_port disconnect
   remove_dangling $old_net
-  set out_net [add_buffer scan_out_buffer_$index $previous {*}[inside $out_port]]
+  set out_net [add_output_gate scan_out_gate_$index $previous $scan_mode_net {*}[inside $out_port]]
   $out_port connect $out_net
   lappend report "chain $index scan_in\[$index\] scan_out\[$index\] [llength $chain] [llength $chain]"
   set units [$block getDbUnitsPerMicron]
