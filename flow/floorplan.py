@@ -388,15 +388,15 @@ def pins_of(level, ports):
 
 # Bumps: each rail on its own lattice, the other rail's bumps at the centres
 # of its squares. The top's M9 straps (flow/scripts/pdn_top.tcl) alternate
-# VSS and VDD, 1.6 um wide with 1.6 um between, on a 10 um pitch from 2.0 um
+# VSS and VDD, 1.4 um wide with 1.1 um between, on a 5 um pitch from 0.4 um
 # inside the core. Sign-off feeds each bump as points on the straps of its
 # rail under its pad.
 BUMP_PITCH = 40.0
 BUMP_OFFSET = {"VDD": (20.0, 20.0), "VSS": (40.0, 40.0)}
 BUMP_PAD = 16.0
-STRAP_PITCH = 10.0
-STRAP_CENTRE = {"VSS": 2.0, "VDD": 5.2}
-STRAP_WIDTH = 1.6
+STRAP_PITCH = 5.0
+STRAP_CENTRE = {"VSS": 0.4, "VDD": 2.9}
+STRAP_WIDTH = 1.4
 
 
 def bumps(level):

@@ -48,13 +48,16 @@ flow_place_inputs = flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.
   flow/scripts/hold_lvt.tcl
 flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl \
   $(flow_cts_scripts_$(1))
-flow_cts_scripts_dmc_top = flow/scripts/cts_skew.tcl
+flow_cts_scripts_dmc_top = flow/scripts/cts_skew.tcl flow/scripts/port_registers.tcl
 flow_route_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl $(flow_route_scripts_$(1))
 flow_route_scripts_dmc_top = flow/scripts/global_route_repair.tcl
-flow_eco_inputs = flow/scripts/eco.tcl flow/scripts/hold_lvt.tcl
+flow_eco_inputs = flow/scripts/eco.tcl flow/scripts/hold_lvt.tcl flow/scripts/port_registers.tcl
 # Levels whose ECO buffers and reroutes nets over their electrical limits:
 # none yet. On dmc_sched that left 218 router violations (see eco.tcl).
 flow_eco_repair_nets_dmc_top = 0
+# Levels whose ECO moves clock buffers to SLVT until no port register is
+# clocked later than this many ps after their mean (sign-off's limit is 62.5)
+flow_eco_port_skew_dmc_top = 50
 flow_inputs = $(sort $(call flow_synth_inputs,$(1)) $(call flow_floorplan_inputs,$(1)) \
   $(flow_place_inputs) $(call flow_cts_inputs,$(1)) $(call flow_route_inputs,$(1)))
 
@@ -134,7 +137,7 @@ $(1)-eco: $(1)-final
 	  signoff run signoff/$(1).toml --only parasitics --out build/signoff/$(1).eco && \
 	  $$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow fast typical' ECO_SPEF_DIR=$(CURDIR)/build/signoff/$(1).eco/parasitics \
-	    ECO_REPAIR_NETS=$(or $(flow_eco_repair_nets_$(1)),0)) && \
+	    ECO_REPAIR_NETS=$(or $(flow_eco_repair_nets_$(1)),0) ECO_PORT_SKEW_TARGET=$(flow_eco_port_skew_$(1))) && \
 	  $$(call orfs,$(1),do-6_report do-gds) && \
 	  cp $$(call flow_results,$(1))/6_1_fill.odb $$(call flow_results,$(1))/6_eco.odb; \
 	fi
@@ -188,7 +191,9 @@ dmc_top-synth: dmc_port-views dmc_sched-views
 
 # CI: the port partition through global placement. It fails on a constraint
 # that matches nothing, an endpoint that no mode constrains, an illegal macro,
-# an unconnected supply, or a miss of the floorplan and scan targets.
+# an unconnected supply, or a miss of the floorplan and scan targets, and when
+# the floorplan check passes a scan chain cut on purpose or a scan output gate
+# enabled by the wrong pin.
 .PHONY: flow-ci
 flow-ci:
 	@$(call restart,$(call flow_results,dmc_port)/1_1_yosys_canonicalize.rtlil,$(call flow_synth_inputs,dmc_port))
@@ -218,12 +223,14 @@ flow-ci:
 	fi
 	$(MAKE) --no-print-directory dmc_port-check FLOW_VIEW_STAGE=3_3_place_gp
 	@mkdir -p build/flow/logs
-	@if $(MAKE) --no-print-directory dmc_port-check FLOW_VIEW_STAGE=3_3_place_gp CHECK_FAULT=chain_cut \
-	    > build/flow/logs/check_chain_cut.log 2>&1; then \
-	  echo "flow-ci: FAIL, the floorplan check passed a scan chain cut on purpose"; exit 1; \
-	elif ! grep -q "check_floorplan: FAIL, [0-9]* misses" build/flow/logs/check_chain_cut.log; then \
-	  echo "flow-ci: FAIL, the floorplan check could not run on a cut scan chain"; exit 1; \
-	else \
-	  echo "flow-ci: a scan chain cut on purpose is caught:"; grep -m2 "MISS" build/flow/logs/check_chain_cut.log; \
-	fi
+	@for fault in chain_cut output_gate; do \
+	  if $(MAKE) --no-print-directory dmc_port-check FLOW_VIEW_STAGE=3_3_place_gp CHECK_FAULT=$$fault \
+	      > build/flow/logs/check_$$fault.log 2>&1; then \
+	    echo "flow-ci: FAIL, the floorplan check passed the fault $$fault made on purpose"; exit 1; \
+	  elif ! grep -q "check_floorplan: FAIL, [0-9]* misses" build/flow/logs/check_$$fault.log; then \
+	    echo "flow-ci: FAIL, the floorplan check could not run with the fault $$fault"; exit 1; \
+	  else \
+	    echo "flow-ci: the fault $$fault made on purpose is caught:"; grep -m2 "MISS" build/flow/logs/check_$$fault.log; \
+	  fi; \
+	done
 	@echo "flow-ci: PASS"

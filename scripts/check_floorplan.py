@@ -6,7 +6,7 @@ Run it in OpenROAD's Python (openroad -python), which provides odb:
     CHECK_ODB=build/flow/dmc_port/.../3_place.odb DESIGN_NAME=dmc_port \\
         openroad -exit -python scripts/check_floorplan.py
 
-CHECK_FAULT=macro_orientation (or pin_side, plain_flop, channel, chain_cut) spoils the loaded
+CHECK_FAULT=macro_orientation (or pin_side, plain_flop, channel, chain_cut, output_gate) spoils the loaded
 design in memory first, so that you can see the check fail.
 """
 
@@ -70,6 +70,13 @@ def spoil(block, fault):
         si = victim.findITerm("SI")
         si.disconnect()
         si.connect(victim.findITerm("QN").getNet())
+    elif fault == "output_gate":
+        gate = block.findInst("scan_out_gate_0")
+        if gate is None:
+            sys.exit("check_floorplan: no scan_out_gate_0 to spoil")
+        enable = gate.findITerm("B")
+        enable.disconnect()
+        enable.connect(block.findBTerm("scan_en").getNet())
     else:
         sys.exit(f"check_floorplan: unknown fault {fault}")
     note(f"fault made on purpose: {fault}")
@@ -238,9 +245,27 @@ def check_scan(block, level):
     note(f"{flops} flops, {flops - len(plain)} of them scan flops")
 
 
-def passes(inst):
-    """A buffer or delay cell that the chain may pass through."""
-    return inst.getMaster().getName().startswith(("BUF", "HB"))
+def passes(inst, iterm):
+    """A buffer or delay cell that the chain may pass through, or the AND that
+    holds a chain's output at 0 outside scan mode, entered on A with scan_mode on B."""
+    name = inst.getMaster().getName()
+    if name.startswith(("BUF", "HB")):
+        return True
+    if name.startswith("AND2") and iterm.getMTerm().getName() == "A":
+        return reaches_port(inst.findITerm("B").getNet(), "scan_mode")
+    return False
+
+
+def reaches_port(net, port):
+    """Whether a net is driven from an input port through buffers alone."""
+    while net is not None:
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
 
 
 def chain_loads(net, seen=None):
@@ -255,7 +280,7 @@ def chain_loads(net, seen=None):
         inst = iterm.getInst()
         if inst.getMaster().getName().startswith("SDF") and iterm.getMTerm().getName() == "SI":
             found.append(("flop", inst))
-        elif passes(inst):
+        elif passes(inst, iterm):
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
                     found.extend(chain_loads(output.getNet()))

@@ -6,7 +6,11 @@
 # leaf whose port registers are clocked more than the target after the mean
 # is fed instead from a driver further up its own branch, through repeaters
 # at most CTS_MAX_CLOCK_WIRE apart on a straight line, and the driver that
-# brings those registers nearest the mean at the slow corner is kept.
+# brings those registers nearest the mean at the slow corner is kept, unless
+# it puts some other port register further from the mean than the target
+# and than the furthest was before: a move loads the branch net it taps.
+# Routing still moves the far leaves by some 30 ps; the ECO corrects that on
+# the routed database (flow/scripts/eco.tcl).
 
 # the sign-off's clock arrival measure, which the constraints also use
 source /opt/signoff/sdc.tcl
@@ -17,42 +21,31 @@ set skew_target [expr {$::env(CTS_PORT_SKEW_TARGET) * 1e-12}]
 set ::skew_spacing [expr {$::env(CTS_MAX_CLOCK_WIRE) * [$block getDbUnitsPerMicron]}]
 set ::skew_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-# registers that a path from an input or to an output starts or ends on, in
-# the functional mode
-proc port_registers {} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  set found {}
-  foreach end [sta::find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    set pin [get_property $end endpoint]
-    if {![$pin is_top_level_port]} { dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1 }
-  }
-  foreach end [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    set pin [get_property $end startpoint]
-    if {![$pin is_top_level_port]} { dict set found [[sta::sta_to_db_inst [$pin instance]] getName] 1 }
-  }
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  return $found
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # {register seconds} of the port registers at the slow corner, and the net
 # on each one's clock pin
 proc port_latencies {registers} {
   estimate_parasitics -placement
-  lassign [::clock_arrival::measure core_clk] name pins means
   set found {}
-  dict for {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [[$iterm getInst] getName]
-    if {[dict exists $registers $inst] && [dict exists $corners slow]} {
+  dict for {inst corners} [port_register_arrivals $registers] {
+    if {[dict exists $corners slow]} {
       dict set found $inst [dict get $corners slow]
-      set ::clock_net($inst) [$iterm getNet]
     }
   }
   return $found
 }
 
-proc mean_of {values} {
-  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+# the mean arrival at every register of the clock, at the slow corner, as
+# of the last measure
+proc clock_mean {} {
+  dict get $::port_clock_mean slow
+}
+
+# the largest distance of any port register from the mean
+proc spread_of {latencies} {
+  set mean [clock_mean]
+  tcl::mathfunc::max {*}[lmap value [dict values $latencies] {expr {abs($value - $mean)}}]
 }
 
 # the buffer that drives a net, or "" for a port or any other cell
@@ -110,7 +103,7 @@ proc unfeed_leaf {leaf net made} {
 
 set registers [port_registers]
 set latencies [port_latencies $registers]
-set mean [mean_of [dict values $latencies]]
+set mean [clock_mean]
 puts [format "clock skew: %d port registers, mean %.1f ps, latest %.1f ps" [dict size $latencies] \
   [expr {$mean * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latencies]] * 1e12}]]
 
@@ -118,7 +111,7 @@ puts [format "clock skew: %d port registers, mean %.1f ps, latest %.1f ps" [dict
 set late {}
 dict for {inst time} $latencies {
   if {$time - $mean <= $skew_target} continue
-  set leaf [clock_driver $::clock_net($inst)]
+  set leaf [clock_driver $::port_clock_net($inst)]
   if {$leaf eq ""} continue
   set name [$leaf getName]
   if {![dict exists $late $name] || [dict get $late $name] < $time} { dict set late $name $time }
@@ -134,6 +127,7 @@ foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $late] {
   }
   set best_net $original
   set best_off [expr {abs($time - $mean)}]
+  set spread [spread_of [port_latencies $registers]]
   set candidate $original
   for {set up 1} {$up <= 6} {incr up} {
     set driver [clock_driver $candidate]
@@ -143,10 +137,12 @@ foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $late] {
     set made [feed_leaf $leaf $candidate $index]
     set now [port_latencies $registers]
     set worst [tcl::mathfunc::max {*}[lmap inst $sinks {dict get $now $inst}]]
-    set off [expr {abs($worst - [mean_of [dict values $now]])}]
-    puts [format "clock skew: %s from %s, %d repeaters: %.1f ps off the mean" $name [$candidate getName] [expr {[llength $made] / 2}] [expr {$off * 1e12}]]
+    set off [expr {abs($worst - [clock_mean])}]
+    set now_spread [spread_of $now]
+    puts [format "clock skew: %s from %s, %d repeaters: %.1f ps off the mean, all within %.1f ps" $name [$candidate getName] \
+      [expr {[llength $made] / 2}] [expr {$off * 1e12}] [expr {$now_spread * 1e12}]]
     unfeed_leaf $leaf $original $made
-    if {$off < $best_off} {
+    if {$off < $best_off && $now_spread <= max($spread, $skew_target)} {
       set best_off $off
       set best_net $candidate
     }
@@ -158,6 +154,6 @@ foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $late] {
   incr index
 }
 set latencies [port_latencies $registers]
-set mean [mean_of [dict values $latencies]]
+set mean [clock_mean]
 puts [format "clock skew: after, mean %.1f ps, earliest %.1f ps, latest %.1f ps" [expr {$mean * 1e12}] \
   [expr {[tcl::mathfunc::min {*}[dict values $latencies]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $latencies]] * 1e12}]]

@@ -124,6 +124,70 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: $slew_swaps drivers of slow nets moved to SLVT"
 
+# Port register skew. Sign-off holds each port register's clock within a
+# limit of the mean arrival at all registers, at SS and TT. Routing left the
+# registers on far leaves of the top later than the tree's estimate had them
+# (81 ps after the mean at SS in the third build, 31 ps before routing). Each
+# register later than the mean by more than the target has the LVT buffer
+# nearest it on its clock path moved to SLVT, one buffer a register and
+# round, until none is late or no buffer is left. No cell moves.
+set skew_swaps 0
+if {[info exists ::env(ECO_PORT_SKEW_TARGET)] && $::env(ECO_PORT_SKEW_TARGET) ne ""} {
+  source /opt/signoff/sdc.tcl
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set skew_target [expr {$::env(ECO_PORT_SKEW_TARGET) * 1e-12}]
+  set port_regs [port_registers]
+  for {set round 1} {$round <= 12} {incr round} {
+    set arrivals [port_register_arrivals $port_regs]
+    set late {}
+    foreach corner {slow typical} {
+      set values [lmap corners [dict values $arrivals] {dict get $corners $corner}]
+      set mean [dict get $::port_clock_mean $corner]
+      set over 0
+      dict for {inst corners} $arrivals {
+        if {[dict get $corners $corner] - $mean > $skew_target} {
+          dict set late $inst 1
+          incr over
+        }
+      }
+      puts [format "eco: port skew round %d at %s: %d registers, mean %.1f ps, earliest %+.1f ps, latest %+.1f ps, %d later than %.0f ps" \
+        $round $corner [llength $values] [expr {$mean * 1e12}] [expr {([tcl::mathfunc::min {*}$values] - $mean) * 1e12}] \
+        [expr {([tcl::mathfunc::max {*}$values] - $mean) * 1e12}] $over [expr {$skew_target * 1e12}]]
+    }
+    if {![dict size $late]} {
+      break
+    }
+    set this_round {}
+    dict for {inst -} $late {
+      set net $::port_clock_net($inst)
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set buffer [$driver getInst]
+        if {![regexp {^BUF} [[$buffer getMaster] getName]] || [dict exists $this_round [$buffer getName]]} {
+          break
+        }
+        set master [twin $buffer L SL]
+        if {$master ne "NULL"} {
+          $buffer swapMaster $master
+          dict set this_round [$buffer getName] 1
+          break
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+    }
+    if {![dict size $this_round]} {
+      puts "eco: port skew: no LVT clock buffer left above the late registers"
+      break
+    }
+    puts "eco: port skew round $round: [join [dict keys $this_round]] to SLVT"
+    incr skew_swaps [dict size $this_round]
+  }
+}
+puts "eco: $skew_swaps clock buffers moved to SLVT for port register skew"
+
 # The SLVT twin of a logic cell; flops, clock gates and clock drivers stay
 # LVT, as everywhere in the flow.
 proc faster {inst} {
@@ -198,7 +262,7 @@ for {set round 1} {$round <= 20} {incr round} {
     break
   }
 }
-puts "eco: [dict size $swapped] cells left in SLVT, $clock_swaps clock drivers"
+puts "eco: [dict size $swapped] cells left in SLVT, $clock_swaps clock drivers, $skew_swaps clock buffers for skew"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

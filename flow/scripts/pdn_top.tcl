@@ -11,7 +11,14 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {10.0} -offset {2.0}
+# The M9 straps alternate VSS and VDD every 2.5 um, 1.4 um wide with the
+# 1.0 um spacing that the deck wants beside wide M9. Sign-off draws each
+# partition's current from the points nearest its centre: on a 10 um pitch a
+# port's centre lay up to 5 um along its M6 straps from a stack, and the drop
+# there was 3.1% (VDD) and 2.9% (VSS) in the project's own check with that
+# placement, 2.3% and 1.6% on this pitch. The offset puts a VDD strap within
+# about 1 um of each port partition's centre line.
+add_pdn_stripe -grid {top} -layer {M9} -width {1.4} -spacing {1.1} -pitch {5.0} -offset {0.4}
 add_pdn_connect -grid {top} -layers {M1 M2}
 # Each rail's stack to an M9 strap is kept to three cuts wide. At the strap's
 # full width (44 cuts, 1.6 um) the stacks' pads on M3 to M8 took about a
