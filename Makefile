@@ -51,7 +51,9 @@ ci-early: flow-ci
 # Full build and sign-off: every level to GDS, the partitions' views from
 # their final layouts, signoff on each partition and then the top, and the
 # project's own checks. A failing step does not stop the later ones; the
-# target fails if any did.
+# target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# from these runs, after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@failed=0; \
@@ -64,7 +66,7 @@ signoff:
 	fi; \
 	for level in $(LEVELS); do \
 	  echo "== signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks check-faults || failed=1; \
 	exit $$failed
