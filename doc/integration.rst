@@ -137,8 +137,10 @@ Power
 The macro's supply is on M8 and M9 and is fed from bumps on M9. Each rail has
 its own 40 um lattice of 16 um pads, and the other rail's bumps sit at the
 centres of its squares. The VDD lattice starts at (20, 20) um and the VSS
-lattice at (40, 40) um, in the macro's coordinates. Sign-off feeds each bump on
-the M9 straps of its rail that lie under its pad. The static IR drop of 3% a
+lattice at (40, 40) um, in the macro's coordinates. The macro's M9 straps,
+1.4 um wide, alternate VSS and VDD every 2.5 um, so each pad covers two or
+three straps of its rail. Sign-off feeds each bump on the M9 straps of its
+rail that lie under its pad. The static IR drop of 3% a
 rail is shared inside the macro as 2.5% for the top level and 0.5% for each
 partition, measured from the bumps. The chip's drop up to the bumps is outside
 that budget.

@@ -116,8 +116,8 @@ domain.
    * - 20 to 23
      - the top's own flops (``core_clk`` and ``cfg_clk`` chains kept apart)
 
-In functional mode ``scan_out`` carries the last flop of each chain and has no
-meaning.
+``scan_out`` is held at 0 while ``scan_mode`` is 0, so it is known from reset
+on in functional mode. In scan mode it carries the last flop of each chain.
 
 AXI4 client ports
 -----------------
