@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Threads of each level's runs. Results repeat exactly only at the same count,
 # so each level keeps its own, and FLOW_CORES on the command line overrides all.
-FLOW_CORES_dmc_port = 4
+FLOW_CORES_dmc_port = 8
 FLOW_CORES_dmc_sched = 8
 FLOW_CORES_dmc_top = 8
 flow_cores = $(or $(FLOW_CORES),$(FLOW_CORES_$(1)))

@@ -247,12 +247,14 @@ def check_scan(block, level):
 
 def passes(inst, iterm):
     """A buffer or delay cell that the chain may pass through, or the AND that
-    holds a chain's output at 0 outside scan mode, entered on A with scan_mode on B."""
+    holds a chain's output at 0 outside scan mode, with scan_mode on its other
+    input (timing repair may swap its two inputs)."""
     name = inst.getMaster().getName()
     if name.startswith(("BUF", "HB")):
         return True
-    if name.startswith("AND2") and iterm.getMTerm().getName() == "A":
-        return reaches_port(inst.findITerm("B").getNet(), "scan_mode")
+    if name.startswith("AND2") and iterm.getMTerm().getName() in ("A", "B"):
+        other = inst.findITerm("B" if iterm.getMTerm().getName() == "A" else "A")
+        return reaches_port(other.getNet(), "scan_mode")
     return False
 
 

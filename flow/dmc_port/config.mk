@@ -27,5 +27,13 @@ export CTS_DETACHED_MACROS = fakeregfile_64x64
 # placement
 export PLACE_DENSITY = 0.60
 
+# Repair keeps slew 20% and capacitance 15% inside their limits, to cover the
+# step from placement and global route estimates to the routed extraction:
+# with no margin, a 130-load select net in the block between the register
+# file columns (70 um across) reached 430 ps against the 320 ps limit once
+# routed, on 42 pins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 15
+
 # routing
 export MAX_ROUTING_LAYER = M6
