@@ -21,18 +21,18 @@ dmc_sched,bench_dfi_data_beat_pct,84.8
 dmc_sched,bench_read_cmd_latency_cycles,6
 dmc_sched,bench_read_data_latency_cycles,5
 dmc_sched,bench_reserved_slots_lost,0
-dmc_sched,cell_area_um2,7554.85
+dmc_sched,cell_area_um2,7557.54
 dmc_sched,core_area_um2,14586.6
 dmc_sched,die_area_um2,14826.2
 dmc_sched,excepted_endpoints,0
 dmc_sched,exceptions,4
-dmc_sched,hold_slack_ns,0.002339
+dmc_sched,hold_slack_ns,0.002316
 dmc_sched,period_ns,1.25
-dmc_sched,power_mw,9.98181
-dmc_sched,setup_slack_ns,0.004634
+dmc_sched,power_mw,9.96568
+dmc_sched,setup_slack_ns,0.006495
 dmc_sched,synth_cells,58421
-dmc_sched,timed_endpoints,20600
-dmc_sched,wire_length_um,352263
+dmc_sched,timed_endpoints,20596
+dmc_sched,wire_length_um,352137
 dmc_top,bench_cycles,9270
 dmc_top,bench_dfi_data_beat_pct,84.8
 dmc_top,bench_read_cmd_latency_cycles,6
