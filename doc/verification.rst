@@ -434,12 +434,57 @@ the RTL: a credit returns to its port 8 cycles after the port's column
 command is on the pins, and the read return buffer frees a burst's space 12
 cycles after its last R beat. Where the pins cannot tell the judge which of
 several orders happened, it keeps all of them, up to 256, and restarts from
-every state the counts allow when none fits. That restart happened 83 times
-over the twelve runs and the 80 seeds, 79 times on LO ports, which own no
-slot, and 4 times on port 0 in ``reset_core`` and ``reset_both``, which
-still pass. The judge was checked against a scheduler whose guard was broken
-on purpose in a scratch copy: ``workload``, ``slots`` and random seeds 2 to 5
-then report lost slots.
+every state the counts allow when none fits. That restart happened 63 times
+over the twelve runs and the 80 seeds, 59 times on ports that owned no slot
+at the time, and 4 times on port 0 in ``reset_core`` and ``reset_both``,
+which still pass (83 times before reads of one block by several ports were
+settled as below). The judge was checked against a scheduler whose guard was
+broken on purpose in a scratch copy: ``workload``, ``slots`` and random seeds
+2 to 5 then report lost slots.
+
+The order of two reads of one block is free, so where several ports read a
+block the DFI pins do not show whose read a RD16 served. The judge gives the
+RD16 to one of them and settles it when a port's R pins first show the block.
+That data left the DFI pins before the beat, so it came from a RD16 of the
+block whose data did, issued at least 6 cycles after the read's AR transfer.
+When only one such RD16 is not yet settled for another read, the judge moves
+it to that port with its queue credit and puts the read it had given it to
+back in the queue. Until then the ports of the block's reads stay in doubt,
+and a row left open at the degraded boundary is judged once its last RD16 is
+settled. At 044da17 the judge kept its first choice, and ``+test=random
++seed=79`` failed. It gave the RD16 at cycle 9370 of a block that ports 1 and
+3 both read to port 1, although port 3's R pins returned the block at 9394.
+It then gave the block's next RD16, at 10547, to port 3, and reported bank 14
+open for throttled port 3 when degraded mode took effect at 10564. The row's
+last column command was that of port 1, which keeps its traffic in degraded
+mode, and port 1's R pins returned the block at 10571. Over the twelve runs,
+``+test=random`` seeds 1 to 80, ``+test=table`` seeds 1 to 40 and
+``+test=slots`` seeds 1 to 30, 144 RD16 moved to another port in this way,
+and 42 reads in 7 runs stayed in doubt, 26 of them in ``hazard``.
+
+.. list-table:: Judge against a scheduler broken on purpose in a scratch copy
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Fault in the copy
+     - Failing runs, judge at 044da17
+     - Failing runs, judge now
+   * - Guard's bank part on private banks removed
+     - lost slots in ``slots``, slots seeds 1 to 30 and random seed 72, and
+       the false report of seed 79
+     - lost slots in the same runs
+   * - Guard's bank part on shared banks removed
+     - lost slots in table seeds 2, 10 and 20
+     - the same
+   * - Drain does not wait for the rows of dropped and throttled ports
+     - rows left open in random seeds 12, 13, 18, 65 and 75, and the false
+       report of seed 79
+     - rows left open in random seeds 11, 12, 13, 18, 65 and 75
+
+Both judges ran the same 162 runs on each copy, and random seed 49 also
+fails on the last two copies (DR-36). In seed 11 of the last copy a row of
+dropped port 2 is open at the boundary, and the old judge had given the
+row's last RD16 to port 1.
 
 Netlist simulation
 ------------------

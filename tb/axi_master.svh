@@ -245,6 +245,12 @@ class axi_master;
     end
     txn = read_wait[0];
     if (txn.t_first_valid == NEVER) txn.t_first_valid = t;
+    if (!txn.expect_error()) begin
+      int block_index = int'(block_of(txn.beat_addr(txn.beats_seen)) - txn.block(0));
+      foreach (txn.requests[i]) begin
+        if (txn.requests[i].block_index == block_index) judge.read_seen(txn.requests[i], t);
+      end
+    end
     if (!vif.rready) return;
 
     // one R transfer

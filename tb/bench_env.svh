@@ -79,7 +79,9 @@ class bench_env;
     while (dram.return_times.size() != 0) begin
       int time_returned = dram.return_times.pop_front();
       if (judge.read_order.size() != 0) begin
-        judge_request request = judge.read_order.pop_front();
+        read_column column = judge.read_order.pop_front();
+        judge_request request = column.served;
+        column.t_data = time_returned;
         if (request.block_index == 0 && request.txn.t_dfi_data == NEVER) request.txn.t_dfi_data = time_returned;
       end
     end

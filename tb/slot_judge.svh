@@ -1,5 +1,7 @@
 // Attribution of DFI commands, slot judge and order checks
 
+typedef class read_column;
+
 class judge_request;
   int serial = 0;
   int port = 0;
@@ -23,6 +25,21 @@ class judge_request;
   int t_column = 0;
   int block_index = 0;
   axi_txn txn;
+  // the RD16 the judge gives to a read, and its data seen at the port's R pins
+  read_column column;
+  bit data_seen = 0;
+  int t_seen = 0;
+endclass
+
+// One RD16 on the pins. Reads of one block by several ports are told apart
+// only later, by the port whose R pins return the block first.
+class read_column;
+  int at = 0;
+  int t_data = 0;
+  block_t key;
+  judge_request served;
+  bit [NUM_PORTS-1:0] ports = 0;
+  bit confirmed = 0;
 endclass
 
 class slot_record;
@@ -52,8 +69,12 @@ class slot_judge;
   // pending requests: by block, by bank, waiting at the port and in the queue
   judge_request by_key [block_t][$];
   bit uncertain [block_t];
-  // blocks whose reads of several ports were told apart by a guess
-  bit reads_guessed [block_t];
+  // RD16 of each block not yet settled by the R pins, reads seen at R whose
+  // RD16 is not yet certain, and counts of RD16 moved and reads never settled
+  read_column read_columns [block_t][$];
+  judge_request unsettled [block_t][$];
+  int reads_open = 0;
+  int reads_moved = 0;
   judge_request by_bank [BANKS][$];
   judge_request waiting_reads [NUM_PORTS][$];
   judge_request waiting_writes [NUM_PORTS][$];
@@ -82,7 +103,21 @@ class slot_judge;
   int write_first [NUM_PORTS] = '{default: 0};
   int credit_base [NUM_PORTS] = '{default: 0};
   int credit_times [NUM_PORTS][$];
-  int credit_doubtful [NUM_PORTS][$];
+  // A credit that may be this port's or another's, with the RD16 that gave it
+  // for a read. Once the R pins settle whose that RD16 was, a credit not yet
+  // offered to the states becomes certain or is dropped, and one offered as
+  // extra bounds the extra of the states.
+  typedef struct {
+    int         at;
+    read_column column;
+  } doubtful_credit_t;
+  doubtful_credit_t credit_doubtful [NUM_PORTS][$];
+  read_column doubts_offered [NUM_PORTS][$];
+  int extra_offered [NUM_PORTS] = '{default: 0};
+  int extra_least [NUM_PORTS] = '{default: 0};
+  int extra_refused [NUM_PORTS] = '{default: 0};
+  // last cycle in which the port's credits were counted afresh
+  int fresh_time [NUM_PORTS] = '{default: 0};
   int reads_needed [NUM_PORTS] = '{default: 0};
   int writes_needed [NUM_PORTS] = '{default: 0};
   int write_deadlines [NUM_PORTS][$];
@@ -97,9 +132,10 @@ class slot_judge;
   dram_view actual;
   dram_view port_view [NUM_PORTS];
   bit [NUM_PORTS-1:0] last_user [BANKS] = '{default: 0};
-  // Blocks on which a column command was given to one of several ports'
-  // requests. The pins do not say which port was served, so the ports of the
-  // requests left on the block may be swapped.
+  read_column last_read [BANKS];
+  // Blocks on which a WR16 was given to one of several ports' requests. The
+  // pins do not say which port was served, so the ports of the requests left
+  // on the block may be swapped. Reads keep their doubt in read_columns.
   bit swappable [block_t];
 
   // slot records waiting for the update windows around them
@@ -116,7 +152,7 @@ class slot_judge;
   bit must_reported = 0;
 
   // read commands in DFI order, for the read data meter
-  judge_request read_order [$];
+  read_column read_order [$];
 
   // degraded mode, told by the test once STATUS shows it
   bit degraded = 0;
@@ -142,8 +178,17 @@ class slot_judge;
     int                 at;
     bit [BANKS-1:0]     open_banks;
     bit [NUM_PORTS-1:0] users [BANKS];
+    read_column         reads [BANKS];
   } boundary_note_t;
   boundary_note_t boundaries [$];
+  // banks open at the degraded boundary whose last RD16 waits for its R data
+  typedef struct {
+    int                 at;
+    int                 bank;
+    bit [NUM_PORTS-1:0] users;
+    read_column         read;
+  } open_row_t;
+  open_row_t open_rows [$];
   int throttle_history [$];
   int throttle_history_frame [$];
 
@@ -165,7 +210,9 @@ class slot_judge;
     running = 0;
     by_key.delete();
     uncertain.delete();
-    reads_guessed.delete();
+    read_columns.delete();
+    foreach (unsettled[key]) reads_open += unsettled[key].size();
+    unsettled.delete();
     for (int b = 0; b < BANKS; b++) by_bank[b].delete();
     for (int p = 0; p < NUM_PORTS; p++) begin
       waiting_reads[p].delete();
@@ -179,6 +226,8 @@ class slot_judge;
       credit_base[p] = PORT_ENTRIES;
       credit_times[p].delete();
       credit_doubtful[p].delete();
+      restart_extra(p);
+      fresh_time[p] = NEVER;
       reads_needed[p] = 0;
       writes_needed[p] = 0;
       write_deadlines[p].delete();
@@ -203,7 +252,11 @@ class slot_judge;
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_last_base[p] = NEVER;
     end
-    for (int b = 0; b < BANKS; b++) last_user[b] = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      last_user[b] = 0;
+      last_read[b] = null;
+    end
+    open_rows.delete();
     swappable.delete();
     current_open = 0;
     finished.delete();
@@ -378,10 +431,19 @@ class slot_judge;
     bench_log::info("judge", $sformatf("cycle %0d: send order of port %0d unknown (%s), its waiting requests count as maybe queued", t, p, why));
   endfunction
 
+  // the states start again with no doubtful credit taken
+  function void restart_extra(int p);
+    doubts_offered[p].delete();
+    extra_offered[p] = 0;
+    extra_least[p] = 0;
+    extra_refused[p] = 0;
+  endfunction
+
   // every state that the counts allow, a wider set than the port can be in
   function void reseed_sends(int p, int t);
     send_state_t state;
     send_states[p].delete();
+    restart_extra(p);
     for (int reads = dram_view::max2(reads_needed[p], read_first[p]); reads <= read_count[p]; reads++) begin
       for (int writes = dram_view::max2(writes_needed[p], write_first[p]); writes <= write_count[p]; writes++) begin
         if (reads + writes > credit_base[p] + credit_doubtful[p].size()) continue;
@@ -420,9 +482,16 @@ class slot_judge;
       void'(credit_times[p].pop_front());
       credit_base[p]++;
     end
-    while (credit_doubtful[p].size() != 0 && credit_doubtful[p][0] <= t) begin
-      void'(credit_doubtful[p].pop_front());
-      doubtful++;
+    while (credit_doubtful[p].size() != 0 && credit_doubtful[p][0].at <= t) begin
+      doubtful_credit_t credit = credit_doubtful[p].pop_front();
+      read_column column = credit.column;
+      if (column != null && column.confirmed) begin
+        if (column.served.port == p) credit_base[p]++;
+      end else begin
+        doubtful++;
+        extra_offered[p]++;
+        if (column != null) doubts_offered[p].push_back(column);
+      end
     end
     // the pins do not show when return space is freed, so allow two request paths for it
     while (return_times[p].size() != 0 && return_times[p][0] <= t - 2 * PIN_DELAY) begin
@@ -454,6 +523,8 @@ class slot_judge;
         fresh.extra = 0;
         send_states[p].push_back(fresh);
       end
+      restart_extra(p);
+      fresh_time[p] = t;
       send_known[p] = 1;
       return;
     end
@@ -506,6 +577,7 @@ class slot_judge;
             state.write_ready = 0;
           end
           if (state.reads < reads_needed[p] || state.writes < writes_needed[p]) continue;
+          if (state.extra < extra_least[p] || state.extra > extra_offered[p] - extra_refused[p]) continue;
           add_send_state(p, state, next);
         end
       end
@@ -542,17 +614,27 @@ class slot_judge;
 
   // the request is in the queue in every state from cycle t
   function void arrive(judge_request request, int t);
-    if (request.removed) return;
     request.t_avail = t;
+    if (request.removed) return;
     queued[request.port].push_back(request);
   endfunction
 
   // a column command shows that the port had sent the request
-  function void column_seen(judge_request request, int t, bit doubtful);
+  function void column_seen(judge_request request, int t, bit doubtful, read_column column);
     int p = request.port;
-    if (doubtful) credit_doubtful[p].push_back(t + CREDIT_RETURN);
-    else credit_times[p].push_back(t + CREDIT_RETURN);
-    if (doubtful) return;
+    if (doubtful) begin
+      doubtful_credit_t credit;
+      credit.at = t + CREDIT_RETURN;
+      credit.column = column;
+      credit_doubtful[p].push_back(credit);
+      return;
+    end
+    credit_times[p].push_back(t + CREDIT_RETURN);
+    sent_before(request);
+  endfunction
+
+  function void sent_before(judge_request request);
+    int p = request.port;
     // another read of the port on the block may have been the one served
     begin
       int lowest = request.index;
@@ -602,6 +684,177 @@ class slot_judge;
     end
     request.removed = 1;
     pending_count[request.port]--;
+  endfunction
+
+  // Ports whose reads of the block an unsettled RD16 may have served, when
+  // more than one. With no read of the block left, none is left in truth
+  // either, whoever the RD16 served.
+  function bit [NUM_PORTS-1:0] read_doubt(block_t key);
+    bit [NUM_PORTS-1:0] ports = 0;
+    bit reads_left = 0;
+    if (!read_columns.exists(key) || !by_key.exists(key)) return 0;
+    foreach (by_key[key][i]) if (!by_key[key][i].write) reads_left = 1;
+    if (!reads_left) return 0;
+    foreach (read_columns[key][i]) begin
+      if ($countones(read_columns[key][i].ports) > 1) ports |= read_columns[key][i].ports;
+    end
+    return ports;
+  endfunction
+
+  function void confirm(read_column column);
+    column.confirmed = 1;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      foreach (doubts_offered[p][i]) begin
+        if (doubts_offered[p][i] != column) continue;
+        doubts_offered[p].delete(i);
+        if (column.served.port == p) extra_least[p]++;
+        else extra_refused[p]++;
+        break;
+      end
+    end
+    if (!read_columns.exists(column.key)) return;
+    foreach (read_columns[column.key][i]) begin
+      if (read_columns[column.key][i] == column) begin
+        read_columns[column.key].delete(i);
+        break;
+      end
+    end
+    if (read_columns[column.key].size() == 0) read_columns.delete(column.key);
+  endfunction
+
+  // a read given back to the pending requests
+  function void reinstate(judge_request request);
+    request.removed = 0;
+    request.column = null;
+    request.t_column = NEVER;
+    by_key[request.key].push_back(request);
+    by_bank[request.bank].push_back(request);
+    if (request.t_avail != FOREVER) queued[request.port].push_back(request);
+    pending_count[request.port]++;
+  endfunction
+
+  // The R pins of read r's port show its block's data in cycle u. The data
+  // left the DFI pins before u, so it came from a RD16 of the block whose data
+  // did, issued once r could be queued, that could serve r's port and that is
+  // not already settled for another read.
+  function void read_seen(judge_request r, int u);
+    if (r.data_seen) return;
+    r.data_seen = 1;
+    r.t_seen = u;
+    unsettled[r.key].push_back(r);
+    settle_block(r.key);
+  endfunction
+
+  // settle the block's reads until none settles further
+  function void settle_block(block_t key);
+    bit changed = 1;
+    while (changed && unsettled.exists(key)) begin
+      changed = 0;
+      foreach (unsettled[key][i]) begin
+        if (settle(unsettled[key][i])) begin
+          unsettled[key].delete(i);
+          changed = 1;
+          break;
+        end
+      end
+      if (unsettled.exists(key) && unsettled[key].size() == 0) unsettled.delete(key);
+    end
+  endfunction
+
+  // 1 once the port of the RD16 of read r is certain
+  function bit settle(judge_request r);
+    read_column sources [$];
+    bit own_fits = 0;
+    bit own_port_only = 1;
+    if (read_columns.exists(r.key)) begin
+      foreach (read_columns[r.key][i]) begin
+        read_column column = read_columns[r.key][i];
+        if (column.t_data >= r.t_seen || column.at < r.t_accept + PIN_DELAY || !column.ports[r.port]) continue;
+        sources.push_back(column);
+        if (column == r.column) own_fits = 1;
+        if (column.ports != (1 << r.port)) own_port_only = 0;
+      end
+    end
+    if (sources.size() == 0) begin
+      bench_log::fail($sformatf("port %0d: R data of block 0x%07h in cycle %0d with no RD16 of the block left for it (%s)", r.port, r.key, r.t_seen, r.txn.text()));
+      return 1;
+    end
+    if (sources.size() == 1) begin
+      give(r, sources[0], 1);
+      confirm(sources[0]);
+      return 1;
+    end
+
+    // several RD16 fit: r was served by one of them, which stays in doubt
+    // unless all of them could serve only r's port
+    if (!own_fits) begin
+      for (int i = sources.size() - 1; i >= 0; i--) begin
+        if (!sources[i].served.data_seen) begin
+          give(r, sources[i], 0);
+          break;
+        end
+      end
+    end
+    return own_port_only;
+  endfunction
+
+  // a doubtful credit of port p that one RD16 gave is now given by another
+  function void retarget(int p, read_column from_column, read_column to_column);
+    foreach (credit_doubtful[p][i]) begin
+      if (credit_doubtful[p][i].column == from_column) credit_doubtful[p][i].column = to_column;
+    end
+    foreach (doubts_offered[p][i]) begin
+      if (doubts_offered[p][i] == from_column) doubts_offered[p][i] = to_column;
+    end
+  endfunction
+
+  // a credit that the judge did not see, in time order
+  function void credit_late(int p, int at, int t);
+    if (at <= t) begin
+      credit_base[p]++;
+      return;
+    end
+    foreach (credit_times[p][i]) begin
+      if (credit_times[p][i] > at) begin
+        credit_times[p].insert(i, at);
+        return;
+      end
+    end
+    credit_times[p].push_back(at);
+  endfunction
+
+  // RD16 column served r; the read that the judge gave it to takes r's place
+  function void give(judge_request r, read_column column, bit sure);
+    read_column own = r.column;
+    judge_request other = column.served;
+    if (other == r) return;
+    if (dram.trace_on && r.key == dram.trace_key) bench_log::info("trace", $sformatf("cycle %0d R data of %s: the RD16 of cycle %0d was port %0d's, not port %0d's",
+      r.t_seen, r.txn.text(), column.at, r.port, other.port));
+    column.served = r;
+    r.column = column;
+    if (other.port != r.port) reads_moved++;
+    if (own != null) begin
+      own.served = other;
+      other.column = own;
+      // each port keeps its one doubtful credit, now for the other RD16
+      if (other.port != r.port) begin
+        retarget(other.port, column, own);
+        retarget(r.port, own, column);
+      end
+    end else begin
+      if (by_key.exists(r.key)) sent_before(r);
+      r.t_column = column.at;
+      first_command(r, column.at);
+      remove(r);
+      reinstate(other);
+
+      // Move the credit to r's port. A port counted afresh since counted it
+      // as returned, and the credit of a guess stays doubtful.
+      if (sure && other.port != r.port) begin
+        credit_late(r.port, column.at + CREDIT_RETURN, r.t_seen);
+        if (fresh_time[other.port] >= column.at + CREDIT_RETURN) credit_base[other.port]--;
+      end
+    end
   endfunction
 
   // r must go before q on their block
@@ -803,6 +1056,8 @@ class slot_judge;
   bit swapped_maybe;
   // ports whose requests the column command could have served
   bit [NUM_PORTS-1:0] column_ports;
+  // the record of a RD16
+  read_column column_made;
 
   function bit [NUM_PORTS-1:0] attribute(dram_cmd_t cmd, int t, int slot_owner, output judge_request served, output bit found);
     bit [NUM_PORTS-1:0] users = 0;
@@ -811,6 +1066,7 @@ class slot_judge;
     shared_column = 0;
     swapped_maybe = 0;
     column_ports = 0;
+    column_made = null;
     case (cmd.kind)
       DRAM_RD, DRAM_WR: begin
         block_t key = make_block(cmd.bank, actual.open_row[cmd.bank], cmd.col);
@@ -843,21 +1099,30 @@ class slot_judge;
           if (same[i].write == write && same[i].port != served.port) shared_column = 1;
         end
 
-        // a read given to one of several ports leaves the others' reads of the block in doubt
-        if (!write && reads_guessed.exists(key)) shared_column = 1;
-        if (!write && shared_column) reads_guessed[key] = 1;
-        if (!write) begin
-          int reads_left = 0;
-          foreach (same[i]) if (!same[i].write && same[i] != served) reads_left++;
-          if (reads_left == 0) reads_guessed.delete(key);
+        // an earlier RD16 given to one of several ports may have served another
+        begin
+          bit [NUM_PORTS-1:0] doubt = read_doubt(key);
+          if (!write && doubt != 0) shared_column = 1;
+          if (!write) column_ports = doubt;
+          swapped_maybe = doubt != 0;
         end
         if (dram.trace_on && key == dram.trace_key) bench_log::info("trace", $sformatf("cycle %0d judge gives %s to %s (accepted %0d, response %0d), %0d pending on the block",
           t, cmd_name(cmd.kind), served.txn.text(), served.t_accept, served.t_response, same.size()));
 
         // a guess between ports leaves the ports of the block's other requests in doubt
         foreach (same[i]) if (same[i].write == write) column_ports[same[i].port] = 1;
-        swapped_maybe = shared_column || swappable.exists(key);
-        if (shared_column) swappable[key] = 1;
+        swapped_maybe = swapped_maybe || shared_column || swappable.exists(key);
+        if (shared_column && write) swappable[key] = 1;
+        if (!write) begin
+          column_made = new();
+          column_made.at = t;
+          column_made.t_data = FOREVER;
+          column_made.key = key;
+          column_made.served = served;
+          column_made.ports = column_ports;
+          served.column = column_made;
+          read_columns[key].push_back(column_made);
+        end
 
         // with writes of several ports pending on the block the pins do not say whose WR16 this was
         begin
@@ -886,7 +1151,7 @@ class slot_judge;
         end
         first_command(served, t);
         served.t_column = t;
-        column_seen(served, t, shared_column);
+        column_seen(served, t, shared_column, column_made);
         remove(served);
       end
       DRAM_ACT: begin
@@ -894,7 +1159,7 @@ class slot_judge;
           judge_request request = by_bank[cmd.bank][i];
           if (request.row == cmd.row) begin
             users[request.port] = 1;
-            if (swappable.exists(request.key)) swapped_maybe = 1;
+            if (swappable.exists(request.key) || read_doubt(request.key) != 0) swapped_maybe = 1;
             first_command(request, t);
           end
         end
@@ -1026,6 +1291,7 @@ class slot_judge;
       end
       // a user that the pins cannot tell is left unknown (0)
       if (cmd.kind == DRAM_ACT) last_user[cmd.bank] = swapped_maybe ? '0 : users;
+      if (cmd.kind == DRAM_ACT || found) last_read[cmd.bank] = column_made;
       if (found) begin
         last_user[cmd.bank] = 0;
         last_user[cmd.bank][served.port] = 1;
@@ -1033,7 +1299,7 @@ class slot_judge;
         else if (swapped_maybe) last_user[cmd.bank] = 0;
         frame_column[served.port]++;
         if (!swapped_maybe) frame_column_sure[served.port]++;
-        if (cmd.kind == DRAM_RD) read_order.push_back(served);
+        if (cmd.kind == DRAM_RD) read_order.push_back(column_made);
       end
       note.at = cmd.at;
       note.users = users;
@@ -1064,6 +1330,7 @@ class slot_judge;
     for (int b = 0; b < BANKS; b++) begin
       note.open_banks[b] = actual.open_bank[b];
       note.users[b] = last_user[b];
+      note.reads[b] = last_read[b];
     end
     boundaries.push_back(note);
     if (boundaries.size() > 16) void'(boundaries.pop_front());
@@ -1077,15 +1344,38 @@ class slot_judge;
     dropped = drop_ports;
     throttled = throttle_ports;
     bench_log::info("judge", $sformatf("degraded mode from the frame boundary at %0d, ports 0x%0h dropped, 0x%0h throttled", from, drop_ports, throttle_ports));
+    open_rows.delete();
     foreach (boundaries[i]) begin
       if (boundaries[i].at != from) continue;
       for (int b = 0; b < BANKS; b++) begin
-        bit [NUM_PORTS-1:0] users = boundaries[i].users[b];
-        if (boundaries[i].open_banks[b] && users != 0 && (users & ~(drop_ports | throttle_ports)) == 0) begin
-          bench_log::fail($sformatf("bank %0d still open for port(s) 0x%0h when degraded mode took effect at %0d", b, users, from));
-        end
+        open_row_t row;
+        if (!boundaries[i].open_banks[b]) continue;
+        row.at = from;
+        row.bank = b;
+        row.users = boundaries[i].users[b];
+        row.read = boundaries[i].reads[b];
+        // judged once the R pins have shown whose RD16 it was
+        if (row.read != null && !row.read.confirmed) open_rows.push_back(row);
+        else check_open_row(row);
       end
     end
+  endfunction
+
+  // a row left open at the degraded boundary by a dropped or throttled port
+  function void check_open_row(open_row_t row);
+    bit [NUM_PORTS-1:0] users = row.users;
+    if (row.read != null && row.read.confirmed) begin
+      users = 0;
+      users[row.read.served.port] = 1;
+    end
+    if (users != 0 && (users & ~(dropped | throttled)) == 0) begin
+      bench_log::fail($sformatf("bank %0d still open for port(s) 0x%0h when degraded mode took effect at %0d", row.bank, users, row.at));
+    end
+  endfunction
+
+  function void check_open_rows();
+    foreach (open_rows[i]) check_open_row(open_rows[i]);
+    open_rows.delete();
   endfunction
 
   // commands of dropped ports and bursts of throttled ports in [degraded_from, upto)
@@ -1111,6 +1401,7 @@ class slot_judge;
   function void leave_degraded(int at);
     if (!degraded || degraded_to != FOREVER) return;
     degraded_to = at;
+    check_open_rows();
     check_degraded_period(at);
   endfunction
 
@@ -1139,9 +1430,13 @@ class slot_judge;
 
   // judge every slot still open at the end of a run
   function void flush();
+    check_open_rows();
     if (degraded && degraded_to == FOREVER) check_degraded_period(bench_log::now - 2);
     while (finished.size() != 0) evaluate(finished.pop_front());
     if (send_unknown_episodes != 0) bench_log::info("judge", $sformatf("send order of a port unknown %0d times", send_unknown_episodes));
+    foreach (unsettled[key]) reads_open += unsettled[key].size();
+    if (reads_moved != 0) bench_log::info("judge", $sformatf("%0d RD16 given to another port once its R pins showed the data", reads_moved));
+    if (reads_open != 0) bench_log::info("judge", $sformatf("%0d reads whose RD16 the R pins left open among several", reads_open));
   endfunction
 
   function int pending_of(int port);
