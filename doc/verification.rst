@@ -460,7 +460,12 @@ last column command was that of port 1, which keeps its traffic in degraded
 mode, and port 1's R pins returned the block at 10571. Over the twelve runs,
 ``+test=random`` seeds 1 to 80, ``+test=table`` seeds 1 to 40 and
 ``+test=slots`` seeds 1 to 30, 144 RD16 moved to another port in this way,
-and 42 reads in 7 runs stayed in doubt, 26 of them in ``hazard``.
+and 42 reads in 7 runs stayed in doubt, 26 of them in ``hazard``. Those runs
+used the scheduler of the branch ``dr38-shared-bank-guard`` (commit 044da17).
+With the RTL of main and this judge, at commit 8d6b753, the twelve runs pass,
+``+test=random`` passes seeds 1 to 80 but 49 (DR-36), ``+test=table`` passes
+seeds 1 to 40 but 2, 10 and 20 (DR-38) and ``+test=slots`` passes seeds 1 to
+30, as with the judge before.
 
 .. list-table:: Judge against a scheduler broken on purpose in a scratch copy
    :header-rows: 1
