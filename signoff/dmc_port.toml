@@ -74,7 +74,3 @@ what = "unread_input"
 names = ["axi_wlast", "sch_rd_issue", "sch_rd_tag"]
 reason = "a write burst's length comes from AWLEN, and read data comes back with its tag from the top's return FIFO, so the port needs neither WLAST nor the scheduler's read issue notice"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the port has no test mux of its own: its reset comes from the top's reset tree, where the scan bypass is, and the pin is kept so that every level has the same scan ports"

@@ -78,7 +78,3 @@ what = "unread_input"
 names = ["csr_write_batch[6]", "csr_write_batch[7]", "csr_write_batch[14]", "csr_write_batch[15]"]
 reason = "the write batch thresholds are 6-bit fields in 8-bit lanes"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the scheduler has no test mux of its own: its reset comes from the top's reset tree, where the scan bypass is, and the pin is kept so that every level has the same scan ports"
