@@ -504,9 +504,19 @@ result.
        activate, column and refresh parts, with per-entry row flags) is
        built on the branch ``dr38-shared-bank-guard``, not on main: there
        the twelve runs pass, ``+test=table`` passes seeds 1 to 40 and
-       ``+test=slots`` seeds 1 to 30, but the scheduler synthesizes to
-       61,760 cells, over the size limit of 60,000 (58,421 without it), and
-       ``+test=random +seed=79`` fails on a read that the bench's slot judge
-       attributes to the wrong port. The bench's twelve runs use seed 1,
-       which passes on main.
+       ``+test=slots`` seeds 1 to 30. The first build of it (044da17)
+       synthesized to 61,760 cells, over the size limit of 60,000 (58,421
+       without it); commit 50a9fee on the branch keeps the same DFI command
+       trace on all 159 bench and sweep runs and synthesizes to 57,734
+       (rank and eligibility folded into the queue, one precharge-timer
+       compare a bank, fewer registers in the slot stage). ``+test=random
+       +seed=79`` failed there on the bench's slot judge, which kept its
+       first guess of whose read an RD16 of a block that two ports read
+       served; the judge now settles it from the R pins (commit 8d6b753 on
+       main) and seed 79 passes. Still on the branch: for a request to
+       another row than the bank's last, the activate part holds the ACT
+       for every owner with a request on the bank, where the specification
+       never holds an ACT that opens the row its owner needs. The rule enters
+       main with the next build of the scheduler and the top. The bench's
+       twelve runs use seed 1, which passes on main.
      - ``+test=table +seed=2`` (outside the twelve runs)
