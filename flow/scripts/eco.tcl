@@ -92,38 +92,6 @@ if {[lsearch $::env(CORNERS) typical] >= 0} {
 }
 puts "eco: $clock_swaps clock drivers moved to SLVT"
 
-# Clock drivers whose sinks are still near the limit once SLVT, to be sized
-# up with the reroute below. Sign-off read 62.5 ps at a scheduler register
-# whose driver this step had moved to SLVT at 60.3 ps in its own estimate,
-# so the step sizes up every clock driver whose sinks exceed 55 ps.
-set clock_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-set clock_upsizes {}
-if {[lsearch $::env(CORNERS) typical] >= 0} {
-  foreach pin [all_registers -clock_pins] {
-    set worst 0.0
-    foreach {-> value} [regexp -all -inline {:([0-9.]+)} [report_text report_slews -corner typical $pin]] {
-      set worst [expr {max($worst, $value)}]
-    }
-    if {$worst <= 55.0} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set iterm [sta::sta_to_db_pin $driver]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF\w+)_ASAP7_75t_S?L$} [[$inst getMaster] getName] -> size]} {
-        continue
-      }
-      set next [lindex $clock_sizes [expr {[lsearch $clock_sizes $size] + 1}]]
-      if {[lsearch $clock_sizes $size] >= 0 && $next ne ""} {
-        dict set clock_upsizes [$inst getName] [list ${next}_ASAP7_75t_SL $worst]
-      }
-    }
-  }
-}
-
 # Data nets over the SDC's slew limit: their drivers move to SLVT, which
 # sharpens the edge without moving the cell.
 set slew_swaps 0
@@ -312,69 +280,29 @@ proc electrical_violations {} {
   return $count
 }
 
-# Last come the changes that move or add cells: a buffer at each output port
-# that logic drives, the clock drivers sized up above, and, where make asks
-# for it (ECO_REPAIR_NETS), nets that a Vt swap cannot bring within the
-# limits, buffered or with their drivers resized on the parasitics read
-# above. Every other cell is held in place while the new and resized ones are
-# legalised, and only the nets on those cells lose their wires. Detailed
-# routing then runs over the whole level: on dmc_sched, for one repaired net,
-# it took 30 minutes and left 218 violations, most of them between clock nets
-# and the rails, which the first route had not had.
+# Nets that a Vt swap cannot bring within the limits are buffered or their
+# drivers resized, last, on the parasitics read above, where make asks for
+# it (ECO_REPAIR_NETS). Every other cell is held in place while the new and
+# resized ones are legalised, and only the nets on those cells lose their
+# wires. Detailed routing then runs over the whole level: on dmc_sched, for
+# one net, it took 30 minutes and left 218 violations, most of them between
+# clock nets and the rails, which the first route had not had.
 set violations [electrical_violations]
 puts "eco: $violations pins over the slew, capacitance or fanout limits"
 set repair_nets [expr {[info exists ::env(ECO_REPAIR_NETS)] && $::env(ECO_REPAIR_NETS) eq "1"}]
 if {$violations && !$repair_nets} {
   puts "eco: nets are not repaired at this level (ECO_REPAIR_NETS is not 1)"
 }
-
-# Output ports that logic drives directly. Sign-off wants a buffer at each
-# port that switches; the scan outputs leave through the AND that holds them
-# at 0 outside scan mode (flow/scripts/scan_stitch.tcl).
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    lappend unbuffered $bterm
-  }
-}
-puts "eco: [llength $unbuffered] output ports driven by logic, [dict size $clock_upsizes] clock drivers to size up"
-
-if {($violations && $repair_nets) || [llength $unbuffered] || [dict size $clock_upsizes]} {
+if {$violations && $repair_nets} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
   global_route -start_incremental
-  foreach bterm $unbuffered {
-    set net [$bterm getNet]
-    set driver [[$net getFirstOutput] getInst]
-    set name "port_buffer_[regsub -all {\W} [$bterm getName] _]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    puts "eco: [$bterm getName] now driven through $name"
-  }
-  dict for {name entry} $clock_upsizes {
-    lassign $entry master worst
-    puts [format "eco: clock driver %s to %s, its sinks' slew %.1f ps at typical" $name $master $worst]
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  }
-  if {$violations && $repair_nets} {
-    set_dont_use $::env(DONT_USE_CELLS)
-    repair_design_helper
-    source [file join [file dirname [info script]] hold_lvt.tcl]
-  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design_helper
+  source [file join [file dirname [info script]] hold_lvt.tcl]
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -441,7 +369,7 @@ if {($violations && $repair_nets) || [llength $unbuffered] || [dict size $clock_
   check_placement
   global_connect
   estimate_parasitics -global_routing
-  puts "eco: after the changes, new and rerouted nets on global route estimates"
+  puts "eco: after the repair, new and rerouted nets on global route estimates"
   report_worst_slack -max
   report_worst_slack -min
 }
