@@ -4,18 +4,18 @@ dmc_port,bench_dfi_data_beat_pct,84.8
 dmc_port,bench_read_cmd_latency_cycles,6
 dmc_port,bench_read_data_latency_cycles,5
 dmc_port,bench_reserved_slots_lost,0
-dmc_port,cell_area_um2,3576.36
+dmc_port,cell_area_um2,3576.08
 dmc_port,core_area_um2,10722
 dmc_port,die_area_um2,10935
 dmc_port,excepted_endpoints,0
 dmc_port,exceptions,4
-dmc_port,hold_slack_ns,0.005922
+dmc_port,hold_slack_ns,0.007308
 dmc_port,period_ns,1.25
-dmc_port,power_mw,63.6672
-dmc_port,setup_slack_ns,0.000702
+dmc_port,power_mw,63.6581
+dmc_port,setup_slack_ns,0.00652
 dmc_port,synth_cells,17824
-dmc_port,timed_endpoints,22750
-dmc_port,wire_length_um,194896
+dmc_port,timed_endpoints,22746
+dmc_port,wire_length_um,195218
 dmc_sched,bench_cycles,9270
 dmc_sched,bench_dfi_data_beat_pct,84.8
 dmc_sched,bench_read_cmd_latency_cycles,6
