@@ -189,6 +189,36 @@ the row says otherwise.
      - 0
      - 3,162 own (die 482 x 218.97)
      - 2026-12-25-third-build.rst
+   * - 2026-12-25 fourth build
+     - dmc_port
+     - sign-off (RTL of d2f778e, flow of dde2a21, with its ECO)
+     - +6.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,576 (die 75 x 145.8)
+     - 2026-12-25-fourth-build.rst
+   * - 2026-12-25 fourth build
+     - dmc_sched
+     - sign-off (RTL of d2f778e, flow of e048b38, with its ECO)
+     - +6.5
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 7,558 (die 128 x 115.83)
+     - 2026-12-25-fourth-build.rst
+   * - 2026-12-25 fourth build
+     - dmc_top
+     - sign-off (flow of 0c9a0d9, with its ECO)
+     - +8.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 3,147 own (die 482 x 218.97)
+     - 2026-12-25-fourth-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -38,16 +38,16 @@ dmc_top,bench_dfi_data_beat_pct,84.8
 dmc_top,bench_read_cmd_latency_cycles,6
 dmc_top,bench_read_data_latency_cycles,5
 dmc_top,bench_reserved_slots_lost,0
-dmc_top,cell_area_um2,3161.83
+dmc_top,cell_area_um2,3147.21
 dmc_top,core_area_um2,104824
 dmc_top,die_area_um2,105544
 dmc_top,excepted_endpoints,450
 dmc_top,exceptions,16
-dmc_top,hold_slack_ns,0.011326
+dmc_top,hold_slack_ns,0.014027
 dmc_top,max_delays_ns,1.25
 dmc_top,period_ns,1.25
-dmc_top,power_mw,272.345
-dmc_top,setup_slack_ns,0.042751
+dmc_top,power_mw,272.356
+dmc_top,setup_slack_ns,0.008148
 dmc_top,synth_cells,10018
-dmc_top,timed_endpoints,19250
-dmc_top,wire_length_um,582818
+dmc_top,timed_endpoints,19246
+dmc_top,wire_length_um,585451

@@ -11,92 +11,78 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed](runs/2026-12-25-dmc_top-third-build.png)
+![dmc_top routed](runs/2026-12-25-dmc_top-fourth-build.png)
 
-**Status: not signed off.** Every level was built again from synthesis and routed
-to GDS with no router violation, and every level has had a full `signoff run` with
-`--record` (runs/2026-12-25-third-build.rst). `dmc_port` is SIGNOFF PASS. `dmc_sched`
-is OPEN: six slew pins (its mutant score, 63.3% in that run, is 86.7% with the
-bench of commit cddf899). `dmc_top` misses port skew, IR drop
-and one DRC rule, M4.W.3, at via pads inside the port partitions that the port's own
-run does not flag (see below). Every miss stands in `signoff/pending` with its
+**Status: not signed off.** Every level was built again and routed to GDS with no
+router violation, and every level has had a full `signoff run` with `--record`
+(runs/2026-12-25-fourth-build.rst). All three are OPEN. The top's port skew, IR drop
+and DRC misses of the build before are gone. What stays open: the scan outputs,
+which the scan output gate now drives without a buffer at every level; the
+scheduler's clock-pin slew at TT on one gated clock; and the top's `levels` check,
+which waits for both partitions. Every miss stands in `signoff/pending` with its
 figure, and the list below says why.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DFI data beats, sustained workload | at least 75% | 84.8% | `make bench` (`+test=workload`), commit d2f778e |
-| AXI read request to first DFI command | at most 6 cycles | 6 cycles | `make bench` (`+test=latency`), commit d2f778e |
-| DFI read data to AXI R valid | at most 7 cycles | 5 cycles | `make bench` (`+test=latency`), commit d2f778e |
-| reserved slots lost | 0 in either mode | 0 in all 12 runs; 1 in `+test=table` with seeds 2, 10 and 20 (open, DR-38) | `make bench`, commit d2f778e; seeds 1 to 40 by hand |
-| setup at SS, routed | no violation | `dmc_port` +0.7 ps, `dmc_sched` +4.6 ps, `dmc_top` +42.8 ps | sign-off runs of the third build (runs/2026-12-25-third-build.rst) |
-| hold at FF, routed | no violation | `dmc_port` +5.9 ps, `dmc_sched` +2.3 ps, `dmc_top` +11.3 ps | the same runs |
-| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.28%, `dmc_sched` 0.19%, `dmc_top` 3.09% (open); own check with each partition's current spread: 1.90% VDD, 2.62% VSS | the same runs; `make check-ir-feed` |
-| clock-pin slew at TT | at most 60 ps | every level within | the same runs |
-| port skew | at most 62.5 ps | partitions within; `dmc_top` 81.4 ps at SS, 63.0 ps at TT (open) | the same runs |
-| DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC clean at the partitions (the port's deck on 36 of 120 windows); `dmc_top` 1,195 M4.W.3 markers at via pads inside the port partitions (open) | the same runs |
-| electrical limits | Liberty's and the SDC's | `dmc_port` and `dmc_top` clean; `dmc_sched` 6 pins up to 325.4 ps against 320 ps (open) | the same runs |
-| coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/100%, 99.9%/99.8% | sign-off `coverage` of each level |
-| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 86.7%, `dmc_top` 100% | `signoff run --only coverage,mutants` with the bench of commit cddf899 (63.3% at the scheduler with the bench before) |
-| partition utilisation | 54% port, 58% scheduler, plan +- 8 | 55.6% and 52.2% | `make checks` (`scripts/level_figures.py`) on the final databases, runs/2026-12-25-checks-third-build.txt |
-| SLVT share | at most 35% of cells | `dmc_port` 3.9%, `dmc_sched` 16.1%, `dmc_top` 6.6% | the same |
+| DFI data beats, sustained workload | at least 75% | 84.8% | `make bench` (`+test=workload`), commit 8d6b753; sign-off `bench` of the fourth build |
+| AXI read request to first DFI command | at most 6 cycles | 6 cycles | the same |
+| DFI read data to AXI R valid | at most 7 cycles | 5 cycles | the same |
+| reserved slots lost | 0 in either mode | 0 in all 12 runs; 1 in `+test=table` with seeds 2, 10 and 20 (open, DR-38) | `make bench`, commit 8d6b753; seeds 1 to 40 by hand |
+| setup at SS, routed | no violation | `dmc_port` +6.5 ps, `dmc_sched` +6.5 ps, `dmc_top` +8.1 ps | sign-off runs of the fourth build (runs/2026-12-25-fourth-build.rst) |
+| hold at FF, routed | no violation | `dmc_port` +7.3 ps, `dmc_sched` +2.3 ps, `dmc_top` +14.0 ps | the same runs |
+| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.28%, `dmc_sched` 0.19%, `dmc_top` 2.23% (3.09% before) | the same runs |
+| clock-pin slew at TT | at most 60 ps | `dmc_port` 44.7 ps, `dmc_top` 38.0 ps; `dmc_sched` 62.5 ps on 9 of 5,121 pins (open) | the same runs |
+| port skew | at most 62.5 ps | `dmc_port` 26.3 ps, `dmc_sched` 4.8 ps, `dmc_top` 46.5 ps (81.4 before) | the same runs |
+| DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC: 0 judged markers at every level (the decks on 36 of 120, 36 of 156 and 216 of 1,078 windows) | the same runs |
+| electrical limits | Liberty's and the SDC's, a buffer at each switching port | slew, capacitance and fanout clean everywhere; `scan_out` driven by the scan output gate without a buffer at every level (open) | the same runs |
+| coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/100%, 99.9%/99.8% | the same runs |
+| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 86.7%, `dmc_top` 100% | the same runs |
+| partition utilisation | 54% port, 58% scheduler, plan +- 8 | 55.6% and 52.2% | `make checks` on the final databases, runs/2026-12-25-checks-fourth-build.txt |
+| SLVT share | at most 35% of cells | `dmc_port` 3.9%, `dmc_sched` 16.0%, `dmc_top` 6.4% | the same |
 | cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,824 and 58,421 | sign-off `size` |
-| power | none set | `dmc_port` 63.7 mW, `dmc_sched` 10.0 mW, `dmc_top` 272.3 mW with its partitions | sign-off `power` (typical corner) |
+| power | none set | `dmc_port` 63.7 mW, `dmc_sched` 10.0 mW, `dmc_top` 272.4 mW with its partitions | sign-off `power` (typical corner) |
 
 Register-file figures rest on the macro's typical-only Liberty with a 10% derate,
 so paths through them are estimates.
 
 ## Open items
 
+- Scan outputs: each chain now leaves through an AND with `scan_mode`, so that
+  `scan_out` is 0 after reset in functional mode, but the gate drives the port
+  directly, and sign-off wants a buffer at every switching port (pending at every
+  level). An ECO that added the buffers and routed them in place did not converge
+  (692 router violations at `dmc_port`) and was withdrawn. The stitch is to put the
+  buffer after the gate at the next build.
+- `dmc_sched` clock-pin slew at TT: 62.5 ps on 9 pins of one queue entry's gated
+  update clock, after the ECO moved its driver to SLVT; sizing it up needs a reroute.
 - DR-38: in `+test=table` with seeds 2, 10 and 20 (of 1 to 40) port 1 loses a
-  reserved slot in the 8-cycle step, because an LO precharge of a shared bank
-  closes its row inside its slot. The specification's guard holds that precharge
-  and the reference model does, but the RTL's bank part covers private banks
-  only. The whole rule is built on the branch `dr38-shared-bank-guard`, where
-  the scheduler synthesizes to 61,760 cells, over the 60,000 size limit; it is
-  not on main. The twelve runs use seed 1.
-- Outside the twelve runs, `+test=random +seed=49` fails: in degraded mode a HI
-  read waits behind its own port's writes until it overruns (DR-36).
-- `dmc_top` DRC: 1,195 M4.W.3 markers inside the port partitions, at the M4
-  pads (0.312 by 0.096 um) of the vias from the register files' M4 supply bars
-  up to the port grid's new wide M5 straps. The port's own run takes the
-  register files, which have no layout, as their LEF pins, so the pads lie
-  within the bars, and it finds none (two draws of 36 of its 120 windows); in
-  the top's run the register files inside the port's GDS are empty and the
-  pads stand alone. Whether merged pads break the rule is not yet shown. A via
-  that ends inside the bar, or the former narrow straps, would settle it; either
-  needs the port and the top built again.
-- `dmc_top` port skew 81.4 ps at SS: the clock tree step that feeds late leaves
-  from further up their branch (`flow/scripts/cts_skew.tcl`) put every port
-  register within 43 ps of the mean on placement parasitics, but routing made
-  the AXI ready gates beside `u_port0` and `u_port1` late again.
-- `dmc_top` IR drop 3.09% VDD and 2.80% VSS in sign-off, which puts each
-  partition's current at the node of each strap nearest its centre. The
-  project's own check (`make check-ir-feed`) spreads each partition's current
-  along its straps and gives 1.90% VDD and 2.62% VSS, at the south-west strap
-  ends of `u_port0`, where VSS bumps are fewer and the top has no M8 below the
-  partitions. The top's stacks now reach every M6 strap of each partition (7 of
-  27 before).
-- `dmc_sched`: six pins are up to 5.4 ps over the 320 ps slew limit after
-  routing; the ECO's net repair, which would buffer them, is off because on
-  this level it left 218 router violations. Its mutant score was 63.3% in the
-  third build's sign-off run; with the bench of commit cddf899 it is 86.7%, and
-  the four survivors, with the top's one, are judged not killable by a test
-  (doc/verification.rst). The gate-level runs have not yet run this bench.
+  reserved slot in the 8-cycle step, because an LO precharge of a shared bank closes
+  its row inside its slot. The specification's guard holds that precharge and the
+  reference model does, but the RTL's bank part covers private banks only. The whole
+  rule is built on the branch `dr38-shared-bank-guard` (57,734 cells at commit
+  50a9fee, under the 60,000 limit); it enters main with the next build of the
+  scheduler and the top. The bench's slot judge on main now settles shared reads
+  from the R pins, which the branch's random seed 79 needed. The twelve runs use
+  seed 1.
+- Outside the twelve runs, `+test=random +seed=49` fails: in degraded mode a HI read
+  waits behind its own port's writes until it overruns (DR-36).
+- `dmc_port` was SIGNOFF PASS in the third build; it is OPEN now only for its scan
+  outputs' buffer.
 - The project's own checks on the final databases (`make checks`,
-  runs/2026-12-25-checks-third-build.txt): scan shift passes on all 4+4+24
-  chains; flat timing across the levels passes in both modes at SS and FF (the
-  flat hold miss at `axi0_rready` of the build before is gone); flat clock skew
-  at SS puts 19 registers beside `u_port0`, `u_port1` and `u_port2` up to 85.2 ps
-  off the mean (FF within); 7 scan outputs are unknown after reset in the
-  four-state check on the netlists, because their chains end on flops without
-  reset; the partition-feed IR check misses on VSS at `u_port0` (2.62%).
-- `make signoff` has not been run end to end from a clean checkout; its stages
-  ran one by one here.
-- The interface specification does not give the credit return latency or when
-  the read return buffer frees space, which the bench's slot judge takes from
-  the RTL (8 and 12 cycles).
+  runs/2026-12-25-checks-fourth-build.txt): scan shift passes on all 4+4+24 chains;
+  the four-state check passes on the RTL and on the netlists (7 scan outputs were
+  unknown before); flat clock skew passes at SS and FF (19 registers up to 85.2 ps
+  before); the partition-feed IR check passes (worst 1.41%). Flat timing misses one
+  path in func mode at SS: `u_port3`'s write-data valid register to the top's
+  `u_wr_station.dfi_wrdata_mask[22]`, -12.1 ps, which each level's own run passes
+  against the port's timing view (the top +8.1 ps); shift mode and FF pass.
+- `make signoff` has not been run end to end from a clean checkout; its stages ran
+  one by one here, from the committed files.
+- The interface specification does not give the credit return latency or when the
+  read return buffer frees space, which the bench's slot judge takes from the RTL
+  (8 and 12 cycles).
 
 ## Using it
 
@@ -113,11 +99,12 @@ The whole build and sign-off, from a clean checkout:
 
     make signoff
 
-It builds every level to GDS (the partitions with 4 and 8 threads side by side, then
+It builds every level to GDS (the partitions with 8 threads each side by side, then
 the top with 8), applies the scripted ECO to each routed database, writes the
 partitions' views, runs `signoff run` on each level and the project's own checks
 (`make checks check-faults`). Each level's flow repeats exactly only at its own
-thread count, which `mk/flow.mk` fixes.
+thread count, which `mk/flow.mk` fixes. After a change that moves the figures,
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 | target | what it does |
 |---|---|
