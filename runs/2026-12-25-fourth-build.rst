@@ -159,7 +159,8 @@ the scan output gate now reads; the allowance is gone at both partitions. The ex
    * - DRC (judged markers)
      - 0 on 36 of 120 windows
      - 0 on 36 of 156 windows
-     - 0 on 216 of 1,078 windows (1,195 M4.W.3 on all windows before)
+     - 0 on 216 of 1,078 windows, and 0 on another 216 with ``--seed 2``
+       (1,195 M4.W.3 on all windows before)
    * - power, typical (mW)
      - 63.7
      - 10.0

@@ -35,7 +35,7 @@ figure, and the list below says why.
 | static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.28%, `dmc_sched` 0.19%, `dmc_top` 2.23% (3.09% before) | the same runs |
 | clock-pin slew at TT | at most 60 ps | `dmc_port` 44.7 ps, `dmc_top` 38.0 ps; `dmc_sched` 62.5 ps on 9 of 5,121 pins (open) | the same runs |
 | port skew | at most 62.5 ps | `dmc_port` 26.3 ps, `dmc_sched` 4.8 ps, `dmc_top` 46.5 ps (81.4 before) | the same runs |
-| DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC: 0 judged markers at every level (the decks on 36 of 120, 36 of 156 and 216 of 1,078 windows) | the same runs |
+| DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC: 0 judged markers at every level (the decks on 36 of 120, 36 of 156 and 216 of 1,078 windows; at the top 0 on another 216 with `--seed 2`) | the same runs |
 | electrical limits | Liberty's and the SDC's, a buffer at each switching port | slew, capacitance and fanout clean everywhere; `scan_out` driven by the scan output gate without a buffer at every level (open) | the same runs |
 | coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/100%, 99.9%/99.8% | the same runs |
 | mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 86.7%, `dmc_top` 100% | the same runs |
