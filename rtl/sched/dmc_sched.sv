@@ -392,41 +392,60 @@ module dmc_sched
   );
 
   // guard masks for the next cycle
-  logic [BANKS-1:0]              hold_bank;
-  logic [BANKS-1:0]              hold_bank_inherited;
-  logic [BANKS-1:0]              hold_refresh;
-  logic [BANKS-1:0]              hold_refresh_pre;
-  logic [NUM_PORTS-1:0]          hold_act;
-  logic [NUM_PORTS-1:0]          hold_rd;
-  logic [NUM_PORTS-1:0]          hold_wr;
+  logic [BANKS-1:0]                 hold_bank;
+  logic [BANKS-1:0]                 hold_bank_inherited;
+  logic [NUM_PORTS-1:0]             shared_pre_hold;
+  logic [NUM_PORTS-1:0]             shared_act_hold;
+  logic [NUM_PORTS-1:0]             shared_rd_hold;
+  logic [NUM_PORTS-1:0]             shared_wr_hold;
+  logic [BANKS-1:0]                 hold_refresh;
+  logic [BANKS-1:0]                 hold_refresh_pre;
+  logic [BANKS-1:0]                 hold_refresh_urgent;
+  logic [BANKS-1:0]                 hold_refresh_pre_urgent;
+  logic [BANKS-1:0]                 hold_drain;
+  logic [NUM_PORTS-1:0]             hold_act;
+  logic [NUM_PORTS-1:0]             hold_rd;
+  logic [NUM_PORTS-1:0]             hold_wr;
+  logic [NUM_PORTS-1:0][BANKS-1:0]  owner_queued;
 
   dmc_sched_guard u_guard (
-    .next_valid          (next_valid),
-    .next_kind           (next_kind),
-    .next_owner          (next_owner),
-    .next_start          (next_start),
-    .deadline_act        (deadline_act),
-    .deadline_rd         (deadline_rd),
-    .deadline_wr         (deadline_wr),
-    .deadline_pre        (deadline_pre),
-    .bank_owner          (bank_owner),
-    .bank_private        (bank_private),
-    .t_rp                (t_rp),
-    .t_rc                (t_rc),
-    .t_rfcpb             (t_rfcpb),
-    .t_rrd               (t_rrd),
-    .t_ccd_s             (t_ccd_s),
-    .t_ccd_l             (t_ccd_l),
-    .t_wtr               (t_wtr),
-    .t_rtw               (t_rtw),
-    .faw_effect          (faw_effect),
-    .hold_bank           (hold_bank),
-    .hold_bank_inherited (hold_bank_inherited),
-    .hold_refresh        (hold_refresh),
-    .hold_refresh_pre    (hold_refresh_pre),
-    .hold_act            (hold_act),
-    .hold_rd             (hold_rd),
-    .hold_wr             (hold_wr)
+    .next_valid              (next_valid),
+    .next_kind               (next_kind),
+    .next_owner              (next_owner),
+    .next_start              (next_start),
+    .deadline_act            (deadline_act),
+    .deadline_rd             (deadline_rd),
+    .deadline_wr             (deadline_wr),
+    .deadline_pre            (deadline_pre),
+    .bank_owner              (bank_owner),
+    .bank_private            (bank_private),
+    .owner_queued            (owner_queued),
+    .t_rp                    (t_rp),
+    .t_ras                   (t_ras),
+    .t_rc                    (t_rc),
+    .t_wr                    (t_wr),
+    .t_rtp                   (t_rtp),
+    .t_rfcpb                 (t_rfcpb),
+    .t_rrd                   (t_rrd),
+    .t_ccd_s                 (t_ccd_s),
+    .t_ccd_l                 (t_ccd_l),
+    .t_wtr                   (t_wtr),
+    .t_rtw                   (t_rtw),
+    .faw_effect              (faw_effect),
+    .hold_bank               (hold_bank),
+    .hold_bank_inherited     (hold_bank_inherited),
+    .shared_pre_hold         (shared_pre_hold),
+    .shared_act_hold         (shared_act_hold),
+    .shared_rd_hold          (shared_rd_hold),
+    .shared_wr_hold          (shared_wr_hold),
+    .hold_refresh            (hold_refresh),
+    .hold_refresh_pre        (hold_refresh_pre),
+    .hold_refresh_urgent     (hold_refresh_urgent),
+    .hold_refresh_pre_urgent (hold_refresh_pre_urgent),
+    .hold_drain              (hold_drain),
+    .hold_act                (hold_act),
+    .hold_rd                 (hold_rd),
+    .hold_wr                 (hold_wr)
   );
 
   // mode controller
@@ -480,30 +499,32 @@ module dmc_sched
   logic [BANKS-1:0]              bank_arrived;
 
   dmc_sched_refresh u_refresh (
-    .clk               (core_clk),
-    .rst_n             (rst_q),
-    .dram_ready        (dram_ready_q),
-    .refresh_tick      (t_refi[15:4]),
-    .cmd_act           (cmd_act),
-    .cmd_pre           (cmd_pre),
-    .cmd_ref           (cmd_ref),
-    .cmd_bank          (issued_bank),
-    .cmd_bank_hot      (cmd_bank_hot),
-    .cmd_refresh       (cmd_refresh),
-    .bank_open         (bank_open),
-    .bank_act_ready    (bank_act_ready),
-    .bank_pre_ready    (bank_pre_ready),
-    .hold_refresh      (hold_refresh),
-    .hold_refresh_pre  (hold_refresh_pre),
-    .bank_queued       (bank_queued),
-    .bank_hi_queued    (bank_hi_queued),
-    .refresh_slot      (next_kind == SLOT_REFRESH),
-    .target_valid_next (refresh_target_valid),
-    .target_bank_next  (refresh_target_bank),
-    .refresh_valid     (refresh_valid),
-    .refresh_first     (refresh_first),
-    .refresh_is_pre    (refresh_is_pre),
-    .refresh_bank      (refresh_bank)
+    .clk                     (core_clk),
+    .rst_n                   (rst_q),
+    .dram_ready              (dram_ready_q),
+    .refresh_tick            (t_refi[15:4]),
+    .cmd_act                 (cmd_act),
+    .cmd_pre                 (cmd_pre),
+    .cmd_ref                 (cmd_ref),
+    .cmd_bank                (issued_bank),
+    .cmd_bank_hot            (cmd_bank_hot),
+    .cmd_refresh             (cmd_refresh),
+    .bank_open               (bank_open),
+    .bank_act_ready          (bank_act_ready),
+    .bank_pre_ready          (bank_pre_ready),
+    .hold_refresh            (hold_refresh),
+    .hold_refresh_pre        (hold_refresh_pre),
+    .hold_refresh_urgent     (hold_refresh_urgent),
+    .hold_refresh_pre_urgent (hold_refresh_pre_urgent),
+    .bank_queued             (bank_queued),
+    .bank_hi_queued          (bank_hi_queued),
+    .refresh_slot            (next_kind == SLOT_REFRESH),
+    .target_valid_next       (refresh_target_valid),
+    .target_bank_next        (refresh_target_bank),
+    .refresh_valid           (refresh_valid),
+    .refresh_first           (refresh_first),
+    .refresh_is_pre          (refresh_is_pre),
+    .refresh_bank            (refresh_bank)
   );
 
   // close-on-idle and drain precharge
@@ -525,6 +546,7 @@ module dmc_sched
     .bank_private         (bank_private),
     .bank_owner           (bank_owner),
     .hold_bank            (hold_bank),
+    .hold_drain           (hold_drain),
     .refresh_target_valid (refresh_target_valid),
     .refresh_target_bank  (refresh_target_bank),
     .changing             (changing_next),
@@ -579,6 +601,10 @@ module dmc_sched
     .guard_valid          (next_valid),
     .hold_bank            (hold_bank),
     .hold_bank_inherited  (hold_bank_inherited),
+    .shared_pre_hold      (shared_pre_hold),
+    .shared_act_hold      (shared_act_hold),
+    .shared_rd_hold       (shared_rd_hold),
+    .shared_wr_hold       (shared_wr_hold),
     .hold_act             (hold_act),
     .hold_rd              (hold_rd),
     .hold_wr              (hold_wr),
@@ -610,6 +636,7 @@ module dmc_sched
     .bank_hi_queued       (bank_hi_queued),
     .bank_needed          (bank_needed),
     .bank_arrived         (bank_arrived),
+    .owner_queued         (owner_queued),
     .port_overrun         (port_overrun),
     .joined_queued        (joined_queued)
   );

@@ -17,6 +17,7 @@ module dmc_sched_close
   input  logic [BANKS-1:0]              bank_private,
   input  logic [BANKS-1:0][PORT_W-1:0]  bank_owner,
   input  logic [BANKS-1:0]              hold_bank,
+  input  logic [BANKS-1:0]              hold_drain,
   input  logic                          refresh_target_valid,
   input  logic [BANK_W-1:0]             refresh_target_bank,
   input  logic                          changing,
@@ -62,7 +63,7 @@ module dmc_sched_close
     assign stopping_row[b] = bank_open[b] && bank_opener_valid[b] && port_stopping[bank_opener[b]];
     assign owned[b] = bank_private[b] && bank_opener_valid[b] && (bank_opener[b] == bank_owner[b]);
     assign not_target[b] = !(refresh_target_valid && (refresh_target_bank == BANK_W'(b)));
-    assign drain[b] = changing && stopping_row[b] && !bank_needed[b] && bank_pre_ready[b] && !hold_bank[b] && not_target[b];
+    assign drain[b] = changing && stopping_row[b] && !bank_needed[b] && bank_pre_ready[b] && !hold_drain[b] && not_target[b];
     assign idle[b] = bank_open[b] && !bank_queued[b] && bank_idle_expired[b] && bank_pre_ready[b] && (owned[b] || !hold_bank[b]) && not_target[b];
   end
 

@@ -15,13 +15,17 @@ module dmc_sched_guard
   input  logic [NUM_PORTS-1:0][5:0]           deadline_wr,
   input  logic [NUM_PORTS-1:0][5:0]           deadline_pre,
 
-  // bank ownership
+  // bank ownership, and the banks on which each port has a queued request
   input  logic [BANKS-1:0][PORT_W-1:0]           bank_owner,
   input  logic [BANKS-1:0]                       bank_private,
+  input  logic [NUM_PORTS-1:0][BANKS-1:0]        owner_queued,
 
   // timing registers
   input  logic [5:0]                             t_rp,
+  input  logic [5:0]                             t_ras,
   input  logic [5:0]                             t_rc,
+  input  logic [5:0]                             t_wr,
+  input  logic [5:0]                             t_rtp,
   input  logic [7:0]                             t_rfcpb,
   input  logic [5:0]                             t_rrd,
   input  logic [5:0]                             t_ccd_s,
@@ -30,11 +34,25 @@ module dmc_sched_guard
   input  logic [5:0]                             t_rtw,
   input  logic [5:0]                             faw_effect,
 
-  // bank part: commands by anyone but the bank's owner are held
+  // bank part on private banks: commands by anyone but the bank's owner
   output logic [BANKS-1:0]                       hold_bank,
   output logic [BANKS-1:0]                       hold_bank_inherited,
+
+  // bank part on shared banks: the owners whose slot a PRE, an ACT of
+  // another row, a RD16 or a WR16 would cost where they have a request; the
+  // queue matches them with the requests on each bank
+  output logic [NUM_PORTS-1:0]                   shared_pre_hold,
+  output logic [NUM_PORTS-1:0]                   shared_act_hold,
+  output logic [NUM_PORTS-1:0]                   shared_rd_hold,
+  output logic [NUM_PORTS-1:0]                   shared_wr_hold,
+
+  // refresh and drain precharge, on both kinds of bank; an urgent refresh
+  // passes the shared banks' part for slots that have not started
   output logic [BANKS-1:0]                       hold_refresh,
   output logic [BANKS-1:0]                       hold_refresh_pre,
+  output logic [BANKS-1:0]                       hold_refresh_urgent,
+  output logic [BANKS-1:0]                       hold_refresh_pre_urgent,
+  output logic [BANKS-1:0]                       hold_drain,
 
   // bus part, by the port the command acts for
   output logic [NUM_PORTS-1:0]                   hold_act,
@@ -58,6 +76,8 @@ module dmc_sched_guard
   logic [NUM_PORTS-1:0]      ends_rd;
   logic [NUM_PORTS-1:0]      ends_wr;
   logic                      owner_slot;
+  logic [NUM_PORTS-1:0]      running;
+  logic [NUM_PORTS-1:0]      shared_ref_hold;
 
   function automatic logic [5:0] larger(input logic [5:0] a, input logic [5:0] b);
     return (a > b) ? a : b;
@@ -94,14 +114,54 @@ module dmc_sched_guard
     assign ends_wr[p] = next_valid && (pushed(deadline_rd[p], wr_on_rd) || pushed(deadline_wr[p], col_on_col));
   end
 
-  // bank part: private banks near a slot of their owner
+  // bank part on shared banks: the command would push the owner's next
+  // command for a row that it needs past that kind's deadline. A PRE delays
+  // its ACT by tRP, an ACT of another row its PRE by tRAS, a RD16 or WR16 to
+  // another row its PRE by tRTP or tWR, and a REFpb its ACT by tRFCpb.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_shared
+    logic deadline_clipped;
+
+    assign running[p] = next_valid && (next_start[p] == '0);
+    assign shared_pre_hold[p] = next_valid && pushed(deadline_act[p], t_rp);
+    assign shared_act_hold[p] = next_valid && pushed(deadline_pre[p], t_ras);
+    assign shared_rd_hold[p] = next_valid && pushed(deadline_pre[p], t_rtp);
+    assign shared_wr_hold[p] = next_valid && pushed(deadline_pre[p], t_wr);
+
+    // Deadlines come clipped to 63 cycles and tRFCpb is longer, so past
+    // that a REFpb is held for any slot that starts within tRFCpb.
+    assign deadline_clipped = (deadline_act[p] == 6'd63);
+    assign shared_ref_hold[p] = next_valid && (deadline_act[p] != '0)
+                                && (deadline_clipped ? ((t_rfcpb > 8'd63) && (next_start[p] <= SCHED_DIST_W'(t_rfcpb)))
+                                                     : (8'(deadline_act[p]) < t_rfcpb));
+  end
+
+  // bank part: private banks near a slot of their owner; refresh and drain
+  // precharge of shared banks by the owners' queued requests
   assign owner_slot = (next_kind == SLOT_RESERVED);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic                 private_refresh;
+    logic                 private_refresh_pre;
+    logic [NUM_PORTS-1:0] queued;
+    logic [NUM_PORTS-1:0] ref_owners;
+    logic [NUM_PORTS-1:0] pre_owners;
+
     assign hold_bank[b] = bank_private[b] && near_bank[bank_owner[b]];
     assign hold_bank_inherited[b] = hold_bank[b] && !(owner_slot && (next_owner == bank_owner[b]));
-    assign hold_refresh[b] = bank_private[b] && near_refresh[bank_owner[b]];
-    assign hold_refresh_pre[b] = bank_private[b] && near_refresh_pre[bank_owner[b]];
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_owner
+      assign queued[p] = !bank_private[b] && owner_queued[p][b];
+    end
+
+    assign ref_owners = queued & shared_ref_hold;
+    assign pre_owners = queued & shared_pre_hold;
+    assign private_refresh = bank_private[b] && near_refresh[bank_owner[b]];
+    assign private_refresh_pre = bank_private[b] && near_refresh_pre[bank_owner[b]];
+    assign hold_refresh[b] = private_refresh || (|ref_owners);
+    assign hold_refresh_pre[b] = private_refresh_pre || (|pre_owners);
+    assign hold_refresh_urgent[b] = private_refresh || (|(ref_owners & running));
+    assign hold_refresh_pre_urgent[b] = private_refresh_pre || (|(pre_owners & running));
+    assign hold_drain[b] = hold_bank[b] || (|pre_owners);
   end
 
   // bus part: any other owner's deadline within reach

@@ -39,6 +39,10 @@ module dmc_sched_queue
   input  logic                                        guard_valid,
   input  logic [BANKS-1:0]                            hold_bank,
   input  logic [BANKS-1:0]                            hold_bank_inherited,
+  input  logic [NUM_PORTS-1:0]                        shared_pre_hold,
+  input  logic [NUM_PORTS-1:0]                        shared_act_hold,
+  input  logic [NUM_PORTS-1:0]                        shared_rd_hold,
+  input  logic [NUM_PORTS-1:0]                        shared_wr_hold,
   input  logic [NUM_PORTS-1:0]                        hold_act,
   input  logic [NUM_PORTS-1:0]                        hold_rd,
   input  logic [NUM_PORTS-1:0]                        hold_wr,
@@ -76,6 +80,7 @@ module dmc_sched_queue
   output logic [BANKS-1:0]                            bank_hi_queued,
   output logic [BANKS-1:0]                            bank_needed,
   output logic [BANKS-1:0]                            bank_arrived,
+  output logic [NUM_PORTS-1:0][BANKS-1:0]             owner_queued,
   output logic [NUM_PORTS-1:0]                        port_overrun,
   output logic                                        joined_queued
 );
@@ -125,12 +130,17 @@ module dmc_sched_queue
   logic [BANKS-1:0]                                   ready_hit;
   logic [BANKS-1:0]                                   ready_miss;
   logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              arrive_same;
+  logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              arrive_same_bank;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                arrive_pair;
   logic [NUM_PORTS-1:0]                               arrive_blocked;
   logic [NUM_PORTS-1:0]                               arrive_open;
   logic [NUM_PORTS-1:0]                               arrive_hit;
   logic [NUM_PORTS-1:0][BANKS-1:0]                    free_own;
   logic [BANKS-1:0]                                   free_inherited;
+  logic [NUM_PORTS-1:0]                               arrive_shared;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                arrive_queued_by;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                arrive_other_row_by;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                arrive_other_row_stored;
   logic [NUM_PORTS-1:0]                               arrive_eligible;
   logic [NUM_PORTS-1:0][SCHED_RANK_W-1:0]              arrive_rank;
   logic [NUM_PORTS-1:0][PAYLOAD_W-1:0]                arrive_payload;
@@ -182,6 +192,14 @@ module dmc_sched_queue
   logic [BANKS-1:0]                                   arrived_q;
   logic [BANKS-1:0]                                   arrived_hi_q;
   logic [BANKS-1:0]                                   arrived_needed_q;
+  logic                                               cmd_shared;
+  logic [NUM_PORTS-1:0]                               recount_queued;
+  logic [NUM_PORTS-1:0]                               recount_other_row;
+  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              queued_by_q;
+  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              other_row_by_q;
+  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              queued_by_next;
+  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              other_row_by_next;
+  logic [NUM_PORTS-1:0][BANKS-1:0]                    owner_queued_q;
 
   // population count as a balanced adder tree
   function automatic logic [SCHED_COUNT_W-1:0] count_ones(input logic [QUEUE_DEPTH-1:0] bits);
@@ -253,7 +271,8 @@ module dmc_sched_queue
     assign arrive_payload[p] = {now_q, req_write[p], req_tag[p], req_col[p], req_row[p], req_bank[p]};
 
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_entry
-      assign arrive_same[p][j] = valid_q[j] && !issue[j] && (entry_bank[j] == req_bank[p]) && (entry_row[j] == req_row[p]) && (entry_col[j] == req_col[p]);
+      assign arrive_same_bank[p][j] = (entry_bank[j] == req_bank[p]);
+      assign arrive_same[p][j] = valid_q[j] && !issue[j] && arrive_same_bank[p][j] && (entry_row[j] == req_row[p]) && (entry_col[j] == req_col[p]);
     end
 
     for (genvar q = 0; q < NUM_PORTS; q++) begin : g_pair
@@ -268,6 +287,7 @@ module dmc_sched_queue
     assign arrive_open[p] = bank_open[req_bank[p]];
     assign arrive_hit[p] = (bank_row[req_bank[p]] == req_row[p]);
     assign bank_free = free_own[p][req_bank[p]];
+    assign arrive_shared[p] = !bank_private[req_bank[p]];
     assign refresh_bank = refresh_target_valid && (refresh_target_bank == req_bank[p]);
 
     // Work out the request both as a row hit and as a miss and let the row
@@ -276,11 +296,19 @@ module dmc_sched_queue
     for (genvar h = 0; h < 2; h++) begin : g_case
       logic                    held;
       logic                    ready_case;
+      logic [NUM_PORTS-1:0]    shared_holders;
+      logic                    free_case;
       logic                    eligible_case;
       logic                    direction_case;
       logic [SCHED_RANK_W-1:0] rank_case;
 
       assign ready_case = (h == 1) ? ready_hit[req_bank[p]] : ready_miss[req_bank[p]];
+      if (h == 1) begin : g_hit
+        assign shared_holders = arrive_other_row_by[p] & (!arrive_open[p] ? shared_act_hold : (req_write[p] ? shared_wr_hold : shared_rd_hold));
+      end else begin : g_miss
+        assign shared_holders = arrive_queued_by[p] & (!arrive_open[p] ? shared_act_hold : shared_pre_hold);
+      end
+      assign free_case = bank_free && !(|shared_holders);
       assign held = arrive_open[p] && (h == 1) && (rank_case != '0) && (req_write[p] ? hold_writes : hold_reads);
 
       dmc_sched_entry_rank u_rank (
@@ -291,7 +319,7 @@ module dmc_sched_queue
         .open           (arrive_open[p]),
         .hit            (h == 1),
         .ready          (ready_case),
-        .bank_free      (bank_free),
+        .bank_free      (free_case),
         .refresh_bank   (refresh_bank),
         .aged           (1'b0),
         .joined         (1'b0),
@@ -334,6 +362,36 @@ module dmc_sched_queue
       for (int q = 0; q < NUM_PORTS; q++) begin
         if (pair_row[q]) begin
           arrive_same_full[p] = arrive_same_full[p] | pick[q];
+        end
+      end
+    end
+  end
+
+  // Other ports' requests on each arrival's shared bank, queued or arriving
+  // beside it, and those off the bank's row (its last row while closed). A
+  // request arriving beside it is taken as off the row for this cycle and
+  // stored with its row compare.
+  always_comb begin
+    arrive_queued_by = '0;
+    arrive_other_row_by = '0;
+    arrive_other_row_stored = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (arrive_shared[p] && valid_q[j] && !issue[j] && arrive_same_bank[p][j] && (entry_port[j] != PORT_W'(p))) begin
+          arrive_queued_by[p][entry_port[j]] = 1'b1;
+          if (!hit_next[j]) begin
+            arrive_other_row_by[p][entry_port[j]] = 1'b1;
+            arrive_other_row_stored[p][entry_port[j]] = 1'b1;
+          end
+        end
+      end
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        if (arrive_shared[p] && (q != p) && req_valid[q] && (req_bank[q] == req_bank[p])) begin
+          arrive_queued_by[p][q] = 1'b1;
+          arrive_other_row_by[p][q] = 1'b1;
+          if (!arrive_hit[q]) begin
+            arrive_other_row_stored[p][q] = 1'b1;
+          end
         end
       end
     end
@@ -462,6 +520,16 @@ module dmc_sched_queue
     logic                    inherited;
     logic                    owner_waits;
     logic                    ready;
+    logic [NUM_PORTS-1:0]    others;
+    logic [NUM_PORTS-1:0]    arriving_on_bank;
+    logic [NUM_PORTS-1:0]    arriving_off_row;
+    logic [NUM_PORTS-1:0]    queued_by_now;
+    logic [NUM_PORTS-1:0]    other_row_by_now;
+    logic [NUM_PORTS-1:0]    hit_holds;
+    logic [NUM_PORTS-1:0]    miss_holds;
+    logic [NUM_PORTS-1:0]    shared_holders;
+    logic                    shared_free;
+    logic                    shared_free_inherited;
     logic                    bank_free;
     logic                    refresh_bank;
     logic                    update_clock;
@@ -536,7 +604,41 @@ module dmc_sched_queue
     assign blocked_next = (count_next[i] != '0);
     assign inherited = slot_reserved && (waited_next[i][slot_owner] || owner_waits) && !blocked_next && (entry_port[i] != slot_owner);
     assign ready = hit_next[i] ? ready_hit[entry_bank[i]] : ready_miss[entry_bank[i]];
-    assign bank_free = free_own[OWNER][entry_bank[i]] || (inherited && free_inherited[entry_bank[i]]);
+
+    // other ports' requests on the entry's shared bank, kept from its queue
+    // write and recounted on each command to the bank
+    assign others = ~(NUM_PORTS'(1) << OWNER);
+
+    for (genvar q = 0; q < NUM_PORTS; q++) begin : g_arriving
+      assign arriving_on_bank[q] = (q != OWNER) && req_valid[q] && arrive_shared[q] && arrive_same_bank[q][i];
+      assign arriving_off_row[q] = arriving_on_bank[q] && !arrive_hit[q];
+    end
+
+    always_comb begin
+      queued_by_next[i] = queued_by_q[i] | arriving_on_bank;
+      other_row_by_next[i] = other_row_by_q[i] | arriving_off_row;
+      if (bank_match[i]) begin
+        queued_by_next[i] = (cmd_shared ? (recount_queued & others) : '0) | arriving_on_bank;
+        other_row_by_next[i] = (cmd_shared ? (recount_other_row & others) : '0) | arriving_off_row;
+      end
+      if (allocate[i]) begin
+        queued_by_next[i] = arrive_queued_by[OWNER];
+        other_row_by_next[i] = arrive_other_row_stored[OWNER];
+      end
+    end
+
+    // Guard bank part: private banks, and the owners on a shared bank that
+    // the request's next command would harm. A hit on a closed bank is an
+    // ACT of the bank's last row, which harms only owners off that row; an
+    // ACT of any other row is held for every owner with a request there.
+    assign queued_by_now = queued_by_q[i] | arriving_on_bank;
+    assign other_row_by_now = other_row_by_q[i] | arriving_on_bank;
+    assign hit_holds = !open_next[i] ? shared_act_hold : (write_e[i] ? shared_wr_hold : shared_rd_hold);
+    assign miss_holds = !open_next[i] ? shared_act_hold : shared_pre_hold;
+    assign shared_holders = hit_next[i] ? (other_row_by_now & hit_holds) : (queued_by_now & miss_holds);
+    assign shared_free = !(|shared_holders);
+    assign shared_free_inherited = !(|(shared_holders & ~(NUM_PORTS'(1) << slot_owner)));
+    assign bank_free = (free_own[OWNER][entry_bank[i]] && shared_free) || (inherited && free_inherited[entry_bank[i]] && shared_free_inherited);
     assign refresh_bank = refresh_target_valid && (refresh_target_bank == entry_bank[i]);
 
     dmc_sched_entry_rank u_rank (
@@ -593,6 +695,8 @@ module dmc_sched_queue
       eligible_q <= '0;
       candidate_q <= '0;
       rank_q <= '0;
+      queued_by_q <= '0;
+      other_row_by_q <= '0;
     end else begin
       valid_q <= valid_next;
       open_q <= open_next;
@@ -605,6 +709,8 @@ module dmc_sched_queue
       eligible_q <= eligible_next;
       candidate_q <= candidate_next;
       rank_q <= rank_next;
+      queued_by_q <= queued_by_next;
+      other_row_by_q <= other_row_by_next;
     end
   end
 
@@ -677,6 +783,42 @@ module dmc_sched_queue
   assign bank_hi_queued = hi_queued_q | arrived_hi_q;
   assign bank_needed = needed_q | arrived_needed_q;
   assign bank_arrived = arrived_q;
+
+  // recount of the command's bank by port, and each port's queued requests
+  // by bank for the guard of refresh and drain precharge; only commands to
+  // a bank and arrivals change them
+  assign cmd_shared = |(cmd_bank_hot & ~bank_private);
+
+  always_comb begin
+    recount_queued = '0;
+    recount_other_row = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (valid_q[i] && !issue[i] && bank_match[i]) begin
+        recount_queued[entry_port[i]] = 1'b1;
+        if (!hit_next[i]) begin
+          recount_other_row[entry_port[i]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_queued_q <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (cmd_bank_hot[b]) begin
+            owner_queued_q[p][b] <= recount_queued[p] || arrive_bank_hot[p][b];
+          end else begin
+            owner_queued_q[p][b] <= owner_queued_q[p][b] || arrive_bank_hot[p][b];
+          end
+        end
+      end
+    end
+  end
+
+  assign owner_queued = owner_queued_q | arrive_bank_hot;
 
   // overrun of each HI port and requests that joined the drain
   always_comb begin

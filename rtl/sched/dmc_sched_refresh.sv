@@ -22,6 +22,8 @@ module dmc_sched_refresh
   input  logic [BANKS-1:0]     bank_pre_ready,
   input  logic [BANKS-1:0]     hold_refresh,
   input  logic [BANKS-1:0]     hold_refresh_pre,
+  input  logic [BANKS-1:0]     hold_refresh_urgent,
+  input  logic [BANKS-1:0]     hold_refresh_pre_urgent,
   input  logic [BANKS-1:0]     bank_queued,
   input  logic [BANKS-1:0]     bank_hi_queued,
   input  logic                 refresh_slot,
@@ -49,6 +51,8 @@ module dmc_sched_refresh
   logic [11:0]                 tick_period;
   logic [BANKS-1:0]            due_next;
   logic [BANKS-1:0]            urgent;
+  logic [BANKS-1:0]            held;
+  logic [BANKS-1:0]            held_pre;
   logic [BANKS-1:0]            ready;
   logic [BANKS-1:0]            allowed;
   logic [BANKS-1:0]            urgent_ready;
@@ -132,7 +136,9 @@ module dmc_sched_refresh
   // a due bank with a HI request waits unless urgent, and one with any
   // request waits for a refresh slot
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign ready[b] = bank_open[b] ? (bank_pre_ready[b] && !hold_refresh_pre[b]) : (bank_act_ready[b] && !hold_refresh[b]);
+    assign held[b] = urgent[b] ? hold_refresh_urgent[b] : hold_refresh[b];
+    assign held_pre[b] = urgent[b] ? hold_refresh_pre_urgent[b] : hold_refresh_pre[b];
+    assign ready[b] = bank_open[b] ? (bank_pre_ready[b] && !held_pre[b]) : (bank_act_ready[b] && !held[b]);
     assign allowed[b] = due_next[b] && (urgent[b] || (!bank_hi_queued[b] && (refresh_slot || !bank_queued[b])));
     assign urgent_ready[b] = urgent[b] && ready[b];
   end
@@ -155,7 +161,7 @@ module dmc_sched_refresh
       target_valid_q <= target_valid_next;
       target_bank_q <= target_bank_next;
       if (target_valid_next) begin
-        refresh_valid <= !bank_open[target_bank_next] && bank_act_ready[target_bank_next] && !hold_refresh[target_bank_next];
+        refresh_valid <= !bank_open[target_bank_next] && bank_act_ready[target_bank_next] && !held[target_bank_next];
         refresh_first <= refresh_slot || urgent[target_bank_next];
         refresh_is_pre <= 1'b0;
         refresh_bank <= target_bank_next;
