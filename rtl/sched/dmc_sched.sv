@@ -570,7 +570,6 @@ module dmc_sched
   logic [QUEUE_DEPTH-1:0][ROW_W-1:0]             entry_row;
   logic [QUEUE_DEPTH-1:0][COL_W-1:0]             entry_col;
   logic [QUEUE_DEPTH-1:0][TAG_W-1:0]             entry_tag;
-  logic [QUEUE_DEPTH-1:0][PORT_W-1:0]            entry_port;
 
   dmc_sched_queue u_queue (
     .clk                  (core_clk),
@@ -631,7 +630,6 @@ module dmc_sched
     .entry_row            (entry_row),
     .entry_col            (entry_col),
     .entry_tag            (entry_tag),
-    .entry_port           (entry_port),
     .bank_queued          (bank_queued),
     .bank_hi_queued       (bank_hi_queued),
     .bank_needed          (bank_needed),
@@ -660,7 +658,6 @@ module dmc_sched
     .entry_row       (entry_row),
     .entry_col       (entry_col),
     .entry_tag       (entry_tag),
-    .entry_port      (entry_port),
     .block_all       (block_all),
     .act_ok          (act_ok),
     .rd_ok           (rd_ok),

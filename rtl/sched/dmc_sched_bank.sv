@@ -67,6 +67,7 @@ module dmc_sched_bank
   logic [5:0]                   load_ras;
   logic [5:0]                   load_rtp;
   logic [5:0]                   load_wr;
+  logic [5:0]                   load_column;
 
   function automatic logic [7:0] less_two8(input logic [7:0] value);
     return (value > 8'd2) ? value - 8'd2 : 8'd0;
@@ -97,6 +98,9 @@ module dmc_sched_bank
   assign load_ras = less_two6(t_ras);
   assign load_rtp = less_two6(t_rtp);
   assign load_wr = less_two6(t_wr);
+
+  // RD and WR never come together, so one compare a bank serves tRTP and tWR
+  assign load_column = is_wr ? load_wr : load_rtp;
 
   // next state of each bank; an ACT or REFpb finds its bank's timers run
   // out, so only PRE, RD and WR keep the later of two limits
@@ -138,12 +142,8 @@ module dmc_sched_bank
         opener_next[b] = cmd_port;
       end
 
-      if (hit && is_rd) begin
-        pre_wait_next[b] = (pre_down > load_rtp) ? pre_down : load_rtp;
-      end
-
-      if (hit && is_wr) begin
-        pre_wait_next[b] = (pre_down > load_wr) ? pre_down : load_wr;
+      if (hit && (is_rd || is_wr)) begin
+        pre_wait_next[b] = (pre_down > load_column) ? pre_down : load_column;
       end
 
       if (hit && is_pre) begin

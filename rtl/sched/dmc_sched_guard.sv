@@ -140,8 +140,8 @@ module dmc_sched_guard
   assign owner_slot = (next_kind == SLOT_RESERVED);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic                 private_refresh;
-    logic                 private_refresh_pre;
+    logic                 owner_near_refresh;
+    logic                 owner_near_refresh_pre;
     logic [NUM_PORTS-1:0] queued;
     logic [NUM_PORTS-1:0] ref_owners;
     logic [NUM_PORTS-1:0] pre_owners;
@@ -150,18 +150,18 @@ module dmc_sched_guard
     assign hold_bank_inherited[b] = hold_bank[b] && !(owner_slot && (next_owner == bank_owner[b]));
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_owner
-      assign queued[p] = !bank_private[b] && owner_queued[p][b];
+      assign queued[p] = owner_queued[p][b];
     end
 
     assign ref_owners = queued & shared_ref_hold;
     assign pre_owners = queued & shared_pre_hold;
-    assign private_refresh = bank_private[b] && near_refresh[bank_owner[b]];
-    assign private_refresh_pre = bank_private[b] && near_refresh_pre[bank_owner[b]];
-    assign hold_refresh[b] = private_refresh || (|ref_owners);
-    assign hold_refresh_pre[b] = private_refresh_pre || (|pre_owners);
-    assign hold_refresh_urgent[b] = private_refresh || (|(ref_owners & running));
-    assign hold_refresh_pre_urgent[b] = private_refresh_pre || (|(pre_owners & running));
-    assign hold_drain[b] = hold_bank[b] || (|pre_owners);
+    assign owner_near_refresh = near_refresh[bank_owner[b]];
+    assign owner_near_refresh_pre = near_refresh_pre[bank_owner[b]];
+    assign hold_refresh[b] = bank_private[b] ? owner_near_refresh : (|ref_owners);
+    assign hold_refresh_pre[b] = bank_private[b] ? owner_near_refresh_pre : (|pre_owners);
+    assign hold_refresh_urgent[b] = bank_private[b] ? owner_near_refresh : (|(ref_owners & running));
+    assign hold_refresh_pre_urgent[b] = bank_private[b] ? owner_near_refresh_pre : (|(pre_owners & running));
+    assign hold_drain[b] = hold_bank[b] || (!bank_private[b] && (|pre_owners));
   end
 
   // bus part: any other owner's deadline within reach

@@ -73,7 +73,6 @@ module dmc_sched_queue
   output logic [QUEUE_DEPTH-1:0][ROW_W-1:0]           entry_row,
   output logic [QUEUE_DEPTH-1:0][COL_W-1:0]           entry_col,
   output logic [QUEUE_DEPTH-1:0][TAG_W-1:0]           entry_tag,
-  output logic [QUEUE_DEPTH-1:0][PORT_W-1:0]          entry_port,
 
   // summaries
   output logic [BANKS-1:0]                            bank_queued,
@@ -95,6 +94,7 @@ module dmc_sched_queue
   logic [QUEUE_DEPTH-1:0]                             valid_q;
   logic [QUEUE_DEPTH-1:0][PAYLOAD_W-1:0]              payload_q;
   logic [QUEUE_DEPTH-1:0]                             write_e;
+  logic [QUEUE_DEPTH-1:0][PORT_W-1:0]                 entry_port;
   logic [QUEUE_DEPTH-1:0][SCHED_STAMP_W-1:0]          stamp_e;
   logic [QUEUE_DEPTH-1:0]                             open_q;
   logic [QUEUE_DEPTH-1:0]                             hit_q;
@@ -137,6 +137,10 @@ module dmc_sched_queue
   logic [NUM_PORTS-1:0]                               arrive_hit;
   logic [NUM_PORTS-1:0][BANKS-1:0]                    free_own;
   logic [BANKS-1:0]                                   free_inherited;
+  logic [NUM_PORTS-1:0]                               owns_slot;
+  logic                                               owner_hold_act;
+  logic                                               owner_hold_rd;
+  logic                                               owner_hold_wr;
   logic [NUM_PORTS-1:0]                               arrive_shared;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                arrive_queued_by;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                arrive_other_row_by;
@@ -215,6 +219,126 @@ module dmc_sched_queue
     return sums[0];
   endfunction
 
+  // Eligibility and rank of one request for the next cycle, returned as
+  // {eligible, rank}. The rank puts the slot owner first, then the order of
+  // a free cycle for the mode. In normal mode a HI request past the age cap
+  // ranks with the aged LO requests, so that the direction hold turns the
+  // bus to it. Without this a stream of LO reads keeps a HI write out of
+  // every free cycle, and the owner's slots alone cannot carry its writes.
+  function automatic logic [SCHED_RANK_W:0] rank_request(
+    // request
+    input logic valid,
+    input logic blocked,
+    input logic write,
+    input logic open,
+    input logic hit,
+    input logic ready,
+    input logic bank_free,
+    input logic refresh_bank,
+    input logic aged,
+    input logic joined,
+    input logic waited,
+    input logic inherited,
+    // the request's port: class, mode action, limit left, slot and bus part
+    input logic hi,
+    input logic drop_port,
+    input logic throttle_port,
+    input logic limit_left,
+    input logic slot_of_port,
+    input logic port_act_held,
+    input logic port_rd_held,
+    input logic port_wr_held,
+    // bus part of the slot owner, for an inherited request
+    input logic owner_act_held,
+    input logic owner_rd_held,
+    input logic owner_wr_held,
+    // slot, mode and policy of the next cycle
+    input logic guard_on,
+    input logic reserved,
+    input logic degraded,
+    input logic change,
+    input logic batch_writes,
+    input logic reads_free
+  );
+    logic                    drop;
+    logic                    throttle;
+    logic                    own;
+    logic                    acting_owner;
+    logic                    draining;
+    logic                    permit;
+    logic                    column;
+    logic                    activate;
+    logic                    root;
+    logic                    batch;
+    logic                    candidate;
+    logic                    bus_hold;
+    logic                    refresh_block;
+    logic                    eligible;
+    logic [SCHED_RANK_W-1:0] rank;
+
+    drop = !hi && drop_port;
+    throttle = !hi && throttle_port;
+
+    // acting port: an inherited request acts for the slot owner
+    own = reserved && (slot_of_port || inherited);
+    acting_owner = reserved && inherited;
+
+    // mode permission
+    draining = change && (drop || joined);
+    permit = 1'b1;
+    if (change && throttle) begin
+      permit = joined;
+    end else if (degraded && throttle) begin
+      permit = limit_left;
+    end else if (degraded && drop) begin
+      permit = 1'b0;
+    end
+
+    // next command of the request
+    column = open && hit;
+    activate = !open;
+
+    // write batching: a write between batches waits while a free read waits
+    root = waited && !blocked;
+    batch = draining || (write == batch_writes);
+    candidate = hi || own || aged || batch || !write || !reads_free || root;
+
+    // guard bus part and refresh hold
+    bus_hold = 1'b0;
+    if (activate) begin
+      bus_hold = acting_owner ? owner_act_held : port_act_held;
+    end else if (column && write) begin
+      bus_hold = acting_owner ? owner_wr_held : port_wr_held;
+    end else if (column) begin
+      bus_hold = acting_owner ? owner_rd_held : port_rd_held;
+    end
+    refresh_block = activate && refresh_bank && !own;
+
+    eligible = valid && !blocked && permit && candidate && ready && bank_free && !refresh_block && !bus_hold && guard_on;
+
+    if (own) begin
+      rank = column ? SCHED_RANK_W'(0) : SCHED_RANK_W'(1);
+    end else if (degraded && hi) begin
+      rank = column ? SCHED_RANK_W'(2) : SCHED_RANK_W'(3);
+    end else if (degraded && aged) begin
+      rank = SCHED_RANK_W'(4);
+    end else if (degraded && batch) begin
+      rank = column ? SCHED_RANK_W'(5) : SCHED_RANK_W'(6);
+    end else if (degraded) begin
+      rank = column ? SCHED_RANK_W'(7) : SCHED_RANK_W'(8);
+    end else if (aged) begin
+      rank = SCHED_RANK_W'(2);
+    end else if (hi) begin
+      rank = column ? SCHED_RANK_W'(7) : SCHED_RANK_W'(8);
+    end else if (batch) begin
+      rank = column ? SCHED_RANK_W'(3) : SCHED_RANK_W'(4);
+    end else begin
+      rank = column ? SCHED_RANK_W'(5) : SCHED_RANK_W'(6);
+    end
+
+    return {eligible, rank};
+  endfunction
+
   dmc_sched_alloc u_alloc (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -253,6 +377,16 @@ module dmc_sched_queue
     assign ready_hit[b] = bank_open[b] ? bank_col_ready[b] : bank_act_ready[b];
     assign ready_miss[b] = bank_open[b] ? bank_pre_ready[b] : bank_act_ready[b];
   end
+
+  // slot and guard bus part by port, and of the slot owner for a request
+  // acting for it
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_slot_port
+    assign owns_slot[p] = (slot_owner == PORT_W'(p));
+  end
+
+  assign owner_hold_act = hold_act[slot_owner];
+  assign owner_hold_rd = hold_rd[slot_owner];
+  assign owner_hold_wr = hold_wr[slot_owner];
 
   // guard bank part as seen by each port, and by a request acting for the
   // slot owner
@@ -298,6 +432,7 @@ module dmc_sched_queue
       logic                    ready_case;
       logic [NUM_PORTS-1:0]    shared_holders;
       logic                    free_case;
+      logic [SCHED_RANK_W:0]   result_case;
       logic                    eligible_case;
       logic                    direction_case;
       logic [SCHED_RANK_W-1:0] rank_case;
@@ -311,10 +446,9 @@ module dmc_sched_queue
       assign free_case = bank_free && !(|shared_holders);
       assign held = arrive_open[p] && (h == 1) && (rank_case != '0) && (req_write[p] ? hold_writes : hold_reads);
 
-      dmc_sched_entry_rank u_rank (
+      assign result_case = rank_request(
         .valid          (1'b1),
         .blocked        (1'b0),
-        .port           (PORT_W'(p)),
         .write          (req_write[p]),
         .open           (arrive_open[p]),
         .hit            (h == 1),
@@ -325,23 +459,26 @@ module dmc_sched_queue
         .joined         (1'b0),
         .waited         (1'b0),
         .inherited      (1'b0),
-        .guard_valid    (guard_valid),
-        .slot_reserved  (slot_reserved),
-        .slot_owner     (slot_owner),
-        .order_degraded (order_degraded),
-        .changing       (changing),
-        .port_hi        (port_hi),
-        .port_drop      (port_drop),
-        .port_throttle  (port_throttle),
-        .throttle_left  (throttle_left),
-        .write_phase    (write_phase_next),
-        .lo_reads_free  (lo_reads_free),
-        .hold_act       (hold_act),
-        .hold_rd        (hold_rd),
-        .hold_wr        (hold_wr),
-        .eligible       (eligible_case),
-        .rank           (rank_case)
+        .hi             (port_hi[p]),
+        .drop_port      (port_drop[p]),
+        .throttle_port  (port_throttle[p]),
+        .limit_left     (throttle_left[p]),
+        .slot_of_port   (owns_slot[p]),
+        .port_act_held  (hold_act[p]),
+        .port_rd_held   (hold_rd[p]),
+        .port_wr_held   (hold_wr[p]),
+        .owner_act_held (owner_hold_act),
+        .owner_rd_held  (owner_hold_rd),
+        .owner_wr_held  (owner_hold_wr),
+        .guard_on       (guard_valid),
+        .reserved       (slot_reserved),
+        .degraded       (order_degraded),
+        .change         (changing),
+        .batch_writes   (write_phase_next),
+        .reads_free     (lo_reads_free)
       );
+      assign eligible_case = result_case[SCHED_RANK_W];
+      assign rank_case = result_case[SCHED_RANK_W-1:0];
 
       assign direction_case = eligible_case && !held;
     end
@@ -534,6 +671,7 @@ module dmc_sched_queue
     logic                    refresh_bank;
     logic                    update_clock;
     logic [PAYLOAD_W-1:0]    payload_stored;
+    logic [SCHED_RANK_W:0]   held_result;
     logic                    held_eligible;
     logic [SCHED_RANK_W-1:0]  held_rank;
 
@@ -605,8 +743,10 @@ module dmc_sched_queue
     assign inherited = slot_reserved && (waited_next[i][slot_owner] || owner_waits) && !blocked_next && (entry_port[i] != slot_owner);
     assign ready = hit_next[i] ? ready_hit[entry_bank[i]] : ready_miss[entry_bank[i]];
 
-    // other ports' requests on the entry's shared bank, kept from its queue
-    // write and recounted on each command to the bank
+    // Other ports with a request on the entry's shared bank that its next
+    // command can delay: for a row hit those off the bank's row (its last
+    // row while closed), for a miss all of them. They are kept from the
+    // queue write and recounted on each command to the bank.
     assign others = ~(NUM_PORTS'(1) << OWNER);
 
     for (genvar q = 0; q < NUM_PORTS; q++) begin : g_arriving
@@ -631,6 +771,9 @@ module dmc_sched_queue
     // the request's next command would harm. A hit on a closed bank is an
     // ACT of the bank's last row, which harms only owners off that row; an
     // ACT of any other row is held for every owner with a request there.
+    // The stored ports follow the row compare before this cycle's command,
+    // so an ACT of another row that turns a hit into a miss holds the entry
+    // for that cycle.
     assign queued_by_now = queued_by_q[i] | arriving_on_bank;
     assign other_row_by_now = other_row_by_q[i] | arriving_on_bank;
     assign hit_holds = !open_next[i] ? shared_act_hold : (write_e[i] ? shared_wr_hold : shared_rd_hold);
@@ -641,10 +784,9 @@ module dmc_sched_queue
     assign bank_free = (free_own[OWNER][entry_bank[i]] && shared_free) || (inherited && free_inherited[entry_bank[i]] && shared_free_inherited);
     assign refresh_bank = refresh_target_valid && (refresh_target_bank == entry_bank[i]);
 
-    dmc_sched_entry_rank u_rank (
+    assign held_result = rank_request(
       .valid          (valid_next[i]),
       .blocked        (blocked_next),
-      .port           (entry_port[i]),
       .write          (write_e[i]),
       .open           (open_next[i]),
       .hit            (hit_next[i]),
@@ -655,23 +797,26 @@ module dmc_sched_queue
       .joined         (joined_next[i]),
       .waited         (waited_next[i] != '0),
       .inherited      (inherited),
-      .guard_valid    (guard_valid),
-      .slot_reserved  (slot_reserved),
-      .slot_owner     (slot_owner),
-      .order_degraded (order_degraded),
-      .changing       (changing),
-      .port_hi        (port_hi),
-      .port_drop      (port_drop),
-      .port_throttle  (port_throttle),
-      .throttle_left  (throttle_left),
-      .write_phase    (write_phase_next),
-      .lo_reads_free  (lo_reads_free),
-      .hold_act       (hold_act),
-      .hold_rd        (hold_rd),
-      .hold_wr        (hold_wr),
-      .eligible       (held_eligible),
-      .rank           (held_rank)
+      .hi             (port_hi[OWNER]),
+      .drop_port      (port_drop[OWNER]),
+      .throttle_port  (port_throttle[OWNER]),
+      .limit_left     (throttle_left[OWNER]),
+      .slot_of_port   (owns_slot[OWNER]),
+      .port_act_held  (hold_act[OWNER]),
+      .port_rd_held   (hold_rd[OWNER]),
+      .port_wr_held   (hold_wr[OWNER]),
+      .owner_act_held (owner_hold_act),
+      .owner_rd_held  (owner_hold_rd),
+      .owner_wr_held  (owner_hold_wr),
+      .guard_on       (guard_valid),
+      .reserved       (slot_reserved),
+      .degraded       (order_degraded),
+      .change         (changing),
+      .batch_writes   (write_phase_next),
+      .reads_free     (lo_reads_free)
     );
+    assign held_eligible = held_result[SCHED_RANK_W];
+    assign held_rank = held_result[SCHED_RANK_W-1:0];
 
     assign candidate_next[i] = allocate[i] ? arrive_candidate[OWNER] : held_eligible;
     // The direction hold never applies to the slot owner's own column

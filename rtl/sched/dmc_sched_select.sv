@@ -17,7 +17,6 @@ module dmc_sched_select
   input  logic [QUEUE_DEPTH-1:0][ROW_W-1:0]             entry_row,
   input  logic [QUEUE_DEPTH-1:0][COL_W-1:0]             entry_col,
   input  logic [QUEUE_DEPTH-1:0][TAG_W-1:0]             entry_tag,
-  input  logic [QUEUE_DEPTH-1:0][PORT_W-1:0]            entry_port,
 
   // bus timers of this cycle
   input  logic                                          block_all,
@@ -194,14 +193,14 @@ module dmc_sched_select
     end
   end
 
-  // port and tag by port: each port owns a fixed group of entries, so these
-  // need only the group's winner bits
+  // port and tag by port: each port owns a fixed group of
+  // SCHED_PORT_ENTRIES entries, so these need only the group's winner bits
   always_comb begin
     port_win = '0;
     port_tag = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      port_win[entry_port[i]] = port_win[entry_port[i]] | winner[i];
-      port_tag[entry_port[i]] = port_tag[entry_port[i]] | (winner[i] ? entry_tag[i] : '0);
+      port_win[PORT_W'(i / SCHED_PORT_ENTRIES)] = port_win[PORT_W'(i / SCHED_PORT_ENTRIES)] | winner[i];
+      port_tag[PORT_W'(i / SCHED_PORT_ENTRIES)] = port_tag[PORT_W'(i / SCHED_PORT_ENTRIES)] | (winner[i] ? entry_tag[i] : '0);
     end
   end
 

@@ -86,18 +86,24 @@ module dmc_sched_slot
   logic [NUM_PORTS-1:0]         s1_running_q;
   logic [NUM_PORTS-1:0]         s1_found_q;
   logic [NUM_PORTS-1:0][4:0]    s1_ahead_q;
-  logic [NUM_PORTS-1:0][7:0]    s1_step_q;
-  logic [NUM_PORTS-1:0][7:0]    s1_length_q;
+  logic [NUM_PORTS-1:0]         s1_crosses_q;
   logic [NUM_PORTS-1:0]         s1_later_found_q;
   logic [NUM_PORTS-1:0][4:0]    s1_later_ahead_q;
-  logic [NUM_PORTS-1:0][7:0]    s1_later_step_q;
-  logic [NUM_PORTS-1:0][7:0]    s1_later_length_q;
+  logic [NUM_PORTS-1:0]         s1_later_crosses_q;
   logic                         s1_running_found_q;
   logic [4:0]                   s1_running_ahead_q;
-  logic [7:0]                   s1_running_step_q;
-  logic [7:0]                   s1_running_length_q;
+  logic                         s1_running_crosses_q;
+  logic [7:0]                   s1_active_cycles_q;
+  logic [7:0]                   s1_next_cycles_q;
+  logic [7:0]                   s1_cycles_min_q;
 
   // stage 2
+  logic [NUM_PORTS-1:0][7:0]    s1_step;
+  logic [NUM_PORTS-1:0][7:0]    s1_length;
+  logic [NUM_PORTS-1:0][7:0]    s1_later_step;
+  logic [NUM_PORTS-1:0][7:0]    s1_later_length;
+  logic [7:0]                   s1_running_step;
+  logic [7:0]                   s1_running_length;
   logic [NUM_PORTS-1:0][SCHED_DIST_W-1:0] s1_between;
   logic                         s2_valid_q;
   logic [1:0]                   s2_kind_q;
@@ -294,16 +300,16 @@ module dmc_sched_slot
       s1_running_q <= '0;
       s1_found_q <= '0;
       s1_ahead_q <= '0;
-      s1_step_q <= '0;
-      s1_length_q <= '0;
+      s1_crosses_q <= '0;
       s1_later_found_q <= '0;
       s1_later_ahead_q <= '0;
-      s1_later_step_q <= '0;
-      s1_later_length_q <= '0;
+      s1_later_crosses_q <= '0;
       s1_running_found_q <= 1'b0;
       s1_running_ahead_q <= '0;
-      s1_running_step_q <= '0;
-      s1_running_length_q <= '0;
+      s1_running_crosses_q <= 1'b0;
+      s1_active_cycles_q <= '0;
+      s1_next_cycles_q <= '0;
+      s1_cycles_min_q <= '0;
     end else begin
       s1_valid_q <= ahead_run_q;
       s1_kind_q <= ahead_kind;
@@ -315,19 +321,30 @@ module dmc_sched_slot
         s1_running_q[p] <= (ahead_kind == SLOT_RESERVED) && (ahead_owner == PORT_W'(p));
         s1_found_q[p] <= first_found[p];
         s1_ahead_q[p] <= first_ahead[p];
-        s1_step_q[p] <= first_crosses[p] ? cycles_min : active_cycles_q;
-        s1_length_q[p] <= first_crosses[p] ? next_cycles_q : active_cycles_q;
+        s1_crosses_q[p] <= first_crosses[p];
         s1_later_found_q[p] <= later_found[p];
         s1_later_ahead_q[p] <= later_ahead[p];
-        s1_later_step_q[p] <= later_crosses[p] ? cycles_min : active_cycles_q;
-        s1_later_length_q[p] <= later_crosses[p] ? next_cycles_q : active_cycles_q;
+        s1_later_crosses_q[p] <= later_crosses[p];
       end
       s1_running_found_q <= running_found;
       s1_running_ahead_q <= running_ahead;
-      s1_running_step_q <= running_crosses ? cycles_min : active_cycles_q;
-      s1_running_length_q <= running_crosses ? next_cycles_q : active_cycles_q;
+      s1_running_crosses_q <= running_crosses;
+      s1_active_cycles_q <= active_cycles_q;
+      s1_next_cycles_q <= next_cycles_q;
+      s1_cycles_min_q <= cycles_min;
     end
   end
+
+  // slot step and length of each port, from one copy of the slot lengths
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_length
+    assign s1_step[p] = s1_crosses_q[p] ? s1_cycles_min_q : s1_active_cycles_q;
+    assign s1_length[p] = s1_crosses_q[p] ? s1_next_cycles_q : s1_active_cycles_q;
+    assign s1_later_step[p] = s1_later_crosses_q[p] ? s1_cycles_min_q : s1_active_cycles_q;
+    assign s1_later_length[p] = s1_later_crosses_q[p] ? s1_next_cycles_q : s1_active_cycles_q;
+  end
+
+  assign s1_running_step = s1_running_crosses_q ? s1_cycles_min_q : s1_active_cycles_q;
+  assign s1_running_length = s1_running_crosses_q ? s1_next_cycles_q : s1_active_cycles_q;
 
   // cycles between the look-ahead cycle and the port's next slot
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_between
@@ -335,14 +352,14 @@ module dmc_sched_slot
     logic [11:0] product;
 
     assign slots_between = 4'(s1_ahead_q[p] - 5'd1);
-    assign product = slots_between * s1_step_q[p];
+    assign product = slots_between * s1_step[p];
     assign s1_between[p] = SCHED_DIST_W'(s1_left_q) + SCHED_DIST_W'(product);
 
     logic [3:0]  later_between;
     logic [11:0] later_product;
 
     assign later_between = 4'(s1_later_ahead_q[p] - 5'd1);
-    assign later_product = later_between * s1_later_step_q[p];
+    assign later_product = later_between * s1_later_step[p];
     assign s1_later_between[p] = SCHED_DIST_W'(s1_left_q) + SCHED_DIST_W'(later_product);
   end
 
@@ -352,7 +369,7 @@ module dmc_sched_slot
   logic [11:0] running_product;
 
   assign running_between = 4'(s1_running_ahead_q - 5'd1);
-  assign running_product = running_between * s1_running_step_q;
+  assign running_product = running_between * s1_running_step;
   assign s1_running_between = SCHED_DIST_W'(s1_left_q) + SCHED_DIST_W'(running_product);
 
   // stage 2: distances to the start and end of each port's next slot; slots
@@ -382,10 +399,10 @@ module dmc_sched_slot
       s2_found_q <= s1_found_q;
       for (int p = 0; p < NUM_PORTS; p++) begin
         s2_start_q[p] <= s1_between[p] + SCHED_DIST_W'(1);
-        s2_end_q[p] <= clip6(s1_between[p] + SCHED_DIST_W'(s1_length_q[p]));
-        s2_later_end_q[p] <= s1_later_found_q[p] ? clip7(s1_later_between[p] + SCHED_DIST_W'(s1_later_length_q[p])) : 7'd127;
+        s2_end_q[p] <= clip6(s1_between[p] + SCHED_DIST_W'(s1_length[p]));
+        s2_later_end_q[p] <= s1_later_found_q[p] ? clip7(s1_later_between[p] + SCHED_DIST_W'(s1_later_length[p])) : 7'd127;
       end
-      s2_running_end_q <= s1_running_found_q ? clip7(s1_running_between + SCHED_DIST_W'(s1_running_length_q)) : 7'd127;
+      s2_running_end_q <= s1_running_found_q ? clip7(s1_running_between + SCHED_DIST_W'(s1_running_length)) : 7'd127;
     end
   end
 
