@@ -22,5 +22,12 @@ export PLACE_DENSITY = 0.64
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 15
 
+# clock tree: leaves of at most 16 sinks within 30 um. With the tree
+# builder's own choice (20 sinks within 50 um) the leaf wires of the queue
+# entries' update clocks left 9 clock pins at 62.5 ps at TT, against
+# sign-off's 60; their drivers were already BUFx12, so the wire set it.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+
 # routing
 export MAX_ROUTING_LAYER = M6

@@ -291,6 +291,8 @@ proc add_output_gate {name from enable x y} {
 
 # The scan outputs are held at 0 outside scan mode. A chain may end on a
 # flop without reset, whose output would otherwise stay unknown after reset.
+# A buffer follows the gate, since sign-off wants a buffer at every port, and
+# the flow's port buffering passes these outputs by.
 set scan_mode_port [$block findBTerm scan_mode]
 if {$scan_mode_port == "NULL"} {
   utl::error FLW 915 "no scan_mode port"
@@ -311,7 +313,7 @@ proc inside {bterm} {
 }
 
 # Connect each chain: scan input buffer, flop to flop through SI, scan
-# output gate in place of the tie cell.
+# output gate and its buffer in place of the tie cell.
 set report {}
 foreach entry $chains index $free {
   lassign $entry domain chain
@@ -341,7 +343,9 @@ foreach entry $chains index $free {
   set old_net [$out_port getNet]
   $out_port disconnect
   remove_dangling $old_net
-  set out_net [add_output_gate scan_out_gate_$index $previous $scan_mode_net {*}[inside $out_port]]
+  lassign [inside $out_port] gate_x gate_y
+  set gate_net [add_output_gate scan_out_gate_$index $previous $scan_mode_net $gate_x $gate_y]
+  set out_net [add_buffer scan_out_buffer_$index $gate_net $gate_x $gate_y]
   $out_port connect $out_net
   lappend report "chain $index scan_in\[$index\] scan_out\[$index\] [llength $chain] [llength $chain]"
   set units [$block getDbUnitsPerMicron]
