@@ -50,26 +50,43 @@ ci-early: flow-ci
 
 # Full build and sign-off: every level to GDS, the partitions' views from
 # their final layouts, signoff on each partition and then the top, and the
-# project's own checks. A failing step does not stop the later ones; the
-# target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# from these runs, after a change that moves the figures.
+# project's own checks. A partition's sign-off run starts once its views are
+# written, while the top is built; the runs follow each other, since each
+# one with --record renews runs/signoff.csv. A failing step does not stop
+# the later ones; the target fails if any did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from these runs, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
+.PHONY: signoff signoff-bumps $(addprefix signoff-,$(LEVELS))
 signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory -j2 dmc_port-eco dmc_sched-eco || failed=1; \
-	$(MAKE) --no-print-directory dmc_port-views dmc_sched-views || failed=1; \
-	$(MAKE) --no-print-directory dmc_top-eco || failed=1; \
-	if ! python3 flow/floorplan.py bumps dmc_top | diff -q - signoff/dmc_top.power.toml >/dev/null; then \
-	  echo "signoff: signoff/dmc_top.power.toml does not match this floorplan: run python3 flow/floorplan.py bumps dmc_top"; \
-	  failed=1; \
-	fi; \
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS); failed=0; \
+	$(MAKE) --no-print-directory -k -j3 signoff-dmc_top || failed=1; \
 	for level in $(LEVELS); do \
-	  echo "== signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	  if [ "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" != 0 ]; then \
+	    echo "signoff: $$level did not pass (status $$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo 'not run'))"; failed=1; \
+	  fi; \
 	done; \
 	$(MAKE) --no-print-directory -k checks check-faults || failed=1; \
 	exit $$failed
+
+# The run's exit status is kept, so that the top's run follows a partition
+# whose run is open.
+signoff_level = echo "== signoff: $(1)"; \
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1); \
+	echo $$? > $(SIGNOFF_STATUS)/$(1)
+
+signoff-dmc_port: dmc_port-views
+	@$(call signoff_level,dmc_port)
+signoff-dmc_sched: dmc_sched-views | signoff-dmc_port
+	@$(call signoff_level,dmc_sched)
+signoff-dmc_top: dmc_top-eco signoff-bumps | signoff-dmc_port signoff-dmc_sched
+	@$(call signoff_level,dmc_top)
+
+signoff-bumps:
+	@if ! python3 flow/floorplan.py bumps dmc_top | diff -q - signoff/dmc_top.power.toml >/dev/null; then \
+	  echo "signoff: signoff/dmc_top.power.toml does not match this floorplan: run python3 flow/floorplan.py bumps dmc_top"; \
+	  exit 1; \
+	fi
 
 # every check that runs on a landing
 ci: lock lint check-function model-test ci-early
