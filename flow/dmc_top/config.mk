@@ -52,6 +52,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export CTS_BUF_DISTANCE = 60
 export CTS_MAX_CLOCK_WIRE = 60
 export CTS_PORT_SKEW_TARGET = 25
+# A BUFx12 beside each partition's clock pin (flow/scripts/cts_post.tcl), so
+# that the pin gets the sharp edge that the partitions' views assume.
+export CTS_PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # Hold is repaired once, after the clock tree; the paths into the
 # partitions have a further margin in the flow's constraints. After global
