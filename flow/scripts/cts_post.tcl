@@ -85,6 +85,14 @@ dict for {macro entries} $by_macro {
 }
 puts "clock plan: [llength $::detached_clock_pins] register file clock pins hung on the register tree through $index buffers"
 
+# Repeaters on long clock wires, where a level asks for them. At the top a
+# leaf 141 um from its driver was clocked 136 ps after it, and the registers
+# on that leaf 85 ps after the mean of the port registers: the estimate
+# before routing had put them 45 ps late.
+if {[info exists ::env(CTS_MAX_CLOCK_WIRE)] && $::env(CTS_MAX_CLOCK_WIRE) ne ""} {
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_CLOCK_WIRE)
+}
+
 # A clock buffer beside each partition's clock pin, just outside the
 # partition, where a level asks for it. The partitions' timing views are
 # written with an ideal clock edge at that pin, but the top's tree reached
@@ -133,13 +141,6 @@ if {[info exists ::env(CTS_PARTITION_CLOCK_BUFFER)] && $::env(CTS_PARTITION_CLOC
   puts "clock plan: $index partition clock pins driven by a buffer beside them"
 }
 
-# Repeaters on long clock wires, where a level asks for them. At the top a
-# leaf 141 um from its driver was clocked 136 ps after it, and the registers
-# on that leaf 85 ps after the mean of the port registers: the estimate
-# before routing had put them 45 ps late.
-if {[info exists ::env(CTS_MAX_CLOCK_WIRE)] && $::env(CTS_MAX_CLOCK_WIRE) ne ""} {
-  repair_clock_nets -max_wire_length $::env(CTS_MAX_CLOCK_WIRE)
-}
 if {[info exists ::env(CTS_PORT_SKEW_TARGET)] && $::env(CTS_PORT_SKEW_TARGET) ne ""} {
   source [file join [file dirname [info script]] cts_skew.tcl]
 }
