@@ -194,13 +194,15 @@ module dmc_sched_select
   end
 
   // port and tag by port: each port owns a fixed group of
-  // SCHED_PORT_ENTRIES entries, so these need only the group's winner bits
+  // SCHED_PORT_ENTRIES entries, so these need only the group's winner bits.
+  // The group is an integer index: Yosys sized the division inside a
+  // PORT_W cast to two bits and gave every winner to port 0.
   always_comb begin
     port_win = '0;
     port_tag = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      port_win[PORT_W'(i / SCHED_PORT_ENTRIES)] = port_win[PORT_W'(i / SCHED_PORT_ENTRIES)] | winner[i];
-      port_tag[PORT_W'(i / SCHED_PORT_ENTRIES)] = port_tag[PORT_W'(i / SCHED_PORT_ENTRIES)] | (winner[i] ? entry_tag[i] : '0);
+      port_win[i / SCHED_PORT_ENTRIES] = port_win[i / SCHED_PORT_ENTRIES] | winner[i];
+      port_tag[i / SCHED_PORT_ENTRIES] = port_tag[i / SCHED_PORT_ENTRIES] | (winner[i] ? entry_tag[i] : '0);
     end
   end
 
