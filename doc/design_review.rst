@@ -10,8 +10,9 @@ to the scheduling rules and resets that followed were reviewed in the same way
 found against those rules (DR-18 to DR-27 and DR-30), the changes that
 the first synthesis and placement forced (DR-28 and DR-29), and the cases
 that the testbench found in the scheduler's RTL (DR-31 and DR-32), and those
-that runs from random starts and over many seeds found (DR-33 to DR-38), are
-kept in the same form. An open finding says so in its fix.
+that runs from random starts and over many seeds found (DR-33 to DR-38), and
+the one that sign-off's mutant run found in the RTL as Yosys reads it (DR-39),
+are kept in the same form. An open finding says so in its fix.
 Where a later finding changed an earlier fix, the earlier row states the fix
 now in force and names the later row.
 
@@ -497,26 +498,40 @@ result.
        LO read of another row issues at 11109 and closes row 529. Seeds 10
        and 20 are the same with tWTR after LO writes.
      - medium
-     - Open. The guard's bank part for shared banks (*Gyrolite-DMC
-       interface*, section Guard) holds that precharge, and the reference
-       model does (DR-19), but the RTL's bank part covers private banks
-       only: no shared-bank term was ever built. The whole rule (precharge,
-       activate, column and refresh parts, with per-entry row flags) is
-       built on the branch ``dr38-shared-bank-guard``, not on main: there
-       the twelve runs pass, ``+test=table`` passes seeds 1 to 40 and
-       ``+test=slots`` seeds 1 to 30. The first build of it (044da17)
-       synthesized to 61,760 cells, over the size limit of 60,000 (58,421
-       without it); commit 50a9fee on the branch keeps the same DFI command
-       trace on all 159 bench and sweep runs and synthesizes to 57,734
-       (rank and eligibility folded into the queue, one precharge-timer
-       compare a bank, fewer registers in the slot stage). ``+test=random
-       +seed=79`` failed there on the bench's slot judge, which kept its
-       first guess of whose read an RD16 of a block that two ports read
-       served; the judge now settles it from the R pins (commit 8d6b753 on
-       main) and seed 79 passes. Still on the branch: for a request to
-       another row than the bank's last, the activate part holds the ACT
-       for every owner with a request on the bank, where the specification
-       never holds an ACT that opens the row its owner needs. The rule enters
-       main with the next build of the scheduler and the top. The bench's
-       twelve runs use seed 1, which passes on main.
-     - ``+test=table +seed=2`` (outside the twelve runs)
+     - Fixed in the RTL, open in part. The guard's bank part for shared
+       banks (*Gyrolite-DMC interface*, section Guard) holds that precharge,
+       and the reference model does (DR-19), but the RTL's bank part covered
+       private banks only. The whole rule (precharge, activate, column and
+       refresh parts, with per-entry row flags) is on main from commits
+       5a83f03 and 3eea15f: rank and eligibility folded into the queue, one
+       precharge-timer compare a bank and fewer registers in the slot stage
+       keep the scheduler at 57,734 synthesized cells, under the limit of
+       60,000 (a first build of the rule had 61,760). With it, at commit
+       d7f526b, the twelve runs pass, ``+test=table`` passes seeds 1 to 40,
+       ``+test=slots`` seeds 1 to 30 and ``+test=random`` seeds 1 to 80 but
+       49 (DR-36). ``+test=random +seed=79`` had failed with the rule on the
+       bench's slot judge, which kept its first guess of whose read an RD16
+       of a block that two ports read served; the judge settles it from the
+       R pins since commit 8d6b753. Still open: for a request to another
+       row than the bank's last, the activate part holds the ACT for every
+       owner with a request on the bank, where the specification never
+       holds an ACT that opens the row its owner needs. That holds more
+       than the rule asks and loses no slot in these runs. The Yosys reading
+       of the rule's first version gave every command to port 0 (DR-39).
+     - ``+test=table`` seeds 1 to 40 (outside the twelve runs)
+   * - DR-39
+     - With the rule of DR-38, every bench run failed on the scheduler as
+       Yosys reads it (sign-off ``mutants``, with no mutant on): the first
+       read data came back for blocks that no RD16 had read. Beside the RTL
+       in one bench, the Yosys copy gave ``cmd_port`` 0 where the RTL gave 2
+       or 3, from the first read on. The select stage indexed its port
+       groups with ``PORT_W'(i / SCHED_PORT_ENTRIES)`` in a procedural loop;
+       Yosys evaluated the division at the cast's two bits, so every
+       winner went to port 0. Verilator, and so the bench on the RTL,
+       passed.
+     - high
+     - The select stage indexes the groups with the integer quotient
+       (commit d7f526b). Beside the RTL, the Yosys copy then matched every
+       output in every cycle of ``workload``, ``random +seed=1``, ``table``,
+       ``slots`` and ``hazard``.
+     - sign-off ``mutants`` (its run with no mutant on) and ``gatesim``
