@@ -350,9 +350,11 @@ own chains are still striped across its east edge. A chain runs away from that e
 back through the other, so its last flop lies near its scan output. A
 synchronizer's first stage is always followed in the chain by its own second
 stage, so that the first stage drives nothing but the second. Each chain
-leaves through an AND with ``scan_mode`` in place of a buffer, so that
+leaves through an AND with ``scan_mode`` and a buffer after it, so that
 ``scan_out`` is 0 in functional mode: a chain may end on a flop without
 reset, and in the third build seven scan outputs were unknown after reset.
+The flow's port buffering passes these outputs by, so the stitch places the
+buffer itself.
 
 ``SDFHx1`` drives only QN, so every flop of a chain inverts the shifted value.
 A chain of *n* flops inverts the pattern *n* times. The stitch writes each
@@ -1146,7 +1148,11 @@ Clock plan
 the hub and to each partition's ``core_clk`` pin at its south edge. The top's
 tree is balanced against each partition's own clock latency, taken from its
 timing view, so that a partition's port registers and the top's stations see
-the same clock within the skew budget.
+the same clock within the skew budget. A BUFx12 stands just outside each
+partition beside its ``core_clk`` pin, so that the pin gets the sharp edge
+that the partition's timing view assumes: reached over long top wires at up
+to 115 ps of slew, the partitions' registers were clocked about 16 ps later
+than their views said (fourth build).
 
 The register files' clock pins hang on the register tree of the port
 partition, with no separate macro tree. Each macro has a clock buffer of its
