@@ -270,7 +270,9 @@ Coverage and mutants
 Sign-off's coverage and mutant checks run once every bench run passes, which
 holds since the commit check of DR-32. The figures below are from ``signoff
 run --only coverage,mutants`` on each level with the bench of commit
-cddf899, on the RTL of the third build.
+cddf899, on the RTL of the third build. The ``dmc_sched`` row is from the
+same check on the RTL with the DR-38 guard and the bench with the steps in
+`Tests for the survivors of the DR-38 guard`_.
 
 .. list-table:: Coverage and mutants in sign-off
    :header-rows: 1
@@ -292,9 +294,9 @@ cddf899, on the RTL of the third build.
      - 100% (30 of 30)
      - 100% (20 of 20)
    * - ``dmc_sched``
-     - 100% (1,053 of 1,053)
-     - 100% (377 of 377)
-     - 86.7% (26 of 30)
+     - 100% (1,140 of 1,140)
+     - 99.76% (418 of 419)
+     - 93.3% (28 of 30)
      - 100% (20 of 20)
 
 The bar is 90% for lines and for branches at every level, and every
@@ -302,7 +304,9 @@ exclusion in the sign-off configurations matches something. The uncovered
 points are ``dmc_port_counters.sv`` lines 139 and 140 and
 ``dmc_top_csr_regs.sv`` line 264: counter saturation after 65,535 address
 errors, reachable, but the test would need about 65,000 cycles of back-to-back
-errors and is not written.
+errors and is not written. In the scheduler the owner's arm of the RD16 bus
+hold at ``dmc_sched_queue.sv`` line 313 is not reached, with or without the
+steps for the DR-38 survivors.
 
 With the bench before commit cddf899 the scheduler caught 19 of 30 mutants
 (63.3%), the port 26 of 30 and the top 29 of 30. Each survivor got a test
@@ -314,6 +318,49 @@ in the last cycle of a frame, aged LO writes behind an LO read stream, owners'
 reads of open rows while LO ports write, close-on-idle never before
 IDLE_CLOSE, and the first refresh round after a slow PHY initialisation.
 
+The shared-bank guard of DR-38 left six survivors on ``dmc_sched``, 24 of 30
+caught (80%). Four of them got a test written from *Gyrolite-DMC interface*.
+The bench already has twelve runs, the most that sign-off accepts, so each
+test is a last step of an existing run.
+
+.. list-table:: Tests for the survivors of the DR-38 guard
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Mutant
+     - Run, step
+     - What the step checks
+   * - sched 1
+     - ``slots``, phase 6
+     - Port 3 owns slot 8 and reads another row of shared bank 5, which ports
+       1 and 2 keep open with a stream of writes, with tWR 29. The guard's bank
+       part must hold the LO WR16 that would push port 3's PREpb past the
+       slot, so the read's first command is on the pins by the end of the
+       slot. The mutant lets one more WR16 go when the distance to the slot's
+       end is one less than tWR.
+   * - sched 4
+     - ``hazard``, last step
+     - Port 2 parks five writes and a read on port 0's private bank while
+       port 0's slots run, and port 0 then reads the same block. Reads of one
+       block do not wait for each other, so port 2's read is not port 0's and
+       stays held. Both return paths are empty, so R follows the RD16 order,
+       and port 0's data must come first. The mutant takes port 2's read as
+       the owner's for one cycle and issues it first.
+   * - sched 9
+     - ``refresh``, last step
+     - LO row hits keep banks 3 and 6 open for 3 x tREFI, with a command to
+       each well within ``IDLE_CLOSE``, so only a refresh's own precharge can
+       close them. Each bank is due every tREFI and urgent half a tREFI later,
+       so each must get at least two REFpb. The mutant never lets refresh
+       precharge bank 3.
+   * - sched 23
+     - ``latency``, last step
+     - With 8-cycle slots, tRC 63, tRP 63 and tRFCpb 64, LO reads of banks
+       private to port 0, which owns no slot, must meet the uncontended
+       6-cycle bound, because no slot of port 0 is guarded. The mutant sees a
+       slot of port 0 a frame ahead, inside the bank part's window of tRC +
+       tRP, and delays the reads to up to 12 cycles.
+
 These survivors are judged not killable by a test:
 
 .. list-table:: Surviving mutants
@@ -322,20 +369,19 @@ These survivors are judged not killable by a test:
 
    * - Mutant
      - Why no test can catch it
-   * - sched 3
-     - It promotes an LO read of the same block for one cycle; reads of one
-       block cannot be told apart at the pins.
    * - sched 11
-     - The specification counts a close-on-idle precharge of an owner's
-       private bank as the owner's own command, so it allows what the mutant
-       does.
-   * - sched 23
-     - It matters only when port 0 has no reserved slot, and then only delays
-       some refresh precharges within the postponement the specification
-       allows.
+     - It lets a close-on-idle precharge of an owner's private bank pass the
+       owner's guard also when another port opened the row. The
+       specification counts every close-on-idle precharge of a private bank
+       as the owner's own command, which the owner's guard never holds, so it
+       allows what the mutant does.
    * - sched 28
-     - It shifts the start of the bank rescan by two cycles; the
-       specification sets no exact timing there.
+     - It starts the free-running bank rescan two cycles further on after a
+       core reset. The rescan's phase against DRAM ready and the frames then
+       depends on the PHY's initialisation time, which the specification
+       leaves free, so the specification cannot fix it, and the rescan only
+       clears a bank's queued flag up to 15 cycles late, where no rule gives
+       an exact cycle.
    * - top 104
      - ``dfi_ctrlupd_req`` one cycle late; the specification gives no cycle
        bound for the request.

@@ -479,6 +479,28 @@
     end
     settle();
     reg_write(REG_TIMING0, 32'h3022_0F0F);
+
+    // No slot of port 0 is running or ahead, so nothing guards its private
+    // banks, and an LO read of one has the uncontended bound. With 8-cycle
+    // slots, tRC 63 and tRP 63 the bank part's window of tRC + tRP reaches
+    // 15 slots ahead, so a guard that saw a slot of port 0 a frame ahead
+    // would delay these reads. tRFCpb 64 keeps tRP + tRFCpb within a frame.
+    bench_log::info("latency", "LO reads of banks private to port 0, which owns no slot, 8-cycle slots, tRC 63, tRP 63");
+    reg_write(REG_TIMING3, 32'h000C_3040);
+    reg_write(REG_TIMING0, 32'h3F22_3F0F);
+    reg_write(REG_PORT_CLASS, 32'h0000_0081);
+    reg_write(REG_BANK_OWNER, 32'h0);
+    reg_write(REG_BANK_RESERVED, 32'h0000_000F);
+    commit_table(32'h0000_0008, 32'h0, 8);
+    wait_table_active();
+    for (int k = 0; k < 16; k++) begin
+      int frame_first = env.judge.next_boundary(cycle + 20);
+      sync_to(frame_first + 16 + k);
+      probe(2 + k % 2, k % 4, 150, k, "LO read of a bank private to port 0 without slots", latency, counted);
+    end
+    settle();
+    reg_write(REG_TIMING0, 32'h3022_0F0F);
+    reg_write(REG_TIMING3, 32'h000C_3070);
     $display("FIGURE read_cmd_latency_cycles %0d", worst_cmd_latency);
     $display("FIGURE read_data_latency_cycles %0d", worst_data_latency);
   endtask
@@ -566,6 +588,47 @@
     drain();
     settle();
     reg_write(REG_TIMING2, 32'h0C13_0402);
+
+    // Port 3 owns slot 8 and reads another row of shared bank 5, which ports
+    // 1 and 2 keep open with a stream of writes. Each WR16 moves the PREpb
+    // that port 3 needs to tWR after it, so the guard's bank part must stop
+    // the writes once one more would push that PREpb past the slot. tWR is
+    // set to 29 so that the boundary between the last write let through and
+    // the first one held also falls at an odd distance from the slot end.
+    bench_log::info("slots", "phase 6: owner's precharge on a shared bank behind LO writes, tWR 29");
+    reg_write(REG_TIMING1, 32'h1004_061D);
+    reg_write(REG_WRITE_BATCH, 32'h0000_0001);
+    reg_write(REG_PORT_CLASS, 32'h8100_0000);
+    reg_write(REG_BANK_RESERVED, 32'h0);
+    commit_table(32'h0008_0008, 32'h0000_0007, 16);
+    wait_table_active();
+    for (int p = 1; p < 3; p++) begin
+      sporadic_on[p] = 1;
+      sporadic_banks[p] = 16'h0020;
+      sporadic_row_base[p] = 900;
+      sporadic_rows[p] = 1;
+      sporadic_percent[p] = 100;
+      sporadic_write_percent[p] = 100;
+      sporadic_max[p] = 6;
+      sporadic_len[p] = 1;
+    end
+    wait_cycles(200);
+    for (int f = 0; f < 16; f++) begin
+      int slot_first = env.judge.next_boundary(cycle + 200) + 8 * 16;
+      axi_txn owner_read;
+      sync_to(slot_first - 120);
+      owner_read = read_block(3, 5, 1000 + f, f);
+      wait_txn(owner_read, 1000);
+      if (owner_read.t_first_cmd > slot_first + 15) begin
+        bench_log::fail($sformatf("port 3's read of shared bank 5 row %0d, queued before its slot at %0d-%0d, had its first command in cycle %0d",
+          1000 + f, slot_first, slot_first + 15, owner_read.t_first_cmd));
+      end
+    end
+    traffic_off();
+    drain();
+    settle();
+    reg_write(REG_WRITE_BATCH, 32'h0000_040C);
+    reg_write(REG_TIMING1, 32'h1004_061C);
   endtask
 
   // mode changes with dropped and throttled ports
@@ -968,6 +1031,38 @@
       if (written.requests.size() != 0 && written.requests[0].t_column < reads[0].t_accept) bench_log::note("the write left the queue before the reads arrived");
     end
     drain();
+
+    // Reads of one block do not wait for each other, so an LO read that the
+    // owner's read of the same block meets stays another port's command, and
+    // the guard holds it on the owner's private bank while the owner's slots
+    // run. Port 2 fills its six queue entries with five writes and then the
+    // read, on port 0's bank, once port 0 has opened the row in slot 0.
+    // Port 0 reads the same block in slot 1 or 2. Both return paths are
+    // empty, so R follows the RD16 order, and port 0's data must come first.
+    bench_log::info("hazard", "owner's read of a block that a held LO read of port 2 also reads");
+    for (int i = 0; i < 4; i++) begin
+      int frame_first = env.judge.next_boundary(cycle + 100);
+      axi_txn opener;
+      axi_txn held [$];
+      axi_txn other_read;
+      axi_txn owner_read;
+      sync_to(frame_first - PIN_DELAY + 2);
+      opener = read_block(0, i, 2300 + i, 0);
+      wait_cycles(4);
+      for (int n = 0; n < 5; n++) held.push_back(write_block(2, i, 2300 + i, 1 + n));
+      foreach (held[n]) wait_txn(held[n], 200);
+      other_read = read_block(2, i, 2300 + i, 8);
+      wait_cycles(4);
+      owner_read = read_block(0, i, 2300 + i, 8);
+      wait_txn(owner_read, 600);
+      wait_txn(other_read, 600);
+      if (owner_read.t_accept - frame_first > 40) bench_log::fail($sformatf("bench timing: port 0's read accepted %0d cycles into the frame", owner_read.t_accept - frame_first));
+      if (other_read.t_first_valid <= owner_read.t_first_valid) begin
+        bench_log::fail($sformatf("port 2's read of bank %0d row %0d, held on port 0's private bank, returned R in cycle %0d, before port 0's read of the block in its slot (R in cycle %0d)",
+          i, 2300 + i, other_read.t_first_valid, owner_read.t_first_valid));
+      end
+    end
+    drain();
   endtask
 
   // refresh under a nearly full table and the commit check
@@ -1121,6 +1216,43 @@
         cycle, env.dram.command_count[DRAM_REF], env.judge.slots_judged, env.judge.slots_lost));
     end
     traffic_off();
+    drain();
+
+    // Row hits of LO ports keep banks 3 and 6 open for 3 x tREFI, with a
+    // command to each bank well within IDLE_CLOSE, so only a refresh's own
+    // precharge can close them. Each bank is due every tREFI and urgent half
+    // a tREFI later, so each must have at least two REFpb in that time.
+    bench_log::info("refresh", "LO row hits keep banks 3 and 6 open for 3 x tREFI");
+    settle();
+    reg_write(REG_PORT_CLASS, 32'h0);
+    reg_write(REG_BANK_RESERVED, 32'h0);
+    commit_table(32'h0000_0008, 32'h0000_0008, 16);
+    wait_table_active();
+    begin
+      int from = cycle;
+      int stream_end = cycle + 3 * env.cfg.trefi;
+      int refreshes [BANKS] = '{default: 0};
+      int counted_to = from - 1;
+      fork
+        for (int col = 0; cycle < stream_end; col = (col + 1) % 64) begin
+          axi_txn hit = read_block(3, 3, 77, col);
+          wait_txn(hit, 2000);
+        end
+        for (int col = 0; cycle < stream_end; col = (col + 1) % 64) begin
+          axi_txn hit = read_block(1, 6, 78, col);
+          wait_txn(hit, 2000);
+        end
+        while (cycle < stream_end) begin
+          repeat (64) @(posedge core_clk);
+          foreach (env.dram.history[h]) begin
+            if (env.dram.history[h].at <= counted_to) continue;
+            if (env.dram.history[h].kind == DRAM_REF) refreshes[env.dram.history[h].bank]++;
+            counted_to = env.dram.history[h].at;
+          end
+        end
+      join
+      if (refreshes[3] < 2 || refreshes[6] < 2) bench_log::fail($sformatf("%0d REFpb of bank 3 and %0d of bank 6 in %0d cycles of row hits", refreshes[3], refreshes[6], stream_end - from));
+    end
     drain();
   endtask
 
