@@ -70,9 +70,10 @@ signoff:
 	exit $$failed
 
 # The run's exit status is kept, so that the top's run follows a partition
-# whose run is open.
+# whose run is open. THREADS_LEVEL sets one level's threads: the top's run
+# has the machine to itself, the partitions' share it with the top's build.
 signoff_level = echo "== signoff: $(1)"; \
-	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1); \
+	signoff run signoff/$(1).toml -j $(or $(THREADS_$(1)),$(THREADS)) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1); \
 	echo $$? > $(SIGNOFF_STATUS)/$(1)
 
 signoff-dmc_port: dmc_port-views
