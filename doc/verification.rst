@@ -272,7 +272,7 @@ holds since the commit check of DR-32. The figures below are from ``signoff
 run --only coverage,mutants`` on each level with the bench of commit
 cddf899, on the RTL of the third build. The ``dmc_sched`` row is from the
 same check on the RTL with the DR-38 guard and the bench with the steps in
-`Tests for the survivors of the DR-38 guard`_.
+the table *Tests for the survivors of the DR-38 guard* below.
 
 .. list-table:: Coverage and mutants in sign-off
    :header-rows: 1
@@ -443,14 +443,16 @@ interface*, section Commit check). The table run checks that this table is
 refused and goes on with a 12-cycle table whose owners are parted by a free
 slot (DR-32).
 
-Over seeds 2 to 40 the table run still loses a slot of port 1 on seeds 2, 10
-and 20, in its last step: 8-cycle slots with port 1 the only owner, on shared
-banks, and ports 2 and 3 streaming in the free slots. Port 1's column command
-waits out a turnaround after LO commands to the last cycle of its slot, and an
-LO precharge of the same shared bank, for an older request to another row,
-closes its row first. The guard's bank part for shared banks holds such a
-precharge; the reference model has it, the RTL does not (DR-38, open). The
-bench's twelve runs use seed 1.
+Over seeds 2 to 40 the table run lost a slot of port 1 on seeds 2, 10 and 20,
+in its last step: 8-cycle slots with port 1 the only owner, on shared banks,
+and ports 2 and 3 streaming in the free slots. Port 1's column command waits
+out a turnaround after LO commands to the last cycle of its slot, and an LO
+precharge of the same shared bank, for an older request to another row,
+closed its row first. The guard's bank part for shared banks holds such a
+precharge; the reference model had it, the RTL did not (DR-38). With the
+shared-bank guard on main, at commit d7f526b, ``+test=table`` passes seeds 1 to
+40, ``+test=slots`` seeds 1 to 30 and ``+test=random`` seeds 1 to 80 but 49
+(DR-36). The bench's twelve runs use seed 1.
 
 Random starts and seeds
 -----------------------

@@ -123,14 +123,145 @@ record was written.
 Sign-off
 --------
 
-TOP_SIGNOFF_TABLE
+Figures of ``signoff run --record`` on each level; the excerpts are
+``2026-12-26-dmc_port-signoff-5.txt``, ``2026-12-26-dmc_sched-signoff-5.txt`` and
+``2026-12-26-dmc_top-signoff-5.txt``. The scheduler's run of step 3 and the
+top's first run ended FAIL, each on a miss that was not yet in
+``signoff/pending``; the runs that stand were started again with the miss
+listed (commits 05a4452 and 2818fbb), on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - dmc_port
+     - dmc_sched
+     - dmc_top
+   * - verdict
+     - PASS
+     - OPEN (electrical)
+     - OPEN (slack; levels: the scheduler OPEN)
+   * - setup, SS, func / shift (ps)
+     - +5.2 / +474.3
+     - +5.2 / +805.2
+     - +7.0 / +774.8
+   * - hold, SS, func and shift (ps)
+     - +13.8
+     - +6.8
+     - +18.2
+   * - setup, FF, func / shift (ps)
+     - +75.4 / +596.0
+     - +80.8 / +876.4
+     - +221.8 / +941.3
+   * - hold, FF, func and shift (ps)
+     - +7.9
+     - +6.2
+     - -4.6 on 1 of 8,004 endpoints (open)
+   * - TNS, every mode and corner
+     - 0
+     - 0
+     - 0 for setup; hold -0.005 ns at FF
+   * - IR drop, worst of VDD and VSS
+     - 0.28%
+     - 0.18%
+     - 2.24%
+   * - port skew, SS (ps)
+     - 29.0
+     - 15.1
+     - 50.4
+   * - clock-pin slew, TT (ps)
+     - 36.5
+     - 54.2 (62.5 before)
+     - 35.5
+   * - electrical
+     - clean; each ``scan_out`` has its buffer
+     - slew: 17 pins at SS, 18 at TT, 31 at FF of one net, up to 352 ps
+       against 320 ps (open)
+     - clean
+   * - DRC (judged markers)
+     - 0 on 36 of 120 windows
+     - 0 on 36 of 156 windows
+     - 0 on 216 of 1,078 windows
+   * - power, typical (mW)
+     - 63.7
+     - 8.1
+     - 270.5
+   * - synthesized cells
+     - 17,824
+     - 57,965
+     - 10,018
+   * - coverage, lines / branches
+     - 99.5% / 99.5%
+     - 100% / 99.8%
+     - 99.9% / 99.6%
+   * - mutants, all / control
+     - 100% / 100%
+     - 93.3% / 100%
+     - 93.3% / 90%
+
+Equivalence, LVS, routing, the bench and its gate-level runs, coverage,
+mutants, constraints, crossings, the grid and IR pass at every level.
 
 Project checks
 --------------
 
-CHECKS_TABLE
+``make checks`` on the final databases and the sign-off outputs, and ``make
+check-faults`` (``2026-12-26-checks-fifth-build.txt``), both run by ``make
+signoff`` in step 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - scan shift
+     - pass: 4, 4 and 24 chains shift through their lengths
+   * - four-state reset
+     - pass on the RTL and on the netlists: 54 control outputs, none unknown
+       after reset
+   * - flat timing, func and shift, SS and FF
+     - func at SS misses two paths from the top's inputs into the ports:
+       ``axi0_rready`` to ``u_port0``'s ``u_read_return.u_r_stage.out_data[287]``
+       by 14.9 ps and ``axi3_rready`` to ``u_port3``'s by 12.3 ps. The
+       fourth build's miss from ``u_port3``'s ``wd_valid`` to the top is gone.
+       Func at FF and shift pass
+   * - flat skew
+     - pass at SS and FF
+   * - utilisation and SLVT share
+     - ``dmc_port`` 55.7% (target 54%), ``dmc_sched`` 51.0% (58%); SLVT 4.0%,
+       14.6% and 6.3%
+   * - IR at the partitions' feeds
+     - pass: 1.13% VDD and 1.41% VSS worst
+   * - each check on a bad input (``check-faults``)
+     - every fault caught, every good input passes
+
+The two flat misses come from the top's hold repair. On the fourth build's
+databases the same path from ``axi0_rready`` had +22.1 ps: the top's input
+path held two BUFx2 (``hold12025``, ``hold12026``, 67 ps with the port buffer).
+Here it holds an HB4xp67 (``hold9635``, 83.8 ps), 107 ps with the port buffer,
+40 ps more, while the capture register's clock is 21 ps later. The top's flow
+constraints give every path that a partition's clock pin captures 40 ps more
+hold uncertainty than sign-off, a margin for the long clock nets to the
+partitions that arrived later once routed. The buffers beside the partitions'
+clock pins now drive those pins over a few um, so the margin is larger than the
+nets need, and the next build is to lower it. The fourth build's paths from the
+ports to the top pass (the ``u_port3`` miss of -12.1 ps is gone).
 
 Still open
 ----------
 
-OPEN_LIST
+- ``dmc_sched`` slew on ``u_queue/net5692`` (pending; above). The branch
+  ``sched-fanout-cap`` is for the next build.
+- ``dmc_top`` hold at FF, -4.6 ps: ``scan_in[20]`` through ``hold9413`` (an
+  HB4xp67) and ``scan_in_buffer_20`` to ``u_reset.u_core_sync.stage1`` SI, whose
+  clock arrives at 327.8 ps against the mean of 272.3 ps, from which the
+  input's budget counts (pending). Hold was repaired before routing with 30 ps
+  of margin; the ECO moves cells between LVT and SLVT only. RVT twins keep the
+  footprint, so an ECO step that takes such a path's cells to RVT needs no
+  reroute.
+- ``dmc_top`` ``levels``: open until the scheduler passes.
+- Flat timing: the two input paths above, at SS in func mode; the top's extra
+  hold uncertainty on the partitions' clock pins is to come down.
+- DR-38's wider ACT hold (branch ``dr38-act-row``) and DR-36 (branch
+  ``dr36-aged-hi-rank``), *Gyrolite-DMC design review*.

@@ -219,6 +219,36 @@ the row says otherwise.
      - 0
      - 3,147 own (die 482 x 218.97)
      - 2026-12-25-fourth-build.rst
+   * - 2026-12-26 fifth build
+     - dmc_port
+     - sign-off (make signoff in a clone of 0f81859, with its ECO)
+     - +5.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,582 (die 75 x 145.8)
+     - 2026-12-26-fifth-build.rst
+   * - 2026-12-26 fifth build
+     - dmc_sched
+     - sign-off (the same, RTL of d7f526b)
+     - +5.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,390 (die 128 x 115.83)
+     - 2026-12-26-fifth-build.rst
+   * - 2026-12-26 fifth build
+     - dmc_top
+     - sign-off (the same)
+     - +7.0
+     - 0
+     - -4.6
+     - 0
+     - 0
+     - 3,195 own (die 482 x 218.97)
+     - 2026-12-26-fifth-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -11,75 +11,81 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed](runs/2026-12-25-dmc_top-fourth-build.png)
+![dmc_top routed](runs/2026-12-26-dmc_top-fifth-build.png)
 
-**Status: not signed off.** Every level was built again and routed to GDS with no
-router violation, and every level has had a full `signoff run` with `--record`
-(runs/2026-12-25-fourth-build.rst). All three are OPEN. The top's port skew, IR drop
-and DRC misses of the build before are gone. What stays open: the scan outputs,
-which the scan output gate now drives without a buffer at every level; the
-scheduler's clock-pin slew at TT on one gated clock; and the top's `levels` check,
-which waits for both partitions. Every miss stands in `signoff/pending` with its
-figure, and the list below says why.
+**Status: not signed off.** Every level was built again from synthesis by `make
+signoff` in a clean clone, routed to GDS with no router violation, and signed off
+with `--record` (runs/2026-12-26-fifth-build.rst). `dmc_port` is SIGNOFF PASS.
+`dmc_sched` is OPEN on one net's slew: 17 to 31 loads of a 103-load net in its
+request queue end up to 32 ps over the 320 ps limit once routed. `dmc_top` is OPEN
+on one hold miss at FF (-4.6 ps, the scan input path of chain 20) and on its
+`levels` check, which waits for the scheduler. The scan outputs' buffer, the
+scheduler's clock-pin slew and the flat setup miss of the build before are gone.
+Every miss stands in `signoff/pending` with its figure, and the list below says why.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DFI data beats, sustained workload | at least 75% | 84.8% | `make bench` (`+test=workload`), commit 8d6b753; sign-off `bench` of the fourth build |
+| DFI data beats, sustained workload | at least 75% | 84.8% | sign-off `bench` of the fifth build (`+test=workload`), commit 0f81859 |
 | AXI read request to first DFI command | at most 6 cycles | 6 cycles | the same |
 | DFI read data to AXI R valid | at most 7 cycles | 5 cycles | the same |
-| reserved slots lost | 0 in either mode | 0 in all 12 runs; 1 in `+test=table` with seeds 2, 10 and 20 (open, DR-38) | `make bench`, commit 8d6b753; seeds 1 to 40 by hand |
-| setup at SS, routed | no violation | `dmc_port` +6.5 ps, `dmc_sched` +6.5 ps, `dmc_top` +8.1 ps | sign-off runs of the fourth build (runs/2026-12-25-fourth-build.rst) |
-| hold at FF, routed | no violation | `dmc_port` +7.3 ps, `dmc_sched` +2.3 ps, `dmc_top` +14.0 ps | the same runs |
-| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.28%, `dmc_sched` 0.19%, `dmc_top` 2.23% (3.09% before) | the same runs |
-| clock-pin slew at TT | at most 60 ps | `dmc_port` 44.7 ps, `dmc_top` 38.0 ps; `dmc_sched` 62.5 ps on 9 of 5,121 pins (open) | the same runs |
-| port skew | at most 62.5 ps | `dmc_port` 26.3 ps, `dmc_sched` 4.8 ps, `dmc_top` 46.5 ps (81.4 before) | the same runs |
-| DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC: 0 judged markers at every level (the decks on 36 of 120, 36 of 156 and 216 of 1,078 windows; at the top 0 on another 216 with `--seed 2`) | the same runs |
-| electrical limits | Liberty's and the SDC's, a buffer at each switching port | slew, capacitance and fanout clean everywhere; `scan_out` driven by the scan output gate without a buffer at every level (open) | the same runs |
-| coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/100%, 99.9%/99.8% | the same runs |
-| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 86.7%, `dmc_top` 100% | the same runs |
-| partition utilisation | 54% port, 58% scheduler, plan +- 8 | 55.6% and 52.2% | `make checks` on the final databases, runs/2026-12-25-checks-fourth-build.txt |
-| SLVT share | at most 35% of cells | `dmc_port` 3.9%, `dmc_sched` 16.0%, `dmc_top` 6.4% | the same |
-| cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,824 and 58,421 | sign-off `size` |
-| power | none set | `dmc_port` 63.7 mW, `dmc_sched` 10.0 mW, `dmc_top` 272.4 mW with its partitions | sign-off `power` (typical corner) |
+| reserved slots lost | 0 in either mode | 0 in all 12 runs; 0 in `+test=table` seeds 1 to 40 and `+test=slots` seeds 1 to 30 (DR-38 fixed) | the same; sweeps by hand at commit d7f526b |
+| setup at SS, routed | no violation | `dmc_port` +5.2 ps, `dmc_sched` +5.2 ps, `dmc_top` +7.0 ps | sign-off runs of the fifth build (runs/2026-12-26-fifth-build.rst) |
+| hold at FF, routed | no violation | `dmc_port` +7.9 ps, `dmc_sched` +6.2 ps; `dmc_top` -4.6 ps on 1 of 8,004 endpoints (open) | the same runs |
+| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.28%, `dmc_sched` 0.18%, `dmc_top` 2.24% | the same runs |
+| clock-pin slew at TT | at most 60 ps | `dmc_port` 36.5 ps, `dmc_sched` 54.2 ps (62.5 before), `dmc_top` 35.5 ps | the same runs |
+| port skew | at most 62.5 ps | `dmc_port` 29.0 ps, `dmc_sched` 15.1 ps, `dmc_top` 50.4 ps | the same runs |
+| DRC, LVS, router violations | clean | LVS and router clean everywhere; DRC: 0 judged markers at every level (the decks on 36 of 120, 36 of 156 and 216 of 1,078 windows) | the same runs |
+| electrical limits | Liberty's and the SDC's, a buffer at each switching port | a buffer at every port now; capacitance and fanout clean; slew clean but at `dmc_sched`, where one net's far loads reach 329 ps at SS and 352 ps at FF (open) | the same runs |
+| coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/99.8%, 99.9%/99.6% | the same runs |
+| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 93.3%, `dmc_top` 93.3% | the same runs |
+| partition utilisation | 54% port, 58% scheduler, plan +- 8 | 55.7% and 51.0% | sign-off `placement` of the same runs |
+| SLVT share | at most 35% of cells | `dmc_port` 4.0%, `dmc_sched` 14.6%, `dmc_top` 6.3% | `make checks` on the final databases, runs/2026-12-26-checks-fifth-build.txt |
+| cells (synthesized) | at most 1.5 times the planned 40,000 at each partition (sign-off `size`) | 17,824 and 57,965 | sign-off `size` |
+| power | none set | `dmc_port` 63.7 mW, `dmc_sched` 8.1 mW, `dmc_top` 270.5 mW with its partitions | sign-off `power` (typical corner) |
 
 Register-file figures rest on the macro's typical-only Liberty with a 10% derate,
 so paths through them are estimates.
 
 ## Open items
 
-- Scan outputs: each chain now leaves through an AND with `scan_mode`, so that
-  `scan_out` is 0 after reset in functional mode, but the gate drives the port
-  directly, and sign-off wants a buffer at every switching port (pending at every
-  level). An ECO that added the buffers and routed them in place did not converge
-  (692 router violations at `dmc_port`) and was withdrawn. The stitch is to put the
-  buffer after the gate at the next build.
-- `dmc_sched` clock-pin slew at TT: 62.5 ps on 9 pins of one queue entry's gated
-  update clock, after the ECO moved its driver to SLVT; sizing it up needs a reroute.
-- DR-38: in `+test=table` with seeds 2, 10 and 20 (of 1 to 40) port 1 loses a
-  reserved slot in the 8-cycle step, because an LO precharge of a shared bank closes
-  its row inside its slot. The specification's guard holds that precharge and the
-  reference model does, but the RTL's bank part covers private banks only. The whole
-  rule is built on the branch `dr38-shared-bank-guard` (57,734 cells at commit
-  50a9fee, under the 60,000 limit); it enters main with the next build of the
-  scheduler and the top. The bench's slot judge on main now settles shared reads
-  from the R pins, which the branch's random seed 79 needed. The twelve runs use
-  seed 1.
-- Outside the twelve runs, `+test=random +seed=49` fails: in degraded mode a HI read
-  waits behind its own port's writes until it overruns (DR-36).
-- `dmc_port` was SIGNOFF PASS in the third build; it is OPEN now only for its scan
-  outputs' buffer.
+- `dmc_sched` slew: `u_queue/net5692`, a BUFx10 with 103 loads, 20 um from its far
+  loads; placement and global routing had it inside the 20% slew margin, the routed
+  extraction puts 17 loads over the limit at SS and 31 at FF (worst 352 ps against
+  320). Repairing it on the routed level needs a reroute, which the ECO could not
+  converge on this level before. The branch `sched-fanout-cap` caps fanout at 32 in
+  the scheduler's flow constraints for the next build.
+- `dmc_top` hold at FF: -4.6 ps on the scan input path of chain 20, into
+  `u_reset.u_core_sync.stage1`, clocked 55 ps after the registers' mean from which
+  the input's budget counts. The ECO moves cells between LVT and SLVT only; the next
+  build's ECO is to take the cells of such a path to RVT, which keeps the footprint
+  and every wire.
+- `dmc_top` `levels`: open until the scheduler passes.
+- DR-38 is fixed on main; the activate part still holds an ACT for every owner with
+  a request on the bank, where the specification never holds an ACT that opens the
+  row its owner needs. A fix that keeps the DFI trace of all 159 bench and sweep runs
+  is on the branch `dr38-act-row` (58,244 cells).
+- DR-36: `+test=random +seed=49` fails: in degraded mode a HI read waits behind its
+  own port's writes until it overruns. The branch `dr36-aged-hi-rank` ranks an aged
+  HI request ahead of the other HI requests in degraded mode and while returning,
+  and corrects the slot judge's choice of the root blocker; with it random passes
+  seeds 1 to 80. It changes the degraded-mode order that the interface specification
+  and the reference model give, so both need the same change before it enters main.
+- Two scheduler mutants survive and are judged not killable (doc/verification.rst).
+  One of them shows that the RTL holds a close-on-idle precharge of an owner's
+  private bank near the owner's slots, which the specification does not ask for, so
+  such a bank can close later than `IDLE_CLOSE`.
 - The project's own checks on the final databases (`make checks`,
-  runs/2026-12-25-checks-fourth-build.txt): scan shift passes on all 4+4+24 chains;
-  the four-state check passes on the RTL and on the netlists (7 scan outputs were
-  unknown before); flat clock skew passes at SS and FF (19 registers up to 85.2 ps
-  before); the partition-feed IR check passes (worst 1.41%). Flat timing misses one
-  path in func mode at SS: `u_port3`'s write-data valid register to the top's
-  `u_wr_station.dfi_wrdata_mask[22]`, -12.1 ps, which each level's own run passes
-  against the port's timing view (the top +8.1 ps); shift mode and FF pass.
-- `make signoff` has not been run end to end from a clean checkout; its stages ran
-  one by one here, from the committed files.
+  runs/2026-12-26-checks-fifth-build.txt): scan shift passes on all 4+4+24 chains;
+  the four-state check passes on the RTL and on the netlists; flat clock skew and
+  the partition-feed IR check (worst 1.41%) pass. Flat timing misses two paths in
+  func mode at SS, from the top's `axi0_rready` and `axi3_rready` into the ports'
+  read data registers, by 14.9 and 12.3 ps: the top's hold repair put an 84 ps delay
+  cell on each, under the 40 ps of extra hold uncertainty that the top's flow
+  constraints give paths into the partitions. The partition clock buffers make most
+  of that margin unneeded; the next build is to lower it. Shift mode and FF pass,
+  and the fourth build's miss from `u_port3` to the top is gone.
 - The interface specification does not give the credit return latency or when the
   read return buffer frees space, which the bench's slot judge takes from the RTL
   (8 and 12 cycles).
@@ -101,8 +107,9 @@ The whole build and sign-off, from a clean checkout:
 
 It builds every level to GDS (the partitions with 8 threads each side by side, then
 the top with 8), applies the scripted ECO to each routed database, writes the
-partitions' views, runs `signoff run` on each level and the project's own checks
-(`make checks check-faults`). Each level's flow repeats exactly only at its own
+partitions' views, runs `signoff run` on each partition while the top is built and
+then on the top (`THREADS`, or `THREADS_dmc_top` for one level), and the project's
+own checks (`make checks check-faults`). Each level's flow repeats exactly only at its own
 thread count, which `mk/flow.mk` fixes. After a change that moves the figures,
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
