@@ -4,50 +4,50 @@ dmc_port,bench_dfi_data_beat_pct,84.8
 dmc_port,bench_read_cmd_latency_cycles,6
 dmc_port,bench_read_data_latency_cycles,5
 dmc_port,bench_reserved_slots_lost,0
-dmc_port,cell_area_um2,3576.08
+dmc_port,cell_area_um2,3582.39
 dmc_port,core_area_um2,10722
 dmc_port,die_area_um2,10935
 dmc_port,excepted_endpoints,0
 dmc_port,exceptions,4
-dmc_port,hold_slack_ns,0.007308
+dmc_port,hold_slack_ns,0.007877
 dmc_port,period_ns,1.25
-dmc_port,power_mw,63.6581
-dmc_port,setup_slack_ns,0.00652
+dmc_port,power_mw,63.6686
+dmc_port,setup_slack_ns,0.005153
 dmc_port,synth_cells,17824
 dmc_port,timed_endpoints,22746
-dmc_port,wire_length_um,195218
+dmc_port,wire_length_um,195695
 dmc_sched,bench_cycles,9270
 dmc_sched,bench_dfi_data_beat_pct,84.8
 dmc_sched,bench_read_cmd_latency_cycles,6
 dmc_sched,bench_read_data_latency_cycles,5
 dmc_sched,bench_reserved_slots_lost,0
-dmc_sched,cell_area_um2,7557.54
+dmc_sched,cell_area_um2,7389.61
 dmc_sched,core_area_um2,14586.6
 dmc_sched,die_area_um2,14826.2
 dmc_sched,excepted_endpoints,0
 dmc_sched,exceptions,4
-dmc_sched,hold_slack_ns,0.002316
+dmc_sched,hold_slack_ns,0.006155
 dmc_sched,period_ns,1.25
-dmc_sched,power_mw,9.96568
-dmc_sched,setup_slack_ns,0.006495
-dmc_sched,synth_cells,58421
-dmc_sched,timed_endpoints,20596
-dmc_sched,wire_length_um,352137
+dmc_sched,power_mw,8.08376
+dmc_sched,setup_slack_ns,0.005159
+dmc_sched,synth_cells,57965
+dmc_sched,timed_endpoints,20984
+dmc_sched,wire_length_um,355775
 dmc_top,bench_cycles,9270
 dmc_top,bench_dfi_data_beat_pct,84.8
 dmc_top,bench_read_cmd_latency_cycles,6
 dmc_top,bench_read_data_latency_cycles,5
 dmc_top,bench_reserved_slots_lost,0
-dmc_top,cell_area_um2,3147.21
+dmc_top,cell_area_um2,3195.24
 dmc_top,core_area_um2,104824
 dmc_top,die_area_um2,105544
 dmc_top,excepted_endpoints,450
 dmc_top,exceptions,16
-dmc_top,hold_slack_ns,0.014027
+dmc_top,hold_slack_ns,-0.004608
 dmc_top,max_delays_ns,1.25
 dmc_top,period_ns,1.25
-dmc_top,power_mw,272.356
-dmc_top,setup_slack_ns,0.008148
+dmc_top,power_mw,270.499
+dmc_top,setup_slack_ns,0.007041
 dmc_top,synth_cells,10018
 dmc_top,timed_endpoints,19246
-dmc_top,wire_length_um,585451
+dmc_top,wire_length_um,585898
