@@ -9,6 +9,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS =
 
+# the flow's constraints with the scheduler's fanout cap
+export SDC_FILE = $(FLOW_DIR)/dmc_sched/flow.sdc
+export FLOW_SDC = $(FLOW_DIR)/dmc_sched/flow.sdc
+
 # floorplan: no macros, power grid ending on M6
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 
