@@ -114,11 +114,18 @@ The scheduler's slew miss
 repair) with 103 loads, 67 to 88 fF. Its far loads lie about 20 um from the
 driver, and the routed extraction gives them up to 329 ps at SS, 333 ps at TT
 and 352 ps at FF, against 320 ps. Placement and global routing had it within
-the flow's 20% slew margin. The net is in ``signoff/pending``. A branch,
-``sched-fanout-cap``, caps fanout at 32 in the scheduler's flow constraints;
-its placement repair found 378 nets over the cap, and its global route has
-setup -2.3 ps (-4.0 ps here). Its detailed route had not ended when this
-record was written.
+the flow's 20% slew margin. The net is in ``signoff/pending``. The branch
+``sched-fanout-cap`` caps fanout at 32 in the scheduler's flow constraints
+(``flow/dmc_sched/flow.sdc``), and main takes it for the next build. Built in
+a clone of its own at 8 threads, from the RTL of this build: placement repair
+found 378 nets over the cap; global routing had setup -2.3 ps (-4.0 ps here);
+detailed routing ended with 0 violations; the ECO moved 217 cells to SLVT and
+left no pin over an electrical limit. ``signoff run --only
+parasitics,electrical,slack,clocks`` on it: no slew pin over the limit,
+setup +5.0 ps at SS, hold +6.9 ps at FF, clocks pass. Its electrical check
+failed only on this build's pending row, under which nothing failed there.
+That run is partial, and its layout is not the one that the top of this
+build holds.
 
 Sign-off
 --------

@@ -54,8 +54,10 @@ so paths through them are estimates.
   loads; placement and global routing had it inside the 20% slew margin, the routed
   extraction puts 17 loads over the limit at SS and 31 at FF (worst 352 ps against
   320). Repairing it on the routed level needs a reroute, which the ECO could not
-  converge on this level before. The branch `sched-fanout-cap` caps fanout at 32 in
-  the scheduler's flow constraints for the next build.
+  converge on this level before. Main now caps fanout at 32 in the scheduler's flow
+  constraints for the next build: built alone from this build's RTL, that scheduler
+  routed clean with no slew pin over the limit, setup +5.0 ps and hold +6.9 ps
+  (a partial sign-off run, runs/2026-12-26-fifth-build.rst).
 - `dmc_top` hold at FF: -4.6 ps on the scan input path of chain 20, into
   `u_reset.u_core_sync.stage1`, clocked 55 ps after the registers' mean from which
   the input's budget counts. The ECO moves cells between LVT and SLVT only; the next
