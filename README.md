@@ -88,6 +88,11 @@ so paths through them are estimates.
   constraints give paths into the partitions. The partition clock buffers make most
   of that margin unneeded; the next build is to lower it. Shift mode and FF pass,
   and the fourth build's miss from `u_port3` to the top is gone.
+- The fifth build's `make signoff` ran in a clean clone that followed main, in
+  steps: a first run built and signed off `dmc_port`; the scheduler was built again
+  by hand (`make dmc_sched-views`) after DR-39 stopped its first build; a second run,
+  from commit 0f81859, found every partition stage up to date, built the top and ran
+  every sign-off and project check. The record gives each step.
 - The interface specification does not give the credit return latency or when the
   read return buffer frees space, which the bench's slot judge takes from the RTL
   (8 and 12 cycles).
