@@ -1802,9 +1802,13 @@ Vt mix
 ------
 
 LVT cells are unrestricted, and SLVT cells are at most 35% of each level's
-cells. Flops and clock buffers are LVT, and SLVT is spent only on the logic of
-the critical paths: the scheduler's selection loop, its request arrival stage,
-and the write data merge and parity check.
+cells. Flops, clock gates and clock buffers are LVT, and SLVT is spent only on
+the logic of the critical paths: the scheduler's selection loop, its request
+arrival stage, and the write data merge and parity check. The one exception
+is the routed ECO, which moves a clock driver to SLVT where a clock pin's
+slew or a port register's clock arrival is over its target, since the two
+flavours share a footprint and the swap needs no new routing; the floorplan
+check counts those clock buffers and allows no flop or clock gate in SLVT.
 
 
 Verification

@@ -223,7 +223,7 @@ flow-ci:
 	fi
 	$(MAKE) --no-print-directory dmc_port-check FLOW_VIEW_STAGE=3_3_place_gp
 	@mkdir -p build/flow/logs
-	@for fault in chain_cut output_gate crowded; do \
+	@for fault in chain_cut output_gate crowded slvt_flop; do \
 	  if $(MAKE) --no-print-directory dmc_port-check FLOW_VIEW_STAGE=3_3_place_gp CHECK_FAULT=$$fault \
 	      > build/flow/logs/check_$$fault.log 2>&1; then \
 	    echo "flow-ci: FAIL, the floorplan check passed the fault $$fault made on purpose"; exit 1; \

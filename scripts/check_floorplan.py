@@ -6,7 +6,7 @@ Run it in OpenROAD's Python (openroad -python), which provides odb:
     CHECK_ODB=build/flow/dmc_port/.../3_place.odb DESIGN_NAME=dmc_port \\
         openroad -exit -python scripts/check_floorplan.py
 
-CHECK_FAULT=macro_orientation (or pin_side, plain_flop, channel, chain_cut, output_gate, crowded) spoils the
+CHECK_FAULT=macro_orientation (or pin_side, plain_flop, channel, chain_cut, output_gate, crowded, slvt_flop) spoils the
 loaded design in memory first, so that you can see the check fail.
 """
 
@@ -82,6 +82,10 @@ def spoil(block, fault):
         enable = gate.findITerm("B")
         enable.disconnect()
         enable.connect(block.findBTerm("scan_en").getNet())
+    elif fault == "slvt_flop":
+        flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
+        fast = block.getDataBase().findMaster(flop.getMaster().getName().replace("_L", "_SL"))
+        flop.swapMaster(fast)
     elif fault == "crowded":
         global crowding
         crowding = CROWDED
@@ -384,7 +388,11 @@ def check_chains(block, level):
 
 
 def check_vt(block, level):
-    cells, slvt, fast_flops = 0, 0, []
+    """SLVT share, and no flop or clock gate in SLVT. A clock buffer may be
+    SLVT: the routed ECO moves clock drivers there for the clock-pin slew
+    and the port registers' skew (flow/scripts/eco.tcl), and they are
+    counted here."""
+    cells, slvt, fast_flops, fast_clock_buffers = 0, 0, [], []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -394,14 +402,17 @@ def check_vt(block, level):
             slvt += 1
             clock_driver = any(iterm.isOutputSignal() and iterm.getNet() is not None
                                and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms())
-            if master.getName().startswith(("DFF", "SDF", "ICG")) or clock_driver:
+            if master.getName().startswith(("DFF", "SDF", "ICG")):
                 fast_flops.append(inst.getName())
+            elif clock_driver:
+                fast_clock_buffers.append(inst.getName())
     share = 100.0 * slvt / max(cells, 1)
     if share > SLVT_SHARE:
         miss(f"SLVT is {share:.1f}% of cells (at most {SLVT_SHARE:g}%)")
     if fast_flops:
-        miss(f"{len(fast_flops)} flops, clock gates or clock buffers are SLVT: {', '.join(fast_flops[:5])}")
-    note(f"SLVT {share:.1f}% of {cells} cells")
+        miss(f"{len(fast_flops)} flops or clock gates are SLVT: {', '.join(fast_flops[:5])}")
+    note(f"SLVT {share:.1f}% of {cells} cells, {len(fast_clock_buffers)} of them clock buffers"
+         + (f" ({', '.join(fast_clock_buffers[:3])})" if fast_clock_buffers else ""))
 
 
 def check_layers(block, level):
