@@ -3,9 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Threads of each level's runs. Results repeat exactly only at the same count,
 # so each level keeps its own, and FLOW_CORES on the command line overrides all.
-FLOW_CORES_dmc_port = 8
-FLOW_CORES_dmc_sched = 8
-FLOW_CORES_dmc_top = 8
+# The port (about 44 minutes to its views at 8 threads) and the scheduler (99)
+# are built side by side: the scheduler gets most of the 15 cores, since the
+# top waits for it.
+FLOW_CORES_dmc_port = 4
+FLOW_CORES_dmc_sched = 11
+FLOW_CORES_dmc_top = 11
 flow_cores = $(or $(FLOW_CORES),$(FLOW_CORES_$(1)))
 FLOW_PARTITIONS = dmc_port dmc_sched
 FLOW_LEVELS = $(FLOW_PARTITIONS) dmc_top

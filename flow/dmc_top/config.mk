@@ -56,14 +56,30 @@ export CTS_PORT_SKEW_TARGET = 25
 # that the pin gets the sharp edge that the partitions' views assume.
 export CTS_PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
-# Hold is repaired once, after the clock tree; the paths into the
-# partitions have a further margin in the flow's constraints. After global
-# routing, its own hook repairs slew, capacitance and setup only. Margins on
+# Hold is repaired after the clock tree, and again after global routing with
+# a small margin (flow/scripts/global_route_repair.tcl); the paths into the
+# partitions have a further margin in the flow's constraints. Margins on
 # slew, capacitance and setup cover the step from global route to the
 # detailed route's extraction: with 10% on slew, 23 pins ended up to 31%
 # over the limit once routed (the write data merge and u_port_csr0), 3 of
 # them over after global routing.
 export HOLD_SLACK_MARGIN = 30
+
+# Extra hold uncertainty on the partitions' clock pins in the flow only
+# (flow/dmc_top/flow.sdc gives the reason for 40 ps). After global routing
+# the repair uses 10 ps, with its hold margin of 10 ps. The global route's
+# estimate already holds most of the shift that the 40 ps stand for: in the
+# fifth build it had the top's mean clock at FF 6 ps earlier and the
+# partitions' pins 10 to 26 ps later than the tree's estimate, and from that
+# estimate to the routed extraction a path into a partition lost at most
+# 16.4 ps more (u_port0: the top's mean 23.8 ps earlier, its pin 7.4 ps
+# earlier), which the 20 ps cover. With 40 ps there, the sixth build's
+# repair found 786 endpoints and put in 1,402 delay cells, most of them on
+# the AXI inputs of u_port0 and u_port3, whose write data had 23 to 26 ps of
+# hold on that estimate without the extra uncertainty.
+export PARTITION_CLOCK_PINS = u_port0/core_clk u_port1/core_clk u_port2/core_clk u_port3/core_clk u_sched/core_clk
+export PARTITION_HOLD_UNCERTAINTY = 40
+export GRT_PARTITION_HOLD_UNCERTAINTY = 10
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 20

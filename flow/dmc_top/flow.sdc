@@ -11,7 +11,8 @@ source $::env(FLOW_DIR)/flow.sdc
 # 420 ps, and repair after global routing spent its passes on them.
 set_input_delay {*}$core -max -7250 [get_ports {scan_en scan_mode}]
 
-# Hold into the partitions gets 40 ps more in the flow than in sign-off. From
+# Hold into the partitions gets 40 ps more in the flow than in sign-off
+# (PARTITION_HOLD_UNCERTAINTY, flow/dmc_top/config.mk). From
 # the tree to the detailed route's extraction, the top's registers came 28 to
 # 30 ps earlier at SS and FF in the fifth build, while the partitions' clock
 # pins stayed within 8 ps of the tree's estimate (u_port0 7.5 ps later at FF),
@@ -19,7 +20,7 @@ set_input_delay {*}$core -max -7250 [get_ports {scan_en scan_mode}]
 # 37.5 ps of hold once routed. That holds for inputs from the top's pins
 # too, whose budgets count from the top's registers. The top's own registers
 # keep the flow's hold margin.
-set_clock_uncertainty -hold 40 [get_pins {u_port0/core_clk u_port1/core_clk u_port2/core_clk u_port3/core_clk u_sched/core_clk}]
+set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) [get_pins $::env(PARTITION_CLOCK_PINS)]
 
 # The top's own registers fed from its input pins get 25 ps more hold in the
 # flow. In the fifth build the hold repair left scan_in[20] 24.4 ps of slack

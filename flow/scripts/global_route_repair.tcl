@@ -29,8 +29,18 @@ global_route -end_incremental \
 # The buffers and larger drivers above shorten data paths that the hold
 # repair after the tree had lengthened; at the top about 40 endpoints missed
 # hold by up to 66 ps after them.
+#
+# The flow's extra hold uncertainty on the partitions' clock pins
+# (PARTITION_HOLD_UNCERTAINTY, flow/dmc_top/flow.sdc) stands for the shift
+# from the tree's placement estimate to the routed extraction. The global
+# route's estimate already holds most of that shift, so here the pins get
+# the part that remains (GRT_PARTITION_HOLD_UNCERTAINTY, from the fifth
+# build: flow/dmc_top/config.mk), and their full margin again afterwards.
+set partition_clock_pins [get_pins $::env(PARTITION_CLOCK_PINS)]
+set_clock_uncertainty -hold $::env(GRT_PARTITION_HOLD_UNCERTAINTY) $partition_clock_pins
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20 -verbose
+set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) $partition_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \

@@ -106,8 +106,8 @@ The whole build and sign-off, from a clean checkout:
 
     make signoff
 
-It builds every level to GDS (the partitions with 8 threads each side by side, then
-the top with 8), applies the scripted ECO to each routed database, writes the
+It builds every level to GDS (the port with 4 threads and the scheduler with 11 side by side, then
+the top with 11), applies the scripted ECO to each routed database, writes the
 partitions' views, runs `signoff run` on each partition while the top is built and
 then on the top (`THREADS`, or `THREADS_dmc_top` for one level), and the project's
 own checks (`make checks check-faults`). Each level's flow repeats exactly only at its own
