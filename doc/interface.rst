@@ -809,16 +809,48 @@ A transfer is a request and acknowledge on ``cfg_clk``:
 The front end does not sample ``cfg_req`` in the cycle in which ``cfg_ack`` is
 high, and samples it again in the next cycle, so a request left high there
 starts a new transfer. ``cfg_rdata`` and ``cfg_err`` hold their values until
-the next acknowledge, and a write returns ``cfg_rdata`` = 0. A plain register
-access takes about four ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``.
+the next acknowledge, and a write returns ``cfg_rdata`` = 0.
+
 Every transfer crosses into the core domain with a four-phase handshake and
-back, so ``cfg_ack`` follows ``cfg_req`` after several ``cfg_clk`` cycles (more
-for a port counter, which is read from the port partition, and for ``COMMIT``,
-which waits for the commit check). You must not rely on a fixed latency. A
+back. Count the ``cfg_clk`` edge that first samples ``cfg_req`` high, with the
+front end idle, as edge 0. The front end raises its request into the core at
+edge 1. The core side answers a fixed number of ``core_clk`` edges after the
+first ``core_clk`` edge that samples that request high (edge 0 of the core
+count), and ``cfg_ack`` rises at the second ``cfg_clk`` edge after the first
+``cfg_clk`` edge that samples the core's answer. At the nominal clocks this
+gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Transfer
+     - Core answer at core edge
+     - ``cfg_ack`` rises at ``cfg_clk`` edge
+   * - Read or write of any other address, mapped or not
+     - 3
+     - 4
+   * - Read of a port counter (0x100 to 0x17C)
+     - 10
+     - 5
+   * - Write of ``COMMIT``
+     - 27 + max(K, N_REF), with K and N_REF of the checked shadow (see
+       `Commit check`_), 35 with the reset timing and ``SLOT_CYCLES`` = 16
+     - 8 with the reset timing, 7 to 9 in general
+
+A counter read waits for the port partition's counter data, and a ``COMMIT``
+write waits for the commit check, which counts K and N_REF one step a cycle and
+then walks the 16 slots. Writes of the counters and reads of ``COMMIT`` take the
+first row. Either synchroniser can take one more edge of its clock when its
+input changes close to that edge, so a transfer can end one ``cfg_clk`` edge
+later than the table gives. Back-to-back transfers take the same time, because
+the core's answer has fallen before the front end raises the next request. A
 write has taken effect in the core domain when ``cfg_ack`` rises. A read returns
 the value that the register held in one ``core_clk`` cycle between the rise of
 ``cfg_req`` and the rise of ``cfg_ack``, and that cycle is at least one
-``cfg_clk`` cycle before the rise of ``cfg_ack``.
+``cfg_clk`` cycle before the rise of ``cfg_ack``. For the registers below 0x100
+it is the cycle before the core's answer (core edge 3), the read's sample
+cycle.
 
 Register map
 ------------
@@ -1740,9 +1772,11 @@ request of a dropped port or that joined the drain is queued, and no row of a
 dropped or throttled port is open. Degraded mode takes effect at the first frame
 boundary after that. ``STATUS[1:0]`` reads 2 and ``IRQ_STATUS`` bit 4 is set.
 The scheduler changes its mode at its own frame boundary, two cycles ahead of
-the pins, so ``STATUS[1:0]`` shows the new mode at most two cycles before the
-frame boundary at the pins, and a read that returns it has its ``cfg_ack``
-after that boundary. The same holds for the return to normal mode.
+the pins, and the top registers it once more. ``STATUS[1:0]`` therefore holds
+the new mode from the last cycle of the old frame at the pins, one cycle before
+the boundary, and a read whose sample cycle (see `Register port protocol`_)
+is that cycle or later returns it. Such a read has its ``cfg_ack`` after
+the boundary. The same holds for the return to normal mode.
 
 In degraded mode:
 
