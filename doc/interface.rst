@@ -744,14 +744,55 @@ ready. A PHY update requested earlier is served before the first command.
        acknowledge falls.
    * - PHY
      - The PHY raises ``dfi_phyupd_req`` and holds it. The top raises
-       ``dfi_phyupd_ack`` once the controller is idle, 7 cycles after the first
-       cycle with the request high at the earliest. The acknowledge is low from
-       the second cycle after the first cycle with the request low again.
+       ``dfi_phyupd_ack`` once the controller is idle. The acknowledge is low
+       from the second cycle after the first cycle with the request low again.
        Commands resume after the acknowledge falls.
 
+The request or acknowledge rises in a cycle set by the update's start and by
+the data still in flight. Let *D* be the due cycle of a controller update, *P*
+the first cycle with ``dfi_phyupd_req`` high, *R* the last cycle with
+``dfi_rddata_valid`` high for a read issued before the window, and *W* the last
+cycle with ``dfi_wrdata_en`` high. Then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - First cycle high
+   * - ``dfi_ctrlupd_req``
+     - the latest of *D* + 1, *R* + 3 and *W* + 4
+   * - ``dfi_phyupd_ack``
+     - the latest of *P* + 7, *R* + 3 and *W* + 4
+
+The PHY's read latency is its own, so these cycles have no fixed bound. The last
+column command before the window is on the pins in cycle *D* - 2 or *P* + 3 at
+the latest. With ``RDDATA_EN`` plus the read latency at most 62 cycles (see
+`Read data`_), a controller update therefore raises its request by *D* + 64
+after reads and by *D* + 3 + ``WRLAT`` after writes, and a PHY update its
+acknowledge by *P* + 69 and *P* + 8 + ``WRLAT``. With ``WRLAT`` at its largest,
+63, the bounds are *D* + 66 and *P* + 71.
+
+Three cases differ from the table:
+
+- A PHY request with *P* from *D* - 5 on, and at least two cycles before
+  ``dfi_ctrlupd_req`` would rise, meets the controller update's hold already
+  up. It is served first, and ``dfi_phyupd_ack`` rises in the latest of *P* +
+  2, *D* + 1, *R* + 3 and *W* + 4.
+- A PHY request that rises during a controller handshake is acknowledged from
+  the eighth cycle after the first cycle with ``dfi_ctrlupd_ack`` low again,
+  and no command is sent in between.
+- A controller update that falls due during a PHY update raises its request
+  from the eighth cycle after the first cycle with ``dfi_phyupd_req`` low
+  again, and no command is sent in between.
+
 If ``dfi_phyupd_req`` falls before the controller has become idle, the hold
-simply ends. No new DFI command is sent during an update window, which at the
-pins is:
+simply ends. The request is sampled one cycle before the acknowledge is driven,
+so a request that is high in cycle *A* - 2 and low in cycle *A* - 1, where *A*
+is the cycle in which the acknowledge would rise, is still acknowledged:
+``dfi_phyupd_ack`` is high in cycle *A* alone, and the window is that of an
+acknowledged PHY update. No new DFI command is sent during an update window,
+which at the pins is:
 
 .. list-table::
    :header-rows: 1
