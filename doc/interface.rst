@@ -1718,13 +1718,22 @@ A bank with an open row and no queued request to it is precharged after
 all banks closed, and the first command for a new request is an ACT, or a
 RD16 or WR16 on an open row, never a precharge.
 
-The precharge can be on the DFI pins ``IDLE_CLOSE`` cycles after the bank's last
-command at the earliest. It comes last in every order of `Arbitration`_, the
-lowest-numbered bank goes first when several are due, and it passes the guard
-as described in `Guard`_. The scheduler finds that a bank has no queued request
-by visiting one bank a cycle, so with ``IDLE_CLOSE`` below 19 the precharge can
-come up to 19 cycles after the bank's last RD16 or WR16 although nothing else
-is due.
+Let *c* be the cycle in which the bank's last command, the RD16 or WR16 of its
+last queued request, is on the DFI pins. The scheduler finds that a bank has no
+queued request by visiting one bank a cycle, and it learns this *r* cycles
+after *c*, where *r* is 4 to 19 by the phase of the visits. When no other
+command is due, the guard does not hold the precharge and no update window
+covers it, the precharge is on the pins in the first cycle that is at least
+``IDLE_CLOSE`` cycles and *r* cycles after *c* and that tRAS, tRTP and tWR
+allow. With ``IDLE_CLOSE`` of 19 or more that is exactly *c* + ``IDLE_CLOSE``
+unless the DRAM timing is later. With a smaller value the precharge can come up
+to 19 cycles after *c*.
+
+Under traffic the precharge has no fixed bound. It comes last in every order
+of `Arbitration`_, so any other eligible command goes first, and the
+lowest-numbered bank goes first when several are due. On a bank private to O
+the guard can also hold it from tRC + tRP before a slot of O until the slot
+ends or O's RD16 or WR16 in it (see `Guard`_).
 
 Same-block ordering
 -------------------
