@@ -381,6 +381,89 @@ average of about 8. Sign-off's bench check of ``dmc_sched`` took 17.1 s for
 its twelve runs at 101a941, which has the same bench, against 14.4 s at
 13004f4 under a similar load.
 
+Interface bounds
+================
+
+*Gyrolite-DMC interface* gives the update handshakes, the register transfer
+latency, the close-on-idle precharge and the cycle in which ``STATUS`` shows a
+mode change as cycles read from the RTL. The bench checks some of them, most
+only as a looser bound, and the table says which.
+
+.. list-table:: Interface bounds against the bench's checks
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure (section)
+     - Checked by the bench
+     - Not checked
+   * - ``dfi_ctrlupd_req`` rises in the latest of *D* + 1, *R* + 3 and *W* + 4
+       (Updates)
+     - The DFI model (``tb/dram_model.svh``) fails a rise while read enables,
+       read beats or write beats are still due, before DRAM ready, with
+       ``CTRLUPD`` 0, before the first due cycle, or more than 200 cycles after
+       its due cycle, and any command from the due cycle to the rise. The first
+       update within ``CTRLUPD`` + 300 cycles of a ``CTRLUPD`` write is not
+       checked against its due cycle. ``random`` checks at least two updates with ``CTRLUPD`` 700.
+     - The cycle itself, so the request may come up to 200 cycles late (top
+       104, below), and the 3 and 4 cycles after the data.
+   * - ``dfi_ctrlupd_req`` low from the second cycle after the acknowledge
+       rises, window to 5 cycles after it falls (Updates)
+     - A fall before the acknowledge fails, and so does a request still high
+       8 cycles after the acknowledge rose. No command may be sent from the
+       due cycle to 5 cycles after the acknowledge falls.
+     - The second cycle, against the model's 8.
+   * - ``dfi_phyupd_ack`` rises in the latest of *P* + 7, *R* + 3 and *W* + 4,
+       and the cases in which updates meet (Updates)
+     - The model fails an acknowledge that rises with data due or without a
+       request, that does not come within 3000 cycles, that falls while the
+       request is high, or that is still high 8 cycles after the request fell,
+       and any command from *P* + 5 to 3 cycles after the acknowledge falls.
+       ``random`` runs four PHY updates and ``reset_core`` one cut by a reset.
+     - *P* + 7, *P* + 2, the eighth cycle after the other handshake, and the 3
+       and 4 cycles after the data.
+   * - Window of a withdrawn PHY request, to 3 cycles after it falls (Updates)
+     - ``random`` withdraws one request about 3 cycles after it rose, while read
+       data is due, and fails unless it ends without an acknowledge. No command
+       may be sent from *P* + 5 to the cycle in which the request falls.
+     - Cycles 1 to 3 after the fall, which count only to excuse slots. No run
+       withdraws a request one cycle before its acknowledge, and the model
+       would fail the one-cycle acknowledge that the RTL then gives as an
+       acknowledge without a request.
+   * - Register transfer latency by class (Register port protocol)
+     - ``tb/cfg_master.svh`` fails a transfer without ``cfg_ack`` within 400
+       ``cfg_clk`` cycles and checks the four-phase protocol.
+     - Every figure of the table.
+   * - ``STATUS[1:0]`` shows a new mode from the last cycle of the old frame
+       (Degraded mode)
+     - ``mode`` and the other runs that change mode take the boundary before
+       the ``cfg_ack`` of the read that first shows the mode as the boundary
+       at which it took effect, and the slot judge checks the dropped and
+       throttled ports from there. The figure is relied on there, not
+       measured.
+     - The cycle itself.
+   * - Close-on-idle precharge at the first cycle at least ``IDLE_CLOSE`` and
+       *r* cycles (4 to 19) after the bank's last column command (Close on
+       idle)
+     - ``latency`` fails a close-on-idle PREpb earlier than ``IDLE_CLOSE``
+       after the bank's last command (``IDLE_CLOSE`` 24, and in every
+       close-on-idle sample), a bank still open ``IDLE_CLOSE`` + 30 cycles
+       after the traffic drained, and a PREpb of port 0's own row later than
+       30 cycles after its due cycle.
+     - The exact cycle, and *r*: no run sets ``IDLE_CLOSE`` below 19. The
+       reference model precharges as soon as ``IDLE_CLOSE`` has passed and has
+       no rescan.
+
+``make bench-latency``, ``make bench-random`` and ``make bench-mode`` at commit
+f29e279 pass. In ``latency`` the four close-on-idle samples that no hold
+delays (samples 0, 5, 8 and 9, with ``IDLE_CLOSE`` from 153 to 223) put the
+PREpb exactly ``IDLE_CLOSE`` cycles after the bank's last RD16. In ``random``
+the two controller updates whose due cycle is checked (due 2168 and 2868)
+raise ``dfi_ctrlupd_req`` 4 and 5 cycles after the model's last cycle with data
+in flight. That matches *R* + 3 where a read beat came last and *W* + 4 where
+a write beat did, and the log does not say which.
+No run measures the PHY acknowledge or the register transfer latency.
+
+
 Coverage and mutants
 ====================
 
@@ -587,8 +670,9 @@ The step stays in as a test of the rows that an ACT alone opened.
        never had set. It counts each such beat two short, and
        ``ERR_COUNT`` reads 0x0314_0014 where 0x0314_001C is due.
 
-These survivors are judged not killable, because the specification allows
-what they do:
+These survivors were judged not killable, because the specification allowed
+what they do. Sched 29 still is. Top 104 is not since the interface
+specification gives the cycle of ``dfi_ctrlupd_req``:
 
 .. list-table:: Surviving mutants judged not killable
    :header-rows: 1
@@ -611,16 +695,16 @@ what they do:
        runs the DRAM's reset and initialisation sequence and raises
        ``dfi_init_complete`` when it is done." Where the rescan's phase
        shows, the specification gives a range and not a cycle, for example
-       in section Close on idle: "The scheduler finds that a bank has no
-       queued request by visiting one bank a cycle, so with ``IDLE_CLOSE``
-       below 19 the precharge can come up to 19 cycles after the bank's last
-       RD16 or WR16 although nothing else is due." The reasoning for sched
-       28 holds. It is an argument from the RTL and the specification and
+       in section Close on idle, where the rescan's delay *r* after the
+       bank's last column command is "4 to 19 by the phase of the visits".
+       The reasoning for sched 28 holds. It is an argument from the RTL and the specification and
        has not been checked by a run.
    * - top 104
-     - ``dfi_ctrlupd_req`` one cycle late; the specification gives no cycle
-       bound for the request. This is carried over from the run at 95d6eee
-       and was not analysed again.
+     - ``dfi_ctrlupd_req`` one cycle late. It was judged not killable while the
+       specification gave no cycle for the request. Section Updates now gives
+       it (the latest of *D* + 1, *R* + 3 and *W* + 4), so the mutant can be
+       caught by a check of that cycle, which the bench does not have (see
+       `Interface bounds`_). It stays a survivor until that check is written.
 
 Open weaknesses
 ===============
