@@ -85,8 +85,11 @@ so paths through them are estimates.
   and top 104 (doc/verification.rst).
 - The interface specification's gaps filled from reading the RTL (write path,
   update handshakes, register read sampling and others) were checked by two bench
-  runs only; its open bounds (controller update delay, PHY acknowledge, close-on-idle
-  precharge, register transfer latency) are listed in doc/verification.rst.
+  runs only; its bounds are now all given, and those that no bench check measures
+  (the cycles of the controller update request and the PHY acknowledge, the
+  register transfer latency, the close-on-idle precharge and the cycle in which
+  `STATUS` shows a new mode) are listed in doc/verification.rst, section Interface
+  bounds.
 
 ## Using it
 
