@@ -744,14 +744,55 @@ ready. A PHY update requested earlier is served before the first command.
        acknowledge falls.
    * - PHY
      - The PHY raises ``dfi_phyupd_req`` and holds it. The top raises
-       ``dfi_phyupd_ack`` once the controller is idle, 7 cycles after the first
-       cycle with the request high at the earliest. The acknowledge is low from
-       the second cycle after the first cycle with the request low again.
+       ``dfi_phyupd_ack`` once the controller is idle. The acknowledge is low
+       from the second cycle after the first cycle with the request low again.
        Commands resume after the acknowledge falls.
 
+The request or acknowledge rises in a cycle set by the update's start and by
+the data still in flight. Let *D* be the due cycle of a controller update, *P*
+the first cycle with ``dfi_phyupd_req`` high, *R* the last cycle with
+``dfi_rddata_valid`` high for a read issued before the window, and *W* the last
+cycle with ``dfi_wrdata_en`` high. Then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - First cycle high
+   * - ``dfi_ctrlupd_req``
+     - the latest of *D* + 1, *R* + 3 and *W* + 4
+   * - ``dfi_phyupd_ack``
+     - the latest of *P* + 7, *R* + 3 and *W* + 4
+
+The PHY's read latency is its own, so these cycles have no fixed bound. The last
+column command before the window is on the pins in cycle *D* - 2 or *P* + 3 at
+the latest. With ``RDDATA_EN`` plus the read latency at most 62 cycles (see
+`Read data`_), a controller update therefore raises its request by *D* + 64
+after reads and by *D* + 3 + ``WRLAT`` after writes, and a PHY update its
+acknowledge by *P* + 69 and *P* + 8 + ``WRLAT``. With ``WRLAT`` at its largest,
+63, the bounds are *D* + 66 and *P* + 71.
+
+Three cases differ from the table:
+
+- A PHY request with *P* from *D* - 5 on, and at least two cycles before
+  ``dfi_ctrlupd_req`` would rise, meets the controller update's hold already
+  up. It is served first, and ``dfi_phyupd_ack`` rises in the latest of *P* +
+  2, *D* + 1, *R* + 3 and *W* + 4.
+- A PHY request that rises during a controller handshake is acknowledged from
+  the eighth cycle after the first cycle with ``dfi_ctrlupd_ack`` low again,
+  and no command is sent in between.
+- A controller update that falls due during a PHY update raises its request
+  from the eighth cycle after the first cycle with ``dfi_phyupd_req`` low
+  again, and no command is sent in between.
+
 If ``dfi_phyupd_req`` falls before the controller has become idle, the hold
-simply ends. No new DFI command is sent during an update window, which at the
-pins is:
+simply ends. The request is sampled one cycle before the acknowledge is driven,
+so a request that is high in cycle *A* - 2 and low in cycle *A* - 1, where *A*
+is the cycle in which the acknowledge would rise, is still acknowledged:
+``dfi_phyupd_ack`` is high in cycle *A* alone, and the window is that of an
+acknowledged PHY update. No new DFI command is sent during an update window,
+which at the pins is:
 
 .. list-table::
    :header-rows: 1
@@ -809,16 +850,48 @@ A transfer is a request and acknowledge on ``cfg_clk``:
 The front end does not sample ``cfg_req`` in the cycle in which ``cfg_ack`` is
 high, and samples it again in the next cycle, so a request left high there
 starts a new transfer. ``cfg_rdata`` and ``cfg_err`` hold their values until
-the next acknowledge, and a write returns ``cfg_rdata`` = 0. A plain register
-access takes about four ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``.
+the next acknowledge, and a write returns ``cfg_rdata`` = 0.
+
 Every transfer crosses into the core domain with a four-phase handshake and
-back, so ``cfg_ack`` follows ``cfg_req`` after several ``cfg_clk`` cycles (more
-for a port counter, which is read from the port partition, and for ``COMMIT``,
-which waits for the commit check). You must not rely on a fixed latency. A
+back. Count the ``cfg_clk`` edge that first samples ``cfg_req`` high, with the
+front end idle, as edge 0. The front end raises its request into the core at
+edge 1. The core side answers a fixed number of ``core_clk`` edges after the
+first ``core_clk`` edge that samples that request high (edge 0 of the core
+count), and ``cfg_ack`` rises at the second ``cfg_clk`` edge after the first
+``cfg_clk`` edge that samples the core's answer. At the nominal clocks this
+gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Transfer
+     - Core answer at core edge
+     - ``cfg_ack`` rises at ``cfg_clk`` edge
+   * - Read or write of any other address, mapped or not
+     - 3
+     - 4
+   * - Read of a port counter (0x100 to 0x17C)
+     - 10
+     - 5
+   * - Write of ``COMMIT``
+     - 27 + max(K, N_REF), with K and N_REF of the checked shadow (see
+       `Commit check`_), 35 with the reset timing and ``SLOT_CYCLES`` = 16
+     - 8 with the reset timing, 7 to 9 in general
+
+A counter read waits for the port partition's counter data, and a ``COMMIT``
+write waits for the commit check, which counts K and N_REF one step a cycle and
+then walks the 16 slots. Writes of the counters and reads of ``COMMIT`` take the
+first row. Either synchroniser can take one more edge of its clock when its
+input changes close to that edge, so a transfer can end one ``cfg_clk`` edge
+later than the table gives. Back-to-back transfers take the same time, because
+the core's answer has fallen before the front end raises the next request. A
 write has taken effect in the core domain when ``cfg_ack`` rises. A read returns
 the value that the register held in one ``core_clk`` cycle between the rise of
 ``cfg_req`` and the rise of ``cfg_ack``, and that cycle is at least one
-``cfg_clk`` cycle before the rise of ``cfg_ack``.
+``cfg_clk`` cycle before the rise of ``cfg_ack``. For the registers below 0x100
+it is the cycle before the core's answer (core edge 3), the read's sample
+cycle.
 
 Register map
 ------------
@@ -1645,13 +1718,22 @@ A bank with an open row and no queued request to it is precharged after
 all banks closed, and the first command for a new request is an ACT, or a
 RD16 or WR16 on an open row, never a precharge.
 
-The precharge can be on the DFI pins ``IDLE_CLOSE`` cycles after the bank's last
-command at the earliest. It comes last in every order of `Arbitration`_, the
-lowest-numbered bank goes first when several are due, and it passes the guard
-as described in `Guard`_. The scheduler finds that a bank has no queued request
-by visiting one bank a cycle, so with ``IDLE_CLOSE`` below 19 the precharge can
-come up to 19 cycles after the bank's last RD16 or WR16 although nothing else
-is due.
+Let *c* be the cycle in which the bank's last command, the RD16 or WR16 of its
+last queued request, is on the DFI pins. The scheduler finds that a bank has no
+queued request by visiting one bank a cycle, and it learns this *r* cycles
+after *c*, where *r* is 4 to 19 by the phase of the visits. When no other
+command is due, the guard does not hold the precharge and no update window
+covers it, the precharge is on the pins in the first cycle that is at least
+``IDLE_CLOSE`` cycles and *r* cycles after *c* and that tRAS, tRTP and tWR
+allow. With ``IDLE_CLOSE`` of 19 or more that is exactly *c* + ``IDLE_CLOSE``
+unless the DRAM timing is later. With a smaller value the precharge can come up
+to 19 cycles after *c*.
+
+Under traffic the precharge has no fixed bound. It comes last in every order
+of `Arbitration`_, so any other eligible command goes first, and the
+lowest-numbered bank goes first when several are due. On a bank private to O
+the guard can also hold it from tRC + tRP before a slot of O until the slot
+ends or O's RD16 or WR16 in it (see `Guard`_).
 
 Same-block ordering
 -------------------
@@ -1740,9 +1822,11 @@ request of a dropped port or that joined the drain is queued, and no row of a
 dropped or throttled port is open. Degraded mode takes effect at the first frame
 boundary after that. ``STATUS[1:0]`` reads 2 and ``IRQ_STATUS`` bit 4 is set.
 The scheduler changes its mode at its own frame boundary, two cycles ahead of
-the pins, so ``STATUS[1:0]`` shows the new mode at most two cycles before the
-frame boundary at the pins, and a read that returns it has its ``cfg_ack``
-after that boundary. The same holds for the return to normal mode.
+the pins, and the top registers it once more. ``STATUS[1:0]`` therefore holds
+the new mode from the last cycle of the old frame at the pins, one cycle before
+the boundary, and a read whose sample cycle (see `Register port protocol`_)
+is that cycle or later returns it. Such a read has its ``cfg_ack`` after
+the boundary. The same holds for the return to normal mode.
 
 In degraded mode:
 
