@@ -13,7 +13,8 @@ that the testbench found in the scheduler's RTL (DR-31 and DR-32), and those
 that runs from random starts and over many seeds found (DR-33 to DR-38 and
 DR-41), those that sign-off's mutant run found (DR-39 in the RTL as Yosys
 reads it, DR-40 from a surviving mutant), and those found afterwards in the
-changes for DR-36 and DR-38 (DR-42 and DR-43), are kept in the same form. An open
+changes for DR-36 and DR-38 (DR-42 and DR-43), and the one found in the
+interface specification's update bounds (DR-44), are kept in the same form. An open
 finding says so in its fix.
 Where a later finding changed an earlier fix, the earlier row states the fix
 now in force and names the later row.
@@ -677,3 +678,19 @@ result.
        the ``+test=latency`` step in which port 1 reads a shared bank before
        port 0's slots after port 0's own reads of another row have left the
        queue (a pair bit set for an empty entry holds the ACT)
+   * - DR-44
+     - A PHY update request that is high in cycle *A* - 2 and low in cycle
+       *A* - 1, where *A* is the cycle in which ``dfi_phyupd_ack`` would rise,
+       is still acknowledged: the acknowledge is high in cycle *A* alone,
+       after the request has fallen. ``dfi_phyupd_ack`` is registered from
+       the request as registered at the pins, so it answers the request of
+       two cycles before (``dmc_top_dfi_ctrl.sv``). The testbench's DFI model
+       fails an acknowledge that rises without a request, and no run makes a
+       PHY withdraw its request in that cycle. Found in the interface
+       specification's update bounds, by reading the RTL.
+     - low
+     - Open. The interface specification (section Updates) gives the
+       behaviour as it is. Whether the DFI protocol allows it for a
+       withdrawn request has not been checked. The RTL is not changed in
+       release 1.0.
+     - none yet: no run withdraws a PHY request in cycle *A* - 1
