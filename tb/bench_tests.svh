@@ -293,11 +293,12 @@
         env.judge.slots_judged, env.judge.slots_served, env.judge.slots_excused, env.judge.slots_lost));
       $display("FIGURE reserved_slots_lost %0d", env.judge.slots_lost);
     end
-    bench_log::info("bench", $sformatf("%0d cycles, %0d read beats and %0d write beats checked at AXI, DFI commands ACT %0d RD %0d WR %0d PRE %0d REF %0d",
+    bench_log::info("bench", $sformatf("%0d cycles, %0d read beats and %0d write beats checked at AXI, DFI commands ACT %0d RD %0d WR %0d PRE %0d REF %0d, controller updates %0d (request cycle checked %0d, skipped %0d near a PHY update and %0d after a CTRLUPD write)",
       cycle, env.port[0].beats_read + env.port[1].beats_read + env.port[2].beats_read + env.port[3].beats_read,
       env.port[0].beats_written + env.port[1].beats_written + env.port[2].beats_written + env.port[3].beats_written,
       env.dram.command_count[DRAM_ACT], env.dram.command_count[DRAM_RD], env.dram.command_count[DRAM_WR],
-      env.dram.command_count[DRAM_PRE] + env.dram.command_count[DRAM_PREA], env.dram.command_count[DRAM_REF]));
+      env.dram.command_count[DRAM_PRE] + env.dram.command_count[DRAM_PREA], env.dram.command_count[DRAM_REF],
+      env.dram.ctrl_updates, env.dram.ctrl_rise_checked, env.dram.ctrl_rise_skipped_phy, env.dram.ctrl_rise_skipped_write));
     $display("FIGURE cycles %0d", cycle);
     if (bench_log::errors != 0) $display("BENCH FAIL");
     else $display("BENCH PASS");

@@ -68,6 +68,12 @@ class dram_model;
   int ctrl_last_rise = 0;
   int ctrlupd_changed_at = NEVER;
   int data_busy_at = NEVER;
+  int last_read_valid = NEVER;
+  int last_write_enable = NEVER;
+  int last_phy_busy = NEVER;
+  int ctrl_rise_checked = 0;
+  int ctrl_rise_skipped_phy = 0;
+  int ctrl_rise_skipped_write = 0;
 
   // PHY update
   bit phy_req = 0;
@@ -163,6 +169,9 @@ class dram_model;
     phy_release_at = FOREVER;
     update_quiet = 0;
     quiet_until = NEVER;
+    last_read_valid = NEVER;
+    last_write_enable = NEVER;
+    last_phy_busy = NEVER;
     last_cmd_time = NEVER;
   endfunction
 
@@ -479,6 +488,11 @@ class dram_model;
 
     if (reads_in_flight() || writes_in_flight()) data_busy_at = t;
 
+    // note the last data beats and PHY handshake cycles at the pins
+    if (vif.rddata_valid && !driving_stray) last_read_valid = t;
+    if (vif.wrdata_en) last_write_enable = t;
+    if (phy_req_pin || phy_ack) last_phy_busy = t;
+
     // controller update: the window starts at its due cycle
     if (ctrl_req && !ctrl_req_last) begin
       int interval = cfg.ctrlupd;
@@ -493,11 +507,14 @@ class dram_model;
       else if (ctrlupd_changed_at != NEVER && t - ctrlupd_changed_at < interval + 300) begin
         bench_log::note($sformatf("controller update in cycle %0d soon after CTRLUPD changed: its due cycle is not checked", t));
         ctrlupd_changed_at = NEVER;
+        ctrl_rise_skipped_write++;
       end else if (t - frame_start >= interval) begin
         ctrl_first = frame_start + ((t - frame_start) / interval) * interval;
         if (t - ctrl_first > 200) begin
           bench_log::fail($sformatf("controller update requested %0d cycles after its due cycle %0d; its window is checked from the request", t - ctrl_first, ctrl_first));
           ctrl_first = t;
+        end else begin
+          check_request_cycle(t, ctrl_first);
         end
         // an ACT is dated by ACT1, and its ACT2 cycle is on the pins too
         foreach (history[i]) begin
@@ -579,6 +596,24 @@ class dram_model;
     end
     phy_ack_last = phy_ack;
     while (update_windows.size() > 64) void'(update_windows.pop_front());
+  endfunction
+
+  // The request must rise in the latest of D + 1, R + 3 and W + 4. A PHY
+  // update near the due cycle moves it by rules that give no single cycle, so
+  // any PHY handshake from D - 8 on skips the check.
+  function void check_request_cycle(int t, int due);
+    int expected = dram_view::max2(due + 1, dram_view::max2(last_read_valid + 3, last_write_enable + 4));
+    if (last_phy_busy >= due - 8) begin
+      ctrl_rise_skipped_phy++;
+      bench_log::info("dfi", $sformatf("controller update due in cycle %0d meets a PHY update (last PHY handshake cycle %0d): request cycle %0d not checked", due, last_phy_busy, t));
+      return;
+    end
+    ctrl_rise_checked++;
+    bench_log::info("dfi", $sformatf("controller update D %0d, R %0d, W %0d: dfi_ctrlupd_req due in cycle %0d, seen in cycle %0d", due, last_read_valid, last_write_enable, expected, t));
+    if (t != expected) begin
+      bench_log::fail($sformatf("dfi_ctrlupd_req first high in cycle %0d, expected %0d as the latest of D + 1, R + 3 and W + 4 (D %0d, R %0d, W %0d)",
+        t, expected, due, last_read_valid, last_write_enable));
+    end
   endfunction
 
   function bit quiet(int t);
