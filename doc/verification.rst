@@ -398,14 +398,20 @@ only as a looser bound, and the table says which.
      - Not checked
    * - ``dfi_ctrlupd_req`` rises in the latest of *D* + 1, *R* + 3 and *W* + 4
        (Updates)
-     - The DFI model (``tb/dram_model.svh``) fails a rise while read enables,
-       read beats or write beats are still due, before DRAM ready, with
-       ``CTRLUPD`` 0, before the first due cycle, or more than 200 cycles after
-       its due cycle, and any command from the due cycle to the rise. The first
-       update within ``CTRLUPD`` + 300 cycles of a ``CTRLUPD`` write is not
-       checked against its due cycle. ``random`` checks at least two updates with ``CTRLUPD`` 700.
-     - The cycle itself, so the request may come up to 200 cycles late (top
-       104, below), and the 3 and 4 cycles after the data.
+     - The DFI model (``tb/dram_model.svh``) fails a rise in any other cycle,
+       with *R* and *W* taken at its own pins (a stray read beat does not set
+       *R*). It also fails a rise while read enables, read beats or write
+       beats are still due, before DRAM ready, with ``CTRLUPD`` 0, before the
+       first due cycle, or more than 200 cycles after its due cycle, and any
+       command from the due cycle to the rise. Each run's summary line counts
+       the updates whose cycle was checked and those skipped. ``random``
+       checks two updates with ``CTRLUPD`` 700 in every seed.
+     - The cycle of an update with ``dfi_phyupd_req`` or ``dfi_phyupd_ack``
+       high in any cycle from *D* - 8 to the rise, because the three cases
+       in which the updates meet give no single cycle for the request. No
+       standing run has such an update. The first update within ``CTRLUPD``
+       + 300 cycles of a ``CTRLUPD`` write is checked neither for its due
+       cycle nor for the request cycle.
    * - ``dfi_ctrlupd_req`` low from the second cycle after the acknowledge
        rises, window to 5 cycles after it falls (Updates)
      - A fall before the acknowledge fails, and so does a request still high
@@ -456,12 +462,53 @@ only as a looser bound, and the table says which.
 ``make bench-latency``, ``make bench-random`` and ``make bench-mode`` at commit
 f29e279 pass. In ``latency`` the four close-on-idle samples that no hold
 delays (samples 0, 5, 8 and 9, with ``IDLE_CLOSE`` from 153 to 223) put the
-PREpb exactly ``IDLE_CLOSE`` cycles after the bank's last RD16. In ``random``
-the two controller updates whose due cycle is checked (due 2168 and 2868)
-raise ``dfi_ctrlupd_req`` 4 and 5 cycles after the model's last cycle with data
-in flight. That matches *R* + 3 where a read beat came last and *W* + 4 where
-a write beat did, and the log does not say which.
+PREpb exactly ``IDLE_CLOSE`` cycles after the bank's last RD16.
 No run measures the PHY acknowledge or the register transfer latency.
+
+The DFI model logs *D*, *R*, *W* and the cycle of every controller request
+that it checks. In ``make bench`` at commit 720cd1d the four checked updates
+of ``random`` and ``random49`` take each of the three terms once or more, and
+each request rises in its cycle:
+
+.. list-table:: Controller update requests in ``make bench`` at 720cd1d
+   :header-rows: 1
+   :widths: 16 14 14 14 22 20
+
+   * - Run
+     - *D*
+     - *R*
+     - *W*
+     - ``dfi_ctrlupd_req`` rise
+     - Latest term
+   * - ``random``
+     - 2168
+     - 2184
+     - 2134
+     - 2187
+     - *R* + 3
+   * - ``random``
+     - 2868
+     - 2819
+     - 2876
+     - 2880
+     - *W* + 4
+   * - ``random49``
+     - 2168
+     - 2142
+     - 2164
+     - 2169
+     - *D* + 1
+   * - ``random49``
+     - 2868
+     - 2883
+     - 2849
+     - 2886
+     - *R* + 3
+
+The first update of each run (rising in cycle 1473 and 1481) follows the
+``CTRLUPD`` write too closely and is counted as skipped. No update of a
+standing run meets a PHY update, so the skip for that case has not been
+exercised.
 
 
 Coverage and mutants
@@ -502,6 +549,14 @@ more.
      - 99.76% (423 of 424)
      - 96.7% (29 of 30)
      - 100% (20 of 20)
+
+Sign-off's mutant check of ``dmc_top`` alone (``signoff run
+signoff/dmc_top.toml -j 2 --only mutants``) at commit 720cd1d, which adds the
+controller request check of `Interface bounds`_, catches 30 of 30 mutants
+(100%, one more proved equivalent) and 20 of 20 control mutants (100%). The
+twelve runs alone catch 30 of 30 and 19 of 20 (95%), because top 106 (bit 3
+of a read burst's remaining count in ``dmc_port_read_queue.sv``) is caught by
+``random49`` only. Coverage was not run again at 720cd1d.
 
 At 95d6eee the top caught 28 of 30 mutants and 19 of 20 control mutants, with
 2,012 of 2,014 lines and 845 of 848 branches, and the scheduler caught 27 of
@@ -606,6 +661,9 @@ belong to other mutants, both caught. The recount of the ports queued on the
 bank, where sched 21 sat (``dmc_sched_queue.sv`` line 967), is unchanged but
 not drawn, and it has no test of its own.
 
+Top 104 got its check at 720cd1d, once section Updates gave the request
+cycle. Sign-off's mutant run at 720cd1d catches it in ``random`` (seed 1).
+
 Three of the new survivors got a test written from *Gyrolite-DMC interface*.
 Each step was run on a scratch copy of the RTL outside the repository with
 the mutant written in by hand, top 14 in bank 2 and top 30 at byte 12, where
@@ -669,10 +727,21 @@ The step stays in as a test of the rows that an ACT alone opened.
        sum, which the earlier beats, with one or two failed bytes or all 32,
        never had set. It counts each such beat two short, and
        ``ERR_COUNT`` reads 0x0314_0014 where 0x0314_001C is due.
+   * - top 104
+     - ``random``, controller updates under traffic, and every run
+     - The DFI model fails a ``dfi_ctrlupd_req`` that does not rise exactly
+       in the latest of *D* + 1, *R* + 3 and *W* + 4, which section Updates
+       gives. The mutant removes the term that raises the request
+       from the hold state in ``dmc_top_dfi_ctrl.sv``, so the request rises
+       only from the next state, one cycle late. In sign-off's mutant run it fails
+       ``random`` with "dfi_ctrlupd_req first high in cycle 2190, expected
+       2189 as the latest of D + 1, R + 3 and W + 4 (D 2168, R 2186, W
+       2078)", and again for the update due in cycle 2868.
 
-These survivors were judged not killable, because the specification allowed
-what they do. Sched 29 still is. Top 104 is not since the interface
-specification gives the cycle of ``dfi_ctrlupd_req``:
+This survivor was judged not killable, because the specification allows
+what it does. Top 104 was judged so too until the interface specification
+gave the cycle of ``dfi_ctrlupd_req``, and it is now caught (see the table
+above):
 
 .. list-table:: Surviving mutants judged not killable
    :header-rows: 1
@@ -699,12 +768,6 @@ specification gives the cycle of ``dfi_ctrlupd_req``:
        bank's last column command is "4 to 19 by the phase of the visits".
        The reasoning for sched 28 holds. It is an argument from the RTL and the specification and
        has not been checked by a run.
-   * - top 104
-     - ``dfi_ctrlupd_req`` one cycle late. It was judged not killable while the
-       specification gave no cycle for the request. Section Updates now gives
-       it (the latest of *D* + 1, *R* + 3 and *W* + 4), so the mutant can be
-       caught by a check of that cycle, which the bench does not have (see
-       `Interface bounds`_). It stays a survivor until that check is written.
 
 Open weaknesses
 ===============
