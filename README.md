@@ -81,8 +81,9 @@ so paths through them are estimates.
   not land; it is not in the RTL. The model case stands as a listed
   miss (expected to fail) in `make model-test`.
 - The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000.
-- Mutant survivors judged not killable: sched 29 (the rescan's phase after reset)
-  and top 104 (doc/verification.rst).
+- Mutant survivor judged not killable: sched 29, the rescan's phase after reset
+  (doc/verification.rst). Top 104 is now caught by the bench's check of the
+  controller update request's cycle (sign-off's mutant run at 720cd1d, 30 of 30).
 - The interface specification's gaps filled from reading the RTL (write path,
   update handshakes, register read sampling and others) were checked by two bench
   runs only; its bounds are now all given, and those that no bench check measures
