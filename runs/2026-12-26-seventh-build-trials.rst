@@ -165,3 +165,34 @@ build's floorplan (8 threads):
 The total fell by 5% only: most of the hold work after the tree is on the
 ports' AXI inputs, whose hold at the top the budget set gives to the top.
 The change was not taken, and the trial was stopped during the hold repair.
+
+After the build: the scheduler's slew margin
+--------------------------------------------
+
+The seventh build's scheduler failed sign-off's ``electrical`` check at FF on
+five pins of one net, ``net11151`` in the request queue (322.8 ps against
+320). Its driver is a BUFx5, which the ECO had moved to SLVT, with 29 loads
+over 52 x 18 um and 116 um of routed wire. On the sign-off extraction a
+larger driver hardly helps, so the net needs a repeater:
+
+.. list-table:: slew at ``u_queue/_31239_/A`` on the sign-off extraction
+   :header-rows: 1
+
+   * - driver of ``net11151``
+     - slew
+   * - BUFx5 SLVT (as built)
+     - 322.8 ps at FF, 310.7 at SS
+   * - BUFx12f LVT
+     - 310.1 ps
+   * - BUFx16f SLVT
+     - 307.3 ps
+
+Global routing had estimated the same pin at 237.9 ps, inside the flow's
+20% slew margin (256 ps), so neither the repair after global routing nor the
+ECO took it up. The global routing stage ran again on the build's clock tree
+with a 30% margin (4 threads, 9 min 5 s): the repair found 21 slew
+violations against 4, put 34 buffers on 19 nets against 7 on 4, and split
+``net11151`` (22 of its loads now on a BUFx16f repeater). Setup endpoints
+before repair (239) and hold endpoints (119 against 118) were as in the
+build. The trial was not routed. Main takes the 30% margin for the
+scheduler's next build.

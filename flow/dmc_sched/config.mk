@@ -19,11 +19,13 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 # placement
 export PLACE_DENSITY = 0.64
 
-# Repair keeps slew 20% and capacitance 15% inside their limits, to cover
+# Repair keeps slew 30% and capacitance 15% inside their limits, to cover
 # the step from placement estimates to the routed extraction: with no
 # margin, one net in the bank state update ended 15 ps over its slew limit;
-# with 10%, six pins of the request queue ended up to 5.4 ps over it.
-export SLEW_MARGIN = 20
+# with 10%, six pins of the request queue ended up to 5.4 ps over it; with
+# 20%, one queue net of 29 loads on 116 um of wire was estimated at 237.9 ps
+# at global routing and extracted at 322.8 ps, against 320 (seventh build).
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 15
 
 # clock tree: leaves of at most 16 sinks within 30 um. With the tree
