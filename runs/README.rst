@@ -319,6 +319,56 @@ the row says otherwise.
      - not run
      - not kept
      - 2026-12-26-sixth-build.rst
+   * - 2026-12-26 top global route trial
+     - dmc_top
+     - 5_1_grt on the sixth build's tree, 10 ps on the partition pins
+     - +23.8 (estimate)
+     - 0
+     - +23.0 (estimate, without the flow's 40 ps)
+     - 0
+     - not run
+     - not kept
+     - 2026-12-26-seventh-build-trials.rst
+   * - 2026-12-26 scheduler slew margin trial
+     - dmc_sched
+     - 5_1_grt on the seventh build's tree, slew margin 30%
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+     - 2026-12-26-seventh-build-trials.rst
+   * - 2026-12-26 seventh build
+     - dmc_port
+     - sign-off (make signoff in a clean clone of f29e279, with its ECO)
+     - +4.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,602 (die 77 x 145.8)
+     - 2026-12-26-seventh-build.rst
+   * - 2026-12-26 seventh build
+     - dmc_sched
+     - sign-off (the same)
+     - +5.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,549 (die 114 x 114.75)
+     - 2026-12-26-seventh-build.rst
+   * - 2026-12-26 seventh build
+     - dmc_top
+     - sign-off (the same)
+     - +27.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 3,193 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-26-seventh-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -11,26 +11,28 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed, fifth build](runs/2026-12-26-dmc_top-fifth-build.png)
+![dmc_top routed, seventh build](runs/2026-12-26-dmc_top-seventh-build.png)
 
-The picture is the fifth build's routed top (482 x 218.97 um); the sixth build did not
-route the top.
+The picture is the seventh build's routed top (476 x 216.27 um), with the four port
+partitions and the scheduler placed in it.
 
 The RTL is frozen at commit 033a81e; each change since has its reason in the review
 table (doc/design_review.rst). The outlines are fixed at the freeze from the fifth
 build's routed occupancy: `dmc_port` 77 x 145.8 um, `dmc_sched` 114 x 114.75 um, the
 top 476 x 216.27 um.
 
-**Status: not signed off.** The sixth build ran as one `make signoff` from a clean
-clone of commit 13004f4 with an empty build folder (runs/2026-12-26-sixth-build.rst).
-`dmc_port` is SIGNOFF PASS. `dmc_sched` is FAIL on one check, the clock-pin slew at
-TT: 10 of 5,362 clock pins at 63.7 ps against 60. `dmc_top` has no layout in this build: its global routing was stopped after the hold repair that follows it had put 1,402 delay cells on the AXI inputs of `u_port0` and `u_port3` (786 endpoints, against 2 in the fifth build) and the incremental routing did not finish in over 25 minutes. The top's sign-off, `levels`, flat timing and the checks that need its layout did not run. The scheduler's slew
-miss now stands in `signoff/pending` with its cause, and main carries the fix for
-the next build.
+**Status: not signed off.** The seventh build ran as one `make signoff` from a clean
+clone of commit f29e279 with an empty build folder (runs/2026-12-26-seventh-build.rst).
+`dmc_port` is SIGNOFF PASS. `dmc_sched` is FAIL on one check, `electrical`: five pins
+of one request-queue net at 322.8 ps of slew at FF against 320. `dmc_top` passes
+every check but `levels`, which fails because the scheduler's run failed. The
+scheduler's miss stands in `signoff/pending` with its cause, and main raises the
+scheduler's slew margin for the next build. Release 1.0 waits for a build that signs
+off every level.
 
 ## Targets and results
 
-From the sixth build's sign-off runs (`--record`, commit 13004f4), unless the row
+From the seventh build's sign-off runs (`--record`, commit f29e279), unless the row
 says otherwise.
 
 | target | specification | measured | run |
@@ -38,41 +40,33 @@ says otherwise.
 | DFI data beats, sustained workload | at least 75% | 84.8% | sign-off `bench`, `+test=workload` |
 | AXI read request to first DFI command | at most 6 cycles | 6 cycles | the same |
 | DFI read data to AXI R valid | at most 7 cycles | 5 cycles | the same |
-| reserved slots lost | 0 in either mode | 0 in all 13 standing runs; 0 in `make bench-sweep` (random 1 to 80, table 1 to 40, slots 1 to 30, 150 of 150 pass) | `make bench` and `make bench-sweep` at 13004f4 |
-| die area goals | port 10,780 to 11,810 um2, scheduler 12,530 to 13,650 um2, top at most 106,000 um2 | 11,227, 13,082 and planned 102,945 (not built) um2 | sign-off `goals` |
-| setup, routed, every mode and corner | no violation | `dmc_port` +4.3 ps, `dmc_sched` +3.8 ps, `dmc_top` not built (fifth build +7.0 ps) | sign-off `slack` |
-| hold, routed, every mode and corner | no violation | `dmc_port` +5.4 ps, `dmc_sched` +6.8 ps, `dmc_top` not built (fifth build -4.6 ps at FF) | the same |
-| clock-pin slew at TT | at most 60 ps | `dmc_port` passes, `dmc_sched` 63.7 ps on 10 of 5,362 pins (open), `dmc_top` not built | sign-off `clocks` |
-| electrical limits | Liberty's and the SDC's | clean at `dmc_port` and `dmc_sched` (the fanout cap ended the scheduler's slew miss), `dmc_top` not built | sign-off `electrical` |
-| static IR drop | 0.5% a partition, 2.5% top | `dmc_port` 0.28%, `dmc_sched` 0.21%, `dmc_top` not built (fifth build 2.24%) | sign-off `ir` |
-| DRC, LVS, router violations | clean | 0 judged markers and LVS and router clean at `dmc_port` and `dmc_sched` (the deck on sampled windows); `dmc_top` not built | sign-off `drc`, `lvs`, `routing` |
-| coverage, lines and branches | at least 90% | `dmc_port` 99.5%/99.5%, `dmc_sched` 100%/99.8%; `dmc_top` 99.9%/99.6% in CI at 13004f4 | sign-off `coverage` |
-| mutants caught | at least 85% | `dmc_port` 100%, `dmc_sched` 93.3%, `dmc_top` 93.3% (CI) at 13004f4; with the survivor tests on main, 96.7% and 100% | sign-off `mutants`; `make check-function-LEVEL` at 101a941 |
+| reserved slots lost | 0 in either mode | 0 in all 13 standing runs; 0 in `make bench-sweep` (random 1 to 80, table 1 to 40, slots 1 to 30, 150 of 150 pass) | sign-off `bench`; `make bench-sweep` at 720cd1d |
+| die area goals | port 10,780 to 11,810 um2, scheduler 12,530 to 13,650 um2, top at most 106,000 um2 | 11,227, 13,082 and 102,945 um2 | sign-off `goals` |
+| setup, routed, every mode and corner | no violation | `dmc_port` +4.3 ps, `dmc_sched` +5.4 ps, `dmc_top` +27.0 ps | sign-off `slack` |
+| hold, routed, every mode and corner | no violation | `dmc_port` +5.4 ps, `dmc_sched` +5.4 ps, `dmc_top` +1.6 ps (at FF) | the same |
+| clock-pin slew at TT | at most 60 ps | 44.3, 47.5 and 39.6 ps | sign-off `clocks` |
+| electrical limits | Liberty's and the SDC's | clean at `dmc_port` and `dmc_top`; `dmc_sched` 322.8 ps at FF on 5 pins of one net, against 320 (open) | sign-off `electrical` |
+| static IR drop | 0.5% a partition, 2.5% top | 0.28%, 0.21% and 2.08% | sign-off `ir` |
+| DRC, LVS, router violations | clean | 0 judged markers, LVS clean and router clean at every level (the deck on sampled windows) | sign-off `drc`, `lvs`, `routing` |
+| coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/99.8% and 99.9%/99.6% | sign-off `coverage` |
+| mutants caught | at least 85% | 100%, 96.7% and 100% (the top's control mutants 95.0%; survivor 104 is caught on main since 720cd1d) | sign-off `mutants` |
 | cells (synthesized) | at most 60,000 at each partition (sign-off `size`) | 17,824 and 59,071 | sign-off `size` |
-| power | none set | `dmc_port` 63.7 mW, `dmc_sched` 8.4 mW, `dmc_top` not built (fifth build 270.5 mW) | sign-off `power` (typical corner) |
-| flat timing, SS and FF, func and shift | no violation | not run, the top was not built (fifth build: two misses in func at SS, -14.9 and -12.3 ps) | `make checks` |
+| power | none set | 63.7 mW, 8.4 mW and 270.8 mW | sign-off `power` (typical corner) |
+| flat timing, SS and FF, func and shift | no violation | no violation: worst setup +22.4 ps (func, SS), worst hold +5.4 ps (FF), over 54 pairs of parts in func and 56 in shift; flat skew of the port registers within 62.5 ps | `make checks` |
 
-Register-file figures rest on the macro's typical-only Liberty with a 10% derate,
-so paths through them are estimates.
+Figures in a cell without names are for `dmc_port`, `dmc_sched` and `dmc_top`, in
+that order. Register-file figures rest on the macro's typical-only Liberty with a 10%
+derate, so paths through them are estimates.
 
 ## Open items
 
-- `dmc_sched` clock-pin slew: ten payload registers of queue entry 23 hang on one
-  leaf behind the entry's clock gate, a BUFx12 (already SLVT) driving 16 sinks over
-  46 x 28 um; the leaf clustering does not reach the subtrees behind the queue's
-  clock gates. Main now puts repeaters on the scheduler's clock wires over 40 um;
-  on the sixth build's placement that took the worst estimate after the tree from
-  60.6 to 38.4 ps. It enters the layout with the next build.
-- `dmc_top`: not built in the sixth build. After its clock tree the hold repair put
-  in 6,492 buffers (5,220 endpoints); global routing then put the clock at
-  `u_port3/core_clk` 63 ps later than the tree had (343.2 ps at SS, where the fifth
-  build's routed top had 282.8 ps), its hold repair added 1,402 delay cells on the
-  ports' AXI inputs, and the incremental routing after them stayed in its maze
-  routing until the build was stopped. The next step is to compare the estimates at
-  global routing pin by pin and keep that repair off the paths into the partitions.
-- Flat timing and the budget set: the budgets are written and stated in the
-  partitions' constraints and `[[timing.port]]` entries (doc/specification.rst,
-  section Budgets), but flat timing across both levels has not run on them.
+- `dmc_sched` slew at FF: `net11151` of the request queue, a BUFx5 (moved to SLVT by
+  the ECO) driving 29 loads on 116 um of routed wire, reaches 322.8 ps against 320 at
+  five pins. Global routing estimated it at 237.9 ps, inside the flow's 20% slew margin,
+  and no driver size brings it under the limit, so it needs a repeater, which the routed
+  ECO does not insert. Main raises the scheduler's slew margin to 30%; on the seventh
+  build's tree its global routing then split the net. It enters the layout with the next
+  build. Until then `dmc_sched` and, through `levels`, `dmc_top` are not signed off.
 - DR-42 (open): in degraded mode, with three HI ports, an aged HI read can still
   starve behind aged writes of other HI ports, because the rule of DR-36 holds
   neither direction while aged requests are of both directions. A bounded rule (the
@@ -80,17 +74,16 @@ so paths through them are estimates.
   the specification and the reference model on a branch, `dr36-f1-rule`, that did
   not land; it is not in the RTL. The model case stands as a listed
   miss (expected to fail) in `make model-test`.
+- DR-44 (open, low): a PHY update request withdrawn in the cycle before its
+  acknowledge is still acknowledged for one cycle. No run reaches the case.
 - The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000.
 - Mutant survivor judged not killable: sched 29, the rescan's phase after reset
   (doc/verification.rst). Top 104 is now caught by the bench's check of the
   controller update request's cycle (sign-off's mutant run at 720cd1d, 30 of 30).
-- The interface specification's gaps filled from reading the RTL (write path,
-  update handshakes, register read sampling and others) were checked by two bench
-  runs only; its bounds are now all given, and those that no bench check measures
-  (the cycles of the controller update request and the PHY acknowledge, the
-  register transfer latency, the close-on-idle precharge and the cycle in which
-  `STATUS` shows a new mode) are listed in doc/verification.rst, section Interface
-  bounds.
+- The interface specification's bounds are all given; those that no bench check
+  measures (the PHY acknowledge, the register transfer latency, the close-on-idle
+  precharge and the cycle in which `STATUS` shows a new mode) are listed in
+  doc/verification.rst, section Interface bounds.
 
 ## Using it
 
