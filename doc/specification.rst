@@ -1161,10 +1161,11 @@ partition's utilisation to its target within 2.5 points.
 Routed utilisation
 ------------------
 
-The sixth build, the first on the fixed outlines (run record *Sixth build of
-every level*, ``runs/2026-12-26-sixth-build.rst``), measured these figures on
-the partitions' final databases with ``scripts/check_floorplan.py``.
-Utilisation counts cells, taps and macros over the core.
+The seventh build (run record *Seventh build of every level*,
+``runs/2026-12-26-seventh-build.rst``) measured these figures on the final
+databases with ``scripts/level_figures.py``. Utilisation counts cells, taps
+and macros over the core. The sixth build, the first on the fixed outlines,
+gave the same port and 59.0% at the scheduler.
 
 .. list-table:: Routed utilisation
    :header-rows: 1
@@ -1184,10 +1185,10 @@ Utilisation counts cells, taps and macros over the core.
      - 3.7%
    * - ``dmc_sched``
      - 114 x 114.75
-     - 59,386
-     - 59.0%
+     - 59,440
+     - 59.1%
      - 58 +- 2.5
-     - 14.3%
+     - 14.1%
 
 The scheduler came out one point over its plan, since the RTL changes after
 the freeze (DR-36, DR-38 and DR-43) took it from 57,965 to 59,071 synthesized
@@ -1764,7 +1765,12 @@ later at FF), so every path from a register of the top into a partition lost
 up to 37.5 ps of hold once routed. The inputs from the top's pins lose the
 same, because their budgets count from the top's registers. The margin comes
 from the tree's estimate of the top's clock wires, and it stays until that
-estimate is corrected. Its own pin-fed registers (``dfi_*`` inputs,
+estimate is corrected. The hold repair after global routing uses 10 ps
+instead, because the global route's estimate already puts the partitions'
+pins 10 to 28 ps later at FF than the tree's estimate, and from that
+estimate to the routed extraction a path into a partition lost at most
+16.4 ps in the fifth build; with 40 ps there the sixth build's repair put
+1,402 delay cells on the ports' inputs. Its own pin-fed registers (``dfi_*`` inputs,
 the register port and the top's scan chains 20 to 23) get 25 ps more hold in
 its flow. In the fifth build the hold repair left ``scan_in[20]`` 24.4 ps of
 slack on placement parasitics after the tree, 17.7 ps at global routing and
