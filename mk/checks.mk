@@ -118,7 +118,8 @@ SCAN_CASE := $(CHECK_CASES)/scan_shift
 FLAT_CASE := $(CHECK_CASES)/flat_timing
 FLAT_TINY := --netlist $(CHECK_OUT)/flat_tiny/flat_tiny.v --top flat_tiny_top --instances u_a u_b --period 400
 
-# each check on a bad input or with a planted fault, beside the good run
+# each check on a bad input or with a planted fault, beside the good run, each
+# in a folder of its own under faults/, so that the level runs' reports stay
 check-faults: $(CHECK_OUT)/flat_tiny/flat_tiny.v
 	@mkdir -p $(CHECK_OUT)/faults; failed=0; \
 	$(call expect_pass,scan_good,python3 scripts/scan_shift_sim.py --netlist $(SCAN_CASE)/scan_tiny.v \
@@ -132,12 +133,16 @@ check-faults: $(CHECK_OUT)/flat_tiny/flat_tiny.v
 	  --design $(SCAN_CASE)/scan_tiny_top.json --plant --out $(CHECK_OUT)/faults/scan_cut_link) \
 	$(call expect_miss,reset_unreset_output,python3 scripts/four_state_reset.py --plant dfi_cs \
 	  --netlist $(CHECK_SCHED_SYNTH) --out $(CHECK_OUT)/faults/reset_unreset_output) \
-	$(call expect_pass,flat_timing_good,python3 scripts/flat_sta.py timing $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc) \
-	$(call expect_miss,flat_timing_tight,python3 scripts/flat_sta.py timing $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny_tight.sdc) \
-	$(call expect_miss,flat_timing_plant,python3 scripts/flat_sta.py timing $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc --plant) \
-	$(call expect_pass,flat_skew_good,python3 scripts/flat_sta.py skew $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc --tree) \
+	$(call expect_pass,flat_timing_good,python3 scripts/flat_sta.py timing $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc \
+	  --out $(CHECK_OUT)/faults/flat_timing_good) \
+	$(call expect_miss,flat_timing_tight,python3 scripts/flat_sta.py timing $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny_tight.sdc \
+	  --out $(CHECK_OUT)/faults/flat_timing_tight) \
+	$(call expect_miss,flat_timing_plant,python3 scripts/flat_sta.py timing $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc --plant \
+	  --out $(CHECK_OUT)/faults/flat_timing_plant) \
+	$(call expect_pass,flat_skew_good,python3 scripts/flat_sta.py skew $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc --tree \
+	  --out $(CHECK_OUT)/faults/flat_skew_good) \
 	$(call expect_miss,flat_skew_late_clock,python3 scripts/flat_sta.py skew $(FLAT_TINY) --sdc $(FLAT_CASE)/flat_tiny.sdc \
-	  --tree --plant) \
+	  --tree --plant --out $(CHECK_OUT)/faults/flat_skew_late_clock) \
 	$(call expect_miss,levels_slvt,$(OPENROAD_PYTHON) scripts/level_figures.py --stage $(CHECK_STAGE) --levels dmc_port --plant) \
 	$(call expect_miss,ir_feed_tenfold,$(OPENROAD_PYTHON) scripts/ir_partition_feed.py --scale 10) \
 	exit $$failed

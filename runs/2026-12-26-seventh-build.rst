@@ -219,6 +219,13 @@ What failed or was not checked
 - ``dmc_sched`` ``electrical``: the slew above.
 - ``dmc_top`` ``levels``: fails with the scheduler's run.
 - Sign-off's DRC judges sampled windows, and LVS extracts no devices.
+- ``make check-faults`` ran the planted-fault flat sessions in the folders
+  of the real flat runs at SS (``build/checks/flat/timing_func_SS`` and
+  ``skew_func_SS``), so the build's folders hold the planted design's
+  reports. The real results stand in the run's log, in the excerpt above and
+  in the hand-off's flat views. Main now gives each fault run a folder of its
+  own under ``build/checks/faults`` (check-faults run on this build, every
+  fault caught).
 - The top's control mutants: survivor 104 (``dfi_ctrlupd_req`` one cycle
   late) is caught by the bench's check of that cycle, which main has since
   this build's commit (20 of 20 control mutants in sign-off's mutant run at
