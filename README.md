@@ -27,8 +27,16 @@ clone of commit f29e279 with an empty build folder (runs/2026-12-26-seventh-buil
 of one request-queue net at 322.8 ps of slew at FF against 320. `dmc_top` passes
 every check but `levels`, which fails because the scheduler's run failed. The
 scheduler's miss stands in `signoff/pending` with its cause, and main raises the
-scheduler's slew margin for the next build. Release 1.0 waits for a build that signs
+scheduler's slew margin for the next build. The project's checks (`make checks
+check-faults`) passed on this build, flat timing included, and `make handoff` wrote
+its 43 views from the build's runs with its check passing
+(runs/2026-12-26-handoff-seventh-build.txt). Release 1.0 waits for a build that signs
 off every level.
+
+Since f29e279, main has changed the scheduler's slew margin (20% to 30%), the
+bench's check of the controller update request, the folders of `make check-faults`, the
+pending row, a records script (`scripts/signoff_corners.py`),
+`.ci/run` and the documents; no RTL file has changed.
 
 ## Targets and results
 
