@@ -103,9 +103,9 @@ It runs signoff's lock, lints the RTL, checks that the bench's run lists agree,
 runs the reference model's tests, and then, side by side, signoff's design, bench,
 coverage and mutant checks at every level, the port partition through global
 placement with its floorplan check, and signoff's early constraint check on every
-level. On a clean clone with an empty HOME it passed in 11 min 47 s at commit
-2c36c5f, on an otherwise idle machine (26 minutes before the levels ran side by
-side).
+level. On a clean clone with an empty HOME and PATH limited to the system's
+directories it passed in 12 min 38 s at commit 4bf9e28, beside a routing run of
+8 threads (26 minutes before the levels ran side by side).
 
 The whole build and sign-off, from a clean checkout:
 
