@@ -7,8 +7,8 @@ the port (4 threads) and the scheduler (11 threads) from synthesis side by
 side, their ECOs and views, each partition's sign-off run beside the top's
 build, the top from synthesis on the partitions' views (11 threads), its
 sign-off run and the project's checks. It started at 11:44. The partitions'
-flows had ended by 13:14, the top's flow by 14:11, and the top's sign-off
-run by 14:45. Every database of this build comes from the files of commit
+flows and views had ended by 13:19, the top's flow by 14:12, the top's
+sign-off run by 14:38 and the project's checks at 15:02. Every database of this build comes from the files of commit
 f29e279. The trials that decided its changes are in *Trials before the
 seventh build*.
 
