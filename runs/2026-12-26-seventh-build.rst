@@ -60,7 +60,7 @@ Results
    * - routed utilisation
      - 54.4%
      - 59.1%
-     - 60.1% of the top's own rows
+     - 60.1%, the partitions counted as macros
    * - synthesized cells
      - 17,824
      - 59,071 (limit 60,000)
