@@ -78,10 +78,11 @@ derate, so paths through them are estimates.
 - DR-42 (open): in degraded mode, with three HI ports, an aged HI read can still
   starve behind aged writes of other HI ports, because the rule of DR-36 holds
   neither direction while aged requests are of both directions. A bounded rule (the
-  aged requests' direction turns after 8 column commands in a row) was written in
-  the specification and the reference model on a branch, `dr36-f1-rule`, that did
-  not land; it is not in the RTL. The model case stands as a listed
-  miss (expected to fail) in `make model-test`.
+  aged requests' direction turns after 8 column commands in a row), with its RTL, is
+  on the branch `dr42-rtl` (46f85b0: 59,254 synthesized cells, `make bench` 13 of 13
+  and `make bench-sweep` 150 of 150 there), not merged: it needs its independent
+  review, a bench run of the review's case and a build. On main the model case
+  stands as a listed miss (expected to fail) in `make model-test`.
 - DR-44 (open, low): a PHY update request withdrawn in the cycle before its
   acknowledge is still acknowledged for one cycle. No run reaches the case.
 - The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000.
