@@ -645,12 +645,27 @@ result.
        overrun, and the dropped port is never resumed. The model of main
        before DR-36 fails the same case.
      - medium
-     - Open. The rule of DR-36 holds neither direction while the aged HI
-       requests are of both directions. A rule that bounds how long one
-       direction keeps the bus, and the model's change, are not in the RTL.
+     - Open on main, whose rule of DR-36 holds neither direction while the
+       aged HI requests are of both directions. The branch ``dr42-rtl``
+       (46f85b0) bounds the run: the direction of the last aged HI column
+       keeps the bus for at most 8 such commands while both directions wait,
+       in the interface specification, the reference model and the RTL. It
+       is in no layout. The branch's rule, model and RTL were read against
+       the specification, and six cases (this one, the seed-49 situation,
+       aged requests in another HI port's slot, the return to normal mode
+       part way through a run, aged requests of one direction, the count at
+       its bound with nothing column-ready in the other direction) were run
+       on its model. None broke a reserved slot, the HI latency bound or the
+       resumption of a dropped port. The reading found that the RTL applies
+       the hold one cycle after the cycle that the rule names, as its DR-36
+       hold already does; a probe of the RTL counted 5 such selections in
+       the standing ``slots`` run and 38 over the sweep's ``slots`` and
+       ``random`` seeds, all of which passed. On the branch, ``make
+       model-test`` passes 39 tests, and the 13 standing runs and the 150
+       sweep runs pass.
      - ``degraded_aged_writes_of_other_ports`` with
        ``test_aged_hi_read_behind_aged_writes_of_other_ports`` (``make
-       model-test``), a listed miss (expected to fail) until the rule is in
+       model-test``), a listed miss (expected to fail) until the rule is in main
    * - DR-43
      - ``found_act_after_owners_other_row``: P1's read of row 7 of shared
        bank 2 issues at 228, before P0's slot (256 to 271), and both owners

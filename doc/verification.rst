@@ -128,7 +128,8 @@ requests, and on the slots that are lost when the guard is switched off.
      - Each case that broke an earlier form of the rules passes, and fails
        again when its rule is switched off.
 
-``make model-test`` runs 36 tests in about 11 seconds, and all pass.
+``make model-test`` runs 38 tests in about 11 seconds at cfa2118. 37 pass, and
+the DR-42 case is a listed miss, expected to fail until its rule is in main.
 
 Message model
 -------------
