@@ -89,5 +89,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_repair.tcl
 # routing
 export MAX_ROUTING_LAYER = M7
 
+# Allow the global router 100 rounds of rip-up and reroute. In the eighth
+# build the pin band above the partitions still overflowed by one track
+# after the default 30 rounds, and it cleared after 48.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
 # final report: supply straps on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_rc.tcl
