@@ -130,7 +130,10 @@ puts "eco: $slew_swaps drivers of slow nets moved to SLVT"
 # (81 ps after the mean at SS in the third build, 31 ps before routing). Each
 # register later than the mean by more than the target has the LVT buffer
 # nearest it on its clock path moved to SLVT, one buffer a register and
-# round, until none is late or no buffer is left. No cell moves.
+# round, until none is late or no buffer is left. No cell moves. The walk
+# up a clock path passes through clock gates: in the eighth build the late
+# registers of the write station had SLVT buffers up to their gate and the
+# balancing buffers above it still LVT.
 set skew_swaps 0
 if {[info exists ::env(ECO_PORT_SKEW_TARGET)] && $::env(ECO_PORT_SKEW_TARGET) ne ""} {
   source /opt/signoff/sdc.tcl
@@ -166,7 +169,16 @@ if {[info exists ::env(ECO_PORT_SKEW_TARGET)] && $::env(ECO_PORT_SKEW_TARGET) ne
           break
         }
         set buffer [$driver getInst]
-        if {![regexp {^BUF} [[$buffer getMaster] getName]] || [dict exists $this_round [$buffer getName]]} {
+        if {[dict exists $this_round [$buffer getName]]} {
+          break
+        }
+
+        # climb through a clock gate, which itself stays LVT
+        if {[regexp {^ICG} [[$buffer getMaster] getName]]} {
+          set net [[$buffer findITerm CLK] getNet]
+          continue
+        }
+        if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
           break
         }
         set master [twin $buffer L SL]
@@ -187,6 +199,86 @@ if {[info exists ::env(ECO_PORT_SKEW_TARGET)] && $::env(ECO_PORT_SKEW_TARGET) ne
   }
 }
 puts "eco: $skew_swaps clock buffers moved to SLVT for port register skew"
+
+# Hold into the partitions. The flow's constraints add
+# PARTITION_HOLD_UNCERTAINTY on each partition's clock pin, which sign-off
+# does not, so this step times those pins with the clock's own uncertainty.
+# Where a path into a partition still misses hold by sign-off's measure,
+# the LVT buffers on that partition's clock path move to SLVT, nearest the
+# pin first, one a round, so that its clock arrives earlier. In the eighth
+# build global routing had left the path from axi0_rready into u_port0 at
+# -8.4 ps at FF. A swap that leaves setup into the partition, or hold out
+# of it, under the margin is undone, and the walk stops there.
+set hold_margin 5
+set partition_swaps 0
+set partition_pins [get_pins -quiet [expr {[info exists ::env(PARTITION_CLOCK_PINS)] ? $::env(PARTITION_CLOCK_PINS) : ""}]]
+proc worst_slack_of {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+if {[llength $partition_pins]} {
+  unset_clock_uncertainty -hold $partition_pins
+  foreach clock_pin $partition_pins {
+    set partition [get_full_name [get_cells -of_objects $clock_pin]]
+    set inputs [get_pins -filter "direction == input" $partition/*]
+    set outputs [get_pins -quiet -filter "direction == output" $partition/*]
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    for {set round 1} {$round <= 8} {incr round} {
+      set hold_into [worst_slack_of -to $inputs -path_delay min]
+      puts [format "eco: hold into %s round %d: %+.1f ps" $partition $round $hold_into]
+      if {$hold_into >= $hold_margin} {
+        break
+      }
+
+      # find the nearest LVT buffer above the pin, through SLVT buffers and clock gates
+      set buffer "NULL"
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master_name]} {
+          set net [[$inst findITerm CLK] getNet]
+          continue
+        }
+        if {![regexp {^BUF} $master_name]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+        if {[twin $inst L SL] ne "NULL"} {
+          set buffer $inst
+          break
+        }
+      }
+      if {$buffer eq "NULL"} {
+        puts "eco: hold into $partition: no LVT clock buffer left above its pin"
+        break
+      }
+
+      # swap it, and undo the swap where setup in or hold out falls short
+      set hold_out_before [worst_slack_of -through $outputs -path_delay min]
+      $buffer swapMaster [twin $buffer L SL]
+      set setup_into [worst_slack_of -to $inputs -path_delay max]
+      set hold_out [worst_slack_of -through $outputs -path_delay min]
+      if {$setup_into < $hold_margin || $hold_out < min($hold_margin, $hold_out_before)} {
+        $buffer swapMaster [twin $buffer SL L]
+        puts [format "eco: hold into %s: %s not moved, setup into %+.1f ps, hold out %+.1f ps" \
+          $partition [$buffer getName] $setup_into $hold_out]
+        break
+      }
+      puts [format "eco: hold into %s: %s to SLVT, setup into %+.1f ps, hold out %+.1f ps" \
+        $partition [$buffer getName] $setup_into $hold_out]
+      incr partition_swaps
+    }
+  }
+  set_clock_uncertainty -hold $::env(PARTITION_HOLD_UNCERTAINTY) $partition_pins
+}
+puts "eco: $partition_swaps clock buffers moved to SLVT for hold into the partitions"
 
 # The SLVT twin of a logic cell; flops, clock gates and clock drivers stay
 # LVT, as everywhere in the flow.
@@ -262,7 +354,7 @@ for {set round 1} {$round <= 20} {incr round} {
     break
   }
 }
-puts "eco: [dict size $swapped] cells left in SLVT, $clock_swaps clock drivers, $skew_swaps clock buffers for skew"
+puts "eco: [dict size $swapped] cells left in SLVT, $clock_swaps clock drivers, $skew_swaps clock buffers for skew, $partition_swaps for partition hold"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
