@@ -21,33 +21,33 @@ dmc_sched,bench_dfi_data_beat_pct,84.8
 dmc_sched,bench_read_cmd_latency_cycles,6
 dmc_sched,bench_read_data_latency_cycles,5
 dmc_sched,bench_reserved_slots_lost,0
-dmc_sched,cell_area_um2,7548.82
+dmc_sched,cell_area_um2,7551.48
 dmc_sched,core_area_um2,12859.5
 dmc_sched,die_area_um2,13081.5
 dmc_sched,excepted_endpoints,0
 dmc_sched,exceptions,4
-dmc_sched,hold_slack_ns,0.005387
+dmc_sched,hold_slack_ns,0.006204
 dmc_sched,period_ns,1.25
-dmc_sched,power_mw,8.41507
-dmc_sched,setup_slack_ns,0.005444
+dmc_sched,power_mw,8.429
+dmc_sched,setup_slack_ns,0.004877
 dmc_sched,synth_cells,59071
 dmc_sched,timed_endpoints,21560
-dmc_sched,wire_length_um,372063
+dmc_sched,wire_length_um,371958
 dmc_top,bench_cycles,9270
 dmc_top,bench_dfi_data_beat_pct,84.8
 dmc_top,bench_read_cmd_latency_cycles,6
 dmc_top,bench_read_data_latency_cycles,5
 dmc_top,bench_reserved_slots_lost,0
-dmc_top,cell_area_um2,3192.48
+dmc_top,cell_area_um2,3195.53
 dmc_top,core_area_um2,102235
 dmc_top,die_area_um2,102945
 dmc_top,excepted_endpoints,450
 dmc_top,exceptions,16
-dmc_top,hold_slack_ns,0.001588
+dmc_top,hold_slack_ns,0.00303
 dmc_top,max_delays_ns,1.25
 dmc_top,period_ns,1.25
-dmc_top,power_mw,270.817
-dmc_top,setup_slack_ns,0.026966
+dmc_top,power_mw,270.863
+dmc_top,setup_slack_ns,0.042219
 dmc_top,synth_cells,10018
 dmc_top,timed_endpoints,19246
-dmc_top,wire_length_um,568995
+dmc_top,wire_length_um,572994
