@@ -1161,8 +1161,8 @@ partition's utilisation to its target within 2.5 points.
 Routed utilisation
 ------------------
 
-The seventh build (run record *Seventh build of every level*,
-``runs/2026-12-26-seventh-build.rst``) measured these figures on the final
+The eighth build (run record *Eighth build of every level*,
+``runs/2026-12-26-eighth-build.rst``) measured these figures on the final
 databases with ``scripts/level_figures.py``. Utilisation counts cells, taps
 and macros over the core. The sixth build, the first on the fixed outlines,
 gave the same port and 59.0% at the scheduler.
@@ -1185,7 +1185,7 @@ gave the same port and 59.0% at the scheduler.
      - 3.7%
    * - ``dmc_sched``
      - 114 x 114.75
-     - 59,440
+     - 59,441
      - 59.1%
      - 58 +- 2.5
      - 14.1%
@@ -1770,7 +1770,14 @@ instead, because the global route's estimate already puts the partitions'
 pins 10 to 28 ps later at FF than the tree's estimate, and from that
 estimate to the routed extraction a path into a partition lost at most
 16.4 ps in the fifth build; with 40 ps there the sixth build's repair put
-1,402 delay cells on the ports' inputs. Its own pin-fed registers (``dfi_*`` inputs,
+1,402 delay cells on the ports' inputs. In the eighth build the path from
+``axi0_rready`` into ``u_port0`` lost at least 20 ps and missed hold by
+8.4 ps at FF once routed. The routed ECO therefore times the partitions'
+clock pins with the clock's own hold uncertainty, as sign-off does, and
+where a path into a partition has less than 5 ps of hold it moves the
+buffers above that partition's clock pin to SLVT, nearest the pin first,
+so that the pin's clock comes earlier. A swap that leaves setup into the
+partition or hold out of it under 5 ps is undone. Its own pin-fed registers (``dfi_*`` inputs,
 the register port and the top's scan chains 20 to 23) get 25 ps more hold in
 its flow. In the fifth build the hold repair left ``scan_in[20]`` 24.4 ps of
 slack on placement parasitics after the tree, 17.7 ps at global routing and
@@ -1812,7 +1819,8 @@ cells. Flops, clock gates and clock buffers are LVT, and SLVT is spent only on
 the logic of the critical paths: the scheduler's selection loop, its request
 arrival stage, and the write data merge and parity check. The one exception
 is the routed ECO, which moves a clock driver to SLVT where a clock pin's
-slew or a port register's clock arrival is over its target, since the two
+slew or a port register's clock arrival is over its target, or where a path
+into a partition misses hold (section Budgets), since the two
 flavours share a footprint and the swap needs no new routing; the floorplan
 check counts those clock buffers and allows no flop or clock gate in SLVT.
 

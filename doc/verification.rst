@@ -664,6 +664,9 @@ not drawn, and it has no test of its own.
 
 Top 104 got its check at 720cd1d, once section Updates gave the request
 cycle. Sign-off's mutant run at 720cd1d catches it in ``random`` (seed 1).
+In the eighth build's sign-off runs at 9168b21 the mutant runs caught 30 of
+30 at ``dmc_port`` and ``dmc_top`` and 29 of 30 at ``dmc_sched`` (sched 29
+survives, below), and 20 of 20 control mutants at every level.
 
 Three of the new survivors got a test written from *Gyrolite-DMC interface*.
 Each step was run on a scratch copy of the RTL outside the repository with

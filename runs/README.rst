@@ -369,6 +369,86 @@ the row says otherwise.
      - 0
      - 3,193 own and 5 partitions (die 476 x 216.27)
      - 2026-12-26-seventh-build.rst
+   * - 2026-12-26 eighth build, first pass
+     - dmc_port
+     - sign-off (make signoff in a clean clone of cfa2118, empty build folder)
+     - +4.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,602 (die 77 x 145.8)
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 eighth build, first pass
+     - dmc_sched
+     - sign-off (the same)
+     - +4.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,551 (die 114 x 114.75)
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 eighth build, first pass
+     - dmc_top
+     - 5_1_grt (stopped: congestion after 30 rounds)
+     - not run
+     - not run
+     - not run
+     - 688 (M4 150, M6 538)
+     - not run
+     - not measured
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 top global-route trials
+     - dmc_top
+     - 5_1_grt on the first pass's tree: 30 and 100 rounds, 20% layer adjustment, pin access then 100 rounds
+     - not run
+     - not run
+     - not run
+     - 459, 0, 0, 0
+     - not run
+     - not measured
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 eighth build, second pass
+     - dmc_top
+     - sign-off (the clone at 1b753b8, the top from synthesis)
+     - +43.7
+     - 0
+     - -8.4
+     - 0
+     - 0
+     - 3,195 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 eighth build, third pass
+     - dmc_port
+     - sign-off (the clone at 9168b21, every ECO again)
+     - +4.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,602 (die 77 x 145.8)
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 eighth build, third pass
+     - dmc_sched
+     - sign-off (the same)
+     - +4.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,551 (die 114 x 114.75)
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 eighth build, third pass
+     - dmc_top
+     - sign-off (the same)
+     - +42.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 3,196 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-26-eighth-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's
