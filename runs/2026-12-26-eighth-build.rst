@@ -451,3 +451,23 @@ What failed or was not checked
 - The second pass's ``make checks`` was stopped once its top had failed
   sign-off, so it has no check results.
 - Sign-off's DRC judges sampled windows, and LVS extracts no devices.
+
+Release runs
+------------
+
+On a clean checkout of the release commit 1e23497 (9168b21 with this pass's
+``runs/signoff.csv``), ``signoff run signoff/LEVEL.toml --release --out
+build/release/LEVEL`` ran on each level with 3, 3 and 6 threads side by side,
+from 21:08 to 21:54 (runs/2026-12-26-release-1.0.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS dmc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dmc_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each adds ``record``, which found every main figure within 2% of
+``runs/signoff.csv``. The top's release run counts control mutants by the
+design's own bench alone and caught 19 of 20: survivor 106
+(``dmc_port_read_queue.sv`` line 194, bit 3 of ``cur_left - 1`` stuck at 0,
+in ``u_port3``) has no test of its own yet.

@@ -449,6 +449,36 @@ the row says otherwise.
      - 0
      - 3,196 own and 5 partitions (die 476 x 216.27)
      - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 release 1.0
+     - dmc_port
+     - signoff run --release at 1e23497 on the third pass's databases
+     - +4.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,602 (die 77 x 145.8)
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 release 1.0
+     - dmc_sched
+     - signoff run --release at 1e23497 on the third pass's databases
+     - +4.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,551 (die 114 x 114.75)
+     - 2026-12-26-eighth-build.rst
+   * - 2026-12-26 release 1.0
+     - dmc_top
+     - signoff run --release at 1e23497 on the third pass's databases
+     - +42.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 3,196 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-26-eighth-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's
