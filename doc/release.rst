@@ -15,8 +15,8 @@ The eighth build (run record *Eighth build of every level*,
 THREADS_dmc_top=14 SIGNOFF_FLAGS=--record`` three times on one clone and
 one build folder. The first pass started from a clean clone of cfa2118 with
 an empty folder. The second (1b753b8) and third (9168b21) restarted each
-level at the first stage whose inputs' content had changed, and reran every
-sign-off run and project check. The third pass is the run that stands
+level at the first stage whose inputs' content had changed, and the third
+ran every sign-off run and project check again. The third pass is the run that stands
 behind the release. Its databases come from committed files only: the
 partitions' flows up to their route from cfa2118, the top's from 1b753b8,
 and every ECO, final report, GDS and view from 9168b21, whose other inputs

@@ -7,8 +7,9 @@ time after one commit that the pass before had shown to be needed. The
 first pass started from a clean clone of commit cfa2118 with an empty build
 folder at 16:34. Between passes the clone was brought to the next commit of
 main (``git pull``, a clean checkout), and the flow's stage stamps restarted
-each level at the first stage whose inputs' content had changed. Every
-sign-off run and every project check ran again in each pass.
+each level at the first stage whose inputs' content had changed. The
+second pass was stopped during its checks, once the top had failed sign-off;
+the third ran every sign-off run and every project check again.
 
 .. list-table::
    :header-rows: 1

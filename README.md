@@ -25,16 +25,19 @@ top 476 x 216.27 um.
 (runs/2026-12-26-eighth-build.rst) ran `make signoff` three times on one clone and
 build folder: from a clean clone of cfa2118 with an empty folder, then at 1b753b8
 and at 9168b21, each pass restarting every level at the first stage whose inputs
-had changed and running every sign-off run and project check again. Its third pass
-gave SIGNOFF PASS at `dmc_port`, `dmc_sched` and `dmc_top`. Of the project's own
-checks (`make checks check-faults`) every one passed but the flat skew at SS, which
-failed with 7 misses (the scheduler's interface registers up to 83.3 ps early and
-`u_port3`'s up to 80.7 ps late against 62.5 ps), so that pass of `make signoff` ended
-with exit status 1. Flat timing itself has no violation. Release 1.0 is commit 1e23497 (9168b21 with that pass's
-figures in `runs/signoff.csv`), with `signoff run --release` on each level
-SIGNOFF PASS at every level (29, 28 and 30 checks, runs/2026-12-26-release-1.0.txt), and the 43 hand-off views of `make handoff` written from those databases with
-its check passing (runs/2026-12-26-handoff-eighth-build.txt, doc/release.rst).
-A build of 9168b21 from an empty folder in one pass has not been run.
+had changed. The third pass ran every sign-off run and project check again and gave
+SIGNOFF PASS at `dmc_port`, `dmc_sched` and `dmc_top`. Of the project's own checks
+(`make checks check-faults`) every one passed but the flat skew at SS, which failed
+with 7 misses (the scheduler's interface registers up to 83.3 ps early and
+`u_port3`'s up to 80.7 ps late, against 62.5 ps), so that pass of `make signoff`
+ended with exit status 1. Flat timing itself has no violation.
+
+Release 1.0 is commit 1e23497 (9168b21 with the third pass's figures in
+`runs/signoff.csv`). `signoff run --release` gave SIGNOFF PASS at every level (29,
+28 and 30 checks, runs/2026-12-26-release-1.0.txt), and `make handoff` wrote the 43
+hand-off views from the same databases with its check passing
+(runs/2026-12-26-handoff-eighth-build.txt, doc/release.rst). A build of 9168b21
+from an empty folder in one pass has not been run.
 
 ## Targets and results
 
