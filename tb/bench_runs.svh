@@ -1283,6 +1283,37 @@
     end
     drain();
 
+    // A read burst is split into the blocks it touches, so each port must
+    // issue exactly one RD16 a block. Bursts of 9 to 64 blocks run first one
+    // at a time and then queued behind each other, because the port takes the
+    // first block of a burst that meets an idle split straight from the
+    // decoder and the others from its burst store.
+    bench_log::info("hazard", "long read bursts split into the blocks they touch");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int starts [6] = '{0, 1, 0, 1, 0, 1};
+      int lengths [6] = '{16, 17, 18, 31, 47, 126};
+      for (int queued = 0; queued < 2; queued++) begin
+        axi_txn reads [$];
+        int expected = 0;
+        int reads_before = env.dram.command_count[DRAM_RD];
+        for (int i = 0; i < 6; i++) begin
+          bit [AXI_ADDR_W-1:0] addr = make_addr(4 * p + 2, 2160 + 10 * queued + i, 0);
+          addr[ADDR_BEAT_LSB] = starts[i];
+          reads.push_back(env.port[p].read(addr, lengths[i]));
+          expected += reads[i].blocks();
+          if (!queued) wait_txn(reads[i], 8000);
+        end
+        foreach (reads[i]) wait_txn(reads[i], 8000);
+        drain();
+        bench_log::info("hazard", $sformatf("port %0d, %s bursts: %0d RD16 for %0d blocks", p, queued ? "queued" : "single",
+          env.dram.command_count[DRAM_RD] - reads_before, expected));
+        if (env.dram.command_count[DRAM_RD] - reads_before != expected) begin
+          bench_log::fail($sformatf("port %0d: %0d RD16 for %0d read blocks of %s bursts of 9 to 64 blocks", p,
+            env.dram.command_count[DRAM_RD] - reads_before, expected, queued ? "queued" : "single"));
+        end
+      end
+    end
+
     // Reads of all four ports in one cycle behind a write of port 2 that has
     // answered B but still waits in the queue: every read must see it. Port 2
     // first parks two reads on port 0's private bank 1, which the guard holds
