@@ -366,6 +366,11 @@ past 600 seconds or leaves no verdict.
      - 80
      - 40
      - 30
+   * - commit d4e64eb, the long read bursts of ``hazard``
+     - 13 of 13
+     - 80
+     - 40
+     - 30
 
 Commit a405203 holds the fix of DR-36, commit b667aa8 the slot judge's
 correction of DR-41, and commit 3dbbeab both, the activate part of DR-38
@@ -374,13 +379,21 @@ figures from the interface specification. Commit 95d6eee takes the step
 over every bank. Commit 13004f4 adds the fix of DR-43 (0bffdaa), and the
 sixth build is made from it. At 95d6eee the thirteen runs take 12.2 s
 together, ``latency`` 2.8 s and ``random49`` 0.6 s of them. Commit f554e6d
-adds the steps of the table *Tests for the survivors at 13004f4* below,
+adds the steps for the survivors at 13004f4 in the table *Tests for the
+survivors* below,
 which lengthen ``mode`` from 18 to 58 us of simulated time and ``latency``
 from 89 to 92 us. There ``make bench`` took 17.4 s for the thirteen runs,
 ``mode`` 1.9 s and ``latency`` 3.0 s of them, on a shared machine with a load
 average of about 8. Sign-off's bench check of ``dmc_sched`` took 17.1 s for
 its twelve runs at 101a941, which has the same bench, against 14.4 s at
 13004f4 under a similar load.
+
+Commit d4e64eb adds the step for top 106 to ``hazard`` (see *Tests for the
+survivors* below), which lengthens ``hazard`` from 29 to 38 us of simulated
+time. There ``make bench`` took 15.4 s for the thirteen runs, ``hazard`` 1.2 s
+of them, and sign-off's bench check of ``dmc_top`` gave 16.6 s of simulation
+for its twelve runs (``rtl_simulation_s`` in the run of `Coverage and
+mutants`_ at d4e64eb), against sign-off's limit of 40 s.
 
 Interface bounds
 ================
@@ -557,7 +570,36 @@ controller request check of `Interface bounds`_, catches 30 of 30 mutants
 (100%, one more proved equivalent) and 20 of 20 control mutants (100%). The
 twelve runs alone catch 30 of 30 and 19 of 20 (95%), because top 106 (bit 3
 of a read burst's remaining count in ``dmc_port_read_queue.sv``) is caught by
-``random49`` only. Coverage was not run again at 720cd1d.
+``random49`` only. Coverage was not run again at 720cd1d. The release run of
+the top at 1e23497 counts the twelve runs alone and has top 106 as its one
+survivor among the control mutants, 19 of 20.
+
+Top 106 got a step in ``hazard`` at d4e64eb (see *Tests for the survivors*
+below). Sign-off's function run of the top at d4e64eb (``signoff run
+signoff/dmc_top.toml -j 3 --only lock,design,bench,coverage,mutants``) gives
+these figures, and sign-off notes that the twelve runs alone reach the same
+mutant figures, which bind at a release. The release run has not been
+repeated at d4e64eb.
+
+.. list-table:: Function checks of ``dmc_top`` in sign-off at d4e64eb
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Bench
+     - 12 of 12 runs pass, 16.6 s of simulation in all
+   * - Lines
+     - 99.90% (2,011 of 2,013)
+   * - Branches
+     - 99.65% (847 of 850)
+   * - Mutants caught (bar 85%)
+     - 100% (30 of 30, one more proved equivalent)
+   * - Control mutants caught (bar 70%)
+     - 100% (20 of 20), top 106 in ``hazard``
+
+The uncovered points are those listed below. The port and the scheduler were
+not run again at d4e64eb.
 
 At 95d6eee the top caught 28 of 30 mutants and 19 of 20 control mutants, with
 2,012 of 2,014 lines and 845 of 848 branches, and the scheduler caught 27 of
@@ -684,7 +726,14 @@ passes on the RTL and on the true mutant, and sign-off's run at c07fb5e,
 which had it as the last step, caught sched 18 and top 30 but not top 14.
 The step stays in as a test of the rows that an ACT alone opened.
 
-.. list-table:: Tests for the survivors at 13004f4
+Top 106 survived the twelve runs of the release run at 1e23497, and its
+step was written from *Gyrolite-DMC interface*, section Supported transfers.
+The step failed on the mutant in two runs of ``hazard``: on a scratch copy of
+the RTL outside the repository with the mutant written in by hand in
+``u_port3`` alone, and in sign-off's mutant run at d4e64eb, whose run of top
+106 (``mutants/runs/106.log``) is quoted in the table. It passes on the RTL.
+
+.. list-table:: Tests for the survivors
    :header-rows: 1
    :widths: 10 16 74
 
@@ -741,6 +790,25 @@ The step stays in as a test of the rows that an ACT alone opened.
        ``random`` with "dfi_ctrlupd_req first high in cycle 2190, expected
        2189 as the latest of D + 1, R + 3 and W + 4 (D 2168, R 2186, W
        2078)", and again for the update due in cycle 2868.
+   * - top 106
+     - ``hazard``, long read bursts split into the blocks they touch
+     - Section Supported transfers says "A burst is split into the 64-byte
+       blocks it touches", so a read burst takes exactly one RD16 a block.
+       Each port reads six bursts of 9 to 64 blocks (``ARLEN`` 16 to 126,
+       starting on beat 0 or 1, the longest a whole 4 KB row), first one at
+       a time and then queued behind each other. A burst that meets an idle
+       split sends its first block straight from the decoder, and the others
+       are split from the burst store. The step counts the RD16 commands on
+       the DFI pins against the blocks of the six bursts, and the judge fails
+       a RD16 of a block that no request reads. The mutant clears bit 3 of
+       the remaining block count in ``u_port3``, so a burst of 9 or more
+       blocks from the store, or of 10 or more from the decoder, goes on
+       past its last block. Sign-off's run of the mutant fails ``hazard``
+       with "RD16 bank 14 row 2161 col 10 with no request for the block" in
+       cycle 26434, the block after port 3's burst of 10 blocks from beat 1.
+       Apart from the random traffic of ``random``, the twelve runs read at
+       most 9 blocks in one burst, and with seed 1 that traffic did not
+       reach the mutant.
 
 This survivor was judged not killable, because the specification allows
 what it does. Top 104 was judged so too until the interface specification
