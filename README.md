@@ -102,8 +102,10 @@ derate, so paths through them are estimates.
   acknowledge is still acknowledged for one cycle. No run reaches the case.
 - The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000.
 - The top's release run counts control mutants by the design's own bench alone and
-  caught 19 of 20: survivor 106 (`dmc_port_read_queue.sv` line 194, bit 3 of
-  `cur_left - 1` stuck at 0, in `u_port3`) has no test of its own yet.
+  caught 19 of 20 at release 1.0: survivor 106 (`dmc_port_read_queue.sv` line 194,
+  bit 3 of `cur_left - 1` stuck at 0, in `u_port3`). A step of `hazard` catches it
+  from d4e64eb, where sign-off's function run of the top catches 20 of 20 control
+  mutants (doc/verification.rst). The release run has not been repeated.
 - Mutant survivor judged not killable: sched 29, the rescan's phase after reset
   (doc/verification.rst). Top 104 is caught by the bench's check of the controller
   update request's cycle (the eighth build's top: 20 of 20 control mutants).
