@@ -37,7 +37,7 @@ flow_synth_inputs = $(call flow_design_json,$(1)) $(call flow_sources,$(1)) flow
 # again whenever a partition's final database is, so the top follows their
 # content: by their dates alone, every new copy rebuilt the top from 1_synth.
 flow_view_files = $(foreach level,$(FLOW_PARTITIONS),$(addprefix $(call flow_results,$(level))/views/$(level),\
-  .lef _slow.lib _fast.lib _typical.lib))
+  .lef _slow.lib _fast.lib _typical.lib _slow.port_clock _fast.port_clock))
 flow_floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/floorplan.py flow/flow.sdc $(wildcard flow/$(1)/flow.sdc) \
   flow/scripts/scan_swap.tcl flow/scripts/hold_lvt.tcl flow/scripts/place_pins.tcl constraints/$(1).func.sdc \
   $(flow_floorplan_scripts_$(1))
@@ -51,9 +51,9 @@ flow_place_inputs = flow/scripts/global_place_post.tcl flow/scripts/scan_stitch.
   flow/scripts/hold_lvt.tcl
 flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl \
   $(flow_cts_scripts_$(1))
-flow_cts_scripts_dmc_top = flow/scripts/cts_skew.tcl flow/scripts/port_registers.tcl
+flow_cts_scripts_dmc_top = flow/scripts/cts_skew.tcl flow/scripts/clock_feed.tcl flow/scripts/port_registers.tcl
 flow_route_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl $(flow_route_scripts_$(1))
-flow_route_scripts_dmc_top = flow/scripts/global_route_repair.tcl
+flow_route_scripts_dmc_top = flow/scripts/global_route_repair.tcl flow/scripts/cts_partitions.tcl flow/scripts/clock_feed.tcl
 flow_eco_inputs = flow/scripts/eco.tcl flow/scripts/hold_lvt.tcl flow/scripts/port_registers.tcl
 # Levels whose ECO buffers and reroutes nets over their electrical limits:
 # none yet. On dmc_sched that left 218 router violations (see eco.tcl).
@@ -172,12 +172,12 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # constraints without a boundary driver. They are written again when the
 # database that they are taken from is newer (both are build products) or when
 # the script's content changes.
-flow_views_inputs = flow/scripts/write_views.tcl
+flow_views_inputs = flow/scripts/write_views.tcl flow/scripts/port_registers.tcl
 define flow_views
 $(call flow_results,$(1))/views/$(1).lef: $(call flow_results,$(1))/$(FLOW_VIEW_STAGE).odb
 	for corner in slow fast typical; do \
 	  $$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$$$$corner \
-	    REPORT_STAGE=$(FLOW_VIEW_STAGE)) || { rm -f $$@; exit 1; }; \
+	    REPORT_STAGE=$(FLOW_VIEW_STAGE) VIEW_PORT_CLOCK=1) || { rm -f $$@; exit 1; }; \
 	done
 
 .PHONY: $(1)-views

@@ -8,6 +8,12 @@
 # small margin. The paths into the partitions keep their own margin from the
 # flow's constraints.
 
+# Bring the partitions' clock pins to their targets again on the global
+# route's parasitics, before any repair uses their arrival.
+if {[env_var_exists_and_non_empty PARTITION_PORT_CLOCKS]} {
+  source [file join [file dirname [info script]] cts_partitions.tcl]
+}
+
 # Long nets get repeaters at most 200 um apart. The read data bus runs from
 # the read station to all four port partitions, up to 250 um each way, and
 # without a length bound repair_design only upsized its drivers, which left

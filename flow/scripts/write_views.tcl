@@ -58,6 +58,32 @@ if {[string match {[123]_*} $stage]} {
   puts "views: $cleared clock tree path values set to zero for an ideal clock"
 }
 puts "views: $lib from $stage"
+
+# Clock arrival at the partition's port registers at this corner, where the
+# flow asks for it: the top's clock tree brings each partition's clock pin to
+# the top's mean register arrival less this figure (flow/scripts/
+# cts_partitions.tcl). The timing view cannot give it: its clock tree path
+# runs from the earliest register to the latest (211 to 299 ps at SS on
+# dmc_port in the eighth build), and the port registers sit near the middle.
+if {[env_var_exists_and_non_empty VIEW_PORT_CLOCK] && ![string match {[123]_*} $stage]} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set times {}
+  dict for {inst corners} [port_register_arrivals [port_registers]] {
+    if {[dict size $corners] != 1} {
+      error "views: $inst has a clock arrival at [dict size $corners] corners, not one"
+    }
+    lappend times [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  if {![llength $times]} {
+    error "views: no port register with a clock arrival"
+  }
+  set clock_file $views/${name}_${corner}.port_clock
+  set handle [open $clock_file w]
+  puts $handle [format "PORT_CLOCK %s %s registers %d mean %.2f min %.2f max %.2f" $name $corner [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  close $handle
+  puts "views: $clock_file"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
   puts "views: $views/$name.lef"
