@@ -53,7 +53,7 @@ flow_cts_inputs = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/script
   $(flow_cts_scripts_$(1))
 flow_cts_scripts_dmc_top = flow/scripts/cts_skew.tcl flow/scripts/clock_feed.tcl flow/scripts/port_registers.tcl
 flow_route_inputs = flow/scripts/after_repair.tcl flow/scripts/hold_lvt.tcl $(flow_route_scripts_$(1))
-flow_route_scripts_dmc_top = flow/scripts/global_route_repair.tcl flow/scripts/cts_partitions.tcl flow/scripts/clock_feed.tcl
+flow_route_scripts_dmc_top = flow/scripts/global_route_repair.tcl flow/scripts/partition_clock_balance.tcl flow/scripts/clock_feed.tcl
 flow_eco_inputs = flow/scripts/eco.tcl flow/scripts/hold_lvt.tcl flow/scripts/port_registers.tcl
 # Levels whose ECO buffers and reroutes nets over their electrical limits:
 # none yet. On dmc_sched that left 218 router violations (see eco.tcl).

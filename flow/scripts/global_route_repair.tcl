@@ -11,7 +11,7 @@
 # Bring the partitions' clock pins to their targets again on the global
 # route's parasitics, before any repair uses their arrival.
 if {[env_var_exists_and_non_empty PARTITION_PORT_CLOCKS]} {
-  source [file join [file dirname [info script]] cts_partitions.tcl]
+  source [file join [file dirname [info script]] partition_clock_balance.tcl]
 }
 
 # Long nets get repeaters at most 200 um apart. The read data bus runs from
