@@ -58,10 +58,10 @@ export CTS_PARTITION_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # After global routing, each partition's clock pin is brought to the top's
 # mean register arrival less the partition's own insertion to its port
 # registers, which its views' PORT_CLOCK files give, within 5 ps at SS on the
-# global route's parasitics (flow/scripts/partition_clock_balance.tcl). In the eighth
-# build the tree builder, which balances the pins by the views' clock tree
-# path, left them 120.3 ps apart at SS, and the flat skew check failed by up
-# to 83.3 ps.
+# global route's parasitics (flow/scripts/partition_clock_balance.tcl). In
+# the eighth build the tree builder, which balances the pins by the views'
+# clock tree path, left them 120.3 ps apart at SS, and the flat skew check
+# failed by up to 83.3 ps.
 export PARTITION_PORT_CLOCKS = $(addsuffix _slow.port_clock,$(PARTITION_VIEWS))
 export PARTITION_CLOCK_TOLERANCE = 5
 export PARTITION_CLOCK_BUFFERS = $(CTS_BUF_LIST)

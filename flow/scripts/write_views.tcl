@@ -60,11 +60,12 @@ if {[string match {[123]_*} $stage]} {
 puts "views: $lib from $stage"
 
 # Clock arrival at the partition's port registers at this corner, where the
-# flow asks for it: the top's clock tree brings each partition's clock pin to
-# the top's mean register arrival less this figure (flow/scripts/
-# partition_clock_balance.tcl). The timing view cannot give it: its clock tree path
-# runs from the earliest register to the latest (211 to 299 ps at SS on
-# dmc_port in the eighth build), and the port registers sit near the middle.
+# flow asks for it. After global routing the top brings each partition's
+# clock pin to its mean register arrival less this figure
+# (flow/scripts/partition_clock_balance.tcl). The timing view cannot give
+# it: its clock tree path runs from the earliest register to the latest
+# (211 to 299 ps at SS on dmc_port in the eighth build), and the port
+# registers sit near the middle.
 if {[env_var_exists_and_non_empty VIEW_PORT_CLOCK] && ![string match {[123]_*} $stage]} {
   source [file join [file dirname [info script]] port_registers.tcl]
   set times {}
