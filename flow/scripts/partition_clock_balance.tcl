@@ -280,4 +280,10 @@ report_lateness "after" fast
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_partition_clocks.rpt
 set ::balance_routed 0
+
+# Estimate on placement once before the global route's estimate. The
+# estimator keeps a record of the nets changed above, outside any repair,
+# and the next repair stops on it (EST-0104, inconsistent parasitics state);
+# the placement estimate clears it, the global route's alone does not.
+estimate_parasitics -placement
 report_lateness "legalised and routed"
