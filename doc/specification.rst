@@ -1418,14 +1418,58 @@ Clock plan
 ==========
 
 ``core_clk`` enters at the centre of the south edge and runs as a trunk north to
-the hub and to each partition's ``core_clk`` pin at its south edge. The top's
-tree is balanced against each partition's own clock latency, taken from its
-timing view, so that a partition's port registers and the top's stations see
-the same clock within the skew budget. A BUFx12 stands just outside each
-partition beside its ``core_clk`` pin, so that the pin gets the sharp edge
-that the partition's timing view assumes: reached over long top wires at up
-to 115 ps of slew, the partitions' registers were clocked about 16 ps later
-than their views said (fourth build).
+the hub and to each partition's ``core_clk`` pin at its south edge. A BUFx12
+stands just outside each partition beside its ``core_clk`` pin, so that the
+pin gets the sharp edge that the partition's timing view assumes: reached
+over long top wires at up to 115 ps of slew, the partitions' registers were
+clocked about 16 ps later than their views said (fourth build).
+
+A partition's port registers and the top's registers must see the same clock
+within the skew budget, so each partition's pin is brought to the top's mean
+register arrival less the partition's own insertion to its port registers.
+The partition's flow measures that insertion on its final database and
+extraction, with sign-off's clock arrival measure, when it writes the views,
+and writes it beside them, one file a corner (``PORT_CLOCK``). These are the figures that
+the ninth build's top was balanced with:
+
+.. list-table:: Insertion from the clock pin to the port registers
+   :header-rows: 1
+
+   * - partition
+     - port registers
+     - mean at SS (ps)
+     - range at SS (ps)
+     - mean at FF (ps)
+   * - ``dmc_port``
+     - 1,499
+     - 237.1
+     - 219.1 to 264.0
+     - 144.6
+   * - ``dmc_sched``
+     - 548
+     - 228.1
+     - 221.1 to 239.5
+     - 136.8
+
+The tree builder cannot take these figures. It balances a macro pin by the
+clock tree path of the macro's timing view, which runs from the earliest
+register inside to the latest (211 to 299 ps at SS on ``dmc_port``), and in
+the eighth build it left the five pins 120.3 ps apart at SS once routed.
+The pins are therefore balanced after global routing, at SS on the global
+route's parasitics, with every change routed before it is timed, to within
+5 ps where the tree allows:
+
+#. A pin later than its target is fed from a net further up its own branch,
+   through BUFx12 repeaters at most 60 um apart on a straight line, where
+   that brings it nearer. The buffers that then drive nothing are removed.
+#. While a pin is still late, the top's register tree is delayed at its root.
+#. A pin earlier than its target gets clock buffers in front of the BUFx12
+   beside it, one at a time, each of the size that brings it nearest.
+
+The placement estimate is too far off for this step. On the eighth build it
+had the pins up to 28 ps early and the top's registers 29 ps late against
+the routed extraction, because the long wires to the pins were routed half
+as long again as their Steiner trees.
 
 The register files' clock pins hang on the register tree of the port
 partition, with no separate macro tree. Each macro has a clock buffer of its
