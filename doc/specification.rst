@@ -1429,8 +1429,9 @@ within the skew budget, so each partition's pin is brought to the top's mean
 register arrival less the partition's own insertion to its port registers.
 The partition's flow measures that insertion on its final database and
 extraction, with sign-off's clock arrival measure, when it writes the views,
-and writes it beside them, one file a corner (``PORT_CLOCK``). These are the figures that
-the ninth build's top was balanced with:
+and writes it beside them, one file a corner (``PORT_CLOCK``). The eighth
+build's partitions give these figures, and the ninth build's port gave the
+same:
 
 .. list-table:: Insertion from the clock pin to the port registers
    :header-rows: 1

@@ -181,7 +181,74 @@ extractions and netlists (``scripts/flat_sta.py``, func mode):
    u_sched   near        490    484.9    477.5    491.6      21.0
    flat_skew: PASS, every port register within 62.5 ps of the mean arrival 498.5 ps
 
-Sign-off's ``slack`` and ``clocks`` checks of the top
-(``signoff run signoff/dmc_top.toml --only slack,clocks``) passed on the
-trial: 30 of 30 and 16 of 16 items, setup +50.6 ps and hold +4.6 ps. No other
-check of sign-off ran on the trial, which was not committed as a build.
+Sign-off and the project's checks on the trial
+----------------------------------------------
+
+Sign-off's full run of the trial's top (``signoff run signoff/dmc_top.toml
+-j 12``) ran from a checkout of 32197c0, with the eighth build's partition
+databases and their own sign-off runs beside it. It gave SIGNOFF PASS with
+30 checks (runs/2026-12-27-dmc_top-signoff-trial.txt):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 79 s
+   PASS  clocks       16 of 16 items passed, 469 s
+   PASS  drc          3 of 3 items passed, 1933 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first run of the same had failed ``levels`` and ``record``. Its folder
+held ``dmc_port``'s sign-off run from the ninth build, which had judged
+that build's own GDS, not the copy in the trial's folder, so the top
+counted no power for the four ports (16.2 mW against the recorded 270.9
+mW). With the eighth build's run of ``dmc_port`` in its place, the second
+run passed.
+
+.. list-table:: The top, release 1.0 against the trial
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (eighth build)
+     - trial
+   * - setup WNS, func SS / TT / FF (ps)
+     - +42.2 / +223.7 / +282.8
+     - +50.6 / +206.0 / +269.5
+   * - worst hold, func SS / TT / FF (ps)
+     - +15.4 / +14.0 / +3.0
+     - +12.0 / +10.3 / +4.6
+   * - shift WNS, SS / TT / FF (ps)
+     - +779.0 / +886.4 / +947.9
+     - +775.4 / +881.3 / +941.7
+   * - port register skew at SS (ps)
+     - 51.3
+     - 51.8
+   * - clock-pin slew at TT (ps)
+     - 38.7
+     - 45.4
+   * - IR drop, power
+     - 2.08%, 270.9 mW
+     - 2.08%, 270.9 mW
+   * - coverage, lines and branches
+     - 99.9%, 99.6%
+     - 99.9%, 99.6%
+   * - mutants, control mutants
+     - 100%, 100%
+     - 100%, 100%
+
+TNS is 0 in every mode and corner, and shift-mode hold equals func hold at
+each corner. ``make checks`` ran on the same folder. Every check passed:
+
+- scan shift: 4, 4 and 24 chains;
+- four-state reset: RTL and netlists, 412 samples of 54 outputs;
+- flat timing: SS and FF, func and shift, 54 and 56 pairs of parts;
+- flat skew: SS and FF;
+- level figures: SLVT within 35% at 3 levels;
+- partition-feed IR: every strap within 2.5%.
+
+The top's scan chain report was taken from the eighth build, whose placement
+the trial shares. The first run of ``check-scan`` failed for want of that
+file and passed once it was copied. ``make check-faults`` caught every
+planted fault. The ninth build at the same commit did not get as far as the
+top (runs/2026-12-27-ninth-build.rst), so these results stand for the flow
+of 05e2896 only through this trial.

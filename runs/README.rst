@@ -479,6 +479,36 @@ the row says otherwise.
      - 0
      - 3,196 own and 5 partitions (die 476 x 216.27)
      - 2026-12-26-eighth-build.rst
+   * - 2026-12-27 ninth build
+     - dmc_port
+     - make signoff at 05e2896, clean clone, empty folder
+     - +4.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,602 (die 77 x 145.8)
+     - 2026-12-27-ninth-build.rst
+   * - 2026-12-27 ninth build
+     - dmc_sched
+     - 5_2_route, killed for lack of memory
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - 2026-12-27-ninth-build.rst
+   * - 2026-12-27 partition clock trial
+     - dmc_top
+     - route stage of 05e2896 on the eighth build's tree, ECO, signoff run
+     - +50.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,197 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-27-partition-clock-trial.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -21,23 +21,25 @@ table (doc/design_review.rst). The outlines are fixed at the freeze from the fif
 build's routed occupancy: `dmc_port` 77 x 145.8 um, `dmc_sched` 114 x 114.75 um, the
 top 476 x 216.27 um.
 
-**Status: release 1.0, every level SIGNOFF PASS.** The eighth build
-(runs/2026-12-26-eighth-build.rst) ran `make signoff` three times on one clone and
-build folder: from a clean clone of cfa2118 with an empty folder, then at 1b753b8
-and at 9168b21, each pass restarting every level at the first stage whose inputs
-had changed. The third pass ran every sign-off run and project check again and gave
-SIGNOFF PASS at `dmc_port`, `dmc_sched` and `dmc_top`. Of the project's own checks
-(`make checks check-faults`) every one passed but the flat skew at SS, which failed
-with 7 misses (the scheduler's interface registers up to 83.3 ps early and
-`u_port3`'s up to 80.7 ps late, against 62.5 ps), so that pass of `make signoff`
-ended with exit status 1. Flat timing itself has no violation.
+**Status: release 1.0, every level SIGNOFF PASS; the closure is still open.** The
+eighth build (runs/2026-12-26-eighth-build.rst) ran `make signoff` three times on one
+clone and build folder: from a clean clone of cfa2118 with an empty folder, then at
+1b753b8 and at 9168b21, each pass restarting every level at the first stage whose
+inputs had changed. The third pass gave SIGNOFF PASS at `dmc_port`, `dmc_sched` and
+`dmc_top`. Of the project's own checks every one passed but the flat skew at SS,
+which failed with 7 misses (up to 83.3 ps against 62.5 ps). Release 1.0 is commit
+1e23497 (9168b21 with the third pass's figures in `runs/signoff.csv`); its release
+runs and hand-off are in runs/2026-12-26-release-1.0.txt and doc/release.rst.
 
-Release 1.0 is commit 1e23497 (9168b21 with the third pass's figures in
-`runs/signoff.csv`). `signoff run --release` gave SIGNOFF PASS at every level (29,
-28 and 30 checks, runs/2026-12-26-release-1.0.txt), and `make handoff` wrote the 43
-hand-off views from the same databases with its check passing
-(runs/2026-12-26-handoff-eighth-build.txt, doc/release.rst). A build of 9168b21
-from an empty folder in one pass has not been run.
+Since release 1.0, the top balances the partitions' clock pins after global routing
+against its own registers (commit 05e2896, specification section Clock plan). A trial
+on the eighth build's databases (runs/2026-12-27-partition-clock-trial.rst) brought
+the pins from 120.3 to 33.1 ps apart at SS and the flat skew at SS to 45.7 ps, and
+every project check and planted fault passed on it. Sign-off's full run of the
+trial's top gave SIGNOFF PASS with 30 checks (setup +50.6 ps at SS, hold +4.6 ps at
+FF). The ninth build, the closure's one pass from an empty folder at
+05e2896, stopped when the scheduler's router was killed for lack of memory beside the
+trial's router (runs/2026-12-27-ninth-build.rst). That one pass is still to be run.
 
 ## Targets and results
 
@@ -63,7 +65,7 @@ row says otherwise.
 | cells (synthesized) | at most 60,000 at each partition (sign-off `size`) | 17,824 and 59,071 | sign-off `size` |
 | power | none set | 63.7 mW, 8.4 mW and 270.9 mW | sign-off `power` (typical corner) |
 | flat timing, SS and FF, func and shift | no violation | no violation: worst setup +37.0 ps (func, SS), worst hold +7.0 ps (FF), over 54 pairs of parts in func and 56 in shift | `make checks` |
-| flat skew of the interface registers | within 62.5 ps of the mean | 83.3 ps at SS (7 misses, open); within the limit at FF | `make checks` |
+| flat skew of the interface registers | within 62.5 ps of the mean | eighth build: 83.3 ps at SS (7 misses), within the limit at FF; the trial at 05e2896: 45.7 ps at SS and 33.2 ps at FF | `make checks` |
 
 Figures in a cell without names are for `dmc_port`, `dmc_sched` and `dmc_top`, in
 that order. Register-file figures rest on the macro's typical-only Liberty with a 10%
@@ -71,22 +73,26 @@ derate, so paths through them are estimates.
 
 ## Open items
 
-- Flat skew at SS (project check, open): at the top's partition pins the scheduler's
-  clock came 33.2 ps earlier and `u_port3`'s 24.5 ps later than in the seventh build,
-  which puts the scheduler's interface registers up to 83.3 ps before the mean of all
-  interface registers and `u_port3`'s up to 80.7 ps after it (limit 62.5 ps). No
-  flat path misses. The routed ECO can bring a late pin earlier, not an early one
-  later; the top's clock tree needs to balance the partitions' pins.
-- A build of the release commit from an empty build folder in one pass, as the
-  closure asks for, has not been run. The release's databases come from three passes on
-  one folder (above), each level from the commits whose files its stages read.
+- The closure's one pass: `make signoff` from a clean checkout of one commit on an
+  empty folder has not yet completed. The ninth build at 05e2896 stopped at the
+  scheduler's detailed route, which the kernel killed for lack of memory while the
+  trial's top route ran beside it (runs/2026-12-27-ninth-build.rst). Two detailed
+  routes of this size must not overlap on a 47 GB machine.
+- The flat skew fix (05e2896) has been judged on a trial only: the eighth build's
+  partitions and tree with the new step after global routing, routed, with the ECO,
+  sign-off's full run of the top and the project's checks
+  (runs/2026-12-27-partition-clock-trial.rst). Release 1.0 still has the flat skew
+  miss at SS.
 - Margins against the fifth build: setup at SS is lower at the port (+4.3 against
   +5.2 ps) and the scheduler (+4.9 against +5.2 ps), and hold at FF at the port
   (+5.4 against +7.9 ps), all positive.
-- The top's hold at FF (+3.0 ps) rests on the routed ECO's swap of five clock buffers
-  above `u_port0`'s clock pin to SLVT, because the hold repair after global routing
-  under-estimated the routed loss on the path from `axi0_rready` (at least 20 ps
-  against the 10 ps it allows). The flow's margin there is not yet changed.
+- The top's hold at FF (+3.0 ps in release 1.0) rests on the routed ECO's swap of
+  five clock buffers above `u_port0`'s clock pin to SLVT, because the hold repair after
+  global routing under-estimated the routed loss on the path from `axi0_rready` (at
+  least 20 ps against the 10 ps it allows). On the trial the ECO made eleven such swaps,
+  above `u_port2` and `u_sched`, whose pins routing had made 19 and 20 ps later than
+  the global route's estimate, and the top's hold at FF came to +4.6 ps. The flow's
+  margin after global routing is not changed.
 - DR-42 (open): in degraded mode, with three HI ports, an aged HI read can still
   starve behind aged writes of other HI ports, because the rule of DR-36 holds
   neither direction while aged requests are of both directions. A bounded rule (the
@@ -138,7 +144,9 @@ the top with 11), applies the scripted ECO to each routed database, writes the
 partitions' views, runs `signoff run` on each partition while the top is built and
 then on the top (`THREADS`, or `THREADS_dmc_top` for one level), and the project's
 own checks (`make checks check-faults`). Each level's flow repeats exactly only at its own
-thread count, which `mk/flow.mk` fixes. After a change that moves the figures,
+thread count, which `mk/flow.mk` fixes. The scheduler's and the top's detailed routes
+each take about 20 GB, so no other route should run beside the build on a 48 GB
+machine. After a change that moves the figures,
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release then
 commits that file and runs `signoff run signoff/LEVEL.toml --release --out
 build/release/LEVEL` on each level and `make handoff` on the clean checkout
