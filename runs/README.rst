@@ -509,6 +509,36 @@ the row says otherwise.
      - 0
      - 3,197 own and 5 partitions (die 476 x 216.27)
      - 2026-12-27-partition-clock-trial.rst
+   * - 2026-12-27 tenth build
+     - dmc_port
+     - make signoff at 592bf28, clean clone, empty folder, one pass; SIGNOFF PASS
+     - +4.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,602 (die 77 x 145.8)
+     - 2026-12-27-tenth-build.rst
+   * - 2026-12-27 tenth build
+     - dmc_sched
+     - make signoff at 592bf28, clean clone, empty folder, one pass; SIGNOFF PASS
+     - +4.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,551 (die 114 x 114.75)
+     - 2026-12-27-tenth-build.rst
+   * - 2026-12-27 tenth build
+     - dmc_top
+     - make signoff at 592bf28, clean clone, empty folder, one pass; SIGNOFF PASS
+     - +50.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,197 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-27-tenth-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

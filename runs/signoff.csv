@@ -38,16 +38,16 @@ dmc_top,bench_dfi_data_beat_pct,84.8
 dmc_top,bench_read_cmd_latency_cycles,6
 dmc_top,bench_read_data_latency_cycles,5
 dmc_top,bench_reserved_slots_lost,0
-dmc_top,cell_area_um2,3195.53
+dmc_top,cell_area_um2,3197.09
 dmc_top,core_area_um2,102235
 dmc_top,die_area_um2,102945
 dmc_top,excepted_endpoints,450
 dmc_top,exceptions,16
-dmc_top,hold_slack_ns,0.00303
+dmc_top,hold_slack_ns,0.004615
 dmc_top,max_delays_ns,1.25
 dmc_top,period_ns,1.25
-dmc_top,power_mw,270.863
-dmc_top,setup_slack_ns,0.042219
+dmc_top,power_mw,270.872
+dmc_top,setup_slack_ns,0.050577
 dmc_top,synth_cells,10018
 dmc_top,timed_endpoints,19246
-dmc_top,wire_length_um,572994
+dmc_top,wire_length_um,573135

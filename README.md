@@ -11,9 +11,9 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed, eighth build](runs/2026-12-26-dmc_top-eighth-build.png)
+![dmc_top routed, tenth build](runs/2026-12-27-dmc_top-tenth-build.png)
 
-The picture is the eighth build's routed top (476 x 216.27 um), with the four port
+The picture is the tenth build's routed top (476 x 216.27 um), with the four port
 partitions and the scheduler placed in it.
 
 The RTL is frozen at commit 033a81e; each change since has its reason in the review
@@ -21,30 +21,23 @@ table (doc/design_review.rst). The outlines are fixed at the freeze from the fif
 build's routed occupancy: `dmc_port` 77 x 145.8 um, `dmc_sched` 114 x 114.75 um, the
 top 476 x 216.27 um.
 
-**Status: release 1.0, every level SIGNOFF PASS; the closure is still open.** The
-eighth build (runs/2026-12-26-eighth-build.rst) ran `make signoff` three times on one
-clone and build folder: from a clean clone of cfa2118 with an empty folder, then at
-1b753b8 and at 9168b21, each pass restarting every level at the first stage whose
-inputs had changed. The third pass gave SIGNOFF PASS at `dmc_port`, `dmc_sched` and
-`dmc_top`. Of the project's own checks every one passed but the flat skew at SS,
-which failed with 7 misses (up to 83.3 ps against 62.5 ps). Release 1.0 is commit
-1e23497 (9168b21 with the third pass's figures in `runs/signoff.csv`); its release
-runs and hand-off are in runs/2026-12-26-release-1.0.txt and doc/release.rst.
-
-Since release 1.0, the top balances the partitions' clock pins after global routing
-against its own registers (commit 05e2896, specification section Clock plan). A trial
-on the eighth build's databases (runs/2026-12-27-partition-clock-trial.rst) brought
-the pins from 120.3 to 33.1 ps apart at SS and the flat skew at SS to 45.7 ps, and
-every project check and planted fault passed on it. Sign-off's full run of the
-trial's top gave SIGNOFF PASS with 30 checks (setup +50.6 ps at SS, hold +4.6 ps at
-FF). The ninth build, the closure's one pass from an empty folder at
-05e2896, stopped when the scheduler's router was killed for lack of memory beside the
-trial's router (runs/2026-12-27-ninth-build.rst). That one pass is still to be run.
+**Status: closed; every level SIGNOFF PASS in one pass of `make signoff`, and every
+project check passes.** The tenth build (runs/2026-12-27-tenth-build.rst) ran
+`make signoff THREADS=4 THREADS_dmc_top=14 SIGNOFF_FLAGS=--record` once, on a clean
+clone of 592bf28 with an empty build folder, in 4 h 30 min. It gave SIGNOFF PASS at
+`dmc_port` (28 checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks
+check-faults` passed: flat timing at SS and FF in both modes, flat skew (45.7 ps at
+SS against 62.5), scan shift, four-state reset, level figures and feed IR, with
+every planted fault caught. `signoff/pending` is empty. Since release 1.0 (1e23497,
+the eighth build) the top balances the partitions' clock pins after global routing
+against its own registers (commit 05e2896, specification section Clock plan), which
+took the flat skew at SS from 83.3 to 45.7 ps, and the bench's `hazard` step catches
+the top's control survivor 106.
 
 ## Targets and results
 
-From the eighth build's third pass (sign-off `--record`, commit 9168b21), unless the
-row says otherwise.
+From the tenth build (sign-off `--record`, commit 592bf28, runs/2026-12-27-tenth-build.rst),
+unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,19 +46,19 @@ row says otherwise.
 | DFI read data to AXI R valid | at most 7 cycles | 5 cycles | the same |
 | reserved slots lost | 0 in either mode | 0 in all 13 standing runs; 0 in `make bench-sweep` (random 1 to 80, table 1 to 40, slots 1 to 30, 150 of 150 pass) | sign-off `bench`; `make bench-sweep` at 720cd1d |
 | die area goals | port 10,780 to 11,810 um2, scheduler 12,530 to 13,650 um2, top at most 106,000 um2 | 11,227, 13,082 and 102,945 um2 | sign-off `goals` |
-| setup, routed, every mode and corner | no violation | `dmc_port` +4.3 ps, `dmc_sched` +4.9 ps, `dmc_top` +42.2 ps | sign-off `slack` |
-| hold, routed, every mode and corner | no violation | `dmc_port` +5.4 ps, `dmc_sched` +6.2 ps, `dmc_top` +3.0 ps (at FF) | the same |
-| clock-pin slew at TT | at most 60 ps | 44.3, 42.9 and 38.7 ps | sign-off `clocks` |
-| port register skew | at most 62.5 ps from the mean | 24.0, 9.6 and 51.3 ps (SS) | the same |
-| electrical limits | Liberty's and the SDC's | clean at every level; worst data slew 272.6, 255.0 and 307.7 ps against 320 | sign-off `electrical` |
+| setup, routed, every mode and corner | no violation | `dmc_port` +4.3 ps, `dmc_sched` +4.9 ps, `dmc_top` +50.6 ps (TNS 0 at every level) | sign-off `slack` |
+| hold, routed, every mode and corner | no violation | `dmc_port` +5.4 ps, `dmc_sched` +6.2 ps, `dmc_top` +4.6 ps (at FF) | the same |
+| clock-pin slew at TT | at most 60 ps | 44.3, 42.9 and 45.4 ps | sign-off `clocks` |
+| port register skew | at most 62.5 ps from the mean | 24.0, 9.6 and 51.8 ps (SS) | the same |
+| electrical limits | Liberty's and the SDC's | clean at every level; worst data slew 272.6, 255.0 and 314.2 ps against 320 | sign-off `electrical` |
 | static IR drop | 0.5% a partition, 2.5% top | 0.28%, 0.21% and 2.08% | sign-off `ir` |
 | DRC, LVS, router violations | clean | 0 judged markers, LVS clean and router clean at every level (the deck on sampled windows) | sign-off `drc`, `lvs`, `routing` |
 | coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/99.8% and 99.9%/99.6% | sign-off `coverage` |
 | mutants caught | at least 85% | 100%, 96.7% and 100% (control mutants 100% at every level) | sign-off `mutants` |
 | cells (synthesized) | at most 60,000 at each partition (sign-off `size`) | 17,824 and 59,071 | sign-off `size` |
 | power | none set | 63.7 mW, 8.4 mW and 270.9 mW | sign-off `power` (typical corner) |
-| flat timing, SS and FF, func and shift | no violation | no violation: worst setup +37.0 ps (func, SS), worst hold +7.0 ps (FF), over 54 pairs of parts in func and 56 in shift | `make checks` |
-| flat skew of the interface registers | within 62.5 ps of the mean | eighth build: 83.3 ps at SS (7 misses), within the limit at FF; the trial at 05e2896: 45.7 ps at SS and 33.2 ps at FF | `make checks` |
+| flat timing, SS and FF, func and shift | no violation | no violation: worst setup +37.9 ps (func, SS), worst hold +6.4 ps at SS and +5.7 ps at FF, over 54 pairs of parts in func and 56 in shift | `make checks` |
+| flat skew of the interface registers | within 62.5 ps of the mean | 45.7 ps at SS and 33.2 ps at FF (release 1.0: 83.3 ps at SS, 7 misses) | `make checks` |
 
 Figures in a cell without names are for `dmc_port`, `dmc_sched` and `dmc_top`, in
 that order. Register-file figures rest on the macro's typical-only Liberty with a 10%
@@ -73,16 +66,6 @@ derate, so paths through them are estimates.
 
 ## Open items
 
-- The closure's one pass: `make signoff` from a clean checkout of one commit on an
-  empty folder has not yet completed. The ninth build at 05e2896 stopped at the
-  scheduler's detailed route, which the kernel killed for lack of memory while the
-  trial's top route ran beside it (runs/2026-12-27-ninth-build.rst). Two detailed
-  routes of this size must not overlap on a 47 GB machine.
-- The flat skew fix (05e2896) has been judged on a trial only: the eighth build's
-  partitions and tree with the new step after global routing, routed, with the ECO,
-  sign-off's full run of the top and the project's checks
-  (runs/2026-12-27-partition-clock-trial.rst). Release 1.0 still has the flat skew
-  miss at SS.
 - Margins against the fifth build: setup at SS is lower at the port (+4.3 against
   +5.2 ps) and the scheduler (+4.9 against +5.2 ps), and hold at FF at the port
   (+5.4 against +7.9 ps), all positive.
@@ -92,7 +75,13 @@ derate, so paths through them are estimates.
   least 20 ps against the 10 ps it allows). On the trial the ECO made eleven such swaps,
   above `u_port2` and `u_sched`, whose pins routing had made 19 and 20 ps later than
   the global route's estimate, and the top's hold at FF came to +4.6 ps. The flow's
-  margin after global routing is not changed.
+  margin after global routing is not changed. The tenth build made the same eleven
+  swaps.
+- The top's worst data slew is 314.2 ps at SS (`_09764_/C`) against the limit of
+  320 ps, 5.8 ps of margin (307.7 ps in release 1.0).
+- `duplicates` finds the loop that tries each buffer size twice in
+  flow/scripts/partition_clock_balance.tcl (steps 2 and 3); it was left as trialled
+  and built in the tenth build.
 - DR-42 (open): in degraded mode, with three HI ports, an aged HI read can still
   starve behind aged writes of other HI ports, because the rule of DR-36 holds
   neither direction while aged requests are of both directions. A bounded rule (the
