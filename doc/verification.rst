@@ -578,8 +578,10 @@ Top 106 got a step in ``hazard`` at d4e64eb (see *Tests for the survivors*
 below). Sign-off's function run of the top at d4e64eb (``signoff run
 signoff/dmc_top.toml -j 3 --only lock,design,bench,coverage,mutants``) gives
 these figures, and sign-off notes that the twelve runs alone reach the same
-mutant figures, which bind at a release. The release run has not been
-repeated at d4e64eb.
+mutant figures, which bind at a release. The release run of release 1.1
+(``signoff run signoff/dmc_top.toml --release`` at baeb054, on the tenth
+build's databases, ``runs/2026-12-27-release-1.1.txt``) catches 30 of 30
+mutants and 20 of 20 control mutants by the twelve runs alone.
 
 .. list-table:: Function checks of ``dmc_top`` in sign-off at d4e64eb
    :header-rows: 1

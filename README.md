@@ -28,7 +28,11 @@ clone of 592bf28 with an empty build folder, in 4 h 30 min. It gave SIGNOFF PASS
 `dmc_port` (28 checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks
 check-faults` passed: flat timing at SS and FF in both modes, flat skew (45.7 ps at
 SS against 62.5), scan shift, four-state reset, level figures and feed IR, with
-every planted fault caught. `signoff/pending` is empty. Since release 1.0 (1e23497,
+every planted fault caught. `signoff/pending` is empty. **Release 1.1** is commit
+baeb054 (592bf28 with the build's figures in `runs/signoff.csv`): `signoff run
+--release` gave SIGNOFF PASS at `dmc_port` (29 checks), `dmc_sched` (28) and `dmc_top`
+(30, control mutants 20 of 20 by the design's own bench), and `make handoff` passed
+its manifest check (doc/release.rst, runs/2026-12-27-release-1.1.txt). Since release 1.0 (1e23497,
 the eighth build) the top balances the partitions' clock pins after global routing
 against its own registers (commit 05e2896, specification section Clock plan), which
 took the flat skew at SS from 83.3 to 45.7 ps, and the bench's `hazard` step catches
@@ -96,11 +100,6 @@ derate, so paths through them are estimates.
 - DR-44 (open, low): a PHY update request withdrawn in the cycle before its
   acknowledge is still acknowledged for one cycle. No run reaches the case.
 - The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000.
-- The top's release run counts control mutants by the design's own bench alone and
-  caught 19 of 20 at release 1.0: survivor 106 (`dmc_port_read_queue.sv` line 194,
-  bit 3 of `cur_left - 1` stuck at 0, in `u_port3`). A step of `hazard` catches it
-  from d4e64eb, where sign-off's function run of the top catches 20 of 20 control
-  mutants (doc/verification.rst). The release run has not been repeated.
 - Mutant survivor judged not killable: sched 29, the rescan's phase after reset
   (doc/verification.rst). Top 104 is caught by the bench's check of the controller
   update request's cycle (the eighth build's top: 20 of 20 control mutants).
