@@ -91,7 +91,7 @@ derate, so paths through them are estimates.
   neither direction while aged requests are of both directions. A bounded rule (the
   aged requests' direction turns after 8 column commands in a row), with its RTL, is
   on the branch `dr42-rtl` (46f85b0: 59,254 synthesized cells, `make bench` 13 of 13
-  and `make bench-sweep` 150 of 150 there), not in release 1.0. The branch's rule,
+  and `make bench-sweep` 150 of 150 there), not in release 1.0 or 1.1. The branch's rule,
   model and RTL were read against the specification and six cases were run on its
   model, with no bound broken; the RTL applies the direction hold one cycle after the
   cycle the rule names (review table, DR-42). It has no directed bench test and no
