@@ -1568,11 +1568,20 @@ In degraded mode and while returning, the HI ports come first in free cycles,
 and among them the aged HI requests come first, oldest first, whatever their
 next command. The aged HI requests whose RD16 or WR16 is held back only by the
 bus timing (tCCD_S, tCCD_L, tWTR and tRTW) set the direction. While all of them
-are of one direction, no column command of the other direction is selected for
-a port outside its own reserved slots, HI or LO. While they are of both
-directions, neither direction is held. Otherwise the HI ports do not follow the
-bus direction. Without this rule a HI read behind its own port's younger writes
-waits while each WR16 starts tWTR again (design review finding DR-36).
+are of one direction, that is the direction. While they are of both directions,
+the direction is that of the last RD16 or WR16 selected for an aged HI
+request, until 8 such commands in a row have had that direction, and then it
+is the other one. The scheduler counts these commands only in degraded mode
+and while returning, and keeps the count when the mode changes. After reset the
+last direction is taken as reads and the count is zero. A command in the other
+direction starts the count again at one, and the count stops at 8. No column
+command of the other direction is selected for a port outside its own reserved
+slots, HI or LO, whether aged or not. Without aged HI requests that set the
+direction, the HI ports do not follow the bus direction. Without this rule a
+HI read behind its own port's younger writes waits while each WR16 starts tWTR
+again (design review finding DR-36), and without the count of 8 a HI read
+waits while aged writes of other HI ports reach the age cap closer together
+than tWTR (DR-42).
 
 Guard
 -----

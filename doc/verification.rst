@@ -272,7 +272,8 @@ test.
    * - Three HI ports in degraded mode. Aged writes of two of them reach the
        age cap closer together than tWTR, so an aged read of the third waits
        for ever and the return is cancelled (reference model)
-     - open (DR-42); the test is a listed miss and is expected to fail
+     - one direction keeps the bus for at most 8 aged HI column commands in a
+       row (DR-42)
      - ``degraded_aged_writes_of_other_ports``
 
 Known limits of the figures

@@ -18,6 +18,9 @@ STOP_SEND_GRACE = 1
 # stop_ack (and its fall) reaches the scheduler's logic this many cycles after stop changes
 STOP_ACK_DELAY = 3
 
+# aged HI column commands in a row that keep one direction against the other in degraded mode
+AGED_RUN = 8
+
 # candidate groups, lowest first
 OWNER = 0
 REFRESH_SLOT = 1
@@ -148,6 +151,9 @@ class Scheduler:
         self.return_requested = False
         self.throttle_used = [0] * PORTS
         self.write_phase = False
+        self.aged_run_write = False
+        self.aged_run = 0
+        self.aged_candidates = set()
 
         # refresh
         trefi = self.timing["trefi"]
@@ -444,7 +450,8 @@ class Scheduler:
                        and t - e.written > config.age_cap]
 
         # In degraded mode the aged HI column commands that wait only for the bus set the
-        # direction, while they all agree.
+        # direction. When they disagree, the direction of the last aged HI column command
+        # keeps the bus for AGED_RUN of them in a row, or the other direction can starve.
         aged_direction = None
         if degraded:
             aged_columns = set()
@@ -457,6 +464,10 @@ class Scheduler:
                     aged_columns.add(entry.write)
             if len(aged_columns) == 1:
                 aged_direction = aged_columns.pop()
+            elif aged_columns:
+                aged_direction = self.aged_run_write
+                if self.aged_run >= AGED_RUN:
+                    aged_direction = not aged_direction
 
         if aged_direction is not None:
             direction = aged_direction
@@ -471,6 +482,7 @@ class Scheduler:
         direction_waiting = any(e.write == direction for e in lo_ready + aged_hi)
 
         result = []
+        self.aged_candidates = set()
         for entry in self.queue:
             if entry.written >= t or entry.id in root or not self.may_issue(entry):
                 continue
@@ -485,7 +497,10 @@ class Scheduler:
                 if entry in aged_hi:
                     # an aged HI request goes first, or the port's own younger writes restart tWTR
                     # before its older read for ever
+                    if column == 0 and aged_direction is not None and entry.write != aged_direction:
+                        continue
                     priority = (HI_DEGRADED, 0, entry.seq)
+                    self.aged_candidates.add(entry.id)
                 elif column == 0 and aged_direction is not None and entry.write != aged_direction:
                     continue
                 else:
@@ -628,6 +643,12 @@ class Scheduler:
                 entry.first_command = t
             if candidate.kind in (RD, WR):
                 entry.issued = t
+                if entry.id in self.aged_candidates:
+                    if entry.write == self.aged_run_write:
+                        self.aged_run = min(self.aged_run + 1, AGED_RUN)
+                    else:
+                        self.aged_run_write = entry.write
+                        self.aged_run = 1
                 self.queue.remove(entry)
                 self.freed[port] += 1
                 if self.mode in (DEGRADED, RETURNING) and self.action(port) == THROTTLE:

@@ -316,7 +316,6 @@ def test_hi_read_overruns_without_the_age_cap_when_degraded():
     assert [m for _, m in result.modes][-3:] == ["normal", "changing", "degraded"]
 
 
-@pytest.mark.xfail(strict=True, reason="DR-42 open: aged HI writes of other ports keep an aged HI read off the bus")
 def test_aged_hi_read_behind_aged_writes_of_other_ports():
     _, result = run_case("degraded_aged_writes_of_other_ports")
     assert check(result) == []
@@ -326,6 +325,18 @@ def test_aged_hi_read_behind_aged_writes_of_other_ports():
     print(f"longest HI wait {max(waits)} cycles, modes {result.modes}")
     assert max(waits) < config.overrun_limit
     assert [m for _, m in result.modes][-1] == "normal"
+
+
+def test_aged_hi_read_starves_without_the_run_bound(monkeypatch):
+    # with no bound on the run the writes keep the bus, as under the rule of DR-36
+    monkeypatch.setattr(scheduler_module, "AGED_RUN", 1 << 30)
+    _, result = run_case("degraded_aged_writes_of_other_ports")
+    config = result.config
+    starved = [r for r in result.requests if r.written is not None and r.written < 2600
+               and config.ports[r.port].hi and (r.issued or result.cycles) - r.written > config.overrun_limit]
+    print(f"{len(starved)} HI requests wait past the overrun limit, modes {result.modes}")
+    assert starved
+    assert [m for _, m in result.modes][-1] == "degraded"
 
 
 # queue entries and credits
