@@ -254,6 +254,7 @@ module dmc_sched
   logic [BANKS-1:0]              cmd_bank_hot;
   logic                          cmd_from_queue;
   logic                          cmd_column;
+  logic                          cmd_aged;
   logic                          cmd_refresh;
   logic                          cmd_served;
   logic [SLOT_W-1:0]             cmd_slot;
@@ -486,6 +487,11 @@ module dmc_sched
 
   assign {p3_stop, p2_stop, p1_stop, p0_stop} = stop;
 
+  // mode of this cycle, as the registered ranks see it
+  logic                          mode_degraded;
+
+  assign mode_degraded = (csr_mode == MODE_DEGRADED) || (csr_mode == MODE_RETURNING);
+
   // refresh
   logic                          refresh_target_valid;
   logic [BANK_W-1:0]             refresh_target_bank;
@@ -590,6 +596,7 @@ module dmc_sched
     .cmd_row              (issued_row),
     .cmd_col              (issued_col),
     .cmd_entry            (cmd_entry),
+    .cmd_aged             (cmd_aged),
     .bank_open            (bank_open),
     .bank_row             (bank_row),
     .bank_act_ready       (bank_act_ready),
@@ -610,6 +617,7 @@ module dmc_sched
     .slot_reserved        (next_kind == SLOT_RESERVED),
     .slot_owner           (next_owner),
     .order_degraded       (order_degraded_next),
+    .mode_degraded        (mode_degraded),
     .changing             (changing_next),
     .port_hi              (port_hi),
     .port_drop            (port_drop),
@@ -666,6 +674,7 @@ module dmc_sched
     .slot_kind       (cur_kind),
     .slot_index      (cur_slot),
     .hold            (hold_q),
+    .degraded        (mode_degraded),
     .bank_arrived    (bank_arrived),
     .refresh_valid   (refresh_valid),
     .refresh_first   (refresh_first),
@@ -700,6 +709,7 @@ module dmc_sched
     .cmd_entry       (cmd_entry),
     .cmd_from_queue  (cmd_from_queue),
     .cmd_column      (cmd_column),
+    .cmd_aged        (cmd_aged),
     .cmd_refresh     (cmd_refresh),
     .cmd_served      (cmd_served),
     .cmd_slot        (cmd_slot),

@@ -25,6 +25,7 @@ module dmc_sched_queue
   input  logic [ROW_W-1:0]                            cmd_row,
   input  logic [COL_W-1:0]                            cmd_col,
   input  logic [QUEUE_DEPTH-1:0]                      cmd_entry,
+  input  logic                                        cmd_aged,
 
   // bank view of the next cycle
   input  logic [BANKS-1:0]                            bank_open,
@@ -51,6 +52,7 @@ module dmc_sched_queue
   input  logic                                        slot_reserved,
   input  logic [PORT_W-1:0]                           slot_owner,
   input  logic                                        order_degraded,
+  input  logic                                        mode_degraded,
   input  logic                                        changing,
   input  logic [NUM_PORTS-1:0]                        port_hi,
   input  logic [NUM_PORTS-1:0]                        port_drop,
@@ -177,6 +179,12 @@ module dmc_sched_queue
   logic [SCHED_RANKS-1:0]                             any_write;
   logic                                               hold_reads;
   logic                                               hold_writes;
+  logic                                               run_write_q;
+  logic [3:0]                                         run_count_q;
+  logic                                               run_write_next;
+  logic [3:0]                                         run_count_next;
+  logic                                               aged_both;
+  logic                                               aged_write;
   logic [NUM_PORTS-1:0]                               arrive_candidate;
   logic                                               write_phase_q;
   logic                                               write_phase_next;
@@ -596,6 +604,36 @@ module dmc_sched_queue
     assign lo_read_free[i] = valid_q[i] && !entry_hi[i] && !write_e[i] && !entry_blocked[i];
   end
 
+  // run of aged HI column commands in degraded mode and while returning
+  always_comb begin
+    run_write_next = run_write_q;
+    run_count_next = run_count_q;
+    if (cmd_aged && (cmd_wr == run_write_q)) begin
+      run_count_next = (run_count_q == 4'(SCHED_AGED_RUN)) ? run_count_q : run_count_q + 4'd1;
+    end else if (cmd_aged) begin
+      run_write_next = cmd_wr;
+      run_count_next = 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_write_q <= 1'b0;
+      run_count_q <= '0;
+    end else begin
+      run_write_q <= run_write_next;
+      run_count_q <= run_count_next;
+    end
+  end
+
+  // While aged HI columns of both directions wait (rank 2 in degraded mode),
+  // the last aged direction keeps the bus for SCHED_AGED_RUN of them and then
+  // gives it up, or one direction can starve behind the other's age cap. The
+  // command selected in this cycle is not counted yet, which is safe because
+  // tCCD keeps the next column at least two cycles away.
+  assign aged_both = mode_degraded && any_read[2] && any_write[2];
+  assign aged_write = run_write_next ^ (run_count_next == 4'(SCHED_AGED_RUN));
+
   // Hold columns of one direction while a better-ranked column of the other
   // direction is eligible (judged before this rule, one cycle old), so that a
   // stream of reads cannot restart tRTW for ever, nor writes tWTR.
@@ -616,6 +654,8 @@ module dmc_sched_queue
       hold_reads = hold_reads | (any_write[r] && !(|(any_read & ((SCHED_RANKS'(2) << r) - SCHED_RANKS'(1)))));
       hold_writes = hold_writes | (any_read[r] && !(|(any_write & ((SCHED_RANKS'(2) << r) - SCHED_RANKS'(1)))));
     end
+    hold_reads = hold_reads | (aged_both && aged_write);
+    hold_writes = hold_writes | (aged_both && !aged_write);
   end
 
   // write batching between the watermarks

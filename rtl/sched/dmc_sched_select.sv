@@ -24,11 +24,12 @@ module dmc_sched_select
   input  logic [SCHED_GROUPS-1:0]                       rd_ok,
   input  logic [SCHED_GROUPS-1:0]                       wr_ok,
 
-  // slot of this cycle and update hold
+  // slot and mode of this cycle and update hold
   input  logic                                          slot_valid,
   input  logic [1:0]                                    slot_kind,
   input  logic [SLOT_W-1:0]                             slot_index,
   input  logic                                          hold,
+  input  logic                                          degraded,
   input  logic [BANKS-1:0]                              bank_arrived,
 
   // refresh, drain and close-on-idle candidates registered for this cycle
@@ -73,6 +74,7 @@ module dmc_sched_select
   output logic [QUEUE_DEPTH-1:0]                        cmd_entry,
   output logic                                          cmd_from_queue,
   output logic                                          cmd_column,
+  output logic                                          cmd_aged,
   output logic                                          cmd_refresh,
   output logic                                          cmd_served,
   output logic [SLOT_W-1:0]                             cmd_slot,
@@ -281,6 +283,7 @@ module dmc_sched_select
       cmd_entry <= '0;
       cmd_from_queue <= 1'b0;
       cmd_column <= 1'b0;
+      cmd_aged <= 1'b0;
       cmd_refresh <= 1'b0;
       cmd_served <= 1'b0;
       cmd_slot <= '0;
@@ -290,6 +293,8 @@ module dmc_sched_select
       cmd_entry <= (go && pick_entry) ? winner : '0;
       cmd_from_queue <= go && pick_entry;
       cmd_column <= go && pick_entry && win_open && win_hit;
+      // in degraded mode rank 2 holds only aged HI requests outside their own slots
+      cmd_aged <= go && rank_pick[2] && win_open && win_hit && degraded;
       cmd_refresh <= go && pick_refresh;
       cmd_served <= go && served_next;
       cmd_slot <= slot_index;
