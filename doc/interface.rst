@@ -787,12 +787,16 @@ Three cases differ from the table:
   again, and no command is sent in between.
 
 If ``dfi_phyupd_req`` falls before the controller has become idle, the hold
-simply ends. The request is sampled one cycle before the acknowledge is driven,
-so a request that is high in cycle *A* - 2 and low in cycle *A* - 1, where *A*
-is the cycle in which the acknowledge would rise, is still acknowledged:
-``dfi_phyupd_ack`` is high in cycle *A* alone, and the window is that of an
-acknowledged PHY update. No new DFI command is sent during an update window,
-which at the pins is:
+simply ends. The acknowledge answers only a request that is still high: under
+the handshake above it rises while the PHY holds the request and falls after
+the request falls, so it never rises on a low request. The top therefore raises
+``dfi_phyupd_ack`` in cycle *A* only when ``dfi_phyupd_req`` is high at the pins
+in cycle *A* - 1 as well as in the cycles before. A request that is high in
+cycle *A* - 2 and low in cycle *A* - 1, where *A* is the cycle in which the
+acknowledge would rise, is withdrawn before its acknowledge: the acknowledge
+stays low and the window is that of a withdrawn request. A controller update
+that is due by then raises ``dfi_ctrlupd_req`` in cycle *A* + 1. No new DFI command is sent during an update
+window, which at the pins is:
 
 .. list-table::
    :header-rows: 1

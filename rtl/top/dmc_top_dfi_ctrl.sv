@@ -195,9 +195,9 @@ module dmc_top_dfi_ctrl
       unique case (state)
         UPDATE_IDLE: if (update_wanted) state <= UPDATE_HOLD;
         UPDATE_HOLD: begin
-          if (quiet && phyupd_req_q) begin
+          if (quiet && phyupd_req_q && dfi_phyupd_req) begin
             state <= UPDATE_PHY_ACK;
-          end else if (quiet && ctrlupd_due) begin
+          end else if (quiet && !phyupd_req_q && ctrlupd_due) begin
             state <= UPDATE_CTRL_REQ;
           end else if (!phyupd_req_q && !ctrlupd_due) begin
             state <= UPDATE_IDLE;
@@ -215,7 +215,9 @@ module dmc_top_dfi_ctrl
   // hold follows dfi_phyupd_req straight from the pin. Through the capture
   // register it would rise one cycle too late, so that an ACT selected in that
   // cycle puts its ACT2 in the first cycle of the PHY update window, and fall
-  // two cycles after a withdrawn request's window has ended.
+  // two cycles after a withdrawn request's window has ended. The acknowledge
+  // rises only while the pin still holds the request, so that a request
+  // withdrawn in the cycle before is not answered.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       csr_hold <= 1'b0;
@@ -224,7 +226,7 @@ module dmc_top_dfi_ctrl
     end else begin
       csr_hold <= (state == UPDATE_CTRL_REQ) | (state == UPDATE_CTRL_END) | (state == UPDATE_PHY_ACK) | (csr_dram_ready & (dfi_phyupd_req | ctrlupd_due));
       dfi_ctrlupd_req <= ((state == UPDATE_HOLD) & quiet & ~phyupd_req_q & ctrlupd_due) | ((state == UPDATE_CTRL_REQ) & ~ctrlupd_ack_q);
-      dfi_phyupd_ack <= ((state == UPDATE_HOLD) & quiet & phyupd_req_q) | ((state == UPDATE_PHY_ACK) & phyupd_req_q);
+      dfi_phyupd_ack <= ((state == UPDATE_HOLD) & quiet & phyupd_req_q & dfi_phyupd_req) | ((state == UPDATE_PHY_ACK) & phyupd_req_q);
     end
   end
 
