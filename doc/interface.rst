@@ -1587,6 +1587,26 @@ again (design review finding DR-36), and without the count of 8 a HI read
 waits while aged writes of other HI ports reach the age cap closer together
 than tWTR (DR-42).
 
+The scheduler judges the direction of the aged HI requests one cycle before it
+applies it, both while they are all of one direction and while they are of
+both. The columns selected in cycle *t* follow the direction that the aged HI
+requests and the count gave in cycle *t* - 1, and that count covers the RD16
+and WR16 selected up to cycle *t* - 2. The bounds still hold for these reasons:
+
+- The hold applies only to ports outside their own reserved slots, so the
+  late cycle cannot cost an owner its slot.
+- The command selected in cycle *t* - 1 is missing from the count in cycle
+  *t*. Column commands are at least two cycles apart, so if it is a column,
+  no column can be selected in cycle *t* anyway, and the count is complete in
+  every cycle in which a column can be selected.
+- In the first cycle after the aged HI requests change, a column of the old
+  direction can still be selected. A change of direction therefore lets at
+  most one more column of the old direction onto the bus, and a run that the
+  count ends still ends after at most 8 counted commands and that one. An
+  aged HI request that waits only for the bus timing thus sees at most 9
+  RD16 or WR16 of aged HI requests of the other direction before its own
+  direction takes the bus.
+
 Guard
 -----
 

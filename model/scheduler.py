@@ -18,7 +18,8 @@ STOP_SEND_GRACE = 1
 # stop_ack (and its fall) reaches the scheduler's logic this many cycles after stop changes
 STOP_ACK_DELAY = 3
 
-# aged HI column commands in a row that keep one direction against the other in degraded mode
+# aged HI column commands in a row that keep one direction against the other in degraded
+# mode; None holds neither direction, the rule of DR-36 alone
 AGED_RUN = 8
 
 # candidate groups, lowest first
@@ -154,6 +155,7 @@ class Scheduler:
         self.aged_run_write = False
         self.aged_run = 0
         self.aged_candidates = set()
+        self.aged_judged = (None, None)
 
         # refresh
         trefi = self.timing["trefi"]
@@ -452,7 +454,8 @@ class Scheduler:
         # In degraded mode the aged HI column commands that wait only for the bus set the
         # direction. When they disagree, the direction of the last aged HI column command
         # keeps the bus for AGED_RUN of them in a row, or the other direction can starve.
-        aged_direction = None
+        # The direction judged in one cycle holds the columns of the next, as in the RTL.
+        judged_direction = None
         if degraded:
             aged_columns = set()
             for entry in aged_hi:
@@ -463,11 +466,16 @@ class Scheduler:
                 if self.guard_allows(t, kind, entry.bank, entry.row, (entry.port,), bank_window):
                     aged_columns.add(entry.write)
             if len(aged_columns) == 1:
-                aged_direction = aged_columns.pop()
-            elif aged_columns:
-                aged_direction = self.aged_run_write
+                judged_direction = aged_columns.pop()
+            elif aged_columns and AGED_RUN is not None:
+                judged_direction = self.aged_run_write
                 if self.aged_run >= AGED_RUN:
-                    aged_direction = not aged_direction
+                    judged_direction = not judged_direction
+        # After cycles with the bus blocked, when nothing was judged, the queue is as it was.
+        judged_cycle, aged_direction = self.aged_judged
+        if judged_cycle != t - 1:
+            aged_direction = judged_direction
+        self.aged_judged = (t, judged_direction)
 
         if aged_direction is not None:
             direction = aged_direction
@@ -645,7 +653,7 @@ class Scheduler:
                 entry.issued = t
                 if entry.id in self.aged_candidates:
                     if entry.write == self.aged_run_write:
-                        self.aged_run = min(self.aged_run + 1, AGED_RUN)
+                        self.aged_run = min(self.aged_run + 1, AGED_RUN or 0)
                     else:
                         self.aged_run_write = entry.write
                         self.aged_run = 1

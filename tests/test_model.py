@@ -316,8 +316,9 @@ def test_hi_read_overruns_without_the_age_cap_when_degraded():
     assert [m for _, m in result.modes][-3:] == ["normal", "changing", "degraded"]
 
 
-def test_aged_hi_read_behind_aged_writes_of_other_ports():
-    _, result = run_case("degraded_aged_writes_of_other_ports")
+@pytest.mark.parametrize("name", ["degraded_aged_writes_of_other_ports", "degraded_aged_writes_dense"])
+def test_aged_hi_read_behind_aged_writes_of_other_ports(name):
+    _, result = run_case(name)
     assert check(result) == []
     config = result.config
     waits = [(r.issued if r.issued is not None else result.cycles) - r.written for r in result.requests
@@ -327,10 +328,10 @@ def test_aged_hi_read_behind_aged_writes_of_other_ports():
     assert [m for _, m in result.modes][-1] == "normal"
 
 
-def test_aged_hi_read_starves_without_the_run_bound(monkeypatch):
-    # with no bound on the run the writes keep the bus, as under the rule of DR-36
-    monkeypatch.setattr(scheduler_module, "AGED_RUN", 1 << 30)
-    _, result = run_case("degraded_aged_writes_of_other_ports")
+def test_aged_hi_read_starves_under_the_rule_of_dr36_alone(monkeypatch):
+    # under the rule of DR-36 alone, which holds neither direction, the writes keep the bus
+    monkeypatch.setattr(scheduler_module, "AGED_RUN", None)
+    _, result = run_case("degraded_aged_writes_dense")
     config = result.config
     starved = [r for r in result.requests if r.written is not None and r.written < 2600
                and config.ports[r.port].hi and (r.issued or result.cycles) - r.written > config.overrun_limit]
