@@ -1,4 +1,4 @@
-// The twelve runs
+// Test runs
 
   // background traffic: streams and sporadic single blocks
   bit stream_on [NUM_PORTS] = '{default: 0};
@@ -2264,4 +2264,320 @@
     // port counters after random traffic
     wait_cycles(8);
     for (int p = 0; p < NUM_PORTS; p++) check_port_counters(p);
+
+    // PHY requests held to the acknowledge cycle A, and withdrawn in A - 1
+    // (DR-44), on an idle controller and with data in flight, and once with a
+    // controller update due in A - 1. These come last, so the seeds' random
+    // traffic above stays as it was.
+    bench_log::info("random", "PHY requests held to their acknowledge and withdrawn in the cycle before it");
+    phy_round(0, 0, 0);
+    phy_round(0, 1, 0);
+    phy_round(1, 0, 0);
+    phy_round(1, 1, 0);
+    phy_round(0, 1, 1);
   endtask
+
+  // One PHY request, with a read of port 0 sent as it rises. A held request
+  // must be acknowledged in cycle A. A withdrawn one must end without an
+  // acknowledge, and the read must have its first command soon after the
+  // window, unless a controller update follows.
+  localparam int RESUME_CYCLES = 8;
+
+  task automatic phy_round(bit busy, bit withdraw, bit ctrl_due);
+    axi_txn earlier [$];
+    axi_txn waiting;
+    int acks = env.dram.phy_acks_checked;
+    int withdrawn = env.dram.phy_withdrawn;
+    int ctrl_rises;
+    int due = NEVER;
+    int rise_at;
+    string what = withdraw ? "withdrawn PHY request" : "held PHY request";
+    if (busy) what = {what, " with data in flight"};
+    if (ctrl_due) what = {what, " and a controller update due in A - 1"};
+
+    // Put the controller update's due cycle D in A - 1 = P + 6. The plusarg
+    // +phy_ctrl_gap=G puts it in P + G instead, to probe other cycles.
+    if (ctrl_due) begin
+      int interval = 320;
+      int gap = 6;
+      void'($value$plusargs("phy_ctrl_gap=%d", gap));
+      reg_write(REG_CTRLUPD, interval);
+      due = env.dram.frame_start + ((cycle + 100 - env.dram.frame_start) / interval + 1) * interval;
+      rise_at = due - gap - 1;
+    end else begin
+      rise_at = env.judge.next_boundary(cycle) + 4;
+    end
+
+    // a read and a write of port 0 whose data is still due at P + 4
+    if (busy) begin
+      sync_to(rise_at - 24);
+      earlier.push_back(read_block(0, 1, 2500, 0, 3));
+      earlier.push_back(write_block(0, 2, 2500, 0, 3));
+      while (!env.dram.read_due_after(cycle + 8) && cycle < rise_at + 60) @(posedge core_clk);
+      #0.1;
+    end else begin
+      while (cycle < rise_at) begin
+        @(posedge core_clk);
+        #0.1;
+      end
+    end
+    ctrl_rises = env.dram.ctrl_updates;
+    env.dram.start_phy_predicted(20, withdraw);
+    waiting = read_block(0, 3, 2501, 2 * ctrl_due + withdraw);
+    wait_txn(waiting, 1000);
+    foreach (earlier[i]) wait_txn(earlier[i], 1000);
+
+    if (ctrl_due && env.dram.phy_req_rise != rise_at + 1) begin
+      bench_log::fail($sformatf("bench timing: PHY request from %0d, not from %0d", env.dram.phy_req_rise, rise_at + 1));
+    end
+    if (withdraw) begin
+      int last = env.dram.phy_withdrawn_last;
+      if (env.dram.phy_withdrawn != withdrawn + 1) begin
+        bench_log::fail($sformatf("%s: no PHY request withdrawn (request from %0d)", what, env.dram.phy_req_rise));
+      end else begin
+        bench_log::info("random", $sformatf("%s: request from %0d, A %0d, window to %0d, port 0's read has its first command in %0d",
+          what, env.dram.phy_req_rise, env.dram.phy_ack_expected, last, waiting.t_first_cmd));
+        if (!ctrl_due && (waiting.t_first_cmd == NEVER || waiting.t_first_cmd > last + RESUME_CYCLES)) begin
+          bench_log::fail($sformatf("%s: port 0's read has its first command in cycle %0d, more than %0d cycles after the window to %0d",
+            what, waiting.t_first_cmd, RESUME_CYCLES, last));
+        end
+      end
+    end else if (env.dram.phy_acks_checked != acks + 1) begin
+      bench_log::fail($sformatf("%s: no acknowledge (request from %0d)", what, env.dram.phy_req_rise));
+    end else begin
+      bench_log::info("random", $sformatf("%s: request from %0d, acknowledge in %0d as expected", what, env.dram.phy_req_rise, env.dram.phy_ack_rise));
+    end
+
+    // the controller update starts in the cycle after A
+    if (ctrl_due) begin
+      bench_log::info("random", $sformatf("%s: D %0d, dfi_ctrlupd_req first high in %0d", what, due, env.dram.ctrl_req_rise));
+      if (env.dram.ctrl_updates != ctrl_rises + 1 || env.dram.ctrl_req_rise != env.dram.phy_ack_expected + 1) begin
+        bench_log::fail($sformatf("%s: dfi_ctrlupd_req first high in cycle %0d, expected A + 1 = %0d (D %0d)", what,
+          env.dram.ctrl_req_rise, env.dram.phy_ack_expected + 1, due));
+      end
+      while (env.dram.ctrl_open && cycle < due + 400) @(posedge core_clk);
+      reg_write(REG_CTRLUPD, 32'd0);
+    end
+    wait_cycles(40);
+  endtask
+
+  // DR-42: three HI ports in degraded mode. Ports 0 and 3 stream writes,
+  // port 1 reads and writes, and port 2 is LO and dropped. The layout follows
+  // the reference model's cases degraded_aged_writes_of_other_ports and
+  // degraded_aged_writes_dense (every slot free but refresh slots 7 and 15),
+  // with banks and stream timing chosen on the RTL: the writes of ports 0 and
+  // 3 share one bank group, so they follow each other at tCCD_L and reach the
+  // age cap close together, and port 1's reads are in another group.
+  axi_txn aged_txns [$];
+  dram_cmd_t aged_log [$];
+  bit aged_streams_on = 0;
+
+  // A request in the queue since arrival cycle a is older than the age cap
+  // when its command selected for pin cycle u has u - a + 1 > 64; one more
+  // cycle of margin for the registered age.
+  localparam int AGED_PIN_CYCLES = 65;
+
+  // One stream of bursts, reads and writes each in one row whose columns it
+  // takes in turn. A burst waits while two of the port's transfers have not
+  // yet been offered.
+  task automatic aged_stream(int port, int read_bank, int read_row, int write_bank, int write_row, string pattern, int blocks,
+                             int interval, int first);
+    int reads = 0;
+    int writes = 0;
+    int burst = 0;
+    sync_to(first);
+    while (aged_streams_on) begin
+      int due = first + burst * interval;
+      if (cycle >= due && env.port[port].aw_queue.size() + env.port[port].ar_queue.size() < 2) begin
+        if (pattern[burst % pattern.len()] == "W") begin
+          aged_txns.push_back(write_block(port, write_bank, write_row, (blocks * writes++) % 64, 2 * blocks - 1));
+        end else begin
+          aged_txns.push_back(read_block(port, read_bank, read_row, (blocks * reads++) % 64, 2 * blocks - 1));
+        end
+        burst++;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  // every DFI command, for the counts after the run
+  task automatic aged_monitor();
+    int seen = 0;
+    forever begin
+      int total = 0;
+      @(posedge core_clk);
+      #0.2;
+      foreach (env.dram.command_count[k]) total += env.dram.command_count[k];
+      for (int i = env.dram.history.size() - (total - seen); i < env.dram.history.size(); i++) aged_log.push_back(env.dram.history[i]);
+      seen = total;
+    end
+  endtask
+
+  task automatic test_aged();
+    int limit = 512;
+    int boundary;
+    int returned = NEVER;
+    bit [31:0] value;
+    axi_txn dropped [$];
+    int read_wait = 0;
+    int worst_read = -1;
+    int most_seen = 0;
+    int dropped_first = NEVER;
+    cycle_limit = 20000;
+    power_on();
+    fork
+      aged_monitor();
+    join_none
+
+    // ports 0, 1 and 3 HI, port 2 LO and dropped; every slot free but refresh slots 7 and 15
+    reg_write(REG_PORT_CLASS, 32'h0104_0101);
+    reg_write(REG_OVERRUN_LIMIT, limit);
+    commit_table(32'h8000_0000, 32'h8000_0000, 16);
+    judged_runs++;
+
+    // Port 2's reads drain in the change, which starts early in a frame, so
+    // degraded mode takes effect at the next boundary. The streams start from
+    // there, and port 2's reads offered in degraded mode wait.
+    sync_to(env.judge.next_boundary(cycle) + 4);
+    for (int n = 0; n < 2; n++) void'(read_block(2, 14, 3, 16 * n, 15));
+    boundary = env.judge.next_boundary(cycle);
+    env.judge.set_actions(4'b0100, 4'b0000);
+    reg_write(REG_CTRL, 32'h1);
+
+    // Port 0 writes one block every 9 cycles to bank 5, port 3 eight blocks
+    // every 9 cycles to bank 7, and port 1 two reads of bank 1 and one write
+    // of bank 6 per 108 cycles, two blocks each, with at most 4 blocks
+    // outstanding, so that its requests never wait in the port for a credit
+    // and their queue arrival is known from the pins.
+    env.port[1].max_blocks = 4;
+    aged_streams_on = 1;
+    fork
+      aged_stream(0, 0, 0, 5, 1, "W", 1, 9, boundary + 18);
+      aged_stream(1, 1, 1, 6, 3, "RRW", 2, 36, boundary + 35);
+      aged_stream(3, 0, 0, 7, 1, "W", 8, 9, boundary + 18);
+    join_none
+    begin
+      int from;
+      await_mode(MODE_DEGRADED, from);
+      if (from != boundary) bench_log::fail($sformatf("bench timing: degraded mode from %0d, expected from %0d", from, boundary));
+      env.judge.enter_degraded(from, 4'b0100, 4'b0000);
+    end
+    bench_log::info("aged", $sformatf("degraded mode from %0d, streams of ports 0, 1 and 3 from %0d", boundary, boundary + 18));
+    for (int n = 0; n < 2; n++) dropped.push_back(read_block(2, 14, 4, 16 * n, 15));
+
+    // STATUS shows a HI port over OVERRUN_LIMIT for as long as its request waits
+    begin
+      int report_at = boundary + 200;
+      bit over_seen = 0;
+      while (cycle < boundary + 1200) begin
+        status(value);
+        if (value[7:4] != 0 && !over_seen) begin
+          bench_log::fail($sformatf("STATUS 0x%08h: HI ports 0x%0h over OVERRUN_LIMIT %0d in degraded mode", value, value[7:4], limit));
+          over_seen = 1;
+        end
+        if (cycle >= report_at) begin
+          progress("aged");
+          report_at += 200;
+        end
+      end
+    end
+
+    // return to normal mode under the same traffic; no HI request may overrun
+    reg_write(REG_CTRL, 32'h2);
+    begin
+      int deadline = cycle + 800;
+      bit over_seen = 0;
+      forever begin
+        status(value);
+        if (value[7:4] != 0 && !over_seen) begin
+          bench_log::fail($sformatf("STATUS 0x%08h: HI ports 0x%0h over OVERRUN_LIMIT %0d while returning", value, value[7:4], limit));
+          over_seen = 1;
+        end
+        if (value[1:0] == MODE_NORMAL) begin
+          returned = env.judge.last_boundary(env.regs.t_ack);
+          env.judge.leave_degraded(returned);
+          bench_log::info("aged", $sformatf("normal mode from the frame boundary at %0d", returned));
+          break;
+        end
+        if (cycle > deadline) begin
+          bench_log::fail($sformatf("STATUS mode stays %0d 800 cycles after CTRL[1]: the return to normal mode did not complete", value[1:0]));
+          break;
+        end
+      end
+    end
+    wait_cycles(200);
+    aged_streams_on = 0;
+
+    // the dropped port's reads go out after the return
+    if (returned != NEVER) begin
+      drain(4000);
+      foreach (dropped[i]) foreach (dropped[i].requests[k]) begin
+        int column = dropped[i].requests[k].t_column;
+        if (column != NEVER && (dropped_first == NEVER || column < dropped_first)) dropped_first = column;
+      end
+      if (dropped_first == NEVER || dropped_first < returned) bench_log::fail($sformatf("dropped port 2: first RD16 in cycle %0d, return at %0d", dropped_first, returned));
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
+    end
+
+    // port 1's reads, from the first cycle they could be on the pins to their RD16
+    foreach (aged_txns[i]) begin
+      foreach (aged_txns[i].requests[k]) begin
+        judge_request request = aged_txns[i].requests[k];
+        int done = (request.t_column == NEVER) ? cycle : request.t_column;
+        if (request.write || request.port != 1 || request.t_arrive_first == FOREVER) continue;
+        if (done - request.t_arrive_first > read_wait) begin
+          read_wait = done - request.t_arrive_first;
+          worst_read = request.t_accept;
+        end
+      end
+    end
+    most_seen = aged_columns_seen(boundary, (returned == NEVER) ? cycle : returned);
+    $display("FIGURE aged_hi_read_wait_cycles %0d", read_wait);
+    $display("FIGURE aged_hi_writes_before_read %0d", most_seen);
+    $display("FIGURE aged_return_cycle %0d", returned);
+    $display("FIGURE aged_dropped_first_read_cycle %0d", dropped_first);
+    if (read_wait >= limit) bench_log::fail($sformatf("a HI read of port 1 (accepted %0d) waited %0d cycles, OVERRUN_LIMIT %0d", worst_read, read_wait, limit));
+    if (most_seen > 9) bench_log::fail($sformatf("a waiting aged HI read of port 1 saw %0d WR16 of aged HI requests, more than 9", most_seen));
+  endtask
+
+  // The most WR16 of surely aged HI requests on the pins, in degraded mode or
+  // while returning, while one aged read of port 1 surely waited only for the
+  // bus: aged, its row open and no possibly older write of its block left.
+  // Queue arrival is known only within the pins' bounds, so the count is a
+  // lower bound.
+  function automatic int aged_columns_seen(int from_cycle, int to_cycle);
+    judge_request writes [$];
+    int most = 0;
+    foreach (aged_txns[i]) foreach (aged_txns[i].requests[k]) begin
+      judge_request w = aged_txns[i].requests[k];
+      if (w.write && w.t_column != NEVER && w.t_avail != FOREVER && w.t_column >= w.t_avail + AGED_PIN_CYCLES) writes.push_back(w);
+    end
+    foreach (aged_txns[i]) foreach (aged_txns[i].requests[k]) begin
+      judge_request r = aged_txns[i].requests[k];
+      int from;
+      int open_from = NEVER;
+      int seen = 0;
+      if (r.write || r.port != 1 || r.t_column == NEVER || r.t_column >= to_cycle || r.t_avail == FOREVER) continue;
+      foreach (aged_log[c]) begin
+        if (aged_log[c].at >= r.t_column) break;
+        if (aged_log[c].bank != r.bank) continue;
+        if (aged_log[c].kind == DRAM_ACT) open_from = (aged_log[c].row == r.row) ? aged_log[c].at + env.cfg.trcd : NEVER;
+        else if (aged_log[c].kind != DRAM_RD && aged_log[c].kind != DRAM_WR) open_from = NEVER;
+      end
+      if (open_from == NEVER) continue;
+      from = dram_view::max2(dram_view::max2(r.t_avail + AGED_PIN_CYCLES, open_from), from_cycle);
+      foreach (writes[j]) begin
+        if (writes[j].key == r.key && writes[j].t_arrive_first <= r.t_avail && writes[j].t_column < r.t_column) from = dram_view::max2(from, writes[j].t_column + 2);
+      end
+      foreach (writes[j]) begin
+        if (writes[j].t_column >= from && writes[j].t_column < r.t_column && env.cfg.is_hi(writes[j].port)) seen++;
+      end
+      if (seen > most) begin
+        most = seen;
+        bench_log::info("aged", $sformatf("port 1's read of bank %0d row %0d col %0d: RD16 in %0d, waiting for the bus from %0d, %0d aged HI WR16 before it",
+          r.bank, r.row, r.col, r.t_column, from, seen));
+      end
+    end
+    return most;
+  endfunction

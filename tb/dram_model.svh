@@ -90,6 +90,16 @@ class dram_model;
   int phy_req_fall = 0;
   int phy_updates = 0;
 
+  // PHY request whose acknowledge cycle A is predicted from the data in
+  // flight once the last column command is on the pins; it is either held and
+  // its acknowledge checked at A, or withdrawn in cycle A - 1
+  bit phy_predict = 0;
+  bit phy_predict_withdraw = 0;
+  int phy_ack_expected = NEVER;
+  int phy_withdrawn_fall = NEVER;
+  int phy_withdrawn_last = NEVER;
+  int phy_acks_checked = 0;
+
   // update windows at the pins, for the slot judge and the latency meter
   typedef struct {
     int first;
@@ -167,6 +177,8 @@ class dram_model;
     phy_withdraw_at = FOREVER;
     phy_ack_last = 0;
     phy_release_at = FOREVER;
+    phy_predict = 0;
+    phy_ack_expected = NEVER;
     update_quiet = 0;
     quiet_until = NEVER;
     last_read_valid = NEVER;
@@ -220,6 +232,27 @@ class dram_model;
     phy_req_rise = FOREVER;
     phy_late_reported = 0;
     phy_release_at = FOREVER;
+    phy_predict = 0;
+    phy_ack_expected = NEVER;
+  endfunction
+
+  // a request whose acknowledge is expected in cycle A, held or withdrawn in A - 1
+  function void start_phy_predicted(int hold, bit withdraw);
+    if (phy_req) return;
+    start_phy_update(hold);
+    phy_predict = 1;
+    phy_predict_withdraw = withdraw;
+  endfunction
+
+  // A of section Updates: the latest of P + 7, R + 3 and W + 4, with R and W
+  // the last read valid and write enable cycles, past or still due
+  function int predicted_ack(int p);
+    int last_read = last_read_valid;
+    int last_write = last_write_enable;
+    foreach (enable_due[i]) last_read = dram_view::max2(last_read, enable_due[i].due + return_latency);
+    foreach (return_due[i]) last_read = dram_view::max2(last_read, return_due[i].due);
+    foreach (write_due[i]) last_write = dram_view::max2(last_write, write_due[i].due);
+    return dram_view::max2(p + 7, dram_view::max2(last_read + 3, last_write + 4));
   endfunction
 
   function string bank_text(int bank);
@@ -550,14 +583,30 @@ class dram_model;
       if (phy_withdraw_after > 0) phy_withdraw_at = t + phy_withdraw_after;
     end
 
-    // a request withdrawn before its acknowledge ends the hold; slots in its window are excused
+    // The last column command before the window is on the pins by P + 3, so A
+    // is known from P + 4. The request falls after the sample of A - 2.
+    if (phy_predict && phy_req_pin && t == phy_req_rise + 4) begin
+      phy_ack_expected = predicted_ack(phy_req_rise);
+      if (phy_predict_withdraw) phy_withdraw_at = phy_ack_expected - 2;
+      if (phy_predict_withdraw) bench_log::info("dfi", $sformatf("PHY request from %0d: acknowledge due in cycle %0d, request withdrawn in the cycle before", phy_req_rise, phy_ack_expected));
+      else bench_log::info("dfi", $sformatf("PHY request from %0d: acknowledge expected in cycle %0d", phy_req_rise, phy_ack_expected));
+    end
+
+    // A request withdrawn before its acknowledge ends the hold, and no command
+    // may be sent until 3 cycles after it falls.
     if (!phy_req_pin && phy_req_pin_last && !phy_ack && phy_open) begin
       window.first = phy_req_rise + 5;
       window.last = t + 3;
       update_windows.push_back(window);
       phy_open = 0;
       phy_withdrawn++;
+      phy_withdrawn_fall = t;
+      phy_withdrawn_last = t + 3;
+      quiet_until = dram_view::max2(quiet_until, t + 3);
       bench_log::info("dfi", $sformatf("PHY request from %0d withdrawn in cycle %0d before its acknowledge", phy_req_rise, t));
+      if (phy_predict && phy_predict_withdraw && t != phy_ack_expected - 1) begin
+        bench_log::fail($sformatf("PHY model: request fell in cycle %0d, not in A - 1 = %0d", t, phy_ack_expected - 1));
+      end
     end
     if (phy_req && !phy_ack && t >= phy_withdraw_at) begin
       phy_req = 0;
@@ -565,6 +614,15 @@ class dram_model;
     end
     phy_req_pin_last = phy_req_pin;
     if (phy_ack && !phy_ack_last && !phy_req_pin) bench_log::fail("dfi_phyupd_ack rose without dfi_phyupd_req");
+    if (phy_ack && !phy_ack_last && phy_predict) begin
+      if (phy_predict_withdraw) begin
+        bench_log::fail($sformatf("dfi_phyupd_ack rose in cycle %0d for the request from %0d withdrawn in cycle %0d (A - 1)", t, phy_req_rise, phy_withdrawn_fall));
+      end else begin
+        phy_acks_checked++;
+        if (t != phy_ack_expected) bench_log::fail($sformatf("dfi_phyupd_ack first high in cycle %0d, expected %0d as the latest of P + 7, R + 3 and W + 4 (P %0d)",
+          t, phy_ack_expected, phy_req_rise));
+      end
+    end
     if (phy_ack && !phy_ack_last) begin
       phy_ack_rise = t;
       phy_withdraw_after = 0;

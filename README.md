@@ -142,7 +142,7 @@ build/release/LEVEL` on each level and `make handoff` on the clean checkout
 
 | target | what it does |
 |---|---|
-| `make bench`, `make bench-RUN` | the top-level testbench in Verilator (tb/): its 13 standing runs, or one of them |
+| `make bench`, `make bench-RUN` | the top-level testbench in Verilator (tb/): its 14 standing runs, or one of them |
 | `make bench-sweep` | `+test=random` seeds 1 to 80, `+test=table` 1 to 40 and `+test=slots` 1 to 30, three at a time, into build/tb/sweep/summary.txt |
 | `make model`, `make model-test` | the two Murphi models (outside CI) and the reference model's tests |
 | `make LEVEL-place`, `-cts`, `-route`, `-final`, `-eco` | the flow of `dmc_port`, `dmc_sched` or `dmc_top` (partitions first) |
