@@ -2345,7 +2345,7 @@
     end else if (env.dram.phy_acks_checked != acks + 1) begin
       bench_log::fail($sformatf("%s: no acknowledge (request from %0d)", what, env.dram.phy_req_rise));
     end else begin
-      bench_log::info("random", $sformatf("%s: request from %0d, acknowledge in %0d as expected", what, env.dram.phy_req_rise, env.dram.phy_ack_rise));
+      bench_log::info("random", $sformatf("%s: request from %0d, acknowledge in %0d, A %0d", what, env.dram.phy_req_rise, env.dram.phy_ack_rise, env.dram.phy_ack_expected));
     end
 
     // the controller update starts in the cycle after A
