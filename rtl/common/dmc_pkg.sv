@@ -172,7 +172,6 @@ package dmc_pkg;
   // scheduler
   localparam int SCHED_GROUPS = 4;
   localparam int SCHED_AGE_CAP = 64;
-  localparam int SCHED_AGED_RUN = 8;
   localparam int SCHED_STAMP_W = 16;
   localparam int SCHED_COUNT_W = QUEUE_INDEX_W + 1;
   localparam int SCHED_PORT_ENTRIES = QUEUE_DEPTH / NUM_PORTS;

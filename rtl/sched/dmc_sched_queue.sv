@@ -87,6 +87,8 @@ module dmc_sched_queue
 );
 
   localparam int PAYLOAD_W = BANK_W + ROW_W + COL_W + TAG_W + 1 + SCHED_STAMP_W;
+  // aged HI column commands in a row that keep one direction in degraded mode
+  localparam int AGED_RUN = 8;
 
   // allocation: each port writes its own consecutive entries
   logic [NUM_PORTS-1:0][QUEUE_DEPTH-1:0]              pick;
@@ -609,7 +611,7 @@ module dmc_sched_queue
     run_write_next = run_write_q;
     run_count_next = run_count_q;
     if (cmd_aged && (cmd_wr == run_write_q)) begin
-      run_count_next = (run_count_q == 4'(SCHED_AGED_RUN)) ? run_count_q : run_count_q + 4'd1;
+      run_count_next = (run_count_q == 4'(AGED_RUN)) ? run_count_q : run_count_q + 4'd1;
     end else if (cmd_aged) begin
       run_write_next = cmd_wr;
       run_count_next = 4'd1;
@@ -627,12 +629,12 @@ module dmc_sched_queue
   end
 
   // While aged HI columns of both directions wait (rank 2 in degraded mode),
-  // the last aged direction keeps the bus for SCHED_AGED_RUN of them and then
+  // the last aged direction keeps the bus for AGED_RUN of them and then
   // gives it up, or one direction can starve behind the other's age cap. The
   // command selected in this cycle is not counted yet, which is safe because
   // tCCD keeps the next column at least two cycles away.
   assign aged_both = mode_degraded && any_read[2] && any_write[2];
-  assign aged_write = run_write_next ^ (run_count_next == 4'(SCHED_AGED_RUN));
+  assign aged_write = run_write_next ^ (run_count_next == 4'(AGED_RUN));
 
   // Hold columns of one direction while a better-ranked column of the other
   // direction is eligible (judged before this rule, one cycle old), so that a
