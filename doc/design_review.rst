@@ -645,27 +645,31 @@ result.
        overrun, and the dropped port is never resumed. The model of main
        before DR-36 fails the same case.
      - medium
-     - Open on main, whose rule of DR-36 holds neither direction while the
-       aged HI requests are of both directions. The branch ``dr42-rtl``
-       (46f85b0) bounds the run: the direction of the last aged HI column
-       keeps the bus for at most 8 such commands while both directions wait,
-       in the interface specification, the reference model and the RTL. It
-       is in no layout. The branch's rule, model and RTL were read against
-       the specification, and six cases (this one, the seed-49 situation,
-       aged requests in another HI port's slot, the return to normal mode
-       part way through a run, aged requests of one direction, the count at
-       its bound with nothing column-ready in the other direction) were run
-       on its model. None broke a reserved slot, the HI latency bound or the
-       resumption of a dropped port. The reading found that the RTL applies
-       the hold one cycle after the cycle that the rule names, as its DR-36
-       hold already does; a probe of the RTL counted 5 such selections in
-       the standing ``slots`` run and 38 over the sweep's ``slots`` and
-       ``random`` seeds, all of which passed. On the branch, ``make
-       model-test`` passes 39 tests, and the 13 standing runs and the 150
-       sweep runs pass.
-     - ``degraded_aged_writes_of_other_ports`` with
-       ``test_aged_hi_read_behind_aged_writes_of_other_ports`` (``make
-       model-test``), a listed miss (expected to fail) until the rule is in main
+     - Fixed (release 1.2). While the aged HI requests whose RD16 or WR16
+       waits only for the bus timing are of both directions, the direction of
+       the last aged HI column command keeps the bus until 8 such commands in
+       a row have had it, and then the other direction is taken; the other
+       direction's columns are held for every port outside its own slots
+       (*Gyrolite-DMC interface*, section Arbitration). The scheduler counts
+       the run with a direction bit and a 4-bit count in the queue, fed from
+       the command register, so the count is not in the loop of the select
+       and the bank state (commits f5d2f85 and 0520a97). The branch's reading
+       found that the RTL applies the direction one cycle after the cycle
+       that the rule named, as its rule of DR-36 already did. The
+       specification now names the cycle that the RTL uses, for both rules,
+       and says why the bounds hold (an aged HI request sees at most 9 aged
+       HI columns of the other direction), and the reference model follows
+       that cycle (d995dff). Judged one cycle late, the rule of DR-36 alone no
+       longer starves the first case in the model, so
+       ``degraded_aged_writes_dense`` (P0 writing every 16 cycles, P1 every
+       20, P3 every 10) shows the starvation under it, and both cases pass
+       with the count. The scheduler has 59,254 synthesized cells with the
+       rule (the flow's synthesis at 0520a97).
+     - ``degraded_aged_writes_of_other_ports`` and
+       ``degraded_aged_writes_dense`` with
+       ``test_aged_hi_read_behind_aged_writes_of_other_ports`` and
+       ``test_aged_hi_read_starves_under_the_rule_of_dr36_alone`` (``make
+       model-test``), and BENCHSTEP42
    * - DR-43
      - ``found_act_after_owners_other_row``: P1's read of row 7 of shared
        bank 2 issues at 228, before P0's slot (256 to 271), and both owners
@@ -704,8 +708,14 @@ result.
        PHY withdraw its request in that cycle. Found in the interface
        specification's update bounds, by reading the RTL.
      - low
-     - Open. The interface specification (section Updates) gives the
-       behaviour as it is. Whether the DFI protocol allows it for a
-       withdrawn request has not been checked. The RTL is not changed in
-       release 1.0.
-     - none yet: no run withdraws a PHY request in cycle *A* - 1
+     - Fixed (release 1.2). Under the handshake of *Gyrolite-DMC interface*,
+       section Updates, the acknowledge rises while the PHY holds its request
+       and falls after the request has fallen, so it never answers a request
+       that is already low. The top's DFI control now raises
+       ``dfi_phyupd_ack`` in cycle *A* only while ``dfi_phyupd_req`` is also
+       high at the pins in cycle *A* - 1, as the update hold already takes it
+       from the pin, and a request withdrawn in that cycle is handled as one
+       withdrawn before its acknowledge (commit 89c2d60). The pin now reaches
+       the acknowledge register and the update state register within the
+       DFI input budget of 440 ps.
+     - BENCHSTEP44

@@ -59,6 +59,17 @@ north edge the NoC.
      - 0 to 64.53
      - channel from the ports to the hub, register port at its west end
 
+The band of 5.9 um between the partitions' north edge (210.33 um) and the
+macro's north edge holds the AXI pins' input and output buffers and most of the
+top's hold delay cells. The AXI and DFI inputs have a minimum input delay of 0
+from the mean clock arrival, and many of the registers behind them, in the
+partitions, are clocked later than the mean. The hold repair after the top's
+clock tree therefore put in 6,484 delay cells for 5,416 endpoints, beside the
+top's 10,018 synthesized cells (eighth build, runs/2026-12-26-eighth-build.rst,
+and the same in the tenth). In the eighth build a 25 x 16 um window of the band
+above ``u_port3`` held 609 of them among 290 input and 105 output buffers. The
+routed top picture in the README colours them apart from the top's units.
+
 The pins lie on the kit's tracks counted from the macro's origin (M3 at
 0.009 um plus multiples of 0.036 um, M4 and M5 at 0.012 plus multiples of
 0.048, M6 at 0.016 plus multiples of 0.064). If your tracks are counted from
