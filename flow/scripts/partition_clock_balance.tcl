@@ -181,6 +181,31 @@ proc unbuffer_before {inst made} {
   odb::dbNet_destroy $net
 }
 
+# Try each master in front of an instance's input A and keep the one that
+# brings a pin (the latest, where none is named) nearest its target, if
+# nearer than its lateness now; returns that master and the pin's new
+# lateness, or nothing.
+proc best_buffer_before {inst masters prefix now {pin ""}} {
+  set best ""
+  foreach master $masters {
+    set made [buffer_before $inst $master $prefix]
+    set late [lateness]
+    if {$pin eq ""} {
+      set trial [tcl::mathfunc::max {*}[dict values $late]]
+    } else {
+      set trial [dict get $late $pin]
+    }
+    unbuffer_before $inst $made
+    if {$best eq "" || abs($trial) < abs($best_trial)} {
+      set best $master
+      set best_trial $trial
+    }
+  }
+  if {abs($best_trial) >= abs($now)} { return {} }
+  buffer_before $inst $best $prefix
+  return [list $best $best_trial]
+}
+
 set late [report_lateness "before"]
 report_lateness "before" fast
 
@@ -227,19 +252,9 @@ if {$registers_net eq "NULL" || [clock_driver $registers_net] eq ""} {
 set root [clock_driver $registers_net]
 set added 0
 while {[tcl::mathfunc::max {*}[dict values $late]] > $tolerance} {
-  set before [tcl::mathfunc::max {*}[dict values $late]]
-  set best ""
-  foreach master $delay_masters {
-    set made [buffer_before $root $master clkbuf_regs_delay]
-    set now [tcl::mathfunc::max {*}[dict values [lateness]]]
-    unbuffer_before $root $made
-    if {$best eq "" || abs($now) < abs($best_now)} {
-      set best $master
-      set best_now $now
-    }
-  }
-  if {abs($best_now) >= abs($before)} break
-  buffer_before $root $best clkbuf_regs_delay
+  set chosen [best_buffer_before $root $delay_masters clkbuf_regs_delay [tcl::mathfunc::max {*}[dict values $late]]]
+  if {$chosen eq ""} break
+  lassign $chosen best
   incr added
   set late [lateness]
   puts [format "partition clocks: register tree delayed by a %s, latest pin %+.1f ps against its target" \
@@ -254,19 +269,9 @@ dict for {name entry} $::balance_pins {
   set off [dict get $late $name]
   set added 0
   while {$off < -$tolerance} {
-    set best ""
-    foreach each $delay_masters {
-      set made [buffer_before $buffer $each clkbuf_partition_delay]
-      set now [dict get [lateness] $name]
-      unbuffer_before $buffer $made
-      if {$best eq "" || abs($now) < abs($best_now)} {
-        set best $each
-        set best_now $now
-      }
-    }
-    if {abs($best_now) >= abs($off)} break
-    buffer_before $buffer $best clkbuf_partition_delay
-    set off $best_now
+    set chosen [best_buffer_before $buffer $delay_masters clkbuf_partition_delay $off $name]
+    if {$chosen eq ""} break
+    lassign $chosen best off
     incr added
   }
   if {$added} {
