@@ -195,9 +195,9 @@ module dmc_top_dfi_ctrl
       unique case (state)
         UPDATE_IDLE: if (update_wanted) state <= UPDATE_HOLD;
         UPDATE_HOLD: begin
-          if (quiet && phyupd_req_q && dfi_phyupd_req) begin
+          if (quiet && phyupd_req_q) begin
             state <= UPDATE_PHY_ACK;
-          end else if (quiet && !phyupd_req_q && ctrlupd_due) begin
+          end else if (quiet && ctrlupd_due) begin
             state <= UPDATE_CTRL_REQ;
           end else if (!phyupd_req_q && !ctrlupd_due) begin
             state <= UPDATE_IDLE;
@@ -217,7 +217,9 @@ module dmc_top_dfi_ctrl
   // cycle puts its ACT2 in the first cycle of the PHY update window, and fall
   // two cycles after a withdrawn request's window has ended. The acknowledge
   // rises only while the pin still holds the request, so that a request
-  // withdrawn in the cycle before is not answered.
+  // withdrawn in the cycle before is not answered. The state still steps
+  // through the acknowledge, so the hold and a due controller update keep
+  // the timing of an acknowledged update.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       csr_hold <= 1'b0;
