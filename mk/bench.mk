@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 1.25
 # BENCH_SIGNOFF_RUNS only, and the runs of BENCH_EXTRA_RUNS enter sign-off's
 # coverage and mutant checks as the [[extra_bench]] of signoff/*.toml.
 BENCH_SIGNOFF_RUNS := workload latency slots mode hazard refresh table errors reset_core reset_cfg reset_both random
-BENCH_EXTRA_RUNS := random49 aged
+BENCH_EXTRA_RUNS := random49
 BENCH_RUNS := $(BENCH_SIGNOFF_RUNS) $(BENCH_EXTRA_RUNS)
 BENCH_ARGS_reset_both := +seed=5
 BENCH_ARGS_random := +seed=1

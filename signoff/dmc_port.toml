@@ -107,4 +107,4 @@ top = "dmc_tb"
 files = ["rtl/sched/*.sv", "rtl/top/*.sv", "tb/*.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=random +seed=49", "+test=aged"]
+plusargs = ["+test=random +seed=49"]

@@ -123,4 +123,4 @@ top = "dmc_tb"
 files = ["tb/*.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=random +seed=49", "+test=aged"]
+plusargs = ["+test=random +seed=49"]

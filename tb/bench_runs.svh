@@ -1121,6 +1121,9 @@
     end
     reg_write(REG_BANK_RESERVED, 32'h0);
     drain();
+
+    // DR-42 comes last, so the steps above keep their traffic
+    aged_step();
   endtask
 
   // same-block ordering at the pins
@@ -2291,19 +2294,20 @@
     int ctrl_rises;
     int due = NEVER;
     int rise_at;
+    int gap = 6;
     string what = withdraw ? "withdrawn PHY request" : "held PHY request";
     if (busy) what = {what, " with data in flight"};
-    if (ctrl_due) what = {what, " and a controller update due in A - 1"};
 
     // Put the controller update's due cycle D in A - 1 = P + 6. The plusarg
     // +phy_ctrl_gap=G puts it in P + G instead, to probe other cycles.
     if (ctrl_due) begin
       int interval = 320;
-      int gap = 6;
       void'($value$plusargs("phy_ctrl_gap=%d", gap));
+      what = {what, $sformatf(" and a controller update due in P + %0d", gap)};
       reg_write(REG_CTRLUPD, interval);
       due = env.dram.frame_start + ((cycle + 100 - env.dram.frame_start) / interval + 1) * interval;
       rise_at = due - gap - 1;
+      env.dram.phy_ctrl_due = due;
     end else begin
       rise_at = env.judge.next_boundary(cycle) + 4;
     end
@@ -2348,15 +2352,21 @@
       bench_log::info("random", $sformatf("%s: request from %0d, acknowledge in %0d, A %0d", what, env.dram.phy_req_rise, env.dram.phy_ack_rise, env.dram.phy_ack_expected));
     end
 
-    // the controller update starts in the cycle after A
+    // A controller update due during the PHY update raises its request from
+    // the eighth cycle after the first cycle with dfi_phyupd_req low, or in
+    // D + 1 if that is later. One due by the PHY request goes first, in D + 1.
     if (ctrl_due) begin
-      bench_log::info("random", $sformatf("%s: D %0d, dfi_ctrlupd_req first high in %0d", what, due, env.dram.ctrl_req_rise));
-      if (env.dram.ctrl_updates != ctrl_rises + 1 || env.dram.ctrl_req_rise != env.dram.phy_ack_expected + 1) begin
-        bench_log::fail($sformatf("%s: dfi_ctrlupd_req first high in cycle %0d, expected A + 1 = %0d (D %0d)", what,
-          env.dram.ctrl_req_rise, env.dram.phy_ack_expected + 1, due));
+      int expected = due + 1;
+      if (env.dram.phy_req_rise < due) expected = dram_view::max2(expected, env.dram.phy_req_fall + 8);
+      while ((env.dram.ctrl_updates == ctrl_rises || env.dram.ctrl_open) && cycle < due + 400) @(posedge core_clk);
+      bench_log::info("random", $sformatf("%s: D %0d, request low from %0d, dfi_ctrlupd_req first high in %0d, expected %0d",
+        what, due, env.dram.phy_req_fall, env.dram.ctrl_req_rise, expected));
+      if (env.dram.ctrl_updates != ctrl_rises + 1 || env.dram.ctrl_req_rise != expected) begin
+        bench_log::fail($sformatf("%s: dfi_ctrlupd_req first high in cycle %0d, expected %0d (D %0d, dfi_phyupd_req low from %0d)", what,
+          env.dram.ctrl_req_rise, expected, due, env.dram.phy_req_fall));
       end
-      while (env.dram.ctrl_open && cycle < due + 400) @(posedge core_clk);
       reg_write(REG_CTRLUPD, 32'd0);
+      env.dram.phy_ctrl_due = NEVER;
     end
     wait_cycles(40);
   endtask
@@ -2414,7 +2424,7 @@
     end
   endtask
 
-  task automatic test_aged();
+  task automatic aged_step();
     int limit = 512;
     int boundary;
     int returned = NEVER;
@@ -2424,7 +2434,14 @@
     int worst_read = -1;
     int most_seen = 0;
     int dropped_first = NEVER;
-    cycle_limit = 20000;
+
+    // Start from a reset in the phase of cfg_clk of a run's first reset. The
+    // banks and stream timing were chosen on the RTL from that start, against
+    // its frames and refresh.
+    bench_log::info("mode", "aged HI requests of both directions in degraded mode, from a reset of both domains");
+    traffic_off();
+    while (cycle % 8 != 0) @(posedge core_clk);
+    cycle_limit = cycle + 20000;
     power_on();
     fork
       aged_monitor();
@@ -2463,7 +2480,7 @@
       if (from != boundary) bench_log::fail($sformatf("bench timing: degraded mode from %0d, expected from %0d", from, boundary));
       env.judge.enter_degraded(from, 4'b0100, 4'b0000);
     end
-    bench_log::info("aged", $sformatf("degraded mode from %0d, streams of ports 0, 1 and 3 from %0d", boundary, boundary + 18));
+    bench_log::info("mode", $sformatf("degraded mode from %0d, streams of ports 0, 1 and 3 from %0d", boundary, boundary + 18));
     for (int n = 0; n < 2; n++) dropped.push_back(read_block(2, 14, 4, 16 * n, 15));
 
     // STATUS shows a HI port over OVERRUN_LIMIT for as long as its request waits
@@ -2477,7 +2494,7 @@
           over_seen = 1;
         end
         if (cycle >= report_at) begin
-          progress("aged");
+          progress("mode");
           report_at += 200;
         end
       end
@@ -2497,7 +2514,7 @@
         if (value[1:0] == MODE_NORMAL) begin
           returned = env.judge.last_boundary(env.regs.t_ack);
           env.judge.leave_degraded(returned);
-          bench_log::info("aged", $sformatf("normal mode from the frame boundary at %0d", returned));
+          bench_log::info("mode", $sformatf("normal mode from the frame boundary at %0d", returned));
           break;
         end
         if (cycle > deadline) begin
@@ -2575,7 +2592,7 @@
       end
       if (seen > most) begin
         most = seen;
-        bench_log::info("aged", $sformatf("port 1's read of bank %0d row %0d col %0d: RD16 in %0d, waiting for the bus from %0d, %0d aged HI WR16 before it",
+        bench_log::info("mode", $sformatf("port 1's read of bank %0d row %0d col %0d: RD16 in %0d, waiting for the bus from %0d, %0d aged HI WR16 before it",
           r.bank, r.row, r.col, r.t_column, from, seen));
       end
     end

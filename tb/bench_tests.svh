@@ -319,7 +319,6 @@
       "reset_cfg":  test_reset_cfg();
       "reset_both": test_reset_both();
       "random":     test_random();
-      "aged":       test_aged();
       default: bench_log::fail({"unknown run ", name});
     endcase
   endtask

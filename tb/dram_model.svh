@@ -100,6 +100,11 @@ class dram_model;
   int phy_withdrawn_last = NEVER;
   int phy_acks_checked = 0;
 
+  // due cycle D of a controller update near a predicted PHY request, and a
+  // request that waits for the controller handshake before A is known
+  int phy_ctrl_due = NEVER;
+  bit phy_after_ctrl = 0;
+
   // update windows at the pins, for the slot judge and the latency meter
   typedef struct {
     int first;
@@ -179,6 +184,8 @@ class dram_model;
     phy_release_at = FOREVER;
     phy_predict = 0;
     phy_ack_expected = NEVER;
+    phy_ctrl_due = NEVER;
+    phy_after_ctrl = 0;
     update_quiet = 0;
     quiet_until = NEVER;
     last_read_valid = NEVER;
@@ -234,6 +241,7 @@ class dram_model;
     phy_release_at = FOREVER;
     phy_predict = 0;
     phy_ack_expected = NEVER;
+    phy_after_ctrl = 0;
   endfunction
 
   // a request whose acknowledge is expected in cycle A, held or withdrawn in A - 1
@@ -245,14 +253,34 @@ class dram_model;
   endfunction
 
   // A of section Updates: the latest of P + 7, R + 3 and W + 4, with R and W
-  // the last read valid and write enable cycles, past or still due
+  // the last read valid and write enable cycles, past or still due. A request
+  // with P from D - 5 to D - 1 meets the controller update's hold and is
+  // served first, in the latest of P + 2, D + 1, R + 3 and W + 4.
   function int predicted_ack(int p);
     int last_read = last_read_valid;
     int last_write = last_write_enable;
+    int data_end;
     foreach (enable_due[i]) last_read = dram_view::max2(last_read, enable_due[i].due + return_latency);
     foreach (return_due[i]) last_read = dram_view::max2(last_read, return_due[i].due);
     foreach (write_due[i]) last_write = dram_view::max2(last_write, write_due[i].due);
-    return dram_view::max2(p + 7, dram_view::max2(last_read + 3, last_write + 4));
+    data_end = dram_view::max2(last_read + 3, last_write + 4);
+    if (phy_meets_ctrl_hold(p)) return dram_view::max2(dram_view::max2(p + 2, phy_ctrl_due + 1), data_end);
+    return dram_view::max2(p + 7, data_end);
+  endfunction
+
+  function bit phy_meets_ctrl_hold(int p);
+    return phy_ctrl_due != NEVER && p >= phy_ctrl_due - 5 && p < phy_ctrl_due;
+  endfunction
+
+  // note A once known and withdraw the request after the sample of A - 2
+  function void phy_set_expected(int ack_cycle);
+    phy_ack_expected = ack_cycle;
+    if (phy_predict_withdraw) begin
+      phy_withdraw_at = phy_ack_expected - 2;
+      bench_log::info("dfi", $sformatf("PHY request from %0d: acknowledge due in cycle %0d, request withdrawn in the cycle before", phy_req_rise, phy_ack_expected));
+    end else begin
+      bench_log::info("dfi", $sformatf("PHY request from %0d: acknowledge expected in cycle %0d", phy_req_rise, phy_ack_expected));
+    end
   endfunction
 
   function string bank_text(int bank);
@@ -573,6 +601,12 @@ class dram_model;
       update_windows.push_back(window);
       ctrl_open = 0;
       quiet_until = dram_view::max2(quiet_until, t + 5);
+
+      // a PHY request that rose during the handshake is answered from the eighth cycle after
+      if (phy_after_ctrl) begin
+        phy_after_ctrl = 0;
+        phy_set_expected(t + 8);
+      end
     end
     ctrl_req_last = ctrl_req;
     ctrl_ack_last = ctrl_ack_pin;
@@ -584,26 +618,32 @@ class dram_model;
     end
 
     // The last column command before the window is on the pins by P + 3, so A
-    // is known from P + 4. The request falls after the sample of A - 2.
-    if (phy_predict && phy_req_pin && t == phy_req_rise + 4) begin
-      phy_ack_expected = predicted_ack(phy_req_rise);
-      if (phy_predict_withdraw) phy_withdraw_at = phy_ack_expected - 2;
-      if (phy_predict_withdraw) bench_log::info("dfi", $sformatf("PHY request from %0d: acknowledge due in cycle %0d, request withdrawn in the cycle before", phy_req_rise, phy_ack_expected));
-      else bench_log::info("dfi", $sformatf("PHY request from %0d: acknowledge expected in cycle %0d", phy_req_rise, phy_ack_expected));
+    // is known from P + 4. Under a controller update's hold A can be P + 2, and
+    // it is known from P. A request that rises during the controller handshake
+    // waits for the acknowledge to fall.
+    if (phy_predict && phy_req_pin && t == phy_req_rise) begin
+      if (phy_ctrl_due != NEVER && t >= phy_ctrl_due) phy_after_ctrl = 1;
+      else if (phy_meets_ctrl_hold(t)) phy_set_expected(predicted_ack(t));
+    end
+    if (phy_predict && phy_req_pin && t == phy_req_rise + 4 && phy_ack_expected == NEVER && !phy_after_ctrl) begin
+      phy_set_expected(predicted_ack(phy_req_rise));
     end
 
     // A request withdrawn before its acknowledge ends the hold, and no command
-    // may be sent until 3 cycles after it falls.
+    // may be sent until 3 cycles after it falls. Withdrawn in A - 1, it keeps
+    // the window of an update acknowledged in cycle A alone, to A + 4.
     if (!phy_req_pin && phy_req_pin_last && !phy_ack && phy_open) begin
+      int last = t + 3;
+      if (phy_predict && phy_predict_withdraw && t == phy_ack_expected - 1) last = phy_ack_expected + 4;
       window.first = phy_req_rise + 5;
-      window.last = t + 3;
+      window.last = last;
       update_windows.push_back(window);
       phy_open = 0;
       phy_withdrawn++;
       phy_withdrawn_fall = t;
-      phy_withdrawn_last = t + 3;
-      quiet_until = dram_view::max2(quiet_until, t + 3);
-      bench_log::info("dfi", $sformatf("PHY request from %0d withdrawn in cycle %0d before its acknowledge", phy_req_rise, t));
+      phy_withdrawn_last = last;
+      quiet_until = dram_view::max2(quiet_until, last);
+      bench_log::info("dfi", $sformatf("PHY request from %0d withdrawn in cycle %0d before its acknowledge, window to %0d", phy_req_rise, t, last));
       if (phy_predict && phy_predict_withdraw && t != phy_ack_expected - 1) begin
         bench_log::fail($sformatf("PHY model: request fell in cycle %0d, not in A - 1 = %0d", t, phy_ack_expected - 1));
       end
