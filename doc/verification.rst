@@ -312,9 +312,21 @@ each. Sign-off accepts at most twelve runs for a bench, so ``design.json`` and
 ``designs/*.json`` list the first twelve. The thirteenth, ``random49``
 (``+test=random +seed=49``, the case of DR-36), enters sign-off's coverage and
 mutant checks as the ``[[extra_bench]]`` of each level's configuration, and
-sign-off's bench and gate-level checks do not run it. ``make
-bench-runs-check``, which ``make ci`` runs, fails when the design files or the
-configurations list other runs than ``mk/bench.mk``.
+sign-off's bench and gate-level checks do not run it.
+
+The last step of ``mode`` covers DR-42. It resets both domains and then runs
+three HI ports in degraded mode: ports 0 and 3 stream writes to one bank
+group, port 1 reads and writes, and port 2 is LO and dropped. The banks and
+stream timing were chosen on the RTL, so the step starts from a reset in the
+same ``cfg_clk`` phase as a run's first reset, and it comes after the other
+steps so that their traffic is unchanged. It fails when ``STATUS`` shows a HI
+port over ``OVERRUN_LIMIT``, when the return to normal mode does not complete
+within 800 cycles, when a read of port 1 waits ``OVERRUN_LIMIT`` cycles, when
+the dropped port reads before the return, and when a waiting aged read sees
+more than 9 aged HI writes.
+
+``make bench-runs-check``, which ``make ci`` runs, fails when the design files
+or the configurations list other runs than ``mk/bench.mk``.
 
 ``make bench-sweep`` runs ``+test=random`` with seeds 1 to 80, ``+test=table``
 with seeds 1 to 40 and ``+test=slots`` with seeds 1 to 30, three runs at a
@@ -423,8 +435,9 @@ only as a looser bound, and the table says which.
        checks two updates with ``CTRLUPD`` 700 in every seed.
      - The cycle of an update with ``dfi_phyupd_req`` or ``dfi_phyupd_ack``
        high in any cycle from *D* - 8 to the rise, because the three cases
-       in which the updates meet give no single cycle for the request. No
-       standing run has such an update. The first update within ``CTRLUPD``
+       in which the updates meet give no single cycle for the request. Only
+       ``random``'s last PHY request, withdrawn in *A* - 1 with *D* = *A* - 1,
+       checks one such cycle. The first update within ``CTRLUPD``
        + 300 cycles of a ``CTRLUPD`` write is checked neither for its due
        cycle nor for the request cycle.
    * - ``dfi_ctrlupd_req`` low from the second cycle after the acknowledge
@@ -442,14 +455,23 @@ only as a looser bound, and the table says which.
        ``random`` runs four PHY updates and ``reset_core`` one cut by a reset.
      - *P* + 7, *P* + 2, the eighth cycle after the other handshake, and the 3
        and 4 cycles after the data.
-   * - Window of a withdrawn PHY request, to 3 cycles after it falls (Updates)
+   * - Window of a withdrawn PHY request, to 3 cycles after it falls, and to
+       *A* + 4 for a request withdrawn in *A* - 1 (Updates)
      - ``random`` withdraws one request about 3 cycles after it rose, while read
-       data is due, and fails unless it ends without an acknowledge. No command
-       may be sent from *P* + 5 to the cycle in which the request falls.
-     - Cycles 1 to 3 after the fall, which count only to excuse slots. No run
-       withdraws a request one cycle before its acknowledge, and the model
-       would fail the one-cycle acknowledge that the RTL then gives as an
-       acknowledge without a request.
+       data is due, and fails unless it ends without an acknowledge. At its
+       end it holds two requests to *A*, which must be acknowledged in *A*,
+       and withdraws three in *A* - 1: on an idle controller, with a read and a
+       write in flight, and with a controller update due in *A* - 1. The DFI
+       model predicts *A* from *P* and the data in flight, fails an
+       acknowledge of a withdrawn request, and fails any command from *P* + 5
+       to the end of the window. The controller update must raise its
+       request in the latest of *D* + 1 and the eighth cycle after the request
+       fell. ``+phy_ctrl_gap=G`` moves *D* to *P* + *G* for probing, including
+       the cases in which a PHY request meets a controller update's hold or
+       rises during its handshake.
+     - The cycle in which commands resume, which is checked only for port 0's
+       read in the requests withdrawn in *A* - 1 without a controller update,
+       to within 8 cycles after the window.
    * - Register transfer latency by class (Register port protocol)
      - ``tb/cfg_master.svh`` fails a transfer without ``cfg_ack`` within 400
        ``cfg_clk`` cycles and checks the four-phase protocol.
