@@ -14,7 +14,8 @@ that runs from random starts and over many seeds found (DR-33 to DR-38 and
 DR-41), those that sign-off's mutant run found (DR-39 in the RTL as Yosys
 reads it, DR-40 from a surviving mutant), and those found afterwards in the
 changes for DR-36 and DR-38 (DR-42 and DR-43), and the one found in the
-interface specification's update bounds (DR-44), are kept in the same form. An open
+interface specification's update bounds (DR-44), and the one that the bench's
+sweeps for the DR-42 step found (DR-45), are kept in the same form. An open
 finding says so in its fix.
 Where a later finding changed an earlier fix, the earlier row states the fix
 now in force and names the later row.
@@ -714,8 +715,27 @@ result.
        that is already low. The top's DFI control now raises
        ``dfi_phyupd_ack`` in cycle *A* only while ``dfi_phyupd_req`` is also
        high at the pins in cycle *A* - 1, as the update hold already takes it
-       from the pin, and a request withdrawn in that cycle is handled as one
-       withdrawn before its acknowledge (commit 89c2d60). The pin now reaches
-       the acknowledge register and the update state register within the
-       DFI input budget of 440 ps.
+       from the pin. The update's state still steps through the acknowledge,
+       so the hold and a controller update that falls due keep the timing of
+       release 1.1, and the window is that of a request withdrawn before its
+       acknowledge, to cycle *A* + 2 (commit 209bc7f). A first form
+       that held the state in that cycle raised a due controller update's
+       request before its commands had drained, which the bench's probe
+       (``+test=random +seed=1 +phy_ctrl_gap=12``) showed as an ACT during
+       the update (89c2d60, replaced). The pin now also reaches the
+       acknowledge register, within the DFI input budget of 440 ps.
      - BENCHSTEP44
+   * - DR-45
+     - An aged HI request whose next command is a precharge can wait for ever
+       in degraded mode behind another HI port's row hits to the open row of
+       its bank, when they come closer together than tWR: the precharge is
+       never allowed in time, and no rule holds the other port's commands.
+       The rule of DR-42 covers only columns that wait for the bus timing.
+       Seen in the bench's tuning sweeps of the DR-42 step: port 1's reads of
+       bank 11 wait while port 3 writes row 1 of bank 11 every 22 cycles,
+       port 1 overruns and the return to normal mode is cancelled. The RTL of
+       release 1.1 and that of the ECO behave the same.
+     - medium
+     - Open. No rule of *Gyrolite-DMC interface*, section Arbitration,
+       bounds it, and neither the reference model nor the RTL is changed.
+     - none yet: the DR-42 step's setting avoids the case

@@ -793,11 +793,11 @@ the request falls, so it never rises on a low request. The top therefore raises
 ``dfi_phyupd_ack`` in cycle *A* only when ``dfi_phyupd_req`` is high at the pins
 in cycle *A* - 1 as well as in the cycles before. A request that is high in
 cycle *A* - 2 and low in cycle *A* - 1, where *A* is the cycle in which the
-acknowledge would rise, is withdrawn before its acknowledge, and the
-acknowledge stays low. The controller has already stopped for the update in
-cycle *A* - 1, so the window and a controller update that falls due keep the
-timing of an acknowledged PHY update whose acknowledge was high in cycle *A*
-alone: the window ends in cycle *A* + 4. No new DFI command is sent during an update
+acknowledge would rise, is withdrawn before its acknowledge: the acknowledge stays low, and the window
+is that of a request withdrawn before its acknowledge, to cycle *A* + 2. A
+controller update that falls due follows the PHY update as for an
+acknowledged request, from the eighth cycle after the first cycle with
+``dfi_phyupd_req`` low again. No new DFI command is sent during an update
 window, which at the pins is:
 
 .. list-table::

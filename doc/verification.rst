@@ -128,8 +128,10 @@ requests, and on the slots that are lost when the guard is switched off.
      - Each case that broke an earlier form of the rules passes, and fails
        again when its rule is switched off.
 
-``make model-test`` runs 38 tests in about 11 seconds at cfa2118. 37 pass, and
-the DR-42 case is a listed miss, expected to fail until its rule is in main.
+``make model-test`` runs 40 tests in about 13 seconds at d995dff, and all
+pass. The DR-42 case was a listed miss until its rule came into the model;
+the test stays, and a second test shows the same starvation under the rule of
+DR-36 alone on the denser case.
 
 Message model
 -------------
@@ -274,7 +276,9 @@ test.
        for ever and the return is cancelled (reference model)
      - one direction keeps the bus for at most 8 aged HI column commands in a
        row (DR-42)
-     - ``degraded_aged_writes_of_other_ports``
+     - ``degraded_aged_writes_of_other_ports``; judged one cycle late, as the
+       RTL does, the rule of DR-36 alone no longer starves this case, and
+       ``degraded_aged_writes_dense`` shows it
 
 Known limits of the figures
 ---------------------------
@@ -851,9 +855,9 @@ The review of the DR-36 and DR-38 changes left four sentences of
 *Gyrolite-DMC interface*, section Arbitration, that can be read two ways, and
 no test decides them:
 
-- "While they are of both directions, neither direction is held." The
-  reference model still holds LO columns to the LO direction then, and the
-  RTL holds nothing.
+- "While they are of both directions, neither direction is held." The rule
+  of DR-42 replaced this sentence, and the direction is now given in that
+  case too, so it no longer reads two ways.
 - In degraded mode the text does not say whether a pressing request's
   direction or the aged HI requests' direction wins. The model lets the aged
   HI direction win.
