@@ -630,11 +630,10 @@ class dram_model;
     end
 
     // A request withdrawn before its acknowledge ends the hold, and no command
-    // may be sent until 3 cycles after it falls. Withdrawn in A - 1, it keeps
-    // the window of an update acknowledged in cycle A alone, to A + 4.
+    // may be sent until 3 cycles after it falls. Withdrawn in A - 1, the
+    // window therefore ends in A + 2.
     if (!phy_req_pin && phy_req_pin_last && !phy_ack && phy_open) begin
       int last = t + 3;
-      if (phy_predict && phy_predict_withdraw && t == phy_ack_expected - 1) last = phy_ack_expected + 4;
       window.first = phy_req_rise + 5;
       window.last = last;
       update_windows.push_back(window);
