@@ -1124,6 +1124,8 @@
 
     // DR-42 comes last, so the steps above keep their traffic
     aged_step();
+    aged_runs_step(0);
+    aged_runs_step(1);
   endtask
 
   // same-block ordering at the pins
@@ -2556,6 +2558,177 @@
     $display("FIGURE aged_dropped_first_read_cycle %0d", dropped_first);
     if (read_wait >= limit) bench_log::fail($sformatf("a HI read of port 1 (accepted %0d) waited %0d cycles, OVERRUN_LIMIT %0d", worst_read, read_wait, limit));
     if (most_seen > 9) bench_log::fail($sformatf("a waiting aged HI read of port 1 saw %0d WR16 of aged HI requests, more than 9", most_seen));
+  endtask
+
+  // Runs of aged HI columns from a reset (section Arbitration). Reads of
+  // ports 0 and 1 in bank group 0 and writes of ports 2 and 3 in group 2, six
+  // each (a port's most in the scheduler), queue behind a held PHY update, so
+  // that after its window each is aged, its row is open and it waits only for
+  // the bus. The first run is then of reads, and the
+  // runs alternate at exactly 8 while both directions remain. Aged HI writes
+  // served in normal mode just before must not count. The second pass runs
+  // while returning, after a reset that follows the first pass's runs.
+  localparam int AGED_RUN = 8;
+
+  // posted writes answer before their WR16, so wait for every column
+  task automatic wait_columns(axi_txn txns [$], int limit);
+    int deadline = cycle + limit;
+    bit all_seen = 0;
+    while (!all_seen && cycle <= deadline) begin
+      @(posedge core_clk);
+      all_seen = 1;
+      foreach (txns[i]) begin
+        if (!txns[i].done || txns[i].requests.size() == 0) all_seen = 0;
+        foreach (txns[i].requests[k]) if (txns[i].requests[k].t_column == NEVER) all_seen = 0;
+      end
+    end
+    if (!all_seen) bench_log::fail($sformatf("bench timing: columns of %0d transfers not all seen within %0d cycles", txns.size(), limit));
+    #0.1;
+  endtask
+
+  task automatic aged_runs_step(bit returning);
+    string tag = returning ? "while returning" : "in degraded mode";
+    axi_txn batch [$];
+    axi_txn normal [$];
+    axi_txn openers [$];
+    int from;
+    int frame;
+    int first_log;
+    int window_end;
+    int last_column = NEVER;
+    int returned = NEVER;
+    int return_ack = NEVER;
+    int reads = 0;
+    int writes = 0;
+    int runs [$];
+    int expected [$];
+    bit [1:0] kinds [$];
+    string seen_text = "";
+    string expected_text = "";
+
+    // reset both domains; every port HI, every slot free but refresh slots 7 and 15
+    bench_log::info("mode", $sformatf("runs of aged HI columns %s, from a reset of both domains", tag));
+    traffic_off();
+    cycle_limit = cycle + 8000;
+    power_on();
+    reg_write(REG_PORT_CLASS, 32'h0101_0101);
+    reg_write(REG_OVERRUN_LIMIT, 512);
+    env.port[1].max_blocks = 1 << 30;
+
+    // keep the opened rows through the wait for the batch
+    reg_write(REG_IDLE_CLOSE, 32'd200);
+    commit_table(32'h8000_0000, 32'h8000_0000, 16);
+    judged_runs++;
+
+    // age three HI writes in normal mode behind a held PHY update
+    env.dram.start_phy_update(100);
+    for (int n = 0; n < 3; n++) normal.push_back(write_block(3, 10, 4, 8 * n));
+    wait_columns(normal, 1000);
+    foreach (normal[i]) foreach (normal[i].requests[k]) begin
+      judge_request w = normal[i].requests[k];
+      if (w.t_column == NEVER || w.t_avail == FOREVER || w.t_column < w.t_avail + AGED_PIN_CYCLES) begin
+        bench_log::fail($sformatf("bench timing: a normal mode write of port 3 not aged at its WR16 in %0d", w.t_column));
+      end
+    end
+    wait_cycles(20);
+
+    // degraded mode from the next boundary
+    sync_to(env.judge.next_boundary(cycle) + 4);
+    env.judge.set_actions(4'b0000, 4'b0000);
+    reg_write(REG_CTRL, 32'h1);
+    await_mode(MODE_DEGRADED, from);
+    env.judge.enter_degraded(from, 4'b0000, 4'b0000);
+    frame = env.judge.next_boundary(cycle + 170);
+
+    // open the three rows, then queue the batch and hold a PHY update over it
+    sync_to(frame - 160);
+    openers.push_back(read_block(0, 1, 1, 63));
+    openers.push_back(read_block(1, 2, 1, 63));
+    openers.push_back(write_block(2, 10, 1, 63));
+    openers.push_back(write_block(3, 9, 1, 63));
+    wait_columns(openers, 80);
+    sync_to(frame - 70);
+    first_log = aged_log.size();
+    for (int n = 0; n < 6; n++) begin
+      batch.push_back(read_block(0, 1, 1, 2 * n));
+      batch.push_back(read_block(1, 2, 1, 2 * n + 1));
+      batch.push_back(write_block(2, 10, 1, 2 * n));
+      batch.push_back(write_block(3, 9, 1, 2 * n + 1));
+    end
+    env.dram.start_phy_update(120);
+
+    // the return starts just after the boundary and ends at the next one
+    if (returning) begin
+      sync_to(frame + 2);
+      reg_write(REG_CTRL, 32'h2);
+      return_ack = env.regs.t_ack;
+    end
+    wait_columns(batch, 2000);
+    window_end = env.dram.last_window_end();
+
+    // RD16 and WR16 of the three banks after the window, in pin order, with
+    // no other command of those banks before the last of them
+    for (int i = first_log; i < aged_log.size(); i++) begin
+      dram_cmd_t cmd = aged_log[i];
+      if (cmd.at <= window_end || !(cmd.bank inside {1, 2, 9, 10})) continue;
+      if (cmd.kind == DRAM_RD || cmd.kind == DRAM_WR) begin
+        kinds.push_back(cmd.kind == DRAM_WR);
+        last_column = cmd.at;
+        if (cmd.kind == DRAM_WR) writes++;
+        else reads++;
+      end
+    end
+    for (int i = first_log; i < aged_log.size(); i++) begin
+      dram_cmd_t cmd = aged_log[i];
+      if (cmd.at <= window_end || cmd.at >= last_column || !(cmd.bank inside {1, 2, 9, 10})) continue;
+      if (cmd.kind != DRAM_RD && cmd.kind != DRAM_WR) begin
+        bench_log::fail($sformatf("bench timing: %s of bank %0d in %0d, between the window to %0d and the last column in %0d",
+          cmd_name(cmd.kind), cmd.bank, cmd.at, window_end, last_column));
+      end
+    end
+    foreach (batch[i]) foreach (batch[i].requests[k]) begin
+      judge_request r = batch[i].requests[k];
+      if (r.t_column > window_end && (r.t_avail == FOREVER || r.t_column < r.t_avail + AGED_PIN_CYCLES)) begin
+        bench_log::fail($sformatf("bench timing: port %0d's %s of bank %0d col %0d not aged at its column in %0d", r.port, r.write ? "write" : "read", r.bank, r.col, r.t_column));
+      end
+    end
+    if (reads < AGED_RUN + 1 || writes < AGED_RUN + 1) begin
+      bench_log::fail($sformatf("bench timing: %0d aged reads and %0d aged writes after the window to %0d, fewer than 9 of each", reads, writes, window_end));
+    end
+
+    // runs at the pins against the count's runs, reads first after reset
+    foreach (kinds[i]) begin
+      if (i == 0 || kinds[i] != kinds[i - 1]) runs.push_back(0);
+      runs[runs.size() - 1]++;
+    end
+    begin
+      int left [2] = '{reads, writes};
+      int direction = 0;
+      while (left[0] + left[1] > 0) begin
+        int run = (left[1 - direction] == 0 || left[direction] < AGED_RUN) ? left[direction] : AGED_RUN;
+        expected.push_back(run);
+        left[direction] -= run;
+        direction = 1 - direction;
+      end
+    end
+    foreach (runs[i]) seen_text = {seen_text, $sformatf(" %s%0d", (kinds[0] ^ (i % 2)) ? "W" : "R", runs[i])};
+    foreach (expected[i]) expected_text = {expected_text, $sformatf(" %s%0d", (i % 2) ? "W" : "R", expected[i])};
+    bench_log::info("mode", $sformatf("aged HI columns %s after the window to %0d, to %0d:%s", tag, window_end, last_column, seen_text));
+    if (kinds.size() == 0 || kinds[0] != 0 || runs != expected) begin
+      bench_log::fail($sformatf("aged HI columns %s after a reset:%s, expected%s", tag, seen_text, expected_text));
+    end
+
+    // back to normal mode; the runs must fall within the return
+    if (!returning) begin
+      reg_write(REG_CTRL, 32'h2);
+      return_ack = env.regs.t_ack;
+    end
+    await_mode(MODE_NORMAL, returned);
+    if (returned != NEVER) env.judge.leave_degraded(returned);
+    if (returning && (return_ack > window_end || returned <= last_column)) begin
+      bench_log::fail($sformatf("bench timing: return from %0d to %0d, aged HI columns from %0d to %0d", return_ack, returned, window_end, last_column));
+    end
+    drain(4000);
   endtask
 
   // The most WR16 of surely aged HI requests on the pins, in degraded mode or

@@ -111,6 +111,10 @@ class dram_model;
     int last;
   } window_t;
   window_t update_windows [$];
+
+  function int last_window_end();
+    return (update_windows.size() == 0) ? NEVER : update_windows[update_windows.size() - 1].last;
+  endfunction
   bit update_quiet = 0;
 
   // trace of one block and of a range of cycles
