@@ -329,6 +329,24 @@ within 800 cycles, when a read of port 1 waits ``OVERRUN_LIMIT`` cycles, when
 the dropped port reads before the return, and when a waiting aged read sees
 more than 9 aged HI writes.
 
+Two more steps of ``mode`` follow it and check the count of aged HI column
+commands from a reset, first in degraded mode and then while returning. Each
+resets both domains and makes every port HI. Three aged HI writes are served
+in normal mode first, which must not count. In degraded mode, reads of ports
+0 and 1 and writes of ports 2 and 3, six blocks each to open rows, wait behind
+a PHY update held for 120 cycles, so that after the window every one is aged
+and waits only for the bus. The RD16 and WR16 on the pins must then run as
+reads first, then exactly 8 of each direction in turn while both remain (R8
+W8 R4 W4). The second step writes ``CTRL[1]`` before the window ends, so that
+its columns fall while returning, and it follows a reset that leaves a count
+behind. A step whose preconditions fail (a request not aged, a row closed, a
+return that does not cover the columns) fails with a ``bench timing`` line.
+These steps catch the seven hand mutants of the DR-42 rule that the DR-42
+step left: a reset value of the direction or of the count changed or lost,
+a turn that restarts the count at 0 or sets the opposite direction, a count
+of other ranks' commands or of aged commands in normal mode, and a rule that
+stops while returning.
+
 ``make bench-runs-check``, which ``make ci`` runs, fails when the design files
 or the configurations list other runs than ``mk/bench.mk``.
 
@@ -388,6 +406,16 @@ past 600 seconds or leaves no verdict.
      - 80
      - 40
      - 30
+   * - commit 8d91ae5, eco12's RTL at e1b8fd7, the window to *A* + 2
+     - 13 of 13
+     - 80
+     - 40
+     - 30
+   * - commit 8ac4f0f, the steps of ``mode`` for the runs of aged HI columns
+     - 13 of 13
+     - not run
+     - not run
+     - not run
 
 Commit a405203 holds the fix of DR-36, commit b667aa8 the slot judge's
 correction of DR-41, and commit 3dbbeab both, the activate part of DR-38
@@ -411,6 +439,11 @@ time. There ``make bench`` took 15.4 s for the thirteen runs, ``hazard`` 1.2 s
 of them, and sign-off's bench check of ``dmc_top`` gave 16.6 s of simulation
 for its twelve runs (``rtl_simulation_s`` in the run of `Coverage and
 mutants`_ at d4e64eb), against sign-off's limit of 40 s.
+
+At commit 8d91ae5 ``make bench`` took 14.4 s for the thirteen runs, 13.6 s
+for sign-off's twelve. Commit 8ac4f0f lengthens ``mode`` from 49,518 to
+52,817 cycles, and ``make bench`` took 15.1 s, 14.1 s for the twelve. The
+sweeps were not run at 8ac4f0f because it changes ``mode`` only.
 
 Interface bounds
 ================
@@ -459,8 +492,8 @@ only as a looser bound, and the table says which.
        ``random`` runs four PHY updates and ``reset_core`` one cut by a reset.
      - *P* + 7, *P* + 2, the eighth cycle after the other handshake, and the 3
        and 4 cycles after the data.
-   * - Window of a withdrawn PHY request, to 3 cycles after it falls, and to
-       *A* + 4 for a request withdrawn in *A* - 1 (Updates)
+   * - Window of a withdrawn PHY request, to 3 cycles after it falls, which
+       is *A* + 2 for a request withdrawn in *A* - 1 (Updates)
      - ``random`` withdraws one request about 3 cycles after it rose, while read
        data is due, and fails unless it ends without an acknowledge. At its
        end it holds two requests to *A*, which must be acknowledged in *A*,
