@@ -29,7 +29,7 @@ hand and in the model (a HI read behind its own port's writes, aged HI
 requests of both directions on several ports, an aged request in another
 owner's slot, the return with an aged request outstanding, throttled and
 dropped LO ports, and two owners on one row of a shared bank). The review
-showed two faults, DR-42 (open) and DR-43 (fixed), and five sentences that
+showed two faults, DR-42 and DR-43 (both fixed since), and five sentences that
 can be read two ways; the one on the activate part is now settled in the
 section Guard, and the other four stand as weaknesses in the verification
 notes. The testbench, RTL simulation and synthesis were not part of it.
@@ -670,7 +670,12 @@ result.
        ``degraded_aged_writes_dense`` with
        ``test_aged_hi_read_behind_aged_writes_of_other_ports`` and
        ``test_aged_hi_read_starves_under_the_rule_of_dr36_alone`` (``make
-       model-test``), and BENCHSTEP42
+       model-test``), and the DR-42 step of ``+test=mode`` (three HI ports
+       in degraded mode, port 2 dropped), which checks the aged read's wait
+       against ``OVERRUN_LIMIT``, the return and the dropped port's first
+       RD16 after it, and fails on release 1.1's RTL (a read of port 1
+       waits 1,222 cycles); the two steps after it check the run of 8 in
+       each direction from a reset, in degraded mode and while returning
    * - DR-43
      - ``found_act_after_owners_other_row``: P1's read of row 7 of shared
        bank 2 issues at 228, before P0's slot (256 to 271), and both owners
@@ -724,7 +729,13 @@ result.
        (``+test=random +seed=1 +phy_ctrl_gap=12``) showed as an ACT during
        the update (89c2d60, replaced). The pin now also reaches the
        acknowledge register, within the DFI input budget of 440 ps.
-     - BENCHSTEP44
+     - The end of ``+test=random``: five PHY requests, held and withdrawn in
+       *A* - 1 on an idle controller and with data in flight, and withdrawn
+       with a controller update due in *A* - 1. The DFI model fails an
+       acknowledge out of cycle *A*, any acknowledge of a withdrawn request
+       and any command in the window. It fails on release 1.1's RTL
+       (``dfi_phyupd_ack rose in cycle 17744 for the request ... withdrawn
+       in cycle 17743 (A - 1)``)
    * - DR-45
      - An aged HI request whose next command is a precharge can wait for ever
        in degraded mode behind another HI port's row hits to the open row of

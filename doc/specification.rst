@@ -1192,7 +1192,8 @@ gave the same port and 59.0% at the scheduler.
 
 The scheduler came out one point over its plan, since the RTL changes after
 the freeze (DR-36, DR-38 and DR-43) took it from 57,965 to 59,071 synthesized
-cells.
+cells. The aged run of DR-42 takes it to 59,254 (the flow's synthesis at
+0520a97), 746 below sign-off's limit of 60,000.
 
 Changes from the first plan
 ---------------------------

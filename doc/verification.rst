@@ -347,6 +347,16 @@ a turn that restarts the count at 0 or sets the opposite direction, a count
 of other ranks' commands or of aged commands in normal mode, and a rule that
 stops while returning.
 
+Both DR-42's step and DR-44's were run once on release 1.1's RTL: a scratch
+tree with the bench of 8d91ae5 and ``rtl/`` of 6a75c79, ``make bench-build``
+and ``make bench`` there. Ten of the 13 runs passed, and ``mode``, ``random``
+and ``random49`` failed, as they must (runs/2026-12-27-bench-dr42-dr44.txt):
+
+.. code-block:: text
+
+   mode    ERROR [49693] a HI read of port 1 (accepted 47933) waited 1222 cycles, OVERRUN_LIMIT 512
+   random  ERROR [17744] dfi_phyupd_ack rose in cycle 17744 for the request from 17737 withdrawn in cycle 17743 (A - 1)
+
 ``make bench-runs-check``, which ``make ci`` runs, fails when the design files
 or the configurations list other runs than ``mk/bench.mk``.
 
@@ -537,7 +547,7 @@ only as a looser bound, and the table says which.
 f29e279 pass. In ``latency`` the four close-on-idle samples that no hold
 delays (samples 0, 5, 8 and 9, with ``IDLE_CLOSE`` from 153 to 223) put the
 PREpb exactly ``IDLE_CLOSE`` cycles after the bank's last RD16.
-No run measures the PHY acknowledge or the register transfer latency.
+The register transfer latency is measured by no run; the PHY acknowledge is checked by ``random`` (table above).
 
 The DFI model logs *D*, *R*, *W* and the cycle of every controller request
 that it checks. In ``make bench`` at commit 720cd1d the four checked updates

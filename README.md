@@ -11,10 +11,13 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed, tenth build](runs/2026-12-27-dmc_top-tenth-build.png)
+![dmc_top routed floorplan, ECO trial](runs/2026-12-27-dmc_top-eco-trial.png)
 
-The picture is the tenth build's routed top (476 x 216.27 um), with the four port
-partitions and the scheduler placed in it.
+The picture is the routed top of the ECO trial (476 x 216.27 um,
+runs/2026-12-27-eco-trial.rst), drawn by `make picture` (scripts/draw_top.py) from
+the routed database: the five partition instances, the keep-out, the placement
+blockages, the pin edges and the top's own cells coloured by unit, with the hold
+delay cells apart. Its floorplan, outlines and pin order are release 1.1's.
 
 The RTL is frozen at commit 033a81e; each change since has its reason in the review
 table (doc/design_review.rst). The outlines are fixed at the freeze from the fifth
@@ -37,6 +40,22 @@ the eighth build) the top balances the partitions' clock pins after global routi
 against its own registers (commit 05e2896, specification section Clock plan), which
 took the flat skew at SS from 83.3 to 45.7 ps, and the bench's `hazard` step catches
 the top's control survivor 106.
+
+**In progress: the ECO for release 1.2 (DR-42 and DR-44).** Branch work merged at
+this commit puts the bounded run of aged HI columns in the scheduler (DR-42), with
+the interface specification naming the cycle in which the RTL applies the bus
+direction and the reference model following it, and raises `dfi_phyupd_ack` only
+while the PHY still holds its request (DR-44). The bench has a DR-42 step and the
+steps that catch every hand mutant of the changed lines in `+test=mode`, and a
+DR-44 step in `+test=random`. Each fails on release 1.1's RTL
+(runs/2026-12-27-bench-dr42-dr44.txt). `make bench-sweep` passes 150 of 150 on the
+ECO's RTL (bench of 8d91ae5). The partition clock step's trial loop is one procedure, with
+identical log lines on one tree (runs/2026-12-27-partition-clock-refactor.txt). A
+trial build of the ECO, outside the release flow, gave SIGNOFF PASS at `dmc_port`
+and `dmc_sched` and TOPTRIAL at `dmc_top` (runs/2026-12-27-eco-trial.rst). Release 1.2
+still needs one pass of `make signoff` on a clean clone, the release runs and
+`make handoff`. Until then release 1.1 is the signed-off release, and the table
+below is its own.
 
 ## Targets and results
 
@@ -83,28 +102,24 @@ derate, so paths through them are estimates.
   swaps.
 - The top's worst data slew is 314.2 ps at SS (`_09764_/C`) against the limit of
   320 ps, 5.8 ps of margin (307.7 ps in release 1.0).
-- `duplicates` finds the loop that tries each buffer size twice in
-  flow/scripts/partition_clock_balance.tcl (steps 2 and 3); it was left as trialled
-  and built in the tenth build.
-- DR-42 (open): in degraded mode, with three HI ports, an aged HI read can still
-  starve behind aged writes of other HI ports, because the rule of DR-36 holds
-  neither direction while aged requests are of both directions. A bounded rule (the
-  aged requests' direction turns after 8 column commands in a row), with its RTL, is
-  on the branch `dr42-rtl` (46f85b0: 59,254 synthesized cells, `make bench` 13 of 13
-  and `make bench-sweep` 150 of 150 there), not in release 1.0 or 1.1. The branch's rule,
-  model and RTL were read against the specification and six cases were run on its
-  model, with no bound broken; the RTL applies the direction hold one cycle after the
-  cycle the rule names (review table, DR-42). It has no directed bench test and no
-  layout. On main the model case stands as a listed miss (expected to fail) in
-  `make model-test`.
-- DR-44 (open, low): a PHY update request withdrawn in the cycle before its
-  acknowledge is still acknowledged for one cycle. No run reaches the case.
-- The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000.
+- DR-42 and DR-44 are fixed in the RTL at this commit but in no release yet (above).
+  In the ECO trial the scheduler's hold at FF is +3.7 ps against release 1.1's +6.2
+  (a scan link into a gated queue entry) and the top's setup at SS TOPSETUPSHORT against
+  +50.6 (the same path from `u_port3/wd_valid`, 46 ps longer); both positive, with
+  their paths in the trial's record.
+- DR-45 (open, medium): an aged HI request whose next command is a precharge can wait
+  behind another HI port's row hits to its bank in degraded mode; no rule bounds it.
+  Found by the bench's tuning sweeps of the DR-42 step, in both RTLs.
+- The bench's DR-42 step checks the wait of an aged HI read, and the count of aged
+  HI writes it sees only as a lower bound from the pins; the window of a PHY request
+  withdrawn in A - 1 (to A + 2) has not been seen to fail on a bad RTL.
+- The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000 in
+  release 1.1, and 59,254 with the ECO.
 - Mutant survivor judged not killable: sched 29, the rescan's phase after reset
   (doc/verification.rst). Top 104 is caught by the bench's check of the controller
   update request's cycle (the eighth build's top: 20 of 20 control mutants).
 - The interface specification's bounds are all given; those that no bench check
-  measures (the PHY acknowledge, the register transfer latency, the close-on-idle
+  measures (the register transfer latency, the close-on-idle
   precharge and the cycle in which `STATUS` shows a new mode) are listed in
   doc/verification.rst, section Interface bounds.
 
@@ -149,6 +164,7 @@ build/release/LEVEL` on each level and `make handoff` on the clean checkout
 | `make LEVEL-report`, `make LEVEL-check` | timing and picture of a stage; floorplan and scan targets |
 | `make dmc_port-views`, `make dmc_sched-views` | the partitions' LEF and Liberty, one corner a session |
 | `make checks`, `make check-faults` | the project's own checks on the final databases (scan shift, four-state reset, flat timing and skew, utilisation and SLVT share, IR drop at the partitions' feeds), and each seen to fail on a bad input |
+| `make picture` | the floorplan picture of the routed top (partitions, keep-out, pin edges, the top's cells by unit) into build/flow/dmc_top_floorplan.png |
 | `make handoff` | the hand-off views of every level from one sign-off run (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, budget sets, pin order, flat timing) with `manifest.json` and its check (doc/integration.rst, section Hand-off views) |
 | `make budget-wires` | the top's wire length and delay to every partition pin, the figures behind the budget set |
 | `make report-partition-clocks` | clock insertion at each partition pin of the routed top against the mean of the top's registers |
