@@ -45,14 +45,14 @@ the top's control survivor 106.
 this commit puts the bounded run of aged HI columns in the scheduler (DR-42), with
 the interface specification naming the cycle in which the RTL applies the bus
 direction and the reference model following it, and raises `dfi_phyupd_ack` only
-while the PHY still holds its request (DR-44). The bench has a DR-42 step and the
-steps that catch every hand mutant of the changed lines in `+test=mode`, and a
-DR-44 step in `+test=random`. Each fails on release 1.1's RTL
-(runs/2026-12-27-bench-dr42-dr44.txt). `make bench-sweep` passes 150 of 150 on the
+while the PHY still holds its request (DR-44). The bench has a DR-42 step in
+`+test=mode` and a DR-44 step in `+test=random`, and each fails on release 1.1's RTL
+(runs/2026-12-27-bench-dr42-dr44.txt). Of 15 hand mutants of the changed lines, the
+first bench caught 8, and two more steps of `mode` catch the other 7. `make bench-sweep` passes 150 of 150 on the
 ECO's RTL (bench of 8d91ae5). The partition clock step's trial loop is one procedure, with
 identical log lines on one tree (runs/2026-12-27-partition-clock-refactor.txt). A
 trial build of the ECO, outside the release flow, gave SIGNOFF PASS at `dmc_port`
-and `dmc_sched` and TOPTRIAL at `dmc_top` (runs/2026-12-27-eco-trial.rst). Release 1.2
+and `dmc_sched` and SIGNOFF PASS at `dmc_top` (28 checks), and `make checks check-faults` passed on its databases (flat timing clean at SS and FF in both modes; runs/2026-12-27-eco-trial.rst). Release 1.2
 still needs one pass of `make signoff` on a clean clone, the release runs and
 `make handoff`. Until then release 1.1 is the signed-off release, and the table
 below is its own.
@@ -104,7 +104,7 @@ derate, so paths through them are estimates.
   320 ps, 5.8 ps of margin (307.7 ps in release 1.0).
 - DR-42 and DR-44 are fixed in the RTL at this commit but in no release yet (above).
   In the ECO trial the scheduler's hold at FF is +3.7 ps against release 1.1's +6.2
-  (a scan link into a gated queue entry) and the top's setup at SS TOPSETUPSHORT against
+  (a scan link into a gated queue entry) and the top's setup at SS +35.7 ps against
   +50.6 (the same path from `u_port3/wd_valid`, 46 ps longer); both positive, with
   their paths in the trial's record.
 - DR-45 (open, medium): an aged HI request whose next command is a precharge can wait
