@@ -94,3 +94,17 @@ $(foreach run,$(HANDOFF_FLAT),$(eval $(call handoff_flat,$(run))))
 $(handoff_work)/flat.done: $(foreach run,$(HANDOFF_FLAT),$(handoff_work)/flat/$(run).txt)
 	@$(call handoff_step,flat_reports)
 	@touch $@
+
+# Comparison with an earlier release's hand-off, file by file: every level's
+# LEF pins and pin order must be equal, and each level in HANDOFF_SAME (whose
+# inputs did not change) equal but for dates. The planted faults show that
+# the comparison reports each kind of difference.
+HANDOFF_EARLIER ?=
+HANDOFF_SAME ?=
+.PHONY: handoff-compare handoff-compare-faults
+handoff-compare:
+	@test -n "$(HANDOFF_EARLIER)" || { echo "handoff-compare: set HANDOFF_EARLIER to the earlier hand-off's folder"; exit 1; }
+	@python3 scripts/handoff/compare.py --old $(HANDOFF_EARLIER) --new $(handoff_out) $(addprefix --same ,$(HANDOFF_SAME))
+
+handoff-compare-faults:
+	@python3 scripts/handoff/compare_faults.py --handoff $(handoff_out) --out build/handoff-compare-faults
