@@ -1,4 +1,8 @@
 name,figure,value
+dmc_port,bench_aged_dropped_first_read_cycle,48954
+dmc_port,bench_aged_hi_read_wait_cycles,107
+dmc_port,bench_aged_hi_writes_before_read,2
+dmc_port,bench_aged_return_cycle,48669
 dmc_port,bench_cycles,9270
 dmc_port,bench_dfi_data_beat_pct,84.8
 dmc_port,bench_read_cmd_latency_cycles,6
@@ -16,38 +20,46 @@ dmc_port,setup_slack_ns,0.004264
 dmc_port,synth_cells,17824
 dmc_port,timed_endpoints,22746
 dmc_port,wire_length_um,194625
+dmc_sched,bench_aged_dropped_first_read_cycle,48954
+dmc_sched,bench_aged_hi_read_wait_cycles,107
+dmc_sched,bench_aged_hi_writes_before_read,2
+dmc_sched,bench_aged_return_cycle,48669
 dmc_sched,bench_cycles,9270
 dmc_sched,bench_dfi_data_beat_pct,84.8
 dmc_sched,bench_read_cmd_latency_cycles,6
 dmc_sched,bench_read_data_latency_cycles,5
 dmc_sched,bench_reserved_slots_lost,0
-dmc_sched,cell_area_um2,7551.48
+dmc_sched,cell_area_um2,7512.4
 dmc_sched,core_area_um2,12859.5
 dmc_sched,die_area_um2,13081.5
 dmc_sched,excepted_endpoints,0
 dmc_sched,exceptions,4
-dmc_sched,hold_slack_ns,0.006204
+dmc_sched,hold_slack_ns,0.003732
 dmc_sched,period_ns,1.25
-dmc_sched,power_mw,8.429
-dmc_sched,setup_slack_ns,0.004877
-dmc_sched,synth_cells,59071
-dmc_sched,timed_endpoints,21560
-dmc_sched,wire_length_um,371958
+dmc_sched,power_mw,8.37363
+dmc_sched,setup_slack_ns,0.005135
+dmc_sched,synth_cells,59254
+dmc_sched,timed_endpoints,21584
+dmc_sched,wire_length_um,363842
+dmc_top,bench_aged_dropped_first_read_cycle,48954
+dmc_top,bench_aged_hi_read_wait_cycles,107
+dmc_top,bench_aged_hi_writes_before_read,2
+dmc_top,bench_aged_return_cycle,48669
 dmc_top,bench_cycles,9270
 dmc_top,bench_dfi_data_beat_pct,84.8
 dmc_top,bench_read_cmd_latency_cycles,6
 dmc_top,bench_read_data_latency_cycles,5
 dmc_top,bench_reserved_slots_lost,0
-dmc_top,cell_area_um2,3197.09
+dmc_top,cell_area_um2,3206.17
 dmc_top,core_area_um2,102235
 dmc_top,die_area_um2,102945
 dmc_top,excepted_endpoints,450
 dmc_top,exceptions,16
-dmc_top,hold_slack_ns,0.004615
+dmc_top,hold_slack_ns,0.004917
 dmc_top,max_delays_ns,1.25
 dmc_top,period_ns,1.25
-dmc_top,power_mw,270.872
-dmc_top,setup_slack_ns,0.050577
-dmc_top,synth_cells,10018
+dmc_top,power_mw,270.767
+dmc_top,setup_slack_ns,0.035742
+dmc_top,synth_cells,10071
 dmc_top,timed_endpoints,19246
-dmc_top,wire_length_um,573135
+dmc_top,wire_length_um,572329
