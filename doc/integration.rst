@@ -14,7 +14,11 @@ The outline described here is the one fixed at the RTL freeze. Figures marked
 (eighth build) were measured on the eighth build (run record *Eighth build of
 every level*, ``runs/2026-12-26-eighth-build.rst``), which is built on this
 outline and whose sign-off runs and checks ran at commit 9168b21. A figure
-that the eighth build did not measure names the build that did.
+that the eighth build did not measure names the build that did. Release 1.2
+(the eleventh build, run record *Eleventh build: release 1.2*,
+``runs/2026-12-27-eleventh-build.rst``) keeps the outlines, the pin order,
+the power grid and the budget set of release 1.1; its figures are marked
+(eleventh build) where they moved.
 
 
 Outline and placement
@@ -66,7 +70,9 @@ from the mean clock arrival, and many of the registers behind them, in the
 partitions, are clocked later than the mean. The hold repair after the top's
 clock tree therefore put in 6,484 delay cells for 5,416 endpoints, beside the
 top's 10,018 synthesized cells (eighth build, runs/2026-12-26-eighth-build.rst,
-and the same in the tenth). In the eighth build a 25 x 16 um window of the band
+and the same in the tenth), and 6,561 delay cells for 5,121 endpoints beside
+10,071 synthesized cells in release 1.2, with 7 more after global routing
+(eleventh build). In the eighth build a 25 x 16 um window of the band
 above ``u_port3`` held 609 of them among 290 input and 105 output buffers. The
 routed top picture in the README colours them apart from the top's units.
 
@@ -535,7 +541,12 @@ describes. The tenth build, one pass of ``make signoff`` at commit 592bf28
 of that flow on the eighth build's databases
 (``runs/2026-12-27-partition-clock-trial.rst``). The routed ECO then moved
 11 LVT clock buffers above ``u_port2``'s and ``u_sched``'s pins to SLVT to
-repair hold into them.
+repair hold into them. In release 1.2 (eleventh build) the same step brought
+the pins to 270.4, 268.3, 270.5, 259.2 and 267.8 ps at SS, against the top's
+mean of 486.7 ps, and to 156.9, 151.6, 154.8, 157.0 and 152.3 ps at FF (mean
+283.5 ps), 11.2 ps apart at SS and 5.4 ps at FF; the routed ECO moved one
+clock buffer, ``clkbuf_partition_3`` above ``u_port3``'s pin, to SLVT for
+hold into it, and 11 for the top's port register skew.
 
 The latest register of a partition, its pin's late arrival plus the view's
 longest clock path inside, came at most +69.2 ps after the top's mean at SS
@@ -559,7 +570,10 @@ latest at 592.6 ps, so the worst lay 83.3 ps early and 80.7 ps late. The
 seventh build had passed at both corners (worst 60.0 ps at SS). In the
 tenth build, with the pins balanced, the check passed at both corners: the
 worst register lay 45.7 ps from the mean of 498.5 ps at SS and 33.2 ps from
-the mean of 298.2 ps at FF (``runs/2026-12-27-checks-tenth-build.txt``).
+the mean of 298.2 ps at FF (``runs/2026-12-27-checks-tenth-build.txt``). In
+release 1.2 (eleventh build) the worst lay 53.2 ps from the mean of 507.3 ps
+at SS (the scheduler's far end) and 34.8 ps from the mean of 298.7 ps at FF
+(``runs/2026-12-27-checks-eleventh-build.txt``).
 
 Resets
 ======
@@ -898,13 +912,14 @@ Sign-off status
 ===============
 
 Every level is signed off, and the macro is clear of the project's own
-checks. The tenth build, one ``make signoff`` from a clean clone of commit
-592bf28 on an empty build folder, gave these verdicts, each as its
-``report.json`` states it, and the project's checks at the end of the same
-``make signoff`` gave those of the last two rows
-(``runs/2026-12-27-tenth-build.rst``):
+checks. The eleventh build (release 1.2), one ``make signoff`` from a clean
+clone of commit 56026c8 on an empty build folder, gave these verdicts, each
+as its ``report.json`` states it, and the project's checks at the end of the
+same ``make signoff`` gave those of the last two rows
+(``runs/2026-12-27-eleventh-build.rst``; the tenth build, release 1.1, gave
+the same verdicts):
 
-.. list-table:: Verdicts (tenth build)
+.. list-table:: Verdicts (eleventh build)
    :header-rows: 1
    :widths: 22 20 58
 
@@ -923,10 +938,10 @@ checks. The tenth build, one ``make signoff`` from a clean clone of commit
    * - flat timing, SS and FF, both modes
      - PASS
      - nothing, 54 pairs of parts in functional mode and 56 in scan shift;
-       worst setup +37.9 ps (SS), worst hold +6.4 ps at SS and +5.7 ps at FF
+       worst setup +32.4 ps (SS), worst hold +18.3 ps at SS and +7.0 ps at FF
    * - flat skew, SS and FF, functional mode
      - PASS
-     - nothing; worst 45.7 ps from the mean at SS and 33.2 ps at FF (see
+     - nothing; worst 53.2 ps from the mean at SS and 34.8 ps at FF (see
        Clocks)
 
 The checks that are not in these counts had nothing to judge (N/A). At every
@@ -943,8 +958,9 @@ The eighth build's sign-off runs at commit 9168b21 also passed at every
 level, and ``signoff run --release`` on its databases, at commit 1e23497,
 gave SIGNOFF PASS at ``dmc_port`` (29 checks), ``dmc_sched`` (28) and
 ``dmc_top`` (30), as release 1.0; its flat skew check failed at SS (83.3 ps
-against 62.5 ps). The release runs on the tenth build are recorded in
-*Gyrolite-DMC release 1.1*.
+against 62.5 ps). The release runs on the tenth build and on the eleventh
+are recorded in *Gyrolite-DMC releases*, sections Release 1.1 and Release
+1.2.
 
 These are not covered by any check:
 
@@ -984,6 +1000,33 @@ is 9168b21 with the record run's ``runs/signoff.csv`` committed, and its check
 passed on all 60 files that sign-off judged. The check passes on runs that are
 OPEN or FAIL and says so in a note, because whether the views may be released
 is for the sign-off verdicts to decide.
+
+To see what a new release changes, ``make handoff-compare
+HANDOFF_EARLIER=DIR`` compares this hand-off with an earlier one, file by
+file (``scripts/handoff/compare.py``). It fails unless every level's LEF pins
+(names, directions, uses and shapes) and pin order equal the earlier ones,
+and, for each level named in ``HANDOFF_SAME``, unless every file equals the
+earlier one but for the records that carry the date of writing (GDS BGNLIB
+and BGNSTR, SPEF ``*DATE``). Other differences are listed, and a GDS that
+differs is compared structure by structure. Release 1.2's hand-off against
+release 1.1's, with ``HANDOFF_SAME=dmc_port``, passed: all three LEFs, pin
+orders, constraint files and budget sets, and the port's netlist and
+Liberty, are equal in bytes, and the port's GDS and SPEF equal but for their
+dates (``runs/2026-12-27-handoff-compare-1.1-1.2.txt``).
+
+The top's GDS holds a standard cell's shapes more than once where the
+partitions use the cell too. The flow's GDS merge (``util/def2stream.py`` of
+the flow scripts) reads the kit's GDS and then each partition's GDS into one
+layout, and KLayout's reader by default adds the shapes of a cell whose name
+it already holds to that cell (cell conflict resolution ``AddToCell``). In
+release 1.2's top GDS each of the 165 standard cells has the kit's shapes
+once plus once for each partition GDS that holds the cell: 6 once, 63 twice
+and 96 three times, exactly on top of each other (release 1.1: 7, 63 and 99
+of 169). This was read from the GDS files with KLayout, cell by cell against
+the kit's GDS. The geometry is the same, and sign-off's DRC and LVS ran on
+this GDS; a tool that counts shapes or checks for duplicates sees the
+repeats. A merge that skips a partition's copy of a cell already loaded would
+remove them; it is not in this release.
 
 .. list-table::
    :header-rows: 1

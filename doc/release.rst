@@ -1,6 +1,348 @@
-===========================
-Gyrolite-DMC release 1.1
-===========================
+=====================
+Gyrolite-DMC releases
+=====================
+
+Each release is the hard macro ``dmc_top``, with its partitions ``dmc_port``
+(placed four times) and ``dmc_sched``, from one build whose levels are all
+SIGNOFF PASS. The latest comes first.
+
+Release 1.2
+===========
+
+Release 1.2 is a functional ECO of release 1.1: it fixes two faults of the
+slot guarantees that release 1.1 listed as open, DR-42 in the scheduler and
+DR-44 in the top's DFI control, and leaves the rest of the block as released.
+It is commit a77d81c. Every level is SIGNOFF PASS in the eleventh build,
+one ``make signoff`` of one commit from a clean clone on an empty build
+folder; every project check passed in the same run; and ``signoff run
+--release`` passed at every level on that build's databases.
+
+Commit and run
+--------------
+
+The eleventh build (run record *Eleventh build: release 1.2*,
+``runs/2026-12-27-eleventh-build.rst``) ran ``make signoff THREADS=4
+THREADS_dmc_top=14 SIGNOFF_FLAGS=--record`` once, on a clean clone of
+56026c8 with an empty build folder, from synthesis of every level to the
+project's checks, in 2 h 40 min, and ended with exit status 0.
+
+The release commit a77d81c is 56026c8 with the build's figures in
+``runs/signoff.csv``, which ``--record`` wrote, the hand-off comparison
+(``make handoff-compare``, commit 79ac842), and the build's record and
+excerpts under ``runs/``; the pictures, these notes and the README followed
+in later commits, which change no file that the flow or sign-off reads. None
+of the files
+that sign-off judged differs between 56026c8 and a77d81c, as the
+hand-off's manifest check confirms for all 60 of them. On a clean
+checkout of a77d81c in the build's clone, each level then ran
+``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL``
+(3, 3 and 6 threads), and ``make handoff`` wrote the views. The release
+runs' excerpts are in ``runs/2026-12-27-release-1.2.txt``.
+
+The change and its reason
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - row
+     - change
+     - reason
+   * - DR-42 (medium)
+     - In degraded mode, while the aged HI requests whose column command
+       waits only for the bus timing are of both directions, the direction
+       of the last aged HI column command keeps the bus until 8 such
+       commands in a row have had it, and then the other direction takes
+       it (*Gyrolite-DMC interface*, section Arbitration). The scheduler's
+       queue counts the run with a direction bit and a 4-bit count, fed
+       from the command register, so that the count is outside the loop of
+       the select and the bank state (commits f5d2f85 and 0520a97). The
+       specification names the cycle in which the RTL applies the
+       direction, one cycle after it is judged, for this rule and for
+       DR-36's, and says why every bound still holds; the reference model
+       follows that cycle (d995dff).
+     - With three HI ports in degraded mode, an aged HI read could starve
+       behind the aged writes of the other HI ports: in the model case
+       ``degraded_aged_writes_of_other_ports`` port 1's reads waited at
+       least 2,213 cycles, the overrun cancelled the return to normal mode
+       and the dropped port was never resumed.
+   * - DR-44 (low)
+     - The top's DFI control raises ``dfi_phyupd_ack`` in cycle *A* only
+       while ``dfi_phyupd_req`` is still high at the pins in cycle *A* - 1;
+       the update's state still steps as in release 1.1, so that the hold
+       and a controller update that falls due keep their timing (209bc7f).
+       The specification gives a request withdrawn in *A* - 1 the window of
+       a withdrawn request, to *A* + 2 (e1b8fd7; section Updates).
+     - Under the handshake of *Gyrolite-DMC interface*, section Updates,
+       the acknowledge answers only a request that the PHY still holds;
+       release 1.1 acknowledged a request withdrawn in cycle *A* - 1 for
+       one cycle.
+
+The other commits since release 1.1 change the bench, the documents, the
+flow's partition clock step (its buffer trials in one procedure, 1d3dfd6,
+with identical log lines on one tree:
+``runs/2026-12-27-partition-clock-refactor.txt``), the floorplan picture
+(``make picture``) and the hand-off comparison. The outlines, the pin order
+of every level, the power grid and the budget set are release 1.1's.
+
+Rows that it closes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - row
+     - the run that reaches the case
+   * - DR-42
+     - ``make model-test``: ``degraded_aged_writes_of_other_ports`` and
+       ``degraded_aged_writes_dense`` pass, with no expected failure left.
+       The bench's DR-42 step, the last steps of ``+test=mode`` (three HI
+       ports in degraded mode, two streaming writes and one reading and
+       writing, port 2 dropped), asserts the aged read's wait against
+       ``OVERRUN_LIMIT``, the return to normal mode and the dropped port's
+       first read after it: the read waited 107 cycles in the
+       eleventh build's sign-off bench. On release 1.1's RTL the step fails
+       (``a HI read of port 1 (accepted 47933) waited 1222 cycles,
+       OVERRUN_LIMIT 512``; *Verification*).
+   * - DR-44
+     - The end of ``+test=random``: the bench's DFI model withdraws PHY
+       requests in *A* - 1, on an idle controller, with data in flight and
+       with a controller update due, and fails any acknowledge of a
+       withdrawn request and any command in its window. On release 1.1's
+       RTL it fails (``dfi_phyupd_ack rose in cycle 17744 for the request
+       from 17737 withdrawn in cycle 17743 (A - 1)``).
+
+Both are standing runs of ``make bench`` and of sign-off's ``bench``. Of 15
+hand mutants of the changed lines, the bench of 261cf70 caught 8, and the two
+steps of ``mode`` in 8ac4f0f catch the other 7 (the 8 were not run again with
+the final bench); sign-off's own mutants are below. ``make bench-sweep`` passed 150
+of 150 runs with no slot lost on the ECO's RTL (bench of 8d91ae5). DR-45,
+found by the bench's tuning sweeps of the DR-42 step, stays open.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - ``make signoff`` (eleventh build, ``--record``)
+     - ``signoff run --release``
+     - Outline
+   * - ``dmc_port``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - 77 x 145.8 um (as 1.1)
+   * - ``dmc_sched``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+     - 114 x 114.75 um (as 1.1)
+   * - ``dmc_top``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (control mutants 20 of 20)
+     - 476 x 216.27 um (as 1.1)
+
+The release runs add ``record``, which compares each run's main figures
+with ``runs/signoff.csv`` of the release commit. Nothing is entered in
+``signoff/pending``. The project's checks (``make checks check-faults``)
+passed at the end of the same ``make signoff``: flat timing at SS and FF in
+both modes (worst setup +32.4 ps at SS, worst hold +18.3 ps at SS and +7.0 ps
+at FF), flat skew (53.2 ps from the mean at SS and 34.8 ps at FF, against
+62.5), scan shift, four-state reset, level figures and feed IR, with every
+planted fault caught (``runs/2026-12-27-checks-eleventh-build.txt``).
+
+.. list-table:: Figures of the eleventh build (release 1.1's in parentheses)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``dmc_port``
+     - ``dmc_sched``
+     - ``dmc_top``
+   * - synthesized cells
+     - 17,824 (17,824)
+     - 59,254 (59,071)
+     - 10,071 of its own (10,018)
+   * - clock-pin slew at TT, port register skew at SS
+     - 44.3, 24.0 ps (the same)
+     - 51.1, 6.5 ps (42.9, 9.6)
+     - 25.7, 49.3 ps (45.4, 51.8)
+   * - worst data slew (limit 320 ps)
+     - 272.6 ps (the same)
+     - 254.5 ps (255.0)
+     - 312.6 ps (314.2)
+   * - static IR drop
+     - 0.28% (the same)
+     - 0.21% (the same)
+     - 2.08% (the same)
+   * - power, typical corner
+     - 63.7 mW (the same)
+     - 8.4 mW (the same)
+     - 270.8 mW (270.9)
+   * - coverage, lines and branches
+     - 99.5%, 99.5%
+     - 100%, 99.8%
+     - 99.9%, 99.6%
+   * - mutants caught (control mutants)
+     - 100% (100%)
+     - 96.7% (100%), survivor 29 as in 1.1
+     - 100% (100%)
+
+At the top the sustained workload keeps 84.8% of the DFI cycles busy with
+data, a read takes 6 cycles to its first DFI command and 5 from the DFI data
+to R valid, no reserved slot is lost, and the DR-42 step's aged read waits
+107 cycles against ``OVERRUN_LIMIT`` 512 (the bench's figures in each run).
+
+Margins against release 1.1
+---------------------------
+
+.. list-table:: Worst slack over every mode and corner, ps (eleventh build; release 1.1 in parentheses)
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Level
+     - setup (SS)
+     - hold (FF)
+     - against release 1.1
+   * - ``dmc_port``
+     - +4.3 (+4.3)
+     - +5.4 (+5.4)
+     - equal: the same database
+   * - ``dmc_sched``
+     - +5.1 (+4.9)
+     - +3.7 (+6.2)
+     - hold lower, below
+   * - ``dmc_top``
+     - +35.7 (+50.6)
+     - +4.9 (+4.6)
+     - setup lower, below
+
+TNS is 0 at every level, mode and corner. Two margins are below release
+1.1's, both positive:
+
+- **The scheduler's hold at FF, +3.7 ps (+6.2).** The worst hold path, in
+  both modes, is a scan link: ``u_mode/mode[0]`` (QN) to the SI pin of
+  ``u_queue/g_entry[1].payload_stored[26]``, whose clock comes through the
+  entry's payload clock gate 16 ps after the launching register's. The run's
+  new registers changed the scan order, which the flow stitches by
+  placement, so this link is new (in release 1.1 that SI pin was fed from
+  ``g_entry[2].payload_stored[26]`` with +44.2 ps). The flow's hold repair
+  after global routing aims at 10 ps on the global route's estimate, and the
+  routed link came out at +3.7 ps. The next paths are +3.8 ps
+  (``req_col[14]`` to ``g_entry[7].payload_stored[26]``) and +5.0 ps.
+- **The top's setup at SS, +35.7 ps (+50.6).** The worst path is release
+  1.1's, from ``u_port3/wd_valid`` to ``u_wr_station.dfi_wrdata_mask[24]``:
+  ``wd_valid`` leaves the port at 654 ps and fans out through eleven
+  buffers across the hub to the write station's mask registers. Its data
+  arrive at 1,660 ps against 1,614 ps in release 1.1. The top's netlist
+  changed with DR-44's gate (10,071 synthesized cells against 10,018), so
+  its placement and the buffering of this net came out otherwise, and the
+  path is 46 ps longer. Flat timing gives the same path +32.4 ps.
+
+The scheduler's setup rose from +4.9 to +5.1 ps; its worst path is an
+output path (``u_select/rd_tag[8]`` to ``p1_rd_tag[3]``), and its worst
+register-to-register path is in the loop of the select and the bank state
+(``t_rp[2]`` to ``u_queue/candidate_q[23]``, +8.0 ps). The run's count and
+direction registers have +410.6 ps at their inputs and start no endpoint's
+worst path, so the count is not in that loop. The scheduler has 59,254
+synthesized cells against sign-off's limit of 60,000.
+
+Views against release 1.1
+-------------------------
+
+``make handoff-compare HANDOFF_EARLIER=<release 1.1's hand-off>
+HANDOFF_SAME=dmc_port`` (``scripts/handoff/compare.py``) compared the 43
+files of the two hand-offs, file by file, and passed
+(``runs/2026-12-27-handoff-compare-1.1-1.2.txt``). It requires every level's
+LEF pins and pin order to equal the earlier hand-off's, and each file of the
+port partition, whose inputs did not change, to be equal but for its dates;
+``make handoff-compare-faults`` shows it pass new dates and report each of
+four planted faults (a GDS coordinate, a LEF pin shape, two rows of the
+pin order, a netlist line).
+
+.. list-table:: Release 1.2's views against release 1.1's
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Views
+     - against release 1.1
+   * - LEF of every level
+     - equal in bytes: 1,487 pins of ``dmc_port``, 615 of ``dmc_sched`` and
+       3,798 of ``dmc_top``, with their directions, uses, shapes, sizes and
+       obstructions
+   * - pin order of every level
+     - equal in bytes (1,485, 613 and 3,796 signal pins)
+   * - constraints of every level, budget sets of both partitions
+     - equal in bytes
+   * - ``dmc_port``: netlist and Liberty at SS, TT and FF
+     - equal in bytes
+   * - ``dmc_port``: GDS and SPEF at SS, TT and FF
+     - equal but for the dates: the GDS's 117 structures are equal once the
+       118 date records (BGNLIB, BGNSTR) are set aside, and each SPEF
+       differs in its ``*DATE`` line only
+   * - ``dmc_sched``: GDS, netlist, Liberty and SPEF
+     - changed (DR-42): the GDS's ``dmc_sched`` structure and two via
+       structures differ, with 10 standard cells no longer used and 4 new
+       ones
+   * - ``dmc_top``: GDS, netlist, Liberty, SPEF and flat timing
+     - changed (DR-44, and the scheduler inside it): 212 of the GDS's
+       structures are equal, ``dmc_port`` among them
+
+The port partition's database is the tenth build's, byte for byte, because
+its sources and flow inputs did not change and its flow repeats exactly at
+its fixed thread count; only the date records that the GDS and SPEF writers
+put in differ. Between release 1.1 (baeb054) and release 1.2 the flow,
+constraints, sign-off configurations and design files differ only in
+``flow/scripts/partition_clock_balance.tcl`` (the refactor above), and the
+RTL only in ``rtl/sched/dmc_sched.sv``, ``dmc_sched_queue.sv``,
+``dmc_sched_select.sv`` (DR-42) and ``rtl/top/dmc_top_dfi_ctrl.sv`` (DR-44)
+(``git diff --stat baeb054 a77d81c``). So the power grid and the budget set
+are release 1.1's; the LEFs are equal, and the static IR drop is the same at
+every level.
+
+Open items
+----------
+
+- **Margins** below release 1.1's: the scheduler's hold at FF (+3.7 against
+  +6.2 ps) and the top's setup at SS (+35.7 against +50.6 ps), above.
+  Against the fifth build, setup at SS is also lower at the port (+4.3
+  against +5.2 ps), and hold at FF at the port (+5.4 against +7.9 ps).
+- **The top's worst data slew** is 312.6 ps at SS (``output3484/Y``)
+  against 320 ps.
+- **DR-45** (medium, open): in degraded mode an aged HI request whose next
+  command is a precharge can wait behind another HI port's row hits to its
+  bank; no rule bounds it, and neither the model nor the RTL is changed. It
+  was found by the bench's tuning sweeps of the DR-42 step, and release
+  1.1's RTL behaves the same.
+- **The bench's DR-42 step** bounds the aged read's wait; the count of aged
+  HI writes that it sees is only a lower bound from the pins. DR-44's window
+  of a request withdrawn in *A* - 1 (to *A* + 2) has not been seen to fail
+  on a bad RTL.
+- **Hand mutants:** of the 15 hand mutants of the changed lines, the bench
+  of 261cf70 caught 8, and the two steps of ``mode`` in 8ac4f0f catch the
+  other 7; the 8 were not run again with the final bench.
+- **Mutant survivor** sched 29 (the rescan's phase after reset) is judged
+  not killable (*Verification*, section Coverage and mutants).
+- **The top's GDS** holds most standard cells' shapes two or three times
+  over, exactly on top of each other (96 of its 165 standard cells three
+  times, 63 twice), as release 1.1's did: the flow's GDS merge reads each
+  partition's GDS into the top's layout, and KLayout adds the shapes of a
+  same-named cell to the one already loaded (*Gyrolite-DMC integration
+  notes*, section Hand-off views). The geometry is the same, sign-off's DRC
+  and LVS ran on this GDS, and the partitions inside it equal their own GDS;
+  a tool that counts shapes sees the repeats.
+- **Estimates.** Paths through the register files rest on the macro's
+  typical-only Liberty with a 10% derate.
+- **Not covered by any check:** current density in the supply grid, the
+  chip's drop up to the bumps, the inside of the register files, antennas
+  (the kit has no rules), devices in LVS (sign-off traces metal and vias to
+  the pins), and DRC outside the windows that sign-off samples.
+
+Release 1.1
+===========
 
 Release 1.1 is the hard macro ``dmc_top``, with its partitions ``dmc_port``
 (placed four times) and ``dmc_sched``, at commit baeb054. Every level is
@@ -10,7 +352,7 @@ run; and ``signoff run --release`` passed at every level on that build's
 databases.
 
 Commit and run
-==============
+--------------
 
 The tenth build (run record *Tenth build: the closure's one pass*,
 ``runs/2026-12-27-tenth-build.rst``) ran ``make signoff THREADS=4
@@ -28,7 +370,7 @@ build/release/LEVEL`` (3, 3 and 6 threads), and ``make handoff`` wrote the
 views. The release runs' excerpts are in ``runs/2026-12-27-release-1.1.txt``.
 
 Changes since release 1.0
-=========================
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +396,7 @@ Changes since release 1.0
 The RTL is unchanged since release 1.0.
 
 Verdicts
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +483,7 @@ worst hold +6.4 ps at SS and +5.7 ps at FF. The flat skew of the interface
 registers is 45.7 ps from the mean at SS and 33.2 ps at FF, against 62.5 ps.
 
 Views and manifest
-==================
+------------------
 
 ``make handoff`` wrote 43 views of every level from the tenth build's
 databases, with ``manifest.json``, whose check passed: every view is the
@@ -259,7 +601,7 @@ top's GDS equal their own GDS. The views are built, not committed;
 
 
 Open items
-==========
+----------
 
 - **Margins.** Setup at SS is below the fifth build's at the port (+4.3
   against +5.2 ps) and the scheduler (+4.9 against +5.2 ps), and hold at FF

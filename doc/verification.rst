@@ -652,6 +652,11 @@ mutant figures, which bind at a release. The release run of release 1.1
 (``signoff run signoff/dmc_top.toml --release`` at baeb054, on the tenth
 build's databases, ``runs/2026-12-27-release-1.1.txt``) catches 30 of 30
 mutants and 20 of 20 control mutants by the twelve runs alone.
+The release runs of release 1.2 (``signoff run --release`` at a77d81c, on
+the eleventh build's databases, ``runs/2026-12-27-release-1.2.txt``), with
+the ECO's RTL and the bench's steps for DR-42 and DR-44, give 100% at the
+port partition, 96.7% at the scheduler (survivor 29, as before) and
+100% at the top, with control mutants at 100% at every level.
 
 .. list-table:: Function checks of ``dmc_top`` in sign-off at d4e64eb
    :header-rows: 1

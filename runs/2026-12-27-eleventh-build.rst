@@ -263,3 +263,51 @@ Flat skew: the worst port register lies 53.2 ps from the mean at SS
 (``u_sched``, far end; tenth build 45.7) and 34.8 ps at FF (33.2). The routed
 partition pins lie 11.2 ps apart at SS and 5.4 ps at FF (tenth build: 33.1 and
 21.6).
+
+Release runs and hand-off
+-------------------------
+
+Release 1.2 is commit a77d81c: 56026c8 with the build's ``runs/signoff.csv``,
+this record and its excerpts, and the hand-off comparison of 79ac842. In the
+build's clone, checked out clean at a77d81c, the three release runs ran side
+by side from 22:02, at 3, 3 and 6 threads, beside ``make handoff`` (3 jobs
+of one thread, 22:02 to 22:07) and then the pictures below:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (22:02 to 22:20)
+   SIGNOFF PASS dmc_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults (22:02 to 22:26)
+   SIGNOFF PASS dmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                  (22:02 to 22:44)
+
+Excerpts: runs/2026-12-27-release-1.2.txt. ``make handoff`` wrote 43 views,
+and its check passed on all 60 files that sign-off judged, at commit a77d81c
+(runs/2026-12-27-handoff-eleventh-build.txt). ``make handoff-compare``
+against release 1.1's hand-off, with ``HANDOFF_SAME=dmc_port``, passed, and
+``make handoff-compare-faults`` on this hand-off passed
+(runs/2026-12-27-handoff-compare-1.1-1.2.txt): 18 of the 43 files are equal
+in bytes (the three LEFs, pin orders, constraint files and budget sets, and
+the port's netlist and Liberty), the port's GDS and its three SPEF files are
+equal but for their dates, and the scheduler's and the top's GDS, netlists,
+Liberty and SPEF, and the flat timing reports, changed.
+
+Pictures
+--------
+
+``make LEVEL-report`` drew the routed layouts in the build's clone at a77d81c:
+runs/2026-12-27-dmc_port-eleventh-build.png,
+runs/2026-12-27-dmc_sched-eleventh-build.png and
+runs/2026-12-27-dmc_top-eleventh-build.png. ``make picture`` drew the
+floorplan of the routed top (runs/2026-12-27-dmc_top-release-1.2.png, the
+README's picture): 6,568 hold delay cells (6,537 HB4xp67 and 31 BUFx2),
+3,778 pin buffers, 2,790 repair and clock tree buffers, and the top's units
+from 123 to 3,113 cells, with 8 cells traced to no unit.
+
+What is still open
+------------------
+
+- The two margins below release 1.1's, above (the scheduler's hold at FF and
+  the top's setup at SS), both positive.
+- The top's GDS repeats the shapes of standard cells that the partitions also
+  use (*Gyrolite-DMC integration notes*, section Hand-off views), as in
+  release 1.1.
+- DR-45 stays open (review table).

@@ -569,6 +569,36 @@ the row says otherwise.
      - 0
      - 3,206 own and 5 partitions (die 476 x 216.27)
      - 2026-12-27-eco-trial.rst
+   * - 2026-12-27 eleventh build
+     - dmc_port
+     - make signoff at 56026c8, clean clone, empty folder, one pass (release 1.2); SIGNOFF PASS
+     - +4.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,602 (die 77 x 145.8)
+     - 2026-12-27-eleventh-build.rst
+   * - 2026-12-27 eleventh build
+     - dmc_sched
+     - make signoff at 56026c8, clean clone, empty folder, one pass (release 1.2); SIGNOFF PASS
+     - +5.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 7,512 (die 114 x 114.75)
+     - 2026-12-27-eleventh-build.rst
+   * - 2026-12-27 eleventh build
+     - dmc_top
+     - make signoff at 56026c8, clean clone, empty folder, one pass (release 1.2); SIGNOFF PASS
+     - +35.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,206 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-27-eleventh-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

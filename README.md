@@ -11,10 +11,10 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed floorplan, ECO trial](runs/2026-12-27-dmc_top-eco-trial.png)
+![dmc_top routed floorplan, release 1.2](runs/2026-12-27-dmc_top-release-1.2.png)
 
-The picture is the routed top of the ECO trial (476 x 216.27 um,
-runs/2026-12-27-eco-trial.rst), drawn by `make picture` (scripts/draw_top.py) from
+The picture is the routed top of release 1.2 (476 x 216.27 um, the eleventh build,
+runs/2026-12-27-eleventh-build.rst), drawn by `make picture` (scripts/draw_top.py) from
 the routed database: the five partition instances, the keep-out, the placement
 blockages, the pin edges and the top's own cells coloured by unit, with the hold
 delay cells apart. Its floorplan, outlines and pin order are release 1.1's.
@@ -24,64 +24,53 @@ table (doc/design_review.rst). The outlines are fixed at the freeze from the fif
 build's routed occupancy: `dmc_port` 77 x 145.8 um, `dmc_sched` 114 x 114.75 um, the
 top 476 x 216.27 um.
 
-**Status: closed; every level SIGNOFF PASS in one pass of `make signoff`, and every
-project check passes.** The tenth build (runs/2026-12-27-tenth-build.rst) ran
-`make signoff THREADS=4 THREADS_dmc_top=14 SIGNOFF_FLAGS=--record` once, on a clean
-clone of 592bf28 with an empty build folder, in 4 h 30 min. It gave SIGNOFF PASS at
-`dmc_port` (28 checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks
-check-faults` passed: flat timing at SS and FF in both modes, flat skew (45.7 ps at
-SS against 62.5), scan shift, four-state reset, level figures and feed IR, with
-every planted fault caught. `signoff/pending` is empty. **Release 1.1** is commit
-baeb054 (592bf28 with the build's figures in `runs/signoff.csv`): `signoff run
---release` gave SIGNOFF PASS at `dmc_port` (29 checks), `dmc_sched` (28) and `dmc_top`
-(30, control mutants 20 of 20 by the design's own bench), and `make handoff` passed
-its manifest check (doc/release.rst, runs/2026-12-27-release-1.1.txt). Since release 1.0 (1e23497,
-the eighth build) the top balances the partitions' clock pins after global routing
-against its own registers (commit 05e2896, specification section Clock plan), which
-took the flat skew at SS from 83.3 to 45.7 ps, and the bench's `hazard` step catches
-the top's control survivor 106.
-
-**In progress: the ECO for release 1.2 (DR-42 and DR-44).** Branch work merged at
-this commit puts the bounded run of aged HI columns in the scheduler (DR-42), with
-the interface specification naming the cycle in which the RTL applies the bus
-direction and the reference model following it, and raises `dfi_phyupd_ack` only
-while the PHY still holds its request (DR-44). The bench has a DR-42 step in
-`+test=mode` and a DR-44 step in `+test=random`, and each fails on release 1.1's RTL
-(runs/2026-12-27-bench-dr42-dr44.txt). Of 15 hand mutants of the changed lines, the
-first bench caught 8, and two more steps of `mode` catch the other 7. `make bench-sweep` passes 150 of 150 on the
-ECO's RTL (bench of 8d91ae5). The partition clock step's trial loop is one procedure, with
-identical log lines on one tree (runs/2026-12-27-partition-clock-refactor.txt). A
-trial build of the ECO, outside the release flow, gave SIGNOFF PASS at `dmc_port`
-and `dmc_sched` and SIGNOFF PASS at `dmc_top` (28 checks), and `make checks check-faults` passed on its databases (flat timing clean at SS and FF in both modes; runs/2026-12-27-eco-trial.rst). Release 1.2
-still needs one pass of `make signoff` on a clean clone, the release runs and
-`make handoff`. Until then release 1.1 is the signed-off release, and the table
-below is its own.
+**Status: release 1.2, every level SIGNOFF PASS in one pass of `make signoff`, and
+every project check passes.** Release 1.2 is a functional ECO of release 1.1: the
+scheduler bounds a run of aged HI column commands in one direction in degraded mode
+(DR-42), and the top's DFI control raises `dfi_phyupd_ack` only while the PHY still
+holds its request (DR-44). Both rows are closed with runs that reach their cases: the
+model's cases and the bench's DR-42 step in `+test=mode` and DR-44 step in
+`+test=random`, each of which fails on release 1.1's RTL
+(runs/2026-12-27-bench-dr42-dr44.txt). The eleventh build
+(runs/2026-12-27-eleventh-build.rst) ran `make signoff THREADS=4 THREADS_dmc_top=14
+SIGNOFF_FLAGS=--record` once, on a clean clone of 56026c8 with an empty build folder,
+in 2 h 40 min. It gave SIGNOFF PASS at `dmc_port` (28 checks), `dmc_sched` (27) and
+`dmc_top` (29), and `make checks check-faults` passed: flat timing at SS and FF in
+both modes, flat skew (53.2 ps at SS against 62.5), scan shift, four-state reset,
+level figures and feed IR, with every planted fault caught. `signoff/pending` is
+empty. **Release 1.2** is commit a77d81c (56026c8 with the build's figures in
+`runs/signoff.csv`): `signoff run --release` gave SIGNOFF PASS at `dmc_port` (29 checks), `dmc_sched` (28) and `dmc_top` (30, control mutants 20 of 20), and `make handoff`
+passed its manifest check. `make handoff-compare` against release 1.1's hand-off
+shows every level's LEF pins and pin order equal, and the port partition's files
+equal but for their dates (doc/release.rst, runs/2026-12-27-release-1.2.txt,
+runs/2026-12-27-handoff-compare-1.1-1.2.txt).
 
 ## Targets and results
 
-From the tenth build (sign-off `--record`, commit 592bf28, runs/2026-12-27-tenth-build.rst),
-unless the row says otherwise.
+From the eleventh build, release 1.2 (sign-off `--record`, commit 56026c8,
+runs/2026-12-27-eleventh-build.rst), unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | DFI data beats, sustained workload | at least 75% | 84.8% | sign-off `bench`, `+test=workload` |
 | AXI read request to first DFI command | at most 6 cycles | 6 cycles | the same |
 | DFI read data to AXI R valid | at most 7 cycles | 5 cycles | the same |
-| reserved slots lost | 0 in either mode | 0 in all 13 standing runs; 0 in `make bench-sweep` (random 1 to 80, table 1 to 40, slots 1 to 30, 150 of 150 pass) | sign-off `bench`; `make bench-sweep` at 720cd1d |
+| aged HI read's wait in degraded mode (DR-42 step) | at most `OVERRUN_LIMIT` (512 cycles in the step) | 107 cycles, then the return to normal mode and the dropped port's first read | sign-off `bench`, `+test=mode` |
+| reserved slots lost | 0 in either mode | 0 in all 13 standing runs; 0 in `make bench-sweep` (random 1 to 80, table 1 to 40, slots 1 to 30, 150 of 150 pass) on the ECO's RTL | sign-off `bench`; `make bench-sweep` with the bench of 8d91ae5 |
 | die area goals | port 10,780 to 11,810 um2, scheduler 12,530 to 13,650 um2, top at most 106,000 um2 | 11,227, 13,082 and 102,945 um2 | sign-off `goals` |
-| setup, routed, every mode and corner | no violation | `dmc_port` +4.3 ps, `dmc_sched` +4.9 ps, `dmc_top` +50.6 ps (TNS 0 at every level) | sign-off `slack` |
-| hold, routed, every mode and corner | no violation | `dmc_port` +5.4 ps, `dmc_sched` +6.2 ps, `dmc_top` +4.6 ps (at FF) | the same |
-| clock-pin slew at TT | at most 60 ps | 44.3, 42.9 and 45.4 ps | sign-off `clocks` |
-| port register skew | at most 62.5 ps from the mean | 24.0, 9.6 and 51.8 ps (SS) | the same |
-| electrical limits | Liberty's and the SDC's | clean at every level; worst data slew 272.6, 255.0 and 314.2 ps against 320 | sign-off `electrical` |
+| setup, routed, every mode and corner | no violation | `dmc_port` +4.3 ps, `dmc_sched` +5.1 ps, `dmc_top` +35.7 ps (TNS 0 at every level; release 1.1: +4.3, +4.9, +50.6) | sign-off `slack` |
+| hold, routed, every mode and corner | no violation | `dmc_port` +5.4 ps, `dmc_sched` +3.7 ps, `dmc_top` +4.9 ps (at FF; release 1.1: +5.4, +6.2, +4.6) | the same |
+| clock-pin slew at TT | at most 60 ps | 44.3, 51.1 and 25.7 ps | sign-off `clocks` |
+| port register skew | at most 62.5 ps from the mean | 24.0, 6.5 and 49.3 ps (SS) | the same |
+| electrical limits | Liberty's and the SDC's | clean at every level; worst data slew 272.6, 254.5 and 312.6 ps against 320 | sign-off `electrical` |
 | static IR drop | 0.5% a partition, 2.5% top | 0.28%, 0.21% and 2.08% | sign-off `ir` |
 | DRC, LVS, router violations | clean | 0 judged markers, LVS clean and router clean at every level (the deck on sampled windows) | sign-off `drc`, `lvs`, `routing` |
 | coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/99.8% and 99.9%/99.6% | sign-off `coverage` |
 | mutants caught | at least 85% | 100%, 96.7% and 100% (control mutants 100% at every level) | sign-off `mutants` |
-| cells (synthesized) | at most 60,000 at each partition (sign-off `size`) | 17,824 and 59,071 | sign-off `size` |
-| power | none set | 63.7 mW, 8.4 mW and 270.9 mW | sign-off `power` (typical corner) |
-| flat timing, SS and FF, func and shift | no violation | no violation: worst setup +37.9 ps (func, SS), worst hold +6.4 ps at SS and +5.7 ps at FF, over 54 pairs of parts in func and 56 in shift | `make checks` |
-| flat skew of the interface registers | within 62.5 ps of the mean | 45.7 ps at SS and 33.2 ps at FF (release 1.0: 83.3 ps at SS, 7 misses) | `make checks` |
+| cells (synthesized) | at most 60,000 at each partition (sign-off `size`) | 17,824 and 59,254 | sign-off `size` |
+| power | none set | 63.7 mW, 8.4 mW and 270.8 mW | sign-off `power` (typical corner) |
+| flat timing, SS and FF, func and shift | no violation | no violation: worst setup +32.4 ps (func, SS), worst hold +18.3 ps at SS and +7.0 ps at FF, over 54 pairs of parts in func and 56 in shift | `make checks` |
+| flat skew of the interface registers | within 62.5 ps of the mean | 53.2 ps at SS and 34.8 ps at FF (release 1.1: 45.7 and 33.2; release 1.0: 83.3 ps at SS, 7 misses) | `make checks` |
 
 Figures in a cell without names are for `dmc_port`, `dmc_sched` and `dmc_top`, in
 that order. Register-file figures rest on the macro's typical-only Liberty with a 10%
@@ -89,35 +78,38 @@ derate, so paths through them are estimates.
 
 ## Open items
 
-- Margins against the fifth build: setup at SS is lower at the port (+4.3 against
-  +5.2 ps) and the scheduler (+4.9 against +5.2 ps), and hold at FF at the port
-  (+5.4 against +7.9 ps), all positive.
-- The top's hold at FF (+3.0 ps in release 1.0) rests on the routed ECO's swap of
-  five clock buffers above `u_port0`'s clock pin to SLVT, because the hold repair after
-  global routing under-estimated the routed loss on the path from `axi0_rready` (at
-  least 20 ps against the 10 ps it allows). On the trial the ECO made eleven such swaps,
-  above `u_port2` and `u_sched`, whose pins routing had made 19 and 20 ps later than
-  the global route's estimate, and the top's hold at FF came to +4.6 ps. The flow's
-  margin after global routing is not changed. The tenth build made the same eleven
-  swaps.
-- The top's worst data slew is 314.2 ps at SS (`_09764_/C`) against the limit of
-  320 ps, 5.8 ps of margin (307.7 ps in release 1.0).
-- DR-42 and DR-44 are fixed in the RTL at this commit but in no release yet (above).
-  In the ECO trial the scheduler's hold at FF is +3.7 ps against release 1.1's +6.2
-  (a scan link into a gated queue entry) and the top's setup at SS +35.7 ps against
-  +50.6 (the same path from `u_port3/wd_valid`, 46 ps longer); both positive, with
-  their paths in the trial's record.
+- Margins below release 1.1's, both positive: the scheduler's hold at FF is +3.7 ps
+  (+6.2), on a new scan link into a gated queue entry (`u_mode/mode[0]` to
+  `u_queue/g_entry[1].payload_stored[26]`/SI), and the top's setup at SS +35.7 ps
+  (+50.6), on release 1.1's path from `u_port3/wd_valid` to
+  `u_wr_station.dfi_wrdata_mask[24]`, 46 ps longer with the new netlist's placement
+  (doc/release.rst, section Release 1.2). Against the fifth build, setup at SS is also
+  lower at the port (+4.3 against +5.2 ps), and hold at FF at the port (+5.4 against
+  +7.9 ps).
+- The top's hold at FF (+4.9 ps) rests on the routed ECO, which moved
+  `clkbuf_partition_3` above `u_port3`'s clock pin to SLVT for hold into it, and 11
+  clock buffers for port register skew. The flow's hold margin after global routing
+  is not changed.
+- The top's worst data slew is 312.6 ps at SS (`output3484/Y`) against the limit of
+  320 ps, 7.4 ps of margin.
 - DR-45 (open, medium): an aged HI request whose next command is a precharge can wait
   behind another HI port's row hits to its bank in degraded mode; no rule bounds it.
   Found by the bench's tuning sweeps of the DR-42 step, in both RTLs.
 - The bench's DR-42 step checks the wait of an aged HI read, and the count of aged
   HI writes it sees only as a lower bound from the pins; the window of a PHY request
-  withdrawn in A - 1 (to A + 2) has not been seen to fail on a bad RTL.
-- The scheduler has 59,071 synthesized cells against sign-off's limit of 60,000 in
-  release 1.1, and 59,254 with the ECO.
+  withdrawn in A - 1 (to A + 2) has not been seen to fail on a bad RTL. Of the 15 hand
+  mutants of the changed lines, 8 were caught by the bench of 261cf70 and not run
+  again with the final bench, which catches the other 7.
+- The scheduler has 59,254 synthesized cells against sign-off's limit of 60,000.
 - Mutant survivor judged not killable: sched 29, the rescan's phase after reset
   (doc/verification.rst). Top 104 is caught by the bench's check of the controller
-  update request's cycle (the eighth build's top: 20 of 20 control mutants).
+  update request's cycle.
+- The top's GDS holds most standard cells' shapes two or three times over, exactly on
+  top of each other (96 of its 165 standard cells three times, 63 twice), as release
+  1.1's did: the flow's GDS merge reads each partition's GDS into the top's layout, and
+  KLayout adds a same-named cell's shapes to the one already loaded. The geometry is
+  the same and sign-off's DRC and LVS ran on it (doc/integration.rst, section Hand-off
+  views).
 - The interface specification's bounds are all given; those that no bench check
   measures (the register transfer latency, the close-on-idle
   precharge and the cycle in which `STATUS` shows a new mode) are listed in
@@ -135,8 +127,7 @@ runs the reference model's tests, and then, side by side, signoff's design, benc
 coverage and mutant checks at every level, the port partition through global
 placement with its floorplan check, and signoff's early constraint check on every
 level. On a clean clone with an empty HOME and PATH limited to the system's
-directories it passed in 9 min 36 s at commit 9168b21, beside a sign-off run of
-4 threads (26 minutes before the levels ran side by side).
+directories it passed in 9 min 16 s at commit 56026c8.
 
 The whole build and sign-off, from a clean checkout:
 
@@ -157,7 +148,7 @@ build/release/LEVEL` on each level and `make handoff` on the clean checkout
 
 | target | what it does |
 |---|---|
-| `make bench`, `make bench-RUN` | the top-level testbench in Verilator (tb/): its 14 standing runs, or one of them |
+| `make bench`, `make bench-RUN` | the top-level testbench in Verilator (tb/): its 13 standing runs, or one of them |
 | `make bench-sweep` | `+test=random` seeds 1 to 80, `+test=table` 1 to 40 and `+test=slots` 1 to 30, three at a time, into build/tb/sweep/summary.txt |
 | `make model`, `make model-test` | the two Murphi models (outside CI) and the reference model's tests |
 | `make LEVEL-place`, `-cts`, `-route`, `-final`, `-eco` | the flow of `dmc_port`, `dmc_sched` or `dmc_top` (partitions first) |
@@ -166,6 +157,7 @@ build/release/LEVEL` on each level and `make handoff` on the clean checkout
 | `make checks`, `make check-faults` | the project's own checks on the final databases (scan shift, four-state reset, flat timing and skew, utilisation and SLVT share, IR drop at the partitions' feeds), and each seen to fail on a bad input |
 | `make picture` | the floorplan picture of the routed top (partitions, keep-out, pin edges, the top's cells by unit) into build/flow/dmc_top_floorplan.png |
 | `make handoff` | the hand-off views of every level from one sign-off run (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, budget sets, pin order, flat timing) with `manifest.json` and its check (doc/integration.rst, section Hand-off views) |
+| `make handoff-compare HANDOFF_EARLIER=DIR`, `make handoff-compare-faults` | this hand-off against an earlier release's, file by file: every level's LEF pins and pin order must be equal, and each level in `HANDOFF_SAME` equal but for dates; the faults target shows it report each kind of difference |
 | `make budget-wires` | the top's wire length and delay to every partition pin, the figures behind the budget set |
 | `make report-partition-clocks` | clock insertion at each partition pin of the routed top against the mean of the top's registers |
 | `make sched-units` | the scheduler synthesized by the flow at 24 and 32 queue entries and flat, with its cells and area by unit (the specification's scheduler size table) |
