@@ -127,7 +127,7 @@ runs the reference model's tests, and then, side by side, signoff's design, benc
 coverage and mutant checks at every level, the port partition through global
 placement with its floorplan check, and signoff's early constraint check on every
 level. On a clean clone with an empty HOME and PATH limited to the system's
-directories it passed in 9 min 16 s at commit 56026c8.
+directories it passed in 9 min 17 s at commit e2171ec (release 1.2 notes).
 
 The whole build and sign-off, from a clean checkout:
 
