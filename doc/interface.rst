@@ -437,8 +437,8 @@ beat 1 of a block or ends on beat 0, the block is still read or written whole.
 The unused beat of a write is sent with every byte masked, and the unused beat
 of a read is discarded.
 
-The port accepts a W beat only once the AW transfer of its burst has been
-accepted. ``wready`` stays low for W beats that you send ahead of their AW.
+The port accepts a W beat from the cycle after the AW transfer of its burst,
+and ``wready`` stays low for W beats that you send before then.
 The port takes the length of a write burst from ``AWLEN`` and does not check
 ``wlast``.
 
@@ -459,7 +459,8 @@ beat and ``rlast`` on the last. Each such request adds one to the port's address
 error counter and to ``ERR_COUNT[31:16]``, and sets ``IRQ_STATUS`` bit 3.
 
 Write data parity is not checked at the port. It travels with the data to the
-DFI station, which checks each byte as it goes out. A byte with a parity error
+DFI station, which checks each byte as it goes out. The unused beat of a
+partial block is not checked for parity. A byte with a parity error
 is masked on ``dfi_wrdata_mask``, and the DRAM keeps its old contents. Each such
 byte, whatever its strobe, adds one to ``ERR_COUNT[15:0]`` and sets
 ``IRQ_STATUS`` bit 2, three cycles after the beat is on the DFI pins. The write
@@ -497,16 +498,20 @@ Ready and stall behaviour
 ``awready``, ``arready`` and ``wready`` are low while the core domain is in
 reset. ``awready`` and ``arready`` are also low while the port is stopped in
 degraded mode (its degraded action is DROP, or THROTTLE with a limit of 0). W
-beats of an AW transfer
-that was accepted before the stop are still accepted, and the port still
-returns R and B for all requests that it has accepted. Requests that the port
+beats of an AW transfer that was accepted before the stop are still accepted
+while fewer than 16 complete blocks wait in the port. The port still returns R
+and B for all requests that it has accepted. Requests that the port
 accepted but has not yet sent to the scheduler wait in the port until normal
 mode returns.
 
-A port holds up to 16 read bursts (accepted and not yet fully returned on R)
-and 8 write bursts (accepted and not yet answered on B). ``arready`` and
-``awready`` fall when these could overflow. ``wready`` falls while the write
-buffer (32 blocks) has no free block. A write's block is freed once its data
+A port holds up to 16 read bursts whose last beat has not yet left the read
+return buffer, and 8 write bursts whose B response has not yet entered the B
+output stage. With R stalled, up to three more beats wait between the buffer
+and the pins, and with B stalled, two more responses, so a port can hold up to
+19 read bursts of one beat and 10 write bursts. ``arready`` and ``awready``
+fall when these could overflow. ``wready`` falls while the write buffer (32
+blocks) has no free block, or while 16 complete blocks wait in the port to be
+sent to the scheduler. A write's block is freed once its data
 has been fetched for the DRAM, whether or not its B has been accepted, because
 the port keeps the B response apart from the data. A read burst also needs
 room in the read return buffer (32 blocks, used in AR order) before its
