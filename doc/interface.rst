@@ -778,21 +778,26 @@ after reads and by *D* + 3 + ``WRLAT`` after writes, and a PHY update its
 acknowledge by *P* + 69 and *P* + 8 + ``WRLAT``. With ``WRLAT`` at its largest,
 63, the bounds are *D* + 66 and *P* + 71.
 
-Three cases differ from the table:
+Four cases differ from the table:
 
 - A PHY request with *P* from *D* - 5 on, and at least two cycles before
   ``dfi_ctrlupd_req`` would rise, meets the controller update's hold already
   up. It is served first, and ``dfi_phyupd_ack`` rises in the latest of *P* +
-  2, *D* + 1, *R* + 3 and *W* + 4.
-- A PHY request that rises during a controller handshake is acknowledged from
-  the eighth cycle after the first cycle with ``dfi_ctrlupd_ack`` low again,
-  and no command is sent in between.
-- A controller update that falls due during a PHY update raises its request
-  from the eighth cycle after the first cycle with ``dfi_phyupd_req`` low
-  again, and no command is sent in between.
+  2 and the cycle in which ``dfi_ctrlupd_req`` would have risen.
+- A PHY request that rises during a controller handshake, or in its window
+  after ``dfi_ctrlupd_ack`` fell, is acknowledged in the latest of *P* + 7,
+  *R* + 3, *W* + 4 and the eighth cycle after the first cycle with
+  ``dfi_ctrlupd_ack`` low again, and no command is sent in between.
+- A controller update that falls due during a PHY update, or in the first
+  cycle after its window, raises its request from the eighth cycle after the
+  first cycle with ``dfi_phyupd_req`` low again, and no command is sent in
+  between.
+- If ``dfi_phyupd_req`` falls before the controller has become idle, the hold
+  simply ends. A controller update whose due cycle *D* is at most six cycles
+  after such a request fell raises its request in the latest of
+  min(*P* + 7, *D* + 1), *R* + 3 and *W* + 4.
 
-If ``dfi_phyupd_req`` falls before the controller has become idle, the hold
-simply ends. The acknowledge answers only a request that is still high: under
+The acknowledge answers only a request that is still high: under
 the handshake above it rises while the PHY holds the request and falls after
 the request falls, so it never rises on a low request. The top therefore raises
 ``dfi_phyupd_ack`` in cycle *A* only when ``dfi_phyupd_req`` is high at the pins
@@ -1430,8 +1435,7 @@ it. A command on the DFI pins in cycle *t* belongs to the slot that covers *t*.
 After a core reset the same rule applies to the new initialisation.
 
 The guard needs three cycles after DRAM ready before it can pass a command, so
-the first command can be on the pins in cycle *T0* + 3. A request that waits at
-DRAM ready for a slot 0 reserved for its port still issues in that slot.
+the first command can be on the pins in cycle *T0* + 4.
 
 Before the first commit the active table is the reset table, with every slot
 free and ``SLOT_CYCLES`` = 16.
@@ -1826,7 +1830,7 @@ A request of O is also not a chance while any of these holds:
   a REFpb to the bank (the last precharge of the bank, with no command to it in
   between) until tRFCpb after that REFpb.
 
-A slot is not lost for want of a command in cycles *T0* to *T0* + 2, in which
+A slot is not lost for want of a command in cycles *T0* to *T0* + 3, in which
 no command can be sent. A slot that overlaps an update window is excused (see
 `Updates`_). No reserved slot may be lost, in either mode.
 

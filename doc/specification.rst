@@ -908,7 +908,7 @@ The guard now needs the rows of each owner's queued requests on each shared
 bank, and the deadlines of each slot and the next owner's slot. The reference
 model computes the guard in the selection cycle. The RTL computes it in a
 look-ahead pipeline three cycles ahead of selection, which is why no command
-can be sent in the first three cycles of frame 0, and that form must be run
+can be sent in the first four cycles of frame 0, and that form must be run
 against the cases that the model found.
 
 The LO direction replaces the first age rule, under which any LO request older

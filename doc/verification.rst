@@ -481,7 +481,7 @@ only as a looser bound, and the table says which.
        the updates whose cycle was checked and those skipped. ``random``
        checks two updates with ``CTRLUPD`` 700 in every seed.
      - The cycle of an update with ``dfi_phyupd_req`` or ``dfi_phyupd_ack``
-       high in any cycle from *D* - 8 to the rise, because the three cases
+       high in any cycle from *D* - 8 to the rise, because the four cases
        in which the updates meet give no single cycle for the request. Only
        ``random``'s last PHY request, withdrawn in *A* - 1 with *D* = *A* - 1,
        checks one such cycle. The first update within ``CTRLUPD``
