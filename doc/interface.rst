@@ -38,7 +38,8 @@ Clocks and modes
 
 The two clocks are asynchronous to each other. ``core_clk`` is the LPDDR5-6400
 CK rate, and the DFI runs 1:1 with it. Both clocks must run while either reset
-is asserted.
+is asserted. ``cfg_clk`` can stop while no reset is asserted and no register
+transfer is in flight.
 
 The design has two modes. In functional mode you hold ``scan_en`` and
 ``scan_mode`` at 0. In scan shift mode ``scan_mode`` is held at 1 for the whole
@@ -456,7 +457,8 @@ For such a write, the port accepts the ``AWLEN`` + 1 W beats, drops them, and
 sends B with SLVERR in its turn. For such a read, the port returns ``ARLEN`` + 1
 beats of zero data with correct parity (``rpar`` all ones), SLVERR on each
 beat and ``rlast`` on the last. Each such request adds one to the port's address
-error counter and to ``ERR_COUNT[31:16]``, and sets ``IRQ_STATUS`` bit 3.
+error counter and to ``ERR_COUNT[31:16]``, and sets ``IRQ_STATUS`` bit 3, by
+the eighth cycle after its response starts on B or R.
 
 Write data parity is not checked at the port. It travels with the data to the
 DFI station, which checks each byte as it goes out. The unused beat of a
@@ -602,7 +604,7 @@ flight, so ``RDDATA_EN`` plus the PHY's read latency (from ``dfi_rddata_en`` to
 of the block with ``dfi_rddata_valid``, beat 0 first, with any latency, and
 returns blocks in the order of their RD16 commands. The top accepts a beat in
 any cycle. A beat that arrives when no read is outstanding is discarded and
-sets ``IRQ_STATUS`` bit 5.
+sets ``IRQ_STATUS`` bit 5 within six cycles of the beat.
 
 DRAM timing rules
 -----------------
@@ -891,8 +893,10 @@ gives:
      - 10
      - 5
    * - Write of ``COMMIT``
-     - 27 + max(K, N_REF), with K and N_REF of the checked shadow (see
-       `Commit check`_), 35 with the reset timing and ``SLOT_CYCLES`` = 16
+     - 27 + max(K, N_REF) while both are at most 16, and less for a commit
+       refused because N_REF is over 16, with K and N_REF of the checked
+       shadow (see `Commit check`_). 35 with the reset timing and
+       ``SLOT_CYCLES`` = 16.
      - 8 with the reset timing, 7 to 9 in general
 
 A counter read waits for the port partition's counter data, and a ``COMMIT``
@@ -1286,7 +1290,8 @@ Register fields
      - [15:0]
      - limit
      - 512
-     - age in cycles at which a HI request is overrun
+     - age in cycles at which a HI request is overrun, and 0 turns the
+       overrun monitor off
    * - BANK_OWNER
      - [2b+1:2b]
      - owner
@@ -1316,8 +1321,9 @@ Port counters
 
 Counter k of port p is at 0x100 + 0x20 x p + 4 x k. The counters are 32 bits,
 starts at 0 after reset and wraps, except the worst read latency, which holds
-its maximum. ``CTRL[2]`` clears them all. The read latency includes any time
-that ``rready`` was low.
+its maximum. ``CTRL[2]`` clears them all. A counter counts its AXI transfer
+within eight cycles. The read latency includes any time that ``rready`` was
+low.
 
 .. list-table::
    :header-rows: 1
@@ -1365,6 +1371,11 @@ The timing registers, ``DFI_TIMING``, ``PORT_CLASS``, ``BANK_OWNER`` and
 is running, before the commit that relies on them. ``SLOT_TABLE_LO``,
 ``SLOT_TABLE_HI`` and ``SLOT_CYCLES`` are a shadow that the scheduler reads
 only when you write ``COMMIT``.
+
+The timing registers must keep the relations of LPDDR5. tRAS must be at least
+tRCD, tRC at least tRAS + tRP, tFAW at least 4 x tRRD, and tCCD_L at least
+tCCD_S. The controller does not check them, and with tRAS below tRCD, for
+example, it opens and closes a row for ever.
 
 tWTR counts from the WR16 command, and the write's data is on the DFI
 ``WRLAT`` and ``WRLAT`` + 1 cycles after it. The controller does not compare
@@ -1449,7 +1460,7 @@ pending table. The shadow registers are none of these.
 1. You write ``SLOT_TABLE_LO``, ``SLOT_TABLE_HI`` and ``SLOT_CYCLES``.
 2. You write any value to ``COMMIT``. The scheduler checks the shadow against
    the timing registers, ``PORT_CLASS``, ``BANK_OWNER`` and ``BANK_RESERVED``
-   in force (see `Commit check`_), within 40 cycles. The ``COMMIT`` write is
+   in force (see `Commit check`_), within 44 cycles. The ``COMMIT`` write is
    acknowledged only after the answer, and one commit is checked at a time.
 3. If the check fails, the commit is refused. ``IRQ_STATUS`` bit 1 is set, the
    ``COMMIT`` write answers with ``cfg_err`` high, and nothing else changes.
@@ -1992,7 +2003,9 @@ resource.
        ``cfg_err`` = 1 and ``cfg_rdata`` = 0. A write cut this way may or may
        not have taken effect, and the core reset clears it anyway.
    * - Register transfer started during a core reset
-     - Held until the core leaves reset, then executed normally.
+     - Held until the core leaves reset, then executed normally. A transfer
+       whose ``cfg_req`` rises within four ``cfg_clk`` cycles after
+       ``core_rst_n`` falls is either cut or held, and which one is free.
    * - Register port reset during a transfer
      - No ``cfg_ack`` is given for it, and a write in progress may or may not
        take effect. The core side finishes the access without an acknowledge,
@@ -2061,14 +2074,18 @@ so its effects at the pins follow the pin by a few cycles. Counting the first
   ``cfg_ack`` once it has synchronised the reset, within four ``cfg_clk``
   cycles.
 
-A B or R transfer can still complete before edge 6. The readies rise only after
-every partition has left reset, so a transfer on AW, W or AR is never accepted
-while the logic behind it is in reset.
+The outputs that are low from edge 6 on can already fall between edge 1 and
+edge 6, so a command, an ACT2 or a data burst to the DRAM, which is being
+reset, can be cut short. A B or R transfer can still complete before edge 6.
+The readies rise only after every partition has left reset, so a transfer on
+AW, W or AR is never accepted while the logic behind it is in reset.
 
 After the reset all registers have their reset values, the DRAM contents are
-lost, and the initialisation of `Initialisation`_ runs again. Requests accepted
-before the reset get no response, and so do transfers on AW, W and AR at edges 1
-and 2, while the readies are still high. A read data beat that the PHY returns after
+lost, and the initialisation of `Initialisation`_ runs again. When
+``core_rst_n`` rises, ``dfi_reset_n`` and ``dfi_init_start`` rise together five
+``core_clk`` cycles after the pin. Requests accepted before the reset get no
+response, and so do transfers on AW, W and AR at edges 1 and 2, while the
+readies are still high. A read data beat that the PHY returns after
 the reset, with no read outstanding, is discarded and sets ``IRQ_STATUS`` bit 5.
 
 In the first cycle in which a ready is high after the reset, a transfer is
