@@ -1100,13 +1100,14 @@ Register fields
      - [7:4]
      - overrun
      - 0
-     - bit p is set while the oldest queued request of port p is over
-       ``OVERRUN_LIMIT``
+     - bit p is set while a queued request of HI port p is over
+       ``OVERRUN_LIMIT``, and the bits of LO ports read 0
    * - IRQ_STATUS
      - [0]
      - overrun
      - 0
-     - an overrun started a change to degraded mode
+     - an overrun started the change from normal mode. An overrun in
+       degraded mode, or one that cancels a return, sets no bit.
    * - IRQ_STATUS
      - [1]
      - commit_refused
@@ -1277,9 +1278,9 @@ Register fields
      - [8p+7:8p+4]
      - reserved_entries
      - 0
-     - not used by the hardware at 24 queue entries, and reads back what was
-       written. Every port has 6 entries of its own, so a HI port is
-       guaranteed its 6 entries by the partitioning.
+     - not used by the hardware at any queue depth, and reads back what was
+       written. Every port has entries of its own (see `Scheduling`_), so a
+       HI port is guaranteed them by the partitioning.
    * - THROTTLE
      - [8p+7:8p]
      - limit
@@ -1389,8 +1390,7 @@ The banks that a HI port with reserved slots uses should be private to it
 shared banks. The guard then protects only the rows that its queued requests
 need, and when two HI ports need different rows of one shared bank, neither of
 them is owed the bank (see `Lost slots`_), so such requests can wait beyond
-their slot. The reserved entries field of ``PORT_CLASS`` has no effect,
-because every port already owns 6 of the 24 queue entries.
+their slot.
 
 
 Scheduling
@@ -1413,12 +1413,13 @@ cycle *w* + 4 at the earliest and its first command can be on the pins in cycle
 *b*, the queue write of every block of the write is in cycle *b* or earlier,
 so each of them counts as queued from pin cycle *b* + 3 at the latest.
 
-The queue has 24 entries, and each of the four ports owns 6 of them. A port
-sends a request only with a credit. A port has at most 6 requests in the
-scheduler, the smaller of ``CREDIT_MAX`` (8) and its 6 entries, counting its
-queued requests, the credits it holds and the credits on their way to it. A
-port that holds credits while it is idle therefore never keeps another port
-from its entries.
+The queue has ``QUEUE_DEPTH`` entries, 24 as built, and any depth from 24 to
+40 is accepted. Each of the four ports owns ``QUEUE_DEPTH`` / 4 of the entries,
+rounded down (6 at 24), and a port has at most the smaller of ``CREDIT_MAX``
+(8) and its entries in the scheduler. The count includes its queued requests,
+the credits it holds and the credits on their way to it. A port sends a
+request only with a credit. A port that holds credits while it is idle
+therefore never keeps another port from its entries.
 
 A RD16 or WR16 frees the queue entry of its request, and the entry goes back to
 its port as a credit. For a column command on the DFI pins in cycle *c*, the
@@ -1547,10 +1548,12 @@ kind of slot that the command will occupy at the pins and on the mode.
 
 FR-FCFS serves the LO ports as a class and keeps the data bus in one direction
 for as long as it can, because each turnaround costs tRTW or tWTR. LO writes
-are drained in batches. The scheduler counts the queued LO writes. A write
-batch starts when the count reaches ``WRITE_BATCH`` high, or when an LO write
-is older than 64 cycles (the age cap, a fixed value), and it ends when the
-count falls to ``WRITE_BATCH`` low. Age counts from the queue write.
+are drained in batches. The scheduler counts the queued LO writes, and a write
+leaves the count between the selection of its WR16 and the cycle in which the
+WR16 is on the pins. A write batch starts when the count reaches
+``WRITE_BATCH`` high, or when an LO write is older than 64 cycles (the age cap,
+a fixed value), and it ends when the count falls to ``WRITE_BATCH`` low. Age
+counts from the queue write.
 
 The age cap also applies to a HI request outside its own reserved slots. In
 normal mode and during the change, a HI request older than 64 cycles is taken
@@ -1573,8 +1576,9 @@ the bus direction in each cycle:
      - Direction
    * - a pressing request is ready
      - that of the oldest pressing request
-   * - otherwise, an aged HI request is ready
-     - that of the oldest aged HI request
+   * - otherwise, an aged HI request or an LO request older than the age cap
+       is ready
+     - that of the oldest of them
    * - otherwise, in a write batch
      - writes, or reads when no LO write is ready
    * - otherwise, between batches
@@ -1742,15 +1746,20 @@ passes the guard for all owners.
 Refresh
 -------
 
-Refresh runs on ticks every floor(tREFI / 16) cycles from DRAM ready. Bank b
-becomes due at tick b + 1 and again every 16 ticks. Each bank is then due about
-once every tREFI cycles and the due points are spread over the interval. A due
-bank is refreshed when it has no pending HI request. It becomes urgent 8 ticks
-(about half of tREFI) after it became due, and is then refreshed whatever is
-pending, so the gap between two REFpb to one bank stays below 2 x tREFI. The
-scheduler offers one refresh command a cycle: the REFpb or precharge of a bank
-whose refresh has started, else the lowest-numbered due bank that is ready and
-allowed, urgent banks first.
+Refresh runs on ticks every floor(tREFI / 16) cycles. Tick m is in pin cycle
+*T0* - 4 + m x floor(tREFI / 16), and a due bank's REFpb can be on the pins
+from four cycles after its tick. Bank b becomes due at tick b + 1 and again
+every 16 ticks. Each bank is then due about once every tREFI cycles and the due
+points are spread over the interval. A due bank is refreshed when it has no
+pending HI request. A refresh has started once its precharge, or the REFpb of
+a bank that was already closed, has been selected, and a HI request queued
+after that does not stop it. A REFpb of a closed bank can still be selected in
+the cycle of a HI request's queue write and in the cycle after it. A due bank
+becomes urgent 8 ticks (about half of tREFI) after it became due, and is then
+refreshed whatever is pending, so the gap between two REFpb to one bank stays
+below 2 x tREFI. The scheduler offers one refresh command a cycle: the REFpb
+or precharge of a bank whose refresh has started, else the lowest-numbered due
+bank that is ready and allowed, urgent banks first.
 
 A bank with an open row is precharged by the refresh logic first. That bank
 then takes no ACT until its REFpb has issued, except an ACT that is the owner's
@@ -1852,8 +1861,8 @@ The change to degraded mode starts when the age of a HI port's queued request
 reaches ``OVERRUN_LIMIT`` + 1 cycles, counted from its queue write
 (``IRQ_STATUS`` bit 0 is set), or when you write 1 to ``CTRL[0]``. Lowering
 ``OVERRUN_LIMIT`` below the age of a request already queued does not flag that
-request. ``STATUS[7:4]`` shows which ports have a request over the limit.
-``STATUS[1:0]`` reads 1 (changing) from the start of the change.
+request, in ``STATUS[7:4]`` or otherwise. ``STATUS[1:0]`` reads 1 (changing)
+from the start of the change.
 
 A port whose action is THROTTLE with a ``THROTTLE`` limit of 0 is treated as
 a dropped port in every respect below. Otherwise a root blocker of a HI request
@@ -1875,7 +1884,10 @@ During the change:
 The drain is complete when all dropped ports have acknowledged their stop, no
 request of a dropped port or that joined the drain is queued, and no row of a
 dropped or throttled port is open. Degraded mode takes effect at the first frame
-boundary after that. ``STATUS[1:0]`` reads 2 and ``IRQ_STATUS`` bit 4 is set.
+boundary after that. With nothing to drain, degraded mode takes effect at the
+first frame boundary after the change starts, or at the next one when the
+first comes less than eight cycles after the start. ``STATUS[1:0]`` reads 2
+and ``IRQ_STATUS`` bit 4 is set.
 The scheduler changes its mode at its own frame boundary, two cycles ahead of
 the pins, and the top registers it once more. ``STATUS[1:0]`` therefore holds
 the new mode from the last cycle of the old frame at the pins, one cycle before
@@ -1888,13 +1900,17 @@ In degraded mode:
 - dropped ports issue no command, and their AW and AR channels stall,
 - each throttled port issues at most ``THROTTLE`` column commands (RD16 or
   WR16) a frame, counted from the frame boundary in selection cycles, and its
-  ACT and PRE are eligible only while it has some of that limit left. The
-  limit also holds while returning.
+  ACT and PRE are eligible only while it has some of that limit left. A
+  column command counts against the limit from the second cycle after its
+  selection, so an ACT or PRE of the port can still be selected in the cycle
+  after the column that uses the limit up. The limit also holds while
+  returning.
 - free cycles go to HI ports first (see `Arbitration`_).
 
 Writing 1 to ``CTRL[1]`` in degraded mode starts the return. ``STATUS[1:0]``
-reads 3 (returning), and at the next frame boundary the controller is in
-normal mode, the stop of dropped ports falls and ``IRQ_STATUS`` bit 4 is set.
+reads 3 (returning). At the next frame boundary the controller is in normal
+mode, ``IRQ_STATUS`` bit 4 is set, the stop of dropped ports falls, and their
+AW and AR readies rise by the twelfth cycle after that boundary.
 The dropped ports get credits again once they have lowered their stop
 acknowledge.
 
@@ -1911,7 +1927,10 @@ Mode requests that meet a change are resolved as follows.
    * - ``CTRL[1]`` during the change
      - Remembered. The return starts once degraded mode has taken effect.
    * - ``CTRL[0]`` or an overrun while returning
-     - Cancels the return. The controller stays in degraded mode.
+     - Cancels the return. The controller stays in degraded mode. A HI
+       request over ``OVERRUN_LIMIT`` cancels the return even if it passed
+       the limit before the return started, so a ``CTRL[1]`` written while
+       one is queued has no lasting effect.
    * - ``CTRL[1]`` in normal mode or while returning
      - No effect
    * - ``CTRL[0]`` and ``CTRL[1]`` in one write

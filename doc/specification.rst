@@ -716,8 +716,8 @@ port's buffer later by its tag and needs no queue entry. No credit is granted
 while a port's stop or its captured acknowledge is high.
 
 HI ports need no reserved entries beyond their own six, and the reserved
-entries field of ``PORT_CLASS`` is not used at 24 entries. One pool shared by
-all ports, with at most 8 credits a port, would starve a port: three ports
+entries field of ``PORT_CLASS`` is not used at any queue depth. One pool shared
+by all ports, with at most 8 credits a port, would starve a port: three ports
 that hold 8 credits each while idle take all 24 entries. The reference model
 keeps that pool as a setting, and its test
 ``test_shared_credit_pool_starves_a_port`` shows the fourth port waiting with
@@ -917,7 +917,7 @@ free cycles kept the bus turned to reads and starved the LO write batches (50%
 of the cycles carried data), and once aged requests could turn the bus, it
 turned at almost every command (73%). Reads of other ports also kept a dropped
 port's writes waiting for about 1,300 cycles during a drain. The direction now
-changes only with the write batch, for a pressing request or for a HI request
+changes only with the write batch, for a pressing request or for a request
 past the age cap, and HI ports follow it outside their own slots. The model
 then gave 82.6% at 24 entries, with the six entries of each port described in
 Credits, and gives 80.7% with the age cap for HI requests.
