@@ -87,7 +87,7 @@ module dmc_sched_queue
 );
 
   localparam int PAYLOAD_W = BANK_W + ROW_W + COL_W + TAG_W + 1 + SCHED_STAMP_W;
-  // aged HI column commands in a row that keep one direction in degraded mode
+  // rank 2 column commands in a row that keep one direction
   localparam int AGED_RUN = 8;
 
   // allocation: each port writes its own consecutive entries
@@ -213,6 +213,20 @@ module dmc_sched_queue
   logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              queued_by_next;
   logic [NUM_PORTS-1:0][BANKS-1:0]                    owner_queued_q;
 
+  // bank claims of aged and pressing requests
+  logic [QUEUE_DEPTH-1:0]                             claim_q;
+  logic [QUEUE_DEPTH-1:0]                             claim_next;
+  logic [QUEUE_DEPTH-1:0]                             yield_q;
+  logic [QUEUE_DEPTH-1:0]                             yield_next;
+  logic [QUEUE_DEPTH-1:0]                             claim_strong;
+  logic [QUEUE_DEPTH-1:0]                             scan_match;
+  logic                                               scan_column;
+  logic                                               scan_other;
+  logic                                               scan_strong_column;
+  logic                                               scan_strong_other;
+  logic [NUM_PORTS-1:0]                               arrive_claim;
+  logic [NUM_PORTS-1:0]                               arrive_claimed;
+
   // population count as a balanced adder tree
   function automatic logic [SCHED_COUNT_W-1:0] count_ones(input logic [QUEUE_DEPTH-1:0] bits);
     logic [QUEUE_DEPTH-1:0][SCHED_COUNT_W-1:0] sums;
@@ -228,14 +242,15 @@ module dmc_sched_queue
   endfunction
 
   // Eligibility and rank of one request for the next cycle, returned as
-  // {eligible, rank}. The rank puts the slot owner first, then the order of
-  // a free cycle for the mode. A HI request past the age cap ranks with the
-  // aged LO requests in normal mode and ahead of the other HI requests in
-  // degraded mode, so that the direction hold turns the bus to it. Without
-  // this a stream of LO reads keeps a HI write out of every free cycle, and
-  // in degraded mode a HI port's own younger writes restart tWTR before its
-  // older read for ever.
-  function automatic logic [SCHED_RANK_W:0] rank_request(
+  // {claim, eligible, rank}. The rank puts the slot owner first, then the
+  // order of a free cycle for the mode. A HI request past the age cap ranks
+  // with the aged LO requests in normal mode and ahead of the other HI
+  // requests in degraded mode, so that the direction hold turns the bus to
+  // it. Without this a stream of LO reads keeps a HI write out of every free
+  // cycle, and in degraded mode a HI port's own younger writes restart tWTR
+  // before its older read for ever. A ready request that is aged or pressing
+  // claims its bank, whatever its next command.
+  function automatic logic [SCHED_RANK_W+1:0] rank_request(
     // request
     input logic valid,
     input logic blocked,
@@ -248,6 +263,7 @@ module dmc_sched_queue
     input logic aged,
     input logic joined,
     input logic waited,
+    input logic hi_waiting,
     input logic inherited,
     // the request's port: class, mode action, limit left, slot and bus part
     input logic hi,
@@ -275,6 +291,8 @@ module dmc_sched_queue
     logic                    own;
     logic                    acting_owner;
     logic                    draining;
+    logic                    pressing;
+    logic                    claim;
     logic                    permit;
     logic                    column;
     logic                    activate;
@@ -304,6 +322,10 @@ module dmc_sched_queue
       permit = 1'b0;
     end
 
+    // an LO root blocker of a HI request presses, as a draining one does
+    pressing = !hi && (draining || (hi_waiting && !blocked));
+    claim = valid && !blocked && permit && (aged || pressing);
+
     // next command of the request
     column = open && hit;
     activate = !open;
@@ -332,13 +354,13 @@ module dmc_sched_queue
       rank = SCHED_RANK_W'(2);
     end else if (degraded && hi) begin
       rank = column ? SCHED_RANK_W'(3) : SCHED_RANK_W'(4);
-    end else if (degraded && aged) begin
+    end else if (degraded && (aged || pressing)) begin
       rank = SCHED_RANK_W'(5);
     end else if (degraded && batch) begin
       rank = column ? SCHED_RANK_W'(6) : SCHED_RANK_W'(7);
     end else if (degraded) begin
       rank = column ? SCHED_RANK_W'(8) : SCHED_RANK_W'(9);
-    end else if (aged) begin
+    end else if (aged || pressing) begin
       rank = SCHED_RANK_W'(2);
     end else if (hi) begin
       rank = column ? SCHED_RANK_W'(7) : SCHED_RANK_W'(8);
@@ -348,7 +370,7 @@ module dmc_sched_queue
       rank = column ? SCHED_RANK_W'(5) : SCHED_RANK_W'(6);
     end
 
-    return {eligible, rank};
+    return {claim, eligible, rank};
   endfunction
 
   dmc_sched_alloc u_alloc (
@@ -445,7 +467,7 @@ module dmc_sched_queue
       logic                    ready_case;
       logic [NUM_PORTS-1:0]    shared_holders;
       logic                    free_case;
-      logic [SCHED_RANK_W:0]   result_case;
+      logic [SCHED_RANK_W+1:0] result_case;
       logic                    eligible_case;
       logic                    direction_case;
       logic [SCHED_RANK_W-1:0] rank_case;
@@ -471,6 +493,7 @@ module dmc_sched_queue
         .aged           (1'b0),
         .joined         (1'b0),
         .waited         (1'b0),
+        .hi_waiting     (1'b0),
         .inherited      (1'b0),
         .hi             (port_hi[p]),
         .drop_port      (port_drop[p]),
@@ -499,6 +522,11 @@ module dmc_sched_queue
     assign arrive_candidate[p] = !arrive_blocked[p] && (arrive_hit[p] ? g_case[1].eligible_case : g_case[0].eligible_case);
     assign arrive_eligible[p] = !arrive_blocked[p] && (arrive_hit[p] ? g_case[1].direction_case : g_case[0].direction_case);
     assign arrive_rank[p] = arrive_hit[p] ? g_case[1].rank_case : g_case[0].rank_case;
+    assign arrive_claim[p] = g_case[0].result_case[SCHED_RANK_W+1];
+
+    // Yield while a claim that can hold the port is queued on the bank. The
+    // next command is not known here, so the entry waits for its bank's scan.
+    assign arrive_claimed[p] = |(arrive_same_bank[p] & claim_q & ((port_hi[p] && order_degraded) ? claim_strong : '1));
   end
 
   // the same-block vector of a port also names the entries that lower ports
@@ -606,7 +634,7 @@ module dmc_sched_queue
     assign lo_read_free[i] = valid_q[i] && !entry_hi[i] && !write_e[i] && !entry_blocked[i];
   end
 
-  // run of aged HI column commands in degraded mode and while returning
+  // run of rank 2 column commands
   always_comb begin
     run_write_next = run_write_q;
     run_count_next = run_count_q;
@@ -628,23 +656,26 @@ module dmc_sched_queue
     end
   end
 
-  // While aged HI columns of both directions wait (rank 2 in degraded mode),
-  // the last aged direction keeps the bus for AGED_RUN of them and then
-  // gives it up, or one direction can starve behind the other's age cap. The
-  // command selected in this cycle is not counted yet, which is safe because
-  // tCCD keeps the next column at least two cycles away.
-  assign aged_both = mode_degraded && any_read[2] && any_write[2];
+  // While rank 2 holds requests of both directions (aged or pressing ones in
+  // normal mode, aged HI ones in degraded mode), the last direction served
+  // there keeps the bus for AGED_RUN columns and then gives it up, or one
+  // direction can starve behind the other's age cap. The command selected in
+  // this cycle is not counted yet, which is safe because tCCD keeps the next
+  // column at least two cycles away.
+  assign aged_both = any_read[2] && any_write[2];
   assign aged_write = run_write_next ^ (run_count_next == 4'(AGED_RUN));
 
   // Hold columns of one direction while a better-ranked column of the other
   // direction is eligible (judged before this rule, one cycle old), so that a
-  // stream of reads cannot restart tRTW for ever, nor writes tWTR.
+  // stream of reads cannot restart tRTW for ever, nor writes tWTR. In normal
+  // mode a claimant sets the direction whatever its next command, unless it
+  // yields to another claim on its bank.
   always_comb begin
     any_read = '0;
     any_write = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       for (int r = 0; r < SCHED_RANKS; r++) begin
-        if (candidate_q[i] && open_q[i] && hit_q[i] && (rank_q[i] == SCHED_RANK_W'(r))) begin
+        if (((candidate_q[i] && open_q[i] && hit_q[i]) || (claim_q[i] && !yield_q[i] && !mode_degraded)) && (rank_q[i] == SCHED_RANK_W'(r))) begin
           any_read[r] = any_read[r] | !write_e[i];
           any_write[r] = any_write[r] | write_e[i];
         end
@@ -710,9 +741,14 @@ module dmc_sched_queue
     logic                    refresh_bank;
     logic                    update_clock;
     logic [PAYLOAD_W-1:0]    payload_stored;
-    logic [SCHED_RANK_W:0]   held_result;
+    logic [SCHED_RANK_W+1:0] held_result;
     logic                    held_eligible;
     logic [SCHED_RANK_W-1:0]  held_rank;
+    logic                    own;
+    logic                    hi_only;
+    logic                    claim_column;
+    logic                    claim_other;
+    logic                    yield_scan;
 
     // a new request comes from the entry's own port
     assign new_blocked = arrive_blocked[OWNER];
@@ -828,6 +864,7 @@ module dmc_sched_queue
       .aged           (aged_next[i]),
       .joined         (joined_next[i]),
       .waited         (waited_next[i] != '0),
+      .hi_waiting     ((waited_next[i] & port_hi) != '0),
       .inherited      (inherited),
       .hi             (port_hi[OWNER]),
       .drop_port      (port_drop[OWNER]),
@@ -851,11 +888,36 @@ module dmc_sched_queue
     assign held_rank = held_result[SCHED_RANK_W-1:0];
 
     assign candidate_next[i] = allocate[i] ? arrive_candidate[OWNER] : held_eligible;
+    assign claim_next[i] = allocate[i] ? arrive_claim[OWNER] : held_result[SCHED_RANK_W+1];
+
     // The direction hold never applies to the slot owner's own column
     // command (rank 0): it is judged without requests that became column
-    // candidates in this cycle, and would delay the owner by a cycle.
-    assign eligible_next[i] = allocate[i] ? new_eligible : (held_eligible && !(open_next[i] && hit_next[i] && (held_rank != '0) && (write_e[i] ? hold_writes : hold_reads)));
+    // candidates in this cycle, and would delay the owner by a cycle. The
+    // yield flag never holds the slot owner's or an inherited request.
+    assign own = slot_reserved && (owns_slot[OWNER] || inherited);
+    assign eligible_next[i] = allocate[i] ? (new_eligible && !(arrive_claimed[OWNER] && !(slot_reserved && owns_slot[OWNER])))
+                                          : (held_eligible && !(open_next[i] && hit_next[i] && (held_rank != '0) && (write_e[i] ? hold_writes : hold_reads)) && !(yield_q[i] && !own));
     assign rank_next[i] = allocate[i] ? new_rank : held_rank;
+
+    // Yield to the claims on the bank when it is scanned: a column to a row
+    // that a claimant must close, or a precharge of a row that a claimant
+    // needs. A claimant yields only its precharge, to a column claim, and in
+    // degraded mode a HI request yields to HI claims alone. An LO claimant
+    // there also yields its column to a HI claim.
+    assign hi_only = entry_hi[i] && order_degraded;
+    assign claim_column = hi_only ? scan_strong_column : scan_column;
+    assign claim_other = claim_q[i] ? (order_degraded && !entry_hi[i] && scan_strong_other) : (hi_only ? scan_strong_other : scan_other);
+    assign yield_scan = open_q[i] && (hit_q[i] ? claim_other : claim_column);
+
+    always_comb begin
+      yield_next[i] = yield_q[i];
+      if (scan_match[i]) begin
+        yield_next[i] = yield_scan;
+      end
+      if (allocate[i]) begin
+        yield_next[i] = arrive_claimed[OWNER];
+      end
+    end
   end
 
   // entry registers
@@ -873,6 +935,8 @@ module dmc_sched_queue
       candidate_q <= '0;
       rank_q <= '0;
       queued_by_q <= '0;
+      claim_q <= '0;
+      yield_q <= '0;
     end else begin
       valid_q <= valid_next;
       open_q <= open_next;
@@ -886,6 +950,8 @@ module dmc_sched_queue
       candidate_q <= candidate_next;
       rank_q <= rank_next;
       queued_by_q <= queued_by_next;
+      claim_q <= claim_next;
+      yield_q <= yield_next;
     end
   end
 
@@ -943,15 +1009,34 @@ module dmc_sched_queue
     assign arrive_needed[p] = arrive_open[p] && arrive_hit[p] && !arrive_blocked[p] && !port_throttle[p];
   end
 
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_scan
+    assign scan_match[i] = valid_q[i] && (entry_bank[i] == scan_bank_q);
+    assign claim_strong[i] = entry_hi[i] || !order_degraded;
+  end
+
+  // The scan also gathers the claims on the bank, by the next command of the
+  // claimant. A yield flag can be up to BANKS + 2 cycles old, which only
+  // delays requests. A claimant that opens its row is claimed again well
+  // inside tRAS, before another request could close the row.
   always_comb begin
     scan_queued = 1'b0;
     scan_hi_queued = 1'b0;
     scan_needed = 1'b0;
+    scan_column = 1'b0;
+    scan_other = 1'b0;
+    scan_strong_column = 1'b0;
+    scan_strong_other = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (valid_q[i] && (entry_bank[i] == scan_bank_q)) begin
+      if (scan_match[i]) begin
         scan_queued = 1'b1;
         scan_hi_queued = scan_hi_queued || entry_hi[i];
         scan_needed = scan_needed || (hit_q[i] && open_q[i] && !entry_blocked[i] && !(entry_throttle[i] && !joined_q[i]));
+      end
+      if (scan_match[i] && claim_q[i]) begin
+        scan_column = scan_column || (open_q[i] && hit_q[i]);
+        scan_other = scan_other || !(open_q[i] && hit_q[i]);
+        scan_strong_column = scan_strong_column || (claim_strong[i] && open_q[i] && hit_q[i]);
+        scan_strong_other = scan_strong_other || (claim_strong[i] && !(open_q[i] && hit_q[i]));
       end
     end
     arrive_queued = '0;
