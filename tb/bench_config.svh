@@ -13,6 +13,10 @@ class bench_config;
   bit [31:0] bank_owner, bank_reserved, write_batch;
   bit [31:0] timing0, timing1, timing2, timing3, dfi_timing;
 
+  // cycle of the last write to BANK_OWNER or BANK_RESERVED, taken at the
+  // start of its transfer
+  int bank_map_at = -1000000;
+
   function new();
     reset();
   endfunction
@@ -74,8 +78,14 @@ class bench_config;
       REG_PORT_CLASS:    port_class = data & 32'hF7F7_F7F7;
       REG_THROTTLE:      throttle = data;
       REG_OVERRUN_LIMIT: overrun_limit = data & 32'hFFFF;
-      REG_BANK_OWNER:    bank_owner = data;
-      REG_BANK_RESERVED: bank_reserved = data & 32'hFFFF;
+      REG_BANK_OWNER: begin
+        bank_owner = data;
+        bank_map_at = bench_log::now;
+      end
+      REG_BANK_RESERVED: begin
+        bank_reserved = data & 32'hFFFF;
+        bank_map_at = bench_log::now;
+      end
       REG_WRITE_BATCH:   write_batch = data & 32'h0000_3F3F;
       default: ;
     endcase

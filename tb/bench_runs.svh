@@ -663,6 +663,10 @@
     reg_write(REG_IDLE_CLOSE, 32'd64);
     $display("FIGURE read_cmd_latency_cycles %0d", worst_cmd_latency);
     $display("FIGURE read_data_latency_cycles %0d", worst_data_latency);
+
+    // aged reads behind row hits, and the longest read latency, each from a reset
+    aged_behind_row_hits_step();
+    long_read_latency_step();
   endtask
 
   // slot ownership in both modes with traffic aimed at the owners
@@ -1126,6 +1130,11 @@
     aged_step();
     aged_runs_step(0);
     aged_runs_step(1);
+
+    // ports throttled to 0 and drains behind row hits, each from a reset
+    throttle_zero_drain_step();
+    throttle_zero_stop_step();
+    drain_behind_row_hits_step();
   endtask
 
   // same-block ordering at the pins
@@ -1372,6 +1381,10 @@
       end
     end
     drain();
+
+    // the bus direction for aged and pressing requests, each from a reset
+    aged_direction_step();
+    pressing_direction_step();
   endtask
 
   // refresh under a nearly full table and the commit check
@@ -2771,3 +2784,483 @@
     end
     return most;
   endfunction
+
+  // Lanes of the steps below, one a port: bursts of blocks through a few
+  // banks of one row, columns in turn, with at most depth transfers of the
+  // port outstanding. Every transfer is kept for the checks.
+  bit lane_on [NUM_PORTS] = '{default: 0};
+  axi_txn lane_txns [$];
+
+  task automatic lane(int port, bit write, int bank, int banks, int row, int blocks, int depth);
+    int n = 0;
+    while (lane_on[port]) begin
+      if (env.port[port].outstanding() < depth) begin
+        int per_row = 64 / blocks;
+        int target = bank + (n / per_row) % banks;
+        int col = blocks * (n % per_row);
+        if (write) lane_txns.push_back(write_block(port, target, row, col, 2 * blocks - 1));
+        else lane_txns.push_back(read_block(port, target, row, col, 2 * blocks - 1));
+        n++;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic lane_start(int port, bit write, int bank, int banks, int row, int blocks, int depth);
+    lane_on[port] = 1;
+    fork
+      lane(port, write, bank, banks, row, blocks, depth);
+    join_none
+  endtask
+
+  task automatic lanes_off();
+    foreach (lane_on[p]) lane_on[p] = 0;
+    wait_cycles(2);
+  endtask
+
+  // A port that offers reads and writes of single blocks, for the checks of
+  // its AR and AW channels. It keeps at most four outstanding until
+  // offer_always is set, so that a stopped port has room left to accept.
+  bit offer_on [NUM_PORTS] = '{default: 0};
+  bit offer_always = 0;
+  axi_txn offered_txns [$];
+
+  task automatic offer(int port, int bank, int row);
+    int n = 0;
+    while (offer_on[port]) begin
+      bit room = offer_always || env.port[port].outstanding() < 4;
+      if (room && env.port[port].ar_queue.size() == 0) offered_txns.push_back(read_block(port, bank, row, n++ % 64));
+      if (room && env.port[port].aw_queue.size() == 0) offered_txns.push_back(write_block(port, bank, row + 1, n++ % 64));
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  // AR or AW transfers of the ports accepted in cycles first to last
+  function automatic int accepted_between(bit [NUM_PORTS-1:0] ports, int first, int last, string tag);
+    int count = 0;
+    foreach (offered_txns[i]) begin
+      axi_txn txn = offered_txns[i];
+      if (!ports[txn.port] || txn.t_accept == NEVER || txn.t_accept < first || txn.t_accept > last) continue;
+      count++;
+      if (count <= 2) bench_log::fail($sformatf("%s: port %0d accepted %s in cycle %0d, stopped from %0d to %0d",
+        tag, txn.port, txn.write ? "AW" : "AR", txn.t_accept, first, last));
+    end
+    return count;
+  endfunction
+
+  // Reset both domains in the phase of cfg_clk of a run's first reset, so
+  // that a step's timing does not hang on the steps before it.
+  task automatic fresh_start(string tag, string what, int cycles);
+    bench_log::info(tag, {what, ", from a reset of both domains"});
+    traffic_off();
+    foreach (offer_on[p]) offer_on[p] = 0;
+    offer_always = 0;
+    lanes_off();
+    while (cycle % 8 != 0) @(posedge core_clk);
+    cycle_limit = cycle + cycles;
+    power_on();
+    lane_txns.delete();
+    offered_txns.delete();
+  endtask
+
+  // cycles added by a refresh of the bank from first to last
+  function automatic int refresh_delay(int bank, int first, int last);
+    foreach (env.dram.history[h]) begin
+      dram_cmd_t cmd = env.dram.history[h];
+      if (cmd.kind == DRAM_REF && cmd.bank == bank && cmd.at >= first - env.cfg.trfcpb && cmd.at <= last) return env.cfg.trp + env.cfg.trfcpb;
+    end
+    return 0;
+  endfunction
+
+  // Section Degraded mode: a port throttled to 0 bursts a frame is a dropped
+  // port. Port 3, so throttled, writes two blocks that port 1's reads keep
+  // from the bus, reads them back behind the writes, and CTRL[0] follows.
+  // All four requests must drain before degraded mode takes effect, a HI read
+  // of the written block must then be answered, and port 3 must accept no
+  // AR or AW until the return.
+  task automatic throttle_zero_drain_step();
+    axi_txn written;
+    axi_txn reread;
+    axi_txn hi_read;
+    axi_txn late [$];
+    int from;
+    int back = NEVER;
+    fresh_start("mode", "port 3 throttled to 0 drains as a dropped port", 16000);
+    reg_write(REG_THROTTLE, 32'h0);
+    reg_write(REG_PORT_CLASS, 32'h0200_0001);
+    env.judge.set_actions(4'b0000, 4'b1000);
+
+    // port 1 keeps two 512-byte reads of banks 12 to 15 outstanding
+    lane_start(1, 0, 12, 4, 40, 8, 2);
+    wait_cycles(300);
+
+    // queue port 3's writes and its reads behind them, then CTRL[0]
+    written = write_block(3, 4, 30, 0, 3);
+    wait_txn(written, 200);
+    reread = read_block(3, 4, 30, 0, 3);
+    while (reread.t_accept == NEVER) @(posedge core_clk);
+    wait_cycles(8);
+    foreach (written.requests[k]) begin
+      if (written.requests[k].t_column != NEVER) bench_log::fail($sformatf("bench timing: port 3's WR16 in %0d came before CTRL[0]", written.requests[k].t_column));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    await_mode(MODE_DEGRADED, from, 3000);
+    if (from == NEVER) begin
+      lanes_off();
+      return;
+    end
+    env.judge.enter_degraded(from, 4'b0000, 4'b1000);
+    bench_log::info("mode", $sformatf("port 3 throttled to 0: CTRL[0] answered in %0d, degraded mode from %0d", env.regs.t_ack, from));
+    foreach (written.requests[k]) begin
+      int column = written.requests[k].t_column;
+      if (column == NEVER || column >= from) bench_log::fail($sformatf("port 3 throttled to 0: its queued write of bank 4 row 30 col %0d did not drain (WR16 %0d, degraded mode from %0d)",
+        written.requests[k].col, column, from));
+    end
+    foreach (reread.requests[k]) begin
+      int column = reread.requests[k].t_column;
+      if (column == NEVER || column >= from) bench_log::fail($sformatf("port 3 throttled to 0: its queued read of bank 4 row 30 col %0d did not drain (RD16 %0d, degraded mode from %0d)",
+        reread.requests[k].col, column, from));
+    end
+
+    // the HI read of the written block, then port 3's AR and AW stay stalled
+    hi_read = read_block(0, 4, 30, 0);
+    wait_txn(hi_read, 512);
+    if (hi_read.done) bench_log::info("mode", $sformatf("HI read of port 3's block: AR in %0d, answered in %0d", hi_read.t_accept, hi_read.t_done));
+    late.push_back(read_block(3, 5, 31, 2));
+    late.push_back(write_block(3, 5, 31, 3));
+    wait_cycles(300);
+    foreach (late[i]) begin
+      if (late[i].t_accept != NEVER) bench_log::fail($sformatf("port 3 throttled to 0: %s accepted in cycle %0d in degraded mode (from %0d)", late[i].write ? "AW" : "AR", late[i].t_accept, from));
+    end
+
+    // return; the stalled transfers go after it
+    reg_write(REG_CTRL, 32'h2);
+    await_mode(MODE_NORMAL, back, 2000);
+    lanes_off();
+    if (back == NEVER) return;
+    env.judge.leave_degraded(back);
+    drain(3000);
+    foreach (late[i]) begin
+      if (late[i].t_accept != NEVER && late[i].t_accept < back - 1) bench_log::fail($sformatf("port 3 throttled to 0: %s accepted in cycle %0d, before the return at %0d", late[i].write ? "AW" : "AR", late[i].t_accept, back));
+    end
+  endtask
+
+  // Section Ready and stall behaviour: port 3 throttled to 0 and port 1
+  // dropped offer reads and writes, and CTRL[0] comes at six offsets across
+  // the frame, with 16-cycle and 8-cycle slots. Both ports offer without
+  // pause once degraded mode shows, and neither may accept AR or AW from the
+  // degraded boundary to the return.
+  task automatic throttle_zero_stop_step();
+    int changes = 0;
+    fresh_start("mode", "ports 1 (dropped) and 3 (throttled to 0) offering AR and AW across changes", 30000);
+    reg_write(REG_THROTTLE, 32'h0);
+    reg_write(REG_PORT_CLASS, 32'h0200_0401);
+    env.judge.set_actions(4'b0010, 4'b1000);
+    offer_on[1] = 1;
+    offer_on[3] = 1;
+    fork
+      offer(1, 9, 60);
+      offer(3, 13, 62);
+    join_none
+    for (int pass = 0; pass < 2; pass++) begin
+      int slot_cycles = pass ? 8 : 16;
+      commit_table(32'h8000_0000, 32'h8000_0000, slot_cycles);
+      wait_table_active();
+      for (int k = 0; k < 6; k++) begin
+        int from;
+        int back;
+        int start;
+        sync_to(env.judge.next_boundary(cycle) + 3 + (k * 16 * slot_cycles) / 6);
+        reg_write(REG_CTRL, 32'h1);
+        start = env.regs.t_ack;
+        await_mode(MODE_DEGRADED, from, 3000);
+        if (from == NEVER) break;
+        env.judge.enter_degraded(from, 4'b0010, 4'b1000);
+        offer_always = 1;
+        wait_cycles(60);
+        reg_write(REG_CTRL, 32'h2);
+        await_mode(MODE_NORMAL, back, 3000);
+        offer_always = 0;
+        if (back == NEVER) break;
+        env.judge.leave_degraded(back);
+        bench_log::info("mode", $sformatf("%0d-cycle slots, CTRL[0] answered in %0d, degraded from %0d, normal from %0d", slot_cycles, start, from, back));
+        void'(accepted_between(4'b1010, from, back - 2, "AR and AW of stopped ports"));
+        changes++;
+      end
+    end
+    offer_on[1] = 0;
+    offer_on[3] = 0;
+    wait_cycles(2);
+    if (changes != 12) bench_log::fail($sformatf("%0d of 12 changes to degraded mode and back completed", changes));
+    drain(4000);
+  endtask
+
+  // Section Degraded mode: the change completes at the next frame boundary
+  // after the drain. Port 1 (LO, kept) reads row 1 of bank 12 without end,
+  // and dropped port 3 reads row 2 of that bank just before CTRL[0]. With
+  // the draining read served ahead of port 1's row hits, its PREpb waits
+  // tRTP, then tRP, the ACT and tRCD, and port 3's row is closed tRTP and
+  // tRP after its RD16, so the drain is complete within 2 tRTP + 2 tRP +
+  // tRCD + 2 cycles of the change, or tRP + tRFCpb later when the bank is
+  // refreshed between. The bound allows the age cap on top.
+  task automatic drain_behind_row_hits_step();
+    axi_txn waiting;
+    int from;
+    int start;
+    int done_by;
+    int column;
+    int requested;
+    fresh_start("mode", "a dropped port's read of another row behind a stream of row hits", 16000);
+    reg_write(REG_PORT_CLASS, 32'h0400_0001);
+    env.judge.set_actions(4'b1000, 4'b0000);
+    lane_start(1, 0, 12, 1, 1, 8, 2);
+    wait_cycles(300);
+    fork
+      waiting = read_block(3, 12, 2, 5);
+      reg_write(REG_CTRL, 32'h1);
+    join
+    requested = env.regs.t_request;
+    start = env.regs.t_ack;
+    await_mode(MODE_DEGRADED, from, 1500);
+    if (from == NEVER) begin
+      bench_log::fail($sformatf("change to degraded mode not complete 1500 cycles after CTRL[0] (answered in %0d): port 3's read of bank 12 row 2 %s",
+        start, waiting.done ? "answered" : "still waiting"));
+      lanes_off();
+      await_mode(MODE_DEGRADED, from);
+      if (from == NEVER) return;
+      env.judge.enter_degraded(from, 4'b1000, 4'b0000);
+      leave_degraded("mode");
+      drain(3000);
+      return;
+    end
+    env.judge.enter_degraded(from, 4'b1000, 4'b0000);
+    column = (waiting.requests.size() != 0) ? waiting.requests[0].t_column : NEVER;
+    done_by = start + 64 + 2 * env.cfg.trtp + 2 * env.cfg.trp + env.cfg.trcd + 2 + refresh_delay(12, requested, from);
+    bench_log::info("mode", $sformatf("CTRL[0] answered in %0d, port 3's RD16 in %0d, degraded mode from %0d, drain bound %0d", start, column, from, done_by));
+    if (column != NEVER && column < requested) bench_log::fail("bench timing: port 3's read issued before CTRL[0]");
+    if (column == NEVER || column >= from) bench_log::fail($sformatf("port 3's read of bank 12 row 2 did not drain before degraded mode took effect at %0d", from));
+    if (from > env.judge.next_boundary(done_by)) bench_log::fail($sformatf("degraded mode from %0d, after the first boundary past the drain bound %0d", from, done_by));
+    lanes_off();
+    leave_degraded("mode");
+    drain(3000);
+  endtask
+
+  // Section Arbitration: an LO request (and a HI request outside its slots)
+  // older than the age cap ranks ahead of the younger LO requests, so port
+  // 2's read of row 2 behind port 1's endless row hits to row 1 of its bank
+  // must not starve. Once it is surely aged (AGED_PIN_CYCLES after it is
+  // queued) the row hits may run on for one more tRTP and the read then
+  // needs its PREpb, tRP, the ACT and tRCD. Four command times of slack
+  // cover the pipeline and the direction judged a cycle late, and a refresh
+  // of the bank between adds tRP + tRFCpb.
+  task automatic aged_behind_row_hits_step();
+    fresh_start("latency", "reads of another row behind a stream of row hits to the bank", 16000);
+    for (int variant = 0; variant < 2; variant++) begin
+      int bank = variant ? 9 : 12;
+      int bound;
+      judge_request request;
+      axi_txn txn;
+      string who = variant ? "HI port 2 without slots" : "LO port 2";
+      reg_write(REG_PORT_CLASS, variant ? 32'h0001_0000 : 32'h0);
+      lane_start(1, 0, bank, 1, 1, 8, 2);
+      wait_cycles(300);
+      txn = read_block(2, bank, 2, 5);
+      while (txn.requests.size() == 0 || txn.requests[0].t_avail == FOREVER) @(posedge core_clk);
+      request = txn.requests[0];
+      bound = request.t_avail + AGED_PIN_CYCLES + 2 + env.cfg.trtp + env.cfg.trp + 1 + env.cfg.trcd + 8;
+      while (request.t_column == NEVER && cycle < bound + env.cfg.trp + env.cfg.trfcpb + 40) @(posedge core_clk);
+      bound += refresh_delay(bank, request.t_avail, (request.t_column == NEVER) ? cycle : request.t_column);
+      bench_log::info("latency", $sformatf("%s: read of bank %0d row 2 queued by %0d, RD16 in %0d, bound %0d", who, bank, request.t_avail, request.t_column, bound));
+      if (request.t_column == NEVER || request.t_column > bound) begin
+        bench_log::fail($sformatf("%s: read of bank %0d row 2 behind row hits to row 1, queued by %0d, RD16 %s, bound %0d",
+          who, bank, request.t_avail, (request.t_column == NEVER) ? $sformatf("not issued by %0d", cycle) : $sformatf("in %0d", request.t_column), bound));
+      end
+      lanes_off();
+      wait_txn(txn, 2000);
+      drain(3000);
+    end
+  endtask
+
+  // RDDATA_EN 15 and a PHY read latency of 47 make 62 cycles, the most that
+  // section Read data allows, and four ports reading back to back fill the
+  // return FIFO. Every read must come back correct.
+  task automatic long_read_latency_step();
+    int reads;
+    int most = 0;
+    fresh_start("latency", "RDDATA_EN 15 and PHY read latency 47 under four read streams", 16000);
+    env.dram.return_latency = 47;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_on[p] = 1;
+      stream_writes[p] = 0;
+    end
+    wait_cycles(400);
+    reads = env.dram.command_count[DRAM_RD];
+
+    // count the blocks from RD16 to their last beat, two beats or enables each
+    for (int t = 0; t < 1600; t++) begin
+      int in_flight;
+      @(posedge core_clk);
+      #0.2;
+      in_flight = (env.dram.beats_due() + 1) / 2;
+      if (in_flight > most) most = in_flight;
+    end
+    reads = env.dram.command_count[DRAM_RD] - reads;
+    bench_log::info("latency", $sformatf("%0d RD16 in 1600 cycles with read latency %0d + %0d, at most %0d reads in flight",
+      reads, env.cfg.rddata_en, env.dram.return_latency, most));
+    if (most < 30) bench_log::fail($sformatf("bench timing: at most %0d reads in flight, the return FIFO never filled", most));
+    traffic_off();
+    drain(4000);
+    settle();
+    env.dram.return_latency = 4;
+  endtask
+
+  // RD16 or WR16 on the pins in cycles first to last. With older_excuse, a
+  // column is excused while an LO request of its direction that may be older
+  // than r is still queued, since the oldest request past the age cap sets
+  // the direction.
+  function automatic int columns_between(dram_cmd_e kind, int first, int last, judge_request r, bit older_excuse, output int excused);
+    int count = 0;
+    excused = 0;
+    foreach (env.dram.history[h]) begin
+      dram_cmd_t cmd = env.dram.history[h];
+      bit older = 0;
+      if (cmd.kind != kind || cmd.at < first || cmd.at > last) continue;
+      if (older_excuse) foreach (lane_txns[i]) foreach (lane_txns[i].requests[k]) begin
+        judge_request q = lane_txns[i].requests[k];
+        if ((q.write == (kind == DRAM_WR)) && q.t_arrive_first <= r.t_avail && (q.t_column == NEVER || q.t_column >= cmd.at)) older = 1;
+      end
+      if (older) excused++;
+      else count++;
+    end
+    return count;
+  endfunction
+
+  // wait for a request's column, at most limit cycles
+  task automatic wait_column(axi_txn txn, int limit);
+    int deadline = cycle + limit;
+    while ((txn.requests.size() == 0 || txn.requests[0].t_column == NEVER) && cycle < deadline) @(posedge core_clk);
+    #0.1;
+  endtask
+
+  // Section Arbitration: an aged HI request sets the bus direction whatever
+  // its next command. Port 0 (HI, no reserved slots) reads one block every
+  // 200 cycles from bank 1, while ports 1 and 2 stream single-block LO
+  // writes with WRITE_BATCH 4 and 1. Port 1's writes keep row 10 of bank 1
+  // open, so each read needs a PREpb that tWR holds off until the writes
+  // stop. From two cycles after a read is surely aged to its RD16 no LO
+  // WR16 may be on the pins. Then the same with port 0 writing and ports 1
+  // and 2 streaming reads, whose RD16s hold the PREpb by tRTP.
+  task automatic aged_direction_step();
+    int judged = 0;
+    fresh_start("hazard", "aged HI requests that need an ACT or PREpb turn the bus", 20000);
+    reg_write(REG_PORT_CLASS, 32'h0000_0001);
+    reg_write(REG_WRITE_BATCH, 32'h0000_0104);
+    reg_write(REG_IDLE_CLOSE, 32'd255);
+    for (int direction = 0; direction < 2; direction++) begin
+      bit hi_write = direction;
+      dram_cmd_e other = hi_write ? DRAM_RD : DRAM_WR;
+      lane_start(1, !hi_write, 1, 1, 10, hi_write ? 8 : 1, hi_write ? 2 : 3);
+      lane_start(2, !hi_write, 9, 1, 10, hi_write ? 8 : 1, hi_write ? 2 : 3);
+      wait_cycles(300);
+      for (int n = 0; n < 8; n++) begin
+        int next = cycle + 200;
+        int row = 20 + 8 * direction + n;
+        axi_txn txn = hi_write ? write_block(0, 1, row, n) : read_block(0, 1, row, n);
+        judge_request r;
+        int aged_at;
+        int seen;
+        int excused;
+        wait_column(txn, 1500);
+        if (txn.requests.size() == 0 || txn.requests[0].t_column == NEVER) begin
+          bench_log::fail($sformatf("HI %s of bank 1 row %0d: no column within 1500 cycles", hi_write ? "write" : "read", row));
+          continue;
+        end
+        r = txn.requests[0];
+        aged_at = r.t_avail + AGED_PIN_CYCLES + 2;
+        if (r.t_column < aged_at) begin
+          bench_log::info("hazard", $sformatf("HI %s of bank 1 row %0d: column in %0d before it was surely aged (%0d), not judged", hi_write ? "write" : "read", row, r.t_column, aged_at));
+        end else begin
+          judged++;
+          seen = columns_between(other, aged_at, r.t_column - 1, r, 1, excused);
+          bench_log::info("hazard", $sformatf("HI %s of bank 1 row %0d: queued by %0d, first command %0d, column %0d, %0d LO %s from %0d (%0d more behind older LO requests)",
+            hi_write ? "write" : "read", row, r.t_avail, r.t_first_cmd, r.t_column, seen, cmd_name(other), aged_at, excused));
+          if (seen != 0) bench_log::fail($sformatf("aged HI %s of bank 1 row %0d (queued by %0d, first command %0d, column %0d): %0d LO %s of the other direction from %0d",
+            hi_write ? "write" : "read", row, r.t_avail, r.t_first_cmd, r.t_column, seen, cmd_name(other), aged_at));
+        end
+        sync_to(next);
+      end
+      lanes_off();
+      drain(4000);
+    end
+    if (judged < 8) bench_log::fail($sformatf("bench timing: %0d of 16 HI requests aged before their column", judged));
+  endtask
+
+  // Section Arbitration: a ready LO request that a HI request waits for under
+  // the same-block rule is pressing and sets the bus direction. Port 3
+  // streams LO reads, port 1 writes one block, and port 0 (HI, no reserved
+  // slots) reads that block right after its B. From two cycles after the HI
+  // read is queued to the write's WR16 no LO RD16 may be on the pins. Then
+  // the converse: port 3 reads a block while ports 1 and 2 stream LO writes,
+  // and port 0 writes that block.
+  task automatic pressing_direction_step();
+    int judged [2] = '{0, 0};
+    fresh_start("hazard", "LO requests that a HI request waits for turn the bus", 20000);
+    reg_write(REG_PORT_CLASS, 32'h0000_0001);
+    reg_write(REG_WRITE_BATCH, 32'h0000_0104);
+    for (int converse = 0; converse < 2; converse++) begin
+      if (converse) begin
+        lane_start(1, 1, 5, 1, 10, 1, 3);
+        lane_start(2, 1, 9, 1, 10, 1, 3);
+      end else begin
+        lane_start(3, 0, 12, 4, 50, 8, 2);
+      end
+      wait_cycles(300);
+      for (int n = 0; n < 4; n++) begin
+        int row = 40 + 8 * converse + n;
+        axi_txn blocker;
+        axi_txn hi;
+        judge_request lo_request;
+        judge_request hi_request;
+        int first;
+        int seen;
+        int excused;
+        dram_cmd_e other = converse ? DRAM_WR : DRAM_RD;
+        if (converse) begin
+          blocker = read_block(3, 2, row, 7);
+          while (blocker.t_accept == NEVER) @(posedge core_clk);
+          wait_cycles(2);
+          hi = write_block(0, 2, row, 7);
+        end else begin
+          blocker = write_block(1, 6, row, 3);
+          wait_txn(blocker, 400);
+          hi = read_block(0, 6, row, 3);
+        end
+        wait_column(blocker, 1500);
+        while ((hi.requests.size() == 0 || hi.requests[0].t_avail == FOREVER) && cycle < blocker.t_accept + 2000) @(posedge core_clk);
+        if (blocker.requests.size() == 0 || blocker.requests[0].t_column == NEVER || hi.requests.size() == 0 || hi.requests[0].t_avail == FOREVER) begin
+          bench_log::fail($sformatf("LO %s of bank %0d row %0d that a HI request waits for: no column within 1500 cycles", converse ? "read" : "write", converse ? 2 : 6, row));
+          continue;
+        end
+        lo_request = blocker.requests[0];
+        hi_request = hi.requests[0];
+        first = hi_request.t_avail + 2;
+        if (lo_request.t_column < first) begin
+          bench_log::info("hazard", $sformatf("LO %s of row %0d: column in %0d before the HI request was surely queued (%0d), not judged", converse ? "read" : "write", row, lo_request.t_column, hi_request.t_avail));
+        end else begin
+          judged[converse]++;
+          seen = columns_between(other, first, lo_request.t_column - 1, lo_request, 0, excused);
+          bench_log::info("hazard", $sformatf("LO %s of row %0d, pressing from %0d: first command %0d, column %0d, %0d LO %s between",
+            converse ? "read" : "write", row, hi_request.t_avail, lo_request.t_first_cmd, lo_request.t_column, seen, cmd_name(other)));
+          if (seen != 0) bench_log::fail($sformatf("pressing LO %s of row %0d (a HI request waits for it from %0d, first command %0d, column %0d): %0d LO %s of the other direction from %0d",
+            converse ? "read" : "write", row, hi_request.t_avail, lo_request.t_first_cmd, lo_request.t_column, seen, cmd_name(other), first));
+        end
+        wait_txn(hi, 1500);
+        wait_cycles(100);
+      end
+      lanes_off();
+      drain(4000);
+    end
+    if (judged[0] < 2 || judged[1] < 2) bench_log::fail($sformatf("bench timing: %0d and %0d of 4 pressing requests judged", judged[0], judged[1]));
+  endtask

@@ -156,6 +156,7 @@ module dmc_tb;
       int latency;
       int traced;
       if ($value$plusargs("phy_rdlat=%d", latency)) env.dram.return_latency = latency;
+      void'($value$plusargs("max_errors=%d", bench_log::max_errors));
       void'($value$plusargs("trace_from=%d", env.dram.trace_from));
       if ($test$plusargs("w_after_aw")) foreach (env.port[p]) env.port[p].w_after_aw = 1;
       void'($value$plusargs("trace_to=%d", env.dram.trace_to));

@@ -207,6 +207,10 @@ class dram_model;
     return enable_due.size() != 0 || return_due.size() != 0;
   endfunction
 
+  function int beats_due();
+    return enable_due.size() + return_due.size();
+  endfunction
+
   function bit read_due_after(int t);
     return enable_due.size() != 0 && enable_due[0].due > t;
   endfunction

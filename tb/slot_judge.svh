@@ -192,6 +192,15 @@ class slot_judge;
   int throttle_history [$];
   int throttle_history_frame [$];
 
+  // last precharge of each bank and the last ACT, RD16 or WR16 to it, for
+  // telling the precharge that refresh issues before a REFpb
+  int bank_precharge_at [BANKS];
+  int bank_used_at [BANKS];
+  int private_refreshes = 0;
+  // A bank map write reaches the core within its register transfer, which
+  // the checks below allow for.
+  localparam int BANK_MAP_SETTLE = 400;
+
   // A column command on the pins in cycle c returns its credit, and the
   // request sent with it can arrive from c + 8 (Gyrolite-DMC interface,
   // section Scheduling).
@@ -272,6 +281,10 @@ class slot_judge;
     notes.delete();
     boundaries.delete();
     frame_first = NEVER;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_precharge_at[b] = NEVER;
+      bank_used_at[b] = NEVER;
+    end
   endfunction
 
   // frame 0 starts: the reset table is active
@@ -1309,6 +1322,7 @@ class slot_judge;
         if (!swapped_maybe) frame_column_sure[served.port]++;
         if (cmd.kind == DRAM_RD) read_order.push_back(column_made);
       end
+      check_private_refresh(cmd);
       note.at = cmd.at;
       note.users = users;
       note.column = found;
@@ -1349,8 +1363,9 @@ class slot_judge;
     degraded = 1;
     degraded_from = from;
     degraded_to = FOREVER;
-    dropped = drop_ports;
-    throttled = throttle_ports;
+    set_actions(drop_ports, throttle_ports);
+    drop_ports = dropped;
+    throttle_ports = throttled;
     bench_log::info("judge", $sformatf("degraded mode from the frame boundary at %0d, ports 0x%0h dropped, 0x%0h throttled", from, drop_ports, throttle_ports));
     open_rows.delete();
     foreach (boundaries[i]) begin
@@ -1367,6 +1382,33 @@ class slot_judge;
         else check_open_row(row);
       end
     end
+  endfunction
+
+  // A REFpb of a bank private to O, and the precharge that refresh issued
+  // before it, must not fall in a slot reserved for O. A precharge counts as
+  // refresh's when the REFpb follows it within tRP + 4 with nothing to the
+  // bank between, and it came sooner than IDLE_CLOSE after the bank's last
+  // ACT, RD16 or WR16, so that it cannot be a close-on-idle precharge.
+  function void check_private_refresh(dram_cmd_t cmd);
+    int owner;
+    if (cmd.kind == DRAM_PRE) bank_precharge_at[cmd.bank] = cmd.at;
+    if (cmd.kind inside {DRAM_ACT, DRAM_RD, DRAM_WR}) begin
+      bank_used_at[cmd.bank] = cmd.at;
+      bank_precharge_at[cmd.bank] = NEVER;
+    end
+    if (cmd.kind != DRAM_REF) return;
+    owner = cfg.private_owner(cmd.bank);
+    if (owner < 0 || cmd.at < cfg.bank_map_at + BANK_MAP_SETTLE) return;
+    private_refreshes++;
+    if (owner_at(cmd.at) == owner) begin
+      bench_log::fail($sformatf("REFpb of bank %0d in cycle %0d, in a slot reserved for port %0d, the bank's owner", cmd.bank, cmd.at, owner));
+    end
+    if (bank_precharge_at[cmd.bank] != NEVER && cmd.at - bank_precharge_at[cmd.bank] <= cfg.trp + 4
+        && bank_precharge_at[cmd.bank] - bank_used_at[cmd.bank] < cfg.idle_close && owner_at(bank_precharge_at[cmd.bank]) == owner) begin
+      bench_log::fail($sformatf("refresh precharge of bank %0d in cycle %0d (REFpb in %0d), in a slot reserved for port %0d, the bank's owner",
+        cmd.bank, bank_precharge_at[cmd.bank], cmd.at, owner));
+    end
+    bank_precharge_at[cmd.bank] = NEVER;
   endfunction
 
   // a row left open at the degraded boundary by a dropped or throttled port
@@ -1451,8 +1493,15 @@ class slot_judge;
     return pending_count[port];
   endfunction
 
+  // a port throttled to 0 bursts a frame counts as dropped
   function void set_actions(bit [NUM_PORTS-1:0] drop_ports, bit [NUM_PORTS-1:0] throttle_ports);
     dropped = drop_ports;
     throttled = throttle_ports;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (throttled[p] && cfg.throttle_limit(p) == 0) begin
+        throttled[p] = 0;
+        dropped[p] = 1;
+      end
+    end
   endfunction
 endclass
