@@ -100,7 +100,7 @@ signoff-bumps:
 # every check that runs on a landing: the quick ones first, then the levels'
 # function checks and early runs side by side, each with its own threads
 CI_THREADS ?= 4
-ci: lock lint bench-runs-check model-test
+ci: lock lint check-scan-budget bench-runs-check model-test
 	$(MAKE) --no-print-directory -j6 --output-sync=target THREADS=$(CI_THREADS) \
 	  $(addprefix check-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 	@echo "ci: all landing checks ran"

@@ -11,6 +11,7 @@ OPENROAD_PYTHON := openroad -exit -no_init -threads 2 -python
 
 .PHONY: checks checks-estimate check-faults
 .PHONY: check-scan check-reset check-reset-netlist check-flat check-skew check-levels check-ir-feed
+.PHONY: check-scan-budget
 
 # every check on the final views, after each level's sign-off run
 checks:
@@ -113,6 +114,17 @@ expect_miss = if $(2) > $(CHECK_OUT)/faults/$(1).log 2>&1; then \
   else \
     echo "check-faults: $(1): NOT CAUGHT, the check could not run"; grep -m1 'cannot run' $(CHECK_OUT)/faults/$(1).log; failed=1; \
   fi;
+
+# The flow's scan_en and scan_mode budgets against the shift mode's, on the
+# tree's SDCs and on release 1.2's budgets (each level's line a miss). It reads
+# SDCs only, so it runs on every landing.
+SCAN_BUDGET_CASE := $(CHECK_CASES)/scan_budget
+check-scan-budget:
+	@mkdir -p $(CHECK_OUT)/faults; failed=0; \
+	$(call expect_pass,scan_budget_good,python3 scripts/scan_budget_check.py) \
+	$(call expect_miss,scan_budget_release_1.2,python3 scripts/scan_budget_check.py \
+	  --flow-sdc $(SCAN_BUDGET_CASE)/release_1.2_flow.sdc --top-flow-sdc $(SCAN_BUDGET_CASE)/release_1.2_top_flow.sdc) \
+	cat $(CHECK_OUT)/faults/scan_budget_good.log; exit $$failed
 
 SCAN_CASE := $(CHECK_CASES)/scan_shift
 FLAT_CASE := $(CHECK_CASES)/flat_timing

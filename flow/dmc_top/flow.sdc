@@ -4,12 +4,13 @@ source $::env(FLOW_DIR)/flow.sdc
 
 # The partitions' views give each scan enable pin the setup time of the
 # enable tree inside the partition, and the enable also reaches the
-# configuration clock's scan flops, under the crossing bound. Sign-off times
-# these paths only in shift mode, where they have 8.5 ns (a tenth of the core
-# clock, less the 4 ns input delay). Here they get that same budget, as a
-# negative input delay: with the whole core cycle they missed by up to
+# configuration clock's scan flops, under the crossing bound. Sign-off holds
+# scan_en and scan_mode by case analysis in both modes, so this budget only
+# guides the flow. It is the shift mode's: 6 ns after the 4 ns input delay
+# of the 10 ns shift clock, given on the core clock as a negative input
+# delay (1,250 - 6,000 ps). With the whole core cycle they missed by up to
 # 420 ps, and repair after global routing spent its passes on them.
-set_input_delay {*}$core -max -7250 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max -4750 [get_ports {scan_en scan_mode}]
 
 # Hold into the partitions gets 40 ps more in the flow than in sign-off
 # (PARTITION_HOLD_UNCERTAINTY, flow/dmc_top/config.mk). From
