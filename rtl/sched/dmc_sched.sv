@@ -202,8 +202,10 @@ module dmc_sched
 
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_config
-    assign port_drop[p] = !port_hi[p] && (port_action[p] == ACTION_DROP);
-    assign port_throttle[p] = !port_hi[p] && (port_action[p] == ACTION_THROTTLE);
+    // a THROTTLE limit of 0 treats the port as dropped in every respect
+    assign port_drop[p] = !port_hi[p] && ((port_action[p] == ACTION_DROP) ||
+                                          ((port_action[p] == ACTION_THROTTLE) && (throttle_limit[p] == 8'd0)));
+    assign port_throttle[p] = !port_hi[p] && (port_action[p] == ACTION_THROTTLE) && (throttle_limit[p] != 8'd0);
     assign port_stopping[p] = port_drop[p] || port_throttle[p];
     assign throttle_limit[p] = throttle_q[8 * p +: 8];
   end

@@ -63,12 +63,10 @@ module dmc_sched_mode
   always_comb begin
     mode_next = mode;
     return_next = return_q;
-    stop_next = stop;
     case (mode)
       MODE_NORMAL: begin
         if (degraded_req || overrun_any) begin
           mode_next = MODE_CHANGING;
-          stop_next = port_drop;
         end
       end
       MODE_CHANGING: begin
@@ -90,10 +88,12 @@ module dmc_sched_mode
           mode_next = MODE_DEGRADED;
         end else if (next_boundary) begin
           mode_next = MODE_NORMAL;
-          stop_next = '0;
         end
       end
     endcase
+    // dropped ports, a THROTTLE limit of 0 among them, stay stopped until
+    // normal mode, and follow the THROTTLE register while they are
+    stop_next = (mode_next == MODE_NORMAL) ? '0 : port_drop;
   end
 
   assign order_degraded_next = (mode_next == MODE_DEGRADED) || (mode_next == MODE_RETURNING);
