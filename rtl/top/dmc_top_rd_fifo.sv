@@ -66,10 +66,11 @@ module dmc_top_rd_fifo
     .armed (checks_on)
   );
 
-  // reads in flight stay within the FIFO depth
+  // reads in flight stay within the FIFO depth: at the largest read latency
+  // the FIFO is full when a push meets the pop of its oldest entry
   always_ff @(posedge core_clk) begin
     if (checks_on && rst_n && push) begin
-      assert (!full);
+      assert (!full || pop);
     end
   end
 
