@@ -1,19 +1,4 @@
-"""Check the flow's budget for scan_en and scan_mode against the shift mode.
-
-Both sign-off modes hold scan_en and scan_mode by case analysis, so the
-flow's input delay on them only guides the flow; it is to be the shift
-mode's budget, given on the core clock. This check reads, for every level:
-
-- the functional SDC's core clock period and its case analysis on both pins,
-- the shift SDC's clock period, its case analysis on both pins and the budget
-  that it leaves inside (a partition's `set inside`, the top's input delay),
-
-and requires the flow SDC's `-max` input delay on the two pins to be the core
-period less the shift mode's inside budget: 250 ps in the partitions' shared
-flow SDC and -4,750 ps in the top's. A line that it cannot read fails.
-
-    python3 scripts/scan_budget_check.py [--flow-sdc F] [--top-flow-sdc F]
-"""
+"""Scan enable budget check"""
 
 import argparse
 import re
@@ -78,6 +63,8 @@ def inside_of_top():
     return core_period(path) - delay
 
 
+# the flow's -max input delay on scan_en and scan_mode must be the core period
+# less what the shift mode leaves inside the level
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--flow-sdc", default=str(ROOT / "flow" / "flow.sdc"))
