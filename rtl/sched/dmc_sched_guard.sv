@@ -76,6 +76,7 @@ module dmc_sched_guard
   logic [NUM_PORTS-1:0]      ends_rd;
   logic [NUM_PORTS-1:0]      ends_wr;
   logic                      owner_slot;
+  logic [BANKS-1:0]          owner_running;
   logic [NUM_PORTS-1:0]      running;
   logic [NUM_PORTS-1:0]      shared_ref_hold;
 
@@ -147,6 +148,7 @@ module dmc_sched_guard
     logic [NUM_PORTS-1:0] pre_owners;
 
     assign hold_bank[b] = bank_private[b] && near_bank[bank_owner[b]];
+    assign owner_running[b] = next_valid && owner_slot && (next_owner == bank_owner[b]);
     assign hold_bank_inherited[b] = hold_bank[b] && !(owner_slot && (next_owner == bank_owner[b]));
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_owner
@@ -155,8 +157,10 @@ module dmc_sched_guard
 
     assign ref_owners = queued & shared_ref_hold;
     assign pre_owners = queued & shared_pre_hold;
-    assign owner_near_refresh = near_refresh[bank_owner[b]];
-    assign owner_near_refresh_pre = near_refresh_pre[bank_owner[b]];
+    // A private bank's refresh waits out its owner's slot, served or not: a
+    // served slot moves the owner's next start to its next slot.
+    assign owner_near_refresh = near_refresh[bank_owner[b]] || owner_running[b];
+    assign owner_near_refresh_pre = near_refresh_pre[bank_owner[b]] || owner_running[b];
     assign hold_refresh[b] = bank_private[b] ? owner_near_refresh : (|ref_owners);
     assign hold_refresh_pre[b] = bank_private[b] ? owner_near_refresh_pre : (|pre_owners);
     assign hold_refresh_urgent[b] = bank_private[b] ? owner_near_refresh : (|(ref_owners & running));
