@@ -185,6 +185,8 @@ module dmc_sched_queue
   logic [3:0]                                         run_count_q;
   logic                                               run_write_next;
   logic [3:0]                                         run_count_next;
+  logic                                               run_restart;
+  logic                                               run_degraded_q;
   logic                                               aged_both;
   logic                                               aged_write;
   logic [NUM_PORTS-1:0]                               arrive_candidate;
@@ -634,12 +636,15 @@ module dmc_sched_queue
     assign lo_read_free[i] = valid_q[i] && !entry_hi[i] && !write_e[i] && !entry_blocked[i];
   end
 
-  // run of rank 2 column commands
+  // run of rank 2 column commands; it starts again as after reset when the
+  // order changes between normal and degraded
+  assign run_restart = (mode_degraded != run_degraded_q);
+
   always_comb begin
-    run_write_next = run_write_q;
-    run_count_next = run_count_q;
-    if (cmd_aged && (cmd_wr == run_write_q)) begin
-      run_count_next = (run_count_q == 4'(AGED_RUN)) ? run_count_q : run_count_q + 4'd1;
+    run_write_next = run_restart ? 1'b0 : run_write_q;
+    run_count_next = run_restart ? 4'd0 : run_count_q;
+    if (cmd_aged && (cmd_wr == run_write_next)) begin
+      run_count_next = (run_count_next == 4'(AGED_RUN)) ? run_count_next : run_count_next + 4'd1;
     end else if (cmd_aged) begin
       run_write_next = cmd_wr;
       run_count_next = 4'd1;
@@ -650,9 +655,11 @@ module dmc_sched_queue
     if (!rst_n) begin
       run_write_q <= 1'b0;
       run_count_q <= '0;
+      run_degraded_q <= 1'b0;
     end else begin
       run_write_q <= run_write_next;
       run_count_q <= run_count_next;
+      run_degraded_q <= mode_degraded;
     end
   end
 
