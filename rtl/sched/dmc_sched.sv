@@ -676,6 +676,7 @@ module dmc_sched
     .slot_kind       (cur_kind),
     .slot_index      (cur_slot),
     .hold            (hold_q),
+    .degraded        (mode_degraded),
     .bank_arrived    (bank_arrived),
     .refresh_valid   (refresh_valid),
     .refresh_first   (refresh_first),

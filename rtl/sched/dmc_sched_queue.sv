@@ -87,7 +87,7 @@ module dmc_sched_queue
 );
 
   localparam int PAYLOAD_W = BANK_W + ROW_W + COL_W + TAG_W + 1 + SCHED_STAMP_W;
-  // rank 2 column commands in a row that keep one direction
+  // aged HI column commands in a row that keep one direction in degraded mode
   localparam int AGED_RUN = 8;
 
   // allocation: each port writes its own consecutive entries
@@ -185,8 +185,6 @@ module dmc_sched_queue
   logic [3:0]                                         run_count_q;
   logic                                               run_write_next;
   logic [3:0]                                         run_count_next;
-  logic                                               run_restart;
-  logic                                               run_degraded_q;
   logic                                               aged_both;
   logic                                               aged_write;
   logic [NUM_PORTS-1:0]                               arrive_candidate;
@@ -636,15 +634,12 @@ module dmc_sched_queue
     assign lo_read_free[i] = valid_q[i] && !entry_hi[i] && !write_e[i] && !entry_blocked[i];
   end
 
-  // run of rank 2 column commands; it starts again as after reset when the
-  // order changes between normal and degraded
-  assign run_restart = (mode_degraded != run_degraded_q);
-
+  // run of aged HI column commands in degraded mode and while returning
   always_comb begin
-    run_write_next = run_restart ? 1'b0 : run_write_q;
-    run_count_next = run_restart ? 4'd0 : run_count_q;
-    if (cmd_aged && (cmd_wr == run_write_next)) begin
-      run_count_next = (run_count_next == 4'(AGED_RUN)) ? run_count_next : run_count_next + 4'd1;
+    run_write_next = run_write_q;
+    run_count_next = run_count_q;
+    if (cmd_aged && (cmd_wr == run_write_q)) begin
+      run_count_next = (run_count_q == 4'(AGED_RUN)) ? run_count_q : run_count_q + 4'd1;
     end else if (cmd_aged) begin
       run_write_next = cmd_wr;
       run_count_next = 4'd1;
@@ -655,21 +650,20 @@ module dmc_sched_queue
     if (!rst_n) begin
       run_write_q <= 1'b0;
       run_count_q <= '0;
-      run_degraded_q <= 1'b0;
     end else begin
       run_write_q <= run_write_next;
       run_count_q <= run_count_next;
-      run_degraded_q <= mode_degraded;
     end
   end
 
-  // While rank 2 holds requests of both directions (aged or pressing ones in
-  // normal mode, aged HI ones in degraded mode), the last direction served
-  // there keeps the bus for AGED_RUN columns and then gives it up, or one
-  // direction can starve behind the other's age cap. The command selected in
-  // this cycle is not counted yet, which is safe because tCCD keeps the next
-  // column at least two cycles away.
-  assign aged_both = any_read[2] && any_write[2];
+  // While aged HI columns of both directions wait (rank 2 in degraded mode),
+  // the last aged direction keeps the bus for AGED_RUN of them and then
+  // gives it up, or one direction can starve behind the other's age cap. The
+  // command selected in this cycle is not counted yet, which is safe because
+  // tCCD keeps the next column at least two cycles away. In normal mode
+  // rank 2 with both directions holds neither, so that aged LO streams do
+  // not turn the bus every AGED_RUN columns.
+  assign aged_both = mode_degraded && any_read[2] && any_write[2];
   assign aged_write = run_write_next ^ (run_count_next == 4'(AGED_RUN));
 
   // Hold columns of one direction while a better-ranked column of the other

@@ -29,6 +29,7 @@ module dmc_sched_select
   input  logic [1:0]                                    slot_kind,
   input  logic [SLOT_W-1:0]                             slot_index,
   input  logic                                          hold,
+  input  logic                                          degraded,
   input  logic [BANKS-1:0]                              bank_arrived,
 
   // refresh, drain and close-on-idle candidates registered for this cycle
@@ -292,7 +293,8 @@ module dmc_sched_select
       cmd_entry <= (go && pick_entry) ? winner : '0;
       cmd_from_queue <= go && pick_entry;
       cmd_column <= go && pick_entry && win_open && win_hit;
-      cmd_aged <= go && rank_pick[2] && win_open && win_hit;
+      // in degraded mode rank 2 holds only aged HI requests outside their own slots
+      cmd_aged <= go && rank_pick[2] && win_open && win_hit && degraded;
       cmd_refresh <= go && pick_refresh;
       cmd_served <= go && served_next;
       cmd_slot <= slot_index;
