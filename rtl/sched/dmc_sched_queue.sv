@@ -186,6 +186,9 @@ module dmc_sched_queue
   logic                                               run_write_next;
   logic [3:0]                                         run_count_next;
   logic                                               aged_both;
+  logic [QUEUE_DEPTH-1:0]                             strong_direction;
+  logic                                               strong_read;
+  logic                                               strong_write;
   logic                                               aged_write;
   logic [NUM_PORTS-1:0]                               arrive_candidate;
   logic                                               write_phase_q;
@@ -627,6 +630,8 @@ module dmc_sched_queue
 
   // per-entry policy bits
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_policy
+    assign strong_direction[i] = entry_hi[i] || ((waited_q[i] & port_hi) != '0)
+                                 || (changing && (port_drop[entry_port[i]] || joined_q[i]));
     assign entry_hi[i] = port_hi[entry_port[i]];
     assign entry_throttle[i] = !entry_hi[i] && port_throttle[entry_port[i]];
     assign entry_blocked[i] = (count_q[i] != '0);
@@ -674,12 +679,18 @@ module dmc_sched_queue
   always_comb begin
     any_read = '0;
     any_write = '0;
+    strong_read = 1'b0;
+    strong_write = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       for (int r = 0; r < SCHED_RANKS; r++) begin
         if (((candidate_q[i] && open_q[i] && hit_q[i]) || (claim_q[i] && !yield_q[i] && !mode_degraded)) && (rank_q[i] == SCHED_RANK_W'(r))) begin
           any_read[r] = any_read[r] | !write_e[i];
           any_write[r] = any_write[r] | write_e[i];
         end
+      end
+      if (claim_q[i] && !yield_q[i] && (rank_q[i] == SCHED_RANK_W'(2)) && strong_direction[i]) begin
+        strong_read = strong_read | !write_e[i];
+        strong_write = strong_write | write_e[i];
       end
     end
     hold_reads = 1'b0;
@@ -690,6 +701,10 @@ module dmc_sched_queue
     end
     hold_reads = hold_reads | (aged_both && aged_write);
     hold_writes = hold_writes | (aged_both && !aged_write);
+
+    // in normal order, aged HI and pressing claims of one direction turn rank 2 to it
+    hold_reads = hold_reads | (!mode_degraded && any_read[2] && strong_write && !strong_read);
+    hold_writes = hold_writes | (!mode_degraded && any_write[2] && strong_read && !strong_write);
   end
 
   // write batching between the watermarks
