@@ -170,6 +170,7 @@ class axi_master;
       txn.t_accept = t;
       if (in_reset) begin
         txn.cut = 1;
+        blocks_out -= txn.blocks();
         foreach (w_queue[i]) begin
           if (w_queue[i] == txn) begin
             if (i == 0) w_shown = 0;
@@ -189,10 +190,18 @@ class axi_master;
     end
 
     // W
-    if (vif.wvalid && vif.wready && w_shown) begin
+    // A beat taken at the reset edges is owed to a write that the reset cuts,
+    // and the core drops it. It must not count for the write at the head of the
+    // W queue, whose AW comes after the reset, so that beat is offered again.
+    if (vif.wvalid && vif.wready && in_reset) begin
+      if (w_shown) bench_log::info("bench", $sformatf("cycle %0d: port %0d W beat %0d of %s taken in the core reset, offered again after it",
+        t, port, w_queue[0].w_accepted, w_queue[0].text()));
+      else bench_log::info("bench", $sformatf("cycle %0d: port %0d W beat of a cut write taken in the core reset", t, port));
+      w_shown = 0;
+    end else if (vif.wvalid && vif.wready && w_shown) begin
       axi_txn txn = w_queue[0];
       w_shown = 0;
-      if (txn.t_accept == NEVER && !in_reset) bench_log::fail($sformatf("port %0d: W beat %0d of %s accepted before its AW (AW offered from %0d)", port, txn.w_accepted, txn.text(), txn.t_offer));
+      if (txn.t_accept == NEVER) bench_log::fail($sformatf("port %0d: W beat %0d of %s accepted before its AW (AW offered from %0d)", port, txn.w_accepted, txn.text(), txn.t_offer));
       txn.w_accepted++;
       beats_written++;
       if (!txn.expect_error() && !txn.cut) begin
@@ -208,8 +217,10 @@ class axi_master;
       ar_active = 0;
       ar_accepts++;
       txn.t_accept = t;
-      if (in_reset) txn.cut = 1;
-      else begin
+      if (in_reset) begin
+        txn.cut = 1;
+        blocks_out -= txn.blocks();
+      end else begin
         if (!txn.expect_error()) begin
           for (int j = 0; j < txn.blocks(); j++) void'(judge.add(txn, j, t));
         end else begin
