@@ -347,6 +347,73 @@ a turn that restarts the count at 0 or sets the opposite direction, a count
 of other ranks' commands or of aged commands in normal mode, and a rule that
 stops while returning.
 
+Seven steps check the rules that release 1.2 broke in the scheduler and the
+top. Each starts from a reset of both domains in the phase of a run's first
+reset, so that its timing does not depend on the steps before it, and each
+comes after the existing steps of its run. The slot judge adds one check to
+every run.
+
+.. list-table:: Steps for the rules that release 1.2 broke
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run, step
+     - What the step checks
+   * - ``mode``, port throttled to 0 drains
+     - Port 3 is throttled with a limit of 0 and queues two writes and the
+       reads of the same blocks while port 1 keeps two 512-byte reads of
+       banks 12 to 15 outstanding. After ``CTRL[0]`` every WR16 and RD16 of
+       port 3 must be on the pins before degraded mode takes effect, a HI
+       read of the written block must be answered within 512 cycles, and
+       port 3 must accept no AR or AW until the return (section Degraded
+       mode).
+   * - ``mode``, ports throttled to 0 stopped
+     - Port 1 is dropped and port 3 throttled to 0, and both offer reads and
+       writes without pause. ``CTRL[0]`` is written at six offsets across the
+       frame, with 16-cycle and then 8-cycle slots. Neither port may accept
+       AR or AW from the degraded boundary to the return, and all 12 changes
+       must complete (section Ready and stall behaviour).
+   * - ``mode``, drain behind row hits
+     - Port 1 reads row 1 of bank 12 without end, and dropped port 3 reads
+       row 2 of that bank just before ``CTRL[0]``. Port 3's read must drain,
+       and degraded mode must take effect by the first boundary after
+       2 tRTP + 2 tRP + tRCD + 66 cycles from the acknowledge, plus tRP +
+       tRFCpb when the bank is refreshed between (section Degraded mode).
+   * - ``latency``, aged reads behind row hits
+     - An LO read, and then a HI read of a port without reserved slots, of
+       row 2 behind port 1's endless reads of row 1 of the same bank. The
+       RD16 must be on the pins within tRTP + tRP + tRCD + 9 cycles of the
+       read being surely past the age cap, 67 cycles after it is queued,
+       plus tRP + tRFCpb when the bank is refreshed between (section
+       Arbitration).
+   * - ``latency``, longest read latency
+     - ``RDDATA_EN`` 15 and a PHY read latency of 47 (62 in all) while four
+       ports read back to back. At least 30 reads must be in flight at once,
+       and every read must return correct data with the return FIFO's
+       assertion quiet (section Read data).
+   * - ``hazard``, aged HI requests turn the bus
+     - Port 0 (HI, no reserved slots) reads bank 1 every 200 cycles while
+       ports 1 and 2 stream single-block LO writes that keep another row of
+       bank 1 open, then writes while they stream reads. From two cycles
+       after a request is surely aged to its column command, no LO column
+       command of the other direction may be on the pins while no older LO
+       request of that direction is queued, since the oldest request past
+       the age cap sets the direction (section Arbitration).
+   * - ``hazard``, pressing requests turn the bus
+     - Port 0 reads a block right after port 1's write of it while port 3
+       streams LO reads, and then writes a block that port 3 reads while
+       ports 1 and 2 stream LO writes. From two cycles after the HI request
+       is queued to the pressing LO request's column command, no LO column
+       command of the other direction may be on the pins (section
+       Arbitration).
+   * - Every run, slot judge
+     - A REFpb of a bank private to port O, or the precharge that refresh
+       issued before it, must not fall in a slot reserved for O (section
+       Refresh). A precharge counts as refresh's when the REFpb follows
+       within tRP + 4 cycles and it came sooner than ``IDLE_CLOSE`` after
+       the bank's last ACT, RD16 or WR16. The check waits 400 cycles after a
+       write of ``BANK_OWNER`` or ``BANK_RESERVED``.
+
 Both DR-42's step and DR-44's were run once on release 1.1's RTL: a scratch
 tree with the bench of 8d91ae5 and ``rtl/`` of 6a75c79, ``make bench-build``
 and ``make bench`` there. Ten of the 13 runs passed, and ``mode``, ``random``
