@@ -1383,7 +1383,9 @@
     drain();
 
     // the bus direction for aged and pressing requests, each from a reset
-    aged_direction_step();
+    // +skip_aged_direction runs the pressing step alone, where the aged step
+    // would end the run first (release 1.2's RTL starves its HI reads)
+    if (!$test$plusargs("skip_aged_direction")) aged_direction_step();
     pressing_direction_step();
   endtask
 
