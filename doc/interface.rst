@@ -790,13 +790,13 @@ Four cases differ from the table:
   after ``dfi_ctrlupd_ack`` fell, is acknowledged in the latest of *P* + 7,
   *R* + 3, *W* + 4 and the eighth cycle after the first cycle with
   ``dfi_ctrlupd_ack`` low again, and no command is sent in between.
-- A controller update that falls due during a PHY update, or in the first
-  cycle after its window, raises its request from the eighth cycle after the
-  first cycle with ``dfi_phyupd_req`` low again, and no command is sent in
-  between.
+- A controller update that falls due during an acknowledged PHY update, or in
+  the first cycle after its window, raises its request from the eighth cycle
+  after the first cycle with ``dfi_phyupd_req`` low again, and no command is
+  sent in between.
 - If ``dfi_phyupd_req`` falls before the controller has become idle, the hold
-  simply ends. A controller update whose due cycle *D* is at most six cycles
-  after such a request fell raises its request in the latest of
+  simply ends. A controller update due before such a request fell, or at
+  most six cycles after it, raises its request in the latest of
   min(*P* + 7, *D* + 1), *R* + 3 and *W* + 4.
 
 The acknowledge answers only a request that is still high: under
@@ -1753,13 +1753,14 @@ every 16 ticks. Each bank is then due about once every tREFI cycles and the due
 points are spread over the interval. A due bank is refreshed when it has no
 pending HI request. A refresh has started once its precharge, or the REFpb of
 a bank that was already closed, has been selected, and a HI request queued
-after that does not stop it. A REFpb of a closed bank can still be selected in
-the cycle of a HI request's queue write and in the cycle after it. A due bank
-becomes urgent 8 ticks (about half of tREFI) after it became due, and is then
-refreshed whatever is pending, so the gap between two REFpb to one bank stays
-below 2 x tREFI. The scheduler offers one refresh command a cycle: the REFpb
-or precharge of a bank whose refresh has started, else the lowest-numbered due
-bank that is ready and allowed, urgent banks first.
+after that does not stop it. The precharge that starts a refresh, or the REFpb
+of a closed bank, can still be selected in the cycle of a HI request's queue
+write and in the cycle after it. A due bank becomes urgent 8 ticks (about half
+of tREFI) after it became due, and is then refreshed whatever is pending, so
+the gap between two REFpb to one bank stays below 2 x tREFI. The scheduler
+offers one refresh command a cycle: the REFpb or precharge of a bank whose
+refresh has started, else the lowest-numbered due bank that is ready and
+allowed, urgent banks first.
 
 A bank with an open row is precharged by the refresh logic first. That bank
 then takes no ACT until its REFpb has issued, except an ACT that is the owner's
