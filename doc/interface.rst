@@ -498,13 +498,14 @@ Ready and stall behaviour
 -------------------------
 
 ``awready``, ``arready`` and ``wready`` are low while the core domain is in
-reset. ``awready`` and ``arready`` are also low while the port is stopped in
-degraded mode (its degraded action is DROP, or THROTTLE with a limit of 0). W
-beats of an AW transfer that was accepted before the stop are still accepted
-while fewer than 16 complete blocks wait in the port. The port still returns R
-and B for all requests that it has accepted. Requests that the port
-accepted but has not yet sent to the scheduler wait in the port until normal
-mode returns.
+reset. ``awready`` and ``arready`` are also low while the port is stopped. A
+dropped port (degraded action DROP, or THROTTLE with a limit of 0) is stopped
+from the start of the change to degraded mode until normal mode returns (see
+`Degraded mode`_). W beats of an AW transfer that was accepted before the stop
+are still accepted while fewer than 16 complete blocks wait in the port. The
+port still returns R and B for all requests that it has accepted. Requests that
+the port accepted but has not yet sent to the scheduler wait in the port until
+normal mode returns.
 
 A port holds up to 16 read bursts whose last beat has not yet left the read
 return buffer, and 8 write bursts whose B response has not yet entered the B
@@ -1385,6 +1386,13 @@ writes to the same block, because otherwise a RD16 can reach the DRAM before
 the data of the WR16 ordered before it, and the data it returns is not
 defined.
 
+tWTR and tRTW must each be less than tRAS, as they are at LPDDR5-6400 (19, 12
+and 34 cycles). The hold that keeps an aged or pressing request's bank (see
+`Arbitration`_) does not apply to a slot owner's own commands in its slot, and
+the owner's PREpb can close a row that such a request opened once tRAS has
+passed. With both turnarounds shorter than tRAS, the request's RD16 or WR16 is
+no longer held by a turnaround by then.
+
 The banks that a HI port with reserved slots uses should be private to it
 (``BANK_RESERVED`` set, ``BANK_OWNER`` naming the port). A HI port can also use
 shared banks. The guard then protects only the rows that its queued requests
@@ -1564,58 +1572,86 @@ the owner's priority.
 In the rules below a request is ready when the same-block rule does not block
 it and its port's mode lets it issue. A ready LO request is pressing when a HI
 request waits for it under the same-block rule, or when it drains during the
-change to degraded mode. An aged HI request is a ready HI request older than
-the age cap, in a cycle outside its port's reserved slots. The scheduler sets
-the bus direction in each cycle:
+change to degraded mode. A request is aged when it is ready and older than the
+age cap, a HI request only in a cycle outside its port's reserved slots. The
+requests that set the bus direction depend on the mode:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 35 65
 
-   * - Condition
-     - Direction
-   * - a pressing request is ready
-     - that of the oldest pressing request
-   * - otherwise, an aged HI request or an LO request older than the age cap
-       is ready
-     - that of the oldest of them
-   * - otherwise, in a write batch
-     - writes, or reads when no LO write is ready
-   * - otherwise, between batches
-     - reads, or writes when no LO read is ready
+   * - Mode
+     - Requests that set the direction
+   * - normal mode and during the change
+     - aged requests, HI and LO, and pressing requests, whatever their next
+       command, except those that give way to another claim on their bank
+       (see below)
+   * - degraded mode and while returning
+     - aged HI requests whose RD16 or WR16 is held back only by the bus
+       timing (tCCD_S, tCCD_L, tWTR and tRTW)
 
-Commands of the direction are taken first: pressing requests, then LO and
-aged HI requests older than the age cap, then the other LO requests. Within
-each of these, column commands come before ACT and PRE, and older requests
-before younger ones. Commands of the other direction follow in the same order,
-and the other HI requests come last. While an LO request or an aged HI request
-of the direction is ready, no column command of the other direction is
-selected for an LO port, nor for a HI port outside its own reserved slots.
-ACT and PRE of either direction are still allowed. This holds in normal mode
-and during the change.
+While the requests that set the direction are all of one direction, that is
+the direction. While they are of both directions, the direction of the last
+RD16 or WR16 selected for such a request keeps the bus until 8 such commands
+in a row have had it, and then the other direction takes it. The scheduler
+counts these commands in every mode. After reset, and whenever the order
+changes between normal and degraded (when degraded mode takes effect and when
+normal mode returns), the last direction is taken as reads and the count is
+zero. A command in the other direction starts the count again at one, and the
+count stops at 8. Without the count a HI read waits while aged writes of other
+HI ports reach the age cap closer together than tWTR (design review finding
+DR-42).
+
+In normal mode and during the change, aged and pressing requests are taken
+first, oldest first whatever their next command. The LO requests of the write
+batch's direction (writes in a batch, reads between batches) follow, then the
+other LO requests, and the other HI requests come last. Within each of these
+three, column commands come before ACT and PRE, and older requests before
+younger ones. Without requests that set the direction, the direction is that
+of the write batch: writes in a batch, or reads when no LO write is ready, and
+reads between batches, or writes when no LO read is ready. While an LO request
+or an aged or pressing request of the direction is ready, no column command of
+the other direction is selected for an LO port, nor for a HI port outside its
+own reserved slots. ACT and PRE of either direction are still allowed.
 
 In degraded mode and while returning, the HI ports come first in free cycles,
 and among them the aged HI requests come first, oldest first, whatever their
-next command. The aged HI requests whose RD16 or WR16 is held back only by the
-bus timing (tCCD_S, tCCD_L, tWTR and tRTW) set the direction. While all of them
-are of one direction, that is the direction. While they are of both directions,
-the direction is that of the last RD16 or WR16 selected for an aged HI
-request, until 8 such commands in a row have had that direction, and then it
-is the other one. The scheduler counts these commands only in degraded mode
-and while returning, and keeps the count when the mode changes. After reset the
-last direction is taken as reads and the count is zero. A command in the other
-direction starts the count again at one, and the count stops at 8. No column
-command of the other direction is selected for a port outside its own reserved
-slots, HI or LO, whether aged or not. Without aged HI requests that set the
-direction, the HI ports do not follow the bus direction. Without this rule a
-HI read behind its own port's younger writes waits while each WR16 starts tWTR
-again (design review finding DR-36), and without the count of 8 a HI read
-waits while aged writes of other HI ports reach the age cap closer together
-than tWTR (DR-42).
+next command. No column command of the other direction is selected for a port
+outside its own reserved slots, HI or LO, whether aged or not. Without aged HI
+requests that set the direction, the HI ports do not follow the bus direction.
+Without this rule a HI read behind its own port's younger writes waits while
+each WR16 starts tWTR again (DR-36).
 
-The scheduler judges the direction of the aged HI requests one cycle before it
-applies it, both while they are all of one direction and while they are of
-both. The columns selected in cycle *t* follow the direction that the aged HI
+An aged or pressing request, draining requests included, keeps its bank. It
+claims the bank, whatever its next command, and the requests that rank below
+it are held back from the bank when their command would harm it:
+
+- a RD16 or WR16 to the open row, while the claimant needs another row, because
+  it would restart the tRTP or tWR that the claimant's PREpb waits for,
+- a PREpb, while the claimant's next command is a RD16 or WR16 to the open row,
+  because it would close the row that the claimant needs.
+
+A claimant gives way only with its PREpb, to a claim whose next command is a
+column command on the bank. In degraded mode and while returning, a HI request
+gives way only to claims of HI requests, and an LO claimant also gives way
+with its column command to a HI claim that needs another row. An ACT is never
+held back by a claim. The hold never applies to the slot owner's own commands
+in its reserved slot, nor to a request that acts as the owner's there (see
+`Same-block ordering`_).
+
+The scheduler gathers the claims of a bank as it visits the banks, one a cycle,
+from claims registered in the cycle before. A hold therefore starts up to 18
+cycles after a request claims its bank or its next command changes, and can
+last up to 18 cycles after the claim ends. A request that arrives while a
+claim is queued on its bank is held until the scheduler's next visit of that
+bank. A claimant that opens its row is claimed again within those 18 cycles,
+well inside tRAS, before another request could close the row. The slot owner's
+own PREpb can still close it, which the rule on tRAS in `Configuration
+rules`_ keeps clear of the claimant's column command.
+
+The scheduler judges the requests that set the direction one cycle before it
+applies the direction, both while they are all of one direction and while they
+are of both. The columns selected in cycle *t* follow the direction that these
 requests and the count gave in cycle *t* - 1, and that count covers the RD16
 and WR16 selected up to cycle *t* - 2. The bounds still hold for these reasons:
 
@@ -1625,13 +1661,13 @@ and WR16 selected up to cycle *t* - 2. The bounds still hold for these reasons:
   *t*. Column commands are at least two cycles apart, so if it is a column,
   no column can be selected in cycle *t* anyway, and the count is complete in
   every cycle in which a column can be selected.
-- In the first cycle after the aged HI requests change, a column of the old
-  direction can still be selected. A change of direction therefore lets at
-  most one more column of the old direction onto the bus, and a run that the
-  count ends still ends after at most 8 counted commands and that one. An
-  aged HI request that waits only for the bus timing thus sees at most 9
-  RD16 or WR16 of aged HI requests of the other direction before its own
-  direction takes the bus.
+- In the first cycle after the requests that set the direction change, a
+  column of the old direction can still be selected. A change of direction
+  therefore lets at most one more column of the old direction onto the bus,
+  and a run that the count ends still ends after at most 8 counted commands
+  and that one. A request that sets the direction and waits only for the bus
+  timing thus sees at most 9 RD16 or WR16 of the other direction, selected
+  for requests that set it, before its own direction takes the bus.
 
 Guard
 -----
@@ -1705,6 +1741,9 @@ after *t*:
    * - the precharge that refresh issues before a REFpb
      - tRP + tRFCpb
 
+The refresh of a bank private to O is also held in every cycle of a running
+reserved slot of O, whether O has issued in it or not.
+
 On a shared bank, the bank part protects the rows that O's queued requests
 need on that bank. For each such row it takes O's next command for the row
 (ACT, PREpb, RD16 or WR16) and the earliest cycle in which the bank's own
@@ -1768,12 +1807,15 @@ command in the owner's own reserved slot while the refresh is not urgent. Such
 an ACT ends the refresh, which then starts over later. Once the refresh is
 urgent, no ACT goes to the bank between its precharge and its REFpb.
 
-Refresh of a bank private to O passes the bank part of the guard only in O's
-refresh windows (a refresh slot and the K slots after it, none reserved for
-O). Refresh of a shared bank goes in refresh slots and in free cycles, under
-the guard. An urgent refresh of a shared bank passes the bank part for slots
-that have not started yet, so a HI port that keeps requests queued on a shared
-bank cannot postpone its refresh beyond the limit.
+Refresh of a bank private to O, urgent or not, goes in refresh slots and free
+cycles outside O's reserved slots, and only when no slot of O starts within
+tRFCpb for the REFpb, or tRP + tRFCpb for its precharge (see `Bank part`_).
+The hold never applies in the refresh slot of one of O's refresh windows,
+which the commit check counts (see `Commit check`_). Refresh of a shared bank
+goes in refresh slots and in free cycles, under the guard. An urgent refresh of
+a shared bank passes the bank part for slots that have not started yet, so a HI
+port that keeps requests queued on a shared bank cannot postpone its refresh
+beyond the limit.
 
 Close on idle
 -------------
@@ -1868,7 +1910,11 @@ from the start of the change.
 A port whose action is THROTTLE with a ``THROTTLE`` limit of 0 is treated as
 a dropped port in every respect below. Otherwise a root blocker of a HI request
 on such a port would never issue in degraded mode, and the HI request would
-wait for ever.
+wait for ever. Outside normal mode the dropped ports follow ``THROTTLE`` as
+written: a write that sets a throttled port's limit to 0 stops the port, and
+one that raises it from 0 releases the stop, and the port is throttled from
+then on. A port that becomes dropped in degraded mode or while returning keeps
+its queued requests, and they wait until normal mode returns.
 
 During the change:
 
@@ -1984,9 +2030,11 @@ resource.
    * - Shadow written after a commit
      - No effect until the next commit.
    * - Refresh against an owner's slot
-     - A private bank is refreshed only in its owner's refresh windows. A
-       shared bank's refresh passes the guard, except an urgent refresh, which
-       passes the bank part for slots not yet started. The owner's requests to
+     - A private bank's refresh is held through its owner's reserved slots
+       and while one of them starts within tRFCpb (tRP + tRFCpb for its
+       precharge), urgent or not. A shared bank's refresh passes the guard,
+       except an urgent refresh, which passes the bank part for slots not yet
+       started. The owner's requests to
        that bank are then excused until tRFCpb after the REFpb.
    * - Mode requests and overruns during a change
      - As in the table of `Degraded mode`_.

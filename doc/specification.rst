@@ -785,8 +785,10 @@ Read return
 The top pushes the port and tag of each read into the return FIFO when the
 command is in the scheduler's command register. The FIFO holds 32 reads, so
 ``RDDATA_EN`` plus the PHY's read latency must stay within 62 cycles at one read
-every two cycles. On each ``dfi_rddata_valid`` it registers the beat with the
-parity generated from ``dfi_rddata`` and steers it to the port at the head of
+every two cycles. At 62 the FIFO is full in the cycles in which a push meets
+the pop of its oldest entry, which is safe, and its assertion allows that
+push. On each ``dfi_rddata_valid`` it registers the beat with the parity
+generated from ``dfi_rddata`` and steers it to the port at the head of
 the FIFO with a one-hot ``rd_valid``. The port writes the beat into its
 return buffer at the tag and returns R beats in AR order.
 
@@ -935,11 +937,30 @@ own slots and turns the bus to its direction. With it, no HI request in that
 run reaches the overrun limit. The reference model shows the same case, one
 write a slot and then the overrun, when the rule is switched off.
 
-Refresh of private banks is confined to their owners' refresh windows, which
-the commit check guarantees to exist often enough. With a window of K slots
-after a refresh slot free of the owner, the precharge and REFpb of one private
-bank (tRP + tRFCpb, 127 cycles at reset) always end before the owner's next
-slot.
+Ranking alone does not serve an old request whose next command waits for a
+bank timer. Younger row hits of lower rank to the same bank are eligible
+earlier, and each of them restarts the tRTP or tWR that the old request's
+PREpb waits for, or a PREpb after tRAS closes the row that it opened while its
+column waits for tWTR. An aged, pressing or draining request therefore claims
+its bank, and requests of lower rank give way to the claim when their command
+would harm it. Each entry registers its claim, the bank scan that already
+visits one bank a cycle gathers the claims of that bank by the claimant's next
+command, and each entry keeps a registered yield flag that enters its
+eligibility last. The claim stays out of the loop of the select and the bank
+state, at the cost of a hold that can start and end up to 18 cycles late,
+which only delays requests. For the same reason the direction in normal mode
+counts every claimant that does not give way, whatever its next command,
+because an aged request that needs an ACT or a precharge would otherwise set
+no direction while a stream of the other direction ran past it.
+
+The refresh of a private bank is held through each of its owner's reserved
+slots, whether the owner has issued in it or not, and while one starts within
+tRFCpb (tRP + tRFCpb for the precharge, 127 cycles at reset), so the precharge
+and REFpb always end before the owner's next slot. The hold covers a running
+slot that the owner has already served, because the guard otherwise looks
+only at the owner's next unserved slot. The commit check requires refresh
+windows, a refresh slot followed by K slots free of the owner, so that each
+private bank finds a refresh slot outside that hold often enough.
 
 The change to degraded mode must not wait for a request that will never issue.
 A dropped port's queued request can be blocked, under the same-block rule, by
@@ -1801,7 +1822,12 @@ Hold is budgeted by who owns it:
   top repairs the hold of its registers. Outputs to a pin of the top are the
   chip's to time beyond the die.
 - ``scan_en`` and ``scan_mode`` are held constant by case analysis in both
-  sign-off modes, so their budgets only guide the flow, where they are free.
+  sign-off modes, so their budgets only guide the flow. The flow times them
+  on the core clock with the shift budget of the 10 ns clock: 6 ns after the
+  top's 4 ns input delay at the top (an input delay of -4,750 ps), and 1 ns
+  inside each partition (an input delay of 250 ps). The path from
+  ``scan_mode`` through the chain outputs' AND to ``scan_out`` never switches
+  in either sign-off mode, and the flow treats it as a false path.
 
 The top's flow constraints add 40 ps of hold uncertainty at each partition's
 clock pin, which sign-off does not. In the fifth build the top's registers
