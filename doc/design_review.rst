@@ -95,7 +95,8 @@ result.
      - medium
      - The blocking request issues in the owner's slot as if it were the
        owner's. Outside the slot it is a pressing LO request, which ranks
-       first and sets the LO bus direction (DR-23).
+       with the aged requests, sets the bus direction (DR-23) and keeps its
+       bank (DR-45).
      - ``+test=hazard``, with a HI read behind an LO write to its block while
        another LO port streams row hits, and ``hazard_same_block``
    * - DR-5
@@ -215,10 +216,14 @@ result.
      - high
      - The commit check requires refresh windows: N_REF refresh slots for each
        owner with private banks, each followed by
-       ceil((tRP + tRFCpb) / ``SLOT_CYCLES``) slots free of the owner. Private
-       banks are refreshed only in their owner's windows.
+       ceil((tRP + tRFCpb) / ``SLOT_CYCLES``) slots free of the owner. The
+       refresh of a private bank is held through every reserved slot of its
+       owner, served or not, and while one starts within tRFCpb (tRP +
+       tRFCpb for its precharge), so the hold never applies in the refresh
+       slot of a window (commit 0f05528).
      - ``+test=refresh``, with refused and accepted commits and HI traffic on
-       private banks
+       private banks, and the slot judge's check of private refresh in every
+       run (``runs/2026-12-28-bench-issue27.txt``)
    * - DR-15
      - The change to degraded mode deadlocked when a dropped port's read waited,
        under the same-block rule, behind an older write of a throttled port,
@@ -305,9 +310,12 @@ result.
        for ever.
      - high
      - A throttle limit of 0 acts as DROP: the port is stopped at the start
-       of the change and its requests drain.
+       of the change and its requests drain. The stop follows the dropped
+       ports, those throttled to 0 among them, in every mode but normal
+       (commit f40d182).
      - ``found_throttle_zero``, and ``+test=mode`` with a port throttled to 0
-       and a HI read behind its write
+       and a HI read behind its write, and its steps in which ports throttled
+       to 0 drain and stay stopped (``runs/2026-12-28-bench-issue27.txt``)
    * - DR-23
      - The age rule let any LO request older than 64 cycles win. HI reads in
        free cycles starved the LO write batches, and the sustained workload
@@ -317,8 +325,9 @@ result.
      - medium
      - An LO bus direction: a write batch starts at the high watermark or
        when an LO write passes the age cap, pressing requests (root blockers
-       of HI requests, draining requests) rank first and set the direction,
-       and HI ports follow the direction outside their own slots until their
+       of HI requests, draining requests) rank with the requests past the
+       age cap and set the direction whatever their next command, and HI
+       ports follow the direction outside their own slots until their
        requests pass the age cap (DR-31).
      - ``workload_sustained``, ``mode_dropped_credits``, ``+test=workload``,
        and ``+test=mode`` timing the change with a dropped port's writes
@@ -494,7 +503,7 @@ result.
        copy and lost a slot in another seed, and is not kept. With the fix
        ``+test=random +seed=71`` reports a lost slot that the scheduler does
        not make (DR-41). The fix covers a port's own young writes, not aged
-       writes of other HI ports (DR-42, open).
+       writes of other HI ports (DR-42, fixed).
      - ``+test=random +seed=49``, the standing run ``random49`` of ``make
        bench`` and sign-off's extra bench of every level, and
        ``degraded_hi_read_behind_writes`` with
@@ -666,6 +675,10 @@ result.
        20, P3 every 10) shows the starvation under it, and both cases pass
        with the count. The scheduler has 59,254 synthesized cells with the
        rule (the flow's synthesis at 0520a97).
+       The count now runs in every mode, because aged and pressing requests
+       of both directions share one rank in normal mode too (DR-45), and it
+       starts again from reads at 0 when the order changes between normal
+       and degraded (commit ad4d5d3).
      - ``degraded_aged_writes_of_other_ports`` and
        ``degraded_aged_writes_dense`` with
        ``test_aged_hi_read_behind_aged_writes_of_other_ports`` and
@@ -747,6 +760,22 @@ result.
        port 1 overruns and the return to normal mode is cancelled. The RTL of
        release 1.1 and that of the ECO behave the same.
      - medium
-     - Open. No rule of *Gyrolite-DMC interface*, section Arbitration,
-       bounds it, and neither the reference model nor the RTL is changed.
-     - none yet: the DR-42 step's setting avoids the case
+     - Fixed in the RTL (commits a8267d9 and ad4d5d3). An
+       aged, pressing or draining request claims its bank, in every mode,
+       and requests of lower rank whose command would restart the bank timer
+       that it waits for, or close the row that it opened, are held back,
+       never the slot owner's own commands in its reserved slot (*Gyrolite-DMC
+       interface*, section Arbitration). Because the claims are registered
+       and gathered by the bank scan, a hold can come up to 18 cycles late.
+       The owner's own precharge is kept clear of such a request by the rule
+       that tWTR and tRTW stay below tRAS (section Configuration rules). The
+       same claim serves an LO request, and a HI request without reserved
+       slots, behind another port's row hits in normal mode and a draining
+       request during the change.
+     - The ``latency`` step with aged reads behind row hits (an LO read, then
+       a HI read of a port without reserved slots) and the ``mode`` step with
+       a drain behind row hits, which fail on release 1.2's RTL, and the
+       ``hazard`` steps in which aged and pressing requests turn the bus,
+       with the slot judge in every run (``runs/2026-12-28-bench-issue27.txt``).
+       No step builds the case above, two HI ports in degraded mode, nor a
+       tWTR above tRAS.
