@@ -197,6 +197,28 @@ def check_modes(result):
     return errors
 
 
+def check_private_refresh(result):
+    """A private bank's refresh stays out of its owner's slots, tRFCpb included."""
+    errors = []
+    config = result.config
+    timing = config.timing
+    frames = frame_timeline(config, result.events, result.cycles)
+    intervals = [iv for f in frames for iv in f.reserved()]
+    for command in result.commands:
+        owner = config.private_owner(command.bank)
+        if command.source != "refresh" or owner is None:
+            continue
+        t = command.cycle
+        window = timing["trfcpb"] if command.kind == REF else timing["trp"] + timing["trfcpb"]
+        for start, end, slot_owner in intervals:
+            if slot_owner == owner and start <= t + window and end >= t:
+                place = "in" if start <= t else "before"
+                errors.append(f"cycle {t}: refresh {command.kind} of bank {command.bank} {place} "
+                              f"port {owner}'s slot at {start}..{end}")
+                break
+    return errors
+
+
 def degraded_frames(result):
     """Frame starts at which the controller was in degraded mode (or returning)."""
     spans = []
@@ -437,6 +459,7 @@ def check(result):
     errors += check_order(result.requests)
     errors += check_modes(result)
     errors += check_credits(result)
+    errors += check_private_refresh(result)
     for slot in lost_slots(result):
         errors.append(f"slot of port {slot['owner']} at {slot['start']}..{slot['end']} lost "
                       f"(request {slot['request']} could issue {slot['command']} at {slot['cycle']})")

@@ -375,14 +375,18 @@ class Scheduler:
                 return True
         return False
 
-    def guard_allows(self, t, kind, bank, row, exempt, window, urgent=False, served=None):
+    def guard_allows(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
         private = self.config.private_owner(bank)
         reach = t + self.reach
         served = self.served if served is None else served
         for start, end, owner in self.intervals:
             if start > reach:
                 break
-            if end < t or owner in exempt or (start, owner) in served:
+            if end < t or owner in exempt:
+                continue
+
+            # a private bank's refresh waits out its owner's slot even once the slot is served
+            if (start, owner) in served and not (refresh and private == owner):
                 continue
             if private == owner:
                 if start <= t + window:
@@ -631,7 +635,8 @@ class Scheduler:
             # port's close-on-idle precharge, only its RD16 or WR16 does
             served = self.column_served if candidate.source == "idle" else None
             if not self.guard_allows(t, candidate.kind, candidate.bank, candidate.row,
-                                     candidate.exempt, candidate.window, urgent, served):
+                                     candidate.exempt, candidate.window, urgent, served,
+                                     candidate.source == "refresh"):
                 continue
             return candidate
         return None

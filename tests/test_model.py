@@ -225,10 +225,10 @@ def test_idle_close_of_a_foreign_row_as_the_owners(monkeypatch):
     # every close-on-idle precharge of a private bank taken as the owner's command
     original = scheduler_module.Scheduler.guard_allows
 
-    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None):
+    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
         if served is self.column_served:
             exempt = (self.config.private_owner(bank),)
-        return original(self, t, kind, bank, row, exempt, window, urgent, served)
+        return original(self, t, kind, bank, row, exempt, window, urgent, served, refresh)
     monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", guard)
     _, result = run_case("idle_close_private_banks")
     foreign = idle_precharges(result, 3)
@@ -434,8 +434,8 @@ def without_zero_throttle_drop(monkeypatch):
 def without_urgent_refresh(monkeypatch):
     original = scheduler_module.Scheduler.guard_allows
 
-    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None):
-        return original(self, t, kind, bank, row, exempt, window, False, served)
+    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
+        return original(self, t, kind, bank, row, exempt, window, False, served, refresh)
     monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", guard)
 
 
@@ -454,6 +454,14 @@ def with_wider_act_hold(monkeypatch):
     monkeypatch.setattr(scheduler_module, "bank_harms", harms)
 
 
+def without_owner_slot_refresh_hold(monkeypatch):
+    original = scheduler_module.Scheduler.guard_allows
+
+    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
+        return original(self, t, kind, bank, row, exempt, window, urgent, served, False)
+    monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", guard)
+
+
 FOUND = [
     ("found_shared_bank_precharge", without_bank_need, "lost"),
     ("found_next_owner_deadline", without_deadlines, "lost"),
@@ -463,6 +471,7 @@ FOUND = [
     ("murphi_dropped_behind_throttled", without_join_drain, "pending"),
     ("found_act_opens_owners_row", with_wider_act_hold, "lost"),
     ("found_act_after_owners_other_row", with_wider_act_hold, "lost"),
+    ("found_refresh_in_served_slot", without_owner_slot_refresh_hold, "refresh"),
 ]
 
 
