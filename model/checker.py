@@ -10,6 +10,10 @@ from .scheduler import DEGRADED, RETURNING, STOP_ACK_DELAY, Frame
 # cycles a port with nothing queued may wait for a credit, outside its stop
 CREDIT_PATIENCE = 16
 
+# Frames past the age cap after which a request counts as starved. Traffic aimed at an
+# owner's private banks keeps LO requests waiting up to 12 frames in the cases.
+AGED_WAIT_FRAMES = 16
+
 
 def check_timing(timing, commands, cycles=None):
     """Check every DRAM timing rule by looking back over the command trace."""
@@ -216,6 +220,32 @@ def check_private_refresh(result):
                 errors.append(f"cycle {t}: refresh {command.kind} of bank {command.bank} {place} "
                               f"port {owner}'s slot at {start}..{end}")
                 break
+    return errors
+
+
+def check_aged_waits(result):
+    """A request past the age cap is served within AGED_WAIT_FRAMES frames."""
+    errors = []
+    config = result.config
+    frame = SLOTS * config.slot_cycles
+    limit = config.age_cap + AGED_WAIT_FRAMES * frame
+    degraded = degraded_frames(result)
+    for request in result.requests:
+        if request.written is None:
+            continue
+        pclass = config.ports[request.port]
+        if pclass.hi and not config.hi_age_cap:
+            continue
+        end = result.cycles if request.issued is None else request.issued
+
+        # dropped and throttled ports wait by design while degraded
+        if not pclass.hi and pclass.action in (DROP, THROTTLE) \
+                and any(begin < end and request.written < finish for begin, finish in degraded):
+            continue
+        if end - request.written > limit:
+            state = "still queued" if request.issued is None else f"issued at {request.issued}"
+            errors.append(f"request {request.id} of port {request.port} queued at {request.written} "
+                          f"passed the age cap and is {state}")
     return errors
 
 
@@ -460,6 +490,7 @@ def check(result):
     errors += check_modes(result)
     errors += check_credits(result)
     errors += check_private_refresh(result)
+    errors += check_aged_waits(result)
     for slot in lost_slots(result):
         errors.append(f"slot of port {slot['owner']} at {slot['start']}..{slot['end']} lost "
                       f"(request {slot['request']} could issue {slot['command']} at {slot['cycle']})")

@@ -18,8 +18,8 @@ STOP_SEND_GRACE = 1
 # stop_ack (and its fall) reaches the scheduler's logic this many cycles after stop changes
 STOP_ACK_DELAY = 3
 
-# aged HI column commands in a row that keep one direction against the other in degraded
-# mode; None holds neither direction, the rule of DR-36 alone
+# columns of aged or pressing requests (aged HI ones in degraded mode) in a row that keep one
+# direction against the other; None holds neither direction, the rule of DR-36 alone
 AGED_RUN = 8
 
 # candidate groups, lowest first
@@ -154,6 +154,7 @@ class Scheduler:
         self.write_phase = False
         self.aged_run_write = False
         self.aged_run = 0
+        self.run_degraded = False
         self.aged_candidates = set()
         self.aged_judged = (None, None)
 
@@ -448,6 +449,18 @@ class Scheduler:
         pressing = [e for e in lo_ready if e.id in hi_roots or self.draining(e)]
         urgent = pressing + [e for e in lo_ready if t - e.written > config.age_cap and e not in pressing]
 
+        # aged and pressing requests keep their banks
+        claims = self.claims(t, root, hi_roots)
+        yielding = {e.id for e in self.queue if e.port != owner and e.id not in inherited
+                    and self.yields(e, claims, degraded)}
+
+        # The run of aged columns starts again as after reset when the order changes
+        # between normal and degraded.
+        if degraded != self.run_degraded:
+            self.run_degraded = degraded
+            self.aged_run_write = False
+            self.aged_run = 0
+
         # HI requests past the age cap outside their own slots
         aged_hi = []
         if config.hi_age_cap:
@@ -481,12 +494,22 @@ class Scheduler:
             aged_direction = judged_direction
         self.aged_judged = (t, judged_direction)
 
+        # In normal order the claimants that do not yield set the direction, whatever their
+        # next command. Both directions among them share the bus by the same run of AGED_RUN.
+        ranked = [] if degraded else [e for e in claims if e.port != owner and e.id not in inherited
+                                      and e.id not in yielding]
+        ranked_directions = {e.write for e in ranked}
+
         if aged_direction is not None:
             direction = aged_direction
-        elif pressing:
+        elif len(ranked_directions) == 1:
+            direction = ranked_directions.pop()
+        elif ranked and AGED_RUN is not None:
+            direction = self.aged_run_write != (self.aged_run >= AGED_RUN)
+        elif ranked:
+            direction = min(ranked, key=lambda e: e.seq).write
+        elif degraded and pressing:
             direction = min(pressing, key=lambda e: e.seq).write
-        elif aged_hi and not degraded:
-            direction = min(aged_hi, key=lambda e: e.seq).write
         elif any(e.write == self.write_phase for e in lo_ready):
             direction = self.write_phase
         else:
@@ -494,9 +517,11 @@ class Scheduler:
         direction_waiting = any(e.write == direction for e in lo_ready + aged_hi)
 
         result = []
-        self.aged_candidates = set()
+        self.aged_candidates = {e.id for e in ranked}
         for entry in self.queue:
             if entry.written >= t or entry.id in root or not self.may_issue(entry):
+                continue
+            if entry.id in yielding:
                 continue
             bank_state = self.dram.banks[entry.bank]
             kind = next_kind(bank_state, entry.row, entry.write)
@@ -530,7 +555,7 @@ class Scheduler:
             else:
                 acting = entry.port
                 group = LO_DEGRADED if degraded else LO_NORMAL
-                first = 0 if entry in pressing else 1 if entry in urgent else 2
+                first = 1 if entry in urgent else 2
                 if entry.write == direction:
                     priority = (group, first, column, entry.seq)
                 elif column == 0 and direction_waiting:
@@ -599,6 +624,40 @@ class Scheduler:
                     continue
             result.append(candidate(bank, urgent))
         return result
+
+    def claims(self, t, root, hi_roots):
+        # ready requests past the age cap, draining ones and LO roots of HI requests
+        config = self.config
+        result = []
+        for entry in self.queue:
+            if entry.written >= t or entry.id in root or not self.may_issue(entry):
+                continue
+            hi = self.hi(entry.port)
+            aged = t - entry.written > config.age_cap and (config.hi_age_cap or not hi)
+            pressing = not hi and (entry.id in hi_roots or self.draining(entry))
+            if aged or pressing:
+                result.append(entry)
+        return result
+
+    def yields(self, entry, claims, degraded):
+        # Hold back a column to a row that a claimant must close, or a precharge of the row
+        # that a claimant needs. A claimant yields only its precharge, to a column claim. In
+        # degraded order a HI request yields only to HI claims, and an LO claimant yields its
+        # column to a HI claim that must close the row.
+        state = self.dram.banks[entry.bank]
+        if state.open_row is None:
+            return False
+        hi = self.hi(entry.port)
+        claimed = [c for c in claims if c.bank == entry.bank and c is not entry
+                   and (self.hi(c.port) or not (degraded and hi))]
+        columns = any(c.row == state.open_row for c in claimed)
+        others = [c for c in claimed if c.row != state.open_row]
+        hit = entry.row == state.open_row
+        if any(c is entry for c in claims):
+            if hit:
+                return degraded and not hi and any(self.hi(c.port) for c in others)
+            return columns
+        return bool(others) if hit else columns
 
     def join_drain(self, root):
         # a throttled root that holds back a draining or HI request joins the drain

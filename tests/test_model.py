@@ -244,7 +244,14 @@ def test_same_block_order():
     requests = by_id(result)
     lo_write, hi_read = requests[0], requests[1]
     assert lo_write.issued < hi_read.issued
-    assert lo_write.issued - hi_read.written < 64
+
+    # the pressing write waits only for the aged row hits on its bank, then turns the bus
+    config = result.config
+    act = next(c for c in result.commands if c.request == lo_write.id and c.kind == ACT)
+    print(f"LO write issued {lo_write.issued - hi_read.written} cycles after the HI read, "
+          f"{lo_write.issued - act.cycle} after its ACT")
+    assert lo_write.issued - act.cycle == config.timing["trcd"]
+    assert lo_write.issued - hi_read.written < 2 * config.age_cap
     assert result.pending == []
 
 
@@ -338,6 +345,60 @@ def test_aged_hi_read_starves_under_the_rule_of_dr36_alone(monkeypatch):
     print(f"{len(starved)} HI requests wait past the overrun limit, modes {result.modes}")
     assert starved
     assert [m for _, m in result.modes][-1] == "degraded"
+
+
+def test_aged_lo_read_turns_the_bus_in_a_write_batch():
+    _, result = run_case("found_aged_read_in_write_batch")
+    assert check(result) == []
+    read = by_id(result)[0]
+    config = result.config
+    wait = read.issued - read.written
+    print(f"LO read waits {wait} cycles in the write batch")
+    assert wait <= config.age_cap + config.timing["twtr"] + 2
+
+
+def runs_against_aged(result):
+    """Column commands of one direction in a row while a request of the other waits past the age cap."""
+    cap = result.config.age_cap
+    queued = [r for r in result.requests if r.written is not None]
+    requests = by_id(result)
+    runs = []
+    direction = None
+    for command in result.commands:
+        if command.kind not in (RD, WR):
+            continue
+        t = command.cycle
+        write = requests[command.request].write
+        waiting = any(r.write != write and t - r.written > cap and (r.issued is None or r.issued > t)
+                      for r in queued)
+        if waiting and write == direction:
+            runs[-1] += 1
+        elif waiting:
+            runs.append(1)
+            direction = write
+        else:
+            direction = None
+    return runs
+
+
+def test_aged_reads_and_writes_share_the_bus():
+    _, result = run_case("aged_both_directions")
+    assert check(result) == []
+    runs = runs_against_aged(result)
+    print(f"{len(runs)} runs against aged requests, longest {max(runs)}")
+    assert len(runs) > 10
+    assert max(runs) <= scheduler_module.AGED_RUN + 1
+
+
+def test_aged_run_starts_again_at_the_change():
+    config = from_dict({"ports": [{"hi": True}, {}, {}, {}]})
+    scheduler = Scheduler(config, [], [{"cycle": 0, "degraded": True}])
+    for t in range(256):
+        scheduler.step(t)
+        scheduler.aged_run_write, scheduler.aged_run = True, 5
+    scheduler.step(256)
+    assert scheduler.mode == DEGRADED
+    assert (scheduler.aged_run_write, scheduler.aged_run) == (False, 0)
 
 
 # queue entries and credits
@@ -454,6 +515,10 @@ def with_wider_act_hold(monkeypatch):
     monkeypatch.setattr(scheduler_module, "bank_harms", harms)
 
 
+def without_claims(monkeypatch):
+    monkeypatch.setattr(scheduler_module.Scheduler, "claims", lambda self, t, root, hi_roots: [])
+
+
 def without_owner_slot_refresh_hold(monkeypatch):
     original = scheduler_module.Scheduler.guard_allows
 
@@ -471,6 +536,9 @@ FOUND = [
     ("murphi_dropped_behind_throttled", without_join_drain, "pending"),
     ("found_act_opens_owners_row", with_wider_act_hold, "lost"),
     ("found_act_after_owners_other_row", with_wider_act_hold, "lost"),
+    ("found_aged_read_behind_row_hits", without_claims, "age cap"),
+    ("found_drain_behind_row_hits", without_claims, "age cap"),
+    ("found_degraded_hi_read_behind_row_hits", without_claims, "age cap"),
     ("found_refresh_in_served_slot", without_owner_slot_refresh_hold, "refresh"),
 ]
 
