@@ -193,6 +193,18 @@ def test_dropped_port_holding_credits():
     assert result.pending == []
 
 
+def test_port_throttled_to_zero_is_stopped(monkeypatch):
+    _, result = run_case("found_throttle_zero")
+    assert check(result) == []
+    changing = dict((m, c) for c, m in result.modes)["changing"]
+    print(f"stops {result.stops}")
+    assert (changing, 2, True) in result.stops
+
+    without_zero_throttle_drop(monkeypatch)
+    _, weakened = run_case("found_throttle_zero")
+    assert not [s for s in weakened.stops if s[1] == 2]
+
+
 def test_overrun_starts_the_change():
     _, result = run_case("overrun_start")
     request = by_id(result)[0]
