@@ -87,7 +87,7 @@ module dmc_sched_queue
 );
 
   localparam int PAYLOAD_W = BANK_W + ROW_W + COL_W + TAG_W + 1 + SCHED_STAMP_W;
-  // rank 2 column commands in a row that keep one direction
+  // aged HI column commands in a row that keep one direction in degraded mode
   localparam int AGED_RUN = 8;
 
   // allocation: each port writes its own consecutive entries
@@ -185,9 +185,10 @@ module dmc_sched_queue
   logic [3:0]                                         run_count_q;
   logic                                               run_write_next;
   logic [3:0]                                         run_count_next;
-  logic                                               run_restart;
-  logic                                               run_degraded_q;
   logic                                               aged_both;
+  logic [QUEUE_DEPTH-1:0]                             strong_direction;
+  logic                                               strong_read;
+  logic                                               strong_write;
   logic                                               aged_write;
   logic [NUM_PORTS-1:0]                               arrive_candidate;
   logic                                               write_phase_q;
@@ -629,6 +630,8 @@ module dmc_sched_queue
 
   // per-entry policy bits
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_policy
+    assign strong_direction[i] = entry_hi[i] || ((waited_q[i] & port_hi) != '0)
+                                 || (changing && (port_drop[entry_port[i]] || joined_q[i]));
     assign entry_hi[i] = port_hi[entry_port[i]];
     assign entry_throttle[i] = !entry_hi[i] && port_throttle[entry_port[i]];
     assign entry_blocked[i] = (count_q[i] != '0);
@@ -636,15 +639,12 @@ module dmc_sched_queue
     assign lo_read_free[i] = valid_q[i] && !entry_hi[i] && !write_e[i] && !entry_blocked[i];
   end
 
-  // run of rank 2 column commands; it starts again as after reset when the
-  // order changes between normal and degraded
-  assign run_restart = (mode_degraded != run_degraded_q);
-
+  // run of aged HI column commands in degraded mode and while returning
   always_comb begin
-    run_write_next = run_restart ? 1'b0 : run_write_q;
-    run_count_next = run_restart ? 4'd0 : run_count_q;
-    if (cmd_aged && (cmd_wr == run_write_next)) begin
-      run_count_next = (run_count_next == 4'(AGED_RUN)) ? run_count_next : run_count_next + 4'd1;
+    run_write_next = run_write_q;
+    run_count_next = run_count_q;
+    if (cmd_aged && (cmd_wr == run_write_q)) begin
+      run_count_next = (run_count_q == 4'(AGED_RUN)) ? run_count_q : run_count_q + 4'd1;
     end else if (cmd_aged) begin
       run_write_next = cmd_wr;
       run_count_next = 4'd1;
@@ -655,21 +655,20 @@ module dmc_sched_queue
     if (!rst_n) begin
       run_write_q <= 1'b0;
       run_count_q <= '0;
-      run_degraded_q <= 1'b0;
     end else begin
       run_write_q <= run_write_next;
       run_count_q <= run_count_next;
-      run_degraded_q <= mode_degraded;
     end
   end
 
-  // While rank 2 holds requests of both directions (aged or pressing ones in
-  // normal mode, aged HI ones in degraded mode), the last direction served
-  // there keeps the bus for AGED_RUN columns and then gives it up, or one
-  // direction can starve behind the other's age cap. The command selected in
-  // this cycle is not counted yet, which is safe because tCCD keeps the next
-  // column at least two cycles away.
-  assign aged_both = any_read[2] && any_write[2];
+  // While aged HI columns of both directions wait (rank 2 in degraded mode),
+  // the last aged direction keeps the bus for AGED_RUN of them and then
+  // gives it up, or one direction can starve behind the other's age cap. The
+  // command selected in this cycle is not counted yet, which is safe because
+  // tCCD keeps the next column at least two cycles away. In normal mode
+  // rank 2 with both directions holds neither, so that aged LO streams do
+  // not turn the bus every AGED_RUN columns.
+  assign aged_both = mode_degraded && any_read[2] && any_write[2];
   assign aged_write = run_write_next ^ (run_count_next == 4'(AGED_RUN));
 
   // Hold columns of one direction while a better-ranked column of the other
@@ -680,12 +679,18 @@ module dmc_sched_queue
   always_comb begin
     any_read = '0;
     any_write = '0;
+    strong_read = 1'b0;
+    strong_write = 1'b0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       for (int r = 0; r < SCHED_RANKS; r++) begin
         if (((candidate_q[i] && open_q[i] && hit_q[i]) || (claim_q[i] && !yield_q[i] && !mode_degraded)) && (rank_q[i] == SCHED_RANK_W'(r))) begin
           any_read[r] = any_read[r] | !write_e[i];
           any_write[r] = any_write[r] | write_e[i];
         end
+      end
+      if (claim_q[i] && !yield_q[i] && (rank_q[i] == SCHED_RANK_W'(2)) && strong_direction[i]) begin
+        strong_read = strong_read | !write_e[i];
+        strong_write = strong_write | write_e[i];
       end
     end
     hold_reads = 1'b0;
@@ -696,6 +701,10 @@ module dmc_sched_queue
     end
     hold_reads = hold_reads | (aged_both && aged_write);
     hold_writes = hold_writes | (aged_both && !aged_write);
+
+    // in normal order, aged HI and pressing claims of one direction turn rank 2 to it
+    hold_reads = hold_reads | (!mode_degraded && any_read[2] && strong_write && !strong_read);
+    hold_writes = hold_writes | (!mode_degraded && any_write[2] && strong_read && !strong_write);
   end
 
   // write batching between the watermarks
