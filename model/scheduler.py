@@ -18,8 +18,8 @@ STOP_SEND_GRACE = 1
 # stop_ack (and its fall) reaches the scheduler's logic this many cycles after stop changes
 STOP_ACK_DELAY = 3
 
-# columns of aged or pressing requests (aged HI ones in degraded mode) in a row that keep one
-# direction against the other; None holds neither direction, the rule of DR-36 alone
+# aged HI column commands in a row that keep one direction against the other in degraded
+# order; None holds neither direction, the rule of DR-36 alone
 AGED_RUN = 8
 
 # candidate groups, lowest first
@@ -154,7 +154,6 @@ class Scheduler:
         self.write_phase = False
         self.aged_run_write = False
         self.aged_run = 0
-        self.run_degraded = False
         self.aged_candidates = set()
         self.aged_judged = (None, None)
 
@@ -454,13 +453,6 @@ class Scheduler:
         yielding = {e.id for e in self.queue if e.port != owner and e.id not in inherited
                     and self.yields(e, claims, degraded)}
 
-        # The run of aged columns starts again as after reset when the order changes
-        # between normal and degraded.
-        if degraded != self.run_degraded:
-            self.run_degraded = degraded
-            self.aged_run_write = False
-            self.aged_run = 0
-
         # HI requests past the age cap outside their own slots
         aged_hi = []
         if config.hi_age_cap:
@@ -495,29 +487,34 @@ class Scheduler:
         self.aged_judged = (t, judged_direction)
 
         # In normal order the claimants that do not yield set the direction, whatever their
-        # next command. Both directions among them share the bus by the same run of AGED_RUN.
+        # next command. With both directions among them, the strong claims decide when they
+        # are all of one direction. Otherwise neither direction is held, so that aged LO
+        # streams of both directions do not turn the bus back and forth.
         ranked = [] if degraded else [e for e in claims if e.port != owner and e.id not in inherited
                                       and e.id not in yielding]
         ranked_directions = {e.write for e in ranked}
+        strong_directions = {e.write for e in self.strong_claims(ranked, hi_roots)}
+        held = True
 
         if aged_direction is not None:
             direction = aged_direction
         elif len(ranked_directions) == 1:
             direction = ranked_directions.pop()
-        elif ranked and AGED_RUN is not None:
-            direction = self.aged_run_write != (self.aged_run >= AGED_RUN)
+        elif ranked and len(strong_directions) == 1:
+            direction = strong_directions.pop()
         elif ranked:
-            direction = min(ranked, key=lambda e: e.seq).write
+            held = False
+            direction = self.write_phase
         elif degraded and pressing:
             direction = min(pressing, key=lambda e: e.seq).write
         elif any(e.write == self.write_phase for e in lo_ready):
             direction = self.write_phase
         else:
             direction = not self.write_phase
-        direction_waiting = any(e.write == direction for e in lo_ready + aged_hi)
+        direction_waiting = held and any(e.write == direction for e in lo_ready + aged_hi)
 
         result = []
-        self.aged_candidates = {e.id for e in ranked}
+        self.aged_candidates = set()
         for entry in self.queue:
             if entry.written >= t or entry.id in root or not self.may_issue(entry):
                 continue
@@ -549,14 +546,15 @@ class Scheduler:
                     continue
                 if entry in aged_hi:
                     # an aged HI request ranks with the aged LO requests, or LO reads could keep its writes out
-                    priority = (LO_NORMAL, 1 if entry.write == direction else 4, column, entry.seq)
+                    priority = (LO_NORMAL, 1 if entry.write == direction or not held else 4,
+                                column, entry.seq)
                 else:
                     priority = (HI_NORMAL, column, entry.seq)
             else:
                 acting = entry.port
                 group = LO_DEGRADED if degraded else LO_NORMAL
                 first = 1 if entry in urgent else 2
-                if entry.write == direction:
+                if entry.write == direction or (entry in urgent and not held):
                     priority = (group, first, column, entry.seq)
                 elif column == 0 and direction_waiting:
                     # keep the bus turned towards the waiting direction, or it could starve
@@ -638,6 +636,10 @@ class Scheduler:
             if aged or pressing:
                 result.append(entry)
         return result
+
+    def strong_claims(self, ranked, hi_roots):
+        # HI claims, LO roots of HI requests and draining requests
+        return [e for e in ranked if self.hi(e.port) or e.id in hi_roots or self.draining(e)]
 
     def yields(self, entry, claims, degraded):
         # Hold back a column to a row that a claimant must close, or a precharge of the row
