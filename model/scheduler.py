@@ -19,7 +19,7 @@ STOP_SEND_GRACE = 1
 STOP_ACK_DELAY = 3
 
 # aged HI column commands in a row that keep one direction against the other in degraded
-# mode; None holds neither direction, the rule of DR-36 alone
+# order; None holds neither direction, the rule of DR-36 alone
 AGED_RUN = 8
 
 # candidate groups, lowest first
@@ -375,14 +375,18 @@ class Scheduler:
                 return True
         return False
 
-    def guard_allows(self, t, kind, bank, row, exempt, window, urgent=False, served=None):
+    def guard_allows(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
         private = self.config.private_owner(bank)
         reach = t + self.reach
         served = self.served if served is None else served
         for start, end, owner in self.intervals:
             if start > reach:
                 break
-            if end < t or owner in exempt or (start, owner) in served:
+            if end < t or owner in exempt:
+                continue
+
+            # a private bank's refresh waits out its owner's slot even once the slot is served
+            if (start, owner) in served and not (refresh and private == owner):
                 continue
             if private == owner:
                 if start <= t + window:
@@ -444,6 +448,11 @@ class Scheduler:
         pressing = [e for e in lo_ready if e.id in hi_roots or self.draining(e)]
         urgent = pressing + [e for e in lo_ready if t - e.written > config.age_cap and e not in pressing]
 
+        # aged and pressing requests keep their banks
+        claims = self.claims(t, root, hi_roots)
+        yielding = {e.id for e in self.queue if e.port != owner and e.id not in inherited
+                    and self.yields(e, claims, degraded)}
+
         # HI requests past the age cap outside their own slots
         aged_hi = []
         if config.hi_age_cap:
@@ -477,22 +486,39 @@ class Scheduler:
             aged_direction = judged_direction
         self.aged_judged = (t, judged_direction)
 
+        # In normal order the claimants that do not yield set the direction, whatever their
+        # next command. With both directions among them, the strong claims decide when they
+        # are all of one direction. Otherwise neither direction is held, so that aged LO
+        # streams of both directions do not turn the bus back and forth.
+        ranked = [] if degraded else [e for e in claims if e.port != owner and e.id not in inherited
+                                      and e.id not in yielding]
+        ranked_directions = {e.write for e in ranked}
+        strong_directions = {e.write for e in self.strong_claims(ranked, hi_roots)}
+        held = True
+
         if aged_direction is not None:
             direction = aged_direction
-        elif pressing:
+        elif len(ranked_directions) == 1:
+            direction = ranked_directions.pop()
+        elif ranked and len(strong_directions) == 1:
+            direction = strong_directions.pop()
+        elif ranked:
+            held = False
+            direction = self.write_phase
+        elif degraded and pressing:
             direction = min(pressing, key=lambda e: e.seq).write
-        elif aged_hi and not degraded:
-            direction = min(aged_hi, key=lambda e: e.seq).write
         elif any(e.write == self.write_phase for e in lo_ready):
             direction = self.write_phase
         else:
             direction = not self.write_phase
-        direction_waiting = any(e.write == direction for e in lo_ready + aged_hi)
+        direction_waiting = held and any(e.write == direction for e in lo_ready + aged_hi)
 
         result = []
         self.aged_candidates = set()
         for entry in self.queue:
             if entry.written >= t or entry.id in root or not self.may_issue(entry):
+                continue
+            if entry.id in yielding:
                 continue
             bank_state = self.dram.banks[entry.bank]
             kind = next_kind(bank_state, entry.row, entry.write)
@@ -520,14 +546,15 @@ class Scheduler:
                     continue
                 if entry in aged_hi:
                     # an aged HI request ranks with the aged LO requests, or LO reads could keep its writes out
-                    priority = (LO_NORMAL, 1 if entry.write == direction else 4, column, entry.seq)
+                    priority = (LO_NORMAL, 1 if entry.write == direction or not held else 4,
+                                column, entry.seq)
                 else:
                     priority = (HI_NORMAL, column, entry.seq)
             else:
                 acting = entry.port
                 group = LO_DEGRADED if degraded else LO_NORMAL
-                first = 0 if entry in pressing else 1 if entry in urgent else 2
-                if entry.write == direction:
+                first = 1 if entry in urgent else 2
+                if entry.write == direction or (entry in urgent and not held):
                     priority = (group, first, column, entry.seq)
                 elif column == 0 and direction_waiting:
                     # keep the bus turned towards the waiting direction, or it could starve
@@ -596,6 +623,44 @@ class Scheduler:
             result.append(candidate(bank, urgent))
         return result
 
+    def claims(self, t, root, hi_roots):
+        # ready requests past the age cap, draining ones and LO roots of HI requests
+        config = self.config
+        result = []
+        for entry in self.queue:
+            if entry.written >= t or entry.id in root or not self.may_issue(entry):
+                continue
+            hi = self.hi(entry.port)
+            aged = t - entry.written > config.age_cap and (config.hi_age_cap or not hi)
+            pressing = not hi and (entry.id in hi_roots or self.draining(entry))
+            if aged or pressing:
+                result.append(entry)
+        return result
+
+    def strong_claims(self, ranked, hi_roots):
+        # HI claims, LO roots of HI requests and draining requests
+        return [e for e in ranked if self.hi(e.port) or e.id in hi_roots or self.draining(e)]
+
+    def yields(self, entry, claims, degraded):
+        # Hold back a column to a row that a claimant must close, or a precharge of the row
+        # that a claimant needs. A claimant yields only its precharge, to a column claim. In
+        # degraded order a HI request yields only to HI claims, and an LO claimant yields its
+        # column to a HI claim that must close the row.
+        state = self.dram.banks[entry.bank]
+        if state.open_row is None:
+            return False
+        hi = self.hi(entry.port)
+        claimed = [c for c in claims if c.bank == entry.bank and c is not entry
+                   and (self.hi(c.port) or not (degraded and hi))]
+        columns = any(c.row == state.open_row for c in claimed)
+        others = [c for c in claimed if c.row != state.open_row]
+        hit = entry.row == state.open_row
+        if any(c is entry for c in claims):
+            if hit:
+                return degraded and not hi and any(self.hi(c.port) for c in others)
+            return columns
+        return bool(others) if hit else columns
+
     def join_drain(self, root):
         # a throttled root that holds back a draining or HI request joins the drain
         for entry in self.queue:
@@ -631,7 +696,8 @@ class Scheduler:
             # port's close-on-idle precharge, only its RD16 or WR16 does
             served = self.column_served if candidate.source == "idle" else None
             if not self.guard_allows(t, candidate.kind, candidate.bank, candidate.row,
-                                     candidate.exempt, candidate.window, urgent, served):
+                                     candidate.exempt, candidate.window, urgent, served,
+                                     candidate.source == "refresh"):
                 continue
             return candidate
         return None

@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT))
 import model.checker as checker_module
 import model.scheduler as scheduler_module
 from model import check, commit_check, lost_slots, parse_table, run
-from model.cases import load
+from model.cases import build_requests, load
 from model.checker import check_credits, check_order, check_timing
 from model.config import RESERVED, SHARED, from_dict
 from model.dram import ACT, PRE, RD, REF, WR
@@ -193,6 +193,18 @@ def test_dropped_port_holding_credits():
     assert result.pending == []
 
 
+def test_port_throttled_to_zero_is_stopped(monkeypatch):
+    _, result = run_case("found_throttle_zero")
+    assert check(result) == []
+    changing = dict((m, c) for c, m in result.modes)["changing"]
+    print(f"stops {result.stops}")
+    assert (changing, 2, True) in result.stops
+
+    without_zero_throttle_drop(monkeypatch)
+    _, weakened = run_case("found_throttle_zero")
+    assert not [s for s in weakened.stops if s[1] == 2]
+
+
 def test_overrun_starts_the_change():
     _, result = run_case("overrun_start")
     request = by_id(result)[0]
@@ -225,10 +237,10 @@ def test_idle_close_of_a_foreign_row_as_the_owners(monkeypatch):
     # every close-on-idle precharge of a private bank taken as the owner's command
     original = scheduler_module.Scheduler.guard_allows
 
-    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None):
+    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
         if served is self.column_served:
             exempt = (self.config.private_owner(bank),)
-        return original(self, t, kind, bank, row, exempt, window, urgent, served)
+        return original(self, t, kind, bank, row, exempt, window, urgent, served, refresh)
     monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", guard)
     _, result = run_case("idle_close_private_banks")
     foreign = idle_precharges(result, 3)
@@ -244,7 +256,14 @@ def test_same_block_order():
     requests = by_id(result)
     lo_write, hi_read = requests[0], requests[1]
     assert lo_write.issued < hi_read.issued
-    assert lo_write.issued - hi_read.written < 64
+
+    # the pressing write waits only for the aged row hits on its bank, then turns the bus
+    config = result.config
+    act = next(c for c in result.commands if c.request == lo_write.id and c.kind == ACT)
+    print(f"LO write issued {lo_write.issued - hi_read.written} cycles after the HI read, "
+          f"{lo_write.issued - act.cycle} after its ACT")
+    assert lo_write.issued - act.cycle == config.timing["trcd"]
+    assert lo_write.issued - hi_read.written < 2 * config.age_cap
     assert result.pending == []
 
 
@@ -338,6 +357,108 @@ def test_aged_hi_read_starves_under_the_rule_of_dr36_alone(monkeypatch):
     print(f"{len(starved)} HI requests wait past the overrun limit, modes {result.modes}")
     assert starved
     assert [m for _, m in result.modes][-1] == "degraded"
+
+
+def test_aged_lo_read_turns_the_bus_in_a_write_batch():
+    _, result = run_case("found_aged_read_in_write_batch")
+    assert check(result) == []
+    read = by_id(result)[0]
+    config = result.config
+    wait = read.issued - read.written
+    print(f"LO read waits {wait} cycles in the write batch")
+    assert wait <= config.age_cap + config.timing["twtr"] + 2
+
+
+def runs_against_aged(result):
+    """Column commands of one direction in a row while a request of the other waits past the age cap."""
+    cap = result.config.age_cap
+    queued = [r for r in result.requests if r.written is not None]
+    requests = by_id(result)
+    runs = []
+    direction = None
+    for command in result.commands:
+        if command.kind not in (RD, WR):
+            continue
+        t = command.cycle
+        write = requests[command.request].write
+        waiting = any(r.write != write and t - r.written > cap and (r.issued is None or r.issued > t)
+                      for r in queued)
+        if waiting and write == direction:
+            runs[-1] += 1
+        elif waiting:
+            runs.append(1)
+            direction = write
+        else:
+            direction = None
+    return runs
+
+
+def test_aged_lo_streams_hold_neither_direction():
+    # in normal order aged LO requests of both directions turn the bus neither way, and the
+    # aged run counts only in degraded order
+    case, config, requests, events = load(CASES / "aged_both_directions.json")
+    scheduler = Scheduler(config, requests, events)
+    result = scheduler.run(case["cycles"])
+    assert check_timing(config.timing, result.commands) == []
+    assert check_order(result.requests) == []
+    runs = runs_against_aged(result)
+    print(f"{len(runs)} runs against aged requests, longest {max(runs)}")
+    assert max(runs) > scheduler_module.AGED_RUN + 1
+    assert scheduler.aged_run == 0
+
+
+@pytest.mark.xfail(strict=True, reason="aged LO reads wait until aged LO writes of other ports run out, "
+                                       "because normal order holds neither direction between them")
+def test_aged_lo_reads_among_longer_aged_lo_writes():
+    case, config, requests, events = load(CASES / "aged_both_directions.json")
+    case["streams"] = [dict(spec, bursts=300) for spec in case["streams"]]
+    result = run(config, build_requests(case), events, 12000)
+    reads = [r.issued for r in result.requests if not r.write and r.issued is not None]
+    print(f"first LO read issued at {min(reads)}")
+    assert check(result) == []
+
+
+def lo_writes_after_aged_hi_reads(result):
+    """LO WR16s issued while a HI read of port 0 waits past the age cap."""
+    config = result.config
+    counts = []
+    for request in result.requests:
+        if request.port != 0 or request.written is None:
+            continue
+        aged = request.written + config.age_cap + 1
+        end = request.issued if request.issued is not None else result.cycles
+        counts.append(sum(1 for c in result.commands
+                          if c.kind == WR and aged <= c.cycle < end and not config.ports[c.port].hi))
+    return counts
+
+
+def test_aged_hi_read_turns_the_bus_from_aged_lo_writes():
+    _, result = run_case("aged_hi_read_among_aged_writes")
+    assert check(result) == []
+    counts = lo_writes_after_aged_hi_reads(result)
+    waits = [r.issued - r.written for r in result.requests if r.port == 0]
+    print(f"HI read waits {waits}, LO WR16 after each aged {counts}")
+    assert len(counts) == 12 and max(counts) == 0
+
+
+def test_aged_hi_read_waits_without_strong_claims(monkeypatch):
+    # without strong claims rank 2 holds both directions and neither is held
+    monkeypatch.setattr(scheduler_module.Scheduler, "strong_claims", lambda self, ranked, hi_roots: [])
+    _, result = run_case("aged_hi_read_among_aged_writes")
+    counts = lo_writes_after_aged_hi_reads(result)
+    print(f"LO WR16 after each aged HI read {counts}")
+    assert max(counts) > 0
+
+
+def test_aged_run_kept_over_the_change():
+    config = from_dict({"ports": [{"hi": True}, {}, {}, {}]})
+    scheduler = Scheduler(config, [], [{"cycle": 0, "degraded": True}])
+    for t in range(256):
+        scheduler.step(t)
+    scheduler.aged_run_write, scheduler.aged_run = True, 5
+    scheduler.step(256)
+    assert scheduler.mode == DEGRADED
+    assert (scheduler.aged_run_write, scheduler.aged_run) == (True, 5)
 
 
 # queue entries and credits
@@ -434,8 +555,8 @@ def without_zero_throttle_drop(monkeypatch):
 def without_urgent_refresh(monkeypatch):
     original = scheduler_module.Scheduler.guard_allows
 
-    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None):
-        return original(self, t, kind, bank, row, exempt, window, False, served)
+    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
+        return original(self, t, kind, bank, row, exempt, window, False, served, refresh)
     monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", guard)
 
 
@@ -454,6 +575,18 @@ def with_wider_act_hold(monkeypatch):
     monkeypatch.setattr(scheduler_module, "bank_harms", harms)
 
 
+def without_claims(monkeypatch):
+    monkeypatch.setattr(scheduler_module.Scheduler, "claims", lambda self, t, root, hi_roots: [])
+
+
+def without_owner_slot_refresh_hold(monkeypatch):
+    original = scheduler_module.Scheduler.guard_allows
+
+    def guard(self, t, kind, bank, row, exempt, window, urgent=False, served=None, refresh=False):
+        return original(self, t, kind, bank, row, exempt, window, urgent, served, False)
+    monkeypatch.setattr(scheduler_module.Scheduler, "guard_allows", guard)
+
+
 FOUND = [
     ("found_shared_bank_precharge", without_bank_need, "lost"),
     ("found_next_owner_deadline", without_deadlines, "lost"),
@@ -463,6 +596,10 @@ FOUND = [
     ("murphi_dropped_behind_throttled", without_join_drain, "pending"),
     ("found_act_opens_owners_row", with_wider_act_hold, "lost"),
     ("found_act_after_owners_other_row", with_wider_act_hold, "lost"),
+    ("found_aged_read_behind_row_hits", without_claims, "age cap"),
+    ("found_drain_behind_row_hits", without_claims, "age cap"),
+    ("found_degraded_hi_read_behind_row_hits", without_claims, "age cap"),
+    ("found_refresh_in_served_slot", without_owner_slot_refresh_hold, "refresh"),
 ]
 
 
