@@ -675,10 +675,12 @@ result.
        20, P3 every 10) shows the starvation under it, and both cases pass
        with the count. The scheduler has 59,254 synthesized cells with the
        rule (the flow's synthesis at 0520a97).
-       The count now runs in every mode, because aged and pressing requests
-       of both directions share one rank in normal mode too (DR-45), and it
-       starts again from reads at 0 when the order changes between normal
-       and degraded (commit ad4d5d3).
+       The count still runs only in degraded mode and while returning. In
+       normal mode, where aged and pressing requests of both directions
+       share one rank (DR-45), the direction is that of the HI and pressing
+       claims while they are of one direction (commit 32694cf). A count in
+       normal mode too cost the sustained workload 8 points of DFI data
+       beats (76.0% against 84.4%, ``+test=workload``) and was not kept.
      - ``degraded_aged_writes_of_other_ports`` and
        ``degraded_aged_writes_dense`` with
        ``test_aged_hi_read_behind_aged_writes_of_other_ports`` and
@@ -760,7 +762,7 @@ result.
        port 1 overruns and the return to normal mode is cancelled. The RTL of
        release 1.1 and that of the ECO behave the same.
      - medium
-     - Fixed in the RTL (commits a8267d9 and ad4d5d3). An
+     - Fixed in the RTL (commits a8267d9 and 32694cf). An
        aged, pressing or draining request claims its bank, in every mode,
        and requests of lower rank whose command would restart the bank timer
        that it waits for, or close the row that it opened, are held back,

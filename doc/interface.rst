@@ -1591,16 +1591,23 @@ requests that set the bus direction depend on the mode:
        timing (tCCD_S, tCCD_L, tWTR and tRTW)
 
 While the requests that set the direction are all of one direction, that is
-the direction. While they are of both directions, the direction of the last
-RD16 or WR16 selected for such a request keeps the bus until 8 such commands
-in a row have had it, and then the other direction takes it. The scheduler
-counts these commands in every mode. After reset, and whenever the order
-changes between normal and degraded (when degraded mode takes effect and when
-normal mode returns), the last direction is taken as reads and the count is
-zero. A command in the other direction starts the count again at one, and the
-count stops at 8. Without the count a HI read waits while aged writes of other
-HI ports reach the age cap closer together than tWTR (design review finding
-DR-42).
+the direction. While they are of both directions, the mode decides:
+
+- In normal mode and during the change, the direction is that of the strong
+  ones among them (HI requests, pressing requests, and during the change the
+  requests of dropped ports and those that joined the drain) while those are
+  all of one direction. Otherwise no direction is held, and the order below
+  alone decides. An aged LO request then has no bound on its wait while aged
+  LO requests of the other direction keep coming.
+- In degraded mode and while returning, the direction of the last RD16 or
+  WR16 selected for an aged HI request keeps the bus until 8 such commands in
+  a row have had it, and then the other direction takes it. The scheduler
+  counts these commands only in degraded mode and while returning, and keeps
+  the count when the mode changes. After reset the last direction is taken as
+  reads and the count is zero. A command in the other direction starts the
+  count again at one, and the count stops at 8. Without the count a HI read
+  waits while aged writes of other HI ports reach the age cap closer together
+  than tWTR (design review finding DR-42).
 
 In normal mode and during the change, aged and pressing requests are taken
 first, oldest first whatever their next command. The LO requests of the write
@@ -1665,9 +1672,9 @@ and WR16 selected up to cycle *t* - 2. The bounds still hold for these reasons:
   column of the old direction can still be selected. A change of direction
   therefore lets at most one more column of the old direction onto the bus,
   and a run that the count ends still ends after at most 8 counted commands
-  and that one. A request that sets the direction and waits only for the bus
-  timing thus sees at most 9 RD16 or WR16 of the other direction, selected
-  for requests that set it, before its own direction takes the bus.
+  and that one. In degraded mode, an aged HI request that waits only for the
+  bus timing thus sees at most 9 RD16 or WR16 of the other direction,
+  selected for aged HI requests, before its own direction takes the bus.
 
 Guard
 -----

@@ -158,8 +158,12 @@ Scheduler size
 --------------
 
 The flow synthesizes ``dmc_sched`` with its hierarchy kept, and sign-off's
-``size`` check allows it 60,000 cells, 1.5 times its planned 40,000. At the
-RTL of commit 033a81e it counts 57,965 cells, 2,035 below that limit. The
+``size`` check allows it 60,000 cells, 1.5 times its planned 40,000, counted
+without buffers and ties. At the RTL of commit 033a81e the flow's synthesis
+counts 57,965 cells with them. At the RTL of commit 32694cf it counts 60,464
+cells, of which sign-off's ``size`` check counts 54,276 without buffers and
+ties (``signoff run signoff/dmc_sched.toml --only size`` on the flow's
+synthesized netlist). The
 table gives the cells of each unit at the package's 24 queue entries and at
 32. A row counts the unit's own logic without the units listed under it,
 and the rows add up to the total.
