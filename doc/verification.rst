@@ -128,8 +128,13 @@ requests, and on the slots that are lost when the guard is switched off.
      - Each case that broke an earlier form of the rules passes, and fails
        again when its rule is switched off.
 
-``make model-test`` runs 40 tests in about 13 seconds at d995dff, and all
-pass. The DR-42 case was a listed miss until its rule came into the model;
+``make model-test`` runs 51 tests in about 22 seconds at c85fa76: 50 pass,
+and ``test_aged_lo_reads_among_longer_aged_lo_writes`` is a listed miss
+(strict xfail). In normal mode aged LO reads wait while aged LO writes of
+other ports keep coming, because rank 2 with both directions and no HI or
+pressing claim holds neither direction (*Gyrolite-DMC interface*, section
+Arbitration); over 12,000 cycles the first read goes in cycle 11729. The
+bench has no step for this case. The DR-42 case was a listed miss until its rule came into the model;
 the test stays, and a second test shows the same starvation under the rule of
 DR-36 alone on the denser case.
 
@@ -397,8 +402,8 @@ every run.
        bank 1 open, then writes while they stream reads. From two cycles
        after a request is surely aged to its column command, no LO column
        command of the other direction may be on the pins while no older LO
-       request of that direction is queued, since the oldest request past
-       the age cap sets the direction (section Arbitration).
+       request of that direction is queued, since an aged HI request sets
+       the direction over aged LO requests (section Arbitration).
    * - ``hazard``, pressing requests turn the bus
      - Port 0 reads a block right after port 1's write of it while port 3
        streams LO reads, and then writes a block that port 3 reads while
