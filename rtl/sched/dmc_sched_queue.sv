@@ -189,6 +189,7 @@ module dmc_sched_queue
   logic [QUEUE_DEPTH-1:0]                             strong_direction;
   logic                                               strong_read;
   logic                                               strong_write;
+  logic                                               changing_q;
   logic                                               aged_write;
   logic [NUM_PORTS-1:0]                               arrive_candidate;
   logic                                               write_phase_q;
@@ -628,10 +629,20 @@ module dmc_sched_queue
     end
   end
 
+  // The change as registered: the direction comes from registered claims
+  // anyway, and the mode's next state is at the end of the bank state's path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      changing_q <= 1'b0;
+    end else begin
+      changing_q <= changing;
+    end
+  end
+
   // per-entry policy bits
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_policy
     assign strong_direction[i] = entry_hi[i] || ((waited_q[i] & port_hi) != '0)
-                                 || (changing && (port_drop[entry_port[i]] || joined_q[i]));
+                                 || (changing_q && (port_drop[entry_port[i]] || joined_q[i]));
     assign entry_hi[i] = port_hi[entry_port[i]];
     assign entry_throttle[i] = !entry_hi[i] && port_throttle[entry_port[i]];
     assign entry_blocked[i] = (count_q[i] != '0);
