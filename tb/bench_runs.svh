@@ -602,6 +602,44 @@
       if (judged == 0) bench_log::fail("bench timing: no shared bank sample judged");
     end
 
+    // Run the same samples with three reads of bank 12 and one of bank 13
+    // ahead of the read of bank 8, so that it waits in port 1's fifth queue
+    // entry and its ACT follows the other two by tRRD each.
+    bench_log::info("latency", "LO reads of a shared bank before port 0's slots behind four reads of other banks");
+    begin
+      int judged = 0;
+      for (int k = 0; k < 3; k++) begin
+        int boundary = env.judge.next_boundary(cycle + env.cfg.idle_close + 60);
+        axi_txn ahead [$];
+        axi_txn txn;
+        bit spoiled = 0;
+        sync_to(boundary - 20 - PIN_DELAY);
+        for (int n = 0; n < 3; n++) ahead.push_back(read_block(1, 12, 484 + k, n));
+        ahead.push_back(read_block(1, 13, 484 + k, 0));
+        txn = read_block(1, 8, 474 + k, 0);
+        wait_txn(txn, 600);
+        foreach (ahead[n]) wait_txn(ahead[n], 600);
+        foreach (env.dram.history[h]) begin
+          dram_cmd_t cmd = env.dram.history[h];
+          if (!(cmd.bank inside {8, 12, 13}) || cmd.at > txn.t_accept + READ_CMD_BOUND + 2 * env.cfg.trrd) continue;
+          if (cmd.kind == DRAM_REF && cmd.at + env.cfg.trfcpb > ahead[0].t_accept) spoiled = 1;
+          if (cmd.kind inside {DRAM_PRE, DRAM_PREA} && cmd.at + env.cfg.trp > ahead[0].t_accept) spoiled = 1;
+        end
+        if (spoiled || txn.requests.size() == 0 || txn.requests[0].t_first_cmd == txn.requests[0].t_column) begin
+          bench_log::note($sformatf("shared bank sample %0d behind four reads: bank 8, 12 or 13 open, precharged or refreshed late, skipped", k));
+          continue;
+        end
+        judged++;
+        if (txn.t_first_cmd == NEVER || txn.t_first_cmd - txn.t_accept > READ_CMD_BOUND + 2 * env.cfg.trrd) begin
+          bench_log::fail($sformatf("LO read of shared bank 8 accepted in cycle %0d behind reads of banks 12 and 13: ACT in cycle %0d, port 0's slot from %0d, port 0 has nothing queued",
+            txn.t_accept, txn.t_first_cmd, boundary));
+        end
+        bench_log::info("latency", $sformatf("shared bank sample %0d behind four reads: ACT of bank 12 in cycle %0d, of bank 13 in %0d, of bank 8 in %0d (accepted in %0d), port 0's slot from %0d",
+          k, ahead[0].t_first_cmd, ahead[3].t_first_cmd, txn.t_first_cmd, txn.t_accept, boundary));
+      end
+      if (judged == 0) bench_log::fail("bench timing: no shared bank sample behind four reads judged");
+    end
+
     // No slot of port 0 is running or ahead, so nothing guards its private
     // banks, and an LO read of one has the uncontended bound. With 8-cycle
     // slots, tRC 63 and tRP 63 the bank part's window of tRC + tRP reaches
@@ -661,6 +699,55 @@
     end
     settle();
     reg_write(REG_IDLE_CLOSE, 32'd64);
+
+    // Port 0's RD16 at the start of its only slot serves the slot, and a
+    // served slot is not guarded. Port 2 then reads a closed shared bank at
+    // each later cycle of the slot, so each ACT must meet the 6-cycle bound.
+    // A sample counts once the guard has seen port 0's RD16 when port 2's
+    // request arrives.
+    bench_log::info("latency", "LO reads of shared banks in port 0's served slot");
+    begin
+      int judged = 0;
+      int worst = 0;
+      for (int k = 0; k < 16; k++) begin
+        int slot_first = env.judge.next_boundary(cycle + 60);
+        int bank = 8 + k % 8;
+        axi_txn opener;
+        axi_txn owner_read;
+        axi_txn txn;
+        bit spoiled = 0;
+        sync_to(slot_first - 40);
+        opener = read_block(0, 1, 520 + k, 0);
+        sync_to(slot_first - PIN_DELAY - 1);
+        owner_read = read_block(0, 1, 520 + k, 1);
+        sync_to(slot_first + k - 2);
+        txn = read_block(2, bank, 540 + k, 0);
+        wait_txn(txn, 600);
+        wait_txn(owner_read, 300);
+        wait_txn(opener, 300);
+        foreach (env.dram.history[h]) begin
+          dram_cmd_t cmd = env.dram.history[h];
+          if (cmd.bank != bank || cmd.at > txn.t_accept + READ_CMD_BOUND) continue;
+          if (cmd.kind == DRAM_REF && cmd.at + env.cfg.trfcpb > txn.t_accept) spoiled = 1;
+          if (cmd.kind inside {DRAM_PRE, DRAM_PREA} && cmd.at + env.cfg.trp > txn.t_accept) spoiled = 1;
+        end
+        if (spoiled || env.dram.update_overlaps(txn.t_accept, txn.t_first_cmd) || txn.requests.size() == 0
+            || txn.requests[0].t_first_cmd == txn.requests[0].t_column || owner_read.t_first_cmd < slot_first
+            || owner_read.t_first_cmd > txn.t_accept) begin
+          bench_log::note($sformatf("served slot sample %0d: bank %0d open, refreshed or updated, or port 0's RD16 in cycle %0d not ahead, skipped",
+            k, bank, owner_read.t_first_cmd));
+          continue;
+        end
+        judged++;
+        if (txn.t_first_cmd - txn.t_accept > worst) worst = txn.t_first_cmd - txn.t_accept;
+        if (txn.t_first_cmd == NEVER || txn.t_first_cmd - txn.t_accept > READ_CMD_BOUND) begin
+          bench_log::fail($sformatf("LO read of bank %0d accepted in cycle %0d: ACT in cycle %0d, port 0's slot %0d-%0d served by its RD16 in cycle %0d",
+            bank, txn.t_accept, txn.t_first_cmd, slot_first, slot_first + 15, owner_read.t_first_cmd));
+        end
+      end
+      bench_log::info("latency", $sformatf("%0d served slot samples judged, worst command latency %0d cycles", judged, worst));
+      if (judged < 8) bench_log::fail($sformatf("bench timing: %0d of 16 served slot samples judged", judged));
+    end
     $display("FIGURE read_cmd_latency_cycles %0d", worst_cmd_latency);
     $display("FIGURE read_data_latency_cycles %0d", worst_data_latency);
 
@@ -787,6 +874,39 @@
         bench_log::fail($sformatf("port 3's read of shared bank 5 row %0d, queued before its slot at %0d-%0d, had its first command in cycle %0d",
           1000 + f, slot_first, slot_first + 15, owner_read.t_first_cmd));
       end
+    end
+
+    // Port 3's read now arrives 34 to 49 cycles before its slot ends, while
+    // the writes go on. From the WR16 on the pins 6 cycles after the AR, the
+    // guard must stop the writes before one pushes port 3's precharge past
+    // the slot, and the sweep brings every distance from tWR to the slot's
+    // last cycle. A sample counts when no earlier WR16 has already pushed
+    // the precharge past the slot.
+    begin
+      int judged = 0;
+      for (int f = 0; f < 16; f++) begin
+        int slot_first = env.judge.next_boundary(cycle + 200) + 8 * 16;
+        int last_write = -1;
+        axi_txn owner_read;
+        sync_to(slot_first + 15 - 51 + f);
+        owner_read = read_block(3, 5, 1020 + f, f);
+        wait_txn(owner_read, 1000);
+        foreach (env.dram.history[h]) begin
+          dram_cmd_t cmd = env.dram.history[h];
+          if (cmd.kind == DRAM_WR && cmd.bank == 5 && cmd.at < owner_read.t_accept + PIN_DELAY) last_write = cmd.at;
+        end
+        if (last_write + env.cfg.twr > slot_first + 15) begin
+          bench_log::note($sformatf("late read %0d of port 3: WR16 of bank 5 in cycle %0d before the AR in %0d, skipped", f, last_write, owner_read.t_accept));
+          continue;
+        end
+        judged++;
+        if (owner_read.t_first_cmd == NEVER || owner_read.t_first_cmd > slot_first + 15) begin
+          bench_log::fail($sformatf("port 3's read of shared bank 5 row %0d, accepted in cycle %0d before its slot at %0d-%0d, had its first command in cycle %0d",
+            1020 + f, owner_read.t_accept, slot_first, slot_first + 15, owner_read.t_first_cmd));
+        end
+      end
+      bench_log::info("slots", $sformatf("%0d of 16 late reads of port 3 judged", judged));
+      if (judged < 8) bench_log::fail($sformatf("bench timing: %0d of 16 late reads of port 3 judged", judged));
     end
     traffic_off();
     drain();
