@@ -498,6 +498,11 @@ past 600 seconds or leaves no verdict.
      - not run
      - not run
      - not run
+   * - commit c4c0307, the steps for the survivors at 32694cf
+     - 13 of 13
+     - not run
+     - not run
+     - not run
 
 Commit a405203 holds the fix of DR-36, commit b667aa8 the slot judge's
 correction of DR-41, and commit 3dbbeab both, the activate part of DR-38
@@ -526,6 +531,13 @@ At commit 8d91ae5 ``make bench`` took 14.4 s for the thirteen runs, 13.6 s
 for sign-off's twelve. Commit 8ac4f0f lengthens ``mode`` from 49,518 to
 52,817 cycles, and ``make bench`` took 15.1 s, 14.1 s for the twelve. The
 sweeps were not run at 8ac4f0f because it changes ``mode`` only.
+
+Commit c4c0307 adds the steps for the survivors at 32694cf (see *Tests for
+the survivors at 32694cf* below). They lengthen ``latency`` from 77,531 to
+82,499 cycles and ``slots`` from 28,509 to 40,399 cycles. ``make bench`` took
+22.1 s for the thirteen runs, ``latency`` 5.3 s and ``slots`` 2.2 s of them,
+on a machine shared with flow runs (load average about 14). The sweeps were
+not run at c4c0307.
 
 Interface bounds
 ================
@@ -958,6 +970,84 @@ the RTL outside the repository with the mutant written in by hand in
        Apart from the random traffic of ``random``, the twelve runs read at
        most 9 blocks in one burst, and with seed 1 that traffic did not
        reach the mutant.
+
+Sign-off's mutant check of ``dmc_sched`` at the RTL of 32694cf (issue 27)
+left three survivors beside sched 29: sched 0, sched 1 and sched 20 of that
+draw, which are not the mutants of those numbers in earlier draws. Each got a
+step written from *Gyrolite-DMC interface*, and none was judged equivalent.
+The steps were run on a scratch copy of the RTL in the build folder with the
+three mutants written in by hand, where sign-off's survivor list places them,
+each switched on by a plusarg of its own. Each step's run failed with its
+mutant and passed with the mutants off, and the same runs passed on the tree
+at c4c0307. Sign-off's mutant run has not been repeated on c4c0307, so the
+three are caught by the hand-written mutants only.
+
+.. list-table:: Tests for the survivors at 32694cf
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Mutant
+     - Run, step
+     - What the step checks
+   * - sched 0
+     - ``latency``, LO reads of shared banks in port 0's served slot
+     - Port 0 owns slot 0 alone, and its RD16 to an open row of private bank
+       1 at the start of the slot serves it. Section Guard says "A slot in
+       which O has already issued a command is served and no longer
+       guarded", so port 2's reads of closed shared banks 8 to 15, one a
+       frame with the AR one cycle later each time, must meet the 6-cycle
+       bound with their ACT in every later cycle of the slot. A sample counts
+       when port 0's RD16 is on the pins before port 2's AR and no refresh,
+       precharge or update touches it. On the RTL 14 of 16 samples count and
+       the worst is 6 cycles. The mutant sets ``served_target`` to 0 in the
+       ACT deadline of ``dmc_sched_slot.sv`` line 449, so the bus part still
+       holds other ports' ACTs in the last cycles of a served slot. It fails
+       ``latency`` with "LO read of bank 15 accepted in cycle 75723: ACT in
+       cycle 75731, port 0's slot 75716-75731 served by its RD16 in cycle
+       75717", and again with 7 cycles on bank 8.
+   * - sched 1
+     - ``slots``, phase 6, late reads of port 3
+     - Port 3 owns slot 8 and reads another row of shared bank 5, which
+       ports 1 and 2 keep open with a WR16 every 4 cycles, with tWR 29. In
+       the first part of phase 6 its read arrives 120 cycles ahead, and the
+       writes stop 64 cycles before the slot ends, so the guard's tWR compare
+       never decides. In the added part the read arrives 34 to 49
+       cycles before the slot ends. Section Guard, Bank part, holds a
+       command that would push O's next command for the row past its
+       deadline, so port 3's PREpb must be on the pins by the slot's last
+       cycle. A sample counts when no WR16 on the pins before the request
+       can reach the guard (AR + 6) has already pushed it past, and all 16
+       count on the RTL. The mutant inverts bit 0 of port 3's precharge
+       deadline in the tWR compare of ``dmc_sched_guard.sv`` line 89 (the
+       logic of ``shared_wr_hold``). It holds a WR16 at distance 29 from
+       the deadline and lets one go at 28, in cycle 28599 against the RTL's
+       last WR16 in cycle 28595, so the PREpb could come only in cycle
+       28628, one past the slot. Port 3's read then waits for its next slot,
+       and 12 of the samples fail (the run stops at 12 errors), the first
+       with "port 3's read of shared bank 5 row 1020, accepted in cycle 28578
+       before its slot at 28612-28627, had its first command in cycle
+       28869". The lost-slot judge does not count these slots, because on a
+       shared bank it takes the real bank timers as O's view.
+   * - sched 20
+     - ``latency``, LO reads of a shared bank before port 0's slots behind
+       four reads of other banks
+     - The step of sched 18 again, with three reads of bank 12 and one of
+       bank 13 sent just before port 1's read of bank 8, so that this read
+       is written into port 1's fifth queue entry (entry 10) and its ACT
+       follows the other two by tRRD each. Port 0 has nothing queued, so it
+       must be on the pins within the 6-cycle bound plus two tRRD. On the
+       RTL it comes in exactly that cycle. The mutant inverts the off-row
+       pair bit between entries 4 and 10 where entry 10 reads it
+       (``dmc_sched_queue.sv`` line 844), so entry 10 sees a request of
+       port 0 off its row. A request is judged in its arrival cycle without
+       that bit, so the mutant shows only in a request that waits a cycle,
+       which the two ACTs ahead ensure. A first version with four reads of
+       bank 12 ahead had the ACT at AR + 6 with the mutant too. The mutant
+       holds the ACT through port 0's
+       slots 0 to 5 and fails ``latency`` in all three samples, the first
+       with "LO read of shared bank 8 accepted in cycle 54320 behind reads
+       of banks 12 and 13: ACT in cycle 54435, port 0's slot from 54340,
+       port 0 has nothing queued".
 
 This survivor was judged not killable, because the specification allows
 what it does. Top 104 was judged so too until the interface specification
