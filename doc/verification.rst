@@ -979,8 +979,13 @@ The steps were run on a scratch copy of the RTL in the build folder with the
 three mutants written in by hand, where sign-off's survivor list places them,
 each switched on by a plusarg of its own. Each step's run failed with its
 mutant and passed with the mutants off, and the same runs passed on the tree
-at c4c0307. Sign-off's mutant run has not been repeated on c4c0307, so the
-three are caught by the hand-written mutants only.
+at c4c0307. Sign-off's mutant check of ``dmc_sched`` alone on c4c0307
+(``signoff run signoff/dmc_sched.toml -j 2 --only mutants``, 580 s) catches
+sched 0 and sched 20 in ``latency`` and sched 1 in ``slots``, 29 of 30
+mutants (96.7%, sched 29 survives as before) and 20 of 20 control mutants,
+by the twelve runs alone. Its run of sched 0 fails the same step on bank 14
+in cycle 76027, and its runs of sched 1 and sched 20 fail with the lines
+quoted in the table.
 
 .. list-table:: Tests for the survivors at 32694cf
    :header-rows: 1
