@@ -45,6 +45,19 @@ shows every level's LEF pins and pin order equal, and the port partition's files
 equal but for their dates (doc/release.rst, runs/2026-12-27-release-1.2.txt,
 runs/2026-12-27-handoff-compare-1.1-1.2.txt).
 
+**Release 1.3 is in progress: the RTL at the head of main is not the RTL of release
+1.2, and it has no signed-off top yet.** It mends the five RTL faults and the flow
+constraint of issue 27: a port throttled to 0 is a dropped port, an aged, pressing or
+draining request keeps its bank and sets the bus direction whatever its next command
+(DR-45 closed in the RTL), a private bank is never refreshed in its owner's reserved
+slot, the return FIFO's assertion allows the largest read latency, and the flow's
+budgets for `scan_en` and `scan_mode` come from the 10 ns shift clock
+(`make check-scan-budget`). Each bench step for these faults fails on release 1.2's RTL
+and passes on this RTL, and the 13 standing runs pass
+(runs/2026-12-28-bench-issue27.txt). The twelfth build, a layout of this RTL, reached
+these points in this session (runs/2026-12-28-twelfth-build.rst): TWELFTH_STATUS
+Release 1.2 (below) stays the signed-off release until release 1.3 passes.
+
 ## Targets and results
 
 From the eleventh build, release 1.2 (sign-off `--record`, commit 56026c8,
@@ -92,15 +105,14 @@ derate, so paths through them are estimates.
   is not changed.
 - The top's worst data slew is 312.6 ps at SS (`output3484/Y`) against the limit of
   320 ps, 7.4 ps of margin.
-- DR-45 (open, medium): an aged HI request whose next command is a precharge can wait
-  behind another HI port's row hits to its bank in degraded mode; no rule bounds it.
-  Found by the bench's tuning sweeps of the DR-42 step, in both RTLs.
 - The bench's DR-42 step checks the wait of an aged HI read, and the count of aged
   HI writes it sees only as a lower bound from the pins; the window of a PHY request
   withdrawn in A - 1 (to A + 2) has not been seen to fail on a bad RTL. Of the 15 hand
   mutants of the changed lines, 8 were caught by the bench of 261cf70 and not run
   again with the final bench, which catches the other 7.
-- The scheduler has 59,254 synthesized cells against sign-off's limit of 60,000.
+- Sign-off's `size` limit of 60,000 cells counts the synthesized netlist without
+  buffers and ties. The scheduler's flow synthesis at 32694cf counts 60,464 cells, of
+  which `size` counts 54,276 (release 1.2: 59,254 with buffers).
 - Mutant survivor judged not killable: sched 29, the rescan's phase after reset
   (doc/verification.rst). Top 104 is caught by the bench's check of the controller
   update request's cycle.
@@ -115,6 +127,37 @@ derate, so paths through them are estimates.
   precharge and the cycle in which `STATUS` shows a new mode) are listed in
   doc/verification.rst, section Interface bounds.
 
+
+Open items of release 1.3 (RTL at the head of main):
+
+- The layout of release 1.3 is not finished: the top has not been built from the
+  mended scheduler, so no level of this RTL is released (see the status above).
+- Issue 27, fault 4: the RTL holds a private bank's refresh through every cycle of
+  its owner's reserved slots and while the owner's next slot starts within tRFCpb
+  (tRP + tRFCpb for the precharge). It does not confine the refresh to the owner's
+  refresh windows (a refresh slot and the K slots after it), which the interface
+  specification used to state; the specification now states the rule as built.
+- Issue 27, fault 2, case C (a row closed before its column when tWTR is above
+  tRAS) is answered by a configuration rule (tWTR and tRTW below tRAS), not by the
+  RTL. No bench step runs such a timing, and no step builds DR-45's own case (two HI
+  ports in degraded mode); the reference model has a case for it.
+- In normal mode, rank 2 with aged requests of both directions and no HI or pressing
+  claim holds neither direction, so an aged LO read can wait while aged LO writes of
+  other ports keep coming (the model's listed miss
+  `test_aged_lo_reads_among_longer_aged_lo_writes`, as in release 1.2). A run of 8 in
+  normal mode too cost the sustained workload 8 points of data beats (76.0% against
+  84.4%) and was not kept. The bench has no step for this case.
+- A bank claim's hold can start and end up to 18 cycles late (the bank scan), which
+  the interface specification relies on tRAS to absorb; the configuration rules ask
+  only tRAS of at least tRCD.
+- A port whose `THROTTLE` limit is written to 0 in degraded mode is stopped and its
+  queued requests wait for normal mode; a HI request behind one of them can overrun,
+  and an overrun cancels the return. No rule excludes such a write.
+- The fault 3 step with aged HI requests misses on release 1.2's RTL because its HI
+  reads get no column at all, not on its count of LO columns of the other direction.
+- `+test=reset_both` seeds 27 and 35 fail on release 1.2's RTL with "cfg_ack rose
+  without cfg_req", a weakness of the bench's register port model; seeds 1 to 40
+  pass on this RTL. `make bench-sweep` has not been run on this RTL.
 
 ## Using it
 
