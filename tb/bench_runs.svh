@@ -3176,19 +3176,29 @@
   // queued) the row hits may run on for one more tRTP and the read then
   // needs its PREpb, tRP, the ACT and tRCD. Four command times of slack
   // cover the pipeline and the direction judged a cycle late, and a refresh
-  // of the bank between adds tRP + tRFCpb.
+  // of the bank between adds tRP + tRFCpb. The last variant sends port 0's
+  // read right behind three of its own to row 1, so that it waits in the
+  // port's fourth queue entry rather than its first. The three are row hits
+  // of the stream, because reads of other banks of the group pause it for
+  // long enough that the PREpb goes before the read is aged.
   task automatic aged_behind_row_hits_step();
     fresh_start("latency", "reads of another row behind a stream of row hits to the bank", 16000);
-    for (int variant = 0; variant < 2; variant++) begin
-      int bank = variant ? 9 : 12;
+    for (int variant = 0; variant < 3; variant++) begin
+      int bank = (variant == 1) ? 9 : 12;
+      int port = (variant == 2) ? 0 : 2;
       int bound;
       judge_request request;
+      axi_txn ahead [$];
       axi_txn txn;
-      string who = variant ? "HI port 2 without slots" : "LO port 2";
-      reg_write(REG_PORT_CLASS, variant ? 32'h0001_0000 : 32'h0);
+      string who = (variant == 1) ? "HI port 2 without slots" : $sformatf("LO port %0d", port);
+      reg_write(REG_PORT_CLASS, (variant == 1) ? 32'h0001_0000 : 32'h0);
       lane_start(1, 0, bank, 1, 1, 8, 2);
       wait_cycles(300);
-      txn = read_block(2, bank, 2, 5);
+      if (variant == 2) begin
+        who = "LO port 0 behind three of its reads";
+        for (int n = 0; n < 3; n++) ahead.push_back(read_block(0, bank, 1, 61 + n));
+      end
+      txn = read_block(port, bank, 2, 5);
       while (txn.requests.size() == 0 || txn.requests[0].t_avail == FOREVER) @(posedge core_clk);
       request = txn.requests[0];
       bound = request.t_avail + AGED_PIN_CYCLES + 2 + env.cfg.trtp + env.cfg.trp + 1 + env.cfg.trcd + 8;
@@ -3199,8 +3209,12 @@
         bench_log::fail($sformatf("%s: read of bank %0d row 2 behind row hits to row 1, queued by %0d, RD16 %s, bound %0d",
           who, bank, request.t_avail, (request.t_column == NEVER) ? $sformatf("not issued by %0d", cycle) : $sformatf("in %0d", request.t_column), bound));
       end
+      if (request.t_column != NEVER && request.t_column < request.t_avail + AGED_PIN_CYCLES) begin
+        bench_log::fail($sformatf("bench timing: %s: RD16 of bank %0d row 2 in %0d, before the read was aged", who, bank, request.t_column));
+      end
       lanes_off();
       wait_txn(txn, 2000);
+      foreach (ahead[n]) wait_txn(ahead[n], 600);
       drain(3000);
     end
   endtask
