@@ -385,8 +385,9 @@ every run.
        2 tRTP + 2 tRP + tRCD + 66 cycles from the acknowledge, plus tRP +
        tRFCpb when the bank is refreshed between (section Degraded mode).
    * - ``latency``, aged reads behind row hits
-     - An LO read, and then a HI read of a port without reserved slots, of
-       row 2 behind port 1's endless reads of row 1 of the same bank. The
+     - An LO read, then a HI read of a port without reserved slots, and then
+       an LO read of port 0 from its fourth queue entry, of row 2 behind
+       port 1's endless reads of row 1 of the same bank. The
        RD16 must be on the pins within tRTP + tRP + tRCD + 9 cycles of the
        read being surely past the age cap, 67 cycles after it is queued,
        plus tRP + tRFCpb when the bank is refreshed between (section
@@ -503,6 +504,11 @@ past 600 seconds or leaves no verdict.
      - not run
      - not run
      - not run
+   * - commit 2148dcd, the step for the top's survivor at 32694cf
+     - 13 of 13
+     - not run
+     - not run
+     - not run
 
 Commit a405203 holds the fix of DR-36, commit b667aa8 the slot judge's
 correction of DR-41, and commit 3dbbeab both, the activate part of DR-38
@@ -538,6 +544,12 @@ the survivors at 32694cf* below). They lengthen ``latency`` from 77,531 to
 22.1 s for the thirteen runs, ``latency`` 5.3 s and ``slots`` 2.2 s of them,
 on a machine shared with flow runs (load average about 14). The sweeps were
 not run at c4c0307.
+
+Commit 2148dcd adds the step for the top's survivor at 32694cf, which
+lengthens ``latency`` from 82,499 to 83,107 cycles. ``make bench`` took 26.5 s
+for the thirteen runs, ``latency`` 5.3 s of them, with a load average of
+about 11. The sweeps were not run at 2148dcd because it changes ``latency``
+only.
 
 Interface bounds
 ================
@@ -987,6 +999,14 @@ by the twelve runs alone. Its run of sched 0 fails the same step on bank 14
 in cycle 76027, and its runs of sched 1 and sched 20 fail with the lines
 quoted in the table.
 
+Sign-off's mutant check of ``dmc_top`` at the RTL of 32694cf (``signoff run
+signoff/dmc_top.toml -j 2 --only mutants``) left one survivor, top 0, in the
+scheduler's queue. Its step was tested in the same way, with the mutant
+written into the scratch copy by hand. The ``latency`` run failed with the
+mutant and passed with it off, and it passed on the tree at 2148dcd.
+Sign-off's mutant check of the top has not been run on 2148dcd, so top 0 is
+caught by the hand-written mutant only.
+
 .. list-table:: Tests for the survivors at 32694cf
    :header-rows: 1
    :widths: 10 16 74
@@ -1053,6 +1073,26 @@ quoted in the table.
        with "LO read of shared bank 8 accepted in cycle 54320 behind reads
        of banks 12 and 13: ACT in cycle 54435, port 0's slot from 54340,
        port 0 has nothing queued".
+   * - top 0
+     - ``latency``, aged reads behind row hits, port 0's fourth queue entry
+     - Port 1 reads row 1 of bank 12 without end, and port 0 (LO) sends
+       three reads of row 1 and then one of row 2 of that bank, so that this
+       read is written into port 0's fourth queue entry (entry 3). Section
+       Arbitration ranks it ahead of the row hits once it is past the age
+       cap, so its RD16 must meet the step's bound of tRTP + tRP + tRCD +
+       9 cycles after it is surely aged. On the RTL it is queued by cycle
+       79468 and its RD16 is in 79576, 4 cycles inside the bound. The
+       mutant inverts ``blocked`` in the claim of ``rank_request`` for entry
+       3 only (``dmc_sched_queue.sv`` line 330 at 32694cf, in the logic of
+       ``held_result``), so the aged read never claims its bank, and port
+       1's RD16s keep restarting tRTP ahead of its PREpb. It fails
+       ``latency`` with "LO port 0 behind three of its reads: read of bank
+       12 row 2 behind row hits to row 1, queued by 79980, RD16 not issued
+       by 80259, bound 80092". A first version sent the three reads to
+       closed banks 13 to 15, whose RD16s paused port 1's stream for long
+       enough that the PREpb went before the read was aged, with the mutant
+       too. The step now fails as bench timing when a read's RD16 comes
+       before it is aged.
 
 This survivor was judged not killable, because the specification allows
 what it does. Top 104 was judged so too until the interface specification
