@@ -55,12 +55,30 @@ later, as it reads the claims. The worst path at global route is again the
 loop of the select and the bank state (``u_select/cmd_column`` to
 ``u_select/rd_tag[17]``).
 
-SCHED_SECTION
+Sign-off of the scheduler (933a797's layout, bench of 933a797) passed every
+check but ``record``. Its worst setup slack is +5.3 ps and its worst hold
+slack +7.3 ps over every mode and corner. The mutant check caught 26 of 30
+(86.7%, control mutants 20 of 20) with that bench: survivors 0, 1 and 20 are
+new with this RTL, beside the judged survivor 29. The bench steps of c4c0307
+catch all three, and sign-off's mutant check on that bench caught 29 of 30
+(doc/verification.rst, section Tests for the survivors at 32694cf); the full
+sign-off run has not been repeated with it. Sign-off's mutant check of
+``dmc_top`` (``--only mutants``) on the RTL and bench of 9cb3726 passed and
+listed no survivor; at 32694cf it had left one, entry 3's claim, which the
+step of 2148dcd now catches.
 
 Top
 ---
 
-TOP_SECTION
+The top's flow started at 21:10 from the new views, with the flow SDC's
+scan budget of -4,750 ps. At global route its worst setup slack was -127.0
+ps (TNS -797.7 ps), on ``u_port3`` to ``u_wr_station.dfi_wrdata_mask[30]``,
+the same family of path as release 1.2's worst routed path at the top
+(``u_port3/wd_valid`` to ``dfi_wrdata_mask[24]``, +35.7 ps after the route
+and ECO). Release 1.2's global-route figure of the top is not in its records,
+so the two cannot be compared at that stage. The detailed route was running
+when the session's work was landed; the top has no routed result, no
+sign-off and no picture from this build.
 
 Sign-off
 --------
@@ -70,14 +88,16 @@ runs/2026-12-28-dmc_sched-signoff-12.txt.
 
 .. code-block:: text
 
-   PORT_VERDICT
-   SCHED_VERDICT
+   SIGNOFF FAIL dmc_port (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL dmc_sched (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The runs were made without ``--record``, so ``record`` compared their
 figures with release 1.2's ``runs/signoff.csv`` and failed on the bench's
 moved figures: the DR-42 step's aged HI read now waits 139 cycles against
-107, and the sustained workload gives 85.5% of data beats against 84.8%.
-Every other check passed.
+107 (both levels), and at the scheduler the synthesized cells (60,519
+against 59,254) and the wire length (382,850 um against 363,840 um). The
+sustained workload gives 85.5% of data beats against 84.8%. Every other
+check passed. ``record`` passes only in the ``--record`` run of a release.
 
 .. list-table:: Figures (release 1.2's in parentheses)
    :header-rows: 1
@@ -88,25 +108,25 @@ Every other check passed.
      - ``dmc_sched``
    * - synthesized cells, and ``size``'s count without buffers and ties
      - 17,824 and 16,837 (the same)
-     - SCHED_CELLS
+     - 60,519 and 54,329 (59,254)
    * - worst setup slack, all modes and corners
      - +5.2 ps (+4.3)
-     - SCHED_SETUP
+     - +5.3 ps (+5.1)
    * - worst hold slack, all modes and corners
      - +7.7 ps (+5.4)
-     - SCHED_HOLD
+     - +7.3 ps (+3.7)
    * - port register skew
      - 26.2 ps (24.0)
-     - SCHED_SKEW
+     - 8.7 ps (6.5)
    * - static IR drop
      - 0.28% (0.28%)
-     - SCHED_IR
+     - 0.23% (0.21%)
    * - power, typical corner
      - 63.7 mW (63.7)
-     - SCHED_POWER
+     - 8.4 mW (8.4)
    * - mutants caught, control mutants
      - 100%, 100%
-     - SCHED_MUT
+     - 86.7% with the bench of 933a797, 100% (96.7%, 100%)
 
 Not run
 -------

@@ -55,7 +55,12 @@ budgets for `scan_en` and `scan_mode` come from the 10 ns shift clock
 (`make check-scan-budget`). Each bench step for these faults fails on release 1.2's RTL
 and passes on this RTL, and the 13 standing runs pass
 (runs/2026-12-28-bench-issue27.txt). The twelfth build, a layout of this RTL, reached
-these points in this session (runs/2026-12-28-twelfth-build.rst): TWELFTH_STATUS
+these points on 2026-12-28 (runs/2026-12-28-twelfth-build.rst): `dmc_port` and
+`dmc_sched` passed every sign-off check but `record`, which compares with release
+1.2's figures (setup +5.2 and +5.3 ps, hold +7.7 and +7.3 ps; excerpts
+runs/2026-12-28-dmc_port-signoff-12.txt and runs/2026-12-28-dmc_sched-signoff-12.txt),
+and the top's flow from the new scheduler reached global route with -127.0 ps of
+setup slack before detailed routing, with no sign-off.
 Release 1.2 (below) stays the signed-off release until release 1.3 passes.
 
 ## Targets and results
@@ -80,7 +85,7 @@ runs/2026-12-27-eleventh-build.rst), unless the row says otherwise.
 | DRC, LVS, router violations | clean | 0 judged markers, LVS clean and router clean at every level (the deck on sampled windows) | sign-off `drc`, `lvs`, `routing` |
 | coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/99.8% and 99.9%/99.6% | sign-off `coverage` |
 | mutants caught | at least 85% | 100%, 96.7% and 100% (control mutants 100% at every level) | sign-off `mutants` |
-| cells (synthesized) | at most 60,000 at each partition (sign-off `size`) | 17,824 and 59,254 | sign-off `size` |
+| cells (synthesized) | at most 60,000 at each partition, buffers and ties aside (sign-off `size`) | 17,824 and 59,254 with buffers and ties | sign-off `size` |
 | power | none set | 63.7 mW, 8.4 mW and 270.8 mW | sign-off `power` (typical corner) |
 | flat timing, SS and FF, func and shift | no violation | no violation: worst setup +32.4 ps (func, SS), worst hold +18.3 ps at SS and +7.0 ps at FF, over 54 pairs of parts in func and 56 in shift | `make checks` |
 | flat skew of the interface registers | within 62.5 ps of the mean | 53.2 ps at SS and 34.8 ps at FF (release 1.1: 45.7 and 33.2; release 1.0: 83.3 ps at SS, 7 misses) | `make checks` |
