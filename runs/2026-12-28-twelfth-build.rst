@@ -5,7 +5,7 @@ The twelfth build lays out the RTL that mends issue 27 (faults 1 to 5) with
 the flow's new scan budgets (fault 6). It ran level by level in a clone of
 the integration branch, at ``FLOW_CORES`` of ``mk/flow.mk`` (port 4,
 scheduler 11, top 11), with sign-off at 4 threads. It is not a release: the
-session ended before the top was built and signed off, so ``make signoff``
+build stopped before the top was routed and signed off, so ``make signoff``
 has not run on one commit, and ``runs/signoff.csv`` is still release 1.2's.
 
 Port partition
@@ -77,7 +77,7 @@ the same family of path as release 1.2's worst routed path at the top
 (``u_port3/wd_valid`` to ``dfi_wrdata_mask[24]``, +35.7 ps after the route
 and ECO). Release 1.2's global-route figure of the top is not in its records,
 so the two cannot be compared at that stage. The detailed route was running
-when the session's work was landed; the top has no routed result, no
+when the build was stopped; the top has no routed result, no
 sign-off and no picture from this build.
 
 Sign-off
