@@ -4,9 +4,9 @@ Twelfth build: the RTL of issue 27 (release 1.3, unfinished)
 The twelfth build lays out the RTL that mends issue 27 (faults 1 to 5) with
 the flow's new scan budgets (fault 6). It ran level by level in a clone of
 the integration branch, at ``FLOW_CORES`` of ``mk/flow.mk`` (port 4,
-scheduler 11, top 11), with sign-off at 4 threads. It is not a release: the
-build stopped before the top was routed and signed off, so ``make signoff``
-has not run on one commit, and ``runs/signoff.csv`` is still release 1.2's.
+scheduler 11, top 11), with sign-off at 4 threads. It is not a release: it ran
+level by level over two sessions, and the top's full sign-off did not run on
+it. The thirteenth build is the release run.
 
 Port partition
 --------------
@@ -71,14 +71,47 @@ Top
 ---
 
 The top's flow started at 21:10 from the new views, with the flow SDC's
-scan budget of -4,750 ps. At global route its worst setup slack was -127.0
-ps (TNS -797.7 ps), on ``u_port3`` to ``u_wr_station.dfi_wrdata_mask[30]``,
-the same family of path as release 1.2's worst routed path at the top
-(``u_port3/wd_valid`` to ``dfi_wrdata_mask[24]``, +35.7 ps after the route
-and ECO). Release 1.2's global-route figure of the top is not in its records,
-so the two cannot be compared at that stage. The detailed route was running
-when the build was stopped; the top has no routed result, no
-sign-off and no picture from this build.
+scan budget of -4,750 ps. Global routing's own repair left the flow's setup
+slack at +27.4 ps (it began at -127.0 ps, TNS -797.7 ps, on ``u_port3`` to
+``u_wr_station.dfi_wrdata_mask[30]``, the family of release 1.2's worst
+routed path). The detailed route of that session was stopped with the
+session. In the next session the route stage was started again from the
+global route's database, whose stamp the stopped run had written as
+``5_1_grt.odb.inputs.next``: its inputs' hashes equalled those of the
+checkout, so it was taken as the stamp and only the detailed route ran
+again (``make dmc_top-eco``, 11 threads, 22:07 to 22:53 on 2026-12-28).
+
+.. code-block:: text
+
+   5_2_route   1,704 s, peak 19.5 GB, 0 router violations, 0 antenna violations
+   eco: before the swaps          worst slack max -1.99, min -34.55
+   eco: 2 drivers of slow nets, 1 clock buffer for port skew, 8 clock buffers for partition hold, 12 cells to SLVT
+   eco: after                     worst slack max 15.68, min -26.95
+
+The flow's hold figure includes its extra 40 ps of hold uncertainty at
+each partition clock pin (``PARTITION_HOLD_UNCERTAINTY``), which sign-off
+does not add; the worst such path, ``axi1_rready`` into ``u_port1``, is
+-28.2 ps in the flow's final report and +4.8 ps in sign-off's timing.
+Sign-off's timing group on this database (``signoff run
+signoff/dmc_top.toml -j 2 --only timing``) passed all 8 of its checks:
+
+.. code-block:: text
+
+   level    mode   corner  WNS (ps)  worst hold (ps)
+   dmc_top  func   SS        +15.7        +31.6
+   dmc_top  func   TT       +223.3        +13.5
+   dmc_top  func   FF       +296.8         +4.8
+   dmc_top  shift  SS       +725.3        +31.6
+   dmc_top  shift  FF       +906.7         +4.8
+
+   setup/func/SS  u_port2/wd_valid to u_wr_station.dfi_wrdata_mask[29]
+   hold/func/FF   axi1_rready to u_port1/axi_rready
+   port skew at SS 45.5 ps (limit 62.5), clock-pin slew at TT 28.2 ps (limit 60)
+   worst data slew at SS 310 ps at output3500/Y (limit 320)
+
+The top's full sign-off was not run on this database: the release build
+(thirteenth build) lays out the same inputs again from an empty build
+folder and signs off every level.
 
 Sign-off
 --------
@@ -131,6 +164,6 @@ check passed. ``record`` passes only in the ``--record`` run of a release.
 Not run
 -------
 
-The top's flow from the new scheduler's views past the point given above,
-the top's sign-off, ``make checks check-faults``, ``signoff run --release``
-and ``make handoff``. ``make bench-sweep`` was not run on this RTL.
+The top's sign-off other than its timing group, ``make checks
+check-faults``, ``signoff run --release`` and ``make handoff``: these ran
+in the thirteenth build. ``make bench-sweep`` was not run on this RTL.
