@@ -922,6 +922,13 @@
     int accepts;
     int boundary;
     bit [31:0] value;
+
+    // +hi_row_hits_alone runs the last step alone, where the steps before it
+    // end the run first (release 1.2's RTL)
+    if ($test$plusargs("hi_row_hits_alone")) begin
+      hi_read_behind_hi_row_hits_step();
+      return;
+    end
     power_on();
 
     // port 1 drops, port 2 throttles to 4 bursts a frame, port 3 keeps
@@ -1255,6 +1262,7 @@
     throttle_zero_drain_step();
     throttle_zero_stop_step();
     drain_behind_row_hits_step();
+    hi_read_behind_hi_row_hits_step();
   endtask
 
   // same-block ordering at the pins
@@ -3167,6 +3175,106 @@
     lanes_off();
     leave_degraded("mode");
     drain(3000);
+  endtask
+
+  // Section Arbitration, in degraded mode: ports 1 and 3 HI without reserved
+  // slots. Port 3 writes row 1 of bank 11 one block every 22 cycles, closer
+  // together than tWR, and port 1 reads row 2 of that bank. Once port 1's
+  // read is aged, its claim holds back port 3's row hits, so its PREpb waits
+  // at most tWR after the last WR16. The claim can be gathered 18 cycles
+  // late, which lets one more WR16 through, and four command times of slack
+  // cover the pipeline. A refresh of the bank between adds tRP + tRFCpb. The
+  // return to normal mode must then complete while port 3 still writes.
+  task automatic hi_read_behind_hi_row_hits_step();
+    int limit = 512;
+    int from;
+    int returned = NEVER;
+    int worst = 0;
+    bit over_seen = 0;
+    bit [31:0] value;
+    fresh_start("mode", "HI reads of another row behind another HI port's row hits in degraded mode", 12000);
+    reg_write(REG_PORT_CLASS, 32'h0100_0100);
+    reg_write(REG_OVERRUN_LIMIT, limit);
+    commit_table(32'h8000_0000, 32'h8000_0000, 16);
+    judged_runs++;
+    env.judge.set_actions(4'b0000, 4'b0000);
+    reg_write(REG_CTRL, 32'h1);
+    await_mode(MODE_DEGRADED, from);
+    if (from == NEVER) return;
+    env.judge.enter_degraded(from, 4'b0000, 4'b0000);
+    bench_log::info("mode", $sformatf("degraded mode from %0d, port 3 writes row 1 of bank 11 every 22 cycles", from));
+
+    // start port 3's row hits
+    aged_txns.delete();
+    aged_streams_on = 1;
+    fork
+      aged_stream(3, 0, 0, 11, 1, "W", 1, 22, cycle + 2);
+    join_none
+    wait_cycles(200);
+
+    // read row 2 twice, each time after port 3 has reopened row 1
+    for (int round = 0; round < 2; round++) begin
+      axi_txn txn = read_block(1, 11, 2, 5 + round);
+      judge_request request;
+      int bound;
+      int waited;
+      int hits = 0;
+      while (txn.requests.size() == 0 || txn.requests[0].t_avail == FOREVER) @(posedge core_clk);
+      request = txn.requests[0];
+      bound = request.t_avail + AGED_PIN_CYCLES + 18 + env.cfg.twr + env.cfg.trp + 1 + env.cfg.trcd + 8;
+      while (request.t_column == NEVER && cycle < request.t_avail + limit + 40) begin
+        status(value);
+        if (value[7:4] != 0 && !over_seen) begin
+          bench_log::fail($sformatf("STATUS 0x%08h in cycle %0d: HI ports 0x%0h over OVERRUN_LIMIT %0d, port 1's read of bank 11 row 2 waiting since %0d",
+            value, cycle, value[7:4], limit, request.t_avail));
+          over_seen = 1;
+        end
+      end
+      bound += refresh_delay(11, request.t_avail, (request.t_column == NEVER) ? cycle : request.t_column);
+      waited = ((request.t_column == NEVER) ? cycle : request.t_column) - request.t_avail;
+      if (waited > worst) worst = waited;
+      foreach (aged_txns[i]) foreach (aged_txns[i].requests[k]) begin
+        int column = aged_txns[i].requests[k].t_column;
+        if (column != NEVER && column >= request.t_avail && column < request.t_avail + AGED_PIN_CYCLES) hits++;
+      end
+      bench_log::info("mode", $sformatf("port 1's read of bank 11 row 2 queued by %0d, RD16 in %0d, bound %0d, waited %0d cycles, %0d WR16 of port 3 before it was aged",
+        request.t_avail, request.t_column, bound, waited, hits));
+      if (hits < 2) bench_log::fail($sformatf("bench timing: %0d WR16 of port 3 to bank 11 row 1 from %0d to %0d, fewer than 2", hits, request.t_avail, request.t_avail + AGED_PIN_CYCLES));
+      if (request.t_column == NEVER || request.t_column > bound) begin
+        bench_log::fail($sformatf("HI port 1: read of bank 11 row 2 behind port 3's row hits to row 1, queued by %0d, RD16 %s, bound %0d",
+          request.t_avail, (request.t_column == NEVER) ? $sformatf("not issued by %0d", cycle) : $sformatf("in %0d", request.t_column), bound));
+      end
+      if (waited >= limit) bench_log::fail($sformatf("HI port 1: read of bank 11 row 2 waited %0d cycles, OVERRUN_LIMIT %0d", waited, limit));
+      wait_txn(txn, 600);
+      wait_cycles(200);
+      progress("mode");
+    end
+
+    // return to normal mode with port 3 still writing
+    reg_write(REG_CTRL, 32'h2);
+    begin
+      int deadline = cycle + 800;
+      forever begin
+        status(value);
+        if (value[7:4] != 0 && !over_seen) begin
+          bench_log::fail($sformatf("STATUS 0x%08h in cycle %0d: HI ports 0x%0h over OVERRUN_LIMIT %0d while returning", value, cycle, value[7:4], limit));
+          over_seen = 1;
+        end
+        if (value[1:0] == MODE_NORMAL) begin
+          returned = env.judge.last_boundary(env.regs.t_ack);
+          env.judge.leave_degraded(returned);
+          bench_log::info("mode", $sformatf("normal mode from the frame boundary at %0d, port 1's longest wait %0d cycles", returned, worst));
+          break;
+        end
+        if (cycle > deadline) begin
+          bench_log::fail($sformatf("STATUS mode stays %0d in cycle %0d, 800 cycles after CTRL[1]: the return to normal mode did not complete", value[1:0], cycle));
+          break;
+        end
+      end
+    end
+    aged_streams_on = 0;
+    drain(3000);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h1);
   endtask
 
   // Section Arbitration: an LO request (and a HI request outside its slots)
