@@ -779,5 +779,10 @@ result.
        a drain behind row hits, which fail on release 1.2's RTL, and the
        ``hazard`` steps in which aged and pressing requests turn the bus,
        with the slot judge in every run (``runs/2026-12-28-bench-issue27.txt``).
-       No step builds the case above, two HI ports in degraded mode, nor a
-       tWTR above tRAS.
+       The last ``mode`` step builds the case above: port 3 writes row 1 of
+       bank 11 every 22 cycles in degraded mode while HI port 1 reads row 2.
+       On release 1.2's RTL port 1's reads get no RD16 in 562 cycles and the
+       return is cancelled, and on the current RTL they wait at most 119
+       cycles and the return completes
+       (``runs/2026-12-29-bench-dr45.txt``). No step builds a tWTR above
+       tRAS.

@@ -384,6 +384,16 @@ every run.
        and degraded mode must take effect by the first boundary after
        2 tRTP + 2 tRP + tRCD + 66 cycles from the acknowledge, plus tRP +
        tRFCpb when the bank is refreshed between (section Degraded mode).
+   * - ``mode``, HI reads behind another HI port's row hits
+     - In degraded mode, with ports 1 and 3 HI and no reserved slots, port 3
+       writes row 1 of bank 11 one block every 22 cycles (closer together
+       than tWR), and port 1 reads row 2 of that bank, twice. Each RD16 must
+       be on the pins within tWR + tRP + tRCD + 25 cycles of the read being
+       surely past the age cap (67 cycles after it is queued), plus tRP +
+       tRFCpb when the bank is refreshed between. No HI port may show in ``STATUS[7:4]``, and the return to
+       normal mode must complete within 800 cycles of ``CTRL[1]`` while
+       port 3 still writes (section Arbitration). With
+       ``+hi_row_hits_alone`` the run is this step alone.
    * - ``latency``, aged reads behind row hits
      - An LO read, then a HI read of a port without reserved slots, and then
        an LO read of port 0 from its fourth queue entry, of row 2 behind
