@@ -782,7 +782,7 @@ result.
        The last ``mode`` step builds the case above: port 3 writes row 1 of
        bank 11 every 22 cycles in degraded mode while HI port 1 reads row 2.
        On release 1.2's RTL port 1's reads get no RD16 in 562 cycles and the
-       return is cancelled, and on the current RTL they wait at most 119
+       return is cancelled, and on release 1.3's RTL they wait at most 119
        cycles and the return completes
        (``runs/2026-12-29-bench-dr45.txt``). No step builds a tWTR above
        tRAS.
