@@ -197,6 +197,10 @@ class slot_judge;
   int bank_precharge_at [BANKS];
   int bank_used_at [BANKS];
   int private_refreshes = 0;
+  // the last precharge of each bank may be a queued request's, and how many
+  // such precharges the private refresh check left out
+  bit bank_precharge_requested [BANKS];
+  int refresh_precharges_not_judged = 0;
   // A bank map write reaches the core within its register transfer, which
   // the checks below allow for.
   localparam int BANK_MAP_SETTLE = 400;
@@ -284,6 +288,7 @@ class slot_judge;
     for (int b = 0; b < BANKS; b++) begin
       bank_precharge_at[b] = NEVER;
       bank_used_at[b] = NEVER;
+      bank_precharge_requested[b] = 0;
     end
   endfunction
 
@@ -1306,6 +1311,7 @@ class slot_judge;
       command_note_t note;
       cycle_users |= users;
       cycle_command = 1;
+      if (cmd.kind == DRAM_PRE) bank_precharge_requested[cmd.bank] = request_may_precharge(cmd.bank, cmd.at);
       actual.apply(cmd);
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (users[p]) port_view[p].apply(cmd);
@@ -1384,11 +1390,45 @@ class slot_judge;
     end
   endfunction
 
+  // Could a queued request's row miss explain a precharge of the private bank
+  // in cycle t? Such a request is pending for another row than the open one,
+  // may have reached the queue, and its port may precharge the bank at t. A
+  // port other than the owner may do so in the owner's slot once the slot is
+  // served, and only when no further slot of the owner starts within
+  // tRC + tRP. A dropped port precharges nothing in degraded mode.
+  function bit request_may_precharge(int bank, int t);
+    int owner = cfg.private_owner(bank);
+    bit others_allowed;
+    if (owner < 0 || !actual.open_bank[bank] || owner_at(t) != owner) return 0;
+
+    // find whether the owner's slot holds back the other ports
+    others_allowed = current_open && current.owner == owner && current.served && t <= current.last;
+    if (others_allowed) begin
+      for (int u = current.last + 1; u <= t + cfg.trc + cfg.trp; u++) begin
+        int kind_slot, port, slot, first, last, frame_start;
+        if (!slot_at(u, kind_slot, port, slot, first, last, frame_start)) break;
+        if (kind_slot == SLOT_RESERVED && port == owner) others_allowed = 0;
+        u = last;
+      end
+    end
+
+    // look for a row miss that may be queued
+    foreach (by_bank[bank][i]) begin
+      judge_request request = by_bank[bank][i];
+      if (request.row == actual.open_row[bank] || request.t_arrive_first > t) continue;
+      if (degraded_at(t) && dropped[request.port]) continue;
+      if (request.port == owner || others_allowed) return 1;
+    end
+    return 0;
+  endfunction
+
   // A REFpb of a bank private to O, and the precharge that refresh issued
   // before it, must not fall in a slot reserved for O. A precharge counts as
   // refresh's when the REFpb follows it within tRP + 4 with nothing to the
   // bank between, and it came sooner than IDLE_CLOSE after the bank's last
-  // ACT, RD16 or WR16, so that it cannot be a close-on-idle precharge.
+  // ACT, RD16 or WR16, so that it cannot be a close-on-idle precharge. A
+  // precharge that a queued request's row miss can explain is not judged,
+  // because the pins do not tell the two apart. Such precharges are counted.
   function void check_private_refresh(dram_cmd_t cmd);
     int owner;
     if (cmd.kind == DRAM_PRE) bank_precharge_at[cmd.bank] = cmd.at;
@@ -1405,8 +1445,14 @@ class slot_judge;
     end
     if (bank_precharge_at[cmd.bank] != NEVER && cmd.at - bank_precharge_at[cmd.bank] <= cfg.trp + 4
         && bank_precharge_at[cmd.bank] - bank_used_at[cmd.bank] < cfg.idle_close && owner_at(bank_precharge_at[cmd.bank]) == owner) begin
-      bench_log::fail($sformatf("refresh precharge of bank %0d in cycle %0d (REFpb in %0d), in a slot reserved for port %0d, the bank's owner",
-        cmd.bank, bank_precharge_at[cmd.bank], cmd.at, owner));
+      if (bank_precharge_requested[cmd.bank]) begin
+        refresh_precharges_not_judged++;
+        bench_log::info("judge", $sformatf("precharge of bank %0d in cycle %0d (REFpb in %0d), in a slot reserved for port %0d, not judged: a queued request's row miss can explain it",
+          cmd.bank, bank_precharge_at[cmd.bank], cmd.at, owner));
+      end else begin
+        bench_log::fail($sformatf("refresh precharge of bank %0d in cycle %0d (REFpb in %0d), in a slot reserved for port %0d, the bank's owner",
+          cmd.bank, bank_precharge_at[cmd.bank], cmd.at, owner));
+      end
     end
     bank_precharge_at[cmd.bank] = NEVER;
   endfunction
@@ -1487,6 +1533,8 @@ class slot_judge;
     foreach (unsettled[key]) reads_open += unsettled[key].size();
     if (reads_moved != 0) bench_log::info("judge", $sformatf("%0d RD16 given to another port once its R pins showed the data", reads_moved));
     if (reads_open != 0) bench_log::info("judge", $sformatf("%0d reads whose RD16 the R pins left open among several", reads_open));
+    bench_log::info("judge", $sformatf("%0d REFpb of private banks checked, %0d precharges before them not judged (a queued request's row miss can explain them)",
+      private_refreshes, refresh_precharges_not_judged));
   endfunction
 
   function int pending_of(int port);
