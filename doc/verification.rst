@@ -430,6 +430,18 @@ every run.
        the bank's last ACT, RD16 or WR16. The check waits 400 cycles after a
        write of ``BANK_OWNER`` or ``BANK_RESERVED``.
 
+       A queued request's row miss on the bank can also explain such a
+       precharge, and the pins do not tell the two apart. A precharge is
+       therefore not judged when some port has a request to the bank for
+       another row than the open one, accepted at AXI, not yet given its
+       column and possibly queued by then, and that port may precharge the
+       bank in that cycle. O always may. Another port may once O's slot is
+       served and no further slot of O starts within tRC + tRP (section Bank
+       part), and a dropped port never may in degraded mode. The judge
+       counts these precharges and prints the count at the end of every run
+       (``precharges before them not judged``), so you can see how many the
+       check left out. The REFpb itself is always judged.
+
 Both DR-42's step and DR-44's were run once on release 1.1's RTL: a scratch
 tree with the bench of 8d91ae5 and ``rtl/`` of 6a75c79, ``make bench-build``
 and ``make bench`` there. Ten of the 13 runs passed, and ``mode``, ``random``
