@@ -18,7 +18,11 @@ that the eighth build did not measure names the build that did. Release 1.2
 (the eleventh build, run record *Eleventh build: release 1.2*,
 ``runs/2026-12-27-eleventh-build.rst``) keeps the outlines, the pin order,
 the power grid and the budget set of release 1.1; its figures are marked
-(eleventh build) where they moved.
+(eleventh build) where they moved. Release 1.3 (the thirteenth build, run
+record *Thirteenth build: release 1.3*,
+``runs/2026-12-28-thirteenth-build.rst``) keeps them too, with new layouts of
+the scheduler and the top and the port's layout under the flow's new scan
+budget; its figures are marked (thirteenth build).
 
 
 Outline and placement
@@ -72,7 +76,8 @@ clock tree therefore put in 6,484 delay cells for 5,416 endpoints, beside the
 top's 10,018 synthesized cells (eighth build, runs/2026-12-26-eighth-build.rst,
 and the same in the tenth), and 6,561 delay cells for 5,121 endpoints beside
 10,071 synthesized cells in release 1.2, with 7 more after global routing
-(eleventh build). In the eighth build a 25 x 16 um window of the band
+(eleventh build). In release 1.3 the routed top holds 5,945 of them (HB4xp67
+and BUFx2, counted by ``make picture``; thirteenth build). In the eighth build a 25 x 16 um window of the band
 above ``u_port3`` held 609 of them among 290 input and 105 output buffers. The
 routed top picture in the README colours them apart from the top's units.
 
@@ -546,7 +551,13 @@ the pins to 270.4, 268.3, 270.5, 259.2 and 267.8 ps at SS, against the top's
 mean of 486.7 ps, and to 156.9, 151.6, 154.8, 157.0 and 152.3 ps at FF (mean
 283.5 ps), 11.2 ps apart at SS and 5.4 ps at FF; the routed ECO moved one
 clock buffer, ``clkbuf_partition_3`` above ``u_port3``'s pin, to SLVT for
-hold into it, and 11 for the top's port register skew.
+hold into it, and 11 for the top's port register skew. In release 1.3
+(thirteenth build) the pins came to 256.4, 250.4, 272.3, 282.7 and 287.7 ps
+at SS against the top's mean of 498.1 ps, and to 159.0, 150.9, 163.1, 168.3
+and 165.8 ps at FF (mean 290.8 ps), 37.3 ps apart at SS and 17.4 ps at FF;
+the routed ECO moved 8 clock buffers above the pins of ``u_port0``,
+``u_port1`` and ``u_port3`` to SLVT for hold into them, and one for the
+top's port register skew.
 
 The latest register of a partition, its pin's late arrival plus the view's
 longest clock path inside, came at most +69.2 ps after the top's mean at SS
@@ -573,7 +584,10 @@ worst register lay 45.7 ps from the mean of 498.5 ps at SS and 33.2 ps from
 the mean of 298.2 ps at FF (``runs/2026-12-27-checks-tenth-build.txt``). In
 release 1.2 (eleventh build) the worst lay 53.2 ps from the mean of 507.3 ps
 at SS (the scheduler's far end) and 34.8 ps from the mean of 298.7 ps at FF
-(``runs/2026-12-27-checks-eleventh-build.txt``).
+(``runs/2026-12-27-checks-eleventh-build.txt``). In release 1.3 (thirteenth
+build) the worst lay 45.7 ps from the mean of 511.0 ps at SS (``u_port3``'s
+near end) and 30.4 ps from the mean of 306.7 ps at FF
+(``runs/2026-12-29-checks-thirteenth-build.txt``).
 
 Resets
 ======
@@ -912,14 +926,14 @@ Sign-off status
 ===============
 
 Every level is signed off, and the macro is clear of the project's own
-checks. The eleventh build (release 1.2), one ``make signoff`` from a clean
-clone of commit 56026c8 on an empty build folder, gave these verdicts, each
-as its ``report.json`` states it, and the project's checks at the end of the
-same ``make signoff`` gave those of the last two rows
-(``runs/2026-12-27-eleventh-build.rst``; the tenth build, release 1.1, gave
-the same verdicts):
+checks. The thirteenth build (release 1.3), one ``make signoff`` of commit
+90fe052 on a clean clone with an empty build folder, gave these verdicts,
+each as its ``report.json`` states it, and the project's checks at the end
+of the same ``make signoff`` gave those of the last two rows
+(``runs/2026-12-28-thirteenth-build.rst``; the eleventh build, release 1.2,
+and the tenth, release 1.1, gave the same verdicts):
 
-.. list-table:: Verdicts (eleventh build)
+.. list-table:: Verdicts (thirteenth build)
    :header-rows: 1
    :widths: 22 20 58
 
@@ -938,10 +952,10 @@ the same verdicts):
    * - flat timing, SS and FF, both modes
      - PASS
      - nothing, 54 pairs of parts in functional mode and 56 in scan shift;
-       worst setup +32.4 ps (SS), worst hold +18.3 ps at SS and +7.0 ps at FF
+       worst setup +10.9 ps (SS), worst hold +32.4 ps at SS and +9.4 ps at FF
    * - flat skew, SS and FF, functional mode
      - PASS
-     - nothing; worst 53.2 ps from the mean at SS and 34.8 ps at FF (see
+     - nothing; worst 45.7 ps from the mean at SS and 30.4 ps at FF (see
        Clocks)
 
 The checks that are not in these counts had nothing to judge (N/A). At every
@@ -958,9 +972,9 @@ The eighth build's sign-off runs at commit 9168b21 also passed at every
 level, and ``signoff run --release`` on its databases, at commit 1e23497,
 gave SIGNOFF PASS at ``dmc_port`` (29 checks), ``dmc_sched`` (28) and
 ``dmc_top`` (30), as release 1.0; its flat skew check failed at SS (83.3 ps
-against 62.5 ps). The release runs on the tenth build and on the eleventh
-are recorded in *Gyrolite-DMC releases*, sections Release 1.1 and Release
-1.2.
+against 62.5 ps). The release runs on the tenth, eleventh and thirteenth
+builds are recorded in *Gyrolite-DMC releases*, sections Release 1.1,
+Release 1.2 and Release 1.3.
 
 These are not covered by any check:
 

@@ -6,6 +6,305 @@ Each release is the hard macro ``dmc_top``, with its partitions ``dmc_port``
 (placed four times) and ``dmc_sched``, from one build whose levels are all
 SIGNOFF PASS. The latest comes first.
 
+Release 1.3
+===========
+
+Release 1.3 mends five faults of release 1.2's RTL, four in the scheduler and
+one in the top, and one flow constraint (issue 27), and closes DR-45. It is a
+new layout of the scheduler and the top; the port partition's RTL is release
+1.2's, and its layout changed only through the flow's new scan budget. It is
+commit 9f5aa14. Every level is SIGNOFF PASS in the thirteenth build, one
+``make signoff`` of one commit on a clean clone, every project check passed in
+the same run, and ``signoff run --release`` passed at every level on that
+build's databases.
+
+Commit and run
+--------------
+
+The thirteenth build (run record *Thirteenth build: release 1.3*,
+``runs/2026-12-28-thirteenth-build.rst``) ran on a clean clone with an empty
+build folder. The partitions were built first, each with ``make
+LEVEL-views`` at 4ef3f2e's flow inputs, which 90fe052 leaves unchanged; ``make
+signoff THREADS=4 THREADS_dmc_top=14 SIGNOFF_FLAGS=--record`` then ran once on
+90fe052, built the top and signed off every level, and ran the project's checks. It
+printed no error; its exit status was not captured.
+
+The release commit 9f5aa14 is 90fe052 with the build's figures in
+``runs/signoff.csv``, which ``--record`` wrote. The build's record,
+excerpts and picture, these notes and the README followed in later commits,
+which change no file that the flow reads. One later commit, 2caef0c, changes
+the bench's slot judge (``tb/slot_judge.svh``), which sign-off's ``bench``
+check runs: with it the 13 standing runs pass (``make bench``) and the seed
+sweep passes 150 of 150, but sign-off has not been run again with it. On a clean checkout of 9f5aa14 in the build's clone, each
+level ran ``signoff run signoff/LEVEL.toml --release --out
+build/release/LEVEL``, and ``make handoff`` wrote the views
+(``runs/2026-12-29-release-1.3.txt``).
+
+No script or patch of an earlier ECO or metal change is left out of this
+layout: the routed database's timing ECO (``flow/scripts/eco.tcl``) runs in
+every build as a stage of the flow.
+
+The changes and their reasons
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - fault
+     - change
+     - reason
+   * - 1 (high)
+     - A port whose degraded action is THROTTLE with a limit of 0 is a
+       dropped port in every respect: it is stopped, its queued requests
+       drain during the change, and the drain check counts them. The
+       throttle applies only to a limit above 0 (f40d182).
+     - With a limit of 0, the port got no stop, its queued requests did not
+       drain, and in degraded mode its limit blocked every column, so that a
+       HI request behind its write waited for ever (*Gyrolite-DMC
+       interface*, section Degraded mode).
+   * - 2 (high)
+     - A request past the age cap, a pressing request and a draining request
+       claim their bank, in every mode. Requests of lower rank whose command
+       would restart the bank timer that a claimant waits for, or close the
+       row that it opened, are held back, except the slot owner's own
+       commands in its reserved slot. The claims are registered and gathered
+       by a bank scan, off the loop of the select and the bank state, so a
+       hold can start up to 18 cycles late (a8267d9, 933a797). A rule in
+       section Configuration rules keeps tWTR and tRTW below tRAS.
+     - The scheduler took the first eligible candidate by rank, so younger
+       requests of lower rank to the same bank restarted tRTP or closed the
+       row in every cycle, and an old or draining request could wait without
+       bound. DR-45 is the degraded-mode case between two HI ports.
+   * - 3 (medium)
+     - Aged, pressing and draining requests set the bus direction whatever
+       their next command. In normal order, HI and pressing claims of one
+       direction set it over aged LO requests (a8267d9, 32694cf). The run of
+       8 stays in degraded order only, as in release 1.2.
+     - Only open row hits counted for the direction, so an aged HI request
+       that needed an ACT or a precharge set none, and a root blocker of a HI
+       request kept its LO rank and was never pressing.
+   * - 4 (medium)
+     - The guard holds a private bank's REFpb and its refresh precharge
+       through every cycle of its owner's running reserved slot, served or
+       not (0f05528).
+     - Once the owner had issued in its slot, the slot counted as served and
+       the next one was far away, so refresh passed in the owner's slot.
+   * - 5 (low)
+     - The return FIFO's assertion allows a push in the cycle in which the
+       oldest entry is popped (e1081bd).
+     - At the largest allowed read latency (62 cycles) the FIFO is full when
+       a push and the pop meet, which is safe, and the assertion fired.
+   * - 6 (low)
+     - The flow budgets of ``scan_en`` and ``scan_mode`` come from the 10 ns
+       shift clock: ``-max -4750`` at the top and ``-max 250`` in the
+       partitions, with a flow-only false path from ``scan_mode`` to
+       ``scan_out*``. ``make check-scan-budget`` derives both budgets from
+       the shift SDCs and requires the case analysis in both sign-off modes
+       (e814d5d, 8ec0515).
+     - The budgets rested on a 12.5 ns shift clock and on sign-off timing
+       these pins in shift mode, which it does not: both sign-off modes hold
+       them by case analysis.
+
+The other commits since release 1.2 change the bench, the reference model,
+the documents and the run records. The outlines, the pin order of every
+level, the power grid and the budget set are release 1.2's. Between release
+1.2 (a77d81c) and release 1.3 the RTL differs only in
+``rtl/sched/dmc_sched.sv``, ``dmc_sched_guard.sv``, ``dmc_sched_mode.sv``,
+``dmc_sched_queue.sv`` and ``rtl/top/dmc_top_rd_fifo.sv``, and the flow
+only in ``flow/flow.sdc`` and ``flow/dmc_top/flow.sdc`` (``git diff --stat
+a77d81c 90fe052``).
+
+Rows that it closes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - row
+     - the runs that reach the case
+   * - DR-45
+     - The last step of ``+test=mode``: in degraded mode with ports 1 and 3
+       HI, port 3 writes row 1 of bank 11 every 22 cycles and port 1 reads
+       row 2. On release 1.2's RTL port 1's reads get no RD16 in 562
+       cycles, port 1 overruns and the return to normal mode is cancelled;
+       on release 1.3's RTL they wait 106 and 119 cycles against the step's
+       bound of 150, and the return completes
+       (``runs/2026-12-29-bench-dr45.txt``). The ``latency`` step with aged
+       reads behind row hits and the ``mode`` step with a drain behind row
+       hits reach the same claim in normal mode and during the change, and
+       fail on release 1.2's RTL (``runs/2026-12-28-bench-issue27.txt``).
+       These are standing runs of ``make bench`` and of sign-off's
+       ``bench``.
+
+Each fault of issue 27 has a bench step that fails on release 1.2's RTL and
+passes on release 1.3's (``runs/2026-12-28-bench-issue27.txt``;
+*Verification*, section Steps for the rules that release 1.2 broke). ``make
+model-test`` gives 50 passed and 1 strict expected failure, the listed miss
+``test_aged_lo_reads_among_longer_aged_lo_writes``.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - ``make signoff`` (thirteenth build, ``--record``)
+     - ``signoff run --release``
+     - Outline
+   * - ``dmc_port``
+     - SIGNOFF PASS, 28 checks
+     - @REL_PORT@
+     - 77 x 145.8 um (as 1.2)
+   * - ``dmc_sched``
+     - SIGNOFF PASS, 27 checks
+     - @REL_SCHED@
+     - 114 x 114.75 um (as 1.2)
+   * - ``dmc_top``
+     - SIGNOFF PASS, 29 checks
+     - @REL_TOP@
+     - 476 x 216.27 um (as 1.2)
+
+The release runs add ``record``, which compares each run's main figures
+with ``runs/signoff.csv`` of the release commit. Nothing is entered in
+``signoff/pending``. The project's checks (``make checks check-faults``)
+passed at the end of the same ``make signoff``: flat timing at SS and FF in
+both modes (worst setup +10.9 ps at SS, worst hold +32.4 ps at SS and +9.4
+ps at FF), flat skew (45.7 ps from the mean at SS and 30.4 ps at FF, against
+62.5), scan shift, four-state reset, level figures and feed IR, with every
+planted fault caught (``runs/2026-12-29-checks-thirteenth-build.txt``).
+
+.. list-table:: Figures of the thirteenth build (release 1.2's in parentheses)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``dmc_port``
+     - ``dmc_sched``
+     - ``dmc_top``
+   * - synthesized cells
+     - 17,824 (17,824)
+     - 60,519 (59,254); 54,329 without buffers and ties (limit 60,000)
+     - 10,071 of its own (10,071)
+   * - clock-pin slew at TT, port register skew at SS
+     - 53.5, 26.2 ps (44.3, 24.0)
+     - 49.6, 8.7 ps (51.1, 6.5)
+     - 28.2, 45.5 ps (25.7, 49.3)
+   * - worst data slew (limit 320 ps)
+     - 293.7 ps (272.6)
+     - 246.8 ps (254.5)
+     - 310 ps (312.6)
+   * - static IR drop
+     - 0.28% (the same)
+     - 0.23% (0.21%)
+     - 2.08% (the same)
+   * - power, typical corner
+     - 63.7 mW (the same)
+     - 8.4 mW (the same)
+     - 270.6 mW (270.8)
+   * - coverage, lines and branches
+     - 99.5%, 99.5%
+     - 100%, 99.8%
+     - 99.9%, 99.7%
+   * - mutants caught (control mutants)
+     - 100% (100%)
+     - 96.7% (96.7%), survivor 29 as before
+     - 100% (100%)
+
+At the top the sustained workload keeps 85.5% of the DFI cycles busy with
+data (84.8%), a read takes 6 cycles to its first DFI command and 5 from the
+DFI data to R valid, no reserved slot is lost, and the DR-42 step's aged
+read waits 139 cycles (107) against ``OVERRUN_LIMIT`` 512.
+
+Margins against release 1.2
+---------------------------
+
+.. list-table:: Worst slack over every mode and corner, ps (thirteenth build; release 1.2 in parentheses)
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Level
+     - setup (SS)
+     - hold (FF)
+     - against release 1.2
+   * - ``dmc_port``
+     - +5.2 (+4.3)
+     - +7.7 (+5.4)
+     - both higher
+   * - ``dmc_sched``
+     - +5.3 (+5.1)
+     - +7.3 (+3.7)
+     - both higher
+   * - ``dmc_top``
+     - +15.7 (+35.7)
+     - +4.8 (+4.9)
+     - setup lower, below
+
+TNS is 0 at every level, mode and corner. **The top's setup at SS, +15.7 ps
+(+35.7),** is on release 1.2's family of path, now from ``u_port2/wd_valid``
+to ``u_wr_station.dfi_wrdata_mask[29]``: ``wd_valid`` leaves the port and
+fans out through buffers across the hub to the write station's mask
+registers. The top's own netlist is release 1.2's (10,071 cells), but the
+new scheduler's views changed its placement. At global route the flow saw
+-127.0 ps on ``u_port3`` to ``dfi_wrdata_mask[30]`` before its repair and
++27.4 ps after it; the routed ECO moved 12 cells to SLVT. The top's hold,
++4.8 ps at FF on ``axi1_rready`` into ``u_port1``, rests on the ECO's 8
+clock buffers moved to SLVT for hold into the partitions, as in release 1.2.
+
+The scheduler's worst setup path is in the loop of the select and the bank
+state (``t_wr[0]`` to ``u_queue/entry_eligible[15]``). The bank claims are
+registered, and the change reaches the strong claims registered (933a797),
+so the claims are not in that loop; at 32694cf, before that, the loop went
+through the mode's next state and missed by 63.8 ps
+(``runs/2026-12-28-twelfth-build.rst``).
+
+Views against release 1.2
+-------------------------
+
+@VIEWS@
+
+Open items
+----------
+
+- **The top's setup margin** is +15.7 ps against release 1.2's +35.7 ps,
+  above.
+- **The top's worst data slew** is 310 ps at SS (``output3500/Y``) against
+  320 ps, and the port's 293.7 ps.
+- **Fault 4:** the guard holds a private bank's refresh through every cycle
+  of its owner's reserved slots and while the owner's next slot starts
+  within tRFCpb (tRP + tRFCpb for the precharge). It does not confine the
+  refresh to the owner's refresh windows as the issue's rule states; the
+  specification states the rule as built.
+- **Fault 2, case C** (tWTR above tRAS) is answered by a configuration rule,
+  not by the RTL, and no bench step runs such a timing.
+- **Normal-mode aged LO reads** among other ports' aged LO writes have no
+  bound (the model's listed miss, as in release 1.2), and no bench step.
+- **A bank claim's hold** can start and end up to 18 cycles late, which the
+  specification relies on tRAS to absorb.
+- **A THROTTLE write to 0 in degraded mode** stops the port and leaves its
+  queued requests for normal mode, so a HI request behind one of them can
+  overrun. No rule excludes such a write.
+- **The slot judge's private refresh check** leaves unjudged a precharge in
+  the owner's slot that a queued request's row miss can explain (9 in the
+  150 runs of ``make bench-sweep``, 0 in the standing runs); before that
+  change the sweep failed 7 seeds on such precharges, which a probe of the
+  scheduler showed to be other ports' row-miss precharges in a served slot
+  (``runs/2026-12-29-bench-sweep.txt``).
+- **Mutant survivor** sched 29 (the rescan's phase after reset) is judged
+  not killable.
+- **The top's GDS** holds most standard cells' shapes two or three times
+  over, exactly on top of each other, as release 1.2's did (*Gyrolite-DMC
+  integration notes*, section Hand-off views).
+- **Estimates.** Paths through the register files rest on the macro's
+  typical-only Liberty with a 10% derate.
+- **Not covered by any check:** current density in the supply grid, the
+  chip's drop up to the bumps, the inside of the register files, antennas
+  (the kit has no rules), devices in LVS (sign-off traces metal and vias to
+  the pins), and DRC outside the windows that sign-off samples.
+
 Release 1.2
 ===========
 

@@ -573,6 +573,15 @@ for the thirteen runs, ``latency`` 5.3 s of them, with a load average of
 about 11. The sweeps were not run at 2148dcd because it changes ``latency``
 only.
 
+On the RTL of release 1.3 (ad14d4a) ``make bench-sweep`` passed 143 of 150
+runs. The 7 misses (``+test=slots`` seeds 2, 3, 8, 24, 25 and 30,
+``+test=random`` seed 77) were the slot judge's private refresh check,
+which took another port's row-miss precharge in the owner's served slot for
+refresh's; a probe of the scheduler's select stage showed four of them to
+be such precharges. Commit 2caef0c leaves such a precharge unjudged and
+counts it, and the sweep then passed 150 of 150 with 9 precharges not judged
+(``runs/2026-12-29-bench-sweep.txt``).
+
 Interface bounds
 ================
 

@@ -35,7 +35,7 @@ built the top, signed off every level and ran the project's checks.
      - 02:05 to 02:27
      - 14 threads
    * - project checks and planted faults
-     - 02:27 to @CHECKS_END@
+     - 02:27 to 02:52
      -
 
 Between 23:00 and 00:40 other work shared the machine (a sign-off timing run
@@ -56,7 +56,18 @@ runs/2026-12-29-dmc_top-signoff-13.txt.
 
 ``record`` is not applicable in a ``--record`` run: it wrote the figures to
 ``runs/signoff.csv``. ``signoff/pending`` is empty. ``make checks
-check-faults``: @CHECKS@.
+check-faults`` passed every check (scan shift, four-state reset, flat timing
+at SS and FF in both modes, flat skew, level figures, feed IR), and
+check-faults caught every planted fault and passed each good input
+(``runs/2026-12-29-checks-thirteenth-build.txt``). ``make`` printed no error;
+its exit status was not captured.
+
+Flat timing, worst slack over the pairs of parts: setup +10.9 ps at SS
+(``u_port2`` to the top, ``wd_valid`` to ``dfi_wrdata_mask[29]``); hold
++32.4 ps at SS (ports to ``u_port1``, ``axi1_rready``) and +9.4 ps at FF
+(the top to ``u_sched``, ``csr_timing[3]`` to ``t_rcd[3]``). Flat skew: the
+worst port register lay 45.7 ps from the mean of 511.0 ps at SS
+(``u_port3``'s near end) and 30.4 ps from the mean of 306.7 ps at FF.
 
 The build against the twelfth build
 -----------------------------------
