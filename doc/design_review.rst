@@ -762,7 +762,7 @@ result.
        port 1 overruns and the return to normal mode is cancelled. The RTL of
        release 1.1 and that of the ECO behave the same.
      - medium
-     - Fixed in the RTL (commits a8267d9 and 32694cf). An
+     - Fixed (release 1.3; commits a8267d9, 32694cf and 933a797). An
        aged, pressing or draining request claims its bank, in every mode,
        and requests of lower rank whose command would restart the bank timer
        that it waits for, or close the row that it opened, are held back,
@@ -784,5 +784,6 @@ result.
        On release 1.2's RTL port 1's reads get no RD16 in 562 cycles and the
        return is cancelled, and on release 1.3's RTL they wait at most 119
        cycles and the return completes
-       (``runs/2026-12-29-bench-dr45.txt``). No step builds a tWTR above
-       tRAS.
+       (``runs/2026-12-29-bench-dr45.txt``). These are standing runs of
+       sign-off's ``bench``, which passed at every level in the thirteenth
+       build (release 1.3). No step builds a tWTR above tRAS.

@@ -157,11 +157,11 @@ Verdicts
      - Outline
    * - ``dmc_port``
      - SIGNOFF PASS, 28 checks
-     - @REL_PORT@
+     - SIGNOFF PASS, 29 checks
      - 77 x 145.8 um (as 1.2)
    * - ``dmc_sched``
      - SIGNOFF PASS, 27 checks
-     - @REL_SCHED@
+     - SIGNOFF PASS, 28 checks
      - 114 x 114.75 um (as 1.2)
    * - ``dmc_top``
      - SIGNOFF PASS, 29 checks
@@ -264,7 +264,18 @@ through the mode's next state and missed by 63.8 ps
 Views against release 1.2
 -------------------------
 
-@VIEWS@
+``make handoff`` on the release commit wrote the 43 views and passed its
+manifest check: every view was written from the databases that the
+thirteenth build's sign-off runs judged, at 9f5aa14, and the partitions
+inside the top's GDS equal their own GDS. ``make handoff-compare`` against
+release 1.2's hand-off was not run, because that hand-off is not on this
+machine and the repository does not hold it. Against the sizes that release
+1.2's comparison lists (``runs/2026-12-27-handoff-compare-1.1-1.2.txt``), the
+three LEFs (230,121, 97,190 and 618,650 bytes), the three pin orders
+(85,289, 35,988 and 239,438 bytes), the six constraint files and the two
+budget sets have the same sizes; their content was not compared. The
+constraints under ``constraints/`` and the floorplan scripts that place the
+pins did not change between the two releases.
 
 Open items
 ----------

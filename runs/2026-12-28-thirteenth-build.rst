@@ -77,7 +77,11 @@ inputs at the same thread counts: the partitions' ``6_final.def``,
 ``6_final.v``, LEF and Liberty at SS, TT and FF, and the top's
 ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` are byte for byte the
 twelfth build's, and the top's ECO made the same swaps. The top's sign-off gives
-the same slacks as the twelfth build's timing group.
+the same slacks as the twelfth build's timing group. The partitions' pictures of
+the twelfth build (``runs/2026-12-28-dmc_port-twelfth-build.png``,
+``runs/2026-12-28-dmc_sched-twelfth-build.png``) therefore show these
+layouts; the top's picture is ``runs/2026-12-29-dmc_top-release-1.3.png``
+(``make picture``). Global routing left no overflow at any level.
 
 Figures
 -------

@@ -599,6 +599,76 @@ the row says otherwise.
      - 0
      - 3,206 own and 5 partitions (die 476 x 216.27)
      - 2026-12-27-eleventh-build.rst
+   * - 2026-12-28 twelfth build
+     - dmc_sched
+     - routed and ECO at 32694cf (issue 27, claims in normal order)
+     - -63.8
+     - -1.32
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 2026-12-28-twelfth-build.rst
+   * - 2026-12-28 twelfth build
+     - dmc_port
+     - sign-off of the port with the new scan budget, without --record; SIGNOFF FAIL on record only
+     - +5.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,596 (die 77 x 145.8)
+     - 2026-12-28-twelfth-build.rst
+   * - 2026-12-28 twelfth build
+     - dmc_sched
+     - sign-off at 933a797, without --record; SIGNOFF FAIL on record only
+     - +5.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 7,635 (die 114 x 114.75)
+     - 2026-12-28-twelfth-build.rst
+   * - 2026-12-28 twelfth build
+     - dmc_top
+     - routed and ECO at 933a797; sign-off's timing group only (8 of 8 passed)
+     - +15.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,132 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-28-twelfth-build.rst
+   * - 2026-12-29 thirteenth build
+     - dmc_port
+     - make signoff at 90fe052, clean clone, empty folder (release 1.3); SIGNOFF PASS
+     - +5.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,596 (die 77 x 145.8)
+     - 2026-12-28-thirteenth-build.rst
+   * - 2026-12-29 thirteenth build
+     - dmc_sched
+     - make signoff at 90fe052, clean clone, empty folder (release 1.3); SIGNOFF PASS
+     - +5.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 7,635 (die 114 x 114.75)
+     - 2026-12-28-thirteenth-build.rst
+   * - 2026-12-29 thirteenth build
+     - dmc_top
+     - make signoff at 90fe052, clean clone, empty folder (release 1.3); SIGNOFF PASS
+     - +15.7
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,132 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-28-thirteenth-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -37,7 +37,9 @@ build (runs/2026-12-28-thirteenth-build.rst) built every level on a clean clone 
 empty build folder and ran `make signoff THREADS=4 THREADS_dmc_top=14
 SIGNOFF_FLAGS=--record` once on 90fe052. It gave SIGNOFF PASS at `dmc_port` (28
 checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks check-faults`
-@CHECKS_README@. `signoff/pending` is empty. **Release 1.3** is commit @RELCOMMIT@
+passed: flat timing at SS and FF in both modes, flat skew (45.7 ps at SS against
+62.5), scan shift, four-state reset, level figures and feed IR, with every planted fault
+caught. `signoff/pending` is empty. **Release 1.3** is commit 9f5aa14
 (90fe052 with the build's figures in `runs/signoff.csv`): @RELEASE_README@
 (doc/release.rst, runs/2026-12-29-release-1.3.txt).
 
