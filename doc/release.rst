@@ -165,7 +165,7 @@ Verdicts
      - 114 x 114.75 um (as 1.2)
    * - ``dmc_top``
      - SIGNOFF PASS, 29 checks
-     - @REL_TOP@
+     - SIGNOFF PASS, 30 checks (control mutants 20 of 20)
      - 476 x 216.27 um (as 1.2)
 
 The release runs add ``record``, which compares each run's main figures

@@ -34,13 +34,17 @@ return FIFO's assertion allows the largest read latency; and the flow's budgets 
 Each bench step for these faults fails on release 1.2's RTL and passes on release 1.3's
 (runs/2026-12-28-bench-issue27.txt, runs/2026-12-29-bench-dr45.txt). The thirteenth
 build (runs/2026-12-28-thirteenth-build.rst) built every level on a clean clone with an
-empty build folder and ran `make signoff THREADS=4 THREADS_dmc_top=14
-SIGNOFF_FLAGS=--record` once on 90fe052. It gave SIGNOFF PASS at `dmc_port` (28
+empty build folder (the partitions first, at 4ef3f2e, whose flow inputs are 90fe052's)
+and ran `make signoff THREADS=4 THREADS_dmc_top=14 SIGNOFF_FLAGS=--record` once on
+90fe052. It gave SIGNOFF PASS at `dmc_port` (28
 checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks check-faults`
 passed: flat timing at SS and FF in both modes, flat skew (45.7 ps at SS against
 62.5), scan shift, four-state reset, level figures and feed IR, with every planted fault
 caught. `signoff/pending` is empty. **Release 1.3** is commit 9f5aa14
-(90fe052 with the build's figures in `runs/signoff.csv`): @RELEASE_README@
+(90fe052 with the build's figures in `runs/signoff.csv`): `signoff run --release` gave
+SIGNOFF PASS at `dmc_port` (29 checks), `dmc_sched` (28) and `dmc_top` (30, control
+mutants 20 of 20), and `make handoff` passed its manifest check. `make handoff-compare`
+against release 1.2 was not run, because release 1.2's hand-off is not on this machine
 (doc/release.rst, runs/2026-12-29-release-1.3.txt).
 
 No script or patch of an earlier ECO or metal change is outside this layout: the
@@ -142,7 +146,8 @@ runs the reference model's tests, and then, side by side, signoff's design, benc
 coverage and mutant checks at every level, the port partition through global
 placement with its floorplan check, and signoff's early constraint check on every
 level. On a clean clone with an empty HOME and PATH limited to the system's
-directories it passed in 9 min 17 s at commit e2171ec (release 1.2 notes).
+directories it passed in 14 min 56 s at commit 05be730 (release 1.3's RTL with the bench's
+slot judge fix of 2caef0c), beside the top's release sign-off run.
 
 The whole build and sign-off, from a clean checkout:
 
