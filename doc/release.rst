@@ -34,9 +34,11 @@ The release commit 9f5aa14 is 90fe052 with the build's figures in
 excerpts and picture, these notes and the README followed in later commits,
 which change no file that the flow reads. One later commit, 2caef0c, changes
 the bench's slot judge (``tb/slot_judge.svh``), which sign-off's ``bench``
-check runs: with it the 13 standing runs pass (``make bench``) and the seed
-sweep passes 150 of 150, but sign-off has not been run again with it. On a clean checkout of 9f5aa14 in the build's clone, each
-level ran ``signoff run signoff/LEVEL.toml --release --out
+check runs: with it the 13 standing runs pass (``make bench``), the seed
+sweep passes 150 of 150, and sign-off's function checks (lock, design,
+bench, coverage and mutants) passed at every level in the CI run of
+05be730; the other sign-off checks were not run again with it. On a clean
+checkout of 9f5aa14 in the build's clone, each level ran ``signoff run signoff/LEVEL.toml --release --out
 build/release/LEVEL``, and ``make handoff`` wrote the views
 (``runs/2026-12-29-release-1.3.txt``).
 
