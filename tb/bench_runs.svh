@@ -1263,6 +1263,7 @@
     throttle_zero_stop_step();
     drain_behind_row_hits_step();
     hi_read_behind_hi_row_hits_step();
+    dropped_blocker_step();
   endtask
 
   // same-block ordering at the pins
@@ -1706,6 +1707,10 @@
       if (refreshes[3] < 2 || refreshes[6] < 2) bench_log::fail($sformatf("%0d REFpb of bank 3 and %0d of bank 6 in %0d cycles of row hits", refreshes[3], refreshes[6], stream_end - from));
     end
     drain();
+
+    // urgent refresh behind row hits of a LO and of a HI port, each from a reset
+    urgent_refresh_step(0);
+    urgent_refresh_step(1);
   endtask
 
   // table rewrite under traffic
@@ -3507,4 +3512,245 @@
       drain(4000);
     end
     if (judged[0] < 2 || judged[1] < 2) bench_log::fail($sformatf("bench timing: %0d and %0d of 4 pressing requests judged", judged[0], judged[1]));
+  endtask
+
+  // Section Refresh: a due bank becomes urgent 8 ticks after it fell due and
+  // is then refreshed whatever is pending, so the gap between two REFpb to
+  // one bank stays below 2 x tREFI. Port 1 reads one row of bank 13 in
+  // 512-byte bursts and keeps two bursts waiting on AR, so a RD16 goes to the
+  // bank every tCCD_L and tRTP never runs out between them. Nothing else is
+  // queued, and a due refresh of a bank with requests queued waits for the
+  // bank to become urgent, at tick 22 (cycle U). Its REFpb can be on the pins
+  // from U + 4, where a RD16 selected just before may still stand, so the
+  // refresh precharge must follow by U + 4 + tRTP, with 8 cycles for the
+  // pipeline, and the REFpb within tRP + 4 of the precharge. With hi set,
+  // port 1 is HI without reserved slots and reads row 2.
+  task automatic urgent_refresh_step(bit hi);
+    int bank = 13;
+    int row = hi ? 2 : 1;
+    string who = hi ? "HI port 1 without reserved slots" : "LO port 1";
+    int period;
+    int base;
+    int urgent;
+    int precharge_bound;
+    int start;
+    int stream_end;
+    int counted_to;
+    int refresh_at = NEVER;
+    int precharge_at = NEVER;
+    int last_read = NEVER;
+    int read_before_precharge = NEVER;
+    int reads_after_urgent = 0;
+    int bursts = 0;
+    bit streaming = 1;
+    fresh_start("refresh", $sformatf("%s reads row %0d of bank %0d in 512-byte bursts past the bank's urgent refresh", who, row, bank), 12000);
+    if (hi) reg_write(REG_PORT_CLASS, 32'h0000_0100);
+    period = env.cfg.trefi / 16;
+    base = env.dram.refresh_base[bank];
+    urgent = env.dram.init_first + 1 + (bank + 9) * period;
+    precharge_bound = urgent + 4 + env.cfg.trtp + 8;
+    start = cycle;
+    stream_end = start + 6000;
+    counted_to = start - 1;
+    bench_log::info("refresh", $sformatf("bank %0d refreshed last in %0d, due at tick %0d (cycle %0d), urgent at tick %0d (cycle %0d), refresh precharge bound %0d",
+      bank, base, bank + 1, urgent - 8 * period, bank + 9, urgent, precharge_bound));
+    fork
+      // keep two bursts waiting on AR
+      begin
+        while (streaming && cycle < stream_end) begin
+          if (env.port[1].ar_queue.size() + int'(env.port[1].ar_active) < 2) begin
+            void'(read_block(1, bank, row, 8 * (bursts % 8), 15));
+            bursts++;
+          end
+          if ((cycle - start) % 1000 == 999) bench_log::info("refresh", $sformatf("cycle %0d: %0d bursts offered, last RD16 of bank %0d in %0d, no REFpb of it since %0d",
+            cycle, bursts, bank, last_read, base));
+          @(posedge core_clk);
+          #0.1;
+        end
+        streaming = 0;
+      end
+
+      // follow the bank's commands to its first REFpb
+      begin
+        int deadline = stream_end + 2000;
+        while (refresh_at == NEVER && cycle < deadline) begin
+          @(posedge core_clk);
+          foreach (env.dram.history[h]) begin
+            dram_cmd_t cmd = env.dram.history[h];
+            if (cmd.at <= counted_to) continue;
+            counted_to = cmd.at;
+            if (refresh_at != NEVER || (cmd.bank != bank && cmd.kind != DRAM_PREA)) continue;
+            case (cmd.kind)
+              DRAM_RD: begin
+                last_read = cmd.at;
+                if (cmd.at >= urgent) reads_after_urgent++;
+              end
+              DRAM_PRE, DRAM_PREA: begin
+                precharge_at = cmd.at;
+                read_before_precharge = last_read;
+              end
+              DRAM_REF: refresh_at = cmd.at;
+              default: ;
+            endcase
+          end
+        end
+        streaming = 0;
+      end
+    join
+    drain(3000);
+
+    // figures, then the checks
+    if (refresh_at == NEVER) begin
+      bench_log::fail($sformatf("%s: no REFpb of bank %0d by cycle %0d, %0d cycles after the one before in %0d (2 x tREFI = %0d), urgent from %0d, last RD16 in %0d",
+        who, bank, counted_to, counted_to - base, base, 2 * env.cfg.trefi, urgent, last_read));
+      return;
+    end
+    bench_log::info("refresh", $sformatf("%s: bank %0d urgent from %0d, %0d RD16 from then, last in %0d, refresh precharge in %0d (urgent + %0d), REFpb in %0d, %0d cycles after the one before (2 x tREFI = %0d)",
+      who, bank, urgent, reads_after_urgent, read_before_precharge, precharge_at, precharge_at - urgent, refresh_at, refresh_at - base, 2 * env.cfg.trefi));
+    if (refresh_at < urgent) begin
+      bench_log::fail($sformatf("bench timing: REFpb of bank %0d in %0d, before the bank was urgent in %0d; port 1's row hits did not keep its refresh waiting", bank, refresh_at, urgent));
+    end
+    if (precharge_at == NEVER || precharge_at > precharge_bound) begin
+      bench_log::fail($sformatf("%s: urgent refresh of bank %0d waited behind row hits: urgent from %0d, %0d RD16 of row %0d after that, refresh precharge in %0d, bound %0d (U + 4 + tRTP + 8)",
+        who, bank, urgent, reads_after_urgent, row, precharge_at, precharge_bound));
+    end
+    if (precharge_at != NEVER && refresh_at > precharge_at + env.cfg.trp + 4) begin
+      bench_log::fail($sformatf("%s: REFpb of bank %0d in %0d, %0d cycles after its precharge in %0d, bound tRP + 4", who, bank, refresh_at, refresh_at - precharge_at, precharge_at));
+    end
+    if (refresh_at - base >= 2 * env.cfg.trefi) begin
+      bench_log::fail($sformatf("%s: REFpb of bank %0d in %0d, %0d cycles after the one before in %0d, not below 2 x tREFI = %0d",
+        who, bank, refresh_at, refresh_at - base, base, 2 * env.cfg.trefi));
+    end
+  endtask
+
+  // Section Degraded mode: a port dropped in degraded mode with requests
+  // queued. Port 0 is HI, and port 1 is throttled to one burst a frame. In
+  // degraded mode port 1 writes one beat to each of four blocks in row 20 of
+  // banks 5, 6, 9 and 13, and all four get B while the limit lets one WR16
+  // out. THROTTLE 0 then drops port 1, and port 0 reads the four blocks.
+  // Each HI read waits only for port 1's write of its block: the ACTs tRRD
+  // apart, tRCD, the WR16s, tWTR, the RD16s and the read data path take well
+  // under 100 cycles, so a frame from the later of the read's AR and the
+  // THROTTLE write's cfg_ack bounds its answer, plus tRP + tRFCpb when its
+  // bank is refreshed between. Dropped port 1 must issue no command from the
+  // boundary at which degraded mode takes effect with it dropped, which is
+  // the boundary at which STATUS shows degraded mode again when the
+  // THROTTLE write started a new change, and otherwise the first boundary
+  // after that write. CTRL[1] must then return the controller to normal
+  // mode within 800 cycles.
+  task automatic dropped_blocker_step();
+    int banks [4] = '{5, 6, 9, 13};
+    axi_txn writes [$];
+    axi_txn reads [$];
+    int from;
+    int dropped_at;
+    int throttle_request;
+    int effect = NEVER;
+    int back = NEVER;
+    int deadline;
+    int queued = 0;
+    int answered = 0;
+    bit left = 0;
+    bit settled = 0;
+    bit returned;
+    bit [31:0] value;
+    fresh_start("mode", "HI reads behind the writes of a port dropped in degraded mode", 12000);
+    reg_write(REG_PORT_CLASS, 32'h0000_0201);
+    reg_write(REG_THROTTLE, 32'h0000_0100);
+    env.judge.set_actions(4'b0000, 4'b0010);
+    reg_write(REG_CTRL, 32'h1);
+    await_mode(MODE_DEGRADED, from, 2000);
+    if (from == NEVER) return;
+    env.judge.enter_degraded(from, 4'b0000, 4'b0010);
+
+    // port 1's writes, each answered with B
+    foreach (banks[i]) writes.push_back(write_block(1, banks[i], 20, 3 + i, 0));
+    foreach (writes[i]) wait_txn(writes[i], 400);
+
+    // End the judge's throttled period first, because it checks every frame
+    // against the limit in force when the period ends.
+    env.judge.leave_degraded(cycle);
+    reg_write(REG_THROTTLE, 32'h0);
+    throttle_request = env.regs.t_request;
+    dropped_at = env.regs.t_ack;
+    foreach (writes[i]) begin
+      int column = (writes[i].requests.size() != 0) ? writes[i].requests[0].t_column : NEVER;
+      if (column == NEVER || column >= throttle_request) queued++;
+    end
+    bench_log::info("mode", $sformatf("degraded mode from %0d, port 1's writes answered, THROTTLE 0 from %0d to %0d with %0d of 4 writes queued",
+      from, throttle_request, dropped_at, queued));
+    if (queued == 0) bench_log::fail("bench timing: every write of port 1 issued before THROTTLE 0");
+    foreach (banks[i]) reads.push_back(read_block(0, banks[i], 20, 3 + i));
+
+    // follow STATUS until the reads are settled and the drop is in effect
+    deadline = dropped_at + 1500;
+    while (!settled && cycle < deadline) begin
+      status(value);
+      if (value[1:0] != MODE_DEGRADED) left = 1;
+      else if (left && effect == NEVER) effect = env.judge.last_boundary(env.regs.t_ack);
+      settled = (effect != NEVER) || (!left && cycle > env.judge.next_boundary(dropped_at));
+      foreach (reads[i]) begin
+        int first = (reads[i].t_accept == NEVER) ? cycle : dram_view::max2(reads[i].t_accept, dropped_at);
+        if (!reads[i].done && cycle <= first + 256 + env.cfg.trp + env.cfg.trfcpb) settled = 0;
+      end
+    end
+    if (!left) effect = env.judge.next_boundary(dropped_at);
+
+    // the HI reads
+    foreach (reads[i]) begin
+      int first = dram_view::max2(reads[i].t_accept, dropped_at);
+      int last = reads[i].done ? reads[i].t_done : cycle;
+      int bound = first + 256 + refresh_delay(banks[i], first, last);
+      int column = (writes[i].requests.size() != 0) ? writes[i].requests[0].t_column : NEVER;
+      if (reads[i].done) answered++;
+      bench_log::info("mode", $sformatf("HI read of bank %0d row 20 col %0d: AR in %0d, port 1's WR16 %s, %s, bound %0d",
+        banks[i], 3 + i, reads[i].t_accept, (column == NEVER) ? "not issued" : $sformatf("in %0d", column),
+        reads[i].done ? $sformatf("answered in %0d, %0d cycles after AR", reads[i].t_done, reads[i].t_done - reads[i].t_accept) : $sformatf("not answered by %0d", cycle), bound));
+      if (!reads[i].done || reads[i].t_done > bound) begin
+        bench_log::fail($sformatf("HI read of bank %0d row 20 col %0d behind dropped port 1's write: AR in %0d, THROTTLE 0 acknowledged in %0d, %s, bound %0d",
+          banks[i], 3 + i, reads[i].t_accept, dropped_at, reads[i].done ? $sformatf("answered in %0d", reads[i].t_done) : $sformatf("not answered by %0d", cycle), bound));
+      end
+    end
+    if (effect == NEVER) begin
+      bench_log::fail($sformatf("STATUS left degraded mode after THROTTLE 0 (acknowledged in %0d) and did not show it again by %0d", dropped_at, cycle));
+    end else begin
+      string how = left ? "STATUS showed a new change" : "STATUS stayed degraded";
+      bench_log::info("mode", $sformatf("degraded mode with port 1 dropped from the boundary at %0d (%s)", effect, how));
+      if (left) env.judge.enter_degraded(effect, 4'b0000, 4'b0010);
+      sync_to(effect + 256);
+    end
+
+    // return to normal mode
+    reg_write(REG_CTRL, 32'h2);
+    deadline = cycle + 800;
+    while (back == NEVER && cycle < deadline) begin
+      status(value);
+      if (value[1:0] == MODE_NORMAL) back = env.judge.last_boundary(env.regs.t_ack);
+    end
+    if (back == NEVER) begin
+      bench_log::fail($sformatf("STATUS 0x%08h in cycle %0d, 800 cycles after CTRL[1]: the return to normal mode did not complete, %0d of 4 HI reads answered",
+        value, cycle, answered));
+    end else begin
+      bench_log::info("mode", $sformatf("normal mode from the boundary at %0d", back));
+      if (left && effect != NEVER) env.judge.leave_degraded(back);
+    end
+
+    // no command of dropped port 1 while degraded mode was in effect
+    returned = back != NEVER;
+    if (!returned) back = cycle;
+    if (effect != NEVER) begin
+      foreach (writes[i]) begin
+        judge_request request;
+        if (writes[i].requests.size() == 0) continue;
+        request = writes[i].requests[0];
+        if (request.t_first_cmd != NEVER && request.t_first_cmd >= effect && request.t_first_cmd < back) begin
+          bench_log::fail($sformatf("dropped port 1: first command of its write of bank %0d row 20 in %0d, in degraded mode from %0d to %0d",
+            banks[i], request.t_first_cmd, effect, back));
+        end else if (request.t_column != NEVER && request.t_column >= effect && request.t_column < back) begin
+          bench_log::fail($sformatf("dropped port 1: WR16 of its write of bank %0d row 20 in %0d, in degraded mode from %0d to %0d",
+            banks[i], request.t_column, effect, back));
+        end
+      end
+    end
+    if (returned) drain(3000);
   endtask
