@@ -452,6 +452,39 @@ and ``random49`` failed, as they must (runs/2026-12-27-bench-dr42-dr44.txt):
    mode    ERROR [49693] a HI read of port 1 (accepted 47933) waited 1222 cycles, OVERRUN_LIMIT 512
    random  ERROR [17744] dfi_phyupd_ack rose in cycle 17744 for the request from 17737 withdrawn in cycle 17743 (A - 1)
 
+The steps below check rules of the scheduler that release 1.3 broke. Each
+starts from a reset of both domains and comes after the existing steps of
+its run.
+
+.. list-table:: Steps for the rules that release 1.3 broke
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run, step
+     - What the step checks
+   * - ``refresh``, urgent refresh behind row hits
+     - Port 1 reads one row of bank 13 in 512-byte bursts, with two bursts
+       waiting on AR, so a RD16 goes to the bank every tCCD_L, first as a
+       LO port and then as a HI port without reserved slots. The bank
+       becomes urgent at tick 22 (cycle *U*). Its refresh precharge must be
+       on the pins by *U* + 4 + tRTP + 8, its REFpb within tRP + 4 of the
+       precharge, and the gap between two REFpb to the bank must stay below
+       2 x tREFI (section Refresh). A REFpb before *U* fails as a
+       ``bench timing`` line, because the row hits did not hold the refresh.
+   * - ``mode``, HI reads behind a port dropped in degraded mode
+     - Port 0 is HI and port 1 is throttled to one burst a frame. In
+       degraded mode port 1 writes one beat to each of four blocks in row 20
+       of banks 5, 6, 9 and 13. Once all four have B, ``THROTTLE`` 0 drops
+       port 1 and port 0 reads the four blocks. Each read must be answered
+       within 256 cycles of the later of its AR and the ``THROTTLE`` write's
+       ``cfg_ack``, plus tRP + tRFCpb when its bank is refreshed between.
+       Port 1 must issue no command from the boundary at which degraded mode
+       takes effect with port 1 dropped until the return, and ``CTRL[1]``
+       must bring ``STATUS`` back to normal mode within 800 cycles (section
+       Degraded mode). That boundary is the one at which ``STATUS`` shows
+       degraded mode again when the ``THROTTLE`` write starts a new change,
+       and otherwise the first boundary after the write.
+
 ``make bench-runs-check``, which ``make ci`` runs, fails when the design files
 or the configurations list other runs than ``mk/bench.mk``.
 
