@@ -1387,11 +1387,7 @@ the data of the WR16 ordered before it, and the data it returns is not
 defined.
 
 tWTR and tRTW must each be less than tRAS, as they are at LPDDR5-6400 (19, 12
-and 34 cycles). The hold that keeps an aged or pressing request's bank (see
-`Arbitration`_) does not apply to a slot owner's own commands in its slot, and
-the owner's PREpb can close a row that such a request opened once tRAS has
-passed. With both turnarounds shorter than tRAS, the request's RD16 or WR16 is
-no longer held by a turnaround by then.
+and 34 cycles).
 
 The banks that a HI port with reserved slots uses should be private to it
 (``BANK_RESERVED`` set, ``BANK_OWNER`` naming the port). A HI port can also use
@@ -1596,9 +1592,12 @@ the direction. While they are of both directions, the mode decides:
 - In normal mode and during the change, the direction is that of the strong
   ones among them (HI requests, pressing requests, and during the change the
   requests of dropped ports and those that joined the drain) while those are
-  all of one direction. Otherwise no direction is held, and the order below
-  alone decides. An aged LO request then has no bound on its wait while aged
-  LO requests of the other direction keep coming.
+  all of one direction. Otherwise the direction is that of the oldest of them
+  that has waited three times the age cap (192 cycles) since its queue write,
+  and while none has, no direction is held and the order below decides. An
+  aged request therefore waits at most 192 cycles, then for the strong
+  requests and the older requests of 192 cycles or more of the other
+  direction, and then for one turnaround.
 - In degraded mode and while returning, the direction of the last RD16 or
   WR16 selected for an aged HI request keeps the bus until 8 such commands in
   a row have had it, and then the other direction takes it. The scheduler
@@ -1615,11 +1614,12 @@ batch's direction (writes in a batch, reads between batches) follow, then the
 other LO requests, and the other HI requests come last. Within each of these
 three, column commands come before ACT and PRE, and older requests before
 younger ones. Without requests that set the direction, the direction is that
-of the write batch: writes in a batch, or reads when no LO write is ready, and
-reads between batches, or writes when no LO read is ready. While an LO request
-or an aged or pressing request of the direction is ready, no column command of
-the other direction is selected for an LO port, nor for a HI port outside its
-own reserved slots. ACT and PRE of either direction are still allowed.
+of the write batch: writes in a batch, or reads when no LO write whose row is
+open is ready, and reads between batches, or writes when no LO read whose row
+is open is ready. While an aged or pressing request of the direction is ready,
+or an LO request of the direction whose row is open, no column command of the
+other direction is selected for an LO port, nor for a HI port outside its own
+reserved slots. ACT and PRE of either direction are still allowed.
 
 In degraded mode and while returning, the HI ports come first in free cycles,
 and among them the aged HI requests come first, oldest first, whatever their
@@ -1638,11 +1638,14 @@ it are held back from the bank when their command would harm it:
 - a PREpb, while the claimant's next command is a RD16 or WR16 to the open row,
   because it would close the row that the claimant needs.
 
-A claimant gives way only with its PREpb, to a claim whose next command is a
-column command on the bank. In degraded mode and while returning, a HI request
-gives way only to claims of HI requests, and an LO claimant also gives way
-with its column command to a HI claim that needs another row. An ACT is never
-held back by a claim. The hold never applies to the slot owner's own commands
+The claims on a bank are taken in order of age, except that in degraded mode
+and while returning the HI claims come before the LO ones. A claimant gives
+way only to a claim before it in this order: with its PREpb to one whose next
+command is a column command to the open row, and with its column command to one
+that needs another row. In degraded mode and while returning, a HI request
+gives way only to claims of HI requests. The first claim on a bank therefore
+never waits for another, and an aged request waits only for the claims before
+it. An ACT is never held back by a claim. The hold never applies to the slot owner's own commands
 in its reserved slot, nor to a request that acts as the owner's there (see
 `Same-block ordering`_).
 
@@ -1653,14 +1656,16 @@ last up to 18 cycles after the claim ends. A request that arrives while a
 claim is queued on its bank is held until the scheduler's next visit of that
 bank. A claimant that opens its row is claimed again within those 18 cycles,
 well inside tRAS, before another request could close the row. The slot owner's
-own PREpb can still close it, which the rule on tRAS in `Configuration
-rules`_ keeps clear of the claimant's column command.
+own PREpb can still close it before the claimant's column command, and the
+claimant then opens the row again.
 
 The scheduler judges the requests that set the direction one cycle before it
 applies the direction, both while they are all of one direction and while they
 are of both. The columns selected in cycle *t* follow the direction that these
 requests and the count gave in cycle *t* - 1, and that count covers the RD16
-and WR16 selected up to cycle *t* - 2. The bounds still hold for these reasons:
+and WR16 selected up to cycle *t* - 2. In normal mode and during the change,
+the direction of the oldest of them that have waited 192 cycles is judged one
+cycle earlier still, in cycle *t* - 2. The bounds still hold for these reasons:
 
 - The hold applies only to ports outside their own reserved slots, so the
   late cycle cannot cost an owner its slot.
@@ -1668,9 +1673,10 @@ and WR16 selected up to cycle *t* - 2. The bounds still hold for these reasons:
   *t*. Column commands are at least two cycles apart, so if it is a column,
   no column can be selected in cycle *t* anyway, and the count is complete in
   every cycle in which a column can be selected.
-- In the first cycle after the requests that set the direction change, a
-  column of the old direction can still be selected. A change of direction
-  therefore lets at most one more column of the old direction onto the bus,
+- In the first cycle after the requests that set the direction change, or
+  the first two for the direction of the oldest of them, a column of the old
+  direction can still be selected. A change of direction therefore lets at
+  most one more column of the old direction onto the bus,
   and a run that the count ends still ends after at most 8 counted commands
   and that one. In degraded mode, an aged HI request that waits only for the
   bus timing thus sees at most 9 RD16 or WR16 of the other direction,
@@ -1814,6 +1820,14 @@ command in the owner's own reserved slot while the refresh is not urgent. Such
 an ACT ends the refresh, which then starts over later. Once the refresh is
 urgent, no ACT goes to the bank between its precharge and its REFpb.
 
+From the cycle after a bank becomes urgent until its REFpb, no ACT, RD16 or
+WR16 of a request goes to the bank, in any mode, except the slot owner's own
+commands in its reserved slot. Row hits would otherwise restart tRTP or tWR
+for as long as they come, and the refresh precharge would never be allowed. A
+request's PREpb can still close the bank. The refresh precharge therefore
+goes once tRAS, tRTP and tWR allow it after the bank becomes urgent, and the
+REFpb tRP later, unless the guard holds them for an owner's slot.
+
 Refresh of a bank private to O, urgent or not, goes in refresh slots and free
 cycles outside O's reserved slots, and only when no slot of O starts within
 tRFCpb for the REFpb, or tRP + tRFCpb for its precharge (see `Bank part`_).
@@ -1920,8 +1934,13 @@ on such a port would never issue in degraded mode, and the HI request would
 wait for ever. Outside normal mode the dropped ports follow ``THROTTLE`` as
 written: a write that sets a throttled port's limit to 0 stops the port, and
 one that raises it from 0 releases the stop, and the port is throttled from
-then on. A port that becomes dropped in degraded mode or while returning keeps
-its queued requests, and they wait until normal mode returns.
+then on. When a port becomes dropped in degraded mode or while returning and
+still has requests queued, the change starts again (``STATUS[1:0]`` reads 1).
+Its queued requests drain as below, and degraded mode takes effect again at the
+first frame boundary after the drain. A return that you requested while
+returning is kept, and starts when degraded mode is in effect again. Otherwise
+a HI request behind one of those requests under the same-block rule would wait
+for ever, and its overrun would cancel every return.
 
 During the change:
 

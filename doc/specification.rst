@@ -955,7 +955,21 @@ state, at the cost of a hold that can start and end up to 18 cycles late,
 which only delays requests. For the same reason the direction in normal mode
 counts every claimant that does not give way, whatever its next command,
 because an aged request that needs an ACT or a precharge would otherwise set
-no direction while a stream of the other direction ran past it.
+no direction while a stream of the other direction ran past it. When these
+claimants are of both directions, the oldest of those that have waited three
+age caps sets the direction, so that aged writes that keep coming cannot hold
+an aged read back for ever. The direction is not turned earlier, because single
+aged writes among aged reads would then each cost two turnarounds.
+
+Claimants of one bank can need different commands. Requests that keep hitting
+the open row pass the age cap themselves, and if a claimant that needs a
+precharge gave way to every claim that hits the row, it would wait for as long
+as they came. The claims of a bank are therefore ordered by age (HI before LO
+in degraded mode), and a claimant gives way only to the claims before it.
+
+Row hits can also keep the precharge of an urgent refresh waiting, because
+each RD16 or WR16 restarts tRTP or tWR. An urgent bank therefore takes no ACT,
+RD16 or WR16 of a request until its REFpb, except in its owner's reserved slot.
 
 The refresh of a private bank is held through each of its owner's reserved
 slots, whether the owner has issued in it or not, and while one starts within
@@ -974,6 +988,11 @@ credits that it could still spend. The stop handshake makes the port give them
 back, and the drain waits for the acknowledge and for all requests sent before
 it. A throttle limit of 0 would keep a throttled request that a HI request waits
 for from ever issuing in degraded mode, so a port throttled to 0 is dropped.
+A port can also become dropped after degraded mode has taken effect, with
+requests still queued that a HI request waits for. The change then starts
+again, drains them, and degraded mode takes effect again at the next frame
+boundary after the drain, so the dropped port issues nothing after that
+boundary and the HI request does not wait for ever.
 
 
 Memories

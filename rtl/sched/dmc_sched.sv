@@ -497,6 +497,7 @@ module dmc_sched
   // refresh
   logic                          refresh_target_valid;
   logic [BANK_W-1:0]             refresh_target_bank;
+  logic [BANKS-1:0]              refresh_urgent;
   logic                          refresh_valid;
   logic                          refresh_first;
   logic                          refresh_is_pre;
@@ -529,6 +530,7 @@ module dmc_sched
     .refresh_slot            (next_kind == SLOT_REFRESH),
     .target_valid_next       (refresh_target_valid),
     .target_bank_next        (refresh_target_bank),
+    .urgent_banks            (refresh_urgent),
     .refresh_valid           (refresh_valid),
     .refresh_first           (refresh_first),
     .refresh_is_pre          (refresh_is_pre),
@@ -629,6 +631,7 @@ module dmc_sched
     .write_low            (write_low_q),
     .refresh_target_valid (refresh_target_valid),
     .refresh_target_bank  (refresh_target_bank),
+    .refresh_urgent       (refresh_urgent),
     .overrun_limit        (overrun_limit_q),
     .entry_eligible       (entry_eligible),
     .entry_rank           (entry_rank),

@@ -49,12 +49,17 @@ module dmc_sched_mode
   logic                       overrun_any;
   logic                       drain_complete;
   logic                       degraded_only;
+  logic                       drop_queued;
   logic [NUM_PORTS-1:0][7:0]  used_q;
   logic [NUM_PORTS-1:0][7:0]  used_next;
   logic                       cmd_column;
 
   assign overrun_any = |port_overrun;
   assign degraded_only = degraded_req && !normal_req;
+
+  // A port dropped in degraded order with requests queued starts the change
+  // again, or a HI request behind one of them would wait for ever.
+  assign drop_queued = |(port_drop & ~port_empty);
 
   // drain: stops seen, nothing of a dropped port or of the drain queued, no
   // row of a dropped or throttled port open
@@ -78,7 +83,10 @@ module dmc_sched_mode
         end
       end
       MODE_DEGRADED: begin
-        if (return_q || normal_req) begin
+        if (drop_queued) begin
+          mode_next = MODE_CHANGING;
+          return_next = return_q || normal_req;
+        end else if (return_q || normal_req) begin
           mode_next = MODE_RETURNING;
           return_next = 1'b0;
         end
@@ -86,6 +94,9 @@ module dmc_sched_mode
       default: begin
         if (degraded_only || overrun_any) begin
           mode_next = MODE_DEGRADED;
+        end else if (drop_queued) begin
+          mode_next = MODE_CHANGING;
+          return_next = 1'b1;
         end else if (next_boundary) begin
           mode_next = MODE_NORMAL;
         end

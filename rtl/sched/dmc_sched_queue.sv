@@ -62,6 +62,7 @@ module dmc_sched_queue
   input  logic [5:0]                                  write_low,
   input  logic                                        refresh_target_valid,
   input  logic [BANK_W-1:0]                           refresh_target_bank,
+  input  logic [BANKS-1:0]                            refresh_urgent,
   input  logic [15:0]                                 overrun_limit,
 
   // entries for selection
@@ -105,6 +106,7 @@ module dmc_sched_queue
   logic [QUEUE_DEPTH-1:0][SCHED_COUNT_W-1:0]          count_q;
   logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              waited_q;
   logic [QUEUE_DEPTH-1:0]                             aged_q;
+  logic [QUEUE_DEPTH-1:0]                             late_q;
   logic [QUEUE_DEPTH-1:0]                             over_q;
   logic [QUEUE_DEPTH-1:0]                             joined_q;
   logic [QUEUE_DEPTH-1:0]                             eligible_q;
@@ -116,6 +118,7 @@ module dmc_sched_queue
   logic [QUEUE_DEPTH-1:0][SCHED_COUNT_W-1:0]          count_next;
   logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0]              waited_next;
   logic [QUEUE_DEPTH-1:0]                             aged_next;
+  logic [QUEUE_DEPTH-1:0]                             late_next;
   logic [QUEUE_DEPTH-1:0]                             over_next;
   logic [QUEUE_DEPTH-1:0]                             joined_next;
   logic [QUEUE_DEPTH-1:0]                             eligible_next;
@@ -229,6 +232,13 @@ module dmc_sched_queue
   logic                                               scan_strong_column;
   logic                                               scan_strong_other;
   logic [NUM_PORTS-1:0]                               arrive_claim;
+  logic [QUEUE_DEPTH-1:0]                             scan_claim;
+  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]            precedes;
+  logic [QUEUE_DEPTH-1:0]                             setting_read;
+  logic [QUEUE_DEPTH-1:0]                             setting_write;
+  logic                                               oldest_write;
+  logic                                               oldest_write_q;
+  logic                                               oldest_read_q;
   logic [NUM_PORTS-1:0]                               arrive_claimed;
 
   // population count as a balanced adder tree
@@ -264,6 +274,7 @@ module dmc_sched_queue
     input logic ready,
     input logic bank_free,
     input logic refresh_bank,
+    input logic urgent_bank,
     input logic aged,
     input logic joined,
     input logic waited,
@@ -348,7 +359,10 @@ module dmc_sched_queue
     end else if (column) begin
       bus_hold = acting_owner ? owner_rd_held : port_rd_held;
     end
-    refresh_block = activate && refresh_bank && !own;
+
+    // Keep requests off an urgent bank but for the owner's slot, or its row
+    // hits restart tRTP before the refresh precharge for ever.
+    refresh_block = !own && ((activate && refresh_bank) || ((activate || column) && urgent_bank));
 
     eligible = valid && !blocked && permit && candidate && ready && bank_free && !refresh_block && !bus_hold && guard_on;
 
@@ -494,6 +508,7 @@ module dmc_sched_queue
         .ready          (ready_case),
         .bank_free      (free_case),
         .refresh_bank   (refresh_bank),
+        .urgent_bank    (refresh_urgent[req_bank[p]]),
         .aged           (1'b0),
         .joined         (1'b0),
         .waited         (1'b0),
@@ -616,8 +631,9 @@ module dmc_sched_queue
     end
   end
 
-  // time stamps: aged after SCHED_AGE_CAP cycles, over the limit after
-  // OVERRUN_LIMIT cycles, both seen in the cycle after they pass
+  // Time stamps: aged after SCHED_AGE_CAP cycles, late at the 7-bit stamp's
+  // next match (three age caps), over the limit after OVERRUN_LIMIT cycles,
+  // each seen in the cycle after it passes.
   assign aged_stamp = 7'(now_q - SCHED_STAMP_W'(SCHED_AGE_CAP));
   assign over_stamp = now_q - SCHED_STAMP_W'(overrun_limit);
 
@@ -713,9 +729,43 @@ module dmc_sched_queue
     hold_reads = hold_reads | (aged_both && aged_write);
     hold_writes = hold_writes | (aged_both && !aged_write);
 
-    // in normal order, aged HI and pressing claims of one direction turn rank 2 to it
+    // in normal order, aged HI and pressing claims of one direction turn rank 2
+    // to it, and otherwise the oldest claim of rank 2 does
     hold_reads = hold_reads | (!mode_degraded && any_read[2] && strong_write && !strong_read);
     hold_writes = hold_writes | (!mode_degraded && any_write[2] && strong_read && !strong_write);
+    hold_reads = hold_reads | (!mode_degraded && any_read[2] && any_write[2] && (strong_read == strong_write) && oldest_write_q);
+    hold_writes = hold_writes | (!mode_degraded && any_read[2] && any_write[2] && (strong_read == strong_write) && oldest_read_q);
+  end
+
+  // Direction of the oldest late claim of rank 2 that does not yield,
+  // registered. Turning to every aged claim cost the sustained workload 7
+  // points of data beats, for single aged writes among aged reads.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_setting
+    assign setting_read[i] = late_q[i] && claim_q[i] && !yield_q[i] && (rank_q[i] == SCHED_RANK_W'(2)) && !write_e[i];
+    assign setting_write[i] = late_q[i] && claim_q[i] && !yield_q[i] && (rank_q[i] == SCHED_RANK_W'(2)) && write_e[i];
+  end
+
+  always_comb begin
+    oldest_write = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic read_before;
+
+      read_before = 1'b0;
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        read_before = read_before | (setting_read[j] && entry_older[j][i]);
+      end
+      oldest_write = oldest_write | (setting_write[i] && !read_before);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_write_q <= 1'b0;
+      oldest_read_q <= 1'b0;
+    end else begin
+      oldest_write_q <= oldest_write;
+      oldest_read_q <= !oldest_write && (|setting_read);
+    end
   end
 
   // write batching between the watermarks
@@ -775,6 +825,7 @@ module dmc_sched_queue
     logic                    hi_only;
     logic                    claim_column;
     logic                    claim_other;
+    logic                    claim_before;
     logic                    yield_scan;
 
     // a new request comes from the entry's own port
@@ -808,6 +859,7 @@ module dmc_sched_queue
       count_next[i] = count_q[i] - SCHED_COUNT_W'(decrement);
       waited_next[i] = waited_q[i] | mark[i];
       aged_next[i] = aged_q[i] || (stamp_e[i][6:0] == aged_stamp);
+      late_next[i] = late_q[i] || (aged_q[i] && (stamp_e[i][6:0] == aged_stamp));
       over_next[i] = over_q[i] || (stamp_e[i] == over_stamp);
       joined_next[i] = joined_q[i] || join_now;
       if (cmd_act && bank_match[i]) begin
@@ -827,6 +879,7 @@ module dmc_sched_queue
         count_next[i] = SCHED_COUNT_W'(new_blocked);
         waited_next[i] = '0;
         aged_next[i] = 1'b0;
+        late_next[i] = 1'b0;
         over_next[i] = 1'b0;
         joined_next[i] = 1'b0;
       end
@@ -888,6 +941,7 @@ module dmc_sched_queue
       .ready          (ready),
       .bank_free      (bank_free),
       .refresh_bank   (refresh_bank),
+      .urgent_bank    (refresh_urgent[entry_bank[i]]),
       .aged           (aged_next[i]),
       .joined         (joined_next[i]),
       .waited         (waited_next[i] != '0),
@@ -928,13 +982,14 @@ module dmc_sched_queue
 
     // Yield to the claims on the bank when it is scanned: a column to a row
     // that a claimant must close, or a precharge of a row that a claimant
-    // needs. A claimant yields only its precharge, to a column claim, and in
-    // degraded mode a HI request yields to HI claims alone. An LO claimant
-    // there also yields its column to a HI claim.
+    // needs. In degraded mode a HI request yields to HI claims alone. A
+    // claimant yields only to the claims that precede it, so the first claim
+    // on a bank never waits for another.
     assign hi_only = entry_hi[i] && order_degraded;
     assign claim_column = hi_only ? scan_strong_column : scan_column;
-    assign claim_other = claim_q[i] ? (order_degraded && !entry_hi[i] && scan_strong_other) : (hi_only ? scan_strong_other : scan_other);
-    assign yield_scan = open_q[i] && (hit_q[i] ? claim_other : claim_column);
+    assign claim_other = hi_only ? scan_strong_other : scan_other;
+    assign claim_before = |(scan_claim & precedes[i] & (hit_q ^ {QUEUE_DEPTH{hit_q[i]}}));
+    assign yield_scan = open_q[i] && (claim_q[i] ? claim_before : (hit_q[i] ? claim_other : claim_column));
 
     always_comb begin
       yield_next[i] = yield_q[i];
@@ -956,6 +1011,7 @@ module dmc_sched_queue
       count_q <= '0;
       waited_q <= '0;
       aged_q <= '0;
+      late_q <= '0;
       over_q <= '0;
       joined_q <= '0;
       eligible_q <= '0;
@@ -971,6 +1027,7 @@ module dmc_sched_queue
       count_q <= count_next;
       waited_q <= waited_next;
       aged_q <= aged_next;
+      late_q <= late_next;
       over_q <= over_next;
       joined_q <= joined_next;
       eligible_q <= eligible_next;
@@ -1039,6 +1096,16 @@ module dmc_sched_queue
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_scan
     assign scan_match[i] = valid_q[i] && (entry_bank[i] == scan_bank_q);
     assign claim_strong[i] = entry_hi[i] || !order_degraded;
+    assign scan_claim[i] = scan_match[i] && claim_q[i];
+  end
+
+  // Order of the claims: the older first, and in degraded order every HI
+  // claim before the LO ones, which a HI claimant does not wait for
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_precedes
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_other
+      assign precedes[i][j] = mode_degraded ? (entry_hi[j] && (entry_older[j][i] || !entry_hi[i])) || (!entry_hi[i] && entry_older[j][i])
+                                            : entry_older[j][i];
+    end
   end
 
   // The scan also gathers the claims on the bank, by the next command of the

@@ -32,6 +32,9 @@ module dmc_sched_refresh
   output logic                 target_valid_next,
   output logic [BANK_W-1:0]    target_bank_next,
 
+  // banks whose refresh is urgent
+  output logic [BANKS-1:0]     urgent_banks,
+
   // candidate registered for this cycle
   output logic                 refresh_valid,
   output logic                 refresh_first,
@@ -142,6 +145,8 @@ module dmc_sched_refresh
     assign allowed[b] = due_next[b] && (urgent[b] || (!bank_hi_queued[b] && (refresh_slot || !bank_queued[b])));
     assign urgent_ready[b] = urgent[b] && ready[b];
   end
+
+  assign urgent_banks = urgent_q;
 
   assign chosen = (|urgent_ready) ? first_set(urgent_ready) : first_set(allowed & ready);
 
