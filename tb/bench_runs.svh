@@ -881,12 +881,13 @@
     // guard must stop the writes before one pushes port 3's precharge past
     // the slot, and the sweep brings every distance from tWR to the slot's
     // last cycle. A sample counts when no earlier WR16 has already pushed
-    // the precharge past the slot.
+    // the precharge past the slot, nor an earlier REFpb the ACT.
     begin
       int judged = 0;
       for (int f = 0; f < 16; f++) begin
         int slot_first = env.judge.next_boundary(cycle + 200) + 8 * 16;
         int last_write = -1;
+        int last_refresh = -1;
         axi_txn owner_read;
         sync_to(slot_first + 15 - 51 + f);
         owner_read = read_block(3, 5, 1020 + f, f);
@@ -894,9 +895,16 @@
         foreach (env.dram.history[h]) begin
           dram_cmd_t cmd = env.dram.history[h];
           if (cmd.kind == DRAM_WR && cmd.bank == 5 && cmd.at < owner_read.t_accept + PIN_DELAY) last_write = cmd.at;
+          if (cmd.kind == DRAM_REF && cmd.bank == 5 && cmd.at < owner_read.t_accept + PIN_DELAY) last_refresh = cmd.at;
         end
         if (last_write + env.cfg.twr > slot_first + 15) begin
           bench_log::note($sformatf("late read %0d of port 3: WR16 of bank 5 in cycle %0d before the AR in %0d, skipped", f, last_write, owner_read.t_accept));
+          continue;
+        end
+
+        // a REFpb selected before the AR keeps the bank shut past the slot
+        if (last_refresh >= 0 && last_refresh + env.cfg.trfcpb > slot_first + 15) begin
+          bench_log::note($sformatf("late read %0d of port 3: REFpb of bank 5 in cycle %0d before the AR in %0d, skipped", f, last_refresh, owner_read.t_accept));
           continue;
         end
         judged++;
