@@ -751,9 +751,11 @@
     $display("FIGURE read_cmd_latency_cycles %0d", worst_cmd_latency);
     $display("FIGURE read_data_latency_cycles %0d", worst_data_latency);
 
-    // aged reads behind row hits, and the longest read latency, each from a reset
+    // aged reads behind row hits, the longest read latency, and aged reads
+    // among aged row hits, each from a reset
     aged_behind_row_hits_step();
     long_read_latency_step();
+    aged_among_aged_row_hits_step(0, 1);
   endtask
 
   // slot ownership in both modes with traffic aimed at the owners
@@ -1258,11 +1260,12 @@
     aged_runs_step(0);
     aged_runs_step(1);
 
-    // ports throttled to 0 and drains behind row hits, each from a reset
+    // ports throttled to 0, drains and HI reads behind row hits, each from a reset
     throttle_zero_drain_step();
     throttle_zero_stop_step();
     drain_behind_row_hits_step();
     hi_read_behind_hi_row_hits_step();
+    aged_among_aged_row_hits_step(1, 3);
   endtask
 
   // same-block ordering at the pins
@@ -1510,11 +1513,13 @@
     end
     drain();
 
-    // the bus direction for aged and pressing requests, each from a reset
+    // the bus direction for aged and pressing requests, and for aged LO
+    // requests of both directions, each from a reset
     // +skip_aged_direction runs the pressing step alone, where the aged step
     // would end the run first (release 1.2's RTL starves its HI reads)
     if (!$test$plusargs("skip_aged_direction")) aged_direction_step();
     pressing_direction_step();
+    aged_reads_among_aged_writes_step();
   endtask
 
   // refresh under a nearly full table and the commit check
@@ -3507,4 +3512,314 @@
       drain(4000);
     end
     if (judged[0] < 2 || judged[1] < 2) bench_log::fail($sformatf("bench timing: %0d and %0d of 4 pressing requests judged", judged[0], judged[1]));
+  endtask
+
+  // Lanes that keep a number of transfers offered on AR or AW and not yet
+  // accepted, one transfer after another through the columns of a row, and
+  // on through the next rows with next_rows. Every transfer is kept in
+  // lane_txns, and lanes_off stops them.
+  task automatic waiting_lane(int port, bit write, int bank, int row, int beats, bit next_rows, int waiting);
+    int blocks = (beats + 1) / 2;
+    int n = 0;
+    while (lane_on[port]) begin
+      forever begin
+        int offered = write ? env.port[port].aw_queue.size() + int'(env.port[port].aw_active)
+                            : env.port[port].ar_queue.size() + int'(env.port[port].ar_active);
+        int first = blocks * n;
+        int target_row = next_rows ? row + first / 64 : row;
+        if (offered >= waiting) break;
+        if (write) lane_txns.push_back(write_block(port, bank, target_row, first % 64, beats - 1));
+        else lane_txns.push_back(read_block(port, bank, target_row, first % 64, beats - 1));
+        n++;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic waiting_lane_start(int port, bit write, int bank, int row, int beats, bit next_rows, int waiting);
+    lane_on[port] = 1;
+    fork
+      waiting_lane(port, write, bank, row, beats, next_rows, waiting);
+    join_none
+  endtask
+
+  // every DFI command while command_log_on is set, since the history of
+  // the DRAM model keeps only the last 512
+  bit command_log_on = 0;
+  dram_cmd_t command_log [$];
+
+  task automatic command_logger();
+    int seen = 0;
+    foreach (env.dram.command_count[k]) seen += env.dram.command_count[k];
+    while (command_log_on) begin
+      int total = 0;
+      @(posedge core_clk);
+      #0.2;
+      foreach (env.dram.command_count[k]) total += env.dram.command_count[k];
+      for (int i = env.dram.history.size() - (total - seen); i < env.dram.history.size(); i++) command_log.push_back(env.dram.history[i]);
+      seen = total;
+    end
+  endtask
+
+  task automatic command_log_start();
+    command_log.delete();
+    command_log_on = 1;
+    fork
+      command_logger();
+    join_none
+  endtask
+
+  // REFpb of the banks in the mask on the pins in cycles first to last
+  function automatic int refreshes_between(bit [BANKS-1:0] banks, int first, int last);
+    int count = 0;
+    foreach (command_log[i]) begin
+      dram_cmd_t cmd = command_log[i];
+      if (cmd.kind == DRAM_REF && banks[cmd.bank] && cmd.at >= first && cmd.at <= last) count++;
+    end
+    return count;
+  endfunction
+
+  // Section Arbitration: aged requests go oldest first whatever their next
+  // command, and an aged request keeps its bank. Ports 1, 2 and 3 read row 1
+  // of bank 9 in 512-byte bursts, three bursts waiting on AR each, so that
+  // their row hits pass the age cap and claim the bank as well. Port 0 then
+  // reads row 2 of the bank, and its read may wait only for the claims older
+  // than it. Once it is surely aged and its claim is gathered (18 cycles),
+  // and the last row hit that may be older than it is on the pins, it needs
+  // tRTP, its PREpb, tRP, the ACT and tRCD. Four command times of slack cover
+  // the pipeline. A refresh of the bank between adds tRP and tRFCpb, and the
+  // ACT, tRCD and tRTP of the row hits once more. In degraded mode every port
+  // is HI without reserved slots, and the same holds among the HI claims.
+  task automatic aged_among_aged_row_hits_step(bit degraded, int rounds);
+    string tag = "latency";
+    string who = "LO port 0";
+    string what = "aged reads of another row among aged row hits of three ports";
+    int entries = (CREDIT_MAX < SCHED_PORT_ENTRIES) ? CREDIT_MAX : SCHED_PORT_ENTRIES;
+    bit stopped = 0;
+    if (degraded) begin
+      tag = "mode";
+      who = "HI port 0 in degraded mode";
+      what = {what, ", every port HI, degraded mode"};
+    end
+    fresh_start(tag, what, 8000 + 6000 * rounds);
+    command_log_start();
+    if (degraded) begin
+      int from;
+      reg_write(REG_PORT_CLASS, 32'h0101_0101);
+      env.judge.set_actions(4'b0000, 4'b0000);
+      reg_write(REG_CTRL, 32'h1);
+      await_mode(MODE_DEGRADED, from);
+      if (from == NEVER) return;
+      env.judge.enter_degraded(from, 4'b0000, 4'b0000);
+      bench_log::info(tag, $sformatf("degraded mode from %0d", from));
+    end
+    for (int p = 1; p < NUM_PORTS; p++) waiting_lane_start(p, 0, 9, 1, 16, 0, 3);
+    wait_cycles(500);
+
+    // one read of row 2 a round, the row hits streaming throughout
+    for (int round = 0; round < rounds && !stopped; round++) begin
+      axi_txn txn = read_block(0, 9, 2, 5 + round);
+      judge_request request;
+      int older = 0;
+      int older_last = NEVER;
+      int queued_last = NEVER;
+      int done_at;
+      int bound;
+      int waited;
+      int hits = 0;
+      int hits_young = 0;
+      int precharge = NEVER;
+      int report_at;
+      string so_far = "";
+      while (txn.requests.size() == 0 || txn.requests[0].t_avail == FOREVER) @(posedge core_clk);
+      request = txn.requests[0];
+      bench_log::info(tag, $sformatf("%s: read of bank 9 row 2 col %0d accepted in %0d, queued by %0d", who, 5 + round, txn.t_accept, request.t_avail));
+
+      // keep the row hits coming until the read's RD16, for at most 4000 cycles
+      report_at = cycle + 1000;
+      while (request.t_column == NEVER && cycle < request.t_avail + 4000) begin
+        @(posedge core_clk);
+        if (cycle >= report_at) begin
+          progress(tag);
+          report_at += 1000;
+        end
+      end
+      done_at = (request.t_column == NEVER) ? cycle : request.t_column;
+      if (request.t_column == NEVER) begin
+        lanes_off();
+        stopped = 1;
+      end
+      wait_txn(txn, 3000);
+
+      // The row hits older than the read went after it was queued. They are
+      // those that the judge cannot place after it, and at most the queue
+      // entries of ports 1 to 3, which go oldest first.
+      foreach (lane_txns[i]) foreach (lane_txns[i].requests[k]) begin
+        judge_request hit = lane_txns[i].requests[k];
+        if (hit.t_arrive_first > request.t_avail || hit.t_column == NEVER || hit.t_column < request.t_avail) continue;
+        older++;
+        older_last = dram_view::max2(older_last, hit.t_column);
+      end
+      begin
+        int row_hits = 0;
+        foreach (command_log[i]) begin
+          dram_cmd_t cmd = command_log[i];
+          if (cmd.bank != 9 || cmd.kind != DRAM_RD || cmd.at < request.t_avail || cmd.at == request.t_column) continue;
+          row_hits++;
+          if (row_hits == (NUM_PORTS - 1) * entries) queued_last = cmd.at;
+        end
+      end
+      if (queued_last != NEVER && (older_last == NEVER || queued_last < older_last)) older_last = queued_last;
+      foreach (command_log[i]) begin
+        dram_cmd_t cmd = command_log[i];
+        if (cmd.bank != 9 || cmd.at < request.t_avail || cmd.at >= done_at) continue;
+        if (cmd.kind == DRAM_RD) hits++;
+        if (cmd.kind == DRAM_RD && cmd.at < request.t_avail + AGED_PIN_CYCLES) hits_young++;
+        if (cmd.kind == DRAM_PRE && precharge == NEVER) precharge = cmd.at;
+      end
+      bound = dram_view::max2(request.t_avail + AGED_PIN_CYCLES + 18, older_last) + env.cfg.trtp + env.cfg.trp + 1 + env.cfg.trcd + 8;
+      if (refreshes_between(16'h0200, request.t_avail - env.cfg.trfcpb, done_at) != 0) begin
+        bound += env.cfg.trp + env.cfg.trfcpb + 1 + env.cfg.trcd + env.cfg.trtp;
+      end
+      waited = (txn.done ? txn.t_done : cycle) - txn.t_accept;
+      if (!txn.done) so_far = " so far";
+      bench_log::info(tag, $sformatf("%s: read of bank 9 row 2 queued by %0d, %0d row hits possibly older (last older RD16 by %0d), %0d RD16 of bank 9 while it waited, first PREpb %0d, RD16 %0d, bound %0d, R %s, %0d cycles from AR to R",
+        who, request.t_avail, older, older_last, hits, precharge, request.t_column, bound, txn.done ? $sformatf("in %0d", txn.t_done) : "not yet", waited));
+      $display("FIGURE aged_row_miss_wait_cycles %0d", waited);
+      if (hits_young < 8) bench_log::fail($sformatf("bench timing: %0d RD16 of bank 9 from %0d before port 0's read was aged, fewer than 8", hits_young, request.t_avail));
+      if (request.t_column == NEVER || request.t_column > bound) begin
+        bench_log::fail($sformatf("%s: aged read of bank 9 row 2 behind aged row hits of ports 1 to 3 to row 1, queued by %0d, RD16 %s, bound %0d, %0d cycles from AR to R%s",
+          who, request.t_avail, (request.t_column == NEVER) ? $sformatf("not issued by %0d", done_at) : $sformatf("in %0d", request.t_column), bound, waited, so_far));
+      end
+      if (!stopped) wait_cycles(300 + 97 * round);
+    end
+    lanes_off();
+    command_log_on = 0;
+    drain(4000);
+    if (degraded) leave_degraded(tag);
+  endtask
+
+  // A request in the queue since arrival cycle a has waited three age caps
+  // when its command selected for pin cycle u has u - a + 1 > 192.
+  localparam int LATE_PIN_CYCLES = 3 * (AGED_PIN_CYCLES - 1) + 1;
+
+  // Section Arbitration: while aged requests of both directions wait, the bus
+  // takes the direction of the oldest of them that has waited three age caps.
+  // Port 3 reads one beat at a time from bank 0, row after row through its 64
+  // columns, with three reads waiting on AR, and ports 0, 1 and 2 write one
+  // beat at a time to banks 1, 2 and 3 in the same way, with three writes
+  // waiting on AW. The queue stays full, so the requests pass the age cap
+  // before their columns.
+  //
+  // A read waits from its queue write to its RD16 at most as follows. It can
+  // set the direction once it has waited three age caps, and that direction
+  // is judged two cycles late. The requests older than it are at most the
+  // other queue entries, each a column at tCCD_L, since the four banks share
+  // one bank group. Each writer bank changes row at most once among them,
+  // with tWR, tRP, the ACT, tRCD and one column of a younger write in
+  // between, and bank 0 at most once (tRTP, tRP, the ACT and tRCD), which can
+  // cost one more turnaround each way before the last tWTR. Four command
+  // times of slack cover the pipeline, and each REFpb of banks 0 to 3
+  // between adds tWR, tRP, tRFCpb, the ACT and tRCD. The port answers in AR
+  // order and queues its next read before the previous R, so R gaps are
+  // bounded by that wait and the data path. A read accepted on AR has at most
+  // 15 reads of its port ahead of it, 6 of them queued at a time, so it is
+  // answered within three such waits, two credit loops and the data path,
+  // counting each refresh three times.
+  task automatic aged_reads_among_aged_writes_step();
+    int window = 4000;
+    int entries = (CREDIT_MAX < SCHED_PORT_ENTRIES) ? CREDIT_MAX : SCHED_PORT_ENTRIES;
+    int refresh_cost = env.cfg.twr + env.cfg.trp + env.cfg.trfcpb + 1 + env.cfg.trcd;
+    int data_path = env.cfg.rddata_en + env.dram.return_latency + 1 + READ_DATA_BOUND;
+    int wait_bound;
+    int start;
+    int stop;
+    axi_txn reads [$];
+    int answered_in_window = 0;
+    int aged_reads = 0;
+    int aged_writes = 0;
+    int longest_wait = 0;
+    int longest_queue_wait = 0;
+    int longest_gap = 0;
+    int gap_end = NEVER;
+    int misses = 0;
+    fresh_start("hazard", "LO reads of one port among LO writes of three ports, all past the age cap", 16000);
+    command_log_start();
+    wait_bound = LATE_PIN_CYCLES + 2 + (NUM_PORTS * entries - 1) * env.cfg.tccd_l
+      + 3 * (env.cfg.twr + env.cfg.trp + 1 + env.cfg.trcd + env.cfg.tccd_l)
+      + env.cfg.trtp + env.cfg.trp + 1 + env.cfg.trcd + 2 * env.cfg.twtr + env.cfg.trtw + 8;
+    bench_log::info("hazard", $sformatf("bounds: queue write to RD16 %0d, R gap %0d, AR to R %0d cycles, %0d more for each REFpb of banks 0 to 3",
+      wait_bound, wait_bound + data_path, QUEUE_DELAY + 3 * wait_bound + 16 + data_path, refresh_cost));
+    waiting_lane_start(3, 0, 0, 1, 1, 1, 3);
+    for (int p = 0; p < 3; p++) waiting_lane_start(p, 1, p + 1, 1, 1, 1, 3);
+    start = cycle;
+    stop = start + window;
+    while (cycle < stop) begin
+      wait_cycles(1000);
+      progress("hazard");
+    end
+    lanes_off();
+    drain(8000);
+    command_log_on = 0;
+
+    // the requests past the age cap at their columns
+    foreach (lane_txns[i]) begin
+      axi_txn txn = lane_txns[i];
+      if (txn.t_accept == NEVER) continue;
+      if (!txn.write) reads.push_back(txn);
+      foreach (txn.requests[k]) begin
+        judge_request r = txn.requests[k];
+        if (r.t_column == NEVER || r.t_avail == FOREVER || r.t_column < r.t_avail + AGED_PIN_CYCLES || r.t_column > stop) continue;
+        if (r.write) aged_writes++;
+        else aged_reads++;
+      end
+    end
+
+    // each read against the bounds, in AR order
+    foreach (reads[i]) begin
+      axi_txn txn = reads[i];
+      int answered = txn.done ? txn.t_done : cycle;
+      int waited = answered - txn.t_accept;
+      int bound = QUEUE_DELAY + 3 * wait_bound + 16 + data_path + 3 * refresh_cost * refreshes_between(16'h000F, txn.t_accept, answered);
+      if (txn.done && txn.t_done >= start && txn.t_done <= stop) answered_in_window++;
+      if (waited > longest_wait) longest_wait = waited;
+      if (waited > bound) begin
+        misses++;
+        if (misses <= 3) bench_log::fail($sformatf("LO port 3: read of bank 0 %s accepted on AR in %0d, R %s, %0d cycles, bound %0d",
+          txn.text(), txn.t_accept, txn.done ? $sformatf("in %0d", txn.t_done) : "never", waited, bound));
+      end
+      if (txn.requests.size() != 0 && txn.requests[0].t_avail != FOREVER) begin
+        judge_request r = txn.requests[0];
+        int column = (r.t_column == NEVER) ? cycle : r.t_column;
+        int queue_bound = wait_bound + refresh_cost * refreshes_between(16'h000F, r.t_arrive_first, column);
+        if (column - r.t_avail > longest_queue_wait) longest_queue_wait = column - r.t_avail;
+        if (column - r.t_avail > queue_bound) begin
+          misses++;
+          if (misses <= 3) bench_log::fail($sformatf("LO port 3: read of bank 0 row %0d col %0d queued by %0d, RD16 %s, %0d cycles, bound %0d",
+            r.row, r.col, r.t_avail, (r.t_column == NEVER) ? "never" : $sformatf("in %0d", r.t_column), column - r.t_avail, queue_bound));
+        end
+      end
+      if (i != 0) begin
+        int previous = reads[i - 1].done ? reads[i - 1].t_done : cycle;
+        int from = previous;
+        int gap_bound;
+        if (txn.requests.size() != 0 && txn.requests[0].t_arrive_first != FOREVER && txn.requests[0].t_arrive_first < from) from = txn.requests[0].t_arrive_first;
+        gap_bound = wait_bound + data_path + refresh_cost * refreshes_between(16'h000F, from, answered);
+        if (answered - previous > longest_gap) begin
+          longest_gap = answered - previous;
+          gap_end = answered;
+        end
+        if (answered - previous > gap_bound) begin
+          misses++;
+          if (misses <= 3) bench_log::fail($sformatf("LO port 3: no read answered from %0d to %0d, %0d cycles, bound %0d", previous, answered, answered - previous, gap_bound));
+        end
+      end
+    end
+    bench_log::info("hazard", $sformatf("%0d reads of port 3 answered from %0d to %0d, %0d reads and %0d writes aged at their columns; longest AR to R %0d, queue write to RD16 %0d, R gap %0d cycles (to %0d)",
+      answered_in_window, start, stop, aged_reads, aged_writes, longest_wait, longest_queue_wait, longest_gap, gap_end));
+    $display("FIGURE aged_read_wait_cycles %0d", longest_wait);
+    $display("FIGURE aged_read_gap_cycles %0d", longest_gap);
+    if (misses > 3) bench_log::fail($sformatf("LO port 3: %0d bound violations in all", misses));
+    if (aged_reads < 10 || aged_writes < 10) bench_log::fail($sformatf("bench timing: %0d reads and %0d writes aged at their columns, fewer than 10", aged_reads, aged_writes));
   endtask
