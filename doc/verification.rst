@@ -134,8 +134,9 @@ and ``test_aged_lo_reads_among_longer_aged_lo_writes`` is a listed miss
 other ports keep coming, because rank 2 with both directions and no HI or
 pressing claim holds neither direction (*Gyrolite-DMC interface*, section
 Arbitration); over 12,000 cycles the first read goes in cycle 11729. The
-bench has no step for this case. The DR-42 case was a listed miss until its rule came into the model;
-the test stays, and a second test shows the same starvation under the rule of
+``hazard`` run of the bench has a step for this case (see `Testbench runs`_).
+The DR-42 case was a listed miss until its rule came into the model; the test
+stays, and a second test shows the same starvation under the rule of
 DR-36 alone on the denser case.
 
 Message model
@@ -353,12 +354,13 @@ of other ranks' commands or of aged commands in normal mode, and a rule that
 stops while returning.
 
 Seven steps check the rules that release 1.2 broke in the scheduler and the
-top. Each starts from a reset of both domains in the phase of a run's first
+top, and two more the rules of section Arbitration that release 1.3 broke.
+Each starts from a reset of both domains in the phase of a run's first
 reset, so that its timing does not depend on the steps before it, and each
 comes after the existing steps of its run. The slot judge adds one check to
 every run.
 
-.. list-table:: Steps for the rules that release 1.2 broke
+.. list-table:: Steps for the rules that releases 1.2 and 1.3 broke
    :header-rows: 1
    :widths: 26 74
 
@@ -422,6 +424,37 @@ every run.
        is queued to the pressing LO request's column command, no LO column
        command of the other direction may be on the pins (section
        Arbitration).
+   * - ``latency`` and ``mode``, aged reads among aged row hits
+     - Ports 1, 2 and 3 read row 1 of bank 9 in 512-byte bursts, columns 0 to
+       56 in turn, each with three bursts waiting on AR, so that their row
+       hits pass the age cap and claim the bank too. Port 0 then reads row 2
+       of the bank, once in ``latency`` with every port LO, and three times in
+       ``mode`` with every port HI without reserved slots in degraded mode.
+       The RD16 must be on the pins within tRTP + tRP + tRCD + 9 cycles of
+       the later of two cycles: 83 cycles after the read's queue write (the
+       age cap and the 18 cycles in which its claim is gathered), and the
+       last RD16 of a row hit that may be older than it, which is at most the
+       eighteenth RD16 of the bank after the queue write (the queue entries
+       of ports 1 to 3). A refresh of the bank between adds tRP + tRFCpb +
+       tRCD + tRTP + 1. The step prints the wait from AR to R as ``FIGURE
+       aged_row_miss_wait_cycles`` (section Arbitration).
+   * - ``hazard``, aged LO reads among aged LO writes
+     - Port 3 reads one beat at a time from bank 0, row after row through its
+       64 columns, with three reads waiting on AR, and ports 0, 1 and 2 write
+       one beat at a time to banks 1, 2 and 3 in the same way, with three
+       writes waiting on AW, for 4000 cycles. A read's RD16 must be on the
+       pins within *W* cycles of its queue write: 195 cycles until it can
+       set the direction (three age caps, judged two cycles late), the other
+       23 queue entries at tCCD_L, a row change of each writer bank (tWR +
+       tRP + tRCD + tCCD_L + 1) and of bank 0 (tRTP + tRP + tRCD + 1), tWTR
+       twice, tRTW and 8 cycles, 571 with the reset timing. No gap
+       between two R answers of port 3 may exceed *W* + 27 cycles (the data
+       path), and no read may wait more than 3 *W* + 46 cycles from AR to R,
+       since at most 15 reads of the port are ahead of it and 6 are queued at
+       a time. Each REFpb of banks 0 to 3 between adds tWR + tRP + tRFCpb +
+       tRCD + 1, three times for the wait from AR to R. The step prints the
+       longest wait and gap as ``FIGURE aged_read_wait_cycles`` and ``FIGURE
+       aged_read_gap_cycles`` (section Arbitration).
    * - Every run, slot judge
      - A REFpb of a bank private to port O, or the precharge that refresh
        issued before it, must not fall in a slot reserved for O (section
