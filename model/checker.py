@@ -5,7 +5,7 @@ from collections import defaultdict
 from .config import BANKS, DROP, PORTS, SLOTS, THROTTLE, commit_check, parse_table
 from .dram import (ACT, GUARD_KINDS, PRE, RD, REF, WR, Dram, bank_harms, bank_ready,
                    bus_effect, next_kind)
-from .scheduler import DEGRADED, RETURNING, STOP_ACK_DELAY, Frame
+from .scheduler import DEGRADED, NORMAL, RETURNING, STOP_ACK_DELAY, Frame
 
 # cycles a port with nothing queued may wait for a credit, outside its stop
 CREDIT_PATIENCE = 16
@@ -154,11 +154,25 @@ def frame_timeline(config, events, cycles):
     return frames
 
 
+def throttle_limits(config, events):
+    """For each port, the THROTTLE limit from each cycle on, as (cycle, limit) steps."""
+    steps = [[(0, config.ports[p].throttle)] for p in range(PORTS)]
+    for event in sorted((e for e in events if "throttle" in e), key=lambda e: e["cycle"]):
+        write = event["throttle"]
+        steps[int(write["port"])].append((event["cycle"], int(write["limit"])))
+    return steps
+
+
+def limit_at(steps, t):
+    return [limit for cycle, limit in steps if cycle <= t][-1]
+
+
 def check_modes(result):
     """Dropped ports silent and throttled ports within limit once degraded."""
     errors = []
     config = result.config
     frames = frame_timeline(config, result.events, result.cycles)
+    limits = throttle_limits(config, result.events)
     starts = {f.start for f in frames}
     periods = []
     entered = None
@@ -168,7 +182,7 @@ def check_modes(result):
                 errors.append(f"degraded mode took effect at cycle {cycle}, not a frame boundary")
             entered = cycle
         elif mode not in (DEGRADED, RETURNING) and entered is not None:
-            if cycle not in starts:
+            if mode == NORMAL and cycle not in starts:
                 errors.append(f"normal mode returned at cycle {cycle}, not a frame boundary")
             periods.append((entered, cycle))
             entered = None
@@ -181,23 +195,32 @@ def check_modes(result):
             pclass = config.ports[port]
             if pclass.hi:
                 continue
-            if pclass.action == DROP or (pclass.action == THROTTLE and pclass.throttle == 0):
-                for command in result.commands:
-                    if command.port == port and begin <= command.cycle < end:
-                        errors.append(f"cycle {command.cycle}: dropped port {port} issued {command.kind}")
+
+            # a THROTTLE write can drop the port or change its limit in the period
+            def dropped(t):
+                return pclass.action == DROP or (pclass.action == THROTTLE and limit_at(limits[port], t) == 0)
+
+            for command in result.commands:
+                if command.port == port and begin <= command.cycle < end and dropped(command.cycle):
+                    errors.append(f"cycle {command.cycle}: dropped port {port} issued {command.kind}")
+            if dropped(begin):
                 for request in by_id.values():
                     if request.port == port and request.written is not None and request.written < begin \
                             and (request.issued is None or request.issued >= begin):
                         errors.append(f"request {request.id} of dropped port {port} still queued at {begin}")
-            if pclass.action == THROTTLE and pclass.throttle > 0:
-                for frame in frames:
-                    if frame.start < begin or frame.start >= end:
-                        continue
-                    bursts = sum(1 for c in result.commands if c.port == port and c.kind in (RD, WR)
-                                 and frame.start <= c.cycle < frame.end)
-                    if bursts > pclass.throttle:
-                        errors.append(f"frame at {frame.start}: throttled port {port} issued {bursts} "
-                                      f"bursts, limit {pclass.throttle}")
+            if pclass.action != THROTTLE:
+                continue
+            for frame in frames:
+                if frame.start < begin or frame.start >= end:
+                    continue
+                bursts = [c.cycle for c in result.commands if c.port == port and c.kind in (RD, WR)
+                          and frame.start <= c.cycle < min(frame.end, end)]
+                for count, cycle in enumerate(bursts, 1):
+                    limit = limit_at(limits[port], cycle)
+                    if 0 < limit < count:
+                        errors.append(f"frame at {frame.start}: throttled port {port} issued {count} "
+                                      f"bursts, limit {limit}")
+                        break
     return errors
 
 
@@ -421,16 +444,18 @@ def frame_start_of(frames, t):
 def throttle_exhaustion(result, frames):
     """For each throttled port and frame, the cycle after which its limit is spent."""
     config = result.config
+    limits = throttle_limits(config, result.events)
     spent = defaultdict(dict)
     for port in range(PORTS):
         pclass = config.ports[port]
         if pclass.hi or pclass.action != THROTTLE:
             continue
         for frame in frames:
+            limit = limit_at(limits[port], frame.start)
             bursts = [c.cycle for c in result.commands if c.port == port and c.kind in (RD, WR)
                       and frame.start <= c.cycle < frame.end]
-            if len(bursts) >= pclass.throttle:
-                spent[port][frame.start] = bursts[pclass.throttle - 1] + 1 if pclass.throttle else frame.start
+            if len(bursts) >= limit:
+                spent[port][frame.start] = bursts[limit - 1] + 1 if limit else frame.start
     return spent
 
 

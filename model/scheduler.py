@@ -22,6 +22,10 @@ STOP_ACK_DELAY = 3
 # order; None holds neither direction, the rule of DR-36 alone
 AGED_RUN = 8
 
+# in normal order, with the strong claims of both directions or none, the oldest claim sets
+# the direction; False holds neither direction
+OLDEST_DECIDES = True
+
 # candidate groups, lowest first
 OWNER = 0
 REFRESH_SLOT = 1
@@ -132,6 +136,7 @@ class Scheduler:
         self.stop = [False] * PORTS
         self.stop_changed = [None] * PORTS
         self.stop_ack_seen = [False] * PORTS
+        self.throttle_limit = [p.throttle for p in config.ports]
         self.queue = []
         self.sequence = 0
         self.freed = [0] * PORTS
@@ -182,7 +187,7 @@ class Scheduler:
         pclass = self.config.ports[port]
         if pclass.hi:
             return KEEP
-        if pclass.action == THROTTLE and pclass.throttle == 0:
+        if pclass.action == THROTTLE and self.throttle_limit[port] == 0:
             return DROP
         return pclass.action
 
@@ -239,6 +244,8 @@ class Scheduler:
             self.commits.append((t, reason is None, reason))
             if reason is None:
                 self.pending_table = (slot_cycles, table)
+        if "throttle" in event:
+            self.write_throttle(t, int(event["throttle"]["port"]), int(event["throttle"]["limit"]))
         if event.get("degraded"):
             self.degraded_request(t)
         if event.get("normal"):
@@ -246,6 +253,23 @@ class Scheduler:
                 self.set_mode(t, RETURNING)
             elif self.mode == CHANGING:
                 self.return_requested = True
+
+    def write_throttle(self, t, port, limit):
+        # outside normal mode a limit of 0 stops the port, and raising it from 0 releases the stop
+        dropped = self.action(port) == DROP
+        self.throttle_limit[port] = limit
+        if self.mode != NORMAL and dropped != (self.action(port) == DROP):
+            self.set_stop(t, port, not dropped)
+
+    def change_again(self, t):
+        # A port dropped in degraded mode or while returning with requests queued sends the
+        # controller back to the change, or a HI request behind them would wait for ever.
+        # A return requested while returning follows the change.
+        if not any(self.action(e.port) == DROP for e in self.queue):
+            return
+        if self.mode == RETURNING:
+            self.return_requested = True
+        self.set_mode(t, CHANGING)
 
     def degraded_request(self, t):
         if self.mode == NORMAL:
@@ -488,8 +512,8 @@ class Scheduler:
 
         # In normal order the claimants that do not yield set the direction, whatever their
         # next command. With both directions among them, the strong claims decide when they
-        # are all of one direction. Otherwise neither direction is held, so that aged LO
-        # streams of both directions do not turn the bus back and forth.
+        # are all of one direction, and otherwise the oldest claim does. An aged request then
+        # waits for the older claims and one turnaround.
         ranked = [] if degraded else [e for e in claims if e.port != owner and e.id not in inherited
                                       and e.id not in yielding]
         ranked_directions = {e.write for e in ranked}
@@ -502,6 +526,8 @@ class Scheduler:
             direction = ranked_directions.pop()
         elif ranked and len(strong_directions) == 1:
             direction = strong_directions.pop()
+        elif ranked and OLDEST_DECIDES:
+            direction = min(ranked, key=lambda e: e.seq).write
         elif ranked:
             held = False
             direction = self.write_phase
@@ -511,7 +537,9 @@ class Scheduler:
             direction = self.write_phase
         else:
             direction = not self.write_phase
-        direction_waiting = held and any(e.write == direction for e in lo_ready + aged_hi)
+        # a request that gives way to a claim holds no direction, or it could hold the claim's column
+        direction_waiting = held and any(e.write == direction for e in lo_ready + aged_hi
+                                         if e.id not in yielding)
 
         result = []
         self.aged_candidates = set()
@@ -546,8 +574,8 @@ class Scheduler:
                     continue
                 if entry in aged_hi:
                     # an aged HI request ranks with the aged LO requests, or LO reads could keep its writes out
-                    priority = (LO_NORMAL, 1 if entry.write == direction or not held else 4,
-                                column, entry.seq)
+                    first = 1 if entry.write == direction or not held or column == 1 else 4
+                    priority = (LO_NORMAL, first, column, entry.seq)
                 else:
                     priority = (HI_NORMAL, column, entry.seq)
             else:
@@ -556,12 +584,19 @@ class Scheduler:
                 first = 1 if entry in urgent else 2
                 if entry.write == direction or (entry in urgent and not held):
                     priority = (group, first, column, entry.seq)
+                elif entry in urgent and column == 1:
+                    # The ACT and PREpb of aged and pressing requests go oldest first in either
+                    # direction, or a younger claim's ACT can reopen its row for ever before the
+                    # oldest claim's.
+                    priority = (group, first, column, entry.seq)
                 elif column == 0 and direction_waiting:
                     # keep the bus turned towards the waiting direction, or it could starve
                     continue
                 else:
                     priority = (group, 3 + first, column, entry.seq)
             if kind == ACT and entry.bank == self.refresh_target and (acting != owner or refresh_urgent):
+                continue
+            if kind != PRE and acting != owner and self.refresh_holds(t, entry.bank):
                 continue
             result.append(Candidate(priority, kind, entry.bank, entry.row, entry, acting,
                                     (acting, entry.port), "port", bank_window))
@@ -623,6 +658,11 @@ class Scheduler:
             result.append(candidate(bank, urgent))
         return result
 
+    def refresh_holds(self, t, bank):
+        # From the cycle after a bank's refresh becomes urgent, only PREpb and the owner's
+        # commands in its slot go to the bank, or row hits could keep restarting tRTP and tWR.
+        return t > self.refresh_due[bank] + self.timing["trefi"] // 2
+
     def claims(self, t, root, hi_roots):
         # ready requests past the age cap, draining ones and LO roots of HI requests
         config = self.config
@@ -641,25 +681,29 @@ class Scheduler:
         # HI claims, LO roots of HI requests and draining requests
         return [e for e in ranked if self.hi(e.port) or e.id in hi_roots or self.draining(e)]
 
+    def precedes(self, claim, entry, degraded):
+        # the older claim first, and in degraded order every HI claim before every LO claim
+        if degraded and self.hi(claim.port) != self.hi(entry.port):
+            return self.hi(claim.port)
+        return claim.seq < entry.seq
+
     def yields(self, entry, claims, degraded):
         # Hold back a column to a row that a claimant must close, or a precharge of the row
-        # that a claimant needs. A claimant yields only its precharge, to a column claim. In
-        # degraded order a HI request yields only to HI claims, and an LO claimant yields its
-        # column to a HI claim that must close the row.
+        # that a claimant needs. A claimant yields only to the claims that precede it, so the
+        # oldest claim on a bank never yields. In degraded order a HI request yields only to
+        # HI claims.
         state = self.dram.banks[entry.bank]
         if state.open_row is None:
             return False
         hi = self.hi(entry.port)
         claimed = [c for c in claims if c.bank == entry.bank and c is not entry
                    and (self.hi(c.port) or not (degraded and hi))]
-        columns = any(c.row == state.open_row for c in claimed)
-        others = [c for c in claimed if c.row != state.open_row]
-        hit = entry.row == state.open_row
         if any(c is entry for c in claims):
-            if hit:
-                return degraded and not hi and any(self.hi(c.port) for c in others)
-            return columns
-        return bool(others) if hit else columns
+            claimed = [c for c in claimed if self.precedes(c, entry, degraded)]
+        hit = entry.row == state.open_row
+        if hit:
+            return any(c.row != state.open_row for c in claimed)
+        return any(c.row == state.open_row for c in claimed)
 
     def join_drain(self, root):
         # a throttled root that holds back a draining or HI request joins the drain
@@ -677,7 +721,9 @@ class Scheduler:
         if self.mode == CHANGING and action == THROTTLE:
             return entry.draining
         if self.mode in (DEGRADED, RETURNING) and action == THROTTLE:
-            return self.throttle_used[entry.port] < self.config.ports[entry.port].throttle
+            return self.throttle_used[entry.port] < self.throttle_limit[entry.port]
+        if self.mode in (DEGRADED, RETURNING) and action == DROP:
+            return False
         return True
 
     # selection
@@ -750,6 +796,8 @@ class Scheduler:
             self.frame_boundary(t)
         while self.events and self.events[0]["cycle"] <= t:
             self.apply_event(t, self.events.pop(0))
+        if self.mode in (DEGRADED, RETURNING):
+            self.change_again(t)
         if self.mode in (NORMAL, RETURNING) and self.overrun(t):
             self.degraded_request(t)
 

@@ -20,6 +20,10 @@ from model.scheduler import DEGRADED, Command, Frame, Request, Scheduler
 
 CASES = ROOT / "tests" / "cases"
 
+# Longest wait allowed to a request past the age cap in the cases of bounded waits, two
+# frames at reset SLOT_CYCLES. Without their rules these requests wait thousands of cycles.
+AGED_BOUND = 512
+
 
 def run_case(name):
     case, config, requests, events = load(CASES / f"{name}.json")
@@ -213,6 +217,72 @@ def test_overrun_starts_the_change():
     assert check(result) == []
 
 
+def hi_read_waits(result):
+    return [(r.issued if r.issued is not None else result.cycles) - r.written
+            for r in result.requests if r.port == 0]
+
+
+def test_port_dropped_in_degraded_mode_drains_in_a_second_change(monkeypatch):
+    # THROTTLE drops port 1 with three writes queued, and port 0 reads their blocks
+    _, result = run_case("found_dropped_root_in_degraded_mode")
+    assert check(result) == []
+    assert result.pending == []
+    modes = [m for _, m in result.modes]
+    print(f"modes {result.modes}, HI read waits {hi_read_waits(result)}")
+    assert modes == ["normal", "changing", "degraded", "changing", "degraded", "returning", "normal"]
+    assert result.modes[3][0] == 600
+    assert max(hi_read_waits(result)) <= AGED_BOUND
+    degraded_again, normal = result.modes[4][0], result.modes[6][0]
+    assert not [c for c in result.commands if c.port == 1 and degraded_again <= c.cycle < normal]
+
+    # without the second change the reads wait for ever and each return is cancelled
+    monkeypatch.setattr(scheduler_module.Scheduler, "change_again", lambda self, t: None)
+    _, weakened = run_case("found_dropped_root_in_degraded_mode")
+    print(f"without the second change: modes {weakened.modes}, {len(weakened.pending)} requests pending")
+    assert len(weakened.pending) == 6
+    assert [m for _, m in weakened.modes][-2:] == ["returning", "degraded"]
+    assert any("age cap" in e for e in check(weakened))
+
+
+def test_return_kept_over_a_second_change(monkeypatch):
+    # THROTTLE drops port 1 while returning, with writes queued
+    _, result = run_case("dropped_root_while_returning")
+    assert check(result) == []
+    assert result.pending == []
+    print(f"modes {result.modes}")
+    assert result.modes == [(0, "normal"), (0, "changing"), (256, "degraded"), (620, "returning"),
+                            (630, "changing"), (768, "degraded"), (768, "returning"), (1024, "normal")]
+
+    monkeypatch.setattr(scheduler_module.Scheduler, "change_again", lambda self, t: None)
+    _, weakened = run_case("dropped_root_while_returning")
+    assert "changing" not in [m for c, m in weakened.modes if c > 0]
+
+
+# refresh
+
+def first_refresh(result, bank):
+    return next(c.cycle for c in result.commands if c.kind == REF and c.bank == bank)
+
+
+@pytest.mark.parametrize("name", ["found_urgent_refresh_behind_row_hits",
+                                  "found_degraded_urgent_refresh_behind_row_hits"])
+def test_urgent_refresh_closes_a_streamed_row(name, monkeypatch):
+    # the stream's last RD16 before the hold restarts tRTP, then the precharge and tRP
+    _, result = run_case(name)
+    assert check(result) == []
+    timing = result.config.timing
+    urgent = 14 * timing["trefi"] // 16 + timing["trefi"] // 2
+    refresh = first_refresh(result, 13)
+    print(f"bank 13 urgent from {urgent}, REFpb at {refresh}")
+    assert refresh <= urgent + timing["trtp"] + timing["trp"]
+
+    without_urgent_refresh_hold(monkeypatch)
+    _, weakened = run_case(name)
+    errors = check(weakened)
+    print(f"without the hold: REFpb at {first_refresh(weakened, 13)}, {errors[:1]}")
+    assert any("no REFpb" in e for e in errors)
+
+
 # close on idle
 
 def idle_precharges(result, bank):
@@ -393,22 +463,30 @@ def runs_against_aged(result):
     return runs
 
 
-def test_aged_lo_streams_hold_neither_direction():
-    # in normal order aged LO requests of both directions turn the bus neither way, and the
-    # aged run counts only in degraded order
+def aged_stream_runs():
     case, config, requests, events = load(CASES / "aged_both_directions.json")
     scheduler = Scheduler(config, requests, events)
     result = scheduler.run(case["cycles"])
     assert check_timing(config.timing, result.commands) == []
     assert check_order(result.requests) == []
-    runs = runs_against_aged(result)
+    return runs_against_aged(result), scheduler.aged_run
+
+
+def test_aged_lo_streams_take_the_bus_by_age(monkeypatch):
+    # in normal order the oldest claim turns the bus between aged LO streams of both
+    # directions, and the aged run counts only in degraded order
+    runs, aged_run = aged_stream_runs()
     print(f"{len(runs)} runs against aged requests, longest {max(runs)}")
-    assert max(runs) > scheduler_module.AGED_RUN + 1
-    assert scheduler.aged_run == 0
+    assert len(runs) > 1
+    assert aged_run == 0
+
+    # holding neither direction, the writes keep the bus in one run
+    monkeypatch.setattr(scheduler_module, "OLDEST_DECIDES", False)
+    weakened, _ = aged_stream_runs()
+    print(f"holding neither direction: {len(weakened)} runs, longest {max(weakened)}")
+    assert len(weakened) == 1 and max(weakened) > 10 * max(runs)
 
 
-@pytest.mark.xfail(strict=True, reason="aged LO reads wait until aged LO writes of other ports run out, "
-                                       "because normal order holds neither direction between them")
 def test_aged_lo_reads_among_longer_aged_lo_writes():
     case, config, requests, events = load(CASES / "aged_both_directions.json")
     case["streams"] = [dict(spec, bursts=300) for spec in case["streams"]]
@@ -442,12 +520,67 @@ def test_aged_hi_read_turns_the_bus_from_aged_lo_writes():
 
 
 def test_aged_hi_read_waits_without_strong_claims(monkeypatch):
-    # without strong claims rank 2 holds both directions and neither is held
+    # without strong claims, and with neither direction held between aged claims of both, the
+    # writes keep the bus
     monkeypatch.setattr(scheduler_module.Scheduler, "strong_claims", lambda self, ranked, hi_roots: [])
+    monkeypatch.setattr(scheduler_module, "OLDEST_DECIDES", False)
     _, result = run_case("aged_hi_read_among_aged_writes")
     counts = lo_writes_after_aged_hi_reads(result)
     print(f"LO WR16 after each aged HI read {counts}")
     assert max(counts) > 0
+
+
+def lo_read_figures(result):
+    issued = sorted(r.issued for r in result.requests if not r.write and r.issued is not None)
+    waits = [(r.issued if r.issued is not None else result.cycles) - r.written
+             for r in result.requests if not r.write and r.written is not None]
+    return len(issued), max(waits)
+
+
+def test_aged_lo_read_among_aged_lo_writes(monkeypatch):
+    # single-block reads of port 3 and writes of ports 0 to 2, all LO and past the age cap
+    _, result = run_case("found_aged_lo_read_among_aged_lo_writes")
+    assert check(result) == []
+    reads, longest = lo_read_figures(result)
+    print(f"{reads} LO reads issued, longest wait {longest} cycles")
+    assert longest <= AGED_BOUND
+
+    monkeypatch.setattr(scheduler_module, "OLDEST_DECIDES", False)
+    _, weakened = run_case("found_aged_lo_read_among_aged_lo_writes")
+    reads, longest = lo_read_figures(weakened)
+    print(f"holding neither direction: {reads} LO reads issued, longest wait {longest} cycles")
+    assert longest > AGED_BOUND
+    assert any("age cap" in e for e in check(weakened))
+
+
+def without_claim_order(monkeypatch):
+    # a claimant's PREpb gives way to every column claim on its bank, its column only in
+    # degraded order to a HI claim
+    def precedes(self, claim, entry, degraded):
+        if self.dram.banks[claim.bank].open_row == claim.row:
+            return True
+        return degraded and self.hi(claim.port) and not self.hi(entry.port)
+    monkeypatch.setattr(scheduler_module.Scheduler, "precedes", precedes)
+
+
+@pytest.mark.parametrize("name", ["found_aged_read_behind_aged_row_hits",
+                                  "found_degraded_aged_read_behind_aged_row_hits"])
+def test_aged_read_waits_only_for_older_claims(name, monkeypatch):
+    # three ports keep aged row hits on bank 9 while port 0 reads another row of it
+    _, result = run_case(name)
+    assert check(result) == []
+    read = by_id(result)[0]
+    print(f"port 0's read waits {read.issued - read.written} cycles")
+    assert read.issued - read.written <= AGED_BOUND
+
+    # the read's PREpb gives way to every younger row hit, until the urgent refresh closes the row
+    without_claim_order(monkeypatch)
+    _, weakened = run_case(name)
+    read = by_id(weakened)[0]
+    print(f"without the claim order port 0's read waits {read.issued - read.written} cycles")
+    assert read.issued - read.written > AGED_BOUND
+    refresh = [c.cycle for c in weakened.commands if c.kind == REF and c.bank == 9]
+    assert refresh[0] < read.first_command
 
 
 def test_aged_run_kept_over_the_change():
@@ -575,8 +708,15 @@ def with_wider_act_hold(monkeypatch):
     monkeypatch.setattr(scheduler_module, "bank_harms", harms)
 
 
+def without_urgent_refresh_hold(monkeypatch):
+    monkeypatch.setattr(scheduler_module.Scheduler, "refresh_holds", lambda self, t, bank: False)
+
+
 def without_claims(monkeypatch):
+    # The urgent refresh hold alone ends a stream of row hits after about tREFI, within the
+    # checker's wait, so it is switched off too.
     monkeypatch.setattr(scheduler_module.Scheduler, "claims", lambda self, t, root, hi_roots: [])
+    without_urgent_refresh_hold(monkeypatch)
 
 
 def without_owner_slot_refresh_hold(monkeypatch):
