@@ -55,9 +55,10 @@ return.
 The input is a case file in ``tests/cases/`` (JSON). It gives the
 configuration registers, the requests (port, write, bank, row, column and the
 cycle from which the port may send it), seeded random traffic or 512-byte
-burst streams, and software events (commits, ``CTRL[0]``, ``CTRL[1]``). The
-model reports the cycle of every command, the lost slots, the latencies and
-the data-beat share, and runs its own checker on the result.
+burst streams, and software events (commits, ``CTRL[0]``, ``CTRL[1]``,
+``THROTTLE`` writes). The model reports the cycle of every command, the lost
+slots, the latencies and the data-beat share, and runs its own checker on the
+result.
 
 The checker is written apart from the scheduler. It replays the command trace
 against every DRAM timing rule and the refresh gap, checks same-block order and
@@ -95,6 +96,20 @@ requests, and on the slots that are lost when the guard is switched off.
        (a deadlock without that rule), a dropped port holding credits, an
        overrun that starts the change, and free cycles to HI ports first in
        degraded mode (DR-7).
+   * - Port dropped in degraded mode
+     - A ``THROTTLE`` write of 0 drops a port with three writes queued, and a
+       HI port reads their blocks. In degraded mode the controller goes back
+       to the change, the writes drain, degraded mode returns at the next
+       frame boundary, the reads wait at most 25 cycles and the return
+       completes. Dropped while returning, the return follows the second
+       change. Without the second change the reads wait for ever and every
+       return is cancelled by their overrun.
+   * - Urgent refresh
+     - A port streams row hits to bank 13, in normal mode with LO ports and in
+       degraded mode with HI ports. The refresh precharge goes tRTP after the
+       bank becomes urgent and the REFpb tRP later. Without the hold on the
+       bank's ACT, RD16 and WR16 the REFpb waits until the stream ends, past
+       2 x tREFI.
    * - Same-block order
      - A HI read behind an older LO write while another LO port streams row
        hits. The write issues within 64 cycles of the read's arrival (DR-4).
@@ -104,6 +119,17 @@ requests, and on the slots that are lost when the guard is switched off.
        tRTW, and none waits half the overrun limit. With the age cap for HI
        requests switched off, each of port 0's slots carries one write and the
        overrun starts the change (DR-31).
+   * - Claim order
+     - Three ports keep aged row hits on bank 9 while port 0 reads another row
+       of it, all LO in normal mode and all HI in degraded mode. The read waits
+       120 cycles. When a claimant's precharge gives way to every column claim,
+       it waits 3036 cycles, until the bank's urgent refresh (DR-45).
+   * - Aged LO reads among aged LO writes
+     - One port reads single blocks while three ports write single blocks,
+       all LO and past the age cap. The oldest claim sets the bus direction,
+       so no read waits more than 327 cycles, and with longer streams of
+       512-byte bursts the first read goes at cycle 45. Holding no direction,
+       the writes keep the bus and one read issues in 12,000 cycles.
    * - Aged HI read in degraded mode
      - A HI read waits behind its own port's stream of younger writes in
        degraded mode. It goes once it is older than the age cap and tWTR after
@@ -123,20 +149,18 @@ requests, and on the slots that are lost when the guard is switched off.
        (DR-30).
    * - Sustained workload
      - The workload of *Gyrolite-DMC interface*, section Sustained workload,
-       keeps data beats on 80.7% of the cycles from 1000 to 7960 (DR-3).
+       keeps data beats on 80.4% of the cycles from 1000 to 7960 (DR-3).
    * - Counterexamples
      - Each case that broke an earlier form of the rules passes, and fails
-       again when its rule is switched off.
+       again when its rule is switched off. The three cases of an aged or
+       draining request behind another port's row hits fail with the claims
+       and the urgent refresh hold switched off together, because the urgent
+       refresh alone ends the row hits after about tREFI, inside the
+       checker's wait of 16 frames.
 
-``make model-test`` runs 51 tests in about 22 seconds at c85fa76: 50 pass,
-and ``test_aged_lo_reads_among_longer_aged_lo_writes`` is a listed miss
-(strict xfail). In normal mode aged LO reads wait while aged LO writes of
-other ports keep coming, because rank 2 with both directions and no HI or
-pressing claim holds neither direction (*Gyrolite-DMC interface*, section
-Arbitration); over 12,000 cycles the first read goes in cycle 11729. The
-bench has no step for this case. The DR-42 case was a listed miss until its rule came into the model;
-the test stays, and a second test shows the same starvation under the rule of
-DR-36 alone on the denser case.
+``make model-test`` runs 58 tests in about 50 seconds at d37a014, and all 58
+pass. There is no listed miss. For the DR-42 case a second test shows the
+starvation under the rule of DR-36 alone on a denser case.
 
 Message model
 -------------
@@ -284,6 +308,29 @@ test.
      - ``degraded_aged_writes_of_other_ports``; judged one cycle late, as the
        RTL does, the rule of DR-36 alone no longer starves this case, and
        ``degraded_aged_writes_dense`` shows it
+   * - A port streams row hits to a bank whose refresh is urgent, and each
+       RD16 restarts tRTP before the refresh precharge (reference model)
+     - from the cycle after a bank becomes urgent until its REFpb, no ACT,
+       RD16 or WR16 goes to it except the slot owner's in its slot
+     - ``found_urgent_refresh_behind_row_hits``,
+       ``found_degraded_urgent_refresh_behind_row_hits``
+   * - An aged read of another row gives way with its precharge to every
+       younger aged row hit on its bank (reference model)
+     - a claimant gives way only to older claims, and in degraded order to HI
+       claims before LO claims (DR-45)
+     - ``found_aged_read_behind_aged_row_hits``,
+       ``found_degraded_aged_read_behind_aged_row_hits``
+   * - A port dropped in degraded mode keeps the root blockers of HI reads
+       queued, and their overrun cancels every return (reference model)
+     - a port dropped in degraded mode or while returning with requests
+       queued sends the controller back to the change
+     - ``found_dropped_root_in_degraded_mode``,
+       ``dropped_root_while_returning``
+   * - Aged LO reads wait while aged LO writes keep coming, because neither
+       direction is held between them (reference model)
+     - the oldest claim sets the direction when the strong claims do not
+     - ``found_aged_lo_read_among_aged_lo_writes``,
+       ``aged_both_directions``
 
 Known limits of the figures
 ---------------------------
@@ -294,11 +341,11 @@ it counts the queue write 3 cycles after AR (``QUEUE_WRITE_CYCLES`` in
 model's credit loop is 2 cycles, while the RTL's is 5.
 
 The data-beat share depends on the read and write mix and on the table. The
-workload of the interface specification reaches 80.7% in the model, and 82.6%
+workload of the interface specification reaches 80.4% in the model, and 78.9%
 with the age cap for HI requests switched off. With the age cap, port 0's
-reads that wait past it also take free cycles (port 0 issues 766 RD16 in the
-window instead of 446), and its reads, all in one bank group, follow each
-other at tCCD_L. With the same streams but HI ports that also write, or with
+reads that wait past it also take free cycles (port 0 issues 806 RD16 in the
+window instead of 484). Its reads, all in one bank group, follow each other at
+tCCD_L. With the same streams but HI ports that also write, or with
 reserved slots that alternate with free slots while LO ports write, the bus
 turns round at every slot, and the model at 32 entries with one shared pool
 gave 30% to 56%. That sweep has not been run again at 24 entries. The 75%
