@@ -22,9 +22,11 @@ STOP_ACK_DELAY = 3
 # order; None holds neither direction, the rule of DR-36 alone
 AGED_RUN = 8
 
-# in normal order, with the strong claims of both directions or none, the oldest claim sets
-# the direction; False holds neither direction
+# in normal order, with the strong claims of both directions or none, the oldest late claim
+# sets the direction; False holds neither direction
 OLDEST_DECIDES = True
+# age caps a claim waits before it is late
+LATE_CAPS = 3
 
 # candidate groups, lowest first
 OWNER = 0
@@ -161,6 +163,7 @@ class Scheduler:
         self.aged_run = 0
         self.aged_candidates = set()
         self.aged_judged = (None, None)
+        self.late_judged = (None, None)
 
         # refresh
         trefi = self.timing["trefi"]
@@ -512,13 +515,24 @@ class Scheduler:
 
         # In normal order the claimants that do not yield set the direction, whatever their
         # next command. With both directions among them, the strong claims decide when they
-        # are all of one direction, and otherwise the oldest claim does. An aged request then
-        # waits for the older claims and one turnaround.
+        # are all of one direction, and otherwise the oldest late claim does. While none is
+        # late neither direction is held, because turning to every aged claim costs the
+        # sustained workload its data beats. An aged request then waits for the late claims
+        # older than it and one turnaround.
         ranked = [] if degraded else [e for e in claims if e.port != owner and e.id not in inherited
                                       and e.id not in yielding]
         ranked_directions = {e.write for e in ranked}
         strong_directions = {e.write for e in self.strong_claims(ranked, hi_roots)}
         held = True
+
+        # Judge the oldest late claim one cycle before the rest of the direction, as the RTL
+        # registers it.
+        late = [e for e in ranked if t - e.written > LATE_CAPS * config.age_cap]
+        judged_late = min(late, key=lambda e: e.seq).write if late else None
+        late_cycle, late_direction = self.late_judged
+        if late_cycle != t - 1:
+            late_direction = judged_late
+        self.late_judged = (t, judged_late)
 
         if aged_direction is not None:
             direction = aged_direction
@@ -526,8 +540,8 @@ class Scheduler:
             direction = ranked_directions.pop()
         elif ranked and len(strong_directions) == 1:
             direction = strong_directions.pop()
-        elif ranked and OLDEST_DECIDES:
-            direction = min(ranked, key=lambda e: e.seq).write
+        elif ranked and OLDEST_DECIDES and late_direction is not None:
+            direction = late_direction
         elif ranked:
             held = False
             direction = self.write_phase

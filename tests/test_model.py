@@ -473,7 +473,7 @@ def aged_stream_runs():
 
 
 def test_aged_lo_streams_take_the_bus_by_age(monkeypatch):
-    # in normal order the oldest claim turns the bus between aged LO streams of both
+    # in normal order the oldest late claim turns the bus between aged LO streams of both
     # directions, and the aged run counts only in degraded order
     runs, aged_run = aged_stream_runs()
     print(f"{len(runs)} runs against aged requests, longest {max(runs)}")
@@ -520,10 +520,9 @@ def test_aged_hi_read_turns_the_bus_from_aged_lo_writes():
 
 
 def test_aged_hi_read_waits_without_strong_claims(monkeypatch):
-    # without strong claims, and with neither direction held between aged claims of both, the
-    # writes keep the bus
+    # without strong claims the HI reads hold no direction before they are late, and the writes
+    # keep the bus
     monkeypatch.setattr(scheduler_module.Scheduler, "strong_claims", lambda self, ranked, hi_roots: [])
-    monkeypatch.setattr(scheduler_module, "OLDEST_DECIDES", False)
     _, result = run_case("aged_hi_read_among_aged_writes")
     counts = lo_writes_after_aged_hi_reads(result)
     print(f"LO WR16 after each aged HI read {counts}")
