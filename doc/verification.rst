@@ -126,10 +126,11 @@ requests, and on the slots that are lost when the guard is switched off.
        it waits 3036 cycles, until the bank's urgent refresh (DR-45).
    * - Aged LO reads among aged LO writes
      - One port reads single blocks while three ports write single blocks,
-       all LO and past the age cap. The oldest claim sets the bus direction,
-       so no read waits more than 327 cycles, and with longer streams of
-       512-byte bursts the first read goes at cycle 45. Holding no direction,
-       the writes keep the bus and one read issues in 12,000 cycles.
+       all LO and past the age cap. The oldest claim that has waited three
+       age caps (192 cycles) sets the bus direction, so no read waits more
+       than 297 cycles, and with longer streams of 512-byte bursts the first
+       read goes at cycle 94. Holding no direction, the writes keep the bus
+       and one read issues in 12,000 cycles.
    * - Aged HI read in degraded mode
      - A HI read waits behind its own port's stream of younger writes in
        degraded mode. It goes once it is older than the age cap and tWTR after
@@ -149,7 +150,7 @@ requests, and on the slots that are lost when the guard is switched off.
        (DR-30).
    * - Sustained workload
      - The workload of *Gyrolite-DMC interface*, section Sustained workload,
-       keeps data beats on 80.4% of the cycles from 1000 to 7960 (DR-3).
+       keeps data beats on 84.1% of the cycles from 1000 to 7960 (DR-3).
    * - Counterexamples
      - Each case that broke an earlier form of the rules passes, and fails
        again when its rule is switched off. The three cases of an aged or
@@ -158,7 +159,7 @@ requests, and on the slots that are lost when the guard is switched off.
        refresh alone ends the row hits after about tREFI, inside the
        checker's wait of 16 frames.
 
-``make model-test`` runs 58 tests in about 50 seconds at d37a014, and all 58
+``make model-test`` runs 58 tests in about 50 seconds at 69d62cc, and all 58
 pass. There is no listed miss. For the DR-42 case a second test shows the
 starvation under the rule of DR-36 alone on a denser case.
 
@@ -328,7 +329,8 @@ test.
        ``dropped_root_while_returning``
    * - Aged LO reads wait while aged LO writes keep coming, because neither
        direction is held between them (reference model)
-     - the oldest claim sets the direction when the strong claims do not
+     - the oldest claim that has waited three age caps sets the direction
+       when the strong claims do not
      - ``found_aged_lo_read_among_aged_lo_writes``,
        ``aged_both_directions``
 
@@ -341,11 +343,13 @@ it counts the queue write 3 cycles after AR (``QUEUE_WRITE_CYCLES`` in
 model's credit loop is 2 cycles, while the RTL's is 5.
 
 The data-beat share depends on the read and write mix and on the table. The
-workload of the interface specification reaches 80.4% in the model, and 78.9%
+workload of the interface specification reaches 84.1% in the model, and 80.8%
 with the age cap for HI requests switched off. With the age cap, port 0's
-reads that wait past it also take free cycles (port 0 issues 806 RD16 in the
-window instead of 484). Its reads, all in one bank group, follow each other at
-tCCD_L. With the same streams but HI ports that also write, or with
+reads that wait past it also take free cycles (port 0 issues 774 RD16 in the
+window instead of 454). Its reads, all in one bank group, follow each other at
+tCCD_L. When the oldest aged claim sets the direction instead of the oldest
+late one, the bus turns 66 times in the window instead of 43 and the share
+falls to 80.4%. With the same streams but HI ports that also write, or with
 reserved slots that alternate with free slots while LO ports write, the bus
 turns round at every slot, and the model at 32 entries with one shared pool
 gave 30% to 56%. That sweep has not been run again at 24 entries. The 75%
