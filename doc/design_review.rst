@@ -760,17 +760,25 @@ result.
        Seen in the bench's tuning sweeps of the DR-42 step: port 1's reads of
        bank 11 wait while port 3 writes row 1 of bank 11 every 22 cycles,
        port 1 overruns and the return to normal mode is cancelled. The RTL of
-       release 1.1 and that of the ECO behave the same.
+       release 1.1 and that of the ECO behave the same. Release 1.3's claims
+       left a case: a claimant whose next command is a precharge gave way to
+       every claim whose next command was a column command on the bank. Row
+       hits that keep coming pass the age cap and become such claims, so an
+       aged read of another row waited 3,216 cycles behind three LO ports'
+       row hits in normal mode, and 2,442 cycles in degraded mode with every
+       port HI.
      - medium
-     - Fixed (release 1.3; commits a8267d9, 32694cf and 933a797). An
+     - Fixed (release 1.4; commits a8267d9, 32694cf, 933a797 and 8d515c3). An
        aged, pressing or draining request claims its bank, in every mode,
        and requests of lower rank whose command would restart the bank timer
        that it waits for, or close the row that it opened, are held back,
        never the slot owner's own commands in its reserved slot (*Gyrolite-DMC
        interface*, section Arbitration). Because the claims are registered
        and gathered by the bank scan, a hold can come up to 18 cycles late.
-       The owner's own precharge is kept clear of such a request by the rule
-       that tWTR and tRTW stay below tRAS (section Configuration rules). The
+       The claims of a bank are taken in order of age, HI before LO in
+       degraded mode, and a claimant gives way only to a claim before it, so
+       the first claim never waits for another. The owner's own precharge can
+       still close a claimant's row, which the claimant then opens again. The
        same claim serves an LO request, and a HI request without reserved
        slots, behind another port's row hits in normal mode and a draining
        request during the change.
@@ -779,11 +787,14 @@ result.
        a drain behind row hits, which fail on release 1.2's RTL, and the
        ``hazard`` steps in which aged and pressing requests turn the bus,
        with the slot judge in every run (``runs/2026-12-28-bench-issue27.txt``).
-       The last ``mode`` step builds the case above: port 3 writes row 1 of
+       A ``mode`` step builds the first case: port 3 writes row 1 of
        bank 11 every 22 cycles in degraded mode while HI port 1 reads row 2.
        On release 1.2's RTL port 1's reads get no RD16 in 562 cycles and the
        return is cancelled, and on release 1.3's RTL they wait at most 119
        cycles and the return completes
-       (``runs/2026-12-29-bench-dr45.txt``). These are standing runs of
-       sign-off's ``bench``, which passed at every level in the thirteenth
-       build (release 1.3). No step builds a tWTR above tRAS.
+       (``runs/2026-12-29-bench-dr45.txt``). The ``latency`` and ``mode``
+       steps with aged reads among aged row hits build the second case: on
+       release 1.3's RTL the read waits 3,216 cycles and, in degraded mode,
+       up to 2,737, and on release 1.4's RTL 138 and at most 143 cycles
+       (``runs/2026-12-29-bench-issue37.txt``). These are standing runs of
+       sign-off's ``bench``. No step builds a tWTR above tRAS.
