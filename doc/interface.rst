@@ -1645,9 +1645,9 @@ command is a column command to the open row, and with its column command to one
 that needs another row. In degraded mode and while returning, a HI request
 gives way only to claims of HI requests. The first claim on a bank therefore
 never waits for another, and an aged request waits only for the claims before
-it. An ACT is never held back by a claim. The hold never applies to the slot owner's own commands
-in its reserved slot, nor to a request that acts as the owner's there (see
-`Same-block ordering`_).
+it. An ACT is never held back by a claim. The hold never applies to the slot
+owner's own commands in its reserved slot, nor to a request that acts as the
+owner's there (see `Same-block ordering`_).
 
 The scheduler gathers the claims of a bank as it visits the banks, one a cycle,
 from claims registered in the cycle before. A hold therefore starts up to 18

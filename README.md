@@ -97,19 +97,21 @@ derate, so paths through them are estimates.
   specification used to state; the specification now states the rule as built.
 - Issue 27, fault 2, case C (a row closed before its column when tWTR is above
   tRAS) is answered by a configuration rule (tWTR and tRTW below tRAS), not by the
-  RTL. No bench step runs such a timing.
-- In normal mode, rank 2 with aged requests of both directions and no HI or pressing
-  claim holds neither direction, so an aged LO read can wait while aged LO writes of
-  other ports keep coming (the model's listed miss
-  `test_aged_lo_reads_among_longer_aged_lo_writes`, as in release 1.2). A run of 8 in
-  normal mode too cost the sustained workload 8 points of data beats (76.0% against
-  84.4%) and was not kept. The bench has no step for this case.
+  RTL. No bench step runs such a timing. The slot owner's own PREpb can still close a
+  claimant's row before its column command, which the direction hold or the guard
+  keeps back, and the claimant then opens the row again (interface specification,
+  section Arbitration).
+- In normal mode an aged request sets the bus direction against aged requests of the
+  other direction only once it has waited 192 cycles, so an aged LO read among aged
+  LO writes waits up to 192 cycles before the bound of section Arbitration starts.
+  Turning the bus at the age cap (64 cycles) cost the bench's sustained workload 7
+  points of data beats (runs/2026-12-29-bench-issue37.txt).
+- The bench's steps for the aged read behind aged row hits pass by 16 to 21 cycles on
+  this RTL. The issue's cases at 40 queue entries were not run: the bench builds the
+  queue at 24.
 - A bank claim's hold can start and end up to 18 cycles late (the bank scan), which
   the interface specification relies on tRAS to absorb; the configuration rules ask
   only tRAS of at least tRCD.
-- A port whose `THROTTLE` limit is written to 0 in degraded mode is stopped and its
-  queued requests wait for normal mode; a HI request behind one of them can overrun,
-  and an overrun cancels the return. No rule excludes such a write.
 - The fault 3 step with aged HI requests misses on release 1.2's RTL because its HI
   reads get no column at all, not on its count of LO columns of the other direction.
 - The slot judge cannot tell a refresh precharge of a private bank from a queued
