@@ -6,6 +6,206 @@ Each release is the hard macro ``dmc_top``, with its partitions ``dmc_port``
 (placed four times) and ``dmc_sched``, from one build whose levels are all
 SIGNOFF PASS. The latest comes first.
 
+Release 1.4
+===========
+
+Release 1.4 mends four faults of release 1.3's scheduler (issue 37) and states
+two arbitration rules of *Gyrolite-DMC interface* as release 1.3 already
+selects (issue 36). It is a new layout of the scheduler and the top; the port
+partition's RTL and flow inputs are release 1.3's, and its layout gives release
+1.3's figures. It is commit 76b3eac. Every level is SIGNOFF PASS in the
+fourteenth build, one ``make signoff`` of one commit, every project check
+passed in the same run, and ``signoff run --release`` passed at every level on
+that build's databases.
+
+Commit and run
+--------------
+
+The fourteenth build (run record *Fourteenth build: release 1.4*,
+``runs/2026-12-29-fourteenth-build.rst``) started from an empty build folder
+on a new machine. The port partition was built with ``make dmc_port-views``
+at d66dd3a and the scheduler with ``make dmc_sched-views`` at 117211d, whose
+flow inputs are those of the release. ``make signoff THREADS=4
+THREADS_dmc_top=14 SIGNOFF_FLAGS=--record`` then ran once on 772f2b9 in a
+checkout with no local change, built the top, signed off every level and ran
+the project's checks. The release commit 76b3eac adds the build's figures in
+``runs/signoff.csv``. The build's record, excerpts and picture, these notes and
+the README followed in later commits, which change no file that the flow or
+sign-off reads. On a clean checkout of 76b3eac, each level ran ``signoff run
+signoff/LEVEL.toml --release``, and ``make handoff`` wrote the views
+(``runs/2026-12-29-release-1.4.txt``).
+
+No script or patch of an earlier ECO or metal change is left out of this
+layout: the routed database's timing ECO (``flow/scripts/eco.tcl``) runs in
+every build as a stage of the flow.
+
+The changes and their reasons
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - fault
+     - change
+     - reason
+   * - 1 (high)
+     - From the cycle after a bank becomes urgent until its REFpb, no ACT,
+       RD16 or WR16 of a request goes to the bank, in every mode, except the
+       slot owner's own commands in its reserved slot (8d515c3).
+     - The refresh precharge was offered only while tRTP allowed it, and
+       another port's row hits restarted tRTP every 4 cycles, so the gap
+       between two REFpb to a bank had no bound (6,576 cycles in the bench
+       step against 2 x tREFI = 6,240).
+   * - 2 (high)
+     - The claims on a bank are taken in order of age, HI before LO in
+       degraded mode, and a claimant gives way only to a claim before it
+       (8d515c3).
+     - A claimant that needed a precharge gave way to every claim whose next
+       command was a column command on the bank, and row hits that kept
+       coming became such claims, so an aged read of another row waited
+       3,216 cycles (DR-45).
+   * - 3 (high)
+     - A port dropped in degraded mode or while returning with requests
+       queued starts the change again: its requests drain, and degraded
+       mode takes effect at the next frame boundary after the drain. A
+       requested return is kept (8d515c3).
+     - The dropped port's queued requests waited for normal mode, a HI read
+       behind one of them under the same-block rule overran, and the
+       overrun cancelled every return.
+   * - 4 (medium)
+     - In normal mode, when the requests that set the direction are of both
+       directions and the strong ones do not decide, the oldest of them that
+       has waited three age caps (192 cycles) sets the direction (8d515c3).
+     - No direction was held, and a stream of aged writes kept an aged LO
+       read waiting for thousands of cycles. Turning the bus at the age cap
+       itself cost the sustained workload 7 points of data beats, because
+       single aged writes among aged reads then took two turnarounds each.
+
+Issue 36 changes section Arbitration of the interface specification only: the
+direction hold and the write batch's direction count an LO request only while
+its row is open, and the slot owner's own PREpb can close a claimant's row
+before its column command, after which the claimant opens it again. The
+configuration rule that keeps tWTR and tRTW below tRAS stays, without the
+claim that it keeps the owner's PREpb clear of the claimant.
+
+The other commits since release 1.3 change the bench, the reference model,
+the documents and the run records. One bench change (117211d) lets the slots
+step skip a late owner read whose bank a REFpb selected before the AR keeps
+shut past the slot, as it already skipped one behind a WR16; with the new
+scheduler's timing 7 seeds of ``make bench-sweep`` met that case. The
+outlines, the pin order of every level, the power grid and the budget set are
+release 1.3's. Between release 1.3 (9f5aa14) and release 1.4 the RTL differs
+only in ``rtl/sched/dmc_sched.sv``, ``dmc_sched_mode.sv``,
+``dmc_sched_queue.sv`` and ``dmc_sched_refresh.sv``, and the flow not at all.
+
+Each fault has a bench step that fails on release 1.3's RTL and passes on
+release 1.4's (``runs/2026-12-29-bench-issue37.txt``; *Verification*, section
+Testbench runs, table Steps for the rules that release 1.3 broke). ``make model-test`` gives 58
+passed, with no listed miss.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - ``make signoff`` (fourteenth build, ``--record``)
+     - ``signoff run --release``
+     - Outline
+   * - ``dmc_port``
+     - SIGNOFF PASS, 28 checks
+     - see below
+     - 77 x 145.8 um (as 1.3)
+   * - ``dmc_sched``
+     - SIGNOFF PASS, 27 checks
+     - see below
+     - 114 x 114.75 um (as 1.3)
+   * - ``dmc_top``
+     - SIGNOFF PASS, 29 checks
+     - see below
+     - 476 x 216.27 um (as 1.3)
+
+Nothing is entered in ``signoff/pending``. The project's checks (``make checks
+check-faults``) passed at the end of the same ``make signoff``: scan shift,
+four-state reset, flat timing at SS and FF in both modes (54 pairs of parts in
+functional mode and 56 in scan shift, no violation), flat skew (every port
+register within 62.5 ps of the mean, worst 45.1 ps at SS), level figures and
+feed IR, with every planted fault caught.
+
+.. list-table:: Figures of the fourteenth build (release 1.3's in parentheses)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``dmc_port``
+     - ``dmc_sched``
+     - ``dmc_top``
+   * - worst setup slack (SS), hold slack (FF), ps
+     - +5.2, +7.7 (the same)
+     - +7.5, +1.3 (+5.3, +7.3)
+     - +37.8, +4.5 (+15.7, +4.8)
+   * - synthesized cells
+     - 17,824 (the same)
+     - 63,757 (60,519); 57,212 without buffers and ties (limit 60,000)
+     - 10,071 of its own (the same)
+   * - clock-pin slew at TT, port register skew at SS
+     - 53.5, 26.2 ps (the same)
+     - 46.4, 6.4 ps (49.6, 8.7)
+     - 26.9, 52.1 ps (28.2, 45.5)
+   * - worst data slew (limit 320 ps)
+     - 293.7 ps (the same)
+     - 293.3 ps (246.8)
+     - 309.8 ps (310)
+   * - static IR drop
+     - 0.28%
+     - 0.22% (0.23%)
+     - 2.08%
+   * - coverage, lines and branches
+     - 99.5%, 99.5%
+     - 99.8%, 99.6%
+     - 99.8%, 99.5%
+   * - mutants caught (control mutants)
+     - 100% (100%)
+     - 93.3% (96.7%), survivors 19 and 29 (100%)
+     - 96.7% (100%), survivor 10 (100%)
+
+At the top the sustained workload keeps 88.1% of the DFI cycles busy with data
+(85.5%), a read takes 6 cycles to its first DFI command and 5 from the DFI
+data to R valid, no reserved slot is lost, and the DR-42 step's aged read waits
+186 cycles (139) against ``OVERRUN_LIMIT`` 512.
+
+The scheduler's hold at FF, +1.3 ps, is its lowest margin and lower than
+release 1.3's +7.3 ps. The top's setup at SS rose to +37.8 ps; its routed ECO
+moved 9 clock buffers to SLVT for hold into the partitions, the root buffer
+``clkbuf_0_core_clk`` among them, and its port register skew, 52.1 ps against
+62.5, is higher than release 1.3's 45.5 ps.
+
+Open items
+----------
+
+- **Mutant survivors.** Scheduler survivor 19 (``read_before`` stuck at 1 in
+  the new direction logic, which always turns the bus to reads) and top
+  survivor 10 (``u_sched.u_slot.s1_later_ahead_q[8]`` stuck at 0) are new in
+  this build's draw. The steps written for them came after the release commit
+  (*Verification*, section Coverage and mutants). Scheduler survivor 29 is
+  judged not killable, as before.
+- **Bench run time.** The twelve sign-off runs take about 36 s together on a
+  loaded machine, against sign-off's guidance of 40 s.
+- **The bench's steps for an aged read behind aged row hits** pass by 16 to
+  21 cycles, and the issue's cases at 40 queue entries were not run.
+- **Direction threshold.** An aged request sets the direction against aged
+  requests of the other direction only after 192 cycles.
+- **Fault 4 of issue 27, fault 2 case C, the 18-cycle claim latency, the slot
+  judge's private refresh check, the top's GDS and the estimates** stand as
+  in release 1.3, below.
+- **Not covered by any check:** current density in the supply grid, the
+  chip's drop up to the bumps, the inside of the register files, antennas
+  (the kit has no rules), devices in LVS (sign-off traces metal and vias to
+  the pins), and DRC outside the windows that sign-off samples.
+
 Release 1.3
 ===========
 

@@ -11,10 +11,10 @@ The design has two levels: the port partition `dmc_port` (placed four times, ten
 `fakeregfile_64x64` macros each), the scheduler partition `dmc_sched`, and the top
 `dmc_top` with the DFI data path, the register port and the reset and clock plan.
 
-![dmc_top routed floorplan, release 1.3](runs/2026-12-29-dmc_top-release-1.3.png)
+![dmc_top routed floorplan, release 1.4](runs/2026-12-29-dmc_top-release-1.4.png)
 
-The picture is the routed top of release 1.3 (476 x 216.27 um, the thirteenth build,
-runs/2026-12-28-thirteenth-build.rst), drawn by `make picture` (scripts/draw_top.py) from
+The picture is the routed top of release 1.4 (476 x 216.27 um, the fourteenth build,
+runs/2026-12-29-fourteenth-build.rst), drawn by `make picture` (scripts/draw_top.py) from
 the routed database: the five partition instances, the keep-out, the placement
 blockages, the pin edges and the top's own cells coloured by unit, with the hold
 delay cells apart. Its floorplan, outlines and pin order are release 1.1's.
@@ -24,58 +24,55 @@ table (doc/design_review.rst) or in the release notes (doc/release.rst). The out
 are fixed at the freeze from the fifth build's routed occupancy: `dmc_port` 77 x 145.8
 um, `dmc_sched` 114 x 114.75 um, the top 476 x 216.27 um.
 
-**Status: release 1.3, every level SIGNOFF PASS in one pass of `make signoff`, and
-every project check passes.** Release 1.3 mends the five RTL faults and the flow
-constraint of issue 27 and closes DR-45: a port throttled to 0 is a dropped port; an
-aged, pressing or draining request claims its bank and sets the bus direction whatever
-its next command; a private bank is never refreshed in its owner's reserved slot; the
-return FIFO's assertion allows the largest read latency; and the flow's budgets for
-`scan_en` and `scan_mode` come from the 10 ns shift clock (`make check-scan-budget`).
-Each bench step for these faults fails on release 1.2's RTL and passes on release 1.3's
-(runs/2026-12-28-bench-issue27.txt, runs/2026-12-29-bench-dr45.txt). The thirteenth
-build (runs/2026-12-28-thirteenth-build.rst) built every level on a clean clone with an
-empty build folder (the partitions first, at 4ef3f2e, whose flow inputs are 90fe052's)
-and ran `make signoff THREADS=4 THREADS_dmc_top=14 SIGNOFF_FLAGS=--record` once on
-90fe052. It gave SIGNOFF PASS at `dmc_port` (28
-checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks check-faults`
-passed: flat timing at SS and FF in both modes, flat skew (45.7 ps at SS against
-62.5), scan shift, four-state reset, level figures and feed IR, with every planted fault
-caught. `signoff/pending` is empty. **Release 1.3** is commit 9f5aa14
-(90fe052 with the build's figures in `runs/signoff.csv`): `signoff run --release` gave
-SIGNOFF PASS at `dmc_port` (29 checks), `dmc_sched` (28) and `dmc_top` (30, control
-mutants 20 of 20), and `make handoff` passed its manifest check. `make handoff-compare`
-against release 1.2 was not run, because release 1.2's hand-off is not on this machine
-(doc/release.rst, runs/2026-12-29-release-1.3.txt).
+**Status: release 1.4, every level SIGNOFF PASS in one pass of `make signoff`, and
+every project check passes.** Release 1.4 mends four scheduler faults of release 1.3
+(issue 37): an urgent refresh keeps requests off its bank; the claims on a bank are
+taken in order of age, so an aged precharge no longer gives way to younger row hits
+(DR-45); a port dropped in degraded mode with requests queued starts the change again,
+so a HI request behind one of them is served and the return completes; and in normal
+mode the oldest request that has waited 192 cycles sets the bus direction. It also
+states two arbitration rules of the interface specification as the scheduler selects
+(issue 36). Each bench step for these faults fails on release 1.3's RTL and passes on
+release 1.4's (runs/2026-12-29-bench-issue37.txt). The fourteenth build
+(runs/2026-12-29-fourteenth-build.rst) built every level from an empty build folder,
+the partitions first, and ran `make signoff THREADS=4 THREADS_dmc_top=14
+SIGNOFF_FLAGS=--record` once on 772f2b9. It gave SIGNOFF PASS at `dmc_port` (28
+checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks check-faults` passed:
+flat timing at SS and FF in both modes, flat skew (45.1 ps at SS against 62.5), scan
+shift, four-state reset, level figures and feed IR, with every planted fault caught.
+`signoff/pending` is empty. **Release 1.4** is commit 76b3eac (772f2b9 with the
+build's figures in `runs/signoff.csv`); its `signoff run --release` results are in
+doc/release.rst and runs/2026-12-29-release-1.4.txt.
 
 No script or patch of an earlier ECO or metal change is outside this layout: the
 routed database's timing ECO (`flow/scripts/eco.tcl`) is a stage of every build.
 
 ## Targets and results
 
-From the thirteenth build, release 1.3 (sign-off `--record`, commit 90fe052,
-runs/2026-12-28-thirteenth-build.rst), unless the row says otherwise.
+From the fourteenth build, release 1.4 (sign-off `--record`, commit 772f2b9,
+runs/2026-12-29-fourteenth-build.rst), unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| DFI data beats, sustained workload | at least 75% | 85.5% | sign-off `bench`, `+test=workload` |
+| DFI data beats, sustained workload | at least 75% | 88.1% | sign-off `bench`, `+test=workload` |
 | AXI read request to first DFI command | at most 6 cycles | 6 cycles | the same |
 | DFI read data to AXI R valid | at most 7 cycles | 5 cycles | the same |
-| aged HI read's wait in degraded mode (DR-42 step) | at most `OVERRUN_LIMIT` (512 cycles in the step) | 139 cycles, then the return to normal mode and the dropped port's first read | sign-off `bench`, `+test=mode` |
-| reserved slots lost | 0 in either mode | 0 in all 13 standing runs; 0 in `make bench-sweep` (random 1 to 80, table 1 to 40, slots 1 to 30, 150 of 150 pass) | sign-off `bench`; `make bench-sweep` with the bench of 2caef0c (runs/2026-12-29-bench-sweep.txt) |
+| aged HI read's wait in degraded mode (DR-42 step) | at most `OVERRUN_LIMIT` (512 cycles in the step) | 186 cycles, then the return to normal mode and the dropped port's first read | sign-off `bench`, `+test=mode` |
+| reserved slots lost | 0 in either mode | 0 in all 13 standing runs; 0 in `make bench-sweep` (random 1 to 80, table 1 to 40, slots 1 to 30, 150 of 150 pass) | sign-off `bench`; `make bench-sweep` with the bench of 117211d (runs/2026-12-29-bench-issue37.txt) |
 | die area goals | port 10,780 to 11,810 um2, scheduler 12,530 to 13,650 um2, top at most 106,000 um2 | 11,227, 13,082 and 102,945 um2 | sign-off `goals` |
-| setup, routed, every mode and corner | no violation | `dmc_port` +5.2 ps, `dmc_sched` +5.3 ps, `dmc_top` +15.7 ps (TNS 0 at every level; release 1.2: +4.3, +5.1, +35.7) | sign-off `slack` |
-| hold, routed, every mode and corner | no violation | `dmc_port` +7.7 ps, `dmc_sched` +7.3 ps, `dmc_top` +4.8 ps (at FF; release 1.2: +5.4, +3.7, +4.9) | the same |
-| clock-pin slew at TT | at most 60 ps | 53.5, 49.6 and 28.2 ps | sign-off `clocks` |
-| port register skew | at most 62.5 ps from the mean | 26.2, 8.7 and 45.5 ps (SS) | the same |
-| electrical limits | Liberty's and the SDC's | clean at every level; worst data slew 293.7, 246.8 and 310 ps against 320 | sign-off `electrical` |
-| static IR drop | 0.5% a partition, 2.5% top | 0.28%, 0.23% and 2.08% | sign-off `ir` |
+| setup, routed, every mode and corner | no violation | `dmc_port` +5.2 ps, `dmc_sched` +7.5 ps, `dmc_top` +37.8 ps (TNS 0 at every level; release 1.3: +5.2, +5.3, +15.7) | sign-off `slack` |
+| hold, routed, every mode and corner | no violation | `dmc_port` +7.7 ps, `dmc_sched` +1.3 ps, `dmc_top` +4.5 ps (at FF; release 1.3: +7.7, +7.3, +4.8) | the same |
+| clock-pin slew at TT | at most 60 ps | 53.5, 46.4 and 26.9 ps | sign-off `clocks` |
+| port register skew | at most 62.5 ps from the mean | 26.2, 6.4 and 52.1 ps (SS) | the same |
+| electrical limits | Liberty's and the SDC's | clean at every level; worst data slew 293.7, 293.3 and 309.8 ps against 320 | sign-off `electrical` |
+| static IR drop | 0.5% a partition, 2.5% top | 0.28%, 0.22% and 2.08% | sign-off `ir` |
 | DRC, LVS, router violations | clean | 0 judged markers, LVS clean and router clean at every level (the deck on sampled windows) | sign-off `drc`, `lvs`, `routing` |
-| coverage, lines and branches | at least 90% | 99.5%/99.5%, 100%/99.8% and 99.9%/99.7% | sign-off `coverage` |
-| mutants caught | at least 85% | 100%, 96.7% and 100% (control mutants 100% at every level) | sign-off `mutants` |
-| cells, buffers and ties aside | at most 60,000 at each partition (sign-off `size`) | 16,837 and 54,329 (17,824 and 60,519 synthesized with buffers and ties) | sign-off `size` |
-| power | none set | 63.7 mW, 8.4 mW and 270.6 mW | sign-off `power` (typical corner) |
-| flat timing, SS and FF, func and shift | no violation | no violation: worst setup +10.9 ps (func, SS, `u_port2/wd_valid` to `dfi_wrdata_mask[29]`), worst hold +32.4 ps at SS and +9.4 ps at FF, over 54 pairs of parts in func and 56 in shift | `make checks` |
-| flat skew of the interface registers | within 62.5 ps of the mean | 45.7 ps at SS and 30.4 ps at FF (release 1.2: 53.2 and 34.8) | `make checks` |
+| coverage, lines and branches | at least 90% | 99.5%/99.5%, 99.8%/99.6% and 99.8%/99.5% | sign-off `coverage` |
+| mutants caught | at least 85% | 100%, 93.3% and 96.7% (control mutants 100% at every level); survivors sched 19 and 29, top 10 | sign-off `mutants` |
+| cells, buffers and ties aside | at most 60,000 at each partition (sign-off `size`) | 16,837 and 57,212 (17,824 and 63,757 synthesized with buffers and ties) | sign-off `size` |
+| power | none set | 63.7 mW, 8.5 mW and 270.8 mW | sign-off `power` (typical corner) |
+| flat timing, SS and FF, func and shift | no violation | no violation over 54 pairs of parts in func and 56 in shift | `make checks` |
+| flat skew of the interface registers | within 62.5 ps of the mean | 45.1 ps at SS (release 1.3: 45.7) | `make checks` |
 
 Figures in a cell without names are for `dmc_port`, `dmc_sched` and `dmc_top`, in
 that order. Register-file figures rest on the macro's typical-only Liberty with a 10%
@@ -83,13 +80,18 @@ derate, so paths through them are estimates.
 
 ## Open items
 
-- The top's setup margin at SS is +15.7 ps against release 1.2's +35.7 ps, on the
-  same family of path (`u_port2/wd_valid` to `u_wr_station.dfi_wrdata_mask[29]`): the
-  new scheduler's views moved the top's placement (doc/release.rst, section Release
-  1.3). The top's hold at FF is +4.8 ps (`axi1_rready` into `u_port1`), and rests on
-  the routed ECO's 8 clock buffers moved to SLVT for hold into the partitions.
-- The top's worst data slew is 310 ps at SS (`output3500/Y`) against the limit of 320
-  ps, and the port's 293.7 ps.
+- The scheduler's hold margin at FF is +1.3 ps (release 1.3: +7.3 ps), and the top's
+  port register skew 52.1 ps against 62.5 (45.5). The top's hold at FF, +4.5 ps, rests
+  on the routed ECO's 9 clock buffers moved to SLVT for hold into the partitions, the
+  root buffer `clkbuf_0_core_clk` among them (doc/release.rst, section Release 1.4).
+- The worst data slews are 309.8 ps at the top (`output3486/Y`), 293.3 ps in the
+  scheduler and 293.7 ps in the port, against the limit of 320 ps.
+- Mutant survivors of the fourteenth build's draw: sched 19 (`read_before` stuck at 1
+  in the new direction logic) and top 10 (`u_sched.u_slot.s1_later_ahead_q[8]` stuck
+  at 0). Their steps came after the release commit (doc/verification.rst); sched 29 is
+  judged not killable, as before.
+- The twelve sign-off runs of the bench take about 36 s together on a loaded machine,
+  against sign-off's guidance of 40 s.
 - Issue 27, fault 4: the RTL holds a private bank's refresh through every cycle of
   its owner's reserved slots and while the owner's next slot starts within tRFCpb
   (tRP + tRFCpb for the precharge). It does not confine the refresh to the owner's
