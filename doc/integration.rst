@@ -22,7 +22,11 @@ the power grid and the budget set of release 1.1; its figures are marked
 record *Thirteenth build: release 1.3*,
 ``runs/2026-12-28-thirteenth-build.rst``) keeps them too, with new layouts of
 the scheduler and the top and the port's layout under the flow's new scan
-budget; its figures are marked (thirteenth build).
+budget; its figures are marked (thirteenth build). Release 1.4 (the
+fourteenth build, run record *Fourteenth build: release 1.4*,
+``runs/2026-12-29-fourteenth-build.rst``) keeps them too, with new layouts of
+the scheduler and the top and release 1.3's port layout; its sign-off status
+is below, and its other figures are in that record.
 
 
 Outline and placement
@@ -926,14 +930,15 @@ Sign-off status
 ===============
 
 Every level is signed off, and the macro is clear of the project's own
-checks. The thirteenth build (release 1.3), one ``make signoff`` of commit
-90fe052 on a clean clone with an empty build folder, gave these verdicts,
-each as its ``report.json`` states it, and the project's checks at the end
-of the same ``make signoff`` gave those of the last two rows
-(``runs/2026-12-28-thirteenth-build.rst``; the eleventh build, release 1.2,
-and the tenth, release 1.1, gave the same verdicts):
+checks. The fourteenth build (release 1.4), one ``make signoff`` of commit
+772f2b9 on an empty build folder with the partitions built first, gave these
+verdicts, each as its ``report.json`` states it, and the project's checks at
+the end of the same ``make signoff`` gave those of the last two rows
+(``runs/2026-12-29-fourteenth-build.rst``; the thirteenth build, release 1.3,
+the eleventh, release 1.2, and the tenth, release 1.1, gave the same
+verdicts):
 
-.. list-table:: Verdicts (thirteenth build)
+.. list-table:: Verdicts (fourteenth build)
    :header-rows: 1
    :widths: 22 20 58
 
@@ -951,12 +956,10 @@ and the tenth, release 1.1, gave the same verdicts):
      - nothing, 29 checks passed
    * - flat timing, SS and FF, both modes
      - PASS
-     - nothing, 54 pairs of parts in functional mode and 56 in scan shift;
-       worst setup +10.9 ps (SS), worst hold +32.4 ps at SS and +9.4 ps at FF
+     - nothing, 54 pairs of parts in functional mode and 56 in scan shift
    * - flat skew, SS and FF, functional mode
      - PASS
-     - nothing; worst 45.7 ps from the mean at SS and 30.4 ps at FF (see
-       Clocks)
+     - nothing; worst 45.1 ps from the mean at SS (see Clocks)
 
 The checks that are not in these counts had nothing to judge (N/A). At every
 level ``frozen`` found that the configuration freezes nothing, ``antenna``
