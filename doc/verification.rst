@@ -1075,6 +1075,29 @@ the RTL outside the repository with the mutant written in by hand in
        off-row mark of port 0's third entry and port 1's second entry
        although port 0's entry is empty, and holds the ACT to the last cycle
        of slot 5, 105 cycles later.
+   * - sched 19
+     - ``hazard``, aged LO writes among aged LO reads
+     - The mirror of the step for aged LO reads among aged LO writes, run
+       after it from a reset of both domains for 3000 cycles. Port 3 writes
+       one beat at a time to bank 0, row after row through its 64 columns,
+       with three writes waiting on AW, and ports 0, 1 and 2 read banks 1, 2
+       and 3 in the same way, with three reads waiting on AR. The bound *W*
+       takes the same terms with the directions swapped (tRTP for the reader
+       banks, tWR for bank 0, tRTW twice and tWTR once), 520 cycles with the
+       reset timing. Each WR16 of port 3 must be on the pins within *W* of
+       its queue write and within 3 *W* + 19 cycles of its AW, and no gap
+       between two WR16 of port 3 may exceed *W*, with the same refresh
+       allowances. A write counts as answered at its WR16, since its B goes
+       before the data leaves for the DRAM. On the RTL the longest wait from
+       queue write to WR16 is 268 cycles and the longest gap 257. The mutant
+       sets ``read_before`` to 1 (``dmc_sched_queue.sv`` line 755, in the
+       logic of ``oldest_write``), so a late write never turns the bus while
+       reads wait, and it fails ``hazard`` with "LO port 3: write of bank 0
+       row 1 col 0 queued by 41228, WR16 in 42027, 799 cycles, bound 520"
+       and 26 bound violations in all, a wait of 890 cycles and a gap of 879.
+       It was run on a scratch copy of the RTL outside the repository with
+       the mutant written in by hand. Sign-off's mutant check has not been
+       run on the step.
    * - top 14
      - ``mode``, last step
      - Port 2 is throttled, port 0 owns slots 0 to 3, and each bank in turn

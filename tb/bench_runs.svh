@@ -1528,7 +1528,8 @@
     // would end the run first (release 1.2's RTL starves its HI reads)
     if (!$test$plusargs("skip_aged_direction")) aged_direction_step();
     pressing_direction_step();
-    aged_reads_among_aged_writes_step();
+    aged_among_aged_other_direction_step(0, 4000);
+    aged_among_aged_other_direction_step(1, 3000);
   endtask
 
   // refresh under a nearly full table and the commit check
@@ -3960,36 +3961,44 @@
 
   // Section Arbitration: while aged requests of both directions wait, the bus
   // takes the direction of the oldest of them that has waited three age caps.
-  // Port 3 reads one beat at a time from bank 0, row after row through its 64
-  // columns, with three reads waiting on AR, and ports 0, 1 and 2 write one
-  // beat at a time to banks 1, 2 and 3 in the same way, with three writes
-  // waiting on AW. The queue stays full, so the requests pass the age cap
-  // before their columns.
+  // Port 3 moves one beat at a time on bank 0, row after row through its 64
+  // columns, with three transfers waiting on AR or AW, and ports 0, 1 and 2
+  // move one beat at a time in the other direction on banks 1, 2 and 3 in the
+  // same way. With write set, port 3 writes among reads, which FR-FCFS
+  // favours, and otherwise it reads among writes. The queue stays full, so
+  // the requests pass the age cap before their columns.
   //
-  // A read waits from its queue write to its RD16 at most as follows. It can
-  // set the direction once it has waited three age caps, and that direction
-  // is judged two cycles late. The requests older than it are at most the
-  // other queue entries, each a column at tCCD_L, since the four banks share
-  // one bank group. Each writer bank changes row at most once among them,
-  // with tWR, tRP, the ACT, tRCD and one column of a younger write in
-  // between, and bank 0 at most once (tRTP, tRP, the ACT and tRCD), which can
-  // cost one more turnaround each way before the last tWTR. Four command
-  // times of slack cover the pipeline, and each REFpb of banks 0 to 3
-  // between adds tWR, tRP, tRFCpb, the ACT and tRCD. The port answers in AR
-  // order and queues its next read before the previous R, so R gaps are
-  // bounded by that wait and the data path. A read accepted on AR has at most
-  // 15 reads of its port ahead of it, 6 of them queued at a time, so it is
-  // answered within three such waits, two credit loops and the data path,
-  // counting each refresh three times.
-  task automatic aged_reads_among_aged_writes_step();
-    int window = 4000;
+  // A request of port 3 waits from its queue write to its column at most as
+  // follows. It can set the direction once it has waited three age caps, and
+  // that direction is judged two cycles late. The requests older than it are
+  // at most the other queue entries, each a column at tCCD_L, since the four
+  // banks share one bank group. Each bank of the other direction changes row
+  // at most once among them, with tWR or tRTP, tRP, the ACT, tRCD and one
+  // younger column in between, and bank 0 at most once, which can cost one
+  // more turnaround each way before the last turnaround to port 3's
+  // direction. Four command times of slack cover the pipeline, and each
+  // REFpb of banks 0 to 3 between adds tWR, tRP, tRFCpb, the ACT and tRCD.
+  // The port serves its transfers in order and queues the next before the
+  // previous one is answered, so the gaps between answers are bounded by
+  // that wait and, for reads, the data path. A transfer accepted on AR or AW
+  // has at most 15 of its port ahead of it, 6 of them queued at a time, so
+  // its column comes within three such waits and two credit loops, counting
+  // each refresh three times. A write counts as answered at its WR16, since
+  // its B goes before the data leaves for the DRAM.
+  task automatic aged_among_aged_other_direction_step(bit write, int window);
+    string own = write ? "write" : "read";
+    string column_name = write ? "WR16" : "RD16";
     int entries = (CREDIT_MAX < SCHED_PORT_ENTRIES) ? CREDIT_MAX : SCHED_PORT_ENTRIES;
     int refresh_cost = env.cfg.twr + env.cfg.trp + env.cfg.trfcpb + 1 + env.cfg.trcd;
-    int data_path = env.cfg.rddata_en + env.dram.return_latency + 1 + READ_DATA_BOUND;
+    int data_path = write ? 0 : env.cfg.rddata_en + env.dram.return_latency + 1 + READ_DATA_BOUND;
+    int own_turn = write ? env.cfg.trtw : env.cfg.twtr;
+    int other_turn = write ? env.cfg.twtr : env.cfg.trtw;
+    int own_close = write ? env.cfg.twr : env.cfg.trtp;
+    int other_close = write ? env.cfg.trtp : env.cfg.twr;
     int wait_bound;
     int start;
     int stop;
-    axi_txn reads [$];
+    axi_txn transfers [$];
     int answered_in_window = 0;
     int aged_reads = 0;
     int aged_writes = 0;
@@ -3998,15 +4007,16 @@
     int longest_gap = 0;
     int gap_end = NEVER;
     int misses = 0;
-    fresh_start("hazard", "LO reads of one port among LO writes of three ports, all past the age cap", 16000);
+    fresh_start("hazard", write ? "LO writes of one port among LO reads of three ports, all past the age cap"
+                                : "LO reads of one port among LO writes of three ports, all past the age cap", 16000);
     command_log_start();
     wait_bound = LATE_PIN_CYCLES + 2 + (NUM_PORTS * entries - 1) * env.cfg.tccd_l
-      + 3 * (env.cfg.twr + env.cfg.trp + 1 + env.cfg.trcd + env.cfg.tccd_l)
-      + env.cfg.trtp + env.cfg.trp + 1 + env.cfg.trcd + 2 * env.cfg.twtr + env.cfg.trtw + 8;
-    bench_log::info("hazard", $sformatf("bounds: queue write to RD16 %0d, R gap %0d, AR to R %0d cycles, %0d more for each REFpb of banks 0 to 3",
-      wait_bound, wait_bound + data_path, QUEUE_DELAY + 3 * wait_bound + 16 + data_path, refresh_cost));
-    waiting_lane_start(3, 0, 0, 1, 1, 1, 3);
-    for (int p = 0; p < 3; p++) waiting_lane_start(p, 1, p + 1, 1, 1, 1, 3);
+      + 3 * (other_close + env.cfg.trp + 1 + env.cfg.trcd + env.cfg.tccd_l)
+      + own_close + env.cfg.trp + 1 + env.cfg.trcd + 2 * own_turn + other_turn + 8;
+    bench_log::info("hazard", $sformatf("bounds: queue write to %s %0d, answer gap %0d, %s to answer %0d cycles, %0d more for each REFpb of banks 0 to 3",
+      column_name, wait_bound, wait_bound + data_path, write ? "AW" : "AR", QUEUE_DELAY + 3 * wait_bound + 16 + data_path, refresh_cost));
+    waiting_lane_start(3, write, 0, 1, 1, 1, 3);
+    for (int p = 0; p < 3; p++) waiting_lane_start(p, !write, p + 1, 1, 1, 1, 3);
     start = cycle;
     stop = start + window;
     while (cycle < stop) begin
@@ -4021,7 +4031,7 @@
     foreach (lane_txns[i]) begin
       axi_txn txn = lane_txns[i];
       if (txn.t_accept == NEVER) continue;
-      if (!txn.write) reads.push_back(txn);
+      if (txn.port == 3) transfers.push_back(txn);
       foreach (txn.requests[k]) begin
         judge_request r = txn.requests[k];
         if (r.t_column == NEVER || r.t_avail == FOREVER || r.t_column < r.t_avail + AGED_PIN_CYCLES || r.t_column > stop) continue;
@@ -4030,18 +4040,21 @@
       end
     end
 
-    // each read against the bounds, in AR order
-    foreach (reads[i]) begin
-      axi_txn txn = reads[i];
-      int answered = txn.done ? txn.t_done : cycle;
-      int waited = answered - txn.t_accept;
-      int bound = QUEUE_DELAY + 3 * wait_bound + 16 + data_path + 3 * refresh_cost * refreshes_between(16'h000F, txn.t_accept, answered);
-      if (txn.done && txn.t_done >= start && txn.t_done <= stop) answered_in_window++;
+    // each transfer of port 3 against the bounds, in AR or AW order
+    foreach (transfers[i]) begin
+      axi_txn txn = transfers[i];
+      int answered = answer_cycle(txn);
+      int waited;
+      int bound;
+      if (answered != NEVER && answered >= start && answered <= stop) answered_in_window++;
+      if (answered == NEVER) answered = cycle;
+      waited = answered - txn.t_accept;
+      bound = QUEUE_DELAY + 3 * wait_bound + 16 + data_path + 3 * refresh_cost * refreshes_between(16'h000F, txn.t_accept, answered);
       if (waited > longest_wait) longest_wait = waited;
       if (waited > bound) begin
         misses++;
-        if (misses <= 3) bench_log::fail($sformatf("LO port 3: read of bank 0 %s accepted on AR in %0d, R %s, %0d cycles, bound %0d",
-          txn.text(), txn.t_accept, txn.done ? $sformatf("in %0d", txn.t_done) : "never", waited, bound));
+        if (misses <= 3) bench_log::fail($sformatf("LO port 3: %s of bank 0 %s accepted in %0d, answered %s, %0d cycles, bound %0d",
+          own, txn.text(), txn.t_accept, (answer_cycle(txn) == NEVER) ? "never" : $sformatf("in %0d", answered), waited, bound));
       end
       if (txn.requests.size() != 0 && txn.requests[0].t_avail != FOREVER) begin
         judge_request r = txn.requests[0];
@@ -4050,14 +4063,16 @@
         if (column - r.t_avail > longest_queue_wait) longest_queue_wait = column - r.t_avail;
         if (column - r.t_avail > queue_bound) begin
           misses++;
-          if (misses <= 3) bench_log::fail($sformatf("LO port 3: read of bank 0 row %0d col %0d queued by %0d, RD16 %s, %0d cycles, bound %0d",
-            r.row, r.col, r.t_avail, (r.t_column == NEVER) ? "never" : $sformatf("in %0d", r.t_column), column - r.t_avail, queue_bound));
+          if (misses <= 3) bench_log::fail($sformatf("LO port 3: %s of bank 0 row %0d col %0d queued by %0d, %s %s, %0d cycles, bound %0d",
+            own, r.row, r.col, r.t_avail, column_name, (r.t_column == NEVER) ? "never" : $sformatf("in %0d", r.t_column), column - r.t_avail, queue_bound));
         end
       end
       if (i != 0) begin
-        int previous = reads[i - 1].done ? reads[i - 1].t_done : cycle;
-        int from = previous;
+        int previous = answer_cycle(transfers[i - 1]);
+        int from;
         int gap_bound;
+        if (previous == NEVER) previous = cycle;
+        from = previous;
         if (txn.requests.size() != 0 && txn.requests[0].t_arrive_first != FOREVER && txn.requests[0].t_arrive_first < from) from = txn.requests[0].t_arrive_first;
         gap_bound = wait_bound + data_path + refresh_cost * refreshes_between(16'h000F, from, answered);
         if (answered - previous > longest_gap) begin
@@ -4066,14 +4081,26 @@
         end
         if (answered - previous > gap_bound) begin
           misses++;
-          if (misses <= 3) bench_log::fail($sformatf("LO port 3: no read answered from %0d to %0d, %0d cycles, bound %0d", previous, answered, answered - previous, gap_bound));
+          if (misses <= 3) bench_log::fail($sformatf("LO port 3: no %s answered from %0d to %0d, %0d cycles, bound %0d", own, previous, answered, answered - previous, gap_bound));
         end
       end
     end
-    bench_log::info("hazard", $sformatf("%0d reads of port 3 answered from %0d to %0d, %0d reads and %0d writes aged at their columns; longest AR to R %0d, queue write to RD16 %0d, R gap %0d cycles (to %0d)",
-      answered_in_window, start, stop, aged_reads, aged_writes, longest_wait, longest_queue_wait, longest_gap, gap_end));
-    $display("FIGURE aged_read_wait_cycles %0d", longest_wait);
-    $display("FIGURE aged_read_gap_cycles %0d", longest_gap);
+    bench_log::info("hazard", $sformatf("%0d %ss of port 3 answered from %0d to %0d, %0d reads and %0d writes aged at their columns; longest %s to answer %0d, queue write to %s %0d, answer gap %0d cycles (to %0d)",
+      answered_in_window, own, start, stop, aged_reads, aged_writes, write ? "AW" : "AR", longest_wait, column_name, longest_queue_wait, longest_gap, gap_end));
+    $display("FIGURE aged_%s_wait_cycles %0d", own, longest_wait);
+    $display("FIGURE aged_%s_gap_cycles %0d", own, longest_gap);
     if (misses > 3) bench_log::fail($sformatf("LO port 3: %0d bound violations in all", misses));
     if (aged_reads < 10 || aged_writes < 10) bench_log::fail($sformatf("bench timing: %0d reads and %0d writes aged at their columns, fewer than 10", aged_reads, aged_writes));
   endtask
+
+  // R of a read, or the last WR16 of a write, NEVER while not answered
+  function automatic int answer_cycle(axi_txn txn);
+    int last = NEVER;
+    if (!txn.write) return txn.done ? txn.t_done : NEVER;
+    if (txn.requests.size() == 0) return NEVER;
+    foreach (txn.requests[k]) begin
+      if (txn.requests[k].t_column == NEVER) return NEVER;
+      if (last == NEVER || txn.requests[k].t_column > last) last = txn.requests[k].t_column;
+    end
+    return last;
+  endfunction
