@@ -1075,6 +1075,25 @@ the RTL outside the repository with the mutant written in by hand in
        off-row mark of port 0's third entry and port 1's second entry
        although port 0's entry is empty, and holds the ACT to the last cycle
        of slot 5, 105 cycles later.
+   * - top 10
+     - ``slots``, phase 7, LO ACT before port 1's slot with tRRD 40
+     - Port 1 owns slot 0 and port 0 slot 8, and tRRD is 40. Port 2's read
+       of closed bank 8 arrives 12 to 24 cycles before port 1's slot, and
+       port 1's read of its closed private bank 4 arrives 6 cycles before
+       it. The next slot of another owner is eight slots after port 1's, so
+       section Slot deadlines makes port 1's ACT deadline the end of its own
+       slot, and the guard must hold the LO ACT, which would push port 1's
+       ACT past it. The mutant holds bit 3 of port 1's offset to the next
+       owner's slot (``s1_later_ahead_q`` in ``dmc_sched_slot.sv``) at 0,
+       which puts that slot at port 1's own, so the ACT deadline falls 40
+       cycles early and the LO ACT passes. It was written by hand into a
+       scratch copy of the RTL outside the repository, and sign-off's mutant
+       check has not been run with the step. There all four samples fail,
+       the first with "port 1's read of private bank 4 row 1100, accepted in
+       cycle 37440 before its slot at 37444-37459, had its first command in
+       cycle 37468 after port 2's ACT in cycle 37428", and the slot judge
+       counts 4 lost slots. On the RTL port 1's ACT comes 2 cycles into each
+       slot, and the run passes.
    * - top 14
      - ``mode``, last step
      - Port 2 is throttled, port 0 owns slots 0 to 3, and each bank in turn

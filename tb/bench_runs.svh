@@ -923,6 +923,40 @@
     settle();
     reg_write(REG_WRITE_BATCH, 32'h0000_040C);
     reg_write(REG_TIMING1, 32'h1004_061C);
+
+    // Port 1 owns slot 0 and port 0 slot 8, with tRRD 40. Port 2's LO ACT
+    // arrives 12 to 24 cycles before port 1's slot, and port 1's read of a
+    // closed private bank just before the slot. The next slot of another
+    // owner is eight slots after port 1's, so port 1's ACT deadline is the
+    // end of its own slot, and the guard must hold the LO ACT, which would
+    // push port 1's ACT past it.
+    bench_log::info("slots", "phase 7: LO ACT before port 1's slot, tRRD 40, the other owner eight slots later");
+    reg_write(REG_PORT_CLASS, 32'h0000_8181);
+    reg_write(REG_BANK_RESERVED, 32'h0000_00FF);
+    reg_write(REG_TIMING1, 32'h1028_061C);
+    commit_table(32'h0000_0885, 32'h0000_0884, 16);
+    wait_table_active();
+    for (int f = 0; f < 4; f++) begin
+      int slot_first = env.judge.next_boundary(cycle + 200);
+      axi_txn owner_read;
+      axi_txn other_read;
+      sync_to(slot_first - 24 + 4 * f);
+      other_read = read_block(2, 8, 1100 + f, f);
+      sync_to(slot_first - 6);
+      owner_read = read_block(1, 4, 1100 + f, f);
+      wait_txn(owner_read, 1000);
+      wait_txn(other_read, 1000);
+      bench_log::info("slots", $sformatf("sample %0d: port 2's ACT in cycle %0d, port 1's first command in cycle %0d, slot %0d-%0d",
+        f, other_read.t_first_cmd, owner_read.t_first_cmd, slot_first, slot_first + 15));
+      if (owner_read.t_first_cmd == NEVER || owner_read.t_first_cmd > slot_first + 15) begin
+        bench_log::fail($sformatf("port 1's read of private bank 4 row %0d, accepted in cycle %0d before its slot at %0d-%0d, had its first command in cycle %0d after port 2's ACT in cycle %0d",
+          1100 + f, owner_read.t_accept, slot_first, slot_first + 15, owner_read.t_first_cmd, other_read.t_first_cmd));
+      end
+    end
+    traffic_off();
+    drain();
+    settle();
+    reg_write(REG_TIMING1, 32'h1004_061C);
   endtask
 
   // mode changes with dropped and throttled ports
