@@ -31,9 +31,13 @@ checkout with no local change, built the top, signed off every level and ran
 the project's checks. The release commit 76b3eac adds the build's figures in
 ``runs/signoff.csv``. The build's record, excerpts and picture, these notes and
 the README followed in later commits, which change no file that the flow or
-sign-off reads. On a clean checkout of 76b3eac, each level ran ``signoff run
-signoff/LEVEL.toml --release``, and ``make handoff`` wrote the views
-(``runs/2026-12-29-release-1.4.txt``).
+sign-off reads. On a checkout of 76b3eac with no local change, on the
+build's databases, each level ran ``signoff run signoff/LEVEL.toml --release``
+and gave SIGNOFF PASS, and ``make handoff`` at 41c0655, whose later commits
+change documents only, wrote the 43 views and passed its manifest check
+(``runs/2026-12-29-release-1.4.txt``). ``make handoff-compare`` against
+release 1.3 was not run, because release 1.3's hand-off is not on this
+machine.
 
 No script or patch of an earlier ECO or metal change is left out of this
 layout: the routed database's timing ECO (``flow/scripts/eco.tcl``) runs in
@@ -117,15 +121,15 @@ Verdicts
      - Outline
    * - ``dmc_port``
      - SIGNOFF PASS, 28 checks
-     - see below
+     - SIGNOFF PASS, 29 checks
      - 77 x 145.8 um (as 1.3)
    * - ``dmc_sched``
      - SIGNOFF PASS, 27 checks
-     - see below
+     - SIGNOFF PASS, 28 checks
      - 114 x 114.75 um (as 1.3)
    * - ``dmc_top``
      - SIGNOFF PASS, 29 checks
-     - see below
+     - SIGNOFF PASS, 30 checks (control mutants 20 of 20)
      - 476 x 216.27 um (as 1.3)
 
 Nothing is entered in ``signoff/pending``. The project's checks (``make checks
@@ -189,9 +193,12 @@ Open items
 - **Mutant survivors.** Scheduler survivor 19 (``read_before`` stuck at 1 in
   the new direction logic, which always turns the bus to reads) and top
   survivor 10 (``u_sched.u_slot.s1_later_ahead_q[8]`` stuck at 0) are new in
-  this build's draw. The steps written for them came after the release commit
-  (*Verification*, section Coverage and mutants). Scheduler survivor 29 is
-  judged not killable, as before.
+  this build's draw. Their bench steps (``hazard``, aged LO writes among aged
+  LO reads, and ``slots`` phase 7) came after the release commit, in 5d17050
+  and 2c09f46. Each fails on a hand-edited copy of the RTL with its mutant and
+  passes on the RTL, and sign-off's lock, design, bench and coverage checks of
+  the scheduler pass with them, but sign-off's mutant check has not been run
+  again with them. Scheduler survivor 29 is judged not killable, as before.
 - **Bench run time.** The twelve sign-off runs take about 36 s together on a
   loaded machine, against sign-off's guidance of 40 s.
 - **The bench's steps for an aged read behind aged row hits** pass by 16 to

@@ -41,8 +41,11 @@ checks), `dmc_sched` (27) and `dmc_top` (29), and `make checks check-faults` pas
 flat timing at SS and FF in both modes, flat skew (45.1 ps at SS against 62.5), scan
 shift, four-state reset, level figures and feed IR, with every planted fault caught.
 `signoff/pending` is empty. **Release 1.4** is commit 76b3eac (772f2b9 with the
-build's figures in `runs/signoff.csv`); its `signoff run --release` results are in
-doc/release.rst and runs/2026-12-29-release-1.4.txt.
+build's figures in `runs/signoff.csv`): `signoff run --release` gave SIGNOFF PASS at
+`dmc_port` (29 checks), `dmc_sched` (28) and `dmc_top` (30, control mutants 20 of 20),
+and `make handoff` passed its manifest check (43 views). `make handoff-compare` against
+release 1.3 was not run, because that hand-off is not on this machine
+(doc/release.rst, runs/2026-12-29-release-1.4.txt).
 
 No script or patch of an earlier ECO or metal change is outside this layout: the
 routed database's timing ECO (`flow/scripts/eco.tcl`) is a stage of every build.
@@ -88,8 +91,9 @@ derate, so paths through them are estimates.
   scheduler and 293.7 ps in the port, against the limit of 320 ps.
 - Mutant survivors of the fourteenth build's draw: sched 19 (`read_before` stuck at 1
   in the new direction logic) and top 10 (`u_sched.u_slot.s1_later_ahead_q[8]` stuck
-  at 0). Their steps came after the release commit (doc/verification.rst); sched 29 is
-  judged not killable, as before.
+  at 0). Their bench steps came after the release commit (5d17050, 2c09f46) and fail on
+  hand-edited copies of the RTL with the mutants; sign-off's mutant check has not been
+  run again with them. Sched 29 is judged not killable, as before.
 - The twelve sign-off runs of the bench take about 36 s together on a loaded machine,
   against sign-off's guidance of 40 s.
 - Issue 27, fault 4: the RTL holds a private bank's refresh through every cycle of
