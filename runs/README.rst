@@ -669,6 +669,36 @@ the row says otherwise.
      - 0
      - 3,132 own and 5 partitions (die 476 x 216.27)
      - 2026-12-28-thirteenth-build.rst
+   * - 2026-12-29 fourteenth build
+     - dmc_port
+     - make signoff at 772f2b9, partitions built first, empty folder (release 1.4); SIGNOFF PASS
+     - +5.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,596 (die 77 x 145.8)
+     - 2026-12-29-fourteenth-build.rst
+   * - 2026-12-29 fourteenth build
+     - dmc_sched
+     - make signoff at 772f2b9, partitions built first, empty folder (release 1.4); SIGNOFF PASS
+     - +7.5
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 8,040 (die 114 x 114.75)
+     - 2026-12-29-fourteenth-build.rst
+   * - 2026-12-29 fourteenth build
+     - dmc_top
+     - make signoff at 772f2b9, partitions built first, empty folder (release 1.4); SIGNOFF PASS
+     - +37.8
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3,127 own and 5 partitions (die 476 x 216.27)
+     - 2026-12-29-fourteenth-build.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's
