@@ -196,9 +196,11 @@ Open items
   this build's draw. Their bench steps (``hazard``, aged LO writes among aged
   LO reads, and ``slots`` phase 7) came after the release commit, in 5d17050
   and 2c09f46. Each fails on a hand-edited copy of the RTL with its mutant and
-  passes on the RTL, and sign-off's lock, design, bench and coverage checks of
-  the scheduler pass with them, but sign-off's mutant check has not been run
-  again with them. Scheduler survivor 29 is judged not killable, as before.
+  passes on the RTL. In the CI run of 35c5e15 sign-off's mutant check caught
+  every top mutant with them, but still lists scheduler survivor 19: the step
+  catches a mutant that sets ``read_before`` for every entry, not sign-off's,
+  which fixes one term for one entry. Survivor 19 is open. Scheduler survivor
+  29 is judged not killable, as before.
 - **Bench run time.** The twelve sign-off runs take about 36 s together on a
   loaded machine, against sign-off's guidance of 40 s.
 - **The bench's steps for an aged read behind aged row hits** pass by 16 to

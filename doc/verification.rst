@@ -1096,8 +1096,11 @@ the RTL outside the repository with the mutant written in by hand in
        row 1 col 0 queued by 41228, WR16 in 42027, 799 cycles, bound 520"
        and 26 bound violations in all, a wait of 890 cycles and a gap of 879.
        It was run on a scratch copy of the RTL outside the repository with
-       the mutant written in by hand. Sign-off's mutant check has not been
-       run on the step.
+       the mutant written in by hand. Sign-off's mutant check in the CI run
+       of 35c5e15 still lists survivor 19, so the step does not catch
+       sign-off's own mutant: that one fixes a single term of the unrolled
+       OR, for one entry, while the hand-made copy sets ``read_before`` for
+       every entry. Survivor 19 stays open, a listed miss.
    * - top 10
      - ``slots``, phase 7, LO ACT before port 1's slot with tRRD 40
      - Port 1 owns slot 0 and port 0 slot 8, and tRRD is 40. Port 2's read
@@ -1110,8 +1113,9 @@ the RTL outside the repository with the mutant written in by hand in
        owner's slot (``s1_later_ahead_q`` in ``dmc_sched_slot.sv``) at 0,
        which puts that slot at port 1's own, so the ACT deadline falls 40
        cycles early and the LO ACT passes. It was written by hand into a
-       scratch copy of the RTL outside the repository, and sign-off's mutant
-       check has not been run with the step. There all four samples fail,
+       scratch copy of the RTL outside the repository. Sign-off's mutant
+       check of ``dmc_top`` in the CI run of 35c5e15 caught every mutant
+       (100%) with the step. On the hand-made copy all four samples fail,
        the first with "port 1's read of private bank 4 row 1100, accepted in
        cycle 37440 before its slot at 37444-37459, had its first command in
        cycle 37468 after port 2's ACT in cycle 37428", and the slot judge

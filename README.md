@@ -91,9 +91,11 @@ derate, so paths through them are estimates.
   scheduler and 293.7 ps in the port, against the limit of 320 ps.
 - Mutant survivors of the fourteenth build's draw: sched 19 (`read_before` stuck at 1
   in the new direction logic) and top 10 (`u_sched.u_slot.s1_later_ahead_q[8]` stuck
-  at 0). Their bench steps came after the release commit (5d17050, 2c09f46) and fail on
-  hand-edited copies of the RTL with the mutants; sign-off's mutant check has not been
-  run again with them. Sched 29 is judged not killable, as before.
+  at 0). Their bench steps came after the release commit (5d17050, 2c09f46). With them,
+  sign-off's mutant check in the CI run of 35c5e15 caught every top mutant (100%), but
+  still lists sched 19 (93.3%): the step catches a hand-made mutant that sets
+  `read_before` for every entry, not sign-off's, which fixes one term for one entry.
+  Sched 19 is open, a listed miss. Sched 29 is judged not killable, as before.
 - The twelve sign-off runs of the bench take about 36 s together on a loaded machine,
   against sign-off's guidance of 40 s.
 - Issue 27, fault 4: the RTL holds a private bank's refresh through every cycle of
