@@ -1614,12 +1614,14 @@ batch's direction (writes in a batch, reads between batches) follow, then the
 other LO requests, and the other HI requests come last. Within each of these
 three, column commands come before ACT and PRE, and older requests before
 younger ones. Without requests that set the direction, the direction is that
-of the write batch: writes in a batch, or reads when no LO write whose row is
-open is ready, and reads between batches, or writes when no LO read whose row
-is open is ready. While an aged or pressing request of the direction is ready,
-or an LO request of the direction whose row is open, no column command of the
-other direction is selected for an LO port, nor for a HI port outside its own
-reserved slots. ACT and PRE of either direction are still allowed.
+of the write batch: writes in a batch, or reads when no LO write whose WR16 is
+held back only by the bus timing is ready, and reads between batches, or
+writes when no LO read whose RD16 is held back only by the bus timing is
+ready. While an aged or pressing request of the direction is ready, or an LO
+request of the direction whose RD16 or WR16 is held back only by the bus
+timing, no column command of the other direction is selected for an LO port,
+nor for a HI port outside its own reserved slots. ACT and PRE of either
+direction are still allowed.
 
 In degraded mode and while returning, the HI ports come first in free cycles,
 and among them the aged HI requests come first, oldest first, whatever their
@@ -1661,7 +1663,9 @@ claimant then opens the row again.
 
 The scheduler judges the requests that set the direction one cycle before it
 applies the direction, both while they are all of one direction and while they
-are of both. The columns selected in cycle *t* follow the direction that these
+are of both, and so it judges the LO requests whose RD16 or WR16 is held back
+only by the bus timing, which the write batch's direction and the direction
+hold count. The columns selected in cycle *t* follow the direction that these
 requests and the count gave in cycle *t* - 1, and that count covers the RD16
 and WR16 selected up to cycle *t* - 2. In normal mode and during the change,
 the direction of the oldest of them that have waited 192 cycles is judged one

@@ -88,10 +88,11 @@ The changes and their reasons
 
 Issue 36 changes section Arbitration of the interface specification only: the
 direction hold and the write batch's direction count an LO request only while
-its row is open, and the slot owner's own PREpb can close a claimant's row
-before its column command, after which the claimant opens it again. The
-configuration rule that keeps tWTR and tRTW below tRAS stays, without the
-claim that it keeps the owner's PREpb clear of the claimant.
+its RD16 or WR16 is held back only by the bus timing (tCCD_S, tCCD_L, tWTR and
+tRTW), judged in the cycle before, and the slot owner's own PREpb can close a
+claimant's row before its column command, after which the claimant opens it
+again. The configuration rule that keeps tWTR and tRTW below tRAS stays,
+without the claim that it keeps the owner's PREpb clear of the claimant.
 
 The other commits since release 1.3 change the bench, the reference model,
 the documents and the run records. One bench change (117211d) lets the slots
