@@ -4125,6 +4125,176 @@
     $display("FIGURE aged_%s_gap_cycles %0d", own, longest_gap);
     if (misses > 3) bench_log::fail($sformatf("LO port 3: %0d bound violations in all", misses));
     if (aged_reads < 10 || aged_writes < 10) bench_log::fail($sformatf("bench timing: %0d reads and %0d writes aged at their columns, fewer than 10", aged_reads, aged_writes));
+
+    // go on from the drained queue with one lone write at a time
+    if (write) lone_late_writes_step();
+  endtask
+
+  // Section Arbitration, continued: the oldest of the requests that have
+  // waited three age caps sets the direction, whichever queue entry holds
+  // it. A lone LO write waits among LO reads past the age cap, with no other
+  // write queued, so no younger write can turn the bus for it. Three ports
+  // read banks 0 to 3 through one row, three reads waiting on AR, and the
+  // fourth port sends the write to bank 4 with 0 to 5 of its own reads
+  // queued ahead of it. A port's requests take its lowest free entries, so
+  // each port in turn puts the write into each of its six entries, 24 writes
+  // in all. tCCD_L is 8 for this part, so the reads pass the age cap before
+  // their columns and still follow each other closer than tRTW.
+  //
+  // Once the write has waited 192 cycles and the reads that may be older
+  // than it have their RD16, the bus turns to it: that cycle two later for
+  // the late judgement, one more RD16 at tCCD_L, tRTW and four command
+  // times of slack, plus tRP, tRFCpb, the ACT and tRCD for each REFpb of
+  // bank 4 between. Each write must also wait past the point where it could
+  // be late, with a younger read past the age cap still queued at its WR16,
+  // or the sample does not test the rule.
+  localparam int LONE_WRITE_BANK = 4;
+  localparam int LONE_WRITE_ROW = 3100;
+  localparam int LONE_READ_ROW = 60;
+
+  task automatic lone_late_writes_step();
+    int entries = (CREDIT_MAX < SCHED_PORT_ENTRIES) ? CREDIT_MAX : SCHED_PORT_ENTRIES;
+    int refresh_cost = env.cfg.trp + env.cfg.trfcpb + 1 + env.cfg.trcd;
+    int tccd_l;
+    int limit;
+    int column [NUM_PORTS] = '{default: 0};
+    axi_txn written [$];
+    axi_txn placed [$];
+    int written_port [$];
+    int written_ahead [$];
+    int placed_first [$];
+    int misses = 0;
+    int untested = 0;
+    int longest_turn = 0;
+    int least_margin = FOREVER;
+    bench_log::info("hazard", "a lone LO write among LO reads past the age cap, in each queue entry of each port");
+    cycle_limit = cycle + 12000;
+    settle();
+    reg_write(REG_TIMING2, 32'h0C13_0802);
+    tccd_l = env.cfg.tccd_l;
+    limit = LATE_PIN_CYCLES + NUM_PORTS * entries * tccd_l + 2 * refresh_cost;
+    lane_txns.delete();
+    command_log_start();
+    for (int q = 1; q < NUM_PORTS; q++) waiting_lane_start(q, 0, q, LONE_READ_ROW, 1, 0, 3);
+    wait_cycles(300);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int deadline = cycle + 2000;
+
+      // stop the port's reads and wait until they are answered
+      lane_on[p] = 0;
+      while (env.port[p].outstanding() != 0 && cycle < deadline) @(posedge core_clk);
+      if (env.port[p].outstanding() != 0) bench_log::fail($sformatf("port %0d: reads still outstanding in %0d", p, cycle));
+
+      for (int ahead = 0; ahead < entries; ahead++) begin
+        axi_txn reads [$];
+        axi_txn txn;
+        bit queued = 0;
+
+        // stop the next port's reads in time for its turn
+        if (ahead == entries - 2 && p + 1 < NUM_PORTS) lane_on[p + 1] = 0;
+
+        // queue the reads ahead, then the write
+        for (int n = 0; n < ahead; n++) reads.push_back(read_block(p, p, LONE_READ_ROW, column[p]++ % 64, 0));
+        deadline = cycle + 300;
+        while (!queued && cycle < deadline) begin
+          queued = 1;
+          foreach (reads[n]) if (reads[n].requests.size() == 0 || reads[n].requests[0].t_avail == FOREVER) queued = 0;
+          if (!queued) @(posedge core_clk);
+        end
+        if (!queued) bench_log::fail($sformatf("bench timing: port %0d's %0d reads ahead not queued by %0d", p, ahead, cycle));
+        txn = write_block(p, LONE_WRITE_BANK, LONE_WRITE_ROW, written.size(), 0);
+        while ((txn.requests.size() == 0 || txn.requests[0].t_avail == FOREVER) && cycle < deadline) @(posedge core_clk);
+        if (txn.requests.size() == 0 || txn.requests[0].t_avail == FOREVER) begin
+          bench_log::fail($sformatf("port %0d: write %s not queued by %0d", p, txn.text(), cycle));
+          continue;
+        end
+        placed_first.push_back(placed.size());
+        foreach (reads[n]) placed.push_back(reads[n]);
+        written.push_back(txn);
+        written_port.push_back(p);
+        written_ahead.push_back(ahead);
+
+        // wait for its WR16
+        deadline = txn.requests[0].t_avail + limit;
+        while (txn.requests[0].t_column == NEVER && cycle < deadline) @(posedge core_clk);
+        if (txn.requests[0].t_column == NEVER) begin
+          misses++;
+          bench_log::fail($sformatf("LO port %0d: lone write of bank %0d with %0d reads of its port ahead, queued by %0d, no WR16 by %0d",
+            p, LONE_WRITE_BANK, ahead, txn.requests[0].t_avail, cycle));
+        end
+      end
+      waiting_lane_start(p, 0, p, LONE_READ_ROW, 1, 0, 3);
+    end
+    lanes_off();
+    drain(4000);
+    settle();
+    command_log_on = 0;
+
+    // each write against the turn of the bus
+    foreach (written[k]) begin
+      judge_request w = written[k].requests[0];
+      int late = w.t_avail + LATE_PIN_CYCLES;
+      int older_last = NEVER;
+      int turn;
+      int bound;
+      bit younger_aged = 0;
+      string ahead_text = $sformatf("port %0d with %0d reads ahead", written_port[k], written_ahead[k]);
+      if (w.t_column == NEVER) continue;
+
+      // reads that may be older than the write, and younger ones past the age cap
+      foreach (lane_txns[i]) begin
+        if (lane_txns[i].requests.size() == 0) continue;
+        begin
+          judge_request r = lane_txns[i].requests[0];
+          if (r.t_column == NEVER || r.t_avail == FOREVER) continue;
+          if (r.t_arrive_first <= w.t_avail) older_last = dram_view::max2(older_last, r.t_column);
+          else if (r.t_avail + AGED_PIN_CYCLES <= w.t_column && r.t_column > w.t_column) younger_aged = 1;
+        end
+      end
+      foreach (placed[i]) begin
+        judge_request r;
+        if (placed[i].requests.size() == 0) continue;
+        r = placed[i].requests[0];
+        if (r.t_column == NEVER) continue;
+        if (r.t_arrive_first <= w.t_avail) older_last = dram_view::max2(older_last, r.t_column);
+      end
+      turn = dram_view::max2(late + 2, older_last);
+      bound = turn + tccd_l + env.cfg.trtw + 8 + refresh_cost * refreshes_between(16'h0010, w.t_arrive_first, w.t_column);
+      if (w.t_column - turn > longest_turn) longest_turn = w.t_column - turn;
+      if (bound - w.t_column < least_margin) least_margin = bound - w.t_column;
+      bench_log::info("hazard", $sformatf("lone write %0d, %s: queued by %0d, late by %0d, last RD16 that may be older %0d, WR16 %0d, bound %0d",
+        k, ahead_text, w.t_avail, late, older_last, w.t_column, bound));
+      if (w.t_column > bound) begin
+        misses++;
+        bench_log::fail($sformatf("LO port %0d: lone write of bank %0d row %0d col %0d with %0d reads of its port ahead, queued by %0d, late by %0d, last RD16 that may be older in %0d, WR16 in %0d, bound %0d",
+          written_port[k], LONE_WRITE_BANK, w.row, w.col, written_ahead[k], w.t_avail, late, older_last, w.t_column, bound));
+      end
+      if (w.t_column < w.t_arrive_first + LATE_PIN_CYCLES || !younger_aged) begin
+        untested++;
+        bench_log::fail($sformatf("bench timing: lone write %0d, %s, WR16 in %0d %s", k, ahead_text, w.t_column,
+          !younger_aged ? "with no younger read past the age cap waiting" : "before it could have waited 192 cycles"));
+      end
+    end
+
+    // the reads ahead of each write were still queued when it arrived
+    foreach (written[k]) begin
+      judge_request w = written[k].requests[0];
+      for (int i = placed_first[k]; i < placed_first[k] + written_ahead[k]; i++) begin
+        judge_request r;
+        if (placed[i].requests.size() == 0) continue;
+        r = placed[i].requests[0];
+        if (r.t_column != NEVER && r.t_column <= w.t_avail + 8) begin
+          untested++;
+          bench_log::fail($sformatf("bench timing: port %0d's read of bank %0d col %0d, ahead of lone write %0d, had its RD16 in %0d, before the write was surely queued (%0d)",
+            r.port, r.bank, r.col, k, r.t_column, w.t_avail));
+        end
+      end
+    end
+    bench_log::info("hazard", $sformatf("%0d lone writes, %0d over their bound, %0d not testing the rule; longest from the turn to WR16 %0d cycles, least margin %0d",
+      written.size(), misses, untested, longest_turn, least_margin));
+    if (written.size() != NUM_PORTS * entries) bench_log::fail($sformatf("bench timing: %0d lone writes, not %0d", written.size(), NUM_PORTS * entries));
+    reg_write(REG_TIMING2, 32'h0C13_0402);
   endtask
 
   // R of a read, or the last WR16 of a write, NEVER while not answered
