@@ -699,6 +699,26 @@ the row says otherwise.
      - 0
      - 3,127 own and 5 partitions (die 476 x 216.27)
      - 2026-12-29-fourteenth-build.rst
+   * - 2026-12-30 partition rebuild
+     - dmc_port
+     - views at 4717ed9 on a new machine, empty folder; signoff run at 39bc20d: 28 passed, record failed (two new bench figures not yet recorded)
+     - +5.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,596 (die 77 x 145.8)
+     - 2026-12-30-partition-rebuild.rst
+   * - 2026-12-30 partition rebuild
+     - dmc_sched
+     - views at 4717ed9 on a new machine, empty folder; sign-off's parasitics, slack and corners only
+     - +7.5
+     - 0
+     - +1.3
+     - not read
+     - not read
+     - not read
+     - 2026-12-30-partition-rebuild.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
 corner (FF). Overflow is global routing's, and DRC counts the detailed router's

@@ -6,6 +6,8 @@ dmc_port,bench_aged_read_gap_cycles,201
 dmc_port,bench_aged_read_wait_cycles,664
 dmc_port,bench_aged_return_cycle,49437
 dmc_port,bench_aged_row_miss_wait_cycles,138
+dmc_port,bench_aged_write_gap_cycles,257
+dmc_port,bench_aged_write_wait_cycles,692
 dmc_port,bench_cycles,9286
 dmc_port,bench_dfi_data_beat_pct,88.1
 dmc_port,bench_read_cmd_latency_cycles,6
@@ -30,6 +32,8 @@ dmc_sched,bench_aged_read_gap_cycles,201
 dmc_sched,bench_aged_read_wait_cycles,664
 dmc_sched,bench_aged_return_cycle,49437
 dmc_sched,bench_aged_row_miss_wait_cycles,138
+dmc_sched,bench_aged_write_gap_cycles,257
+dmc_sched,bench_aged_write_wait_cycles,692
 dmc_sched,bench_cycles,9286
 dmc_sched,bench_dfi_data_beat_pct,88.1
 dmc_sched,bench_read_cmd_latency_cycles,6
@@ -54,6 +58,8 @@ dmc_top,bench_aged_read_gap_cycles,201
 dmc_top,bench_aged_read_wait_cycles,664
 dmc_top,bench_aged_return_cycle,49437
 dmc_top,bench_aged_row_miss_wait_cycles,138
+dmc_top,bench_aged_write_gap_cycles,257
+dmc_top,bench_aged_write_wait_cycles,692
 dmc_top,bench_cycles,9286
 dmc_top,bench_dfi_data_beat_pct,88.1
 dmc_top,bench_read_cmd_latency_cycles,6
