@@ -507,6 +507,22 @@ every run.
        tRCD + 1, three times for the wait from AR to R. The step prints the
        longest wait and gap as ``FIGURE aged_read_wait_cycles`` and ``FIGURE
        aged_read_gap_cycles`` (section Arbitration).
+   * - ``hazard``, a lone late LO write in each queue entry
+     - After the mirror of the step above (see *Tests for the survivors*),
+       from its drained queue and with tCCD_L set to 8, three ports read
+       banks 0 to 3 past the age cap, three reads waiting on AR, while the
+       fourth writes one block to bank 4 with 0 to 5 of its own reads queued
+       ahead of it. A port's requests take its lowest free entries, so each
+       port in turn puts the write into each of its six entries, 24 writes in
+       all, and no other write is queued. Once the write has waited 192
+       cycles it is the oldest request of 192 cycles or more, so its WR16
+       must be on the pins within tCCD_L + tRTW + 8 cycles of the later of
+       that point (judged two cycles late) and the last RD16 of a read that
+       may be older than it, plus tRP + tRFCpb + tRCD + 1 for each REFpb of
+       bank 4 between. Each write must wait past the point where it could
+       be late, with a younger read past the age cap still queued at its
+       WR16, and the reads ahead of it must still be queued when it arrives,
+       or the run fails as a bench timing fault (section Arbitration).
    * - Every run, slot judge
      - A REFpb of a bank private to port O, or the precharge that refresh
        issued before it, must not fall in a slot reserved for O (section
@@ -690,6 +706,14 @@ lengthens ``latency`` from 82,499 to 83,107 cycles. ``make bench`` took 26.5 s
 for the thirteen runs, ``latency`` 5.3 s of them, with a load average of
 about 11. The sweeps were not run at 2148dcd because it changes ``latency``
 only.
+
+Commit 39bc20d adds the lone late writes to the mirror phase of ``hazard``
+(see sched 19 in *Tests for the survivors* below), which lengthens
+``hazard`` from 44,597 to 51,384 cycles. Run alternately with the bench of
+4717ed9 at a load average of about 15, it adds 1.3 to 1.5 s to ``hazard``,
+and the twelve runs took 31.7 and 39.3 s against 32.8 and 38.3 s. Every
+other figure is unchanged. The sweeps were not run at 39bc20d because it
+changes ``hazard`` only.
 
 On the RTL of release 1.3 (ad14d4a) ``make bench-sweep`` passed 143 of 150
 runs. The 7 misses (``+test=slots`` seeds 2, 3, 8, 24, 25 and 30,
@@ -1076,7 +1100,8 @@ the RTL outside the repository with the mutant written in by hand in
        although port 0's entry is empty, and holds the ACT to the last cycle
        of slot 5, 105 cycles later.
    * - sched 19
-     - ``hazard``, aged LO writes among aged LO reads
+     - ``hazard``, aged LO writes among aged LO reads, then a lone late
+       write in each queue entry
      - The mirror of the step for aged LO reads among aged LO writes, run
        after it from a reset of both domains for 3000 cycles. Port 3 writes
        one beat at a time to bank 0, row after row through its 64 columns,
@@ -1096,11 +1121,25 @@ the RTL outside the repository with the mutant written in by hand in
        row 1 col 0 queued by 41228, WR16 in 42027, 799 cycles, bound 520"
        and 26 bound violations in all, a wait of 890 cycles and a gap of 879.
        It was run on a scratch copy of the RTL outside the repository with
-       the mutant written in by hand. Sign-off's mutant check in the CI run
-       of 35c5e15 still lists survivor 19, so the step does not catch
-       sign-off's own mutant: that one fixes a single term of the unrolled
-       OR, for one entry, while the hand-made copy sets ``read_before`` for
-       every entry. Survivor 19 stays open, a listed miss.
+       the mutant written in by hand. That copy sets ``read_before`` for
+       every entry, while sign-off's mutant fixes a single term of the
+       unrolled OR. In the chain of entry 12 (port 2's first entry) the OR
+       after the term of entry 19 is stuck at 1. Port 3's writes never sit in entry
+       12, so the mirror alone misses it, and sign-off's check at 35c5e15
+       and at 4717ed9 lists survivor 19.
+
+       The mirror phase therefore goes on with a lone late write in each of
+       the 24 queue entries (see the row of that step in the table of
+       steps). On the RTL every WR16 is on the pins at most 12 cycles after
+       the bus may turn, 16 cycles inside its bound. With sign-off's mutant
+       written by hand into a scratch copy of the RTL, ``hazard`` fails with
+       "LO port 2: lone write of bank 4 with 0 reads of its port ahead,
+       queued by 48122, no WR16 by 48793" and its WR16 comes 701 cycles
+       after the turn. The same stuck term in any other entry fails the
+       sample of that entry, one run for each of the 24 entries. Sign-off's
+       mutant check of ``dmc_sched`` at 39bc20d catches mutant 19 in
+       ``hazard``, with 29 of 30 caught (96.7%), and the check of
+       ``dmc_top`` at 39bc20d catches 30 of 30.
    * - top 10
      - ``slots``, phase 7, LO ACT before port 1's slot with tRRD 40
      - Port 1 owns slot 0 and port 0 slot 8, and tRRD is 40. Port 2's read
