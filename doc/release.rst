@@ -191,19 +191,16 @@ moved 9 clock buffers to SLVT for hold into the partitions, the root buffer
 Open items
 ----------
 
-- **Mutant survivors.** Scheduler survivor 19 (``read_before`` stuck at 1 in
-  the new direction logic, which always turns the bus to reads) and top
-  survivor 10 (``u_sched.u_slot.s1_later_ahead_q[8]`` stuck at 0) are new in
-  this build's draw. Their bench steps (``hazard``, aged LO writes among aged
-  LO reads, and ``slots`` phase 7) came after the release commit, in 5d17050
-  and 2c09f46. Each fails on a hand-edited copy of the RTL with its mutant and
-  passes on the RTL. In the CI run of 35c5e15 sign-off's mutant check caught
-  every top mutant with them, but still lists scheduler survivor 19: the step
-  catches a mutant that sets ``read_before`` for every entry, not sign-off's,
-  which fixes one term for one entry. Survivor 19 is open. Scheduler survivor
-  29 is judged not killable, as before.
-- **Bench run time.** The twelve sign-off runs take about 36 s together on a
-  loaded machine, against sign-off's guidance of 40 s.
+- **Mutant survivors.** Scheduler survivor 19 (``read_before`` stuck at 1 for
+  one queue entry in the new direction logic, which turns the bus to reads) and
+  top survivor 10 (``u_sched.u_slot.s1_later_ahead_q[8]`` stuck at 0) are new in
+  this build's draw. Their bench steps came after the release commit. ``slots``
+  phase 7 (2c09f46) catches top 10. The ``hazard`` step of 39bc20d puts a lone
+  late LO write into each of the 24 queue entries and catches scheduler 19. In
+  the CI run of 39bc20d sign-off's mutant check gave 100%, 96.7% and 100%, with
+  scheduler survivor 29, judged not killable as before, the only one left.
+- **Bench run time.** The twelve sign-off runs take 31 to 49 s together,
+  depending on the machine's load, against sign-off's guidance of 40 s.
 - **The bench's steps for an aged read behind aged row hits** pass by 16 to
   21 cycles, and the issue's cases at 40 queue entries were not run.
 - **Direction threshold.** An aged request sets the direction against aged

@@ -71,7 +71,7 @@ runs/2026-12-29-fourteenth-build.rst), unless the row says otherwise.
 | static IR drop | 0.5% a partition, 2.5% top | 0.28%, 0.22% and 2.08% | sign-off `ir` |
 | DRC, LVS, router violations | clean | 0 judged markers, LVS clean and router clean at every level (the deck on sampled windows) | sign-off `drc`, `lvs`, `routing` |
 | coverage, lines and branches | at least 90% | 99.5%/99.5%, 99.8%/99.6% and 99.8%/99.5% | sign-off `coverage` |
-| mutants caught | at least 85% | 100%, 93.3% and 96.7% (control mutants 100% at every level); survivors sched 19 and 29, top 10 | sign-off `mutants` |
+| mutants caught | at least 85% | 100%, 93.3% and 96.7% (control mutants 100% at every level); survivors sched 19 and 29, top 10; 100%, 96.7% and 100% with the bench of 39bc20d, survivor sched 29 | sign-off `mutants`; CI run of 39bc20d |
 | cells, buffers and ties aside | at most 60,000 at each partition (sign-off `size`) | 16,837 and 57,212 (17,824 and 63,757 synthesized with buffers and ties) | sign-off `size` |
 | power | none set | 63.7 mW, 8.5 mW and 270.8 mW | sign-off `power` (typical corner) |
 | flat timing, SS and FF, func and shift | no violation | no violation over 54 pairs of parts in func and 56 in shift | `make checks` |
@@ -83,21 +83,23 @@ derate, so paths through them are estimates.
 
 ## Open items
 
-- The scheduler's hold margin at FF is +1.3 ps (release 1.3: +7.3 ps), and the top's
+- The scheduler's hold margin at FF is +1.3 ps (release 1.3: +7.3 ps), on the scan
+  link from `u_bank/row_q[207]` to `u_queue/g_entry[9].payload_stored[40]`/SI behind
+  the entry's clock gate (runs/2026-12-30-partition-rebuild.rst), and the top's
   port register skew 52.1 ps against 62.5 (45.5). The top's hold at FF, +4.5 ps, rests
   on the routed ECO's 9 clock buffers moved to SLVT for hold into the partitions, the
   root buffer `clkbuf_0_core_clk` among them (doc/release.rst, section Release 1.4).
 - The worst data slews are 309.8 ps at the top (`output3486/Y`), 293.3 ps in the
   scheduler and 293.7 ps in the port, against the limit of 320 ps.
-- Mutant survivors of the fourteenth build's draw: sched 19 (`read_before` stuck at 1
-  in the new direction logic) and top 10 (`u_sched.u_slot.s1_later_ahead_q[8]` stuck
-  at 0). Their bench steps came after the release commit (5d17050, 2c09f46). With them,
-  sign-off's mutant check in the CI run of 35c5e15 caught every top mutant (100%), but
-  still lists sched 19 (93.3%): the step catches a hand-made mutant that sets
-  `read_before` for every entry, not sign-off's, which fixes one term for one entry.
-  Sched 19 is open, a listed miss. Sched 29 is judged not killable, as before.
-- The twelve sign-off runs of the bench take about 36 s together on a loaded machine,
-  against sign-off's guidance of 40 s.
+- Release 1.4's record lists the scheduler's mutant 19 (`read_before` stuck at 1 for
+  one queue entry in the new direction logic) as a survivor. The `hazard` step of
+  39bc20d, which came after the release, puts a lone late LO write into each of the 24
+  queue entries and catches it: sign-off's mutant check in the CI run of 39bc20d gave
+  100%, 96.7% and 100%, with sched 29 the only survivor
+  (runs/2026-12-30-mutant-sched-19.txt).
+- The twelve sign-off runs of the bench took 41 to 49 s together in sign-off's bench
+  checks at 39bc20d, and 31 to 39 s in `make bench`, on a machine loaded by layout runs,
+  against sign-off's guidance of 40 s (runs/2026-12-30-mutant-sched-19.txt).
 - Issue 27, fault 4: the RTL holds a private bank's refresh through every cycle of
   its owner's reserved slots and while the owner's next slot starts within tRFCpb
   (tRP + tRFCpb for the precharge). It does not confine the refresh to the owner's
