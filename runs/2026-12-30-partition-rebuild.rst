@@ -85,9 +85,23 @@ two rows of each level (wait 692 cycles, gap 257) and left the other figures
 as they were. The port's other figures equal the fourteenth build's (setup
 +5.2 ps, hold +7.7 ps, 17,824 synthesized cells).
 
+Scheduler sign-off
+------------------
+
+``signoff run signoff/dmc_sched.toml -j 4`` on the rebuilt scheduler, started
+at 39bc20d's bench before the record rows were written and reading them at
+its end (63f36fc), gave SIGNOFF PASS with 28 checks, ``record`` among them
+(runs/2026-12-30-dmc_sched-signoff-rebuild.txt):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3469 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS dmc_sched: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
 The top's build had not finished when the session's work was landed, and no
 sign-off run of the top, no ``make checks`` and no ``--release`` run was made
-on this build. A full sign-off run of the scheduler was still running.
+on this build.

@@ -711,13 +711,13 @@ the row says otherwise.
      - 2026-12-30-partition-rebuild.rst
    * - 2026-12-30 partition rebuild
      - dmc_sched
-     - views at 4717ed9 on a new machine, empty folder; sign-off's parasitics, slack and corners only
+     - views at 4717ed9 on a new machine, empty folder; signoff run with the bench of 39bc20d and the record of 63f36fc: SIGNOFF PASS (28 checks)
      - +7.5
      - 0
      - +1.3
-     - not read
-     - not read
-     - not read
+     - 0
+     - 0
+     - 8,040 (die 114 x 114.75)
      - 2026-12-30-partition-rebuild.rst
 
 Area counts the standard cells' area in um2, without macros. Hold is at the fast
